@@ -1,0 +1,82 @@
+package rpb_pkg;
+
+  // bus geometry
+  localparam int SLICES = 8;
+  localparam int SLICE_BITS = 64;
+  localparam int BEAT_BITS = SLICES * SLICE_BITS;
+  localparam int WORD_BITS = 128;
+  localparam int MAX_PORTS = 8;
+  localparam int PARTITIONS = 4;
+
+  // width configuration, as written to the ring register
+  localparam logic [1:0] CONFIG_1X16 = 2'd0;
+  localparam logic [1:0] CONFIG_2X8 = 2'd1;
+  localparam logic [1:0] CONFIG_4X4 = 2'd2;
+  localparam logic [1:0] CONFIG_8X2 = 2'd3;
+
+  // segment pool
+  localparam int BANKS = 8;
+  localparam int BANK_ROWS = 256;
+  localparam int BLOCKS = 256;
+  localparam int WORDS_PER_BLOCK = 8;
+  localparam int DW_PER_BLOCK = 32;
+  localparam int MAX_TLP_DW = 1031;
+  localparam int MAX_TLP_BLOCKS = 33;
+
+  // descriptor: last block, block before it, last block's ordinal, end DW offset
+  localparam int DESCRIPTOR_BITS = 29;
+
+  // sequence numbers
+  localparam int SEQUENCE_BITS = 12;
+
+  // scan chains of one partition and of the top
+  localparam int PARTITION_SCAN_CHAINS = 12;
+  localparam int TOP_SCAN_CHAINS = 48;
+
+  // TAP
+  localparam logic [31:0] IDCODE = 32'h1052_5001;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_START = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // macros under test: ten in each partition, eight at the top
+  localparam int PARTITION_MACROS = 10;
+  localparam int TOP_MACROS = 8;
+  localparam int ALL_MACROS = PARTITIONS * PARTITION_MACROS + TOP_MACROS;
+
+  // Bank and row of word `word` (0 to 7) of block `block`. With two groups a
+  // segment is one row across the four banks of a group; with four groups it
+  // is two rows across the two banks of a group. Ports rotate the order of
+  // their words across a group's banks, so ports in step meet at a bank at
+  // most in pairs.
+  function automatic logic [1:0] rotation_of(input int bank_groups, input logic [1:0] configuration,
+                                             input logic [2:0] port);
+    if (bank_groups == 4)
+      return {1'b0, port[0]};
+    case (configuration)
+      CONFIG_1X16: return 2'd0;
+      CONFIG_2X8: return {port[0], 1'b0};
+      default: return port[1:0];
+    endcase
+  endfunction
+
+  function automatic logic [2:0] bank_of(input int bank_groups, input logic [7:0] block,
+                                         input logic [2:0] word, input logic [1:0] rotation);
+    logic [1:0] lane;
+    if (bank_groups == 4) begin
+      lane = {1'b0, word[0] ^ rotation[0]};
+      return {block[0], word[2], lane[0]};
+    end
+    lane = word[1:0] + rotation;
+    return {word[2], lane};
+  endfunction
+
+  function automatic logic [7:0] row_of(input int bank_groups, input logic [7:0] block,
+                                        input logic [2:0] word);
+    if (bank_groups == 4)
+      return {block[7:1], word[1]};
+    return block;
+  endfunction
+
+endpackage
