@@ -253,9 +253,11 @@ port's ready is high only while all of these hold:
   (its descriptor window),
 * the pool can reserve a TLP of the largest size for the port.
 
-Within a TLP, ready stays high, except for at most two cycles when several
-ports start TLPs in the same cycle and the pool cannot reserve all of them
-at once. A beat is never lost and never taken twice. Every TLP that starts
+Within a TLP, ready stays high, except when several ports start TLPs in the
+same cycle and the pool cannot reserve all of them at once. A port not
+granted then holds its first beat, takes one more beat into its skid, and
+keeps ready low until the pool can reserve its TLP. A beat is never lost and
+never taken twice. Every TLP that starts
 is taken to its end. Ready is low from the first cycle of a core reset, and
 rises no earlier than 256 cycles after the reset ends, once the free list is
 rebuilt.
@@ -320,7 +322,8 @@ for one cycle, and the port does not replay until its ``link_up`` has fallen
 and risen again (the replay on the rise of ``link_up`` covers it).
 
 ``link_reset`` of a port discards its retry buffer: while it is high the
-port's ready is low, its stored TLPs are freed, ``ACKD_SEQ`` returns to 4095,
+port's ready is low (a TLP that the port is taking when it rises is taken to
+its end and discarded with the rest), its stored TLPs are freed, ``ACKD_SEQ`` returns to 4095,
 ``NEXT_TRANSMIT_SEQ`` to 0, REPLAY_NUM and the timer to 0, and DLLPs for the
 port are dropped. The next TLP after it falls must carry sequence number 0.
 
@@ -452,8 +455,9 @@ Memory test
 ~~~~~~~~~~~
 
 ``MBIST_START`` puts the whole core into memory test. Every ingress ready
-and every ``dllp<n>_ready`` falls at the next TLP boundary, the egress sends
-the TLPs already taken, and then all 48 macros run March C- at once:
+and every ``dllp<n>_ready`` falls at the next TLP boundary. Once every port
+has ended the TLP it was taking and the pass-through is empty, replays and
+stored TLPs are abandoned and all 48 macros run March C- at once:
 up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0).
 Done is reported within 10,000 ``clk`` cycles of the start. The core then
 re-initializes as after a core reset: stored TLPs are discarded and sequence

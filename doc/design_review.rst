@@ -1,0 +1,250 @@
+Hassan-RPB design review
+========================
+
+The plan of Hassan-RPB was reviewed before any design work by reviewers who
+had no part in it and saw only the requirements and the plan. They worked
+concrete cases through it, recomputed its budgets and reported only faults
+that they could show with a failing case. Each was fixed in the plan, and no
+requirement was eased. The table keeps the result, with the testbench run,
+model or flow run that covers each case. Runs are the testbench runs of the
+Hassan-RPB specification, "Verification".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - In 4x4 a 6-DW request ends in the first half of a word. With no
+       write mask, that half waits in staging for the next TLP. If the port
+       goes idle and the request is NAKed, the replay stops one chunk short
+       and hangs or sends stale data.
+     - serious
+     - A port stores whole beats of its own width, so every TLP ends on a
+       word. An x2 TLP that ends in a half word is padded and written at
+       once.
+     - replay_order run (NAK after an odd-chunk TLP and idle, every
+       configuration)
+   * - R2
+     - The pool path is about seven cycles deep and the pass-through three.
+       A TLP arriving three cycles after the reader reaches the write point
+       takes the pass-through and meets or passes the last replayed beat.
+     - serious
+     - The path is chosen per port at S1, and a TLP takes the pass-through
+       only after the port's drain counter shows every pool beat has left.
+     - replay_order run (new TLP at every gap from 0 to 10 cycles)
+   * - R3
+     - In 2x8 with both ports NAKed, one reader alternating per TLP gives
+       each egress half its rate, the pool fills in about 1,000 cycles and
+       the partition drops to about 500 beats per 1,000 cycles.
+     - serious
+     - A read context per port, with reads for every replaying port sent
+       into the bank slots that writes leave.
+     - workload run (several ports replaying in 2x8, 4x4 and 8x2)
+   * - R4
+     - A NAK equal to ``ACKD_SEQ`` (NAK 99 with TLP 100 corrupted, or NAK
+       4095 at the wrap) lies outside a window starting at ``ACKD_SEQ + 1``,
+       is dropped, and no replay starts before the timer.
+     - serious
+     - The window runs from ``ACKD_SEQ`` to ``NEXT_TRANSMIT_SEQ - 1``
+       modulo 4096. Such a NAK replays everything with no purge, and such an
+       ACK does nothing.
+     - message model, replay_order run
+   * - R5
+     - Eight x2 ports that start 64-byte TLPs together finish word ``k`` in
+       one cycle and all write one bank. The last waits seven cycles and
+       staging grows to about 4,096 flops.
+     - serious
+     - The words of a segment are rotated across the group's banks by port,
+       so at most two writes meet at a bank (with two bank groups).
+     - workload run (8x2 with all ports in step)
+   * - R6
+     - A one-write splice does not know how many blocks it frees, and two
+       ACKs that end in one block would splice a live block. A wrong free
+       count lets the allocator pop past the free tail into a live chain.
+     - serious
+     - Ports number their blocks with 8-bit ordinals, the descriptor carries
+       the last block's ordinal, the count grows by the difference, and a
+       difference of zero splices nothing.
+     - link manager model, pool_limits run (ACKs within one block,
+       ``FREE_BLOCKS`` 256 at the end)
+   * - R7
+     - Every other replayed segment of a 1x16 port comes from the west
+       group, while the ingress beat also crosses to the east group. About
+       1,100 wires cross each half against about 1,070 free M6 tracks over
+       the macro row.
+     - serious
+     - The ingress beat crosses once and serves writes and the
+       pass-through. The west read words have their own registered bus
+       through the centre column, and the cell strips above and below the
+       macro row carry wires as well as M6.
+     - partition global-route congestion map
+   * - R8
+     - In 8x2 eight ports each start a 4,124-byte TLP. Together they need
+       more than the pool, the free list empties with no TLP complete, no
+       ACK can come and the group hangs.
+     - serious
+     - Admission between TLPs. Ready stays high at a boundary only while
+       the unpromised free blocks cover a largest TLP, and the first beat
+       reserves the TLP's real need.
+     - link manager model, pool_limits run
+   * - R9
+     - DLLP intake and the ring input had no ready and lost what arrived in
+       reset. The registered ingress ready was still high in the first cycle
+       of a synchronized reset.
+     - serious
+     - ``dllp<n>_ready`` and ``ring_in_ready``, low only in reset or
+       initialization, and every ready driven from the reset synchronizer
+       stage one cycle ahead of the logic it guards.
+     - core_reset, ring_reset and tap_reset runs
+   * - R10
+     - With ``tck`` stopped, synchronously reset TAP flops never reset and
+       the BIST select can power up set. After March C- every link entry is
+       zero, and a core reset did not rebuild the link table, so block 0 is
+       handed out again and again.
+     - serious
+     - The TAP is reset asynchronously by ``trst_n``, entering memory test
+       drains the ports, and a 256-cycle sweep rebuilds the free list after
+       every core reset and memory test.
+     - four-state simulation after reset with ``tck`` held, core_reset run,
+       mbist run
+   * - R11
+     - After four timeouts the retrain request pulses and a replay starts
+       while the PCS enters Recovery. The timer keeps running and raises
+       more requests.
+     - serious
+     - The input ``link_up``. While a port is down its timer holds, its
+       replay waits and its ready is low.
+     - message model, link_down run (link down across a rollover)
+   * - R12
+     - The macros' timing views give about 2.8 mW each, so the IR check sees
+       about 34 mW of macros in a partition instead of 52, and a partition
+       reading 0.59% could exceed its share at the required power.
+     - serious
+     - The partition's limits add 3.2 mW to each 256x128 bank, and the
+       256x32 macros are taken at the Liberty's 2.8 mW, above their
+       estimate.
+     - sign-off power report of each level, with macro power beside the
+       estimate
+   * - R13
+     - With ``tck`` at 10 ns in shift, a falling-edge TDO launches at 5 ns
+       and must be valid by 2 ns to meet the 8 ns budget.
+     - serious
+     - With ``test_mode`` at 1, TDO comes from a rising-edge path, and the
+       JTAG budgets are locked for all four modes.
+     - top sign-off timing in the shift mode
+   * - R14
+     - The registers the plan names come to about 4,900 flops a partition,
+       which do not fit in eight chains of 600, and the scan flops push the
+       starting utilization to about 55%.
+     - serious
+     - About 5,500 flops a partition in 12 chains, the top's flops in
+       segments of equal length after the partition chains, and the
+       outline fixed from the first synthesis.
+     - first synthesis flop count, scan shift simulation, CI placement
+       check of chains
+   * - R15
+     - In 1x16 with an ACK every cycle at an even lag, every lookup of the
+       newest ACK falls on the descriptor macro that the same cycle's write
+       takes. No purge is sent and the pool fills every 470 cycles.
+     - serious
+     - A lookup keeps its sequence number until its macro is free.
+     - workload run (1x16 with an ACK every cycle)
+   * - R16
+     - The purge figure counted DLLPs at an intake that could never refuse
+       one.
+     - minor
+     - It counts ACKs accepted at an intake with a ready, and the run checks
+       that every acknowledged block is back on the free list.
+     - workload run (``purges_per_kcycle`` and ``FREE_BLOCKS``)
+   * - R17
+     - An owning port in each link entry needs a write for every allocated
+       block, which the link budget cannot give.
+     - minor
+     - Dropped. Ownership follows from the chains.
+     - link manager model
+   * - R18
+     - The plan's link RAM table for 8x2 had the wrong walk and splice
+       rates.
+     - minor
+     - Corrected to a walk of up to 0.56 and about 0.16 splices a cycle.
+     - Hassan-RPB specification, "Sizes and margins"
+   * - R19
+     - Hold buffers on the 1,188 SRAM inputs of a partition can add
+       thousands of cells as placed.
+     - minor
+     - The SRAM clock pins hang on the register tree to keep them few, and
+       the placed cell count is reported beside the synthesized one.
+     - partition placement run report
+
+A second review of the plan found six more cases by reading the plan and the
+requirements. Their outcome in this design follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - severity
+     - outcome in this design
+     - covered by
+   * - S1
+     - Ports that start TLPs in the same cycle overcommit the pool. In 8x2
+       after reset all eight start 4,124-byte TLPs together, and runs of two
+       make a 33-block TLP take 34 blocks, 272 in all. The pool deadlocks.
+     - serious
+     - Held for the plan and fixed. Admission reserves for all starts of a
+       cycle together, in whole runs of two, in port order. A first beat
+       that is not granted waits in S1 with a one-beat skid.
+     - pool_limits run, link manager model
+   * - S2
+     - A port whose link is lost keeps its blocks for ever and starves the
+       other ports, while PCIe requires the retry buffer to be discarded
+       when the data link goes down.
+     - serious
+     - Held and fixed. The input ``link_reset`` flushes the port's chain
+       and resets its sequence numbers, timer and REPLAY_NUM.
+     - link_down run, message model
+   * - S3
+     - The top's IR-drop check seems to leave out the power of the
+       partitions' SRAMs, since the top's limits have no power entry for
+       the banks.
+     - serious if it holds
+     - Does not hold if the sign-off command counts each partition with its
+       own run's power, which is its default for a hardened block and
+       includes the 3.2 mW added per bank. Open until the top's power report
+       confirms it. If the command cannot do it, the case stays open.
+     - top sign-off power and IR runs (not yet run)
+   * - S4
+     - After a replay an 8x2 partition cannot return to line rate. New TLPs
+       stored behind replayed ones need writes and reads at once, 4.44 +
+       4.44 words a cycle against 8 banks.
+     - serious
+     - Held and fixed. A port's ingress is held at TLP boundaries while it
+       replays and until its replayed beats have left, and it then returns
+       to the pass-through.
+     - workload run, replay_order run
+   * - S5
+     - A link recovery in mid-TLP puts the tail of a TLP on the link
+       without its framing DW.
+     - serious
+     - Held and fixed. When ``link_up`` falls the egress stops at once, the
+       rest of the TLP is still taken and stored, and when ``link_up``
+       rises the port replays everything not acknowledged.
+     - link_down run
+   * - S6
+     - A configuration change after traffic keeps the old ports' blocks
+       and write position.
+     - serious
+     - Held and fixed. A change drains the group, discards stored TLPs,
+       clears the group's state at the top and rebuilds the free list with
+       the 256-cycle sweep.
+     - configuration run
+
+Any later change of the architecture goes through the same review before it
+is made, and its cases are added to this record.

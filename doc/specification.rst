@@ -1,0 +1,1279 @@
+Hassan-RPB specification
+========================
+
+Hassan-RPB is the transmit replay buffer of a 64-lane PCIe Gen5 switch. It
+sits between the four transaction layers and the PCS of four x16 port groups,
+passes every transmitted TLP straight through to the PCS and keeps a copy
+until the link partner acknowledges it, so that a NAK or a replay timeout can
+send it again. It runs at 1.0 GHz in ASAP7.
+
+The top level, ``rpb_top``, holds four copies of one hardened partition,
+``rpb_partition`` (instances ``u_partition0`` to ``u_partition3``), and the
+logic that the groups share. A partition serves one port group, which the
+register ring sets as 1x16, 2x8, 4x4 or 8x2, so it carries up to eight ports.
+It holds the datapath and a pool of 32 KB in eight SRAM banks with two link
+RAMs. The top holds the DLLP intake, the sequence numbers, the descriptors of
+stored TLPs, the replay timers, the TAP and the memory test of its own eight
+macros. In all there are 48 SRAM macros and, by our estimate, about 112,000
+cells.
+
+What is seen at the ports and registers is specified in Hassan-RPB interface,
+and we do not repeat it here. This document explains how the block works
+inside, why it has the sizes it has, how it is laid out and how we verify it.
+Figures marked as estimates stand until the first synthesis and placement
+replace them with measured ones.
+
+Life of a TLP
+-------------
+
+The 512-bit bus of a group is cut into eight 64-bit slices, and each port owns
+a fixed run of them (Hassan-RPB interface, "Port groups and slices"). A TLP
+arrives with its sequence number and LCRC already in place. Its first DW is a
+framing DW that carries its length and sequence number, and the length field
+is what the block uses to find the TLP's end, on the way in and on replay.
+
+We follow one TLP of port ``p`` through the block.
+
+Ingress
+   ``rpb_ingress`` registers the beat at the west edge of the partition
+   (stage S1). S1 has one entry and one skid entry per slice. For a first
+   beat it parses the framing DW, counts malformed TLPs and asks the link
+   manager to reserve pool space for the whole TLP (see "Admission"). Until
+   the reservation is granted the first beat stays in S1.
+
+Pass-through
+   From S1 the beat moves to the centre register (S2) and then to the egress
+   register (S3) at the east edge, whose outputs are the partition's egress
+   ports. A beat taken at rising edge ``t`` is in S1 after ``t``, in S2 after
+   ``t+1``, in S3 after ``t+2``, and on the egress from ``t+3`` to ``t+4``.
+   The top has no flop on this path, so the latency at the top's ports is
+   three cycles, one less than the requirement's four.
+
+Storage in the pool
+   The same beat also feeds ``rpb_segment_writer``. Every TLP is stored,
+   whichever path it is sent on. The writer cuts the port's beats into
+   128-bit words, takes blocks from the link manager's queue for the port in
+   chain order, and asks the bank arbiters for a write slot for every word.
+   The west banks take their words from the beat between S1 and S2, and the
+   east banks from the beat between S2 and S3, so the bus crosses the
+   partition once and serves both the pool and the pass-through.
+
+Descriptor
+   When the TLP's last word is in the banks, the writer sends its descriptor
+   to the top (``descriptor_*``) and raises the port's bit of ``tlp_stored``.
+   The descriptor holds the block with the TLP's last DW, the block before
+   it, that block's ordinal in the port's chain and the DW offset of the end.
+   The top's descriptor store writes it at an address given by the sequence
+   number.
+
+ACK and purge
+   The receive link layer offers each ACK or NAK DLLP to ``rpb_dllp_intake``.
+   An accepted ACK moves the port's ``ACKD_SEQ`` in ``rpb_ack_engine``, which
+   reads the descriptor of the newest acknowledged TLP and sends a purge
+   command to the partition. The link manager splices the acknowledged blocks
+   onto the free list in one link write.
+
+NAK or timeout and replay
+   A NAK acts as an ACK of its sequence number and is then followed by a
+   replay command. ``rpb_replay_timer`` sends a replay command when the
+   port's timer reaches ``REPLAY_TIMEOUT``. The partition marks the port busy
+   and lowers its ingress ready at the next TLP boundary. The egress finishes
+   the TLP it is sending, and then ``rpb_replay_reader`` reads the port's
+   chain from the first TLP not acknowledged, and the egress takes the port's
+   slices from the pool instead of the pass-through.
+
+Return to the pass-through
+   The reader stops at the port's write point. Once every beat that it read
+   for the port has left the egress, the port is no longer busy, its ready
+   rises at the next TLP boundary, and its next TLP takes the pass-through.
+
+While a port is not busy, every TLP it starts is sent through the
+pass-through. The pool is read only by replays.
+
+Units
+-----
+
+Every unit has one module in one file. The names below are used in the RTL,
+the constraints and the layout scripts.
+
+.. list-table:: Units of a partition
+   :header-rows: 1
+
+   * - unit
+     - count
+     - what it does
+   * - ``rpb_ingress``
+     - 1
+     - S1 and its skid, framing parse, malformed checks, ingress ready,
+       reservation requests and the per-port choice of path
+   * - ``rpb_segment_writer``
+     - 1
+     - per-port staging of chunks into words, write requests per bank, the
+       port's write point, descriptors and their queue, ``tlp_stored``, the
+       descriptor window
+   * - ``rpb_bank_arbiter``
+     - 8
+     - grant of one bank per cycle between the write side and the replay
+       reader, writes first, driving the bank's enables in the same cycle
+   * - ``rpb_sram_bank``
+     - 8
+     - wrapper of ``fakeram_256x128`` with its BIST multiplexer and comparator
+   * - ``rpb_link_manager``
+     - 1
+     - the link table in two ``rpb_sram_link``, the free list, the
+       initialization sweep, block allocation in runs, appends, splices,
+       reservations, purge and flush handling
+   * - ``rpb_replay_reader``
+     - 1
+     - per-port replay state, read contexts, reads into the free bank slots,
+       the read buffers, pool beats for the egress and the drain counters
+   * - ``rpb_egress``
+     - 1
+     - S2 and S3, choice of pass-through or pool per slice, muting a port
+       whose link is down
+   * - ``rpb_ring_node``
+     - 1
+     - the partition's ring node and registers, in ``ring_clk``
+   * - ``rpb_mbist_controller``
+     - 1
+     - March C- on the partition's ten macros
+   * - ``rpb_partition``
+     - 1
+     - integration, reset synchronizers, crossings of the ring registers into
+       the core, configuration update and re-initialization, memory test
+       entry with its drain
+
+.. list-table:: Units of the top
+   :header-rows: 1
+
+   * - unit
+     - count
+     - what it does
+   * - ``rpb_dllp_intake``
+     - 4
+     - takes one ACK or NAK DLLP a cycle, checks it against the port's
+       window, counts dropped ones
+   * - ``rpb_ack_engine``
+     - 4
+     - ``ACKD_SEQ`` and ``NEXT_TRANSMIT_SEQ`` of each port, coalescing of
+       ACKs, descriptor lookup, purge and replay commands, flush on
+       ``link_reset``
+   * - ``rpb_descriptor_store``
+     - 4
+     - two ``rpb_sram_link`` (``fakeram7_256x32``) holding one descriptor per
+       stored TLP
+   * - ``rpb_replay_timer``
+     - 1
+     - a replay timer and a 2-bit REPLAY_NUM for each of the 32 ports, and
+       ``retrain_request``
+   * - ``rpb_ring_node``
+     - 1
+     - the top's ring node, ``REPLAY_TIMEOUT``, ``IDENTITY`` and
+       ``DLLP_DROPPED``
+   * - ``rpb_tap``
+     - 1
+     - IEEE 1149.1 TAP with IDCODE, BYPASS and the memory test instructions
+   * - ``rpb_mbist_controller``
+     - 1
+     - March C- on the eight descriptor macros, and start and results of
+       all four partitions
+   * - ``rpb_top``
+     - 1
+     - integration, reset synchronizers, ``partition_id`` ties
+
+Both levels use the same wrappers: ``rpb_sync`` (two flops, no reset) for
+every single-bit crossing, ``rpb_reset_sync`` for each reset,
+``rpb_clock_gate`` around the ASAP7 ICG with its test enable, and the two
+SRAM wrappers. The clock gates cover the per-port staging words, the read
+buffers and the timers.
+
+Segment pool
+------------
+
+Banks, groups, segments and blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pool of a partition is eight single-port banks of 256 x 128 bits
+(``fakeram_256x128``, no write mask), 32 KB in all. Each bank has its own
+address, chip enable and write enable and its own arbiter.
+
+.. list-table:: Pool units
+   :header-rows: 1
+
+   * - unit
+     - size
+     - in the pool
+   * - word
+     - 128 bits, 16 bytes
+     - 2,048
+   * - segment
+     - 4 words, 64 bytes
+     - 512
+   * - block
+     - 2 segments in different bank groups, 128 bytes
+     - 256
+   * - bank
+     - 256 words
+     - 8
+
+The banks form ``BANK_GROUPS`` groups, a parameter of ``rpb_partition``. The
+hardened partition uses 2, and 4 is allowed with the same eight banks. The
+block is the unit of allocation, and its two segments lie in different
+groups, so a port's consecutive segments alternate between groups. With one
+port at line rate the writer fills one group while the reader can read the
+other.
+
+A port stores whole beats of its own width back to back, so every TLP starts
+and ends on a 128-bit word. An x2 port collects two beats into a word, and a
+TLP that ends in the first half of a word is padded to the word, which is
+written at once. Without that pad the last half would wait in staging for the
+next TLP, and a replay after an idle period would stop one chunk short. The
+pad costs pool bandwidth only in 8x2. The worst case there is a 17-DW TLP,
+which takes 9 beats and 5 words (20 DW), so eight ports store at most
+8 x 20 DW x 4 bytes / 9 cycles = 71.1 bytes a cycle (4.44 words) for TLPs of
+64 bytes or more, against 64 bytes a cycle in the other configurations.
+
+Word-to-bank mapping
+~~~~~~~~~~~~~~~~~~~~
+
+``rpb_pkg`` gives the mapping in three functions, and both the writer and the
+reader use them. Word ``w`` (0 to 7) of block ``b`` lies in bank
+``bank_of(BANK_GROUPS, b, w, rotation)`` at row ``row_of(BANK_GROUPS, b,
+w)``, with ``rotation = rotation_of(BANK_GROUPS, configuration, p)`` for the
+owning port ``p``.
+
+With two groups the bank is ``{w[2], w[1:0] + rotation}`` and the row is the
+block number. Group 0 is banks 0 to 3 and holds segment 0 of every block,
+group 1 is banks 4 to 7 and holds segment 1. The rotation is 0 in 1x16, 0 or
+2 in 2x8 (by ``p[0]``) and ``p[1:0]`` in 4x4 and 8x2.
+
+The rotation exists because ports tend to run in step. Right after a reset
+every port starts a TLP in the same cycle, and without rotation the eight x2
+ports would all finish word ``k`` of a segment together and write the same
+bank, so the last would wait seven cycles. With rotation, at most two writes
+meet at a bank in 8x2, and none meet in the other configurations.
+
+For example, take four 4x4 ports in step, each writing word 5 of its own
+block. Word 5 lies in group 1, and the lane is ``(1 + p) mod 4``:
+
+.. list-table:: Bank of each word with two groups in 4x4
+   :header-rows: 1
+
+   * - port (rotation)
+     - w0
+     - w1
+     - w2
+     - w3
+     - w4
+     - w5
+     - w6
+     - w7
+   * - 0 (0)
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - 1 (1)
+     - 1
+     - 2
+     - 3
+     - 0
+     - 5
+     - 6
+     - 7
+     - 4
+   * - 2 (2)
+     - 2
+     - 3
+     - 0
+     - 1
+     - 6
+     - 7
+     - 4
+     - 5
+   * - 3 (3)
+     - 3
+     - 0
+     - 1
+     - 2
+     - 7
+     - 4
+     - 5
+     - 6
+
+The four ports write banks 5, 6, 7 and 4 in that cycle, each at the row of
+its own block. In 8x2, ports 4 to 7 repeat the rotations of ports 0 to 3, so
+they pair up on a bank. Since an x2 port writes a word only every second
+cycle, the second write of each pair goes a cycle later and staging holds one
+word per port.
+
+With four groups the bank is ``{b[0], w[2], w[0] ^ rotation[0]}`` and the
+row is ``{b[7:1], w[1]}``, with a rotation of ``p[0]``. A segment then lies
+in two consecutive rows of the two banks of one group, and blocks ``2m`` and
+``2m+1`` share rows ``2m`` and ``2m+1``, the even block in banks 0 to 3 and
+the odd one in banks 4 to 7. Word by word, block 42 of port 1 lies in banks
+1, 0, 1, 0, 3, 2, 3, 2 at rows 42, 42, 43, 43, 42, 42, 43, 43, and block 43
+of port 0 in banks 4, 5, 4, 5, 6, 7, 6, 7 at the same rows.
+
+Note that the four-group rotation separates ports only by ``p[0]``. Ports in
+step whose current blocks have the same parity therefore share the two banks
+of a group, and this is what happens after a reset, where port ``p`` of 8x2
+takes blocks ``2p`` and ``2p+1``. In 8x2 four writes then meet at a bank,
+each of banks 0 and 1 receives 32 words in 8 cycles, and staging has to hold
+about 24 words to keep line rate. This is the failing case of the design
+review's R5 again, so the line-rate guarantee holds for ``BANK_GROUPS`` of 2
+only, and the testbench runs the hardened value alone.
+
+Link RAMs and the free list
+---------------------------
+
+Table and free list
+~~~~~~~~~~~~~~~~~~~
+
+The link table has one 8-bit entry per block, holding the next block in
+whatever list the block is on. It lives in two ``fakeram7_256x32`` macros
+that are mirror copies. A read goes to either copy, so two reads fit in a
+cycle, and a write goes to both. Each copy serves half of the reads and every
+write, so the link RAMs keep up as long as the reads per cycle over two plus
+the writes per cycle stay below one.
+
+The free list is a linked list through this table, with its head, tail and
+count in flops in ``rpb_link_manager``. After every core reset, every MBIST
+run and every configuration change, a sweep of 256 cycles writes entry ``i``
+as ``i + 1`` in both copies, so the free list is 0, 1, ..., 255 with a count
+of 256. Every ready of the group stays low until the sweep ends.
+
+Runs, appends and ordinals
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Allocation pops the free head, one link read a block, into a small prefetch
+queue. A port takes blocks in runs of two consecutive free-list blocks. The
+link inside a run is already in the table, so a run needs no write inside
+it, and the only write is the append that joins the run to the port's chain.
+With a single port the runs continue each other in the free list, and no
+append is needed at all.
+
+For example, in 2x8 right after the sweep, port 0 takes run (0, 1) and port 1
+takes run (2, 3). When port 0 needs more, it takes run (4, 5), and the append
+writes entry 1 as 4, which replaces the free-list link 1 to 2. Port 1 then
+takes (6, 7), and entry 3 is written as 6. In 1x16, the only port takes
+(0, 1) and then (2, 3), and entry 1 already holds 2.
+
+Each port numbers its blocks with an 8-bit ordinal that rises by one per
+block along its chain. The ordinal of a block is handed to the writer with
+the block and ends up in the descriptor. A port never holds more than 256
+blocks, so the difference of two ordinals, modulo 256, is the number of
+blocks between them.
+
+Splices
+~~~~~~~
+
+A purge for sequence number ``N`` of port ``p`` carries ``N``'s descriptor:
+the last block ``L``, the block before it ``P``, the ordinal ``o(L)`` and the
+end offset. The link manager keeps for each port its release head ``R``, the
+oldest block the port still holds, with its ordinal ``o(R)``. The splice
+moves the blocks from ``R`` up to ``P`` onto the tail of the free list with
+one write in both copies:
+
+1. write the entry of the free tail as ``R``,
+2. make ``P`` the free tail,
+3. add ``o(L) - o(R)`` to the free count,
+4. make ``L`` the port's release head.
+
+``L`` stays with the port, because the next TLP may start in it. When
+``o(L) = o(R)`` the acknowledged TLP ends in the release head itself, and
+nothing is spliced. The descriptor carries ``P`` and the ordinal because the
+splice cannot afford to walk the chain to find the new free tail or to count
+what it frees.
+
+As a worked example, port 1 of a 4x4 group holds the chain 4, 5, 12, 13, 20,
+21 with ordinals 0 to 5, built from the runs (4, 5), (12, 13) and (20, 21)
+with appends in entries 5 and 13. Sequence number 0 ends in block 5, number
+1 ends at DW 30 of block 13 and number 2 ends in block 21. The free list has
+its head at 30, its tail at 200 and a count of 220.
+
+.. list-table:: Splice for an ACK of sequence number 1 (``L`` 13, ``P`` 12, ``o(L)`` 3)
+   :header-rows: 1
+
+   * - state
+     - before
+     - after
+   * - link entry 200
+     - (tail, unused)
+     - 4
+   * - free tail
+     - 200
+     - 12
+   * - free count
+     - 220
+     - 223
+   * - release head of port 1
+     - 4, ordinal 0
+     - 13, ordinal 3
+
+Blocks 4, 5 and 12 are free again. Entry 12 still holds 13, which is a live
+block of port 1, but 12 is now the free tail and nobody follows the link of
+the tail. The next splice overwrites it: an ACK of number 2 (``L`` 21, ``P``
+20, ``o(L)`` 5) writes entry 12 as 13, makes 20 the free tail and adds 2 to
+the count.
+
+This is also a hazard when the free list runs empty. After the last free
+block is popped, the head's link still points into a live chain, so the link
+manager must take the new head from the next splice and never from the
+table. The link manager model checks this case.
+
+Purges and the link RAMs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Purge commands can arrive every cycle. A newer purge for a port replaces a
+pending one, because ACKs are cumulative, and a pending splice runs when both
+link RAM copies are free. A splice never passes the block that the reader is
+reading for the port. We get that by holding every purge of a port while it
+replays and applying the newest when the replay ends (Hassan-RPB interface,
+"Where requests meet").
+
+A flush purge (``purge_flush``, from ``link_reset`` or a configuration
+change) frees every block of the port in one splice, from its release head
+to its chain tail, and drops what is still reserved for the port. It runs
+once no TLP of the port is open at the ingress, because a TLP that has
+started is always taken to its end.
+
+Descriptor store
+----------------
+
+Each partition has a descriptor store of two ``fakeram7_256x32`` at the top,
+512 entries of 29 bits. A port's window is 512 divided by the partition's
+port count, and the two macros are split by sequence number parity. The
+field layout and address are given in Hassan-RPB interface, "Partition
+ports". For example, sequence number 1000 of port 5 in 8x2 (window 64) is in
+macro 0 at address 5 x 32 + (1000 mod 64) / 2 = 180.
+
+The partition writes a descriptor when a TLP is complete in the banks, and
+the ack engine reads one for each purge. The parity split lets a lookup and a
+write share a cycle whenever they are on different macros. When they are on
+the same one, the write goes first and the lookup keeps its sequence number
+until its macro is free. If the lookup moved on to the newest ACK instead, a
+1x16 port with an ACK every cycle at an even lag could meet the write on
+every try and never purge.
+
+A TLP counts as taken from the cycle after its last beat (Hassan-RPB
+interface, "ACK and NAK DLLPs"), so a DLLP that acknowledges it can arrive
+before its descriptor has been written. The ack engine must not read a
+descriptor that the partition has not yet written, and holds such a lookup
+until the descriptor of that sequence number has passed.
+
+Admission
+---------
+
+Admission is decided between TLPs. A port's ready can be high at a TLP
+boundary only while the conditions of Hassan-RPB interface, "Ingress ready
+and admission", hold. The pool part of them is ``admit[p]`` from the link
+manager, a registered flag that says the free blocks not yet promised cover a
+TLP of the largest size.
+
+The largest TLP is 1,031 DW, 258 words, 33 blocks. Because blocks are
+allocated in runs of two, it can take 17 runs, 34 blocks, and admission
+checks for 34. When the first beat reaches S1, its length gives the words the
+TLP really needs, padded to the port's storage unit, and the link manager
+reserves that need, rounded up to whole runs beyond what the port's current
+run still has free. The reservation is released run by run as the writer
+takes blocks.
+
+Every start of a cycle is reserved together. ``admit`` was computed a cycle
+earlier for each port alone, so two ports could each see room for one
+largest TLP and both rely on the same blocks. In 8x2 right after reset, all
+eight ports can start 4,124-byte TLPs in the same cycle, and eight times 34
+blocks is 272, more than the pool holds. Each TLP would stop part-way with
+the free list empty, no TLP would be complete, no ACK could come, and the
+group would hang. The link manager therefore adds up the requests of the
+cycle in port order and grants the longest prefix that fits, in whole runs.
+In the example, ports 0 to 6 are granted 238 blocks and port 7 waits.
+
+A first beat that is not granted stays in S1. Its ready was already high for
+the next cycle, so one more beat of the TLP goes into the skid entry, and
+then the port's ready falls. The port asks again every cycle and resumes when
+it is granted. Other ports are not held up. A TLP that starts is always
+taken to its end.
+
+The grant order is fixed by port number. A port that waits can in principle
+be passed over by lower ports as long as they keep starting TLPs that fit,
+which the link manager model has to rule out or bound (see "Open items").
+
+Replay
+------
+
+Read contexts and bank slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rpb_replay_reader`` keeps a read context for every port: the block, the
+word and the words left in the current TLP, taken from the length field of
+each TLP as it is read. Each cycle it starts reads for every replaying port,
+one word per bank at most, into the banks that the writer leaves free. The
+writer announces a cycle ahead which banks it will write
+(``bank_write_next``), and the reader never requests those, so the arbiter's
+write-first rule rarely has to refuse a read. Purges do not touch the banks,
+so the arbiter has two requesters only.
+
+Read data leaves a bank the cycle after the read. Words of the west banks
+pass one more register in the centre column on their way east, which adds a
+cycle to the pool path only. The words land in the read buffers, two 64-bit
+chunks per slice (1,024 bits), which sit beside the egress column. The egress
+takes a port's slices from the buffers while the port's ``pool_sending`` bit
+is set.
+
+The replay start point is the first TLP that no purge before the start has
+freed. It begins at the first storage unit of the port after the end offset
+of the last purge, in the release head block, or at the next block when that
+offset was in the block's last unit. After reset, with nothing purged, it is word 0 of the port's first
+block.
+
+Hold and drain
+~~~~~~~~~~~~~~
+
+A port is busy (``replay_busy``, also the partition's ``replay_active``)
+while a replay is pending, running or waiting for the link, and until its
+last replayed beat has left the egress. While it is busy, its ready is low at
+TLP boundaries, so no new TLP is taken behind the replay.
+
+The reason is bank bandwidth. The banks give 8 words a cycle. In 8x2 the
+writes at line rate take up to 4.44 words a cycle, and a full-rate replay of
+every port would need as much again, 8.89 in all. New TLPs stored behind
+replayed ones would then have to be read from the pool too, and the port
+could never return to the pass-through. With the hold, a port either writes
+or replays, so the pool sees at most 4.44 words a cycle in any configuration.
+
+The reader stops when its context reaches the port's write point and the
+port has no TLP open at the ingress. A drain counter per port counts the
+beats read but not yet sent. When the reader is at the write point and the
+counter is zero, the port is no longer busy, and the next TLP takes the
+pass-through. This choice is made per port at S1, so a new TLP can never
+overtake the end of a replay.
+
+A replay command for a port that is already replaying restarts it from the
+first TLP not acknowledged, after the egress has ended the TLP it is sending.
+Beats already read beyond that TLP are dropped from the buffers.
+
+Link state
+~~~~~~~~~~
+
+``link_up`` reaches the partition as ``port_enable``. When it falls, the
+egress stops the port at once, even within a TLP, the rest of that TLP is
+still taken and stored, and the port waits. Its timer holds and any replay
+waits. When ``link_up`` rises, the port replays everything not acknowledged,
+which covers the tail of the cut TLP and never puts a TLP on the link without
+its framing DW. If the cut TLP is still arriving, the reader waits at the
+port's written point for its remaining words, and the egress drops the
+pass-through copies of those beats.
+
+A REPLAY_NUM rollover pulses the port's ``retrain_request`` and stops further
+replays until ``link_up`` has fallen and risen, so the block never replays
+into a link in Recovery.
+
+``link_reset`` means that the port's data link is down, and PCIe then
+discards the retry buffer. The ack engine sends a flush purge, which frees
+every block of the port, and resets ``ACKD_SEQ``, ``NEXT_TRANSMIT_SEQ``, the
+timer and REPLAY_NUM. DLLPs for the port are dropped while it is high. The
+other ports of the group go on.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reset
+     - where
+   * - ``clk``
+     - 1.0 ns, 10 ns in scan shift
+     - ``rst_n``
+     - everywhere
+   * - ``ring_clk``
+     - 10 ns
+     - ``ring_rst_n``
+     - ring nodes at the top and in each partition
+   * - ``tck``
+     - 20 ns, 10 ns in scan shift
+     - ``trst_n``
+     - TAP, top only
+
+The three clocks are asynchronous to one another. Every crossing goes through
+``rpb_sync``, or is a held value that a synchronized strobe qualifies. Ring
+registers are held values of this kind. A write sends a strobe through
+``rpb_sync`` into the core, and the core copies the value on the strobe. The
+copy follows the write and not the value, so a ring reset does not change
+the configuration in force.
+
+Each level has its own ``rpb_reset_sync`` for ``rst_n`` and ``ring_rst_n``.
+ASAP7 has no scan flop with an asynchronous reset, so the synchronizer is
+built of plain flops, and core and ring logic use synchronous resets from
+it. Its early output, one stage ahead of the logic's reset, drives every
+ready low. This way no port accepts a transfer in the cycle where the logic
+behind it enters reset. The clock must run while a reset is asserted, and
+the reset must last at least four cycles of its clock.
+
+The TAP is reset asynchronously by ``trst_n``. Its flops are ASAP7's flop
+with asynchronous set and reset behind a scan multiplexer, and ``trst_n`` is
+blocked while ``test_mode`` is 1. Without the asynchronous reset, a TAP whose
+``tck`` is stopped would never leave its power-up state, and a BIST select
+that powers up set would take the SRAMs away from traffic.
+
+.. list-table:: Reset of one domain alone (Hassan-RPB interface, "Resets of one domain")
+   :header-rows: 1
+
+   * - reset
+     - what is cleared
+     - what goes on
+   * - ``rst_n``
+     - Every ingress ready and ``dllp<n>_ready`` falls one cycle before the
+       core enters reset, and the egress is idle from the first cycle of
+       reset. Stored TLPs, sequence numbers, timers and REPLAY_NUM are
+       cleared, as are a running memory test and its results. No ready rises
+       before the free list is rebuilt.
+     - The ring registers keep their values, and the partition takes
+       ``CONFIGURATION`` from the ring as it leaves reset. The TAP is not
+       affected.
+   * - ``ring_rst_n``
+     - ``ring_in_ready`` is low, the ring registers return to their reset
+       values and frames in flight are lost.
+     - Traffic runs on with the configuration and timeout in force. The TAP
+       and a memory test are not affected.
+   * - ``trst_n``
+     - The TAP enters Test-Logic-Reset.
+     - Traffic, the ring and a running memory test go on, and results stay
+       readable.
+
+A write of ``CONFIGURATION`` takes effect only at a TLP boundary of every
+port. The partition lowers every ready of the group, waits for its
+pass-through to empty, discards the stored TLPs, has the top clear the
+group's sequence numbers, descriptors, timers and REPLAY_NUM
+(``initializing``), and rebuilds the free list with the 256-cycle sweep. Old
+blocks and write points never carry over into the new configuration.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_enable``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1 ns, ``ring_clk`` 10 ns, ``tck`` 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - all three at 10 ns, timed together
+   * - ``capture``
+     - 1
+     - 0
+     - as in ``func``
+   * - ``mbist``
+     - 0
+     - 0
+     - as in ``func``, with the BIST select set from the TAP
+
+In ``shift`` the tester drives the three clocks in phase, and the
+constraints treat them as one clock so that hold across the lockup latches is
+checked. In ``capture`` the core clock captures at speed and the crossings
+are asynchronous as in ``func``. With ``test_mode`` at 1, the clock gates
+pass the clock, ``trst_n`` is blocked and TDO leaves on the rising edge of
+``tck``. In shift a falling-edge TDO would launch at 5 ns of the 10 ns
+period, while the 8 ns output budget needs it valid 2 ns after the rising
+edge, so shift uses the rising edge.
+
+Test logic
+----------
+
+TAP
+~~~
+
+``rpb_tap`` follows IEEE 1149.1 with a 4-bit instruction register. The
+instructions are IDCODE (0x10525001), BYPASS, ``MBIST_START`` and
+``MBIST_STATUS``, with the codes and the 49-bit status register of
+Hassan-RPB interface, "Test access port". The TAP starts the memory test
+through a synchronized strobe into the core, and samples the results, which
+are held values, through the status capture.
+
+Memory BIST
+~~~~~~~~~~~
+
+Each partition and the top have one ``rpb_mbist_controller``, which drives
+every SRAM wrapper of its level with one broadcast BIST bus. All 48 macros
+run at once. Entering the test is a core state. The top passes the start to
+every partition, every ready falls at the next TLP boundary, DLLP intake
+included, and each level starts its controller once its own ports have
+drained. The top reports done when all five controllers are done, with the
+48 fail bits. Leaving the test re-initializes the
+core as a reset does, with the 256-cycle sweep, because March C- leaves every
+link entry zero.
+
+March C- runs ``up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1,
+w0); up (r0)``, 10 operations per word. With 256 words per macro that is
+2,560 cycles, and the turns between elements and the start strobe bring it to
+about 2,600, against the requirement's 10,000. That is an estimate until the
+mbist run measures it. The data background is all zeros or all ones, so one
+comparator bit per wrapper suffices. In this mode every macro is accessed
+every cycle, which is the same macro power as the IR-drop check assumes.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop is a scan flop, and chains are ordered by placement. A partition
+has 12 chains between ``scan_in[11:0]`` and ``scan_out[11:0]`` on its south
+edge. The top has 48. Top chain ``12n + c`` enters chain ``c`` of partition
+``n`` straight from the top's ``scan_in`` pin, leaves the partition and
+continues through a segment of the top's own flops to ``scan_out[12n + c]``.
+
+A lockup latch sits wherever a chain changes clock domain and at every
+partition exit. The partition ends every chain with a latch before its
+``scan_out``, which covers the exit wherever the chain goes next. Inside a
+chain, flops are grouped by domain (``clk`` first, then ``ring_clk``, and at
+the top ``tck`` last), so a chain changes domain at most twice. Each latch
+is transparent while the clock of the flop before it is low.
+
+.. list-table:: Chain plan (flop counts are estimates)
+   :header-rows: 1
+
+   * - level
+     - flops
+     - chains
+     - flops per chain
+     - limit
+   * - partition
+     - about 5,500
+     - 12
+     - about 459
+     - 600
+   * - top segments
+     - about 2,500
+     - 48
+     - about 52
+     - --
+   * - top chains
+     - about 24,500
+     - 48
+     - about 511
+     - 600
+
+Partition chains are balanced to within one flop, and so are the top's
+segments, so every top chain is within a few flops of the others, well inside
+the 2% that the requirements allow. We chose 12 chains so that the top has
+4 x 12 = 48 of equal length. A partition can grow to about 12 x (600 - 52) =
+6,576 flops, 20% above the estimate, before it needs a 13th chain, and up to
+16 chains per partition still keep the top at 64.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a rectangle about twice as wide as tall, 240 x 120 um, at
+53% starting utilization. It is derived from the estimated cell area and will
+be fixed from the first synthesis.
+
+.. list-table:: Partition outline (estimate)
+   :header-rows: 1
+
+   * - item
+     - area
+   * - eight ``fakeram_256x128``, 16.72 x 84 um each
+     - 11,236 um2
+   * - two ``fakeram7_256x32``, 8.36 x 42 um each
+     - 702 um2
+   * - about 24,000 cells
+     - about 3,400 um2
+   * - total at 53%
+     - 28,940 um2, so 2h x h with h = 120.3 um
+
+The ten macros stand in one row across the middle, in mirrored pairs whose
+pins face a common channel. A macro has all its signal pins on its west edge
+on M4, so the west macro of each pair is mirrored to turn its pins east.
+From west to east:
+
+.. code-block:: text
+
+    west                                                                                     east
+   +------+------------------------------------------------------------------------------+------+
+   |      |                              cell strip, 18 um                               |      |
+   |      |--------------+--------------+------------------+--------------+--------------|      |
+   | S1   |  B0> ch <B1  |  B2> ch <B3  |  L0> centre <L1  |  B4> ch <B5  |  B6> ch <B7  | S3   |
+   |      |--------------+--------------+------------------+--------------+--------------|      |
+   |      |                              cell strip, 18 um                               |      |
+   +------+------------------------------------------------------------------------------+------+
+             south edge: top interface, ring, scan, clocks
+
+.. list-table:: Columns across the partition (widths are estimates)
+   :header-rows: 1
+
+   * - column
+     - width
+     - holds
+   * - west register column
+     - about 9 um
+     - S1 with its skid, framing parse, ready logic
+   * - banks 0 and 1 with their channel
+     - 16.72 + 13.4 + 16.72 um
+     - two arbiters, write registers, staging words, hold buffers
+   * - banks 2 and 3 with their channel
+     - 16.72 + 13.4 + 16.72 um
+     - as above
+   * - link RAMs 0 and 1 with the centre column
+     - 8.36 + 18 + 8.36 um
+     - S2, the register of the west read bus, the link manager, the south
+       interface to the top
+   * - banks 4 and 5, banks 6 and 7
+     - as for banks 0 to 3
+     - as above
+   * - east register column
+     - about 9 um
+     - S3, the read buffers, pool beat selection
+
+The width left beside the macros, about 89.5 um, is divided by weight:
+1 for each edge column, 1.5 for each bank channel and 2 for the centre
+column. The link RAMs are 42 um tall and sit at mid-height, so the centre column also
+has cells above and below them inside the macro row. The macro row is 84 um
+tall, which leaves a cell strip of 18 um above and below it.
+
+Banks 0 to 3 form group 0 with two groups, and groups 0 and 1 with four. The
+read words of these west banks travel east on their own registered bus
+through the centre column, because they must reach the read buffers at the
+east edge, up to 200 um away, after the macro's 218 ps clock-to-output. The
+SRAM views are typical only, so that figure and every timing figure that
+rests on it are estimates. Each arbiter sits in its pair's channel at its
+bank's pins, because the grant drives the macro's enables in the cycle it is
+decided. Its requests are registered. The SRAM clock pins hang on the
+register tree, which keeps the hold buffers on the 1,188 SRAM inputs of a
+partition few.
+
+Wires over the macro row
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only M5 and M6 pass over the macros, and M6 is the horizontal one. The
+west-to-east wires are the beat (560 wires between S1 and S2, and again
+between S2 and S3), the west read bus (512) and a few dozen control wires.
+
+.. list-table:: Wires and tracks (estimates)
+   :header-rows: 1
+
+   * - cut
+     - wires
+   * - west half (S1 to S2 beat, west read bus, control)
+     - about 1,100
+   * - east half, centre to banks 4 and 5 (S2 to S3 beat, west read bus)
+     - about 1,100
+   * - east half, between the two east pairs (adds the read words of banks 4
+       and 5)
+     - about 1,350
+   * - M6 tracks over the 84 um row at 64 nm
+     - 1,312, about 1,120 free beside the M6 straps
+   * - M4 and M6 tracks in the two 18 um strips
+     - 2 x (375 + 281) = 1,312
+
+The free M6 count takes out the partition's M6 straps, a pair of 0.288 um
+straps every 5.4 um. M6 alone cannot carry the busiest cut, so the
+router must use the strips as well. Together they give about 1.8 times the
+tracks that the busiest cut needs. The partition's global-route congestion map is the check.
+
+Pins
+~~~~
+
+.. list-table:: Partition pins (derived from Hassan-RPB interface, "Partition ports")
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+   * - west
+     - ingress
+     - 568
+     - M4 and M6
+   * - east
+     - egress
+     - 560
+     - M4 and M6
+   * - south
+     - descriptors, purges, replays, link state, memory test, ring, scan,
+       clocks and resets, ``partition_id``
+     - 232
+     - M5
+
+The south edge has about 5,000 M5 tracks, so 232 pins leave a wide
+pitch. The partition's supply pins are its M6 straps.
+
+Top
+~~~
+
+The top stacks the four partitions in a column, partition 0 at the south, all
+in the same orientation, with plain channels of 10 um between them. The
+common logic, the eight descriptor macros and the TAP sit in a south region
+about 60 um tall. Strips of a few um on the west and east edges hold the port
+buffers, so each partition's ingress pins face the top's west pins at the
+same height and its egress pins face the top's east pins.
+
+.. list-table:: Top outline (estimate)
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - width
+     - 240 um of partition plus the two buffer strips and edge margins, about
+       260 um
+   * - height
+     - 60 (south region) + 4 x 120 + 3 x 10 (channels) + edge margins, about
+       590 um
+   * - south region contents
+     - eight ``fakeram7_256x32`` (2,809 um2) and about 16,000 cells (about
+       2,200 um2) in about 15,600 um2
+
+Top pins follow the partitions. The ingress pins of all four groups (2,272)
+are on the west edge on M4 and M6, the egress pins (2,240) on the east edge,
+and the other 342 on the south edge on M5. The top routes signals on M1 to
+M7 and uses M7 over the partitions. The wires from the south region to
+partitions 1 to 3 run north on M7 and drop to each partition's south pins in
+the channel below it. The longest, to partition 3, is about 450 um, so it
+needs repeaters, which stand in the channels. The channels hold nothing else.
+Partition ports are registered at both ends, which leaves about 600 ps of
+such a path for wire (an estimate).
+
+The top's clock tree has its root in the south region and balances the
+partitions' clock pins against the top's own flops, taking each partition's
+internal insertion delay from its timing view. Skew is at most 80 ps within a
+partition and 100 ps through the hierarchy.
+
+Power grid and IR drop
+----------------------
+
+Inside a partition the grid has M1 and M2 rails and M5 and M6 straps. The M5
+straps cross the macros' M4 power stripes and connect to them, and the M6
+straps are the partition's supply pins. At the top, M8 and M9 carry power
+from bumps at a 50 um pitch for each rail over the whole top, and M7 straps
+take it down to the partitions' M6 straps and to the south region's own grid.
+The top has about 5 x 12 bump sites per rail, about 12 of them over each
+partition.
+
+The macros set the density. A bank at its estimate of 6 mW over 1,404 um2 is
+about 4.3 W/mm2, and a partition's macros draw 8 x 6 + 2 x 2.8 = 53.6 mW at
+the heaviest workload, about 77 mA at 0.7 V before the cells are counted.
+
+The requirement is a static drop of at most 3% per rail at 1.25 times the
+power of the heaviest workload. The drops of the two levels add, so we split
+the 3% into 0.75% inside a partition and 2.25% at the top. The top gets the
+larger share because it carries the current of all four partitions from the
+bumps through M9, M8 and M7, while inside a partition the current only drops
+from an M6 strap through M5 to the rails below. The sign-off check runs at
+the workload's own power, not at 1.25 times it, so its limits are 0.75 / 1.25
+= 0.6% and 2.25 / 1.25 = 1.8%, the specification's limits for the two levels.
+
+The macros' timing views already give about 2.8 mW each at 1 GHz (clock pin
+and leakage). The partition's limits therefore add 3.2 mW to each 256x128
+bank to reach its estimate of 6 mW, and take the 256x32 macros at the
+Liberty's 2.8 mW, above their estimate of 2 mW. The top's check counts each
+partition with the power of the partition's own run, which includes that
+addition. This is to be confirmed in the top's sign-off power report.
+
+With the replay hold, a port writes or replays but never both, so the
+workload run keeps every port busy with one or the other. The macro power in
+the check does not depend on this, because the limits take each bank at one
+access every cycle.
+
+Sizes and margins
+-----------------
+
+Pool and bandwidth
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - pool capacity
+     - 32 KB
+     - 8 banks x 256 rows x 16 bytes
+   * - line rate of a group
+     - 64 bytes a cycle
+     - 512 bits at 1.0 GHz, 64 GB/s
+   * - bank bandwidth
+     - 8 words, 128 bytes a cycle
+     - one access per bank and cycle
+   * - pool time at line rate
+     - 512 cycles
+     - 32,768 / 64
+
+.. list-table:: Bank words per cycle at line rate
+   :header-rows: 1
+
+   * - configuration
+     - ports
+     - written
+     - left for replay
+     - full-rate replay of every port
+   * - 1x16
+     - 1
+     - 4.00
+     - 4.00
+     - 4.00
+   * - 2x8
+     - 2
+     - 4.00
+     - 4.00
+     - 4.00
+   * - 4x4
+     - 4
+     - 4.00
+     - 4.00
+     - 4.00
+   * - 8x2
+     - 8
+     - up to 4.44
+     - 3.56
+     - up to 4.44
+
+Writes and a full-rate replay together would need 8 words a cycle in the
+first three configurations and 8.89 in 8x2. With the hold of a replaying
+port's ingress the sum is at most 4.44, so replay bandwidth is set by bank
+conflicts and not by capacity. The workload run records it as
+``replay_beats_per_kcycle``.
+
+Line rate also needs ACKs to come back in time. The pool must hold what is
+outstanding plus the 34 blocks that admission keeps for a largest TLP and up
+to one open run per port. That leaves room for about 440 cycles of
+outstanding data in 1x16 ((32,768 - 4,352 - 256) / 64) and about 370 in 8x2
+((32,768 - 4,352 - 2,048) / 71.1). Longer ACK latencies throttle the ingress
+but lose nothing.
+
+Link RAMs and descriptors
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Link RAM accesses per partition and cycle at line rate, TLPs of 64 bytes or more
+   :header-rows: 1
+
+   * - access
+     - 1x16
+     - 8x2
+   * - free-list pops (reads)
+     - 0.5
+     - up to 0.56
+   * - replay walk (reads)
+     - up to 0.5
+     - up to 0.56
+   * - appends (writes)
+     - 0
+     - up to 0.28
+   * - left for splices (writes)
+     - 0.5
+     - about 0.16
+
+The pops follow the storage rate (64 or 71.1 bytes a cycle over 128 bytes a
+block), the walk does the same on replay, and there is one append per run of
+two in 8x2. The splices get what is left of (reads / 2) + writes < 1. The
+table counts pops and walk together, although with the hold they never come
+from one port at once, so it is conservative. One splice frees any number of
+blocks, so about one splice every six cycles in 8x2 is enough, with newer
+ACKs replacing waiting ones.
+
+.. list-table:: Descriptor windows
+   :header-rows: 1
+
+   * - configuration
+     - window per port
+     - cycles per 64-byte TLP
+     - cycles the window covers
+   * - 1x16
+     - 512
+     - 1
+     - 512
+   * - 2x8
+     - 256
+     - 2
+     - 512
+   * - 4x4
+     - 128
+     - 4
+     - 512
+   * - 8x2
+     - 64
+     - 8
+     - 512
+
+In every configuration the window covers 512 cycles of 64-byte TLPs, the same
+time as the pool, so neither runs out first at the smallest TLP with line
+rate. The window is far below the 2,048 outstanding TLPs that 12-bit sequence
+numbers allow.
+
+Latency, test and size
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - limit
+   * - pass-through latency (S1, S2, S3)
+     - 3 cycles
+     - 4 cycles
+   * - ingress input budget
+     - 450 ps outside, about 520 ps inside
+     - 1,000 ps less 30 ps uncertainty
+   * - egress output budget
+     - 550 ps outside, about 420 ps inside
+     - as above
+   * - memory test
+     - about 2,600 cycles (estimate)
+     - 10,000 cycles
+   * - cells
+     - about 24,000 per partition, 16,000 at the top (estimates)
+     - the specification's ceilings of 48,000 and 32,000
+   * - flops
+     - about 5,500 per partition, 2,500 at the top (estimates)
+     - --
+   * - scan chains
+     - 12 per partition, 48 at the top, about 511 flops
+     - 64 chains, 600 flops, 2%
+   * - partition outline
+     - 240 x 120 um at 53% (estimate)
+     - twice as wide as tall, 53%
+   * - top outline
+     - about 260 x 590 um (estimate)
+     - channels of at most 12 um
+   * - SRAM macros
+     - 48
+     - 48
+
+The flop estimate follows from the large registers: S1 with its
+skid (1,120), S2 (560), S3 (560), the bank write words (8 x 138), the west
+read bus register (512) and the read buffers (1,024) come to about 4,900, and
+control adds the rest. Hold buffers on the SRAM inputs come on top of the
+cell count as placed, and the placed count is reported beside the
+synthesized one.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL, and the
+testbench is written from this document and Hassan-RPB interface by someone
+other than the RTL's author.
+
+Models
+~~~~~~
+
+Replay and ordering are the main job of this block, so its protocol is
+model-checked in Murphi before the RTL of those units is written. ``make
+model`` runs the models outside CI, and each must finish within five
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - contents
+     - checks
+   * - message model
+     - one port with its sequence numbers, ACKs, NAKs (including NAK equal
+       to ``ACKD_SEQ``), timeouts, REPLAY_NUM with retrain, ``link_up`` and
+       ``link_reset``. A message that a state does not expect is an error.
+     - order of TLPs on the link, no TLP freed before its ACK, no replay into
+       a link that is down, deadlock
+   * - link manager model
+     - cycle by cycle, two ports sharing a few blocks, the link table with
+       both copies, free list, prefetch, runs, appends, splices with
+       ordinals, reservations of one cycle together, the hold and the drain
+       counter, with only the stalls and bypasses this document states
+     - every block owned once, free count equal to the free list, data read
+       on replay equal to data written, order at the return to the
+       pass-through, deadlock
+
+The reference model is a Python model of a partition and the top's port state
+at the transaction level. It gives the testbench the expected egress stream
+and the expected ``FREE_BLOCKS`` and counter values.
+
+Testbench runs
+~~~~~~~~~~~~~~
+
+The self-checking testbench of ``rpb_top`` has these runs, selected by
+``+test=``. Together they must stay under 40 seconds, because sign-off runs
+them again on the netlists and for the mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``workload``
+     - the heaviest case: the four partitions in the four configurations,
+       every partition writing at line rate, ACKs every cycle, several ports
+       replaying at once. It prints the throughput figures of Hassan-RPB
+       interface, "Throughput figures", and gives the activity for power
+   * - ``mbist``
+     - memory test through the TAP on all 48 macros, results and
+       ``mbist_cycles``, then traffic in the first cycle the ports allow
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-traffic, a transfer offered every cycle across
+       both edges, an access in the first cycle after the sweep
+   * - ``ring_reset``
+     - ``ring_rst_n`` alone in mid-traffic, traffic checked to run on, ring
+       access in the first cycle after
+   * - ``tap_reset``
+     - ``trst_n`` alone during traffic and during a memory test
+   * - ``configuration``
+     - configuration changes after traffic in every configuration, with the
+       pool whole and sequence numbers restarted afterwards
+   * - ``link_down``
+     - ``link_up`` falling within a TLP and rising again, held low across a
+       REPLAY_NUM rollover, and ``link_reset`` in mid-traffic
+   * - ``malformed``
+     - every malformed case of Hassan-RPB interface, "Malformed TLPs"
+   * - ``replay_order``
+     - NAKs and timeouts in every configuration, odd-chunk TLPs before an
+       idle period, new TLPs at every gap from 0 to 10 cycles after a
+       replay, NAK equal to ``ACKD_SEQ`` and across the wrap, purges during
+       replays
+   * - ``pool_limits``
+     - all ports starting largest TLPs in one cycle, a full pool, ACKs
+       within one block, descriptor windows full
+
+Own scripts and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beside the sign-off command, which checks the testbench on RTL and netlists,
+coverage, mutants, equivalence, crossings, timing in every mode at both
+corners, the layout and static IR drop, the project has short scripts of its
+own for:
+
+* a scan shift simulation through every chain of each level, on the final
+  netlists,
+* a four-state simulation in which no control output is unknown after reset,
+  with ``tck`` held,
+* flat timing across the hierarchy with each partition's parasitics,
+* the targets that the sign-off command does not measure, among them the
+  outline, pin sides, macro orientation, chain count and lengths, lockup
+  latches and routing layers, which CI also checks on the placed design.
+
+Open items
+----------
+
+* No model, testbench run, synthesis or layout has run yet. Every figure
+  above is derived or estimated, and the figures marked as estimates are
+  replaced by measured ones, with the run that made them, as the runs come.
+* What the two models find, and what their writer had to decide, is to be
+  added to this document.
+* Whether a port that waits for its reservation can be passed over for long
+  by lower ports is not settled. The link manager model is to bound it.
+* The top's sign-off power report must confirm that each partition counts
+  with its own run's power, including the 3.2 mW added per bank.
+* ``BANK_GROUPS`` of 4 does not keep line rate with ports in step in 2x8,
+  4x4 and 8x2, as shown under "Word-to-bank mapping", and is not tested.
