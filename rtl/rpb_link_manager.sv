@@ -1,0 +1,609 @@
+// Owns the two link RAMs, the free list through them, and every port's chain of
+// blocks. Free blocks are popped one a cycle into a short prefetch queue, handed to
+// ports in runs of two against reservations made at TLP starts, and joined to the
+// port's chain by one append write; ACKs splice the acknowledged part of a chain back
+// onto the free list tail in one write. We also keep each port's replay start point
+// and stored word count here, since both follow from grants and purges.
+module rpb_link_manager
+  import rpb_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset_n,
+
+  // control
+  input  logic [1:0]            configuration,
+  input  logic                  reinitialize,
+  output logic                  initializing,
+  output logic [8:0]            free_blocks,
+
+  // admission
+  output logic [7:0]            admit,
+  input  logic [7:0]            start_request,
+  input  logic [7:0][8:0]       start_words,
+  output logic [7:0]            start_grant,
+
+  // blocks for the writer
+  output logic [7:0]            block_valid,
+  output logic [7:0][7:0]       block_number,
+  output logic [7:0][7:0]       block_ordinal,
+  input  logic [7:0]            block_take,
+
+  // purges
+  input  logic                  purge_valid,
+  input  logic [2:0]            purge_port,
+  // the descriptor carries all that a splice needs, and its DW offset is only used to the word
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]           purge_sequence,
+  input  logic [28:0]           purge_descriptor,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                  purge_flush,
+  input  logic [7:0]            port_quiet,
+  output logic [7:0]            flush_done,
+
+  // replay reader
+  input  logic [7:0]            replaying,
+  output logic [7:0]            chain_ready,
+  output logic [7:0][11:0]      stored_words,
+  output logic [7:0][7:0]       start_block,
+  output logic [7:0][3:0]       start_word,
+  input  logic                  walk_request,
+  input  logic [7:0]            walk_block,
+  output logic                  walk_grant,
+  output logic [7:0]            walk_next,
+
+  // memory test
+  input  logic                  bist_active,
+  input  logic                  bist_enable,
+  input  logic                  bist_write,
+  input  logic [7:0]            bist_address,
+  input  logic                  bist_value,
+  input  logic                  bist_check,
+  input  logic                  bist_clear,
+  output logic [1:0]            bist_fail
+);
+
+  localparam int PREFETCH_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 2;
+  localparam logic [8:0] RESERVE_BLOCKS = 9'd34;
+
+  // round robin pick: lowest index at or after start
+  function automatic logic [3:0] pick_from(input logic [7:0] mask, input logic [2:0] start);
+    logic [3:0] choice;
+    logic [2:0] index;
+    choice = '0;
+    for (int step = 7; step >= 0; step--) begin
+      index = start + 3'(step);
+      if (mask[index])
+        choice = {1'b1, index};
+    end
+    return choice;
+  endfunction
+
+  logic clear;
+  logic [7:0] port_active;
+  logic [3:0] port_count;
+
+  assign clear = !reset_n || reinitialize;
+  assign port_count = 4'd1 << configuration;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++)
+      port_active[p] = 4'(p) < port_count;
+  end
+
+  // initialization sweep
+  logic sweeping;
+  logic [7:0] sweep_index;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      sweeping <= 1'b1;
+      sweep_index <= '0;
+    end else if (sweeping) begin
+      sweep_index <= sweep_index + 8'd1;
+      if (sweep_index == 8'd255)
+        sweeping <= 1'b0;
+    end
+  end
+
+  assign initializing = sweeping;
+
+  // port state
+  logic [7:0][4:0] room;
+  logic [7:0][7:0] owed_runs;
+  logic [7:0][8:0] held_blocks;
+  logic [7:0][7:0] next_ordinal;
+  logic [7:0][7:0] release_head;
+  logic [7:0][7:0] release_ordinal;
+  logic [7:0][7:0] chain_tail;
+  logic [7:0] chain_empty;
+  logic [7:0][10:0] end_position;
+  logic [7:0][QUEUE_DEPTH-1:0][7:0] queue_block;
+  logic [7:0][QUEUE_DEPTH-1:0][7:0] queue_ordinal;
+  logic [7:0][1:0] queue_count;
+
+  // pending purges
+  logic [7:0] splice_pending;
+  logic [7:0] flush_pending;
+  logic [7:0][7:0] splice_last;
+  logic [7:0][7:0] splice_before;
+  logic [7:0][7:0] splice_ordinal;
+
+  // free list
+  logic [7:0] list_head;
+  logic list_head_valid;
+  logic list_head_pending;
+  logic list_head_follows;
+  logic [7:0] list_tail;
+  logic [8:0] list_count;
+  logic [PREFETCH_DEPTH-1:0][7:0] prefetch_block;
+  logic [PREFETCH_DEPTH-1:0] prefetch_follows;
+  logic [2:0] prefetch_count;
+  logic [2:0] last_run_port;
+  logic last_run_valid;
+
+  // pool reservation
+  logic [8:0] unpromised;
+  logic [2:0] capacity;
+  logic [8:0] refund;
+  logic [8:0] freed;
+  logic [7:0] granted;
+  logic [7:0][8:0] granted_words;
+
+  // append writes waiting for the link RAMs
+  logic [1:0] append_valid;
+  logic [1:0][7:0] append_address;
+  logic [1:0][7:0] append_data;
+  logic [2:0] append_port;
+
+  // link RAMs
+  logic [1:0] link_enable;
+  logic [1:0] link_write;
+  logic [1:0][7:0] link_address;
+  logic [7:0] write_address;
+  logic [7:0] write_next;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0][31:0] link_read;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // admission, all starts of a cycle together
+  logic [7:0] request;
+  logic [3:0] request_count;
+  logic [3:0] grant_count;
+
+  always_comb begin
+    logic [3:0] ahead;
+    request = start_request & port_active & {8{!sweeping}};
+    ahead = '0;
+    for (int p = 0; p < 8; p++) begin
+      ahead = ahead + {3'b0, request[p]};
+      start_grant[p] = request[p] && ahead <= {1'b0, capacity};
+    end
+    request_count = ahead;
+    grant_count = request_count < {1'b0, capacity} ? request_count : {1'b0, capacity};
+  end
+
+  // trim each reservation to the TLP's real need one cycle after its grant
+  logic [7:0][7:0] need_runs;
+  logic [7:0][4:0] room_after;
+  logic [8:0] refund_next;
+
+  always_comb begin
+    refund_next = '0;
+    for (int p = 0; p < 8; p++) begin
+      logic [9:0] short_words;
+      logic [9:0] capacity_words;
+      // keep a whole run beyond the TLP, so the next TLP finds its first block waiting
+      short_words = {1'b0, granted_words[p]} + 10'd16 - {5'b0, room[p]};
+      need_runs[p] = '0;
+      if ({1'b0, granted_words[p]} + 10'd16 > {5'b0, room[p]})
+        need_runs[p] = 8'((short_words + 10'd15) >> 4);
+      capacity_words = {5'b0, room[p]} + {need_runs[p][5:0], 4'b0};
+      room_after[p] = 5'(capacity_words - {1'b0, granted_words[p]});
+      if (granted[p])
+        refund_next = refund_next + RESERVE_BLOCKS - {need_runs[p], 1'b0};
+    end
+  end
+
+  logic [8:0] available;
+  logic [2:0] capacity_base;
+  logic [8:0] unpromised_next;
+  logic [2:0] capacity_next;
+  logic [8:0] grant_blocks;
+
+  always_comb begin
+    available = unpromised + refund + freed;
+    capacity_base = '0;
+    for (int k = 1; k < 8; k++)
+      if (available >= 9'(34 * k))
+        capacity_base = 3'(k);
+    grant_blocks = 9'(grant_count) * RESERVE_BLOCKS;
+    unpromised_next = available - grant_blocks;
+    capacity_next = capacity_base - grant_count[2:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      unpromised <= 9'd256;
+      capacity <= '0;
+      refund <= '0;
+      granted <= '0;
+      admit <= '0;
+    end else if (sweeping) begin
+      unpromised <= 9'd256 - {4'b0, port_count, 1'b0};
+      capacity <= '0;
+      refund <= '0;
+      granted <= '0;
+      admit <= '0;
+    end else begin
+      unpromised <= unpromised_next;
+      capacity <= capacity_next;
+      refund <= refund_next;
+      granted <= start_grant;
+      admit <= port_active & {8{capacity_next != 3'd0}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++)
+      if (start_grant[p])
+        granted_words[p] <= start_words[p];
+  end
+
+  // run delivery to a port's queue
+  logic [7:0] deliver_wanted;
+  logic [3:0] deliver_choice;
+  logic [2:0] deliver_pointer;
+  logic deliver;
+  logic [2:0] deliver_port;
+  logic join_write;
+  logic inner_write;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++)
+      deliver_wanted[p] = port_active[p] && owed_runs[p] != 8'd0 && queue_count[p] == 2'd0
+                          && !flush_pending[p];
+    deliver_choice = pick_from(deliver_wanted, deliver_pointer);
+    deliver = !sweeping && deliver_choice[3] && prefetch_count >= 3'd2 && append_valid == 2'b00;
+    deliver_port = deliver_choice[2:0];
+    join_write = !chain_empty[deliver_port]
+                 && !(prefetch_follows[0] && last_run_valid && last_run_port == deliver_port);
+    inner_write = !prefetch_follows[1];
+  end
+
+  // splice candidate
+  logic [7:0] splice_wanted;
+  logic [3:0] splice_choice;
+  logic [2:0] splice_pointer;
+  logic [2:0] splice_port;
+  logic splice_flush;
+  logic [7:0] splice_count;
+  logic [8:0] splice_return;
+  logic splice_needs_write;
+  logic [2:0] splice_age;
+  logic splice_go;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++)
+      splice_wanted[p] = (splice_pending[p] || flush_pending[p] && port_quiet[p]) && !replaying[p] && !granted[p]
+                         && !(append_valid != 2'b00 && append_port == 3'(p));
+    splice_choice = pick_from(splice_wanted, splice_pointer);
+    splice_port = splice_choice[2:0];
+    splice_flush = flush_pending[splice_port];
+    splice_count = splice_ordinal[splice_port] - release_ordinal[splice_port];
+    splice_return = splice_flush ? held_blocks[splice_port] : {1'b0, splice_count};
+    splice_needs_write = splice_return != 9'd0 && list_count != 9'd0;
+  end
+
+  // link RAM schedule: sweep, appends, old splices, reads, other splices
+  logic pop_wanted;
+  logic pop;
+  logic write_append;
+  logic write_splice;
+  logic walk_read;
+  logic [7:0] head_now;
+
+  assign head_now = list_head_pending ? link_read[0][7:0] : list_head;
+
+  always_comb begin
+    pop_wanted = !sweeping && list_head_valid && list_count != 9'd0
+                 && prefetch_count < 3'(PREFETCH_DEPTH);
+    write_append = !sweeping && append_valid != 2'b00;
+    write_splice = !sweeping && !write_append && splice_choice[3] && splice_needs_write
+                   && (splice_age == 3'd7 || !(pop_wanted || walk_request));
+    splice_go = !sweeping && splice_choice[3] && (!splice_needs_write || write_splice);
+    pop = pop_wanted && !write_append && !write_splice;
+    walk_read = walk_request && !sweeping && !write_append && !write_splice;
+
+    write_address = sweep_index;
+    write_next = sweep_index + 8'd1;
+    if (write_append) begin
+      write_address = append_valid[0] ? append_address[0] : append_address[1];
+      write_next = append_valid[0] ? append_data[0] : append_data[1];
+    end else if (write_splice) begin
+      write_address = list_tail;
+      write_next = release_head[splice_port];
+    end
+
+    link_enable[0] = sweeping || write_append || write_splice || pop;
+    link_enable[1] = sweeping || write_append || write_splice || walk_read;
+    link_write = {2{sweeping || write_append || write_splice}};
+    link_address[0] = link_write[0] ? write_address : head_now;
+    link_address[1] = link_write[1] ? write_address : walk_block;
+  end
+
+  assign walk_grant = walk_read;
+  assign walk_next = link_read[1][7:0];
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_link
+    rpb_sram_link u_link (
+      .clk          (clk),
+      .enable       (link_enable[copy]),
+      .write        (link_write[copy]),
+      .address      (link_address[copy]),
+      .write_data   ({24'b0, write_next}),
+      .read_data    (link_read[copy]),
+      .bist_active  (bist_active),
+      .bist_enable  (bist_enable),
+      .bist_write   (bist_write),
+      .bist_address (bist_address),
+      .bist_value   (bist_value),
+      .bist_check   (bist_check),
+      .bist_clear   (bist_clear),
+      .bist_fail    (bist_fail[copy])
+    );
+  end
+
+  // free list and prefetch queue
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      list_head <= '0;
+      list_head_valid <= 1'b1;
+      list_head_pending <= 1'b0;
+      list_head_follows <= 1'b0;
+      list_tail <= 8'd255;
+      list_count <= 9'd256;
+      prefetch_count <= '0;
+      prefetch_follows <= '0;
+      splice_age <= '0;
+    end else begin
+      logic [2:0] remaining;
+      logic [8:0] count;
+
+      // a new head read last cycle is on the RAM output for one cycle only
+      if (list_head_pending)
+        list_head <= link_read[0][7:0];
+      list_head_pending <= 1'b0;
+
+      remaining = deliver ? prefetch_count - 3'd2 : prefetch_count;
+      if (deliver)
+        for (int e = 0; e < PREFETCH_DEPTH - 2; e++) begin
+          prefetch_block[e] <= prefetch_block[e + 2];
+          prefetch_follows[e] <= prefetch_follows[e + 2];
+        end
+
+      count = list_count;
+      if (pop) begin
+        prefetch_block[remaining[1:0]] <= head_now;
+        prefetch_follows[remaining[1:0]] <= list_head_pending || list_head_follows;
+        remaining = remaining + 3'd1;
+        count = count - 9'd1;
+        list_head_follows <= 1'b1;
+        if (list_count == 9'd1)
+          list_head_valid <= 1'b0;
+        else
+          list_head_pending <= 1'b1;
+      end
+      prefetch_count <= remaining;
+
+      if (splice_go && splice_return != 9'd0) begin
+        count = count + splice_return;
+        list_tail <= splice_flush ? chain_tail[splice_port] : splice_before[splice_port];
+        if (list_count == 9'd0) begin
+          list_head <= release_head[splice_port];
+          list_head_valid <= 1'b1;
+          list_head_follows <= 1'b0;
+        end
+      end
+      list_count <= count;
+
+      if (splice_go || !splice_choice[3] || !splice_needs_write)
+        splice_age <= '0;
+      else if (splice_age != 3'd7)
+        splice_age <= splice_age + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      freed <= '0;
+    else if (splice_go)
+      freed <= splice_flush ? held_blocks[splice_port] + {owed_runs[splice_port], 1'b0}
+                              - (port_active[splice_port] ? 9'd2 : 9'd0)
+                            : splice_return;
+    else
+      freed <= '0;
+  end
+
+  // append writes
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      append_valid <= '0;
+      append_port <= '0;
+      last_run_valid <= 1'b0;
+      last_run_port <= '0;
+    end else begin
+      if (write_append) begin
+        if (append_valid[0])
+          append_valid[0] <= 1'b0;
+        else
+          append_valid[1] <= 1'b0;
+      end
+      if (deliver) begin
+        append_valid <= {inner_write, join_write};
+        append_address[0] <= chain_tail[deliver_port];
+        append_data[0] <= prefetch_block[0];
+        append_address[1] <= prefetch_block[0];
+        append_data[1] <= prefetch_block[1];
+        append_port <= deliver_port;
+        last_run_valid <= 1'b1;
+        last_run_port <= deliver_port;
+      end
+    end
+  end
+
+  // round robin pointers
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      deliver_pointer <= '0;
+      splice_pointer <= '0;
+    end else begin
+      if (deliver)
+        deliver_pointer <= deliver_port + 3'd1;
+      if (splice_go)
+        splice_pointer <= splice_port + 3'd1;
+    end
+  end
+
+  // start point of a purge: the word after the TLP's end, rounded up to the storage unit
+  logic [7:0] purge_last;
+  logic [7:0] purge_before;
+  logic [7:0] purge_ordinal;
+  logic [2:0] purge_end_word;
+  logic [3:0] purge_start_word;
+  logic [10:0] purge_position;
+
+  assign purge_last = purge_descriptor[28:21];
+  assign purge_before = purge_descriptor[20:13];
+  assign purge_ordinal = purge_descriptor[12:5];
+  assign purge_end_word = purge_descriptor[4:2];
+
+  always_comb begin
+    case (configuration)
+      CONFIG_1X16: purge_start_word = purge_end_word[2] ? 4'd8 : 4'd4;
+      CONFIG_2X8: purge_start_word = {1'b0, purge_end_word[2:1], 1'b0} + 4'd2;
+      default: purge_start_word = {1'b0, purge_end_word} + 4'd1;
+    endcase
+    purge_position = {purge_ordinal, 3'b0} + {7'b0, purge_start_word};
+  end
+
+  // per-port bookkeeping
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      logic take;
+      logic push;
+      logic flush_now;
+      logic splice_now;
+      logic purge_here;
+      logic [1:0] kept;
+      logic [11:0] words_base;
+      logic [8:0] held;
+
+      take = block_take[p] && queue_count[p] != 2'd0;
+      push = deliver && deliver_port == 3'(p);
+      flush_now = splice_go && splice_port == 3'(p) && splice_flush;
+      splice_now = splice_go && splice_port == 3'(p) && !splice_flush;
+      purge_here = purge_valid && !purge_flush && purge_port == 3'(p) && !flush_pending[p];
+
+      // a cleared port starts with one run owed and its room already counted
+      if (clear || flush_now || sweeping) begin
+        room[p] <= port_active[p] && !clear ? 5'd16 : 5'd0;
+        owed_runs[p] <= port_active[p] && !clear ? 8'd1 : 8'd0;
+        held_blocks[p] <= '0;
+        next_ordinal[p] <= '0;
+        release_ordinal[p] <= '0;
+        chain_empty[p] <= 1'b1;
+        end_position[p] <= '0;
+        stored_words[p] <= '0;
+        start_word[p] <= '0;
+        queue_count[p] <= '0;
+        splice_pending[p] <= 1'b0;
+        flush_pending[p] <= 1'b0;
+      end else begin
+        // grants trimmed to their need
+        if (granted[p]) begin
+          room[p] <= room_after[p];
+          end_position[p] <= end_position[p] + {2'b0, granted_words[p]};
+        end
+
+        // purge arrival moves the start point at once; the splice waits
+        words_base = stored_words[p];
+        if (purge_here) begin
+          words_base = {1'b0, end_position[p] - purge_position};
+          start_block[p] <= purge_last;
+          start_word[p] <= purge_start_word;
+          splice_pending[p] <= 1'b1;
+          splice_last[p] <= purge_last;
+          splice_before[p] <= purge_before;
+          splice_ordinal[p] <= purge_ordinal;
+        end else if (splice_now) begin
+          splice_pending[p] <= 1'b0;
+        end
+        stored_words[p] <= words_base + (granted[p] ? {3'b0, granted_words[p]} : 12'd0);
+
+        if (purge_valid && purge_flush && purge_port == 3'(p)) begin
+          flush_pending[p] <= 1'b1;
+          splice_pending[p] <= 1'b0;
+        end
+
+        // blocks leave by splices and arrive by runs
+        held = held_blocks[p];
+        if (splice_now) begin
+          held = held - {1'b0, splice_count};
+          release_head[p] <= splice_last[p];
+          release_ordinal[p] <= splice_ordinal[p];
+        end
+        if (push)
+          held = held + 9'd2;
+        held_blocks[p] <= held;
+
+        owed_runs[p] <= owed_runs[p] + (granted[p] ? need_runs[p] : 8'd0) - (push ? 8'd1 : 8'd0);
+
+        // the writer's queue
+        if (take)
+          for (int e = 0; e < QUEUE_DEPTH - 1; e++) begin
+            queue_block[p][e] <= queue_block[p][e + 1];
+            queue_ordinal[p][e] <= queue_ordinal[p][e + 1];
+          end
+        kept = queue_count[p] - (take ? 2'd1 : 2'd0);
+        if (push) begin
+          queue_block[p][0] <= prefetch_block[0];
+          queue_ordinal[p][0] <= next_ordinal[p];
+          queue_block[p][1] <= prefetch_block[1];
+          queue_ordinal[p][1] <= next_ordinal[p] + 8'd1;
+          next_ordinal[p] <= next_ordinal[p] + 8'd2;
+          chain_tail[p] <= prefetch_block[1];
+          chain_empty[p] <= 1'b0;
+          if (chain_empty[p]) begin
+            release_head[p] <= prefetch_block[0];
+            start_block[p] <= prefetch_block[0];
+          end
+        end
+        queue_count[p] <= kept + (push ? 2'd2 : 2'd0);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      block_valid[p] = queue_count[p] != 2'd0;
+      block_number[p] = queue_block[p][0];
+      block_ordinal[p] = queue_ordinal[p][0];
+      chain_ready[p] = !sweeping && !flush_pending[p] && !granted[p]
+                       && !(append_valid != 2'b00 && append_port == 3'(p));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++)
+      flush_done[p] <= !clear && splice_go && splice_flush && splice_port == 3'(p);
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear)
+      free_blocks <= 9'd256;
+    else
+      free_blocks <= list_count + {6'b0, prefetch_count};
+  end
+
+endmodule
