@@ -305,8 +305,9 @@ register. A TLP counts as taken from the cycle after its last beat was taken.
 
 ACKs are cumulative, so a newer ACK for a port replaces one still waiting
 for its descriptor. One DLLP is taken per group and cycle. The freed blocks
-return to the pool within a bounded time; the testbench checks at the end of
-a run that the pool is whole again (ring register ``FREE_BLOCKS``).
+return to the pool within a bounded time, so at the end of a run with every
+TLP acknowledged the ring register ``FREE_BLOCKS`` reads at least ``256 - 3 *
+ports``.
 
 Replay timer, REPLAY_NUM and retraining
 ---------------------------------------
@@ -332,7 +333,7 @@ Register ring
 
 Frames enter on ``ring_in`` when ``ring_in_valid`` and ``ring_in_ready`` are
 high, pass the top's node and then the nodes of partitions 0 to 3, and leave
-on ``ring_out`` six ``ring_clk`` cycles later, in order, one a cycle at most.
+on ``ring_out`` seven ``ring_clk`` cycles later, in order, one a cycle at most.
 ``ring_in_ready`` is low only while the ring is in reset.
 
 .. list-table::
@@ -404,8 +405,14 @@ register, leaves unchanged.
      - 3
      - ``FREE_BLOCKS``
      - read
-     - 256
-     - free blocks in the pool
+     - --
+     - blocks on the free list; see below
+
+Every port of the configuration holds one run of two blocks ahead of its
+need from the end of the initialization sweep on, and keeps the block that
+holds the end of its last acknowledged TLP. With every TLP acknowledged,
+``FREE_BLOCKS`` therefore reads between ``256 - 3 * ports`` and ``256 - 2 *
+ports``, and ``256 - 2 * ports`` right after initialization.
 
 Registers of the ring live in the ``ring_clk`` domain and are copied into the
 core. A write of ``CONFIGURATION`` takes effect when every port of the group

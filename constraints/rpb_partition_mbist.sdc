@@ -1,0 +1,3 @@
+# rpb_partition, memory test under TAP control
+set sdc_mode mbist
+source [file join [file dirname [info script]] rpb_partition.sdc]

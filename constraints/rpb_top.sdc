@@ -1,0 +1,172 @@
+# rpb_top constraints in ps and fF, read through one of the mode files beside it
+
+# clk
+set clk_period 1000
+if {$sdc_mode eq "shift"} {
+  set clk_period 10000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# ring_clk
+set ring_period 10000
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+# tck
+set tck_period 20000
+if {$sdc_mode eq "shift"} {
+  set tck_period 10000
+}
+create_clock -name tck -period $tck_period [get_ports tck]
+
+# margins on every clock
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test pins
+switch -- $sdc_mode {
+  shift {
+    # Scan shift: test_mode holds trst_n off, opens the clock gates and takes TDO on the rising edge.
+    set_case_analysis 1 [get_ports test_mode]
+    # Scan shift: every scan flop takes its chain input.
+    set_case_analysis 1 [get_ports scan_enable]
+  }
+  capture {
+    # At-speed capture: test_mode holds trst_n off, opens the clock gates and takes TDO on the rising edge.
+    set_case_analysis 1 [get_ports test_mode]
+    # At-speed capture: every scan flop takes its functional input.
+    set_case_analysis 0 [get_ports scan_enable]
+  }
+  flow {
+  }
+  default {
+    # Functional use and memory test: no test logic in the path, and TDO leaves on the falling edge of tck.
+    set_case_analysis 0 [get_ports test_mode]
+    # Functional use and memory test: every scan flop takes its functional input.
+    set_case_analysis 0 [get_ports scan_enable]
+  }
+}
+
+# loads and drivers
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set sram_cells [get_lib_cells */fakeram7_256x32]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# port budgets, counted from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+set jtag [at_mean_arrival tck]
+
+# TLP ingress, west
+set ingress_inputs [get_ports {ingress*_valid* ingress*_data* ingress*_port* ingress*_first* ingress*_last*}]
+set_input_delay {*}$core -max 450 $ingress_inputs
+set_input_delay {*}$core -min 0 $ingress_inputs
+set_output_delay {*}$core -max 450 [get_ports ingress*_ready*]
+set_output_delay {*}$core -min 0 [get_ports ingress*_ready*]
+
+# TLP egress, east
+set egress_outputs [get_ports {egress*_valid* egress*_data* egress*_port* egress*_first* egress*_last*}]
+set_output_delay {*}$core -max 550 $egress_outputs
+set_output_delay {*}$core -min 0 $egress_outputs
+
+# ACK and NAK DLLPs, south
+set dllp_inputs [get_ports {dllp*_valid dllp*_nak dllp*_port* dllp*_sequence*}]
+set_input_delay {*}$core -max 500 $dllp_inputs
+set_input_delay {*}$core -min 0 $dllp_inputs
+set_output_delay {*}$core -max 500 [get_ports dllp*_ready]
+set_output_delay {*}$core -min 0 [get_ports dllp*_ready]
+
+# link state and retrain requests, south
+set link_inputs [get_ports {link_up* link_reset*}]
+set_input_delay {*}$core -max 500 $link_inputs
+set_input_delay {*}$core -min 0 $link_inputs
+set_output_delay {*}$core -max 400 [get_ports retrain_request*]
+set_output_delay {*}$core -min 0 [get_ports retrain_request*]
+
+# register ring, south
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring -max 5000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 5000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
+
+# JTAG, south
+set_input_delay {*}$jtag -max 8000 [get_ports {tdi tms}]
+set_input_delay {*}$jtag -min 0 [get_ports {tdi tms}]
+set_output_delay {*}$jtag -max 8000 [get_ports tdo]
+set_output_delay {*}$jtag -min 0 [get_ports tdo]
+
+# scan chains, south
+set scan_budget [expr {$clk_period / 2}]
+set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# resets
+# These ports get an arrival at the clock edge only so that their set_max_delay bound below is timed.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
+set_input_delay 0 -clock tck [get_ports trst_n]
+# The core reset is asynchronous and meets only synchronizers, here and in each partition, so we bound it at one clk period and drop hold.
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+# Hold is met by the synchronizers, not by the pin's timing.
+set_false_path -hold -from [get_ports rst_n]
+# The partitions' core reset pins are asynchronous, with the same bound as the pin that feeds them.
+set_max_delay -ignore_clock_latency $clk_period -to [get_pins u_partition*/rst_n]
+# The ring reset is asynchronous and meets only synchronizers, so we bound it at one ring_clk period and drop hold.
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
+# Hold is met by the synchronizers, not by the pin's timing.
+set_false_path -hold -from [get_ports ring_rst_n]
+# The partitions' ring reset pins are asynchronous, with the same bound as the pin that feeds them.
+set_max_delay -ignore_clock_latency $ring_period -to [get_pins u_partition*/ring_rst_n]
+# trst_n resets the TAP at once and is released while tms holds it in Test-Logic-Reset, so no tck edge can
+# catch the release. We bound it at the shortest tck period (10 ns) and drop removal.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports trst_n]
+# Removal does not matter while tms holds the TAP in Test-Logic-Reset.
+set_false_path -hold -from [get_ports trst_n]
+
+# static test pins in the flow
+if {$sdc_mode eq "flow"} {
+  set_input_delay 0 -clock clk [get_ports {test_mode scan_enable}]
+  # The flow leaves test_mode and scan_enable free so that shift paths get hold repair. Both change only
+  # while the clocks are slow or stopped, so we bound them at half the shift period.
+  set_max_delay -ignore_clock_latency 5000 -from [get_ports {test_mode scan_enable}]
+  # Static in every mode, so no hold requirement.
+  set_false_path -hold -from [get_ports {test_mode scan_enable}]
+  # test_mode only picks the edge that launches TDO, and tdo is not sampled until the TAP is shifted again
+  # after a change, so the bound above must not be taken from the 8 ns JTAG budget.
+  set_false_path -from [get_ports test_mode] -to [get_ports tdo]
+}
+
+# clock domain crossings
+if {$sdc_mode ne "shift"} {
+  # Core to ring: synchronizers and held counters whose strobe passes a two-flop synchronizer, so one clk period bounds the skew between bits.
+  set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks ring_clk]
+  # Core to ring: the synchronizer takes care of hold.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+  # Ring to core: held registers whose update strobe passes a two-flop synchronizer, so one clk period bounds the skew between bits.
+  set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks clk]
+  # Ring to core: the synchronizer takes care of hold.
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+  # Core to TAP: memory test results, held and qualified by the synchronized done flag, so one clk period bounds the skew between bits.
+  set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks tck]
+  # Core to TAP: the synchronizer takes care of hold.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+  # TAP to core: the memory test start, through a synchronizer, bounded at one clk period.
+  set_max_delay -ignore_clock_latency 1000 -from [get_clocks tck] -to [get_clocks clk]
+  # TAP to core: the synchronizer takes care of hold.
+  set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+}

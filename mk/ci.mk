@@ -1,0 +1,56 @@
+# Checks of every landing: sign-off's function checks, the partition through placement,
+# equivalence, early sign-off of each level and the floorplan check
+
+SIGNOFF ?= signoff
+CI_DIR := $(BUILD)/ci
+comma := ,
+
+# Set CI_MUTANTS to 1 once the testbench passes, to add the mutant check to every landing.
+CI_MUTANTS ?= 0
+CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+CI_STEPS := ci-function-partition ci-function-top ci-flow ci-early-partition ci-early-top \
+  check-floorplan check-floorplan-fault
+
+.PHONY: ci $(CI_STEPS) check-floorplan-top
+
+# The steps may run side by side (make -j); each one's failure fails the whole.
+ci: $(CI_STEPS)
+	@echo "CI PASS: function checks, placement, equivalence, early sign-off and floorplan"
+
+ci-function-partition:
+	$(SIGNOFF) run signoff/rpb_partition.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/rpb_partition
+
+ci-function-top:
+	$(SIGNOFF) run signoff/rpb_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/rpb_top
+
+ci-flow: place-partition equivalence-partition
+
+ci-early-partition: place-partition
+	$(SIGNOFF) run signoff/rpb_partition.toml --early $(PARTITION_DIR)/place.def --out $(CI_DIR)/rpb_partition.early
+
+ci-early-top: synth-top
+	$(SIGNOFF) run signoff/rpb_top.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/rpb_top.early
+
+# floorplan and scan targets
+check-floorplan: place-partition
+	$(PYTHON) scripts/check_floorplan.py --level rpb_partition --def $(PARTITION_DIR)/place.def \
+	  --floorplan $(PARTITION_DIR)/floorplan.def --platform $(PLATFORM_DIR) \
+	  --settings "$(PARTITION_ENV)" --pending signoff/pending
+
+check-floorplan-top: place-top
+	$(PYTHON) scripts/check_floorplan.py --level rpb_top --def $(TOP_DIR)/place.def --platform $(PLATFORM_DIR) \
+	  --lef $(PARTITION_DIR)/abstract/rpb_partition.lef --block-def $(PARTITION_DIR)/place.def \
+	  --settings "$(TOP_ENV)" --pending signoff/pending
+
+# The bad floorplan breaks each target once, so every part of the check must fail on it.
+check-floorplan-fault:
+	@mkdir -p $(CI_DIR)
+	@if $(PYTHON) scripts/check_floorplan.py --level rpb_partition --def tests/cases/bad_floorplan.def \
+	  --platform $(PLATFORM_DIR) --settings "SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M6" \
+	  > $(CI_DIR)/bad_floorplan.txt; then \
+	  cat $(CI_DIR)/bad_floorplan.txt; echo "the bad floorplan passed the check"; exit 1; fi
+	@cat $(CI_DIR)/bad_floorplan.txt
+	@test $$(grep -c '^FAIL ' $(CI_DIR)/bad_floorplan.txt) -eq 7 \
+	  || (echo "the check missed a planted fault"; exit 1)
+	@echo "the floorplan check failed the bad floorplan on all seven parts, as it must"

@@ -1,0 +1,202 @@
+include = "signoff/rpb_top.limits.toml"
+design = "design.json"
+patience = 3
+
+# the partition's views; an early run can point this at another placed copy with -D
+[vars]
+partition_views = "build/rpb_partition/abstract"
+
+[files]
+synth = "build/rpb_top/synth.v"
+def = "build/rpb_top/final.def"
+gds = "build/rpb_top/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rpb_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rpb_top_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rpb_top_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rpb_top_mbist.sdc"]
+
+# Link state comes from the receive link layers, beside the DLLPs, so it has
+# their budget. Scan ports have half the clk period each way.
+[[timing.port]]
+name = "link_*"
+input_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 50]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# In scan shift the ports keep the budgets of the other modes, which the
+# specification gives only for those.
+[[timing.port]]
+name = "ingress*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "egress*"
+modes = ["shift"]
+output_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "dllp*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "retrain*"
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# clocks, resets and static inputs, driven like the other ports
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_clk"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "tck"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ring_rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "trst_n"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_enable"
+driver = "BUFx2_ASAP7_75t_L"
+
+# the hardened partition, placed four times
+[[macro]]
+name = "rpb_partition"
+lef = "$partition_views/rpb_partition.lef"
+gds = "build/rpb_partition/final.gds"
+lib = { slow = "$partition_views/rpb_partition_slow.lib", typical = "$partition_views/rpb_partition_typical.lib", fast = "$partition_views/rpb_partition_fast.lib" }
+
+# SRAM macros, with models that replace the word on a write
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+# scan
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement after global placement; the RTL declares the scan ports and ties the outputs low"
+
+# asynchronous and static inputs
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_partition*.rst_n", "u_partition*.ring_rst_n"]
+reason = "each partition synchronizes the raw resets itself, and its own sign-off checks those chains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "raw resets from the pins, each into its own two-flop synchronizer here and in each partition"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "in scan the reset synchronizers are scan flops, so the raw reset also meets a scan multiplexer; the tester holds it"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 asynchronous TAP reset on the TAP's set and reset pins, released while tms holds the TAP in Test-Logic-Reset, and blocked while test_mode is 1"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_enable"]
+reason = "test pins, set before a test and held through it"
+
+# crossings between the core, the ring and the TAP
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.refresh_request", "u_registers.sample_request", "u_registers.sample_acknowledge", "u_registers.timeout_toggle", "u_sequencer.acknowledge", "u_sequencer.done", "u_tap.u_request.u_cell"]
+reason = "handshakes and toggles between the core, the ring and the TAP, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.timeout_held"]
+reason = "REPLAY_TIMEOUT held by the ring; the core copies it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.dropped_held"]
+reason = "DLLP_DROPPED counts held by the core while a sample request is out; the ring copies them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.fail"]
+reason = "sticky memory test results, which the TAP captures only while the synchronized done flag is 1"
