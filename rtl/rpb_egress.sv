@@ -1,0 +1,118 @@
+// East-edge egress register (S3): each slice from the pool or from S2.
+// A port whose link is down is muted, and stays muted to the end of the
+// pass-through TLP it was sending, so the PCS never sees the tail of a TLP.
+module rpb_egress
+  import rpb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset_early_n,
+  input  logic [1:0]   configuration_in,
+  input  logic [7:0]   port_enable,
+
+  // pass-through
+  input  logic [7:0]   centre_valid,
+  input  logic [7:0]   centre_first,
+  input  logic [7:0]   centre_last,
+  input  logic [511:0] centre_data,
+
+  // pool
+  input  logic [7:0]   pool_valid,
+  input  logic [7:0]   pool_first,
+  input  logic [7:0]   pool_last,
+  input  logic [511:0] pool_data,
+  input  logic [7:0]   pool_sending,
+
+  output logic [7:0]   egress_valid,
+  output logic [511:0] egress_data,
+  output logic [23:0]  egress_port,
+  output logic [7:0]   egress_first,
+  output logic [7:0]   egress_last
+);
+
+  // A local copy keeps the fan-out of the configuration inside this module.
+  // It changes only while the partition is re-initialized, with ready low.
+  logic [1:0] configuration;
+
+  always_ff @(posedge clk) begin
+    configuration <= configuration_in;
+  end
+
+  logic [7:0]      from_pool;
+  logic [7:0]      valid_next;
+  logic [7:0][2:0] owner;
+  logic [7:0]      muted;
+  logic [7:0]      open;
+  logic [7:0]      open_next;
+  logic [7:0]      mute_now;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      owner[s] = 3'(s) >> (2'd3 - configuration);
+    end
+  end
+
+  // pass-through TLP boundaries of each port
+  always_comb begin
+    open_next = open;
+    for (int s = 0; s < SLICES; s++) begin
+      if (centre_valid[s] && centre_first[s]) begin
+        open_next[owner[s]] = 1'b1;
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (centre_valid[s] && centre_last[s]) begin
+        open_next[owner[s]] = 1'b0;
+      end
+    end
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      mute_now[p] = !port_enable[p] || muted[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_early_n) begin
+      open <= '0;
+      muted <= '0;
+    end else begin
+      open <= open_next;
+      muted <= mute_now & open_next;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      from_pool[s] = pool_sending[owner[s]];
+      if (from_pool[s]) begin
+        valid_next[s] = port_enable[owner[s]] && pool_valid[s];
+      end else begin
+        valid_next[s] = !mute_now[owner[s]] && centre_valid[s];
+      end
+    end
+  end
+
+  // The valid flags clear with the early reset, so the egress is idle from
+  // the first cycle in which the rest of the core is in reset.
+  always_ff @(posedge clk) begin
+    if (!reset_early_n) begin
+      egress_valid <= '0;
+      egress_first <= '0;
+      egress_last <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        egress_valid[s] <= valid_next[s];
+        egress_first[s] <= valid_next[s] && (from_pool[s] ? pool_first[s] : centre_first[s]);
+        egress_last[s] <= valid_next[s] && (from_pool[s] ? pool_last[s] : centre_last[s]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      egress_port[3 * s +: 3] <= owner[s];
+      if (valid_next[s]) begin
+        egress_data[64 * s +: 64] <= from_pool[s] ? pool_data[64 * s +: 64] : centre_data[64 * s +: 64];
+      end
+    end
+  end
+
+endmodule

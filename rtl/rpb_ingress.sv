@@ -1,0 +1,487 @@
+// West-edge ingress register (S1) with a one-beat skid for every port.
+// We track each port's TLP length from its framing DW as beats are taken, so
+// ready can fall exactly at a TLP boundary, and a first beat waits in S1 until
+// the pool grants its reservation. Sequence numbers, the descriptor window and
+// the malformed checks are kept here as well.
+module rpb_ingress
+  import rpb_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 reset_early_n,
+  input  logic                 clear,
+  input  logic [1:0]           configuration_in,
+
+  // ingress pins
+  input  logic [7:0]           ingress_valid,
+  output logic [7:0]           ingress_ready,
+  input  logic [511:0]         ingress_data,
+  input  logic [23:0]          ingress_port,
+  input  logic [7:0]           ingress_first,
+  input  logic [7:0]           ingress_last,
+
+  // admission
+  input  logic                 hold,
+  input  logic [7:0]           port_enable,
+  input  logic [7:0]           replay_busy,
+  input  logic [7:0]           admit,
+  output logic [7:0]           start_request,
+  output logic [7:0][8:0]      start_words,
+  input  logic [7:0]           start_grant,
+
+  // window and descriptor credit
+  input  logic                 purge_valid,
+  input  logic [2:0]           purge_port,
+  input  logic [11:0]          purge_sequence,
+  input  logic                 purge_flush,
+  input  logic [7:0]           flush_done,
+  input  logic [7:0]           descriptor_pop,
+
+  // beats leaving S1
+  input  logic [7:0]           writer_ready,
+  output logic [7:0]           beat_advance,
+  output logic [511:0]         beat_data,
+  output logic [7:0]           beat_first,
+  output logic [7:0]           beat_last,
+  output logic [7:0][3:0]      beat_end,
+
+  // status
+  output logic [7:0]           tlp_stored,
+  output logic [7:0]           port_idle,
+  output logic [7:0]           ready_next,
+  output logic [15:0]          malformed_count
+);
+
+  // A local copy keeps the fan-out of the configuration inside this module.
+  // It changes only while the partition is re-initialized, with ready low.
+  logic [1:0] configuration;
+
+  always_ff @(posedge clk) begin
+    configuration <= configuration_in;
+  end
+
+  // configuration geometry
+  logic [1:0] port_shift;
+  logic [2:0] slice_shift;
+  logic [2:0] slice_mask;
+  logic [4:0] beat_dw;
+  logic [9:0] window;
+
+  // descriptors queued in the writer for each port
+  localparam int DESCRIPTOR_DEPTH = 4;
+
+  assign port_shift = 2'd3 - configuration;
+  assign slice_shift = {1'b0, port_shift};
+  assign slice_mask = 3'(8'hFF >> (4'd5 + 4'(configuration)));
+  assign beat_dw = 5'd16 >> configuration;
+  assign window = 10'd512 >> configuration;
+
+  function automatic logic [10:0] clamp_length(input logic [10:0] length);
+    if (length < 11'd2) begin
+      return 11'd2;
+    end
+    if (length > 11'd1031) begin
+      return 11'd1031;
+    end
+    return length;
+  endfunction
+
+  // DW index of the last DW within its beat
+  function automatic logic [3:0] end_of(input logic [10:0] length, input logic [1:0] config_value);
+    logic [10:0] last_dw;
+    last_dw = clamp_length(length) - 11'd1;
+    return 4'(last_dw & 11'(4'hF >> config_value));
+  endfunction
+
+  // beats of the TLP less two
+  function automatic logic [9:0] beats_after_second(input logic [10:0] length,
+                                                    input logic [1:0] config_value);
+    logic [10:0] last_dw;
+    logic [10:0] last_beat;
+    last_dw = clamp_length(length) - 11'd1;
+    last_beat = last_dw >> (3'd4 - {1'b0, config_value});
+    return 10'(last_beat - 11'd1);
+  endfunction
+
+  function automatic logic [8:0] words_of(input logic [10:0] length, input logic [1:0] config_value);
+    logic [10:0] last_dw;
+    last_dw = clamp_length(length) - 11'd1;
+    case (config_value)
+      CONFIG_1X16: return 9'(((last_dw >> 4) + 11'd1) << 2);
+      CONFIG_2X8: return 9'(((last_dw >> 3) + 11'd1) << 1);
+      default: return 9'((last_dw >> 2) + 11'd1);
+    endcase
+  endfunction
+
+  // per-slice and per-port views of the pins
+  logic [7:0][2:0]  slice_owner;
+  logic [7:0][2:0]  slice_offset;
+  logic [7:0][2:0]  first_slice;
+  logic [7:0]       port_active;
+  logic [7:0]       port_ready;
+  logic [7:0]       offered;
+  logic [7:0][10:0] offered_length;
+  logic [7:0][11:0] offered_sequence;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      slice_owner[s] = 3'(s) >> slice_shift;
+      slice_offset[s] = 3'(s) & slice_mask;
+    end
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      first_slice[p] = 3'(p << slice_shift);
+      port_active[p] = p < (1 << configuration);
+      port_ready[p] = ingress_ready[first_slice[p]];
+      offered[p] = ingress_valid[first_slice[p]];
+      offered_length[p] = ingress_data[64 * first_slice[p] +: 11];
+      offered_sequence[p] = ingress_data[64 * first_slice[p] + 16 +: 12];
+    end
+  end
+
+  // length tracking state
+  logic [7:0]       expect_first;
+  logic [7:0]       fresh;
+  logic [7:0]       next_last;
+  logic [7:0][10:0] length;
+  logic [7:0][9:0]  beats_left;
+
+  // S1 and skid
+  logic [7:0]       s1_valid;
+  logic [7:0]       s1_first;
+  logic [7:0]       s1_last;
+  logic [7:0][3:0]  s1_end;
+  logic [7:0]       s1_bad;
+  logic [511:0]     s1_data;
+  logic [7:0]       s1_slice_valid;
+  logic [7:0][2:0]  s1_tag;
+  logic [7:0]       s1_flag_first;
+  logic [7:0]       s1_flag_last;
+
+  logic [7:0]       skid_valid;
+  logic [7:0]       skid_first;
+  logic [7:0]       skid_last;
+  logic [7:0][3:0]  skid_end;
+  logic [7:0]       skid_bad;
+  logic [511:0]     skid_data;
+  logic [7:0]       skid_slice_valid;
+  logic [7:0][2:0]  skid_tag;
+  logic [7:0]       skid_flag_first;
+  logic [7:0]       skid_flag_last;
+
+  // window and descriptor credit
+  logic [7:0][11:0] next_sequence;
+  logic [7:0][11:0] acknowledged;
+  logic [7:0][2:0]  descriptor_count;
+  logic [7:0]       room_one;
+  logic [7:0]       room_two;
+
+  // attributes of the beat offered now
+  logic [7:0]       accept;
+  logic [7:0]       accept_first;
+  logic [7:0]       offered_last;
+  logic [7:0][3:0]  offered_end;
+  logic [7:0]       offered_bad;
+  logic [7:0][9:0]  left_now;
+  logic [7:0]       s1_free;
+  logic [7:0]       skid_full_next;
+  logic [7:0]       boundary_next;
+  logic [7:0]       allow;
+  logic [7:0]       port_empty;
+
+  always_comb begin
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      start_request[p] = s1_valid[p] && s1_first[p] && writer_ready[p];
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      accept[p] = offered[p] && port_ready[p] && port_active[p];
+      accept_first[p] = accept[p] && expect_first[p];
+
+      if (expect_first[p]) begin
+        offered_last[p] = offered_length[p] <= 11'(beat_dw);
+        offered_end[p] = end_of(offered_length[p], configuration);
+        offered_bad[p] = offered_length[p] < 11'd2
+                      || offered_length[p] > 11'd1031
+                      || offered_sequence[p] != next_sequence[p];
+      end else begin
+        offered_last[p] = next_last[p];
+        offered_end[p] = end_of(length[p], configuration);
+        offered_bad[p] = 1'b0;
+      end
+      left_now[p] = fresh[p] ? beats_after_second(length[p], configuration) : beats_left[p];
+
+      // S1 moves on
+      beat_advance[p] = s1_valid[p] && writer_ready[p] && (!s1_first[p] || start_grant[p]);
+      s1_free[p] = !s1_valid[p] || beat_advance[p];
+      skid_full_next[p] = s1_free[p] ? skid_valid[p] && accept[p] : skid_valid[p] || accept[p];
+
+      // Between TLPs ready needs room for one more TLP, or for two when a
+      // first beat is taken in this same cycle.
+      boundary_next[p] = accept[p] ? offered_last[p] : expect_first[p];
+      allow[p] = !hold && port_active[p] && port_enable[p] && !replay_busy[p] && admit[p]
+              && (accept_first[p] ? room_two[p] : room_one[p]);
+      ready_next[p] = !skid_full_next[p] && (!boundary_next[p] || allow[p]);
+
+      port_empty[p] = expect_first[p] && !s1_valid[p] && !skid_valid[p];
+      port_idle[p] = port_empty[p] && !port_ready[p];
+    end
+  end
+
+  // ready, the same on every slice of a port
+  always_ff @(posedge clk) begin
+    if (!reset_early_n) begin
+      ingress_ready <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        ingress_ready[s] <= ready_next[slice_owner[s]];
+      end
+    end
+  end
+
+  // length tracking
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      expect_first <= '1;
+      fresh <= '0;
+      next_last <= '0;
+      length <= '0;
+      beats_left <= '0;
+    end else begin
+      for (int p = 0; p < MAX_PORTS; p++) begin
+        if (accept[p]) begin
+          expect_first[p] <= offered_last[p];
+          if (expect_first[p]) begin
+            fresh[p] <= 1'b1;
+            length[p] <= offered_length[p];
+            next_last[p] <= offered_length[p] <= 11'({beat_dw, 1'b0});
+          end else begin
+            fresh[p] <= 1'b0;
+            next_last[p] <= left_now[p] == 10'd1;
+            beats_left[p] <= left_now[p] - 10'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // S1 and skid, per port
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      s1_valid <= '0;
+      skid_valid <= '0;
+    end else begin
+      for (int p = 0; p < MAX_PORTS; p++) begin
+        if (s1_free[p]) begin
+          s1_valid[p] <= skid_valid[p] || accept[p];
+          skid_valid[p] <= skid_valid[p] && accept[p];
+        end else if (accept[p]) begin
+          skid_valid[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // The skid takes the pins whenever it is free or being emptied, so the wide
+  // enables do not wait for the handshake. Its valid flag alone follows it.
+  logic [7:0] skid_load;
+
+  always_comb begin
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      skid_load[p] = !skid_valid[p] || s1_free[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      if (skid_load[p]) begin
+        skid_first[p] <= expect_first[p];
+        skid_last[p] <= offered_last[p];
+        skid_end[p] <= offered_end[p];
+        skid_bad[p] <= offered_bad[p];
+      end
+      if (s1_free[p]) begin
+        if (skid_valid[p]) begin
+          s1_first[p] <= skid_first[p];
+          s1_last[p] <= skid_last[p];
+          s1_end[p] <= skid_end[p];
+          s1_bad[p] <= skid_bad[p];
+        end else begin
+          s1_first[p] <= expect_first[p];
+          s1_last[p] <= offered_last[p];
+          s1_end[p] <= offered_end[p];
+          s1_bad[p] <= offered_bad[p];
+        end
+      end
+    end
+  end
+
+  // slice data follows its owner's port
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (skid_load[slice_owner[s]]) begin
+        skid_data[64 * s +: 64] <= ingress_data[64 * s +: 64];
+        skid_slice_valid[s] <= ingress_valid[s];
+        skid_tag[s] <= ingress_port[3 * s +: 3];
+        skid_flag_first[s] <= ingress_first[s];
+        skid_flag_last[s] <= ingress_last[s];
+      end
+      if (s1_free[slice_owner[s]]) begin
+        if (skid_valid[slice_owner[s]]) begin
+          s1_data[64 * s +: 64] <= skid_data[64 * s +: 64];
+          s1_slice_valid[s] <= skid_slice_valid[s];
+          s1_tag[s] <= skid_tag[s];
+          s1_flag_first[s] <= skid_flag_first[s];
+          s1_flag_last[s] <= skid_flag_last[s];
+        end else begin
+          s1_data[64 * s +: 64] <= ingress_data[64 * s +: 64];
+          s1_slice_valid[s] <= ingress_valid[s];
+          s1_tag[s] <= ingress_port[3 * s +: 3];
+          s1_flag_first[s] <= ingress_first[s];
+          s1_flag_last[s] <= ingress_last[s];
+        end
+      end
+    end
+  end
+
+  assign beat_data = s1_data;
+  assign beat_first = s1_first;
+  assign beat_last = s1_last;
+  assign beat_end = s1_end;
+
+  always_comb begin
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      start_words[p] = words_of(s1_data[64 * first_slice[p] +: 11], configuration);
+    end
+  end
+
+  // sequence numbers, acknowledged sequence and descriptor credit
+  logic [7:0][11:0] outstanding;
+  logic [7:0]       window_one;
+  logic [7:0]       window_two;
+  logic [7:0]       window_three;
+  logic [7:0]       credit_one;
+  logic [7:0]       credit_two;
+  logic [7:0]       credit_three;
+
+  always_comb begin
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      outstanding[p] = next_sequence[p] - acknowledged[p] - 12'd1;
+      window_one[p] = outstanding[p] + 12'd1 <= 12'(window);
+      window_two[p] = outstanding[p] + 12'd2 <= 12'(window);
+      window_three[p] = outstanding[p] + 12'd3 <= 12'(window);
+      credit_one[p] = 4'(descriptor_count[p]) + 4'd1 <= 4'(DESCRIPTOR_DEPTH);
+      credit_two[p] = 4'(descriptor_count[p]) + 4'd2 <= 4'(DESCRIPTOR_DEPTH);
+      credit_three[p] = 4'(descriptor_count[p]) + 4'd3 <= 4'(DESCRIPTOR_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      next_sequence <= '0;
+      acknowledged <= '1;
+      descriptor_count <= '0;
+      room_one <= '0;
+      room_two <= '0;
+    end else begin
+      for (int p = 0; p < MAX_PORTS; p++) begin
+        // room after this cycle's first beat; purges and pops count a cycle late
+        if (accept_first[p]) begin
+          room_one[p] <= window_two[p] && credit_two[p];
+          room_two[p] <= window_three[p] && credit_three[p];
+        end else begin
+          room_one[p] <= window_one[p] && credit_one[p];
+          room_two[p] <= window_two[p] && credit_two[p];
+        end
+
+        // A flush takes effect at a TLP boundary, when the link side reports it.
+        if (clear || flush_done[p]) begin
+          next_sequence[p] <= '0;
+          acknowledged[p] <= '1;
+          descriptor_count[p] <= '0;
+        end else begin
+          if (accept_first[p]) begin
+            next_sequence[p] <= next_sequence[p] + 12'd1;
+          end
+          if (purge_valid && !purge_flush && purge_port == 3'(p)) begin
+            acknowledged[p] <= purge_sequence;
+          end
+          descriptor_count[p] <= descriptor_count[p]
+                               + 3'(accept_first[p]) - 3'(descriptor_pop[p]);
+        end
+      end
+    end
+  end
+
+  // A TLP counts as taken in the cycle after its last beat, well before that
+  // beat reaches the egress.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tlp_stored <= '0;
+    end else begin
+      for (int p = 0; p < MAX_PORTS; p++) begin
+        tlp_stored[p] <= accept[p] && offered_last[p];
+      end
+    end
+  end
+
+  // malformed checks on the beat leaving S1
+  logic [7:0] beat_error;
+  logic [7:0] tlp_error;
+  logic [7:0] malformed_end;
+  logic [3:0] malformed_new;
+
+  always_comb begin
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      beat_error[p] = s1_bad[p];
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      logic [2:0] owner;
+      logic       first_expected;
+      logic       last_expected;
+      owner = slice_owner[s];
+      first_expected = s1_first[owner] && slice_offset[s] == 3'd0;
+      last_expected = s1_last[owner] && slice_offset[s] == s1_end[owner][3:1];
+      if (s1_slice_valid[s] && s1_tag[s] != owner) begin
+        beat_error[owner] = 1'b1;
+      end
+      if ((s1_flag_first[s] && s1_slice_valid[s]) != first_expected) begin
+        beat_error[owner] = 1'b1;
+      end
+      if ((s1_flag_last[s] && s1_slice_valid[s]) != last_expected) begin
+        beat_error[owner] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tlp_error <= '0;
+      malformed_end <= '0;
+    end else begin
+      for (int p = 0; p < MAX_PORTS; p++) begin
+        malformed_end[p] <= beat_advance[p] && s1_last[p] && (tlp_error[p] || beat_error[p]);
+        if (beat_advance[p]) begin
+          tlp_error[p] <= !s1_last[p] && (tlp_error[p] || beat_error[p]);
+        end
+      end
+    end
+  end
+
+  // saturating count
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      malformed_new <= '0;
+      malformed_count <= '0;
+    end else begin
+      malformed_new <= 4'($countones(malformed_end));
+      if (17'(malformed_count) + 17'(malformed_new) > 17'hFFFF) begin
+        malformed_count <= 16'hFFFF;
+      end else begin
+        malformed_count <= malformed_count + 16'(malformed_new);
+      end
+    end
+  end
+
+endmodule
