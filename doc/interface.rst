@@ -271,8 +271,8 @@ Egress
 Every TLP that is taken leaves the egress of its port unchanged, in order of
 arrival. A TLP that finds its port with nothing to replay leaves the egress
 of the top in the third cycle after its beat was taken at the ingress: a
-beat taken at rising edge ``t`` is on the egress from edge ``t+3`` to
-``t+4``. The egress repeats the ingress's ``valid``, ``first``, ``last`` and
+beat taken at rising edge ``t`` is driven on the egress from edge ``t+2``
+and taken by the PCS at edge ``t+3``. The egress repeats the ingress's ``valid``, ``first``, ``last`` and
 port tags as the length field puts them, with the owning port as tag.
 
 A replay sends the port's stored TLPs again from the first one not
@@ -322,6 +322,8 @@ would pass 3, it returns to 0, the port's bit of ``retrain_request`` is high
 for one cycle, and the port does not replay until its ``link_up`` has fallen
 and risen again (the replay on the rise of ``link_up`` covers it).
 
+``link_reset`` is raised only while the port's ``link_up`` is low, as the
+data link layer leaves DL_Active only from a link that has left L0.
 ``link_reset`` of a port discards its retry buffer: while it is high the
 port's ready is low (a TLP that the port is taking when it rises is taken to
 its end and discarded with the rest), its stored TLPs are freed, ``ACKD_SEQ`` returns to 4095,
@@ -382,7 +384,8 @@ register, leaves unchanged.
      - ``DLLP_DROPPED``
      - read
      - 0
-     - DLLPs of group 0 to 3 outside the window, saturating at 0xFFFF
+     - DLLPs of group 0 to 3 outside the window, saturating at 0xFFFF,
+       cleared by a core reset
    * - 1 to 4
      - 0
      - ``CONFIGURATION``
@@ -400,7 +403,7 @@ register, leaves unchanged.
      - ``MALFORMED``
      - read
      - 0
-     - malformed TLPs, saturating at 0xFFFF
+     - malformed TLPs, saturating at 0xFFFF, cleared by a core reset
    * - 1 to 4
      - 3
      - ``FREE_BLOCKS``
