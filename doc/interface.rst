@@ -320,7 +320,9 @@ reaches the top register ``REPLAY_TIMEOUT``, the port replays and REPLAY_NUM
 rises by one. A NAK that replays also raises REPLAY_NUM. When REPLAY_NUM
 would pass 3, it returns to 0, the port's bit of ``retrain_request`` is high
 for one cycle, and the port does not replay until its ``link_up`` has fallen
-and risen again (the replay on the rise of ``link_up`` covers it).
+and risen again (the replay on the rise of ``link_up`` covers it). Meanwhile
+a NAK still frees what it acknowledges, and neither a NAK nor the timer
+replays the port or raises REPLAY_NUM.
 
 ``link_reset`` is raised only while the port's ``link_up`` is low, as the
 data link layer leaves DL_Active only from a link that has left L0.
