@@ -63,7 +63,6 @@ module rpb_link_manager
 );
 
   localparam int PREFETCH_DEPTH = 4;
-  localparam int QUEUE_DEPTH = 2;
   localparam logic [8:0] RESERVE_BLOCKS = 9'd34;
 
   // round robin pick: lowest index at or after start
@@ -80,11 +79,19 @@ module rpb_link_manager
   endfunction
 
   logic clear;
+  logic [1:0] mode;
   logic [7:0] port_active;
   logic [3:0] port_count;
 
   assign clear = !reset_n || reinitialize;
-  assign port_count = 4'd1 << configuration;
+
+  // A local copy keeps the configuration's fan-out inside this module. It changes only
+  // while the partition is re-initialized, long before the sweep ends.
+  always_ff @(posedge clk) begin
+    mode <= configuration;
+  end
+
+  assign port_count = 4'd1 << mode;
 
   always_comb begin
     for (int p = 0; p < 8; p++)
@@ -118,16 +125,16 @@ module rpb_link_manager
   logic [7:0][7:0] chain_tail;
   logic [7:0] chain_empty;
   logic [7:0][10:0] end_position;
-  logic [7:0][QUEUE_DEPTH-1:0][7:0] queue_block;
-  logic [7:0][QUEUE_DEPTH-1:0][7:0] queue_ordinal;
+  logic [7:0][7:0] queue_head;
   logic [7:0][1:0] queue_count;
 
-  // pending purges
+  // The replay start point doubles as the pending splice: a purge moves it to the block
+  // holding the TLP's end (start_block, start_ordinal), and the splice later frees the
+  // blocks before it.
   logic [7:0] splice_pending;
   logic [7:0] flush_pending;
-  logic [7:0][7:0] splice_last;
+  logic [7:0][7:0] start_ordinal;
   logic [7:0][7:0] splice_before;
-  logic [7:0][7:0] splice_ordinal;
 
   // free list
   logic [7:0] list_head;
@@ -150,10 +157,10 @@ module rpb_link_manager
   logic [7:0] granted;
   logic [7:0][8:0] granted_words;
 
-  // append writes waiting for the link RAMs
+  // Append writes waiting for the link RAMs. The run is still the port's queue head and
+  // chain tail, since no other run reaches the port before both writes are done.
   logic [1:0] append_valid;
-  logic [1:0][7:0] append_address;
-  logic [1:0][7:0] append_data;
+  logic [7:0] append_tail;
   logic [2:0] append_port;
 
   // link RAMs
@@ -166,21 +173,19 @@ module rpb_link_manager
   logic [1:0][31:0] link_read;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // admission, all starts of a cycle together
+  // Admission, all starts of a cycle together. Grants depend only on the requests and
+  // the registered capacity, so the ingress sees them a few gates after its own flops.
   logic [7:0] request;
-  logic [3:0] request_count;
-  logic [3:0] grant_count;
+  logic [2:0] grant_count;
 
   always_comb begin
-    logic [3:0] ahead;
     request = start_request & port_active & {8{!sweeping}};
-    ahead = '0;
     for (int p = 0; p < 8; p++) begin
-      ahead = ahead + {3'b0, request[p]};
-      start_grant[p] = request[p] && ahead <= {1'b0, capacity};
+      logic [3:0] earlier;
+      earlier = 4'($countones(request & 8'((16'd1 << p) - 16'd1)));
+      start_grant[p] = request[p] && earlier < {1'b0, capacity};
     end
-    request_count = ahead;
-    grant_count = request_count < {1'b0, capacity} ? request_count : {1'b0, capacity};
+    grant_count = 3'($countones(start_grant));
   end
 
   // trim each reservation to the TLP's real need one cycle after its grant
@@ -205,21 +210,17 @@ module rpb_link_manager
     end
   end
 
+  // The blocks of last cycle's grants leave the unpromised count one cycle late, which
+  // the capacity already allowed for when it was registered.
   logic [8:0] available;
   logic [2:0] capacity_base;
-  logic [8:0] unpromised_next;
-  logic [2:0] capacity_next;
-  logic [8:0] grant_blocks;
 
   always_comb begin
-    available = unpromised + refund + freed;
+    available = unpromised + refund + freed - 9'($countones(granted)) * RESERVE_BLOCKS;
     capacity_base = '0;
     for (int k = 1; k < 8; k++)
       if (available >= 9'(34 * k))
         capacity_base = 3'(k);
-    grant_blocks = 9'(grant_count) * RESERVE_BLOCKS;
-    unpromised_next = available - grant_blocks;
-    capacity_next = capacity_base - grant_count[2:0];
   end
 
   always_ff @(posedge clk) begin
@@ -228,26 +229,24 @@ module rpb_link_manager
       capacity <= '0;
       refund <= '0;
       granted <= '0;
-      admit <= '0;
     end else if (sweeping) begin
       unpromised <= 9'd256 - {4'b0, port_count, 1'b0};
       capacity <= '0;
       refund <= '0;
       granted <= '0;
-      admit <= '0;
     end else begin
-      unpromised <= unpromised_next;
-      capacity <= capacity_next;
+      unpromised <= available;
+      capacity <= capacity_base - grant_count;
       refund <= refund_next;
       granted <= start_grant;
-      admit <= port_active & {8{capacity_next != 3'd0}};
     end
   end
 
+  assign admit = port_active & {8{capacity != 3'd0}};
+
+  // taken every cycle and used only after a grant, to keep the grant off this enable
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 8; p++)
-      if (start_grant[p])
-        granted_words[p] <= start_words[p];
+    granted_words <= start_words;
   end
 
   // run delivery to a port's queue
@@ -271,11 +270,13 @@ module rpb_link_manager
     inner_write = !prefetch_follows[1];
   end
 
-  // splice candidate
+  // Splice candidate, picked a cycle ahead so that the link RAM pins see only the picked
+  // port's own flops. The pick is checked again in the cycle it is used.
   logic [7:0] splice_wanted;
-  logic [3:0] splice_choice;
+  logic splice_ready;
   logic [2:0] splice_pointer;
   logic [2:0] splice_port;
+  logic splice_picked;
   logic splice_flush;
   logic [7:0] splice_count;
   logic [8:0] splice_return;
@@ -287,12 +288,13 @@ module rpb_link_manager
     for (int p = 0; p < 8; p++)
       splice_wanted[p] = (splice_pending[p] || flush_pending[p] && port_quiet[p]) && !replaying[p] && !granted[p]
                          && !(append_valid != 2'b00 && append_port == 3'(p));
-    splice_choice = pick_from(splice_wanted, splice_pointer);
-    splice_port = splice_choice[2:0];
+    splice_ready = splice_picked && splice_wanted[splice_port];
     splice_flush = flush_pending[splice_port];
-    splice_count = splice_ordinal[splice_port] - release_ordinal[splice_port];
+    splice_count = start_ordinal[splice_port] - release_ordinal[splice_port];
     splice_return = splice_flush ? held_blocks[splice_port] : {1'b0, splice_count};
-    splice_needs_write = splice_return != 9'd0 && list_count != 9'd0;
+    splice_needs_write = (splice_flush ? !chain_empty[splice_port]
+                                       : start_ordinal[splice_port] != release_ordinal[splice_port])
+                         && list_count != 9'd0;
   end
 
   // link RAM schedule: sweep, appends, old splices, reads, other splices
@@ -309,17 +311,17 @@ module rpb_link_manager
     pop_wanted = !sweeping && list_head_valid && list_count != 9'd0
                  && prefetch_count < 3'(PREFETCH_DEPTH);
     write_append = !sweeping && append_valid != 2'b00;
-    write_splice = !sweeping && !write_append && splice_choice[3] && splice_needs_write
+    write_splice = !sweeping && !write_append && splice_ready && splice_needs_write
                    && (splice_age == 3'd7 || !(pop_wanted || walk_request));
-    splice_go = !sweeping && splice_choice[3] && (!splice_needs_write || write_splice);
+    splice_go = !sweeping && splice_ready && (!splice_needs_write || write_splice);
     pop = pop_wanted && !write_append && !write_splice;
     walk_read = walk_request && !sweeping && !write_append && !write_splice;
 
     write_address = sweep_index;
     write_next = sweep_index + 8'd1;
     if (write_append) begin
-      write_address = append_valid[0] ? append_address[0] : append_address[1];
-      write_next = append_valid[0] ? append_data[0] : append_data[1];
+      write_address = append_valid[0] ? append_tail : queue_head[append_port];
+      write_next = append_valid[0] ? queue_head[append_port] : chain_tail[append_port];
     end else if (write_splice) begin
       write_address = list_tail;
       write_next = release_head[splice_port];
@@ -407,7 +409,7 @@ module rpb_link_manager
       end
       list_count <= count;
 
-      if (splice_go || !splice_choice[3] || !splice_needs_write)
+      if (splice_go || !splice_ready || !splice_needs_write)
         splice_age <= '0;
       else if (splice_age != 3'd7)
         splice_age <= splice_age + 3'd1;
@@ -441,10 +443,7 @@ module rpb_link_manager
       end
       if (deliver) begin
         append_valid <= {inner_write, join_write};
-        append_address[0] <= chain_tail[deliver_port];
-        append_data[0] <= prefetch_block[0];
-        append_address[1] <= prefetch_block[0];
-        append_data[1] <= prefetch_block[1];
+        append_tail <= chain_tail[deliver_port];
         append_port <= deliver_port;
         last_run_valid <= 1'b1;
         last_run_port <= deliver_port;
@@ -452,16 +451,25 @@ module rpb_link_manager
     end
   end
 
-  // round robin pointers
+  // round robin pointers, and the next splice pick
   always_ff @(posedge clk) begin
     if (clear) begin
       deliver_pointer <= '0;
       splice_pointer <= '0;
+      splice_picked <= 1'b0;
+      splice_port <= '0;
     end else begin
+      logic [3:0] pick;
       if (deliver)
         deliver_pointer <= deliver_port + 3'd1;
       if (splice_go)
         splice_pointer <= splice_port + 3'd1;
+      if (splice_go || !splice_ready) begin
+        pick = pick_from(splice_wanted & ~(8'(splice_go) << splice_port),
+                         splice_go ? splice_port + 3'd1 : splice_pointer);
+        splice_picked <= pick[3];
+        splice_port <= pick[2:0];
+      end
     end
   end
 
@@ -471,7 +479,6 @@ module rpb_link_manager
   logic [7:0] purge_ordinal;
   logic [2:0] purge_end_word;
   logic [3:0] purge_start_word;
-  logic [10:0] purge_position;
 
   assign purge_last = purge_descriptor[28:21];
   assign purge_before = purge_descriptor[20:13];
@@ -479,12 +486,11 @@ module rpb_link_manager
   assign purge_end_word = purge_descriptor[4:2];
 
   always_comb begin
-    case (configuration)
+    case (mode)
       CONFIG_1X16: purge_start_word = purge_end_word[2] ? 4'd8 : 4'd4;
       CONFIG_2X8: purge_start_word = {1'b0, purge_end_word[2:1], 1'b0} + 4'd2;
       default: purge_start_word = {1'b0, purge_end_word} + 4'd1;
     endcase
-    purge_position = {purge_ordinal, 3'b0} + {7'b0, purge_start_word};
   end
 
   // per-port bookkeeping
@@ -496,8 +502,6 @@ module rpb_link_manager
       logic splice_now;
       logic purge_here;
       logic [1:0] kept;
-      logic [11:0] words_base;
-      logic [8:0] held;
 
       take = block_take[p] && queue_count[p] != 2'd0;
       push = deliver && deliver_port == 3'(p);
@@ -509,12 +513,11 @@ module rpb_link_manager
       if (clear || flush_now || sweeping) begin
         room[p] <= port_active[p] && !clear ? 5'd16 : 5'd0;
         owed_runs[p] <= port_active[p] && !clear ? 8'd1 : 8'd0;
-        held_blocks[p] <= '0;
         next_ordinal[p] <= '0;
         release_ordinal[p] <= '0;
+        start_ordinal[p] <= '0;
         chain_empty[p] <= 1'b1;
         end_position[p] <= '0;
-        stored_words[p] <= '0;
         start_word[p] <= '0;
         queue_count[p] <= '0;
         splice_pending[p] <= 1'b0;
@@ -527,50 +530,33 @@ module rpb_link_manager
         end
 
         // purge arrival moves the start point at once; the splice waits
-        words_base = stored_words[p];
         if (purge_here) begin
-          words_base = {1'b0, end_position[p] - purge_position};
           start_block[p] <= purge_last;
           start_word[p] <= purge_start_word;
+          start_ordinal[p] <= purge_ordinal;
           splice_pending[p] <= 1'b1;
-          splice_last[p] <= purge_last;
           splice_before[p] <= purge_before;
-          splice_ordinal[p] <= purge_ordinal;
         end else if (splice_now) begin
           splice_pending[p] <= 1'b0;
         end
-        stored_words[p] <= words_base + (granted[p] ? {3'b0, granted_words[p]} : 12'd0);
 
         if (purge_valid && purge_flush && purge_port == 3'(p)) begin
           flush_pending[p] <= 1'b1;
           splice_pending[p] <= 1'b0;
         end
 
-        // blocks leave by splices and arrive by runs
-        held = held_blocks[p];
+        // blocks leave by splices
         if (splice_now) begin
-          held = held - {1'b0, splice_count};
-          release_head[p] <= splice_last[p];
-          release_ordinal[p] <= splice_ordinal[p];
+          release_head[p] <= start_block[p];
+          release_ordinal[p] <= start_ordinal[p];
         end
-        if (push)
-          held = held + 9'd2;
-        held_blocks[p] <= held;
 
         owed_runs[p] <= owed_runs[p] + (granted[p] ? need_runs[p] : 8'd0) - (push ? 8'd1 : 8'd0);
 
-        // the writer's queue
-        if (take)
-          for (int e = 0; e < QUEUE_DEPTH - 1; e++) begin
-            queue_block[p][e] <= queue_block[p][e + 1];
-            queue_ordinal[p][e] <= queue_ordinal[p][e + 1];
-          end
+        // the writer's queue: the run's first block, then the chain tail
         kept = queue_count[p] - (take ? 2'd1 : 2'd0);
         if (push) begin
-          queue_block[p][0] <= prefetch_block[0];
-          queue_ordinal[p][0] <= next_ordinal[p];
-          queue_block[p][1] <= prefetch_block[1];
-          queue_ordinal[p][1] <= next_ordinal[p] + 8'd1;
+          queue_head[p] <= prefetch_block[0];
           next_ordinal[p] <= next_ordinal[p] + 8'd2;
           chain_tail[p] <= prefetch_block[1];
           chain_empty[p] <= 1'b0;
@@ -586,9 +572,14 @@ module rpb_link_manager
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
+      // A port that holds any block holds at least the one with its last acknowledged
+      // TLP's end, so an ordinal difference of zero means all 256.
+      held_blocks[p] = {next_ordinal[p] == release_ordinal[p] && !chain_empty[p],
+                        next_ordinal[p] - release_ordinal[p]};
       block_valid[p] = queue_count[p] != 2'd0;
-      block_number[p] = queue_block[p][0];
-      block_ordinal[p] = queue_ordinal[p][0];
+      block_number[p] = queue_count[p][1] ? queue_head[p] : chain_tail[p];
+      block_ordinal[p] = next_ordinal[p] - {6'b0, queue_count[p]};
+      stored_words[p] = {1'b0, end_position[p] - {start_ordinal[p], 3'b0} - {7'b0, start_word[p]}};
       chain_ready[p] = !sweeping && !flush_pending[p] && !granted[p]
                        && !(append_valid != 2'b00 && append_port == 3'(p));
     end
@@ -599,11 +590,6 @@ module rpb_link_manager
       flush_done[p] <= !clear && splice_go && splice_flush && splice_port == 3'(p);
   end
 
-  always_ff @(posedge clk) begin
-    if (clear)
-      free_blocks <= 9'd256;
-    else
-      free_blocks <= list_count + {6'b0, prefetch_count};
-  end
+  assign free_blocks = list_count + {6'b0, prefetch_count};
 
 endmodule

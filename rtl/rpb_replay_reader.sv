@@ -2,7 +2,8 @@
 // read context (block, word, words left) that walks its chain through the link RAMs, and
 // every cycle we issue the words of all replaying ports into the bank slots that the
 // writer leaves free. Words land in two beats of buffering per port (two chunks a slice),
-// and whole beats leave towards the egress with flags rebuilt from each TLP's length field.
+// and the egress register takes each beat straight from the buffer, with flags rebuilt
+// from each TLP's length field.
 module rpb_replay_reader
   import rpb_pkg::*;
 #(
@@ -58,19 +59,34 @@ module rpb_replay_reader
   localparam logic [1:0] RUNNING = 2'd2;
 
   logic clear;
-  logic [3:0] port_count;
+  assign clear = !reset_n || reinitialize;
+
+  // A local copy keeps the configuration's fan-out inside this module. It changes only
+  // while the partition is re-initialized, so the copy is never a cycle late for traffic.
+  logic [1:0] mode;
+  logic wide;
+  logic by_two;
+  logic narrow;
   logic [1:0] slot_shift;
   logic [1:0] issue_shift;
   logic [3:0] port_slots;
+  logic [3:0] half_slots;
+  logic [3:0] port_count;
   logic [7:0] port_active;
 
-  assign clear = !reset_n || reinitialize;
-  assign port_count = 4'd1 << configuration;
-  assign slot_shift = 2'd3 - configuration;
-  assign issue_shift = configuration == CONFIG_8X2 ? 2'd0 : 2'd2 - configuration;
-  assign port_slots = 4'd1 << slot_shift;
+  always_ff @(posedge clk) begin
+    mode <= configuration;
+  end
 
   always_comb begin
+    wide = mode == CONFIG_1X16;
+    by_two = mode == CONFIG_2X8;
+    narrow = mode == CONFIG_8X2;
+    slot_shift = 2'd3 - mode;
+    issue_shift = narrow ? 2'd0 : 2'd2 - mode;
+    port_slots = 4'd8 >> mode;
+    half_slots = 4'd4 >> mode;
+    port_count = 4'd1 << mode;
     for (int p = 0; p < 8; p++)
       port_active[p] = 4'(p) < port_count;
   end
@@ -83,16 +99,31 @@ module rpb_replay_reader
   logic [7:0][7:0] ahead;
   logic [7:0] ahead_valid;
   logic [7:0] fetch_busy;
-  logic [7:0][11:0] words_left;
-  logic [7:0][3:0] outstanding;
+  logic [7:0][10:0] words_left;
   logic [7:0] beat_half;
   logic [7:0][10:0] tlp_left;
+  logic [7:0] pool_emit;
+
+  // Cycles from now until the last fully issued buffer half, and the one before it,
+  // will have been on pool_*. A half may be read again once its last beat is out by
+  // the cycle the new words land, so these count what the egress will have taken.
+  logic [7:0][2:0] last_out;
+  logic [7:0][2:0] previous_out;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      replay_busy[p] = state[p] != IDLE;
+      replaying[p] = state[p] == RUNNING;
+    end
+  end
+
+  assign pool_sending = replaying;
 
   // walk responses
   logic [2:0] walk_port;
   logic [2:0] walk_pointer;
-  logic response_valid;
   logic [2:0] response_port;
+  logic [7:0] responding;
 
   // read slots and buffers
   logic [2:0] priority_port;
@@ -105,6 +136,19 @@ module rpb_replay_reader
   logic [7:0] slot_valid;
   logic [7:0][127:0] slot_data;
 
+  // credits per port: may a word landing two or three cycles from now reuse its half
+  logic [7:0][1:0] open_fits;
+  logic [7:0][1:0] next_fits;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      logic [2:0] open_out;
+      open_out = narrow ? last_out[p] : previous_out[p];
+      open_fits[p] = {open_out <= 3'd2, open_out <= 3'd3};
+      next_fits[p] = {last_out[p] <= 3'd2, last_out[p] <= 3'd3};
+    end
+  end
+
   // issue candidates, at most eight words a cycle over all ports
   logic [7:0][2:0] candidate_port;
   logic [7:0][1:0] candidate_index;
@@ -114,52 +158,76 @@ module rpb_replay_reader
   logic [7:0][2:0] candidate_slot;
   logic [7:0][2:0] candidate_key;
   logic [7:0] wants;
+  logic [7:0] clear_to_go;
   logic [7:0] issue;
   logic [7:0][3:0] issued;
+  logic [7:0] block_done;
+  logic [7:0] half_done;
 
   always_comb begin
-    logic [2:0] first_key;
     logic [1:0] rotation;
-    logic [3:0] credit;
     logic [2:0] slot_mask;
+    logic next_half;
+    logic fits;
+    logic [2:0] first_key;
     first_key = 3'(priority_port << issue_shift);
     slot_mask = 3'(port_slots - 4'd1);
     for (int c = 0; c < 8; c++) begin
       candidate_port[c] = 3'(c) >> issue_shift;
       candidate_index[c] = 2'(c) & 2'((4'd1 << issue_shift) - 4'd1);
       candidate_word[c] = word[candidate_port[c]] + {2'b0, candidate_index[c]};
-      rotation = rotation_of(BANK_GROUPS, configuration, candidate_port[c]);
+      rotation = rotation_of(BANK_GROUPS, mode, candidate_port[c]);
       candidate_bank[c] = bank_of(BANK_GROUPS, block[candidate_port[c]], candidate_word[c][2:0], rotation);
       candidate_row[c] = row_of(BANK_GROUPS, block[candidate_port[c]], candidate_word[c][2:0]);
       candidate_slot[c] = 3'(candidate_port[c] << slot_shift) | (candidate_word[c][2:0] & slot_mask);
       candidate_key[c] = 3'(c) - first_key;
-      credit = port_slots - outstanding[candidate_port[c]];
+
+      // a word past the open half goes into the half the egress is sending from
+      if (wide)
+        next_half = candidate_word[c][2] != word[candidate_port[c]][2];
+      else if (by_two)
+        next_half = candidate_word[c][1] != word[candidate_port[c]][1];
+      else
+        next_half = 1'b0;
+      fits = next_half ? next_fits[candidate_port[c]][candidate_bank[c][2]]
+                       : open_fits[candidate_port[c]][candidate_bank[c][2]];
+
       wants[c] = port_active[candidate_port[c]] && state[candidate_port[c]] == RUNNING
                  && !candidate_word[c][3]
-                 && {10'b0, candidate_index[c]} < words_left[candidate_port[c]]
-                 && {2'b0, candidate_index[c]} < credit
+                 && {9'b0, candidate_index[c]} < words_left[candidate_port[c]]
+                 && fits
                  && !bank_write_next[candidate_bank[c]];
     end
 
-    // an earlier candidate on the same bank shadows a later one, issued or not
+    // An earlier candidate on the same bank shadows a later one, issued or not. A port's
+    // words issue in order, so each also needs every earlier word of its port to go.
     for (int c = 0; c < 8; c++) begin
-      logic blocked;
-      blocked = 1'b0;
+      clear_to_go[c] = wants[c];
       for (int other = 0; other < 8; other++)
         if (other != c && wants[other] && candidate_key[other] < candidate_key[c]
             && candidate_bank[other] == candidate_bank[c])
-          blocked = 1'b1;
-      issue[c] = wants[c] && !blocked;
-      if (c > 0)
-        if (candidate_index[c] != 2'd0 && !issue[c - 1])
+          clear_to_go[c] = 1'b0;
+    end
+    for (int c = 0; c < 8; c++) begin
+      issue[c] = clear_to_go[c];
+      for (int earlier = 0; earlier < c; earlier++)
+        if (candidate_port[earlier] == candidate_port[c] && !clear_to_go[earlier])
           issue[c] = 1'b0;
     end
 
+    // a buffer half is complete when its last word issues
     for (int p = 0; p < 8; p++) begin
       issued[p] = '0;
+      block_done[p] = 1'b0;
+      half_done[p] = 1'b0;
       for (int c = 0; c < 8; c++)
-        if (issue[c] && candidate_port[c] == 3'(p))
+        if (issue[c] && candidate_port[c] == 3'(p)) begin
           issued[p] = issued[p] + 4'd1;
+          if (candidate_word[c][2:0] == 3'd7)
+            block_done[p] = 1'b1;
+          if (wide ? candidate_word[c][1:0] == 2'd3 : by_two ? candidate_word[c][0] : 1'b1)
+            half_done[p] = 1'b1;
+        end
     end
   end
 
@@ -226,92 +294,94 @@ module rpb_replay_reader
         slot_data[slot] <= slot_input[slot];
   end
 
-  // beats out of the buffer
-  logic [7:0][7:0] beat_mask;
-  logic [7:0] emit;
-  logic [7:0][63:0] chunk;
-  logic [7:0][10:0] remaining;
-  logic [7:0] tlp_end;
-  logic [7:0][3:0] valid_slices;
-  logic [7:0][3:0] freed;
+  // Beats out of the buffer. We pick each port's next beat a cycle ahead, from the state
+  // the buffer will have, so pool_valid, pool_first and pool_last come from flops and the
+  // egress register takes the data straight from the buffer in the cycle after.
+  logic [7:0] present_half;
+  logic [7:0] present_end;
   logic [11:0] beat_dw;
 
   assign beat_dw = 12'd2 << slot_shift;
 
+  function automatic logic [7:0] half_mask(input logic [2:0] port, input logic half, input logic [1:0] shift,
+                                           input logic [3:0] half_count);
+    if (shift == 2'd0)
+      return 8'd1 << port;
+    return 8'(((16'd1 << half_count) - 16'd1) << ((32'(port) << shift) + (half ? 32'(half_count) : 32'd0)));
+  endfunction
+
+  // data of the beat on pool_* now
+  logic [7:0][63:0] chunk;
+
   always_comb begin
-    logic [3:0] half_slots;
     logic [2:0] slot;
     logic [2:0] port;
     logic [2:0] lane;
     logic part;
-    logic [10:0] length;
-    half_slots = port_slots >> 1;
-
-    for (int p = 0; p < 8; p++) begin
-      if (slot_shift == 2'd0)
-        beat_mask[p] = 8'd1 << p;
-      else
-        beat_mask[p] = 8'(((16'd1 << half_slots) - 16'd1)
-                          << ((p << slot_shift) + (beat_half[p] ? 32'(half_slots) : 32'd0)));
-      emit[p] = port_active[p] && state[p] == RUNNING && (slot_valid & beat_mask[p]) == beat_mask[p];
-    end
-
     for (int i = 0; i < 8; i++) begin
       port = 3'(i) >> slot_shift;
       lane = 3'(i) & 3'(port_slots - 4'd1);
       if (slot_shift == 2'd0) begin
         slot = 3'(i);
-        part = beat_half[port];
+        part = present_half[port];
       end else begin
-        slot = 3'(port << slot_shift) + (beat_half[port] ? 3'(half_slots) : 3'd0) + (lane >> 1);
+        slot = 3'(port << slot_shift) + (present_half[port] ? 3'(half_slots) : 3'd0) + (lane >> 1);
         part = lane[0];
       end
       chunk[i] = part ? slot_data[slot][127:64] : slot_data[slot][63:0];
     end
-
-    for (int p = 0; p < 8; p++) begin
-      slot = 3'(p << slot_shift);
-      length = chunk[slot][10:0];
-      if (length < 11'd2)
-        length = 11'd2;
-      else if (length > 11'(MAX_TLP_DW))
-        length = 11'(MAX_TLP_DW);
-      remaining[p] = tlp_left[p] == 11'd0 ? length : tlp_left[p];
-      tlp_end[p] = {1'b0, remaining[p]} <= beat_dw;
-      valid_slices[p] = tlp_end[p] ? 4'((remaining[p] + 11'd1) >> 1) : port_slots;
-
-      // an x2 port frees its word after the second chunk, or after the first when
-      // the TLP ends there and the second is padding
-      freed[p] = '0;
-      if (emit[p]) begin
-        if (slot_shift != 2'd0)
-          freed[p] = half_slots;
-        else if (beat_half[p] || tlp_end[p])
-          freed[p] = 4'd1;
-      end
-    end
-
-    slot_free = '0;
-    for (int p = 0; p < 8; p++)
-      if (freed[p] != 4'd0)
-        slot_free = slot_free | beat_mask[p];
   end
 
-  logic [7:0] slice_valid;
-  logic [7:0] slice_first;
-  logic [7:0] slice_last;
-  logic [7:0] slice_load;
+  assign pool_data = chunk;
+
+  // An x2 port frees its word after the second chunk, or after the first when the TLP
+  // ends there and the second is padding.
+  logic [7:0] slot_valid_next;
+  logic [7:0][10:0] length_next;
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      logic [2:0] port;
-      logic [3:0] lane;
-      port = 3'(i) >> slot_shift;
-      lane = 4'(i) & (port_slots - 4'd1);
-      slice_load[i] = emit[port];
-      slice_valid[i] = emit[port] && lane < valid_slices[port];
-      slice_first[i] = emit[port] && lane == 4'd0 && tlp_left[port] == 11'd0;
-      slice_last[i] = emit[port] && tlp_end[port] && lane == valid_slices[port] - 4'd1;
+    slot_free = '0;
+    for (int p = 0; p < 8; p++)
+      if (pool_emit[p] && (slot_shift != 2'd0 || present_half[p] || present_end[p]))
+        slot_free = slot_free | half_mask(3'(p), present_half[p], slot_shift, half_slots);
+    slot_valid_next = (slot_valid & ~slot_free) | slot_fill;
+    for (int slot = 0; slot < 8; slot++)
+      length_next[slot] = slot_fill[slot] ? slot_input[slot][10:0] : slot_data[slot][10:0];
+  end
+
+  // the next beat of each port, and its flags
+  logic [7:0] emit_next;
+  logic [7:0][10:0] remaining;
+  logic [7:0] tlp_end;
+
+  // The length field may arrive from a macro in this very cycle, so the branch that
+  // uses it is kept apart from the one that uses the registered count.
+  logic [7:0][10:0] left_next;
+
+  always_comb begin
+    logic [2:0] slot;
+    logic [10:0] length;
+    logic [10:0] clamped;
+    logic [7:0] mask;
+    logic starts;
+    for (int p = 0; p < 8; p++) begin
+      mask = half_mask(3'(p), beat_half[p], slot_shift, half_slots);
+      emit_next[p] = port_active[p] && state[p] == RUNNING && (slot_valid_next & mask) == mask;
+
+      // a TLP starts in the low chunk of a word, so its length sits in the low bits
+      slot = 3'(p << slot_shift) + (beat_half[p] && slot_shift != 2'd0 ? 3'(half_slots) : 3'd0);
+      length = length_next[slot];
+      clamped = length > 11'(MAX_TLP_DW) ? 11'(MAX_TLP_DW) : length;
+      starts = tlp_left[p] == 11'd0;
+      if (starts) begin
+        tlp_end[p] = {1'b0, length} <= beat_dw;
+        remaining[p] = length < 11'd2 ? 11'd2 : {6'b0, length[4:0]};
+        left_next[p] = clamped - beat_dw[10:0];
+      end else begin
+        tlp_end[p] = {1'b0, tlp_left[p]} <= beat_dw;
+        remaining[p] = {6'b0, tlp_left[p][4:0]};
+        left_next[p] = tlp_left[p] - beat_dw[10:0];
+      end
     end
   end
 
@@ -321,43 +391,66 @@ module rpb_replay_reader
       pool_first <= '0;
       pool_last <= '0;
     end else begin
-      pool_valid <= slice_valid;
-      pool_first <= slice_first;
-      pool_last <= slice_last;
+      for (int i = 0; i < 8; i++) begin
+        logic [2:0] port;
+        logic [3:0] lane;
+        port = 3'(i) >> slot_shift;
+        lane = 4'(i) & (port_slots - 4'd1);
+        // at a TLP's end, slice j carries DW 2j and maybe 2j+1 of the last beat
+        pool_valid[i] <= emit_next[port] && (!tlp_end[port] || remaining[port][4:0] > 5'({lane, 1'b0}));
+        pool_first[i] <= emit_next[port] && lane == 4'd0 && tlp_left[port] == 11'd0;
+        pool_last[i] <= emit_next[port] && tlp_end[port] && remaining[port][4:0] > 5'({lane, 1'b0})
+                        && remaining[port][4:0] <= 5'({lane, 1'b0}) + 5'd2;
+      end
     end
-    for (int i = 0; i < 8; i++)
-      if (slice_load[i])
-        pool_data[64 * i +: 64] <= chunk[i];
   end
 
   // walk requests, one port at a time
   logic [7:0] fetch_wanted;
   logic [3:0] fetch_choice;
+  logic chase;
+  logic [7:0] chase_ready;
 
   always_comb begin
     for (int p = 0; p < 8; p++)
       fetch_wanted[p] = state[p] == RUNNING && !ahead_valid[p] && !fetch_busy[p]
-                        && words_left[p] > 12'(4'd8 - word[p]);
+                        && words_left[p] > 11'(4'd8 - word[p]);
     fetch_choice = 4'd0;
     for (int step = 7; step >= 0; step--)
       if (fetch_wanted[walk_pointer + 3'(step)])
         fetch_choice = {1'b1, walk_pointer + 3'(step)};
+
+    // A port whose block ends as its next block arrives asks for the one after at once.
+    // This keeps an x16 replay, which uses a block every two cycles, fed.
+    for (int p = 0; p < 8; p++)
+      chase_ready[p] = responding[p] && (block_done[p] || word[p][3])
+                       && words_left[p] > 11'(5'd16 - {1'b0, word[p]});
+    chase = chase_ready != '0;
   end
+
+  // A port keeps its block while its walk waits, and a chase moves the block to the
+  // walked one in the same cycle, so the address is the port's own block.
+  assign walk_block = block[walk_port];
 
   always_ff @(posedge clk) begin
     if (clear) begin
       walk_request <= 1'b0;
       walk_pointer <= '0;
-      response_valid <= 1'b0;
+      responding <= '0;
     end else begin
-      response_valid <= walk_request && walk_grant;
       response_port <= walk_port;
+      for (int p = 0; p < 8; p++)
+        responding[p] <= walk_request && walk_grant && walk_port == 3'(p);
       if (!walk_request || walk_grant) begin
-        walk_request <= fetch_choice[3];
-        walk_port <= fetch_choice[2:0];
-        walk_block <= block[fetch_choice[2:0]];
-        if (fetch_choice[3])
-          walk_pointer <= fetch_choice[2:0] + 3'd1;
+        if (chase) begin
+          walk_request <= 1'b1;
+          walk_port <= response_port;
+        end else begin
+          walk_request <= fetch_choice[3];
+          walk_port <= fetch_choice[2:0];
+          if (fetch_choice[3])
+            walk_pointer <= fetch_choice[2:0] + 3'd1;
+        end
       end
     end
   end
@@ -376,14 +469,19 @@ module rpb_replay_reader
       logic done;
       logic more;
       logic response;
+      logic chased;
+      logic completes;
+      logic west;
+      logic [2:0] out_time;
       logic [3:0] next_word;
       logic [1:0] next_state;
 
-      response = response_valid && response_port == 3'(p);
+      response = responding[p];
+      chased = chase_ready[p] && (!walk_request || walk_grant);
       start = state[p] == PENDING && port_enable[p] && port_quiet[p] && staging_empty[p]
               && chain_ready[p] && written_block[p] == write_block[p]
               && written_word[p] == write_word[p];
-      done = state[p] == RUNNING && words_left[p] == 12'd0 && outstanding[p] == 4'd0
+      done = state[p] == RUNNING && words_left[p] == 11'd0 && last_out[p] == 3'd0
              && !fetch_busy[p];
       more = again[p] || replay_request[p] || !port_enable[p];
 
@@ -397,35 +495,59 @@ module rpb_replay_reader
       if (!port_active[p])
         next_state = IDLE;
 
+      // all words of a half lie in one bank group
+      next_word = word[p] + issued[p];
+      completes = half_done[p];
+      west = !bank_of(BANK_GROUPS, block[p], word[p][2:0], 2'd0)[2];
+      out_time = last_out[p] > {2'b01, west} ? last_out[p] : {2'b01, west};
+      if (narrow)
+        out_time = out_time + 3'd1;
+
       if (clear) begin
         state[p] <= IDLE;
         again[p] <= 1'b0;
-        replay_busy[p] <= 1'b0;
-        replaying[p] <= 1'b0;
-        pool_sending[p] <= 1'b0;
         fetch_busy[p] <= 1'b0;
         ahead_valid[p] <= 1'b0;
-        outstanding[p] <= '0;
+        pool_emit[p] <= 1'b0;
         tlp_left[p] <= '0;
+        last_out[p] <= '0;
+        previous_out[p] <= '0;
       end else begin
         state[p] <= next_state;
-        replay_busy[p] <= next_state != IDLE;
-        replaying[p] <= next_state == RUNNING;
-        pool_sending[p] <= next_state == RUNNING;
         if (state[p] == RUNNING)
           again[p] <= more && !done;
         else
           again[p] <= 1'b0;
 
-        outstanding[p] <= outstanding[p] + issued[p] - freed[p];
+        pool_emit[p] <= emit_next[p];
+        present_half[p] <= beat_half[p];
+        present_end[p] <= tlp_end[p];
+        if (emit_next[p]) begin
+          tlp_left[p] <= tlp_end[p] ? 11'd0 : left_next[p];
+          if (slot_shift != 2'd0)
+            beat_half[p] <= !beat_half[p];
+          else
+            beat_half[p] <= !beat_half[p] && !tlp_end[p];
+        end
+
+        if (completes) begin
+          previous_out[p] <= last_out[p] == 3'd0 ? 3'd0 : last_out[p] - 3'd1;
+          last_out[p] <= out_time;
+        end else begin
+          previous_out[p] <= previous_out[p] == 3'd0 ? 3'd0 : previous_out[p] - 3'd1;
+          last_out[p] <= last_out[p] == 3'd0 ? 3'd0 : last_out[p] - 3'd1;
+        end
 
         if (start) begin
           block[p] <= start_block[p];
           word[p] <= start_word[p];
-          words_left[p] <= stored_words[p];
+          words_left[p] <= stored_words[p][10:0];
           ahead_valid[p] <= 1'b0;
           fetch_busy[p] <= 1'b0;
           tlp_left[p] <= '0;
+          pool_emit[p] <= 1'b0;
+          last_out[p] <= '0;
+          previous_out[p] <= '0;
           case (slot_shift)
             2'd3: beat_half[p] <= start_word[p][2];
             2'd2: beat_half[p] <= start_word[p][1];
@@ -434,8 +556,7 @@ module rpb_replay_reader
           endcase
         end else begin
           // step through the chain, taking the next block as soon as it is known
-          next_word = word[p] + issued[p];
-          words_left[p] <= words_left[p] - {8'b0, issued[p]};
+          words_left[p] <= words_left[p] - {7'b0, issued[p]};
           if (next_word == 4'd8 && (ahead_valid[p] || response)) begin
             block[p] <= response ? walk_next : ahead[p];
             word[p] <= '0;
@@ -447,18 +568,12 @@ module rpb_replay_reader
               ahead_valid[p] <= 1'b1;
             end
           end
-          if (response)
-            fetch_busy[p] <= 1'b0;
-          else if ((!walk_request || walk_grant) && fetch_choice[3] && fetch_choice[2:0] == 3'(p))
+          if (chased)
             fetch_busy[p] <= 1'b1;
-
-          if (emit[p]) begin
-            tlp_left[p] <= tlp_end[p] ? 11'd0 : remaining[p] - beat_dw[10:0];
-            if (slot_shift != 2'd0 || beat_half[p] || tlp_end[p])
-              beat_half[p] <= slot_shift == 2'd0 ? 1'b0 : !beat_half[p];
-            else
-              beat_half[p] <= 1'b1;
-          end
+          else if (response)
+            fetch_busy[p] <= 1'b0;
+          else if ((!walk_request || walk_grant) && !chase && fetch_choice[3] && fetch_choice[2:0] == 3'(p))
+            fetch_busy[p] <= 1'b1;
         end
       end
     end

@@ -146,6 +146,13 @@ module rpb_link_replay_tb;
   int expect_end [8];
   int replays_done [8];
   int replay_beats;
+
+  // replay rate measurement
+  logic [7:0] rate_ports;
+  longint rate_first [8];
+  longint rate_last [8];
+  int rate_beats [8];
+  int purge_only;
   int debug_emits [8];
   int debug_seen [8];
   logic [7:0] replaying_seen;
@@ -326,11 +333,17 @@ module rpb_link_replay_tb;
         any = 1'b0;
         for (int j = 0; j < slices; j++)
           any = any | pool_valid[p * slices + j];
-        if (u_reader.emit[p])
+        if (u_reader.pool_emit[p])
           debug_emits[p]++;
         if (any) begin
           debug_seen[p]++;
           replay_beats++;
+          if (rate_ports[p]) begin
+            if (rate_first[p] < 0)
+              rate_first[p] = cycle;
+            rate_last[p] = cycle;
+            rate_beats[p]++;
+          end
           if (!pool_sending[p])
             fail($sformatf("port %0d pool beat without pool_sending", p));
           if (!expect_active[p] || expect_tlp[p] >= expect_end[p]) begin
@@ -491,7 +504,7 @@ module rpb_link_replay_tb;
         command_purge = 1'b0;
       end else if (random_on && $urandom_range(99) < purge_percent) begin
         int p;
-        p = $urandom_range(ports - 1);
+        p = purge_only >= 0 ? purge_only : $urandom_range(ports - 1);
         if (stored_count[p] > acked[p]) begin
           int n;
           n = $urandom_range(stored_count[p] - 1, acked[p]);
@@ -541,8 +554,10 @@ module rpb_link_replay_tb;
       seen[u_link.prefetch_block[e]]++;
     free_count = int'(u_link.list_count) + int'(u_link.prefetch_count);
     for (int p = 0; p < 8; p++) begin
-      for (int e = 0; e < int'(u_link.queue_count[p]); e++)
-        seen[u_link.queue_block[p][e]]++;
+      if (u_link.queue_count[p] == 2'd2)
+        seen[u_link.queue_head[p]]++;
+      if (u_link.queue_count[p] != 2'd0)
+        seen[u_link.chain_tail[p]]++;
       for (int o = released[p]; o < chain[p].size(); o++) begin
         seen[chain[p][o]]++;
         if (o + 1 < chain[p].size() && int'(link_mirror[chain[p][o]]) != chain[p][o + 1])
@@ -633,6 +648,86 @@ module rpb_link_replay_tb;
     wait_replay_end(port);
   endtask
 
+  function automatic int stored_words_of(int port);
+    int n;
+    n = granted_count[port];
+    if (n == acked[port])
+      return 0;
+    return tlp_position[port][n - 1] + words_of(tlp_length[port][n - 1]) - tlp_position[port][acked[port]];
+  endfunction
+
+  // Fill the chosen ports with long TLPs, then replay them together and report the lowest
+  // rate of a port: its beats per 1,000 cycles from its first pool beat to its last.
+  // With a neighbour, port 1 keeps writing and is acknowledged all along.
+  task automatic measure_rate(input logic [7:0] chosen, input int words, input logic neighbour);
+    int lowest;
+    int lowest_port;
+    length_low = 200;
+    length_high = MAX_TLP_DW;
+    traffic_percent = 100;
+    for (int p = 0; p < ports; p++)
+      traffic_on[p] = chosen[p];
+    for (int k = 0; k < 20000; k++) begin
+      logic full;
+      full = 1'b1;
+      @(negedge clk);
+      for (int p = 0; p < ports; p++)
+        if (chosen[p]) begin
+          if (stored_words_of(p) >= words)
+            traffic_on[p] = 1'b0;
+          else
+            full = 1'b0;
+        end
+      if (full)
+        break;
+    end
+    for (int p = 0; p < 8; p++)
+      traffic_on[p] = 1'b0;
+    wait_idle(4000);
+    if (neighbour) begin
+      length_low = 16;
+      length_high = MAX_TLP_DW;
+      purge_only = 1;
+      purge_percent = 60;
+      replay_percent = 0;
+      link_percent = 0;
+      traffic_on[1] = 1'b1;
+      random_on = 1'b1;
+      repeat (200) @(negedge clk);
+    end
+    for (int p = 0; p < 8; p++) begin
+      rate_first[p] = -1;
+      rate_last[p] = -1;
+      rate_beats[p] = 0;
+    end
+    rate_ports = chosen;
+    @(negedge clk);
+    command_replay = chosen;
+    repeat (2) @(negedge clk);
+    for (int k = 0; k < 40000 && (replay_busy & chosen) != '0; k++)
+      @(negedge clk);
+    rate_ports = '0;
+    lowest = 1000;
+    lowest_port = 0;
+    for (int p = 0; p < ports; p++)
+      if (chosen[p]) begin
+        int rate;
+        rate = rate_first[p] < 0 ? 0 : int'(longint'(rate_beats[p]) * 1000 / (rate_last[p] - rate_first[p] + 1));
+        if (rate < lowest) begin
+          lowest = rate;
+          lowest_port = p;
+        end
+      end
+    $display("rate configuration %0d groups %0d ports %b neighbour %0d: port %0d sends %0d beats in %0d cycles, %0d per kcycle",
+             configuration, BANK_GROUPS, chosen, neighbour, lowest_port, rate_beats[lowest_port],
+             rate_last[lowest_port] - rate_first[lowest_port] + 1, lowest);
+    stop_traffic();
+    purge_only = -1;
+    wait_idle(20000);
+    acknowledge_all();
+    wait_idle(4000);
+  endtask
+
   // watchdog, so that a hang fails instead of running on
   initial begin
     int limit;
@@ -663,6 +758,8 @@ module rpb_link_replay_tb;
       traffic_on[p] = 1'b0;
       replays_done[p] = 0;
     end
+    rate_ports = '0;
+    purge_only = -1;
     if (!$value$plusargs("configuration=%d", config_number))
       config_number = 0;
     if (!$value$plusargs("cycles=%d", cycles))
@@ -895,6 +992,14 @@ module rpb_link_replay_tb;
     acknowledge_all();
     wait_idle(2000);
     check_pool("after refilling the pool");
+
+    // replay bandwidth: one port alone, one port beside a writing neighbour, every port at once
+    measure_rate(8'b1, 960, 1'b0);
+    if (ports > 1)
+      measure_rate(8'b1, 960, 1'b1);
+    if (ports > 1)
+      measure_rate(8'((1 << ports) - 1), 960 / ports, 1'b0);
+    check_pool("after the rate runs");
 
     for (int p = 0; p < ports; p++)
       $display("port %0d: %0d TLPs, %0d replays", p, granted_count[p], replays_done[p]);
