@@ -1,0 +1,925 @@
+// Runs, chosen with +test=NAME
+
+  localparam int WORKLOAD_CYCLES = 6000;
+
+  int watchdog_cycles = 40000;
+
+  function automatic void print_summary();
+    $display("run %s ended at cycle %0d with %0d errors", test_name, cycle, error_count);
+    foreach (error_kinds[kind])
+      $display("  %0d times: %s", error_kinds[kind], kind);
+  endfunction
+
+  always @(posedge clk)
+    if (cycle == watchdog_cycles) begin
+      report_error($sformatf("watchdog, run %s did not end", test_name));
+      print_summary();
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+  function automatic int seed_of(input string name);
+    int unsigned hash;
+    hash = 32'd2166136261;
+    for (int i = 0; i < name.len(); i++)
+      hash = (hash ^ name[i]) * 32'd16777619;
+    return (hash == 0) ? 1 : hash;
+  endfunction
+
+  // Reset every domain, set the group widths through the ring while the core
+  // is still in reset, and let the core come up with them.
+  task automatic bring_up(input int c0, input int c1, input int c2, input int c3);
+    int widths [GROUPS];
+    widths[0] = c0;
+    widths[1] = c1;
+    widths[2] = c2;
+    widths[3] = c3;
+    repeat (4) @(posedge ring_clk);
+    ring_rst_n_want = 1'b1;
+    @(negedge tck);
+    trst_n = 1'b1;
+    repeat (6) @(posedge ring_clk);
+    ring_checks_on = 1'b1;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (widths[g] != 0)
+        ring_write(g + 1, 0, widths[g]);
+      configuration[g] = widths[g];
+    end
+    wait_cycles(4);
+    rst_n_want = 1'b1;
+    wait_cycles(8);
+    checks_on = 1'b1;
+    for (int g = 0; g < GROUPS; g++)
+      wait_ready(g, 1000, "after the first reset");
+  endtask
+
+  task automatic wait_ready(input int group, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (in_ready[group] !== 8'hff) begin
+      if (waited == limit) begin
+        report_error($sformatf("group %0d: readies %b not all high %s within %0d cycles (Ingress ready and admission)",
+                               group, in_ready[group], what, limit));
+        return;
+      end
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // every port sends TLPs back to back, port p starting p cycles after port 0
+  function automatic void start_traffic(input int group, input int min_length, input int max_length, input bit staggered);
+    sources(group, 1'b1, min_length, max_length);
+    for (int port = 0; port < ports_of(group); port++)
+      source_not_before[8 * group + port] = cycle + (staggered ? port : 0);
+  endfunction
+
+  function automatic void send(input int key, input int count, input int length);
+    source_min_length[key] = length;
+    source_max_length[key] = length;
+    source_left[key] = count;
+    source_on[key] = 1'b1;
+  endfunction
+
+  // wait until a port's counted TLPs have all been sent
+  task automatic wait_source_done(input int key, input int limit);
+    int waited;
+    waited = 0;
+    while (source_left[key] != 0 || !port_idle(key)) begin
+      if (waited == limit) begin
+        report_error($sformatf("group %0d port %0d: TLPs not all taken and sent within %0d cycles (taken %0d, sent up to %0d)",
+                               key / 8, key % 8, limit, sequence_of(key, taken[key]), sequence_of(key, egress_cursor[key])));
+        return;
+      end
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_taken(input int key, input int index, input int limit);
+    int waited;
+    waited = 0;
+    while (taken[key] <= index) begin
+      if (waited == limit) begin
+        report_error($sformatf("group %0d port %0d: TLP %0d not taken whole within %0d cycles", key / 8, key % 8,
+                               sequence_of(key, index), limit));
+        return;
+      end
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  // Every port keeps a run of two blocks ahead and the block of its last
+  // acknowledged TLP, so a whole pool reads a little under 256.
+  task automatic expect_free_blocks(input int group, input int low, input int high, input string when);
+    int value;
+    repeat (18) @(posedge ring_clk);
+    ring_read(group + 1, 3, value);
+    if (value < low || value > high)
+      report_error($sformatf("FREE_BLOCKS of group %0d %s reads %0d, expected %0d to %0d (Register ring)",
+                             group, when, value, low, high));
+  endtask
+
+  // Stop, drain, acknowledge everything and check that the pool is whole
+  // and that the counters match the bench's own count.
+  task automatic finish_run();
+    for (int g = 0; g < GROUPS; g++) begin
+      ack_mode[g] = ACK_NEWEST;
+      ack_filler[g] = 1'b0;
+      for (int port = 0; port < 8; port++)
+        ack_hold[8 * g + port] = 1'b0;
+    end
+    for (int g = 0; g < GROUPS; g++)
+      stop_sources(g);
+    for (int g = 0; g < GROUPS; g++)
+      wait_settled(g, all_ports(g), 1'b1, 4000, "the final drain");
+    wait_cycles(200);
+    for (int g = 0; g < GROUPS; g++)
+      expect_free_blocks(g, 256 - 3 * ports_of(g), 256 - 2 * ports_of(g), "at the end");
+    for (int g = 0; g < GROUPS; g++) begin
+      ring_expect(g + 1, 2, malformed_expected[g], $sformatf("MALFORMED of group %0d", g));
+      ring_expect(0, 4 + g, dropped_expected[g], $sformatf("DLLP_DROPPED of group %0d", g));
+    end
+  endtask
+
+  task automatic end_run();
+    print_summary();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // group widths of every run but pool_limits: 1x16, 2x8, 4x4, 8x2
+  task automatic bring_up_mixed();
+    bring_up(0, 1, 2, 3);
+  endtask
+
+  // workload
+
+  task automatic workload_naks(input int group);
+    int third;
+    third = WORKLOAD_CYCLES / 3;
+    case (configuration[group])
+      0: begin
+        wait_cycles(WORKLOAD_CYCLES / 2);
+        corrupt_next[8 * group] = 1'b1;
+      end
+      1: begin
+        wait_cycles(third);
+        corrupt_next[8 * group] = 1'b1;
+        corrupt_next[8 * group + 1] = 1'b1;
+      end
+      2: begin
+        wait_cycles(third);
+        for (int port = 0; port < 3; port++)
+          corrupt_next[8 * group + port] = 1'b1;
+        wait_cycles(third);
+        corrupt_next[8 * group + 3] = 1'b1;
+      end
+      default: begin
+        wait_cycles(third);
+        for (int port = 0; port < 8; port += 2)
+          corrupt_next[8 * group + port] = 1'b1;
+        wait_cycles(third);
+        for (int port = 1; port < 8; port += 2)
+          corrupt_next[8 * group + port] = 1'b1;
+      end
+    endcase
+  endtask
+
+  task automatic run_workload();
+    real ingress_low;
+    real egress_low;
+    real purge_low;
+    real replay_low;
+    real value;
+    bring_up_mixed();
+    for (int g = 0; g < GROUPS; g++) begin
+      ack_filler[g] = 1'b1;
+      start_traffic(g, 16, 16, 1'b1);
+    end
+    wait_cycles(100);
+    for (int g = 0; g < GROUPS; g++)
+      measure_start(g);
+    fork
+      workload_naks(0);
+      workload_naks(1);
+      workload_naks(2);
+      workload_naks(3);
+      wait_cycles(WORKLOAD_CYCLES);
+    join
+    for (int g = 0; g < GROUPS; g++)
+      measure_stop(g);
+
+    ingress_low = 1.0e9;
+    egress_low = 1.0e9;
+    purge_low = 1.0e9;
+    replay_low = 1.0e9;
+    for (int g = 0; g < GROUPS; g++) begin
+      $display("group %0d (%0d ports): ingress %0.1f, egress %0.1f, purges %0.1f, replay %0.1f per 1000 cycles over %0d cycles",
+               g, ports_of(g), per_kcycle(ingress_eighths[g], g), per_kcycle(egress_eighths[g], g),
+               real'(purge_count[g]) * 1000.0 / real'(measure_cycles[g]), per_kcycle(replay_eighths[g], g),
+               measure_cycles[g]);
+      value = per_kcycle(ingress_eighths[g], g);
+      if (value < ingress_low)
+        ingress_low = value;
+      value = per_kcycle(egress_eighths[g], g);
+      if (value < egress_low)
+        egress_low = value;
+      value = real'(purge_count[g]) * 1000.0 / real'(measure_cycles[g]);
+      if (value < purge_low)
+        purge_low = value;
+      value = per_kcycle(replay_eighths[g], g);
+      if (value < replay_low)
+        replay_low = value;
+      for (int port = 0; port < ports_of(g); port++)
+        if (restart_count[8 * g + port] == 0)
+          report_error($sformatf("group %0d port %0d: the NAK of the workload gave no replay", g, port));
+    end
+    $display("FIGURE ingress_beats_per_kcycle %0.1f", ingress_low);
+    $display("FIGURE egress_beats_per_kcycle %0.1f", egress_low);
+    $display("FIGURE purges_per_kcycle %0.1f", purge_low);
+    $display("FIGURE replay_beats_per_kcycle %0.1f", replay_low);
+    $display("FIGURE pass_through_latency_cycles %0d", latency_max);
+    if (ingress_low < 990.0)
+      report_error($sformatf("ingress %0.1f beats per 1000 cycles, below 990 (Throughput figures)", ingress_low));
+    if (egress_low < 990.0)
+      report_error($sformatf("egress %0.1f beats per 1000 cycles, below 990 (Throughput figures)", egress_low));
+    if (purge_low < 990.0)
+      report_error($sformatf("%0.1f purges per 1000 cycles, below 990 (Throughput figures)", purge_low));
+    if (latency_max > 4 || latency_beats == 0)
+      report_error($sformatf("pass-through latency %0d cycles over %0d beats, bound 4 (Throughput figures)",
+                             latency_max, latency_beats));
+    finish_run();
+  endtask
+
+  // memory test
+
+  task automatic memory_test(input bit with_tap_reset);
+    int start_cycle;
+    int done_cycle;
+    int boundary;
+    logic [48:0] status;
+    logic [63:0] value;
+    bit busy;
+    for (int g = 0; g < GROUPS; g++)
+      ack_mode[g] = ACK_OFF;
+    wait_cycles(4);
+    tap_mbist_start(start_cycle);
+    start_block_from = start_cycle + 10;
+    start_block_until = FOREVER;
+
+    // every ready low once the TLPs on the way have ended
+    busy = 1'b1;
+    while (busy) begin
+      @(posedge clk);
+      busy = 1'b0;
+      for (int key = 0; key < KEYS; key++)
+        busy = busy | (source_busy[key] && source_dw[key] > 0);
+    end
+    boundary = cycle;
+    for (int g = 0; g < GROUPS; g++) begin
+      quiet_from[g] = ((boundary > start_cycle + 10) ? boundary : start_cycle + 10) + 30;
+      quiet_until[g] = FOREVER;
+    end
+
+    if (with_tap_reset) begin
+      wait_cycles(600);
+      @(negedge tck);
+      trst_n = 1'b0;
+      repeat (3) @(negedge tck);
+      trst_n = 1'b1;
+      tap_go(1'b0);
+      tap_expect_idcode("after trst_n during the memory test");
+    end
+
+    // Ready may rise 256 cycles after done, and a status scan takes longer,
+    // so the bench forgets the stored TLPs as soon as it sees done.
+    tap_load(IR_MBIST_STATUS);
+    tap_mbist_poll(start_cycle + 12000, done_cycle);
+    start_block_until = cycle;
+    for (int g = 0; g < GROUPS; g++)
+      quiet_until[g] = cycle;
+    for (int key = 0; key < KEYS; key++)
+      if (key % 8 < ports_of(key / 8) && !port_sent(key))
+        report_error($sformatf("group %0d port %0d: TLPs taken before the memory test were not all sent (Memory test)",
+                               key / 8, key % 8));
+    for (int key = 0; key < KEYS; key++)
+      port_discard(key);
+    tap_shift_dr(49, 64'h0, value);
+    status = value[48:0];
+    check_mbist_status(status, "at the end");
+    if (done_cycle >= 0) begin
+      $display("memory test from cycle %0d to %0d", start_cycle, done_cycle);
+      $display("FIGURE mbist_cycles %0d", done_cycle - start_cycle);
+      if (done_cycle - start_cycle > 10000)
+        report_error($sformatf("memory test took %0d cycles, bound 10000 (Memory test)", done_cycle - start_cycle));
+    end
+    tap_read_status(status);
+    check_mbist_status(status, "read again");
+    for (int g = 0; g < GROUPS; g++) begin
+      ack_mode[g] = ACK_NEWEST;
+      wait_ready(g, 1000, "after the memory test");
+    end
+  endtask
+
+  task automatic run_mbist();
+    bring_up_mixed();
+    tap_go(1'b0);
+    tap_expect_idcode("after trst_n");
+    tap_load(IR_IDCODE);
+    tap_expect_idcode("after loading IDCODE");
+    tap_check_bypass();
+    for (int g = 0; g < GROUPS; g++)
+      start_traffic(g, 2, 80, 1'b0);
+    wait_cycles(400);
+    memory_test(1'b0);
+    wait_cycles(600);
+    finish_run();
+  endtask
+
+  // resets of one domain
+
+  task automatic run_core_reset();
+    int release_cycle;
+    int index;
+    logic [48:0] status;
+    bring_up_mixed();
+    ring_write(0, 0, 2500);
+    for (int g = 0; g < GROUPS; g++) begin
+      ack_filler[g] = 1'b1;
+      start_traffic(g, 2, 80, 1'b0);
+    end
+    tap_go(1'b0);
+    wait_cycles(500);
+
+    // reset with every input offered; the ring and the TAP carry on
+    ring_flood = 1'b1;
+    rst_n_want = 1'b0;
+    fork
+      tap_expect_idcode("during a core reset");
+      wait_cycles(300);
+    join
+    ring_expect(0, 4, 0, "DLLP_DROPPED of group 0 in core reset");
+    rst_n_want = 1'b1;
+    @(posedge clk);
+    release_cycle = cycle;
+    for (int g = 0; g < GROUPS; g++)
+      wait_ready(g, 800, "after the core reset");
+    ring_flood = 1'b0;
+
+    // the first cycle with ready high takes a TLP start and a DLLP
+    wait_cycles(4);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (ready_rise[g] < release_cycle + 256)
+        report_error($sformatf("group %0d: ready rose %0d cycles after the core reset ended (Ingress ready and admission)",
+                               g, ready_rise[g] - release_cycle));
+      for (int port = 0; port < ports_of(g); port++) begin
+        index = base[8 * g + port];
+        if (started[8 * g + port] <= index
+            || record_take_cycle[record_at(8 * g + port, index)] != port_ready_rise[8 * g + port])
+          report_error($sformatf("group %0d port %0d: no TLP taken in the first cycle of ready after the core reset (Resets of one domain)",
+                                 g, port));
+      end
+      if (dllp_first_take[g] < 0 || dllp_first_take[g] != dllp_ready_rise[g])
+        report_error($sformatf("group %0d: DLLP not taken in the first cycle of dllp_ready after the core reset (Resets of one domain)", g));
+    end
+    wait_cycles(600);
+
+    // ring registers kept, memory test results cleared
+    ring_expect(0, 0, 2500, "REPLAY_TIMEOUT after a core reset");
+    for (int g = 1; g < GROUPS; g++) begin
+      ring_expect(g + 1, 0, g, $sformatf("CONFIGURATION of group %0d after a core reset", g));
+      ring_expect_settled(g + 1, 1, g << 4, $sformatf("STATUS of group %0d after a core reset", g));
+    end
+    tap_read_status(status);
+    if (status !== '0)
+      report_error($sformatf("MBIST_STATUS %h after a core reset, expected cleared (Resets of one domain)", status));
+    finish_run();
+  endtask
+
+  task automatic run_ring_reset();
+    bring_up_mixed();
+    ring_write(0, 0, 2000);
+    for (int g = 0; g < GROUPS; g++) begin
+      ack_filler[g] = 1'b1;
+      start_traffic(g, 2, 80, 1'b0);
+    end
+    wait_cycles(300);
+    for (int g = 0; g < GROUPS; g++)
+      measure_start(g);
+    ring_flood = 1'b1;
+    repeat (5) @(posedge ring_clk);
+    ring_rst_n_want = 1'b0;
+    repeat (8) @(posedge ring_clk);
+    ring_rst_n_want = 1'b1;
+    while (ring_first_take < 0 || ring_cycle < ring_first_take + 20)
+      @(posedge ring_clk);
+    ring_flood = 1'b0;
+    if (ring_first_take != ring_ready_rise)
+      report_error("ring frame not taken in the first cycle of ring_in_ready after the ring reset (Resets of one domain)");
+    for (int g = 0; g < GROUPS; g++) begin
+      measure_stop(g);
+      if (per_kcycle(ingress_eighths[g], g) < 900.0)
+        report_error($sformatf("group %0d: %0.1f beats per 1000 cycles during the ring reset, traffic must run on (Resets of one domain)",
+                               g, per_kcycle(ingress_eighths[g], g)));
+    end
+
+    // the ring is back at its reset values, the core keeps its own
+    ring_expect(0, 1, 16'h5250, "IDENTITY after a ring reset");
+    ring_expect(0, 0, 3000, "REPLAY_TIMEOUT after a ring reset");
+    for (int g = 1; g < GROUPS; g++) begin
+      ring_expect(g + 1, 0, 0, $sformatf("CONFIGURATION of group %0d after a ring reset", g));
+      ring_expect_settled(g + 1, 1, g << 4, $sformatf("STATUS of group %0d after a ring reset", g));
+    end
+    wait_cycles(300);
+    finish_run();
+  endtask
+
+  task automatic run_tap_reset();
+    logic [3:0] captured;
+    bring_up_mixed();
+    for (int g = 0; g < GROUPS; g++) begin
+      ack_filler[g] = 1'b1;
+      start_traffic(g, 2, 80, 1'b0);
+    end
+    tap_go(1'b0);
+    tap_load(IR_BYPASS);
+    wait_cycles(200);
+
+    // reset with tck held, the ring busy and traffic running
+    ring_flood = 1'b1;
+    @(negedge tck);
+    tck_running = 1'b0;
+    #100;
+    trst_n = 1'b0;
+    #60;
+    if ($isunknown(tdo))
+      report_error("tdo unknown during trst_n (Test access port)");
+    #60;
+    trst_n = 1'b1;
+    #40;
+    if ($isunknown(tdo))
+      report_error("tdo unknown after trst_n (Test access port)");
+    tms = 1'b0;
+    #100;
+    tck_running = 1'b1;
+
+    // the first rising edge of tck leaves Test-Logic-Reset
+    @(posedge tck);
+    tap_expect_idcode("in the first tck cycles after trst_n");
+    ring_flood = 1'b0;
+    ring_expect(0, 1, 16'h5250, "IDENTITY after trst_n");
+    wait_cycles(200);
+
+    // a running memory test goes on through trst_n
+    memory_test(1'b1);
+    wait_cycles(400);
+    finish_run();
+  endtask
+
+  // CONFIGURATION writes under traffic
+
+  task automatic reconfigure(input int group, input int width);
+    int waited;
+    int value;
+    int written;
+    reconfiguring[group] = 1'b1;
+    ring_write(group + 1, 0, width);
+    written = cycle;
+    ack_mode[group] = ACK_OFF;
+    stop_sources(group);
+    quiet_from[group] = (cycle + 10 > written + 60) ? cycle + 10 : written + 60;
+    // The partition's node passes the frame up to five ring cycles before it
+    // comes back, so the sweep may end 200 cycles after the bench sees it.
+    quiet_until[group] = written + 200;
+    waited = 0;
+    value = -1;
+    while (value != (width << 4)) begin
+      ring_read(group + 1, 1, value);
+      value = value & 16'h0031;
+      waited++;
+      if (waited == 60) begin
+        report_error($sformatf("group %0d: STATUS %h, CONFIGURATION %0d not in force (Register ring)", group, value, width));
+        break;
+      end
+    end
+    for (int port = 0; port < 8; port++)
+      if (!port_sent(8 * group + port) && port < ports_of(group))
+        report_error($sformatf("group %0d port %0d: TLPs taken before the CONFIGURATION write not sent (Register ring)",
+                               group, port));
+    configuration[group] = width;
+    reconfiguring[group] = 1'b0;
+    for (int port = 0; port < 8; port++) begin
+      port_discard(8 * group + port);
+      ack_hold[8 * group + port] = 1'b0;
+    end
+    expect_free_blocks(group, 256 - 2 * ports_of(group), 256 - 2 * ports_of(group), "after CONFIGURATION");
+    ack_mode[group] = ACK_NEWEST;
+  endtask
+
+  task automatic configuration_steps(input int group, input int first, input int second);
+    start_traffic(group, 2, 64, 1'b1);
+    wait_cycles(300);
+    for (int port = 0; port < 8; port++)
+      ack_hold[8 * group + port] = 1'b1;
+    wait_cycles(150);
+    reconfigure(group, first);
+    start_traffic(group, 2, 64, 1'b1);
+    wait_cycles(300);
+    reconfigure(group, second);
+    start_traffic(group, 2, 64, 1'b1);
+    wait_cycles(300);
+  endtask
+
+  task automatic run_configuration();
+    bring_up_mixed();
+    fork
+      configuration_steps(0, 3, 1);
+      configuration_steps(1, 2, 2);
+      configuration_steps(2, 0, 3);
+      configuration_steps(3, 1, 0);
+    join
+    finish_run();
+  endtask
+
+  // link_up and link_reset
+
+  task automatic link_rollover(input int group);
+    int key;
+    int restarts;
+    int retrains;
+    int pulse;
+    key = 8 * group;
+    ack_hold[key] = 1'b1;
+    send(key, 4, 120);
+    source_max_length[key] = 200;
+    wait_source_done(key, 3000);
+    restarts = restart_count[key];
+    retrains = retrain_count[key];
+
+    // three timeouts replay, the fourth rolls REPLAY_NUM over
+    while (retrain_count[key] == retrains && cycle < watchdog_cycles - 100)
+      @(posedge clk);
+    pulse = cycle;
+    if (restart_count[key] - restarts != 3)
+      report_error($sformatf("group %0d port 0: %0d timeout replays before the retrain request, expected 3 (Replay timer, REPLAY_NUM and retraining)",
+                             group, restart_count[key] - restarts));
+    if (pulse - egress_replay_end[key] < replay_timeout - 64 || pulse - egress_replay_end[key] > replay_timeout + 64)
+      report_error($sformatf("group %0d port 0: retrain request %0d cycles after the last replay, timeout %0d (Replay timer, REPLAY_NUM and retraining)",
+                             group, pulse - egress_replay_end[key], replay_timeout));
+    wait_cycles(10);
+
+    // down for longer than the timer: nothing happens
+    link_up_want[key] = 1'b0;
+    restarts = restart_count[key];
+    retrains = retrain_count[key];
+    wait_cycles(3 * replay_timeout);
+    if (restart_count[key] != restarts || retrain_count[key] != retrains)
+      report_error($sformatf("group %0d port 0: replay or retrain request while link_up is low (Replay timer, REPLAY_NUM and retraining)",
+                             group));
+
+    // up again: everything not acknowledged is replayed
+    expect_restart[key] = acked[key] + 1;
+    link_up_want[key] = 1'b1;
+    wait_replay(key, restarts, 2000, "replay on the rise of link_up");
+    ack_hold[key] = 1'b0;
+    wait_settled(group, 1, 1'b1, 2000, "acknowledgement after link_up");
+    send(key, 20, 16);
+    wait_cycles(300);
+  endtask
+
+  task automatic link_cut(input int group, input int port, input int longest);
+    int key;
+    int restarts;
+    int others;
+    int cut;
+    int waited;
+    key = 8 * group + port;
+    start_traffic(group, 300, longest, 1'b1);
+    while (!(egress_in_tlp[key] && egress_dw[key] > 100 && source_busy[key] && source_dw[key] > 0))
+      @(posedge clk);
+    restarts = restart_count[key];
+    link_up_want[key] = 1'b0;
+    others = (port == 0) ? key + 1 : key - 1;
+    wait_cycles(200);
+    if (cycle - egress_last_cycle[others] > 20)
+      report_error($sformatf("group %0d port %0d: egress stopped while another port's link was down (Egress)",
+                             group, others % 8));
+    // the cut TLP must reach the partner whole
+    cut = egress_cursor[key];
+    link_up_want[key] = 1'b1;
+    waited = 0;
+    while (receive_next[key] <= cut && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (receive_next[key] <= cut)
+      report_error($sformatf("group %0d port %0d: TLP %0d cut by link_up not replayed whole within 3000 cycles (Egress)",
+                             group, port, sequence_of(key, cut)));
+    wait_cycles(600);
+  endtask
+
+  task automatic link_discard(input int group, input int port);
+    int key;
+    key = 8 * group + port;
+    start_traffic(group, 8, 100, 1'b1);
+    wait_cycles(300);
+    ack_hold[key] = 1'b1;
+    source_on[key] = 1'b0;
+    while (!port_idle(key))
+      @(posedge clk);
+    wait_cycles(20);
+
+    // the port's start stays offered and must not be taken
+    link_up_want[key] = 1'b0;
+    wait_cycles(4);
+    link_reset_want[key] = 1'b1;
+    wait_cycles(10);
+    source_on[key] = 1'b1;
+    wait_cycles(20);
+    inject_dllp(group, 1'b0, port, sequence_of(key, taken[key] - 1));
+    wait_cycles(50);
+    link_reset_want[key] = 1'b0;
+    link_up_want[key] = 1'b1;
+    ack_hold[key] = 1'b0;
+    wait_cycles(400);
+  endtask
+
+  task automatic run_link_down();
+    bring_up_mixed();
+    ring_write(0, 0, 300);
+    fork
+      link_rollover(0);
+      link_cut(1, 1, 1031);
+      link_discard(2, 2);
+      begin
+        link_discard(3, 5);
+        link_cut(3, 2, 600);
+      end
+    join
+    finish_run();
+  endtask
+
+  // malformed TLPs and DLLPs outside the window
+
+  task automatic read_free(input int group, output int value);
+    repeat (18) @(posedge ring_clk);
+    ring_read(group + 1, 3, value);
+  endtask
+
+  task automatic malformed_group(input int group);
+    int port;
+    int key;
+    int restarts;
+    int free_before;
+    int free_after;
+    port = (ports_of(group) > 1) ? 1 : 0;
+    key = 8 * group + port;
+
+    // NAK 4095 with TLP 0 outstanding replays from 0
+    ack_hold[key] = 1'b1;
+    send(key, 3, 20);
+    wait_source_done(key, 3000);
+    restarts = restart_count[key];
+    expect_restart[key] = base[key];
+    inject_dllp(group, 1'b1, port, 4095);
+    wait_replay(key, restarts, 1000, "NAK 4095 across the wrap");
+    ack_hold[key] = 1'b0;
+
+    // one of each malformation among good TLPs
+    start_traffic(group, 20, 60, 1'b1);
+    for (int fault = FAULT_TAG; fault <= FAULT_LONG; fault++) begin
+      wait_cycles(40);
+      source_fault_next[key] = fault;
+      while (source_fault_next[key] != FAULT_NONE)
+        @(posedge clk);
+      wait_taken(key, source_index[key], 3000);
+    end
+    wait_cycles(60);
+
+    // outside the window: dropped and counted
+    inject_dllp(group, 1'b0, port, sequence_of(key, acked[key]) + 2000);
+    inject_dllp(group, 1'b1, port, sequence_of(key, acked[key]) + 2500);
+    wait_cycles(60);
+
+    // NAK equal to ACKD_SEQ replays everything and frees nothing
+    stop_sources(group);
+    ack_hold[key] = 1'b1;
+    send(key, 4, 40);
+    wait_source_done(key, 3000);
+    wait_settled(group, all_ports(group) & ~(1 << port), 1'b1, 2000, "other ports");
+    wait_cycles(100);
+    read_free(group, free_before);
+    restarts = restart_count[key];
+    expect_restart[key] = acked[key] + 1;
+    inject_dllp(group, 1'b1, port, sequence_of(key, acked[key]));
+    wait_replay(key, restarts, 1000, "NAK equal to ACKD_SEQ");
+    wait_cycles(100);
+    read_free(group, free_after);
+    if (free_before != free_after)
+      report_error($sformatf("group %0d: FREE_BLOCKS %0d after a NAK equal to ACKD_SEQ, %0d before (ACK and NAK DLLPs)",
+                             group, free_after, free_before));
+
+    // ACK equal to ACKD_SEQ does nothing
+    restarts = restart_count[key];
+    inject_dllp(group, 1'b0, port, sequence_of(key, acked[key]));
+    wait_cycles(200);
+    read_free(group, free_after);
+    if (free_before != free_after || restart_count[key] != restarts)
+      report_error($sformatf("group %0d: an ACK equal to ACKD_SEQ changed FREE_BLOCKS from %0d to %0d or replayed (ACK and NAK DLLPs)",
+                             group, free_before, free_after));
+    ack_hold[key] = 1'b0;
+    start_traffic(group, 2, 40, 1'b0);
+    wait_cycles(300);
+  endtask
+
+  task automatic run_malformed();
+    bring_up_mixed();
+    fork
+      malformed_group(0);
+      malformed_group(1);
+      malformed_group(2);
+      malformed_group(3);
+    join
+    finish_run();
+  endtask
+
+  // replay order
+
+  task automatic nak_and_replay(input int key, input string what);
+    int restarts;
+    restarts = restart_count[key];
+    expect_restart[key] = acked[key] + 1;
+    inject_dllp(key / 8, 1'b1, key % 8, sequence_of(key, acked[key]));
+    wait_replay(key, restarts, 1000, what);
+  endtask
+
+  task automatic replay_order_group(input int group);
+    int key;
+    int lengths [3];
+    key = 8 * group;
+    lengths[0] = 6;
+    lengths[1] = 2;
+    lengths[2] = 10;
+
+    // a TLP that ends in the first half of a word, then idle
+    for (int i = 0; i < 3; i++) begin
+      send(key, 2, 16);
+      wait_source_done(key, 3000);
+      wait_settled(group, 1, 1'b1, 500, "acknowledgement");
+      ack_hold[key] = 1'b1;
+      send(key, 1, lengths[i]);
+      wait_source_done(key, 3000);
+      wait_cycles(20);
+      nak_and_replay(key, $sformatf("replay of a %0d-DW TLP", lengths[i]));
+      ack_hold[key] = 1'b0;
+      wait_settled(group, 1, 1'b1, 500, "acknowledgement");
+    end
+
+    // a new TLP from during the replay, then 0 to 10 cycles after it ends
+    for (int gap = -1; gap <= 10; gap++) begin
+      ack_hold[key] = 1'b1;
+      send(key, 2, 16);
+      wait_source_done(key, 3000);
+      wait_cycles(10);
+      if (gap < 0) begin
+        source_not_before[key] = cycle + 8;
+        send(key, 1, 16);
+      end
+      else
+        arm_gap(key, gap);
+      nak_and_replay(key, $sformatf("replay before a TLP at gap %0d", gap));
+      wait_source_done(key, 3000);
+      ack_hold[key] = 1'b0;
+      wait_settled(group, 1, 1'b1, 500, "acknowledgement");
+    end
+
+    // consecutive ACKs inside one block
+    ack_mode[group] = ACK_EACH;
+    send(key, 24, 2);
+    wait_source_done(key, 3000);
+    wait_settled(group, 1, 1'b1, 500, "ACKs inside one block");
+    ack_mode[group] = ACK_NEWEST;
+  endtask
+
+  task automatic ack_lag_window(input int lag);
+    ack_mode[0] = ACK_LAG;
+    ack_lag[0] = lag;
+    ack_filler[0] = 1'b1;
+    start_traffic(0, 16, 16, 1'b0);
+    wait_cycles(200);
+    measure_start(0);
+    wait_cycles(1000);
+    measure_stop(0);
+    $display("ACK lag %0d: ingress %0.1f, egress %0.1f per 1000 cycles", lag, per_kcycle(ingress_eighths[0], 0),
+             per_kcycle(egress_eighths[0], 0));
+    if (per_kcycle(ingress_eighths[0], 0) < 990.0 || per_kcycle(egress_eighths[0], 0) < 990.0)
+      report_error($sformatf("1x16 with one ACK a cycle at lag %0d: %0.1f beats per 1000 cycles, below 990 (Throughput figures)",
+                             lag, per_kcycle(ingress_eighths[0], 0)));
+    stop_sources(0);
+    ack_mode[0] = ACK_NEWEST;
+    ack_filler[0] = 1'b0;
+    wait_settled(0, 1, 1'b1, 1000, "ACKs at a lag");
+  endtask
+
+  task automatic run_replay_order();
+    bring_up_mixed();
+    fork
+      replay_order_group(0);
+      replay_order_group(1);
+      replay_order_group(2);
+      replay_order_group(3);
+    join
+    ack_lag_window(6);
+    ack_lag_window(7);
+    finish_run();
+  endtask
+
+  // pool limits in 8x2
+
+  task automatic pool_group(input int group);
+    int first_cycle;
+    wait_ready(group, 1000, "before the largest TLPs");
+    ack_mode[group] = ACK_OFF;
+    for (int port = 0; port < 8; port++) begin
+      send(8 * group + port, 1, 1031);
+      source_not_before[8 * group + port] = cycle + 2;
+    end
+    source_stall_allowed[8 * group + 7] = 1'b1;
+
+    // seven fit, the eighth holds its first beat until blocks come back
+    while (source_left[8 * group] != 0 || source_left[8 * group + 6] != 0)
+      @(posedge clk);
+    first_cycle = record_take_cycle[record_at(8 * group, base[8 * group])];
+    for (int port = 1; port < 8; port++)
+      if (record_take_cycle[record_at(8 * group + port, base[8 * group + port])] != first_cycle)
+        report_error($sformatf("group %0d port %0d: the largest TLP did not start with the others", group, port));
+    for (int port = 0; port < 7; port++)
+      if (source_left[8 * group + port] != 0)
+        report_error($sformatf("group %0d port %0d: largest TLP not taken whole while the pool had room (Ingress ready and admission)",
+                               group, port));
+    wait_cycles(300);
+    if (source_left[8 * group + 7] == 0)
+      report_error($sformatf("group %0d port 7: an eighth TLP of 33 blocks finished in a pool of 256 blocks with no ACK (Where requests meet)",
+                             group));
+    if (in_ready[group] !== 8'h00)
+      report_error($sformatf("group %0d: readies %b with the pool full (Ingress ready and admission)", group, in_ready[group]));
+
+    // an ACK of port 0 frees enough for port 7
+    for (int port = 1; port < 8; port++)
+      ack_hold[8 * group + port] = 1'b1;
+    ack_mode[group] = ACK_NEWEST;
+    while (source_left[8 * group + 7] != 0 && cycle < watchdog_cycles - 100)
+      @(posedge clk);
+    for (int port = 1; port < 8; port++)
+      ack_hold[8 * group + port] = 1'b0;
+    wait_settled(group, 8'hff, 1'b1, 3000, "the largest TLPs");
+    source_stall_allowed[8 * group + 7] = 1'b0;
+    wait_ready(group, 500, "after every ACK");
+
+    // all eight ports in step at line rate
+    start_traffic(group, 16, 16, 1'b0);
+    wait_cycles(100);
+    measure_start(group);
+    wait_cycles(1000);
+    measure_stop(group);
+    $display("group %0d, eight ports in step: ingress %0.1f, egress %0.1f per 1000 cycles", group,
+             per_kcycle(ingress_eighths[group], group), per_kcycle(egress_eighths[group], group));
+    if (per_kcycle(ingress_eighths[group], group) < 990.0 || per_kcycle(egress_eighths[group], group) < 990.0)
+      report_error($sformatf("group %0d: eight ports in step reach %0.1f beats per 1000 cycles, below 990 (Ingress ready and admission)",
+                             group, per_kcycle(ingress_eighths[group], group)));
+  endtask
+
+  task automatic run_pool_limits();
+    bring_up(3, 3, 3, 3);
+    fork
+      pool_group(0);
+      pool_group(1);
+      pool_group(2);
+      pool_group(3);
+    join
+    finish_run();
+  endtask
+
+  initial begin
+    #0;
+    random_state = seed_of(test_name);
+    case (test_name)
+      "workload": run_workload();
+      "mbist": run_mbist();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "tap_reset": run_tap_reset();
+      "configuration": run_configuration();
+      "link_down": run_link_down();
+      "malformed": run_malformed();
+      "replay_order": run_replay_order();
+      "pool_limits": run_pool_limits();
+      default: report_error($sformatf("no run named %s", test_name));
+    endcase
+    end_run();
+  end
