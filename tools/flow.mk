@@ -13,6 +13,13 @@ TOP_DIR := $(BUILD)/rpb_top
 SYNTH_EFFORT ?= medium
 SYNTH_LEAK_PRICE ?= 0.04
 
+# Each stage runs again only when the content of its inputs or settings changes. Its stamp
+# holds their hash and is rewritten only when that differs, so a new date alone reruns nothing.
+STAMP = $(PYTHON) scripts/stamp.py
+RTL_SOURCES = $(wildcard rtl/*.sv) design.json designs/rpb_partition.json flow/rtl_files.py
+.PHONY: FORCE
+FORCE:
+
 # BANK_GROUPS is left to the RTL's default unless given (make synth-partition BANK_GROUPS=4)
 BANK_GROUPS ?=
 PARTITION_PARAMETERS := $(if $(BANK_GROUPS),BANK_GROUPS=$(BANK_GROUPS))
@@ -61,7 +68,11 @@ define snapshot_sources
 	  echo $(1)/sources/$$(basename $$file); done > $(1)/sources.txt
 endef
 
-$(PARTITION_DIR)/synth.v: $(wildcard rtl/*.sv) $(PARTITION_SDC) constraints/rpb_partition.sdc tools/synthesis.tcl
+$(PARTITION_DIR)/stamps/synth: FORCE
+	@$(STAMP) $@ $(RTL_SOURCES) $(PARTITION_SDC) constraints/rpb_partition.sdc tools/synthesis.tcl \
+	  -- "$(PARTITION_PARAMETERS)" $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)
+
+$(PARTITION_DIR)/synth.v: $(PARTITION_DIR)/stamps/synth
 	@mkdir -p $(@D)
 	$(call snapshot_sources,$(@D),rpb_partition)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=rpb_partition SYNTH_OUT=$(@D) \
@@ -72,7 +83,11 @@ $(PARTITION_DIR)/synth.v: $(wildcard rtl/*.sv) $(PARTITION_SDC) constraints/rpb_
 	  $(GATESYN) tools/synthesis.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	$(PYTHON) flow/cell_count.py $@ | tee $(@D)/synth_cells.txt
 
-$(TOP_DIR)/synth.v: $(wildcard rtl/*.sv) $(TOP_SDC) constraints/rpb_top.sdc tools/synthesis.tcl
+$(TOP_DIR)/stamps/synth: FORCE
+	@$(STAMP) $@ $(RTL_SOURCES) $(TOP_SDC) constraints/rpb_top.sdc tools/synthesis.tcl \
+	  -- $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
 	@mkdir -p $(@D)
 	$(call snapshot_sources,$(@D),rpb_top)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=rpb_top SYNTH_OUT=$(@D) \
@@ -88,25 +103,39 @@ floorplan-partition: $(PARTITION_DIR)/floorplan.odb
 place-partition: $(PARTITION_DIR)/place.odb
 congestion-partition: $(PARTITION_DIR)/reports/crossings.csv
 
-$(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/synth.v flow/floorplan.py flow/floorplan.tcl \
-  flow/setup.tcl flow/parasitics.tcl flow/pdn_partition.tcl flow/pins_partition.tcl
-	$(PYTHON) flow/floorplan.py --level partition --netlist $< --platform $(PLATFORM_DIR) \
+$(PARTITION_DIR)/stamps/floorplan: FORCE | $(PARTITION_DIR)/synth.v
+	@$(STAMP) $@ $(PARTITION_DIR)/synth.v $(PARTITION_SDC) constraints/rpb_partition.sdc flow/floorplan.py \
+	  flow/floorplan.tcl flow/setup.tcl flow/parasitics.tcl flow/pdn_partition.tcl flow/pins_partition.tcl \
+	  -- "$(PARTITION_ENV)" $(THREADS)
+
+$(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/stamps/floorplan
+	$(PYTHON) flow/floorplan.py --level partition --netlist $(PARTITION_DIR)/synth.v --platform $(PLATFORM_DIR) \
 	  --tcl $(@D)/floorplan_plan.tcl --derivation $(@D)/outline.txt
 	$(PARTITION_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
 	  || (tail -30 $(@D)/floorplan.log; exit 1)
 	$(call check_log,$(@D)/floorplan.log)
 
-$(PARTITION_DIR)/global_place.odb: $(PARTITION_DIR)/floorplan.odb flow/global_place.tcl
+$(PARTITION_DIR)/stamps/global_place: FORCE | $(PARTITION_DIR)/floorplan.odb
+	@$(STAMP) $@ $(PARTITION_DIR)/floorplan.odb flow/global_place.tcl -- "$(PARTITION_ENV)" $(THREADS)
+
+$(PARTITION_DIR)/global_place.odb: $(PARTITION_DIR)/stamps/global_place
 	$(PARTITION_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/global_place.tcl > $(@D)/global_place.log 2>&1 \
 	  || (tail -30 $(@D)/global_place.log; exit 1)
 
-$(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/global_place.odb flow/place.tcl
+$(PARTITION_DIR)/stamps/place: FORCE | $(PARTITION_DIR)/global_place.odb
+	@$(STAMP) $@ $(PARTITION_DIR)/global_place.odb flow/place.tcl tools/hooks/place_reports.tcl \
+	  tools/hooks/parasitics.tcl -- "$(PARTITION_ENV)" $(THREADS)
+
+$(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/stamps/place
 	$(PARTITION_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/place.tcl > $(@D)/place.log 2>&1 \
 	  || (tail -30 $(@D)/place.log; exit 1)
 	$(PYTHON) flow/cell_count.py $(@D)/place.def | tee $(@D)/place_cells.txt
 	cat $(@D)/reports/place_summary.rpt
 
-$(PARTITION_DIR)/reports/crossings.csv: $(PARTITION_DIR)/place.odb flow/congestion.tcl flow/congestion_map.py
+$(PARTITION_DIR)/stamps/congestion: FORCE | $(PARTITION_DIR)/place.odb
+	@$(STAMP) $@ $(PARTITION_DIR)/place.odb flow/congestion.tcl flow/congestion_map.py -- $(THREADS)
+
+$(PARTITION_DIR)/reports/crossings.csv: $(PARTITION_DIR)/stamps/congestion
 	$(PARTITION_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/congestion.tcl > $(PARTITION_DIR)/congestion.log 2>&1 \
 	  || (tail -30 $(PARTITION_DIR)/congestion.log; exit 1)
 	$(PYTHON) flow/congestion_map.py --csv $(@D)/congestion.csv --def $(PARTITION_DIR)/place.def \
@@ -118,7 +147,10 @@ eqcheck-partition: $(PARTITION_DIR)/eqcheck/synth/pass $(PARTITION_DIR)/place.od
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck.sh netlist rpb_partition \
 	  $(PARTITION_DIR)/synth.v $(PARTITION_DIR)/place.v $(PARTITION_DIR)/eqcheck/place
 
-$(PARTITION_DIR)/eqcheck/synth/pass: $(PARTITION_DIR)/synth.v tools/eqcheck.sh
+$(PARTITION_DIR)/stamps/equivalence: FORCE | $(PARTITION_DIR)/synth.v
+	@$(STAMP) $@ $(PARTITION_DIR)/synth.v tools/eqcheck.sh $(RTL_SOURCES) -- "$(PARTITION_PARAMETERS)"
+
+$(PARTITION_DIR)/eqcheck/synth/pass: $(PARTITION_DIR)/stamps/equivalence
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck.sh rtl rpb_partition $(PARTITION_DIR)/synth.v \
 	  $(PARTITION_DIR)/stages $(PARTITION_DIR)/eqcheck/synth "$(PARTITION_PARAMETERS)" \
 	  $$(cat $(PARTITION_DIR)/sources.txt)
@@ -127,7 +159,11 @@ $(PARTITION_DIR)/eqcheck/synth/pass: $(PARTITION_DIR)/synth.v tools/eqcheck.sh
 # partition abstract for the top, one corner a session
 abstract-partition: $(PARTITION_DIR)/abstract/rpb_partition.lef
 
-$(PARTITION_DIR)/abstract/rpb_partition.lef: $(PARTITION_DIR)/place.odb flow/abstract.tcl $(PARTITION_VIEWS_SDC)
+$(PARTITION_DIR)/stamps/abstract: FORCE | $(PARTITION_DIR)/place.odb
+	@$(STAMP) $@ $(PARTITION_DIR)/place.odb flow/abstract.tcl $(PARTITION_VIEWS_SDC) constraints/rpb_partition.sdc \
+	  -- "$(PARTITION_ENV)" $(THREADS)
+
+$(PARTITION_DIR)/abstract/rpb_partition.lef: $(PARTITION_DIR)/stamps/abstract
 	for corner in slow typical fast; do \
 	  $(PARTITION_ENV) VIEWS_SDC=$(CURDIR)/$(PARTITION_VIEWS_SDC) CORNER=$$corner \
 	    $(LAYPNR) -threads $(THREADS) -exit flow/abstract.tcl > $(PARTITION_DIR)/abstract_$$corner.log 2>&1 \
@@ -138,20 +174,31 @@ $(PARTITION_DIR)/abstract/rpb_partition.lef: $(PARTITION_DIR)/place.odb flow/abs
 floorplan-top: $(TOP_DIR)/floorplan.odb
 place-top: $(TOP_DIR)/place.odb
 
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth.v $(PARTITION_DIR)/abstract/rpb_partition.lef flow/floorplan.py \
-  flow/floorplan.tcl flow/setup.tcl flow/parasitics.tcl flow/pdn_top.tcl flow/pins_top.tcl
-	$(PYTHON) flow/floorplan.py --level top --netlist $< --platform $(PLATFORM_DIR) \
+$(TOP_DIR)/stamps/floorplan: FORCE | $(TOP_DIR)/synth.v $(PARTITION_DIR)/abstract/rpb_partition.lef
+	@$(STAMP) $@ $(TOP_DIR)/synth.v $(TOP_SDC) constraints/rpb_top.sdc $(wildcard $(PARTITION_DIR)/abstract/*) \
+	  flow/floorplan.py flow/floorplan.tcl flow/setup.tcl flow/parasitics.tcl flow/pdn_top.tcl flow/pins_top.tcl \
+	  -- "$(TOP_ENV)" $(THREADS)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/stamps/floorplan
+	$(PYTHON) flow/floorplan.py --level top --netlist $(TOP_DIR)/synth.v --platform $(PLATFORM_DIR) \
 	  --block-lef $(PARTITION_DIR)/abstract/rpb_partition.lef --tcl $(@D)/floorplan_plan.tcl \
 	  --derivation $(@D)/outline.txt
 	$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
 	  || (tail -30 $(@D)/floorplan.log; exit 1)
 	$(call check_log,$(@D)/floorplan.log)
 
-$(TOP_DIR)/global_place.odb: $(TOP_DIR)/floorplan.odb flow/global_place.tcl
+$(TOP_DIR)/stamps/global_place: FORCE | $(TOP_DIR)/floorplan.odb
+	@$(STAMP) $@ $(TOP_DIR)/floorplan.odb flow/global_place.tcl -- "$(TOP_ENV)" $(THREADS)
+
+$(TOP_DIR)/global_place.odb: $(TOP_DIR)/stamps/global_place
 	$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/global_place.tcl > $(@D)/global_place.log 2>&1 \
 	  || (tail -30 $(@D)/global_place.log; exit 1)
 
-$(TOP_DIR)/place.odb: $(TOP_DIR)/global_place.odb flow/place.tcl
+$(TOP_DIR)/stamps/place: FORCE | $(TOP_DIR)/global_place.odb
+	@$(STAMP) $@ $(TOP_DIR)/global_place.odb flow/place.tcl tools/hooks/place_reports.tcl \
+	  tools/hooks/parasitics.tcl -- "$(TOP_ENV)" $(THREADS)
+
+$(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
 	$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/place.tcl > $(@D)/place.log 2>&1 \
 	  || (tail -30 $(@D)/place.log; exit 1)
 	$(PYTHON) flow/cell_count.py $(@D)/place.def | tee $(@D)/place_cells.txt
