@@ -58,12 +58,10 @@ module rpb_centre_stage
     end
   end
 
+  // The data follows S1 in every cycle and counts only where valid is set, so
+  // the wide load does not wait for the writer's answer.
   always_ff @(posedge clk) begin
-    for (int s = 0; s < SLICES; s++) begin
-      if (load[s]) begin
-        centre_data[64 * s +: 64] <= beat_data[64 * s +: 64];
-      end
-    end
+    centre_data <= beat_data;
   end
 
 endmodule

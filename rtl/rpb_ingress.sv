@@ -37,13 +37,17 @@ module rpb_ingress
   input  logic [7:0]           flush_done,
   input  logic [7:0]           descriptor_pop,
 
-  // beats leaving S1
+  // beats in S1 and leaving it
   input  logic [7:0]           writer_ready,
+  output logic [7:0]           beat_valid,
   output logic [7:0]           beat_advance,
   output logic [511:0]         beat_data,
   output logic [7:0]           beat_first,
   output logic [7:0]           beat_last,
   output logic [7:0][3:0]      beat_end,
+  output logic [7:0]           beat_valid_next,
+  output logic [7:0]           beat_last_next,
+  output logic [7:0][11:0]     descriptor_base,
 
   // status
   output logic [7:0]           tlp_stored,
@@ -52,29 +56,36 @@ module rpb_ingress
   output logic [15:0]          malformed_count
 );
 
-  // A local copy keeps the fan-out of the configuration inside this module.
-  // It changes only while the partition is re-initialized, with ready low.
-  logic [1:0] configuration;
+  // Configuration decoded into flops next to its loads. It changes only while
+  // the partition is re-initialized, with every ready low.
+  logic [1:0]      configuration;
+  logic [4:0]      beat_dw;
+  logic [10:0]     above_beat;
+  logic [10:0]     above_two_beats;
+  logic [9:0]      window;
+  logic [7:0]      port_active;
+  logic [7:0][2:0] slice_owner;
+  logic [7:0][2:0] slice_offset;
+  logic [7:0][2:0] first_slice;
 
   always_ff @(posedge clk) begin
     configuration <= configuration_in;
+    beat_dw <= 5'd16 >> configuration_in;
+    above_beat <= ~((11'd16 >> configuration_in) - 11'd1);
+    above_two_beats <= ~((11'd32 >> configuration_in) - 11'd1);
+    window <= 10'd512 >> configuration_in;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_owner[s] <= 3'(s) >> (2'd3 - configuration_in);
+      slice_offset[s] <= 3'(s) & 3'(8'hFF >> (4'd5 + 4'(configuration_in)));
+    end
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      port_active[p] <= p < (1 << configuration_in);
+      first_slice[p] <= 3'(p << (2'd3 - configuration_in));
+    end
   end
 
-  // configuration geometry
-  logic [1:0] port_shift;
-  logic [2:0] slice_shift;
-  logic [2:0] slice_mask;
-  logic [4:0] beat_dw;
-  logic [9:0] window;
-
-  // descriptors queued in the writer for each port
+  // descriptors in flight for each port
   localparam int DESCRIPTOR_DEPTH = 4;
-
-  assign port_shift = 2'd3 - configuration;
-  assign slice_shift = {1'b0, port_shift};
-  assign slice_mask = 3'(8'hFF >> (4'd5 + 4'(configuration)));
-  assign beat_dw = 5'd16 >> configuration;
-  assign window = 10'd512 >> configuration;
 
   function automatic logic [10:0] clamp_length(input logic [10:0] length);
     if (length < 11'd2) begin
@@ -86,11 +97,19 @@ module rpb_ingress
     return length;
   endfunction
 
-  // DW index of the last DW within its beat
+  // DW index of the last DW within its beat. Only the low bits of the length
+  // matter, so the clamp is two flags instead of a compare and subtract, which
+  // keeps the path from the pins short.
   function automatic logic [3:0] end_of(input logic [10:0] length, input logic [1:0] config_value);
-    logic [10:0] last_dw;
-    last_dw = clamp_length(length) - 11'd1;
-    return 4'(last_dw & 11'(4'hF >> config_value));
+    logic [3:0] last_dw;
+    if (length[10:1] == 10'd0) begin
+      last_dw = 4'd1;
+    end else if (length[10] && length[9:3] != 7'd0) begin
+      last_dw = 4'd6;
+    end else begin
+      last_dw = length[3:0] - 4'd1;
+    end
+    return last_dw & (4'hF >> config_value);
   endfunction
 
   // beats of the TLP less two
@@ -103,34 +122,31 @@ module rpb_ingress
     return 10'(last_beat - 11'd1);
   endfunction
 
+  // words of 128 bits, rounded up to the storage unit, with one adder
   function automatic logic [8:0] words_of(input logic [10:0] length, input logic [1:0] config_value);
-    logic [10:0] last_dw;
-    last_dw = clamp_length(length) - 11'd1;
+    logic [11:0] rounded;
+    logic [8:0]  quarters;
     case (config_value)
-      CONFIG_1X16: return 9'(((last_dw >> 4) + 11'd1) << 2);
-      CONFIG_2X8: return 9'(((last_dw >> 3) + 11'd1) << 1);
-      default: return 9'((last_dw >> 2) + 11'd1);
+      CONFIG_1X16: rounded = {1'b0, clamp_length(length)} + 12'd15;
+      CONFIG_2X8: rounded = {1'b0, clamp_length(length)} + 12'd7;
+      default: rounded = {1'b0, clamp_length(length)} + 12'd3;
+    endcase
+    quarters = 9'(rounded >> 2);
+    case (config_value)
+      CONFIG_1X16: return {quarters[8:2], 2'b00};
+      CONFIG_2X8: return {quarters[8:1], 1'b0};
+      default: return quarters[8:0];
     endcase
   endfunction
 
-  // per-slice and per-port views of the pins
-  logic [7:0][2:0]  slice_owner;
-  logic [7:0][2:0]  slice_offset;
-  logic [7:0][2:0]  first_slice;
-  logic [7:0]       port_active;
+  // per-port views of the pins
   logic [7:0]       port_ready;
   logic [7:0]       offered;
   logic [7:0][10:0] offered_length;
   logic [7:0][11:0] offered_sequence;
 
   always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      slice_owner[s] = 3'(s) >> slice_shift;
-      slice_offset[s] = 3'(s) & slice_mask;
-    end
     for (int p = 0; p < MAX_PORTS; p++) begin
-      first_slice[p] = 3'(p << slice_shift);
-      port_active[p] = p < (1 << configuration);
       port_ready[p] = ingress_ready[first_slice[p]];
       offered[p] = ingress_valid[first_slice[p]];
       offered_length[p] = ingress_data[64 * first_slice[p] +: 11];
@@ -153,7 +169,7 @@ module rpb_ingress
   logic [7:0]       s1_bad;
   logic [511:0]     s1_data;
   logic [7:0]       s1_slice_valid;
-  logic [7:0][2:0]  s1_tag;
+  logic [7:0]       s1_tag_bad;
   logic [7:0]       s1_flag_first;
   logic [7:0]       s1_flag_last;
 
@@ -164,14 +180,17 @@ module rpb_ingress
   logic [7:0]       skid_bad;
   logic [511:0]     skid_data;
   logic [7:0]       skid_slice_valid;
-  logic [7:0][2:0]  skid_tag;
+  logic [7:0]       skid_tag_bad;
   logic [7:0]       skid_flag_first;
   logic [7:0]       skid_flag_last;
 
   // window and descriptor credit
   logic [7:0][11:0] next_sequence;
+  logic [7:0][11:0] sequence_now;
+  logic [7:0]       first_taken;
   logic [7:0][11:0] acknowledged;
   logic [7:0][2:0]  descriptor_count;
+  logic [7:0][2:0]  count_now;
   logic [7:0]       room_one;
   logic [7:0]       room_two;
 
@@ -188,9 +207,13 @@ module rpb_ingress
   logic [7:0]       allow;
   logic [7:0]       port_empty;
 
+  // A grant is kept until its first beat leaves S1, so the pool's answer
+  // does not wait for the writer.
+  logic [7:0] granted;
+
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
-      start_request[p] = s1_valid[p] && s1_first[p] && writer_ready[p];
+      start_request[p] = s1_valid[p] && s1_first[p] && !granted[p];
     end
   end
 
@@ -200,11 +223,12 @@ module rpb_ingress
       accept_first[p] = accept[p] && expect_first[p];
 
       if (expect_first[p]) begin
-        offered_last[p] = offered_length[p] <= 11'(beat_dw);
+        // beat_dw is a power of two, so the compare is a mask and an equality
+        offered_last[p] = (offered_length[p] & above_beat) == 11'd0 || offered_length[p] == 11'(beat_dw);
         offered_end[p] = end_of(offered_length[p], configuration);
         offered_bad[p] = offered_length[p] < 11'd2
                       || offered_length[p] > 11'd1031
-                      || offered_sequence[p] != next_sequence[p];
+                      || offered_sequence[p] != sequence_now[p];
       end else begin
         offered_last[p] = next_last[p];
         offered_end[p] = end_of(length[p], configuration);
@@ -213,7 +237,7 @@ module rpb_ingress
       left_now[p] = fresh[p] ? beats_after_second(length[p], configuration) : beats_left[p];
 
       // S1 moves on
-      beat_advance[p] = s1_valid[p] && writer_ready[p] && (!s1_first[p] || start_grant[p]);
+      beat_advance[p] = s1_valid[p] && writer_ready[p] && (!s1_first[p] || start_grant[p] || granted[p]);
       s1_free[p] = !s1_valid[p] || beat_advance[p];
       skid_full_next[p] = s1_free[p] ? skid_valid[p] && accept[p] : skid_valid[p] || accept[p];
 
@@ -226,6 +250,31 @@ module rpb_ingress
 
       port_empty[p] = expect_first[p] && !s1_valid[p] && !skid_valid[p];
       port_idle[p] = port_empty[p] && !port_ready[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear) begin
+      granted <= '0;
+    end else begin
+      granted <= (granted | start_grant) & ~beat_advance;
+    end
+  end
+
+  // S1 in the next cycle, for the writer's bank slots. A beat from the pins
+  // may be a whole TLP, so it counts as a possible last beat.
+  always_comb begin
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      if (!s1_free[p]) begin
+        beat_valid_next[p] = 1'b1;
+        beat_last_next[p] = s1_last[p];
+      end else if (skid_valid[p]) begin
+        beat_valid_next[p] = 1'b1;
+        beat_last_next[p] = skid_last[p];
+      end else begin
+        beat_valid_next[p] = accept[p];
+        beat_last_next[p] = expect_first[p] || next_last[p];
+      end
     end
   end
 
@@ -255,7 +304,8 @@ module rpb_ingress
           if (expect_first[p]) begin
             fresh[p] <= 1'b1;
             length[p] <= offered_length[p];
-            next_last[p] <= offered_length[p] <= 11'({beat_dw, 1'b0});
+            next_last[p] <= (offered_length[p] & above_two_beats) == 11'd0
+                         || offered_length[p] == 11'({beat_dw, 1'b0});
           end else begin
             fresh[p] <= 1'b0;
             next_last[p] <= left_now[p] == 10'd1;
@@ -323,7 +373,7 @@ module rpb_ingress
       if (skid_load[slice_owner[s]]) begin
         skid_data[64 * s +: 64] <= ingress_data[64 * s +: 64];
         skid_slice_valid[s] <= ingress_valid[s];
-        skid_tag[s] <= ingress_port[3 * s +: 3];
+        skid_tag_bad[s] <= ingress_port[3 * s +: 3] != slice_owner[s];
         skid_flag_first[s] <= ingress_first[s];
         skid_flag_last[s] <= ingress_last[s];
       end
@@ -331,13 +381,13 @@ module rpb_ingress
         if (skid_valid[slice_owner[s]]) begin
           s1_data[64 * s +: 64] <= skid_data[64 * s +: 64];
           s1_slice_valid[s] <= skid_slice_valid[s];
-          s1_tag[s] <= skid_tag[s];
+          s1_tag_bad[s] <= skid_tag_bad[s];
           s1_flag_first[s] <= skid_flag_first[s];
           s1_flag_last[s] <= skid_flag_last[s];
         end else begin
           s1_data[64 * s +: 64] <= ingress_data[64 * s +: 64];
           s1_slice_valid[s] <= ingress_valid[s];
-          s1_tag[s] <= ingress_port[3 * s +: 3];
+          s1_tag_bad[s] <= ingress_port[3 * s +: 3] != slice_owner[s];
           s1_flag_first[s] <= ingress_first[s];
           s1_flag_last[s] <= ingress_last[s];
         end
@@ -345,6 +395,7 @@ module rpb_ingress
     end
   end
 
+  assign beat_valid = s1_valid;
   assign beat_data = s1_data;
   assign beat_first = s1_first;
   assign beat_last = s1_last;
@@ -365,21 +416,27 @@ module rpb_ingress
   logic [7:0]       credit_two;
   logic [7:0]       credit_three;
 
+  // A first beat is counted in the cycle after it is taken (first_taken), so
+  // no adder hangs on the valid pins. The counts in force include it.
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
-      outstanding[p] = next_sequence[p] - acknowledged[p] - 12'd1;
+      sequence_now[p] = next_sequence[p] + 12'(first_taken[p]);
+      count_now[p] = descriptor_count[p] + 3'(first_taken[p]);
+      descriptor_base[p] = sequence_now[p] - 12'(count_now[p]);
+      outstanding[p] = sequence_now[p] - acknowledged[p] - 12'd1;
       window_one[p] = outstanding[p] + 12'd1 <= 12'(window);
       window_two[p] = outstanding[p] + 12'd2 <= 12'(window);
       window_three[p] = outstanding[p] + 12'd3 <= 12'(window);
-      credit_one[p] = 4'(descriptor_count[p]) + 4'd1 <= 4'(DESCRIPTOR_DEPTH);
-      credit_two[p] = 4'(descriptor_count[p]) + 4'd2 <= 4'(DESCRIPTOR_DEPTH);
-      credit_three[p] = 4'(descriptor_count[p]) + 4'd3 <= 4'(DESCRIPTOR_DEPTH);
+      credit_one[p] = 4'(count_now[p]) + 4'd1 <= 4'(DESCRIPTOR_DEPTH);
+      credit_two[p] = 4'(count_now[p]) + 4'd2 <= 4'(DESCRIPTOR_DEPTH);
+      credit_three[p] = 4'(count_now[p]) + 4'd3 <= 4'(DESCRIPTOR_DEPTH);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       next_sequence <= '0;
+      first_taken <= '0;
       acknowledged <= '1;
       descriptor_count <= '0;
       room_one <= '0;
@@ -398,17 +455,16 @@ module rpb_ingress
         // A flush takes effect at a TLP boundary, when the link side reports it.
         if (clear || flush_done[p]) begin
           next_sequence[p] <= '0;
+          first_taken[p] <= 1'b0;
           acknowledged[p] <= '1;
           descriptor_count[p] <= '0;
         end else begin
-          if (accept_first[p]) begin
-            next_sequence[p] <= next_sequence[p] + 12'd1;
-          end
+          next_sequence[p] <= sequence_now[p];
+          first_taken[p] <= accept_first[p];
           if (purge_valid && !purge_flush && purge_port == 3'(p)) begin
             acknowledged[p] <= purge_sequence;
           end
-          descriptor_count[p] <= descriptor_count[p]
-                               + 3'(accept_first[p]) - 3'(descriptor_pop[p]);
+          descriptor_count[p] <= count_now[p] - 3'(descriptor_pop[p]);
         end
       end
     end
@@ -443,7 +499,7 @@ module rpb_ingress
       owner = slice_owner[s];
       first_expected = s1_first[owner] && slice_offset[s] == 3'd0;
       last_expected = s1_last[owner] && slice_offset[s] == s1_end[owner][3:1];
-      if (s1_slice_valid[s] && s1_tag[s] != owner) begin
+      if (s1_slice_valid[s] && s1_tag_bad[s]) begin
         beat_error[owner] = 1'b1;
       end
       if ((s1_flag_first[s] && s1_slice_valid[s]) != first_expected) begin

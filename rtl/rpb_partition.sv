@@ -212,7 +212,11 @@ module rpb_partition
   logic [7:0]       start_grant;
   logic [7:0]       descriptor_pop;
   logic [7:0]       writer_ready;
+  logic [7:0]       beat_valid;
   logic [7:0]       beat_advance;
+  logic [7:0]       beat_valid_next;
+  logic [7:0]       beat_last_next;
+  logic [7:0][11:0] descriptor_base;
   logic [7:0]       flush_done;
   logic [511:0]     beat_data;
   logic [7:0]       beat_first;
@@ -248,11 +252,15 @@ module rpb_partition
     .flush_done       (flush_done),
     .descriptor_pop   (descriptor_pop),
     .writer_ready     (writer_ready),
+    .beat_valid       (beat_valid),
     .beat_advance     (beat_advance),
     .beat_data        (beat_data),
     .beat_first       (beat_first),
     .beat_last        (beat_last),
     .beat_end         (beat_end),
+    .beat_valid_next  (beat_valid_next),
+    .beat_last_next   (beat_last_next),
+    .descriptor_base  (descriptor_base),
     .tlp_stored       (tlp_stored_core),
     .port_idle        (port_idle),
     .ready_next       (ready_next),
@@ -332,11 +340,15 @@ module rpb_partition
     .reset_n             (reset_n),
     .clear               (reinitialize),
     .configuration_in    (configuration_in_force),
+    .beat_valid          (beat_valid),
     .beat_advance        (beat_advance),
     .beat_data           (beat_data),
     .beat_last           (beat_last),
     .beat_end            (beat_end),
     .writer_ready        (writer_ready),
+    .beat_valid_next     (beat_valid_next),
+    .beat_last_next      (beat_last_next),
+    .centre_data         (centre_data),
     .flush_done          (flush_done),
     .block_valid         (block_valid),
     .block_number        (block_number),
@@ -351,6 +363,7 @@ module rpb_partition
     .write_valid         (write_valid),
     .write_row           (write_row),
     .write_data          (write_data),
+    .descriptor_base     (descriptor_base),
     .descriptor_valid    (descriptor_valid_core),
     .descriptor_port     (descriptor_port_core),
     .descriptor_sequence (descriptor_sequence_core),

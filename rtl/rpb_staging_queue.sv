@@ -1,105 +1,109 @@
-// Staging words of one word source, oldest at entry 0.
-// Entry 0 leaves on pop, and a new word goes in behind the last one. In 8x2
-// the newest entry may hold a single chunk until its second chunk arrives.
-// A word names its block by the port's block count, so it can wait here
-// before the block itself is known.
+// Staging slots for words that lost their bank, shared by all word sources.
+// A source that asks for a slot gets the next free one, in source order. The
+// word is copied into that slot at the next edge in any case, and the slot
+// holds it only if the source pushes. A slot whose word wins its bank is
+// retired at that edge and is free from the next cycle, because the bank reads
+// the word during the write cycle.
 module rpb_staging_queue #(
-  parameter int DEPTH = 4
+  parameter int SLOTS = 4,
+  parameter int SOURCES = 8
 ) (
-  input  logic         clk,
-  input  logic         reset_n,
-  input  logic         clear,
+  input  logic                          clk,
+  input  logic                          reset_n,
 
-  input  logic         pop,
-  input  logic         push,
-  input  logic         push_complete,
-  input  logic         finish,
-  input  logic [63:0]  lower_data,
-  input  logic [63:0]  upper_data,
-  input  logic [2:0]   push_index,
-  input  logic [2:0]   push_word,
-  input  logic [4:0]   push_serial,
+  // slot release and per-slot clear
+  input  logic [SLOTS-1:0]              retire,
+  input  logic [SLOTS-1:0]              drop,
 
-  output logic [2:0]   count,
-  output logic [2:0]   complete_count,
-  output logic [127:0] head_data,
-  output logic [1:0][2:0] entry_index,
-  output logic [1:0][2:0] entry_word,
-  output logic [1:0][4:0] entry_serial,
-  output logic [1:0][2:0] entry_age
+  // requests and pushes from the word sources
+  input  logic [SOURCES-1:0]            request,
+  input  logic [SOURCES-1:0]            push,
+  input  logic [SOURCES-1:0][7:0]       push_block,
+  input  logic [SOURCES-1:0][2:0]       push_word,
+  input  logic [SOURCES-1:0][2:0]       push_bank,
+  input  logic [SOURCES-1:0][127:0]     push_data,
+  output logic [SOURCES-1:0]            grant,
+
+  // slot contents
+  output logic [SLOTS-1:0]              slot_valid,
+  output logic [SLOTS-1:0][2:0]         slot_source,
+  output logic [SLOTS-1:0][7:0]         slot_block,
+  output logic [SLOTS-1:0][2:0]         slot_word,
+  output logic [SLOTS-1:0][2:0]         slot_bank,
+  output logic [SLOTS-1:0][1:0]         slot_age,
+  output logic [SLOTS-1:0][127:0]       slot_data
 );
 
-  logic [DEPTH-1:0][63:0] lower;
-  logic [DEPTH-1:0][63:0] upper;
-  logic [DEPTH-1:0][2:0]  index;
-  logic [DEPTH-1:0][2:0]  word;
-  logic [DEPTH-1:0][4:0]  serial;
-  logic [DEPTH-1:0][2:0]  age;
-  logic                   partial;
+  // The n-th requesting source gets the n-th free slot.
+  logic [SLOTS-1:0]                 free;
+  logic [SOURCES-1:0][SLOTS-1:0]    assigned;
+  logic [SOURCES-1:0][3:0]          request_rank;
+  logic [SLOTS-1:0][3:0]            free_rank;
 
-  logic [2:0] kept;
-  logic [2:0] tail;
-
-  assign kept = count - 3'(pop);
-  assign tail = kept - 3'd1;
-  assign complete_count = count - 3'(partial);
-  assign head_data = {upper[0], lower[0]};
-
-  // the entries that can be candidates for a bank
   always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      if (e < DEPTH) begin
-        entry_index[e] = index[e];
-        entry_word[e] = word[e];
-        entry_serial[e] = serial[e];
-        entry_age[e] = age[e];
-      end else begin
-        entry_index[e] = '0;
-        entry_word[e] = '0;
-        entry_serial[e] = '0;
-        entry_age[e] = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      free[i] = !slot_valid[i];
+      free_rank[i] = '0;
+      for (int j = 0; j < i; j++) begin
+        free_rank[i] = free_rank[i] + 4'(free[j]);
       end
+    end
+    for (int k = 0; k < SOURCES; k++) begin
+      request_rank[k] = '0;
+      for (int j = 0; j < k; j++) begin
+        request_rank[k] = request_rank[k] + 4'(request[j]);
+      end
+      for (int i = 0; i < SLOTS; i++) begin
+        assigned[k][i] = request[k] && free[i] && request_rank[k] == free_rank[i];
+      end
+      grant[k] = |assigned[k];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n || clear) begin
-      count <= '0;
-      partial <= 1'b0;
-    end else begin
-      count <= kept + 3'(push);
-      if (push) begin
-        partial <= !push_complete;
-      end else if (finish) begin
-        partial <= 1'b0;
-      end
-    end
-  end
+  logic [SLOTS-1:0]       copy;
+  logic [SLOTS-1:0]       load;
+  logic [SLOTS-1:0][2:0]  load_source;
 
-  // shift, then write the new or finished entry
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < DEPTH; e++) begin
-      int next;
-      next = (e + 1 < DEPTH) ? e + 1 : e;
-      if (push && 3'(e) == kept) begin
-        lower[e] <= lower_data;
-        upper[e] <= upper_data;
-        index[e] <= push_index;
-        word[e] <= push_word;
-        serial[e] <= push_serial;
-        age[e] <= '0;
-      end else if (pop) begin
-        lower[e] <= lower[next];
-        upper[e] <= (finish && 3'(e) == tail) ? upper_data : upper[next];
-        index[e] <= index[next];
-        word[e] <= word[next];
-        serial[e] <= serial[next];
-        age[e] <= age[next] == 3'd7 ? 3'd7 : age[next] + 3'd1;
-      end else begin
-        if (finish && 3'(e) == tail) begin
-          upper[e] <= upper_data;
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      copy[i] = 1'b0;
+      load[i] = 1'b0;
+      load_source[i] = '0;
+      for (int k = 0; k < SOURCES; k++) begin
+        if (assigned[k][i]) begin
+          copy[i] = 1'b1;
+          load[i] = push[k];
+          load_source[i] = 3'(k);
         end
-        age[e] <= age[e] == 3'd7 ? 3'd7 : age[e] + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_valid <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (load[i]) begin
+          slot_valid[i] <= 1'b1;
+        end else if (retire[i] || drop[i]) begin
+          slot_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (copy[i]) begin
+        slot_source[i] <= load_source[i];
+        slot_block[i] <= push_block[load_source[i]];
+        slot_word[i] <= push_word[load_source[i]];
+        slot_bank[i] <= push_bank[load_source[i]];
+        slot_data[i] <= push_data[load_source[i]];
+        slot_age[i] <= 2'd1;
+      end else if (slot_age[i] != 2'd3) begin
+        slot_age[i] <= slot_age[i] + 2'd1;
       end
     end
   end

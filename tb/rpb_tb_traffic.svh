@@ -994,7 +994,7 @@
     rst_n = rst_n_want;
   end
 
-  // helpers for the tests
+  // shared test tasks
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask

@@ -125,6 +125,11 @@ module rpb_partition_tb;
   bit          link_toggle_on;
   int          gap_percent;
   int          max_length;
+  int          min_length;
+  int          rate_cycles;
+  int          rate_beats;
+  int          rate_inside;
+  int          rate_boundary;
   int          malformed_inject;
   int          malformed_sent;
   int          latency_worst;
@@ -133,6 +138,7 @@ module rpb_partition_tb;
   int          grant_stalls;
   int          writer_stalls;
   int          span_stalls;
+  int          descriptor_stalls;
 
   // TLPs taken per port, since the last re-initialization
   int          taken_length[8][$];
@@ -216,7 +222,7 @@ module rpb_partition_tb;
   task automatic next_tlp(input int port);
     send_index[port] = taken_length[port].size();
     send_beat[port] = 0;
-    send_length[port] = 2 + ($urandom % (max_length - 1));
+    send_length[port] = min_length + ($urandom % (max_length - min_length + 1));
     send_error[port] = 0;
     if (malformed_inject > 0 && ($urandom % 4) == 0) begin
       send_error[port] = 1 + ($urandom % 5);
@@ -347,13 +353,16 @@ module rpb_partition_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     for (int p = 0; p < 8; p++) begin
-      if (dut.u_ingress.s1_valid[p] && dut.u_ingress.s1_first[p] && dut.writer_ready[p] && !dut.start_grant[p]) begin
+      if (dut.u_ingress.s1_valid[p] && dut.u_ingress.s1_first[p] && !dut.u_ingress.granted[p] && !dut.start_grant[p]) begin
         grant_stalls++;
       end
       if (dut.u_ingress.s1_valid[p] && !dut.writer_ready[p]) begin
         writer_stalls++;
-        if (dut.u_writer.need_block[p] && dut.u_writer.span[p] > 3) begin
+        if (!dut.u_writer.block_ready[p]) begin
           span_stalls++;
+        end
+        if (dut.u_writer.need_block[p] && dut.u_writer.moved_waiting[p]) begin
+          descriptor_stalls++;
         end
       end
     end
@@ -451,6 +460,24 @@ module rpb_partition_tb;
     end
 
     if (dut.reset_n) begin
+      // line rate: beats taken, and ready low while a beat is offered
+      if (traffic_on) begin
+        rate_cycles++;
+        for (int p = 0; p < ports; p++) begin
+          int first;
+          first = p * slices_per_port();
+          if (offering[p] && ingress_valid[first]) begin
+            if (ingress_ready[first]) begin
+              rate_beats++;
+            end else if (send_beat[p] == 0) begin
+              rate_boundary++;
+            end else begin
+              rate_inside++;
+            end
+          end
+        end
+      end
+
       // ingress handshake
       for (int p = 0; p < ports; p++) begin
         int first;
@@ -721,10 +748,11 @@ module rpb_partition_tb;
     for (int p = 0; p < ports; p++) begin
       total += taken_length[p].size();
     end
-    $display("%s: configuration %0d, %0d TLPs, worst fresh latency %0d, %0d late of %0d, stalls: grant %0d, writer %0d, block span %0d",
+    $display("%s: configuration %0d, %0d TLPs, worst fresh latency %0d, %0d late of %0d, stalls: grant %0d, writer %0d, block %0d, descriptor %0d",
              name, bench_configuration, total, latency_worst, latency_late, latency_count, grant_stalls, writer_stalls,
-             span_stalls);
+             span_stalls, descriptor_stalls);
     span_stalls = 0;
+    descriptor_stalls = 0;
     grant_stalls = 0;
     writer_stalls = 0;
     if (total == 0) begin
@@ -763,6 +791,7 @@ module rpb_partition_tb;
     link_toggle_on = 1'b0;
     gap_percent = 10;
     max_length = 40;
+    min_length = 2;
     malformed_inject = 0;
     malformed_sent = 0;
     latency_worst = 0;
@@ -803,6 +832,7 @@ module rpb_partition_tb;
           change_configuration(c);
         end
         replays_on = 1'b0;
+        latency_late = 0;
         run_traffic("pass_through", 3000);
         if (latency_late != 0) begin
           fail($sformatf("%0d fresh beats left later than three cycles", latency_late));
@@ -813,6 +843,22 @@ module rpb_partition_tb;
         gap_percent = 0;
         max_length = 20;
         run_traffic("line_rate", 3000);
+
+        // TLPs of 64 bytes and more, back to back on every port
+        min_length = 16;
+        max_length = 64;
+        rate_cycles = 0;
+        rate_beats = 0;
+        rate_inside = 0;
+        rate_boundary = 0;
+        run_traffic("line_rate_64", 5000);
+        $display("line_rate_64: configuration %0d, %0d beats in %0d port cycles, ready low %0d inside TLPs, %0d at TLP starts",
+                 bench_configuration, rate_beats, rate_cycles * ports, rate_inside, rate_boundary);
+        if (BANK_GROUPS == 2 && rate_inside + rate_boundary != 0) begin
+          fail($sformatf("line rate missed: ready low %0d times inside TLPs and %0d times at TLP starts",
+                         rate_inside, rate_boundary));
+        end
+        min_length = 2;
         gap_percent = 10;
         max_length = 40;
       end
@@ -947,8 +993,10 @@ module rpb_partition_tb;
       ring_access(1'b1, 3, 0);
       wait_cycles(2000);
       ring_access(1'b1, 3, 0);
-      if (ring_answer[15:0] != 16'd256) begin
-        fail($sformatf("FREE_BLOCKS reads %0d after flushing every port", ring_answer[15:0]));
+      // every port holds one run of two blocks ahead of its need
+      if (ring_answer[15:0] != 16'(256 - 2 * ports)) begin
+        fail($sformatf("FREE_BLOCKS reads %0d after flushing every port, %0d expected", ring_answer[15:0],
+                       256 - 2 * ports));
       end
       port_enable <= '1;
       wait_cycles(20);
