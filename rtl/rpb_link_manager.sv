@@ -2,8 +2,8 @@
 // blocks. Free blocks are popped one a cycle into a short prefetch queue, handed to
 // ports in runs of two against reservations made at TLP starts, and joined to the
 // port's chain by one append write; ACKs splice the acknowledged part of a chain back
-// onto the free list tail in one write. We also keep each port's replay start point
-// and stored word count here, since both follow from grants and purges.
+// onto the free list tail in one write. Each start reserves what its TLP needs, in whole
+// runs, and we also keep each port's replay start point and stored word count here.
 module rpb_link_manager
   import rpb_pkg::*;
 (
@@ -63,7 +63,7 @@ module rpb_link_manager
 );
 
   localparam int PREFETCH_DEPTH = 4;
-  localparam logic [8:0] RESERVE_BLOCKS = 9'd34;
+  localparam logic [8:0] LARGEST_BLOCKS = 9'd34;
 
   // round robin pick: lowest index at or after start
   function automatic logic [3:0] pick_from(input logic [7:0] mask, input logic [2:0] start);
@@ -115,8 +115,14 @@ module rpb_link_manager
 
   assign initializing = sweeping;
 
+  // The sweep's last cycle hands port p blocks 2p and 2p + 1 straight from the fresh
+  // list, so every port has its first run when ready rises.
+  logic sweep_last;
+
+  assign sweep_last = sweeping && sweep_index == 8'd255 && !clear;
+
   // port state
-  logic [7:0][4:0] room;
+  logic [7:0][3:0] fill;
   logic [7:0][7:0] owed_runs;
   logic [7:0][8:0] held_blocks;
   logic [7:0][7:0] next_ordinal;
@@ -149,13 +155,11 @@ module rpb_link_manager
   logic [2:0] last_run_port;
   logic last_run_valid;
 
-  // pool reservation
+  // Pool reservation, in blocks: free blocks less the runs owed to ports. Admit follows
+  // it a cycle late, which is safe because every grant is checked against the pool.
   logic [8:0] unpromised;
-  logic [2:0] capacity;
-  logic [8:0] refund;
+  logic [8:0] available;
   logic [8:0] freed;
-  logic [7:0] granted;
-  logic [7:0][8:0] granted_words;
 
   // Append writes waiting for the link RAMs. The run is still the port's queue head and
   // chain tail, since no other run reaches the port before both writes are done.
@@ -173,80 +177,104 @@ module rpb_link_manager
   logic [1:0][31:0] link_read;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Admission, all starts of a cycle together. Grants depend only on the requests and
-  // the registered capacity, so the ingress sees them a few gates after its own flops.
+  // Admission, all starts of a cycle together, in port order. A port keeps a whole run
+  // reserved beyond its granted TLPs, held as fill = 31 - spare words, so a TLP of w
+  // words needs (w + fill) / 16 more runs and leaves (w + fill) mod 16 as fill.
+  // We split that need into w / 16 and a carry from the low bits, so the running totals
+  // start from the request without an adder, and the carries are taken off the pool.
   logic [7:0] request;
-  logic [2:0] grant_count;
+  logic [7:0][4:0] whole_runs;
+  logic [7:0] carry_run;
+  logic [7:0][5:0] need_runs;
+  logic [7:0][3:0] fill_after;
 
   always_comb begin
-    request = start_request & port_active & {8{!sweeping}};
+    request = start_request & port_active & ~flush_pending & {8{!sweeping}};
     for (int p = 0; p < 8; p++) begin
-      logic [3:0] earlier;
-      earlier = 4'($countones(request & 8'((16'd1 << p) - 16'd1)));
-      start_grant[p] = request[p] && earlier < {1'b0, capacity};
-    end
-    grant_count = 3'($countones(start_grant));
-  end
-
-  // trim each reservation to the TLP's real need one cycle after its grant
-  logic [7:0][7:0] need_runs;
-  logic [7:0][4:0] room_after;
-  logic [8:0] refund_next;
-
-  always_comb begin
-    refund_next = '0;
-    for (int p = 0; p < 8; p++) begin
-      logic [9:0] short_words;
-      logic [9:0] capacity_words;
-      // keep a whole run beyond the TLP, so the next TLP finds its first block waiting
-      short_words = {1'b0, granted_words[p]} + 10'd16 - {5'b0, room[p]};
-      need_runs[p] = '0;
-      if ({1'b0, granted_words[p]} + 10'd16 > {5'b0, room[p]})
-        need_runs[p] = 8'((short_words + 10'd15) >> 4);
-      capacity_words = {5'b0, room[p]} + {need_runs[p][5:0], 4'b0};
-      room_after[p] = 5'(capacity_words - {1'b0, granted_words[p]});
-      if (granted[p])
-        refund_next = refund_next + RESERVE_BLOCKS - {need_runs[p], 1'b0};
+      logic [4:0] low;
+      low = {1'b0, start_words[p][3:0]} + {1'b0, fill[p]};
+      whole_runs[p] = request[p] ? start_words[p][8:4] : 5'd0;
+      carry_run[p] = request[p] && low[4];
+      need_runs[p] = {1'b0, start_words[p][8:4]} + {5'b0, low[4]};
+      fill_after[p] = low[3:0];
     end
   end
 
-  // The blocks of last cycle's grants leave the unpromised count one cycle late, which
-  // the capacity already allowed for when it was registered.
-  logic [8:0] available;
-  logic [2:0] capacity_base;
+  // running totals, three adders deep, and the pool left after the carries up to each port
+  logic [5:0] pair_01;
+  logic [5:0] pair_23;
+  logic [5:0] pair_45;
+  logic [5:0] pair_67;
+  logic [6:0] triple_46;
+  logic [6:0] quad_47;
+  logic [7:0][7:0] whole_through;
+  logic [7:0][3:0] carries_through;
+  logic [7:0][8:0] pool_after_carries;
+  logic [7:0] fits;
+  logic [8:0] granted_runs;
 
   always_comb begin
-    available = unpromised + refund + freed - 9'($countones(granted)) * RESERVE_BLOCKS;
-    capacity_base = '0;
-    for (int k = 1; k < 8; k++)
-      if (available >= 9'(34 * k))
-        capacity_base = 3'(k);
+    pair_01 = {1'b0, whole_runs[0]} + {1'b0, whole_runs[1]};
+    pair_23 = {1'b0, whole_runs[2]} + {1'b0, whole_runs[3]};
+    pair_45 = {1'b0, whole_runs[4]} + {1'b0, whole_runs[5]};
+    pair_67 = {1'b0, whole_runs[6]} + {1'b0, whole_runs[7]};
+    triple_46 = {1'b0, pair_45} + {2'b0, whole_runs[6]};
+    quad_47 = {1'b0, pair_45} + {1'b0, pair_67};
+    whole_through[0] = {3'b0, whole_runs[0]};
+    whole_through[1] = {2'b0, pair_01};
+    whole_through[2] = {2'b0, pair_01} + {3'b0, whole_runs[2]};
+    whole_through[3] = {2'b0, pair_01} + {2'b0, pair_23};
+    whole_through[4] = whole_through[3] + {3'b0, whole_runs[4]};
+    whole_through[5] = whole_through[3] + {2'b0, pair_45};
+    whole_through[6] = whole_through[3] + {1'b0, triple_46};
+    whole_through[7] = whole_through[3] + {1'b0, quad_47};
+
+    for (int p = 0; p < 8; p++) begin
+      carries_through[p] = 4'($countones(carry_run & 8'((16'd2 << p) - 16'd1)));
+      pool_after_carries[p] = {1'b0, available[8:1]} - {5'b0, carries_through[p]};
+      fits[p] = !pool_after_carries[p][8] && {1'b0, whole_through[p]} <= pool_after_carries[p];
+      start_grant[p] = request[p] && fits[p];
+    end
+
+    // the totals only grow with the port, so the grants end at the last total that fits
+    granted_runs = '0;
+    for (int p = 0; p < 8; p++)
+      if (fits[p] && (p == 7 || !fits[(p + 1) % 8]))
+        granted_runs = granted_runs | ({1'b0, whole_through[p]} + {5'b0, carries_through[p]});
+  end
+
+  // Grants reach the pool count and the owed runs a cycle later, so the pool seen by the
+  // next grants leaves out what is still in flight.
+  logic [7:0] granted;
+  logic [7:0][5:0] granted_need;
+  logic [7:0] pending_runs;
+  logic [8:0] unpromised_next;
+
+  assign available = unpromised - {pending_runs, 1'b0};
+  assign unpromised_next = available + freed;
+
+  always_ff @(posedge clk) begin
+    if (clear || sweeping) begin
+      granted <= '0;
+      pending_runs <= '0;
+    end else begin
+      granted <= start_grant;
+      pending_runs <= granted_runs[7:0];
+    end
+    granted_need <= need_runs;
   end
 
   always_ff @(posedge clk) begin
     if (clear) begin
       unpromised <= 9'd256;
-      capacity <= '0;
-      refund <= '0;
-      granted <= '0;
+      admit <= '0;
     end else if (sweeping) begin
       unpromised <= 9'd256 - {4'b0, port_count, 1'b0};
-      capacity <= '0;
-      refund <= '0;
-      granted <= '0;
+      admit <= '0;
     end else begin
-      unpromised <= available;
-      capacity <= capacity_base - grant_count;
-      refund <= refund_next;
-      granted <= start_grant;
+      unpromised <= unpromised_next;
+      admit <= port_active & {8{available >= LARGEST_BLOCKS}};
     end
-  end
-
-  assign admit = port_active & {8{capacity != 3'd0}};
-
-  // taken every cycle and used only after a grant, to keep the grant off this enable
-  always_ff @(posedge clk) begin
-    granted_words <= start_words;
   end
 
   // run delivery to a port's queue
@@ -286,7 +314,7 @@ module rpb_link_manager
 
   always_comb begin
     for (int p = 0; p < 8; p++)
-      splice_wanted[p] = (splice_pending[p] || flush_pending[p] && port_quiet[p]) && !replaying[p] && !granted[p]
+      splice_wanted[p] = (splice_pending[p] || flush_pending[p] && port_quiet[p] && !granted[p]) && !replaying[p]
                          && !(append_valid != 2'b00 && append_port == 3'(p));
     splice_ready = splice_picked && splice_wanted[splice_port];
     splice_flush = flush_pending[splice_port];
@@ -398,6 +426,12 @@ module rpb_link_manager
       end
       prefetch_count <= remaining;
 
+      if (sweep_last) begin
+        list_head <= {3'b0, port_count, 1'b0};
+        list_head_follows <= 1'b1;
+        count = 9'd256 - {4'b0, port_count, 1'b0};
+      end
+
       if (splice_go && splice_return != 9'd0) begin
         count = count + splice_return;
         list_tail <= splice_flush ? chain_tail[splice_port] : splice_before[splice_port];
@@ -447,6 +481,10 @@ module rpb_link_manager
         append_port <= deliver_port;
         last_run_valid <= 1'b1;
         last_run_port <= deliver_port;
+      end
+      if (sweep_last) begin
+        last_run_valid <= 1'b1;
+        last_run_port <= 3'(port_count - 4'd1);
       end
     end
   end
@@ -509,9 +547,9 @@ module rpb_link_manager
       splice_now = splice_go && splice_port == 3'(p) && !splice_flush;
       purge_here = purge_valid && !purge_flush && purge_port == 3'(p) && !flush_pending[p];
 
-      // a cleared port starts with one run owed and its room already counted
+      // a cleared port starts with one run owed and counted
       if (clear || flush_now || sweeping) begin
-        room[p] <= port_active[p] && !clear ? 5'd16 : 5'd0;
+        fill[p] <= 4'd15;
         owed_runs[p] <= port_active[p] && !clear ? 8'd1 : 8'd0;
         next_ordinal[p] <= '0;
         release_ordinal[p] <= '0;
@@ -522,11 +560,20 @@ module rpb_link_manager
         queue_count[p] <= '0;
         splice_pending[p] <= 1'b0;
         flush_pending[p] <= 1'b0;
+        if (sweep_last && port_active[p]) begin
+          owed_runs[p] <= '0;
+          queue_head[p] <= 8'(2 * p);
+          chain_tail[p] <= 8'(2 * p + 1);
+          release_head[p] <= 8'(2 * p);
+          start_block[p] <= 8'(2 * p);
+          queue_count[p] <= 2'd2;
+          next_ordinal[p] <= 8'd2;
+          chain_empty[p] <= 1'b0;
+        end
       end else begin
-        // grants trimmed to their need
-        if (granted[p]) begin
-          room[p] <= room_after[p];
-          end_position[p] <= end_position[p] + {2'b0, granted_words[p]};
+        if (start_grant[p]) begin
+          fill[p] <= fill_after[p];
+          end_position[p] <= end_position[p] + {2'b0, start_words[p]};
         end
 
         // purge arrival moves the start point at once; the splice waits
@@ -551,7 +598,10 @@ module rpb_link_manager
           release_ordinal[p] <= start_ordinal[p];
         end
 
-        owed_runs[p] <= owed_runs[p] + (granted[p] ? need_runs[p] : 8'd0) - (push ? 8'd1 : 8'd0);
+        if (granted[p])
+          owed_runs[p] <= owed_runs[p] + {2'b0, granted_need[p]} - (push ? 8'd1 : 8'd0);
+        else
+          owed_runs[p] <= owed_runs[p] - (push ? 8'd1 : 8'd0);
 
         // the writer's queue: the run's first block, then the chain tail
         kept = queue_count[p] - (take ? 2'd1 : 2'd0);
@@ -580,8 +630,7 @@ module rpb_link_manager
       block_number[p] = queue_count[p][1] ? queue_head[p] : chain_tail[p];
       block_ordinal[p] = next_ordinal[p] - {6'b0, queue_count[p]};
       stored_words[p] = {1'b0, end_position[p] - {start_ordinal[p], 3'b0} - {7'b0, start_word[p]}};
-      chain_ready[p] = !sweeping && !flush_pending[p] && !granted[p]
-                       && !(append_valid != 2'b00 && append_port == 3'(p));
+      chain_ready[p] = !sweeping && !flush_pending[p] && !(append_valid != 2'b00 && append_port == 3'(p));
     end
   end
 

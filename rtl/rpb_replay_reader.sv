@@ -160,7 +160,7 @@ module rpb_replay_reader
   logic [7:0] wants;
   logic [7:0] clear_to_go;
   logic [7:0] issue;
-  logic [7:0][3:0] issued;
+  logic [7:0][3:0] at_least;
   logic [7:0] block_done;
   logic [7:0] half_done;
 
@@ -215,20 +215,51 @@ module rpb_replay_reader
           issue[c] = 1'b0;
     end
 
-    // a buffer half is complete when its last word issues
+    // A port's words issue in order, so "at least k words" is just the issue of its
+    // candidate k - 1, and the block ends when word 7 is among them.
     for (int p = 0; p < 8; p++) begin
-      issued[p] = '0;
       block_done[p] = 1'b0;
       half_done[p] = 1'b0;
       for (int c = 0; c < 8; c++)
         if (issue[c] && candidate_port[c] == 3'(p)) begin
-          issued[p] = issued[p] + 4'd1;
           if (candidate_word[c][2:0] == 3'd7)
             block_done[p] = 1'b1;
           if (wide ? candidate_word[c][1:0] == 2'd3 : by_two ? candidate_word[c][0] : 1'b1)
             half_done[p] = 1'b1;
         end
+      for (int k = 0; k < 4; k++) begin
+        logic [5:0] own;
+        own = 6'(p << issue_shift) + 6'(k);
+        at_least[p][k] = k < (1 << issue_shift) && own < 6'd8 && issue[own[2:0]];
+      end
     end
+  end
+
+  // At most one candidate is clear on a bank, so its row and slot are ORed in.
+  logic [7:0] bank_claimed;
+  logic [7:0][7:0] bank_row;
+  logic [7:0][2:0] bank_slot;
+
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_claimed[bank] = 1'b0;
+      bank_row[bank] = '0;
+      bank_slot[bank] = '0;
+      for (int c = 0; c < 8; c++)
+        if (issue[c] && candidate_bank[c] == 3'(bank)) begin
+          bank_claimed[bank] = 1'b1;
+          bank_row[bank] = bank_row[bank] | candidate_row[c];
+          bank_slot[bank] = bank_slot[bank] | candidate_slot[c];
+        end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 8; bank++)
+      if (bank_claimed[bank]) begin
+        read_row[bank] <= bank_row[bank];
+        request_slot[bank] <= bank_slot[bank];
+      end
   end
 
   // bank requests and the return path
@@ -238,17 +269,8 @@ module rpb_replay_reader
       arrive <= '0;
       centre_valid <= '0;
     end else begin
-      for (int bank = 0; bank < 8; bank++) begin
-        logic claimed;
-        claimed = 1'b0;
-        for (int c = 0; c < 8; c++)
-          if (issue[c] && candidate_bank[c] == 3'(bank)) begin
-            claimed = 1'b1;
-            read_row[bank] <= candidate_row[c];
-            request_slot[bank] <= candidate_slot[c];
-          end
-        read_request[bank] <= claimed;
-      end
+      for (int bank = 0; bank < 8; bank++)
+        read_request[bank] <= bank_claimed[bank];
       arrive <= read_request;
       arrive_slot <= request_slot;
 
@@ -337,7 +359,6 @@ module rpb_replay_reader
   // An x2 port frees its word after the second chunk, or after the first when the TLP
   // ends there and the second is padding.
   logic [7:0] slot_valid_next;
-  logic [7:0][10:0] length_next;
 
   always_comb begin
     slot_free = '0;
@@ -345,8 +366,36 @@ module rpb_replay_reader
       if (pool_emit[p] && (slot_shift != 2'd0 || present_half[p] || present_end[p]))
         slot_free = slot_free | half_mask(3'(p), present_half[p], slot_shift, half_slots);
     slot_valid_next = (slot_valid & ~slot_free) | slot_fill;
-    for (int slot = 0; slot < 8; slot++)
-      length_next[slot] = slot_fill[slot] ? slot_input[slot][10:0] : slot_data[slot][10:0];
+  end
+
+  // What a TLP's length field says about its first beat: whether it ends there, and its
+  // DW in that beat. Words from the east banks come straight off the macros late in the
+  // cycle, so we decode every source before it is steered to its slot.
+  function automatic logic [16:0] length_facts(input logic [10:0] length, input logic [11:0] dw_per_beat);
+    logic [4:0] beat_words;
+    beat_words = length < 11'd2 ? 5'd2 : length[4:0];
+    return {{1'b0, length} <= dw_per_beat, beat_words, length};
+  endfunction
+
+  logic [7:0][16:0] source_facts;
+  logic [7:0][16:0] facts_next;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++)
+      source_facts[bank] = length_facts(centre_data[bank][10:0], beat_dw);
+    for (int bank = 4; bank < 8; bank++)
+      source_facts[bank] = length_facts(read_data[bank][10:0], beat_dw);
+    for (int slot = 0; slot < 8; slot++) begin
+      logic [16:0] landing;
+      landing = '0;
+      for (int bank = 0; bank < 4; bank++)
+        if (centre_valid[bank] && centre_slot[bank] == 3'(slot))
+          landing = landing | source_facts[bank];
+      for (int bank = 4; bank < 8; bank++)
+        if (arrive[bank] && arrive_slot[bank] == 3'(slot))
+          landing = landing | source_facts[bank];
+      facts_next[slot] = slot_fill[slot] ? landing : length_facts(slot_data[slot][10:0], beat_dw);
+    end
   end
 
   // the next beat of each port, and its flags
@@ -354,33 +403,37 @@ module rpb_replay_reader
   logic [7:0][10:0] remaining;
   logic [7:0] tlp_end;
 
-  // The length field may arrive from a macro in this very cycle, so the branch that
-  // uses it is kept apart from the one that uses the registered count.
+  // The length field may arrive from a macro in this very cycle, so a TLP's first beat
+  // only stores the raw length (fresh), and the next beat clamps and counts it down
+  // from flops.
+  logic [7:0] fresh;
+  logic [7:0] starts;
+  logic [7:0][2:0] first_slot;
   logic [7:0][10:0] left_next;
 
   always_comb begin
     logic [2:0] slot;
-    logic [10:0] length;
-    logic [10:0] clamped;
     logic [7:0] mask;
-    logic starts;
+    logic [10:0] clamped;
+    logic [10:0] left;
     for (int p = 0; p < 8; p++) begin
       mask = half_mask(3'(p), beat_half[p], slot_shift, half_slots);
       emit_next[p] = port_active[p] && state[p] == RUNNING && (slot_valid_next & mask) == mask;
 
+      clamped = tlp_left[p] > 11'(MAX_TLP_DW) ? 11'(MAX_TLP_DW) : tlp_left[p];
+      left = fresh[p] ? clamped - beat_dw[10:0] : tlp_left[p];
+      starts[p] = fresh[p] ? {1'b0, clamped} <= beat_dw : tlp_left[p] == 11'd0;
+      left_next[p] = {1'b0, left} <= beat_dw ? 11'd0 : left - beat_dw[10:0];
+
       // a TLP starts in the low chunk of a word, so its length sits in the low bits
       slot = 3'(p << slot_shift) + (beat_half[p] && slot_shift != 2'd0 ? 3'(half_slots) : 3'd0);
-      length = length_next[slot];
-      clamped = length > 11'(MAX_TLP_DW) ? 11'(MAX_TLP_DW) : length;
-      starts = tlp_left[p] == 11'd0;
-      if (starts) begin
-        tlp_end[p] = {1'b0, length} <= beat_dw;
-        remaining[p] = length < 11'd2 ? 11'd2 : {6'b0, length[4:0]};
-        left_next[p] = clamped - beat_dw[10:0];
+      first_slot[p] = slot;
+      if (starts[p]) begin
+        tlp_end[p] = facts_next[slot][16];
+        remaining[p] = {6'b0, facts_next[slot][15:11]};
       end else begin
-        tlp_end[p] = {1'b0, tlp_left[p]} <= beat_dw;
-        remaining[p] = {6'b0, tlp_left[p][4:0]};
-        left_next[p] = tlp_left[p] - beat_dw[10:0];
+        tlp_end[p] = {1'b0, left} <= beat_dw;
+        remaining[p] = {6'b0, left[4:0]};
       end
     end
   end
@@ -398,7 +451,7 @@ module rpb_replay_reader
         lane = 4'(i) & (port_slots - 4'd1);
         // at a TLP's end, slice j carries DW 2j and maybe 2j+1 of the last beat
         pool_valid[i] <= emit_next[port] && (!tlp_end[port] || remaining[port][4:0] > 5'({lane, 1'b0}));
-        pool_first[i] <= emit_next[port] && lane == 4'd0 && tlp_left[port] == 11'd0;
+        pool_first[i] <= emit_next[port] && lane == 4'd0 && starts[port];
         pool_last[i] <= emit_next[port] && tlp_end[port] && remaining[port][4:0] > 5'({lane, 1'b0})
                         && remaining[port][4:0] <= 5'({lane, 1'b0}) + 5'd2;
       end
@@ -474,6 +527,8 @@ module rpb_replay_reader
       logic west;
       logic [2:0] out_time;
       logic [3:0] next_word;
+      logic [10:0] left_after;
+      logic block_end;
       logic [1:0] next_state;
 
       response = responding[p];
@@ -496,7 +551,13 @@ module rpb_replay_reader
         next_state = IDLE;
 
       // all words of a half lie in one bank group
-      next_word = word[p] + issued[p];
+      next_word = word[p];
+      left_after = words_left[p];
+      for (int k = 0; k < 4; k++)
+        if (at_least[p][k]) begin
+          next_word = word[p] + 4'(k + 1);
+          left_after = words_left[p] - 11'(k + 1);
+        end
       completes = half_done[p];
       west = !bank_of(BANK_GROUPS, block[p], word[p][2:0], 2'd0)[2];
       out_time = last_out[p] > {2'b01, west} ? last_out[p] : {2'b01, west};
@@ -510,6 +571,7 @@ module rpb_replay_reader
         ahead_valid[p] <= 1'b0;
         pool_emit[p] <= 1'b0;
         tlp_left[p] <= '0;
+        fresh[p] <= 1'b0;
         last_out[p] <= '0;
         previous_out[p] <= '0;
       end else begin
@@ -523,7 +585,8 @@ module rpb_replay_reader
         present_half[p] <= beat_half[p];
         present_end[p] <= tlp_end[p];
         if (emit_next[p]) begin
-          tlp_left[p] <= tlp_end[p] ? 11'd0 : left_next[p];
+          tlp_left[p] <= starts[p] ? facts_next[first_slot[p]][10:0] : left_next[p];
+          fresh[p] <= starts[p];
           if (slot_shift != 2'd0)
             beat_half[p] <= !beat_half[p];
           else
@@ -545,6 +608,7 @@ module rpb_replay_reader
           ahead_valid[p] <= 1'b0;
           fetch_busy[p] <= 1'b0;
           tlp_left[p] <= '0;
+          fresh[p] <= 1'b0;
           pool_emit[p] <= 1'b0;
           last_out[p] <= '0;
           previous_out[p] <= '0;
@@ -556,8 +620,9 @@ module rpb_replay_reader
           endcase
         end else begin
           // step through the chain, taking the next block as soon as it is known
-          words_left[p] <= words_left[p] - {7'b0, issued[p]};
-          if (next_word == 4'd8 && (ahead_valid[p] || response)) begin
+          words_left[p] <= left_after;
+          block_end = block_done[p] || word[p][3];
+          if (block_end && (ahead_valid[p] || response)) begin
             block[p] <= response ? walk_next : ahead[p];
             word[p] <= '0;
             ahead_valid[p] <= 1'b0;

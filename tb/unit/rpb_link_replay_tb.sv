@@ -572,13 +572,19 @@ module rpb_link_replay_tb;
     $display("%s: pool checked, %0d blocks free", where, free_blocks);
   endtask
 
+  // with every TLP acknowledged a port holds two or three blocks
+  task automatic check_bound(input string where);
+    if (int'(free_blocks) < 256 - 3 * ports || int'(free_blocks) > 256 - 2 * ports)
+      fail($sformatf("%s: free_blocks %0d outside %0d to %0d", where, free_blocks, 256 - 3 * ports, 256 - 2 * ports));
+  endtask
+
   task automatic wait_idle(int limit);
     int quiet;
     quiet = 0;
     for (int k = 0; k < limit && quiet < 40; k++) begin
       @(negedge clk);
       if (replay_busy == '0 && u_link.splice_pending == '0 && u_link.flush_pending == '0
-          && u_link.granted == '0 && u_link.append_valid == '0 && start_request == '0 && port_quiet == '1
+          && u_link.append_valid == '0 && start_request == '0 && port_quiet == '1
           && staging_empty == '1)
         quiet++;
       else
@@ -623,6 +629,8 @@ module rpb_link_replay_tb;
       fail("no sweep after reset");
     while (initializing)
       @(negedge clk);
+    if ((block_valid & 8'((1 << ports) - 1)) != 8'((1 << ports) - 1))
+      fail($sformatf("blocks ready %b as the sweep ends", block_valid));
     for (int b = 0; b < 256; b++)
       link_mirror[b] = 8'(b + 1);
     repeat (40) @(negedge clk);
@@ -795,6 +803,7 @@ module rpb_link_replay_tb;
     acknowledge_all();
     wait_idle(2000);
     check_pool("after every ACK");
+    check_bound("after every ACK");
 
     // consecutive ACKs within one block
     length_low = 2;
@@ -810,6 +819,7 @@ module rpb_link_replay_tb;
     acknowledge_all();
     wait_idle(2000);
     check_pool("after small ACKs");
+    check_bound("after small ACKs");
 
     // replays back to back, with new TLPs between them
     for (int gap = 0; gap <= 10; gap++) begin
@@ -895,6 +905,23 @@ module rpb_link_replay_tb;
     acknowledge_all();
     wait_idle(2000);
     check_pool("after largest starts");
+    check_bound("after largest starts");
+
+    // every port starts a 64-byte TLP in the same cycle, and all are granted
+    @(negedge clk);
+    for (int p = 0; p < ports; p++) begin
+      s1_valid[p] = 1'b1;
+      s1_length[p] = 16;
+    end
+    @(posedge clk);
+    #0.1;
+    if (start_grant != 8'((1 << ports) - 1))
+      fail($sformatf("small starts together: grants %b", start_grant));
+    wait_idle(2000);
+    acknowledge_all();
+    wait_idle(2000);
+    check_pool("after small starts together");
+    check_bound("after small starts together");
 
     // reinitialize in the middle of traffic
     length_low = 2;
@@ -937,6 +964,7 @@ module rpb_link_replay_tb;
     acknowledge_all();
     wait_idle(2000);
     check_pool("at the end");
+    check_bound("at the end");
 
     // fill the pool, then free just enough for one largest TLP, so the free list runs empty;
     // other ports keep TLPs, and their ACKs refill it
@@ -977,6 +1005,7 @@ module rpb_link_replay_tb;
     wait_idle(2000);
     replay_port(0);
     check_pool("after emptying the pool");
+    check_bound("after emptying the pool");
     length_low = 16;
     length_high = 300;
     traffic_percent = 80;
@@ -992,6 +1021,7 @@ module rpb_link_replay_tb;
     acknowledge_all();
     wait_idle(2000);
     check_pool("after refilling the pool");
+    check_bound("after refilling the pool");
 
     // replay bandwidth: one port alone, one port beside a writing neighbour, every port at once
     measure_rate(8'b1, 960, 1'b0);
