@@ -198,8 +198,9 @@ production test or with ``link_reset`` high on every port.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels to ``build/handoff/``, one
-folder per level (``rpb_top`` and ``rpb_partition``). The chip needs those of
+The views of both levels are to be written to ``build/handoff/``, one folder
+per level (``rpb_top`` and ``rpb_partition``), by a ``handoff`` target that
+comes with the routed layout; the Makefile has no such target yet. The chip needs those of
 ``rpb_top``. The partition's views are delivered for hierarchical timing and
 review.
 

@@ -9,7 +9,7 @@ comma := ,
 CI_MUTANTS ?= 0
 CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
-CI_STEPS := ci-function-partition ci-function-top ci-flow ci-early-partition ci-early-top \
+CI_STEPS := ci-model ci-function-partition ci-function-top ci-flow ci-early-partition ci-early-top \
   check-floorplan check-floorplan-fault
 
 .PHONY: ci $(CI_STEPS) check-floorplan-top
@@ -17,6 +17,10 @@ CI_STEPS := ci-function-partition ci-function-top ci-flow ci-early-partition ci-
 # The steps may run side by side (make -j); each one's failure fails the whole.
 ci: $(CI_STEPS)
 	@echo "CI PASS: function checks, placement, equivalence, early sign-off and floorplan"
+
+# reference model of a port group, driven through the kept cases
+ci-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
 
 ci-function-partition:
 	$(SIGNOFF) run signoff/rpb_partition.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/rpb_partition
