@@ -4,6 +4,8 @@
 // port's chain by one append write; ACKs splice the acknowledged part of a chain back
 // onto the free list tail in one write. Each start reserves what its TLP needs, in whole
 // runs, and we also keep each port's replay start point and stored word count here.
+// A port's next run is delivered while its last queued block still waits, so a port
+// at line rate never waits for a block.
 module rpb_link_manager
   import rpb_pkg::*;
 (
@@ -132,6 +134,7 @@ module rpb_link_manager
   logic [7:0] chain_empty;
   logic [7:0][10:0] end_position;
   logic [7:0][7:0] queue_head;
+  logic [7:0][7:0] queue_oldest;
   logic [7:0][1:0] queue_count;
 
   // The replay start point doubles as the pending splice: a purge moves it to the block
@@ -177,91 +180,84 @@ module rpb_link_manager
   logic [1:0][31:0] link_read;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Admission, all starts of a cycle together, in port order. A port keeps a whole run
-  // reserved beyond its granted TLPs, held as fill = 31 - spare words, so a TLP of w
-  // words needs (w + fill) / 16 more runs and leaves (w + fill) mod 16 as fill.
-  // We split that need into w / 16 and a carry from the low bits, so the running totals
-  // start from the request without an adder, and the carries are taken off the pool.
+  // Admission. A port keeps a whole run reserved beyond its granted TLPs, held as
+  // fill = 31 - spare words, so a TLP of w words needs (w + fill) / 16 more runs and
+  // leaves (w + fill) mod 16 as fill.
   logic [7:0] request;
-  logic [7:0][4:0] whole_runs;
-  logic [7:0] carry_run;
   logic [7:0][5:0] need_runs;
   logic [7:0][3:0] fill_after;
+  logic [7:0] over_run;
+  logic [7:0] over_eight;
 
   always_comb begin
     request = start_request & port_active & ~flush_pending & {8{!sweeping}};
     for (int p = 0; p < 8; p++) begin
       logic [4:0] low;
       low = {1'b0, start_words[p][3:0]} + {1'b0, fill[p]};
-      whole_runs[p] = request[p] ? start_words[p][8:4] : 5'd0;
-      carry_run[p] = request[p] && low[4];
       need_runs[p] = {1'b0, start_words[p][8:4]} + {5'b0, low[4]};
       fill_after[p] = low[3:0];
+      over_run[p] = request[p] && start_words[p] > 9'd16;
+      over_eight[p] = request[p] && start_words[p][8:7] != 2'b00;
     end
   end
 
-  // running totals, three adders deep, and the pool left after the carries up to each port
-  logic [5:0] pair_01;
-  logic [5:0] pair_23;
-  logic [5:0] pair_45;
-  logic [5:0] pair_67;
-  logic [6:0] triple_46;
-  logic [6:0] quad_47;
-  logic [7:0][7:0] whole_through;
-  logic [7:0][3:0] carries_through;
-  logic [7:0][8:0] pool_after_carries;
-  logic [7:0] fits;
-  logic [8:0] granted_runs;
+  // Fast path: every start of the cycle is granted at once when a coarse count fits the
+  // runs not yet promised. A start counts 1 run up to 16 words, 9 up to 127 and 17 beyond,
+  // never less than its real need. The runs granted last cycle are taken off at their
+  // real need, which is in flops by now.
+  logic [7:0] granted;
+  logic [7:0][5:0] held_need;
+  logic [7:0] in_flight;
+  logic [8:0] room;
+  logic [7:0] coarse_runs;
+  logic fast_fits;
+  logic slow_turn;
+  logic [7:0] slow_request;
+  logic [7:0] slow_candidates;
+  logic [7:0] slow_fits;
 
   always_comb begin
-    pair_01 = {1'b0, whole_runs[0]} + {1'b0, whole_runs[1]};
-    pair_23 = {1'b0, whole_runs[2]} + {1'b0, whole_runs[3]};
-    pair_45 = {1'b0, whole_runs[4]} + {1'b0, whole_runs[5]};
-    pair_67 = {1'b0, whole_runs[6]} + {1'b0, whole_runs[7]};
-    triple_46 = {1'b0, pair_45} + {2'b0, whole_runs[6]};
-    quad_47 = {1'b0, pair_45} + {1'b0, pair_67};
-    whole_through[0] = {3'b0, whole_runs[0]};
-    whole_through[1] = {2'b0, pair_01};
-    whole_through[2] = {2'b0, pair_01} + {3'b0, whole_runs[2]};
-    whole_through[3] = {2'b0, pair_01} + {2'b0, pair_23};
-    whole_through[4] = whole_through[3] + {3'b0, whole_runs[4]};
-    whole_through[5] = whole_through[3] + {2'b0, pair_45};
-    whole_through[6] = whole_through[3] + {1'b0, triple_46};
-    whole_through[7] = whole_through[3] + {1'b0, quad_47};
-
-    for (int p = 0; p < 8; p++) begin
-      carries_through[p] = 4'($countones(carry_run & 8'((16'd2 << p) - 16'd1)));
-      pool_after_carries[p] = {1'b0, available[8:1]} - {5'b0, carries_through[p]};
-      fits[p] = !pool_after_carries[p][8] && {1'b0, whole_through[p]} <= pool_after_carries[p];
-      start_grant[p] = request[p] && fits[p];
-    end
-
-    // the totals only grow with the port, so the grants end at the last total that fits
-    granted_runs = '0;
+    in_flight = '0;
     for (int p = 0; p < 8; p++)
-      if (fits[p] && (p == 7 || !fits[(p + 1) % 8]))
-        granted_runs = granted_runs | ({1'b0, whole_through[p]} + {5'b0, carries_through[p]});
+      if (granted[p])
+        in_flight = in_flight + {2'b0, held_need[p]};
+    room = {1'b0, unpromised[8:1]} - {1'b0, in_flight};
+    coarse_runs = {4'b0, 4'($countones(request))} + {5'($countones({over_run, over_eight})), 3'b0};
+    fast_fits = !room[8] && coarse_runs <= room[7:0];
   end
 
-  // Grants reach the pool count and the owed runs a cycle later, so the pool seen by the
-  // next grants leaves out what is still in flight.
-  logic [7:0] granted;
-  logic [7:0][5:0] granted_need;
-  logic [7:0] pending_runs;
+  // Slow path, only when the coarse count fails: a cycle later the exact needs, taken from
+  // flops, are granted in port order while they fit. Ports not granted hold their start,
+  // so the registered requests are still there, and the live ones only gate the grants.
+  always_comb begin
+    logic [8:0] total;
+    total = '0;
+    for (int p = 0; p < 8; p++) begin
+      if (slow_request[p])
+        total = total + {3'b0, held_need[p]};
+      slow_fits[p] = !room[8] && total <= room;
+    end
+    slow_candidates = slow_request & slow_fits & {8{slow_turn}};
+
+    start_grant = request & (slow_turn ? slow_candidates : {8{fast_fits}});
+  end
+
   logic [8:0] unpromised_next;
 
-  assign available = unpromised - {pending_runs, 1'b0};
+  assign available = unpromised - {in_flight, 1'b0};
   assign unpromised_next = available + freed;
 
   always_ff @(posedge clk) begin
     if (clear || sweeping) begin
       granted <= '0;
-      pending_runs <= '0;
+      slow_turn <= 1'b0;
+      slow_request <= '0;
     end else begin
       granted <= start_grant;
-      pending_runs <= granted_runs[7:0];
+      slow_turn <= !slow_turn && !fast_fits && request != 8'b0;
+      slow_request <= request;
     end
-    granted_need <= need_runs;
+    held_need <= need_runs;
   end
 
   always_ff @(posedge clk) begin
@@ -286,10 +282,18 @@ module rpb_link_manager
   logic join_write;
   logic inner_write;
 
+  // A port with one block left gets its next run as soon as its granted data reaches into
+  // that block. An idle port keeps only one run ahead, as FREE_BLOCKS expects.
+  logic [7:0] data_ahead;
+
   always_comb begin
-    for (int p = 0; p < 8; p++)
-      deliver_wanted[p] = port_active[p] && owed_runs[p] != 8'd0 && queue_count[p] == 2'd0
-                          && !flush_pending[p];
+    for (int p = 0; p < 8; p++) begin
+      logic [10:0] past_last;
+      past_last = end_position[p] - {next_ordinal[p], 3'b0} + 11'd8;
+      data_ahead[p] = !past_last[10] && past_last != 11'd0;
+      deliver_wanted[p] = port_active[p] && owed_runs[p] != 8'd0 && !flush_pending[p]
+                          && (queue_count[p] == 2'd0 || queue_count[p] == 2'd1 && data_ahead[p]);
+    end
     deliver_choice = pick_from(deliver_wanted, deliver_pointer);
     deliver = !sweeping && deliver_choice[3] && prefetch_count >= 3'd2 && append_valid == 2'b00;
     deliver_port = deliver_choice[2:0];
@@ -599,13 +603,14 @@ module rpb_link_manager
         end
 
         if (granted[p])
-          owed_runs[p] <= owed_runs[p] + {2'b0, granted_need[p]} - (push ? 8'd1 : 8'd0);
+          owed_runs[p] <= owed_runs[p] + {2'b0, held_need[p]} - (push ? 8'd1 : 8'd0);
         else
           owed_runs[p] <= owed_runs[p] - (push ? 8'd1 : 8'd0);
 
-        // the writer's queue: the run's first block, then the chain tail
+        // the writer's queue: an older block, the run's first block, then the chain tail
         kept = queue_count[p] - (take ? 2'd1 : 2'd0);
         if (push) begin
+          queue_oldest[p] <= chain_tail[p];
           queue_head[p] <= prefetch_block[0];
           next_ordinal[p] <= next_ordinal[p] + 8'd2;
           chain_tail[p] <= prefetch_block[1];
@@ -627,7 +632,11 @@ module rpb_link_manager
       held_blocks[p] = {next_ordinal[p] == release_ordinal[p] && !chain_empty[p],
                         next_ordinal[p] - release_ordinal[p]};
       block_valid[p] = queue_count[p] != 2'd0;
-      block_number[p] = queue_count[p][1] ? queue_head[p] : chain_tail[p];
+      case (queue_count[p])
+        2'd3: block_number[p] = queue_oldest[p];
+        2'd2: block_number[p] = queue_head[p];
+        default: block_number[p] = chain_tail[p];
+      endcase
       block_ordinal[p] = next_ordinal[p] - {6'b0, queue_count[p]};
       stored_words[p] = {1'b0, end_position[p] - {start_ordinal[p], 3'b0} - {7'b0, start_word[p]}};
       chain_ready[p] = !sweeping && !flush_pending[p] && !(append_valid != 2'b00 && append_port == 3'(p));

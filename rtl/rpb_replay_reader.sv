@@ -96,6 +96,8 @@ module rpb_replay_reader
   logic [7:0] again;
   logic [7:0][7:0] block;
   logic [7:0][3:0] word;
+  logic [7:0][7:0] block_after;
+  logic [7:0] starting;
   logic [7:0][7:0] ahead;
   logic [7:0] ahead_valid;
   logic [7:0] fetch_busy;
@@ -149,6 +151,20 @@ module rpb_replay_reader
     end
   end
 
+  // Each candidate's word, bank and half are registered from the next state of its port,
+  // so the bank conflict checks start at flops. A port's own word is its first candidate.
+  logic [7:0][3:0] issue_word;
+  logic [7:0][2:0] issue_bank;
+  logic [7:0] issue_half;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      logic [5:0] first;
+      first = 6'(p << issue_shift);
+      word[p] = first < 6'd8 ? issue_word[first[2:0]] : 4'd0;
+    end
+  end
+
   // issue candidates, at most eight words a cycle over all ports
   logic [7:0][2:0] candidate_port;
   logic [7:0][1:0] candidate_index;
@@ -165,7 +181,6 @@ module rpb_replay_reader
   logic [7:0] half_done;
 
   always_comb begin
-    logic [1:0] rotation;
     logic [2:0] slot_mask;
     logic next_half;
     logic fits;
@@ -175,38 +190,34 @@ module rpb_replay_reader
     for (int c = 0; c < 8; c++) begin
       candidate_port[c] = 3'(c) >> issue_shift;
       candidate_index[c] = 2'(c) & 2'((4'd1 << issue_shift) - 4'd1);
-      candidate_word[c] = word[candidate_port[c]] + {2'b0, candidate_index[c]};
-      rotation = rotation_of(BANK_GROUPS, mode, candidate_port[c]);
-      candidate_bank[c] = bank_of(BANK_GROUPS, block[candidate_port[c]], candidate_word[c][2:0], rotation);
+      candidate_word[c] = issue_word[c];
+      candidate_bank[c] = issue_bank[c];
       candidate_row[c] = row_of(BANK_GROUPS, block[candidate_port[c]], candidate_word[c][2:0]);
       candidate_slot[c] = 3'(candidate_port[c] << slot_shift) | (candidate_word[c][2:0] & slot_mask);
       candidate_key[c] = 3'(c) - first_key;
 
       // a word past the open half goes into the half the egress is sending from
-      if (wide)
-        next_half = candidate_word[c][2] != word[candidate_port[c]][2];
-      else if (by_two)
-        next_half = candidate_word[c][1] != word[candidate_port[c]][1];
-      else
-        next_half = 1'b0;
+      next_half = issue_half[c];
       fits = next_half ? next_fits[candidate_port[c]][candidate_bank[c][2]]
                        : open_fits[candidate_port[c]][candidate_bank[c][2]];
 
       wants[c] = port_active[candidate_port[c]] && state[candidate_port[c]] == RUNNING
                  && !candidate_word[c][3]
                  && {9'b0, candidate_index[c]} < words_left[candidate_port[c]]
-                 && fits
-                 && !bank_write_next[candidate_bank[c]];
+                 && fits;
     end
 
     // An earlier candidate on the same bank shadows a later one, issued or not. A port's
     // words issue in order, so each also needs every earlier word of its port to go.
+    // A bank written next cycle stops all its candidates alike, so we apply it after the
+    // shadows, which keeps the writer's late flag near the end of the path.
     for (int c = 0; c < 8; c++) begin
       clear_to_go[c] = wants[c];
       for (int other = 0; other < 8; other++)
         if (other != c && wants[other] && candidate_key[other] < candidate_key[c]
             && candidate_bank[other] == candidate_bank[c])
           clear_to_go[c] = 1'b0;
+      clear_to_go[c] = clear_to_go[c] && !bank_write_next[candidate_bank[c]];
     end
     for (int c = 0; c < 8; c++) begin
       issue[c] = clear_to_go[c];
@@ -481,6 +492,12 @@ module rpb_replay_reader
     chase = chase_ready != '0;
   end
 
+  // A port's walk is busy from its request until the cycle of its response.
+  always_comb begin
+    for (int p = 0; p < 8; p++)
+      fetch_busy[p] = walk_request && walk_port == 3'(p) || responding[p];
+  end
+
   // A port keeps its block while its walk waits, and a chase moves the block to the
   // walked one in the same cycle, so the address is the port's own block.
   assign walk_block = block[walk_port];
@@ -516,26 +533,81 @@ module rpb_replay_reader
       priority_port <= 3'(priority_port + 3'd1) & 3'(port_count - 4'd1);
   end
 
+  // A pending port follows its start point every cycle, which keeps the start decision off
+  // the block and candidate registers.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      starting[p] = state[p] == PENDING && port_enable[p] && port_quiet[p] && staging_empty[p]
+                    && chain_ready[p] && written_block[p] == write_block[p]
+                    && written_word[p] == write_word[p];
+      block_after[p] = block[p];
+      if (state[p] == PENDING)
+        block_after[p] = start_block[p];
+      else if ((block_done[p] || word[p][3]) && (ahead_valid[p] || responding[p]))
+        block_after[p] = responding[p] ? walk_next : ahead[p];
+    end
+  end
+
+  // The candidates' next words and banks are worked out for every count of words the port
+  // may issue now, so the issue only selects among them.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 8; c++) begin
+      logic [2:0] port;
+      logic [3:0] index;
+      logic [1:0] rotation;
+      logic [3:0] base;
+      logic [1:0] first;
+      logic [3:0] next;
+      logic [2:0] bank;
+      logic [7:0] fresh_block;
+      port = 3'(c) >> issue_shift;
+      index = 4'(3'(c) & 3'((4'd1 << issue_shift) - 4'd1));
+      rotation = rotation_of(BANK_GROUPS, mode, port);
+
+      base = word[port];
+      first = base[2:1];
+      next = base + index;
+      bank = bank_of(BANK_GROUPS, block[port], next[2:0], rotation);
+      for (int k = 0; k < 4; k++)
+        if (at_least[port][k]) begin
+          first = 2'((base + 4'(k + 1)) >> 1);
+          next = base + 4'(k + 1) + index;
+          bank = bank_of(BANK_GROUPS, block[port], 3'(base + 4'(k + 1) + index), rotation);
+        end
+
+      fresh_block = responding[port] ? walk_next : ahead[port];
+      if (state[port] == PENDING) begin
+        first = start_word[port][2:1];
+        next = start_word[port] + index;
+        bank = bank_of(BANK_GROUPS, start_block[port], 3'(start_word[port] + index), rotation);
+      end else if ((block_done[port] || base[3]) && (ahead_valid[port] || responding[port])) begin
+        first = '0;
+        next = index;
+        bank = bank_of(BANK_GROUPS, fresh_block, index[2:0], rotation);
+      end
+
+      issue_word[c] <= next;
+      issue_bank[c] <= bank;
+      issue_half[c] <= wide ? next[2] != first[1] : by_two && next[1] != first[0];
+    end
+    for (int p = 0; p < 8; p++)
+      block[p] <= block_after[p];
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++) begin
       logic start;
       logic done;
       logic more;
       logic response;
-      logic chased;
       logic completes;
       logic west;
       logic [2:0] out_time;
-      logic [3:0] next_word;
       logic [10:0] left_after;
-      logic block_end;
       logic [1:0] next_state;
 
       response = responding[p];
-      chased = chase_ready[p] && (!walk_request || walk_grant);
-      start = state[p] == PENDING && port_enable[p] && port_quiet[p] && staging_empty[p]
-              && chain_ready[p] && written_block[p] == write_block[p]
-              && written_word[p] == write_word[p];
+      start = starting[p];
       done = state[p] == RUNNING && words_left[p] == 11'd0 && last_out[p] == 3'd0
              && !fetch_busy[p];
       more = again[p] || replay_request[p] || !port_enable[p];
@@ -551,13 +623,10 @@ module rpb_replay_reader
         next_state = IDLE;
 
       // all words of a half lie in one bank group
-      next_word = word[p];
       left_after = words_left[p];
       for (int k = 0; k < 4; k++)
-        if (at_least[p][k]) begin
-          next_word = word[p] + 4'(k + 1);
+        if (at_least[p][k])
           left_after = words_left[p] - 11'(k + 1);
-        end
       completes = half_done[p];
       west = !bank_of(BANK_GROUPS, block[p], word[p][2:0], 2'd0)[2];
       out_time = last_out[p] > {2'b01, west} ? last_out[p] : {2'b01, west};
@@ -567,7 +636,6 @@ module rpb_replay_reader
       if (clear) begin
         state[p] <= IDLE;
         again[p] <= 1'b0;
-        fetch_busy[p] <= 1'b0;
         ahead_valid[p] <= 1'b0;
         pool_emit[p] <= 1'b0;
         tlp_left[p] <= '0;
@@ -602,11 +670,8 @@ module rpb_replay_reader
         end
 
         if (start) begin
-          block[p] <= start_block[p];
-          word[p] <= start_word[p];
           words_left[p] <= stored_words[p][10:0];
           ahead_valid[p] <= 1'b0;
-          fetch_busy[p] <= 1'b0;
           tlp_left[p] <= '0;
           fresh[p] <= 1'b0;
           pool_emit[p] <= 1'b0;
@@ -621,24 +686,14 @@ module rpb_replay_reader
         end else begin
           // step through the chain, taking the next block as soon as it is known
           words_left[p] <= left_after;
-          block_end = block_done[p] || word[p][3];
-          if (block_end && (ahead_valid[p] || response)) begin
-            block[p] <= response ? walk_next : ahead[p];
-            word[p] <= '0;
+          if ((block_done[p] || word[p][3]) && (ahead_valid[p] || response)) begin
             ahead_valid[p] <= 1'b0;
           end else begin
-            word[p] <= next_word;
             if (response) begin
               ahead[p] <= walk_next;
               ahead_valid[p] <= 1'b1;
             end
           end
-          if (chased)
-            fetch_busy[p] <= 1'b1;
-          else if (response)
-            fetch_busy[p] <= 1'b0;
-          else if ((!walk_request || walk_grant) && !chase && fetch_choice[3] && fetch_choice[2:0] == 3'(p))
-            fetch_busy[p] <= 1'b1;
         end
       end
     end

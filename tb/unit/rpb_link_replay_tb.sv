@@ -873,19 +873,27 @@ module rpb_link_replay_tb;
       s1_valid[p] = 1'b1;
       s1_length[p] = MAX_TLP_DW;
     end
+    // The pool cannot take them all, so the grants may come a cycle later, in port order.
     @(posedge clk);
     #0.1;
     begin
       int grants;
       int expected;
+      logic [7:0] seen;
+      seen = start_grant;
+      if (seen == 8'b0) begin
+        @(posedge clk);
+        #0.1;
+        seen = start_grant;
+      end
       grants = 0;
       for (int p = 0; p < 8; p++)
-        grants += int'(start_grant[p]);
+        grants += int'(seen[p]);
       expected = ports < 7 ? ports : 7;
-      if (grants != expected || start_grant != 8'((1 << expected) - 1))
-        fail($sformatf("largest starts: grants %b, expected %0d", start_grant, expected));
+      if (grants != expected || seen != 8'((1 << expected) - 1))
+        fail($sformatf("largest starts: grants %b, expected %0d", seen, expected));
       else
-        $display("largest starts: %0d of %0d granted at once", grants, ports);
+        $display("largest starts: %0d of %0d granted together", grants, ports);
     end
     for (int k = 0; k < 4000 && stored_count[ports < 7 ? ports - 1 : 6] == 0; k++)
       @(negedge clk);
