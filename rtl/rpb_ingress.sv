@@ -39,6 +39,7 @@ module rpb_ingress
 
   // beats in S1 and leaving it
   input  logic [7:0]           writer_ready,
+  input  logic                 staging_crowded,
   output logic [7:0]           beat_valid,
   output logic [7:0]           beat_advance,
   output logic [511:0]         beat_data,
@@ -62,10 +63,7 @@ module rpb_ingress
   logic [4:0]      beat_dw;
   logic [10:0]     above_beat;
   logic [10:0]     above_two_beats;
-  logic [9:0]      window;
-  logic [7:0]      port_active;
   logic [7:0][2:0] slice_owner;
-  logic [7:0][2:0] slice_offset;
   logic [7:0][2:0] first_slice;
 
   always_ff @(posedge clk) begin
@@ -73,19 +71,34 @@ module rpb_ingress
     beat_dw <= 5'd16 >> configuration_in;
     above_beat <= ~((11'd16 >> configuration_in) - 11'd1);
     above_two_beats <= ~((11'd32 >> configuration_in) - 11'd1);
-    window <= 10'd512 >> configuration_in;
     for (int s = 0; s < SLICES; s++) begin
       slice_owner[s] <= 3'(s) >> (2'd3 - configuration_in);
-      slice_offset[s] <= 3'(s) & 3'(8'hFF >> (4'd5 + 4'(configuration_in)));
     end
     for (int p = 0; p < MAX_PORTS; p++) begin
-      port_active[p] <= p < (1 << configuration_in);
       first_slice[p] <= 3'(p << (2'd3 - configuration_in));
     end
   end
 
-  // descriptors in flight for each port
-  localparam int DESCRIPTOR_DEPTH = 4;
+  // These only select among constants, so they need no flops of their own.
+  logic [9:0]      window;
+  logic [7:0]      port_active;
+  logic [7:0][2:0] slice_offset;
+
+  always_comb begin
+    window = 10'd512 >> configuration;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_offset[s] = 3'(s) & 3'(8'hFF >> (4'd5 + 4'(configuration)));
+    end
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      port_active[p] = p < (1 << configuration);
+    end
+  end
+
+  // Descriptors in flight for each port. A TLP a cycle needs five in the
+  // credit loop, which only port 0 can send (1x16), so it gets six.
+  function automatic logic [3:0] descriptor_depth(input int port);
+    return port == 0 ? 4'd6 : 4'd4;
+  endfunction
 
   function automatic logic [10:0] clamp_length(input logic [10:0] length);
     if (length < 11'd2) begin
@@ -154,12 +167,13 @@ module rpb_ingress
     end
   end
 
-  // length tracking state
+  // Length tracking state. After the second beat, length holds the beats
+  // still to come.
   logic [7:0]       expect_first;
   logic [7:0]       fresh;
   logic [7:0]       next_last;
   logic [7:0][10:0] length;
-  logic [7:0][9:0]  beats_left;
+  logic [7:0][3:0]  tlp_end;
 
   // S1 and skid
   logic [7:0]       s1_valid;
@@ -231,10 +245,10 @@ module rpb_ingress
                       || offered_sequence[p] != sequence_now[p];
       end else begin
         offered_last[p] = next_last[p];
-        offered_end[p] = end_of(length[p], configuration);
+        offered_end[p] = tlp_end[p];
         offered_bad[p] = 1'b0;
       end
-      left_now[p] = fresh[p] ? beats_after_second(length[p], configuration) : beats_left[p];
+      left_now[p] = fresh[p] ? beats_after_second(length[p], configuration) : length[p][9:0];
 
       // S1 moves on
       beat_advance[p] = s1_valid[p] && writer_ready[p] && (!s1_first[p] || start_grant[p] || granted[p]);
@@ -244,7 +258,7 @@ module rpb_ingress
       // Between TLPs ready needs room for one more TLP, or for two when a
       // first beat is taken in this same cycle.
       boundary_next[p] = accept[p] ? offered_last[p] : expect_first[p];
-      allow[p] = !hold && port_active[p] && port_enable[p] && !replay_busy[p] && admit[p]
+      allow[p] = !hold && !staging_crowded && port_active[p] && port_enable[p] && !replay_busy[p] && admit[p]
               && (accept_first[p] ? room_two[p] : room_one[p]);
       ready_next[p] = !skid_full_next[p] && (!boundary_next[p] || allow[p]);
 
@@ -296,7 +310,7 @@ module rpb_ingress
       fresh <= '0;
       next_last <= '0;
       length <= '0;
-      beats_left <= '0;
+      tlp_end <= '0;
     end else begin
       for (int p = 0; p < MAX_PORTS; p++) begin
         if (accept[p]) begin
@@ -304,12 +318,13 @@ module rpb_ingress
           if (expect_first[p]) begin
             fresh[p] <= 1'b1;
             length[p] <= offered_length[p];
+            tlp_end[p] <= offered_end[p];
             next_last[p] <= (offered_length[p] & above_two_beats) == 11'd0
                          || offered_length[p] == 11'({beat_dw, 1'b0});
           end else begin
             fresh[p] <= 1'b0;
             next_last[p] <= left_now[p] == 10'd1;
-            beats_left[p] <= left_now[p] - 10'd1;
+            length[p] <= {1'b0, left_now[p] - 10'd1};
           end
         end
       end
@@ -427,9 +442,9 @@ module rpb_ingress
       window_one[p] = outstanding[p] + 12'd1 <= 12'(window);
       window_two[p] = outstanding[p] + 12'd2 <= 12'(window);
       window_three[p] = outstanding[p] + 12'd3 <= 12'(window);
-      credit_one[p] = 4'(count_now[p]) + 4'd1 <= 4'(DESCRIPTOR_DEPTH);
-      credit_two[p] = 4'(count_now[p]) + 4'd2 <= 4'(DESCRIPTOR_DEPTH);
-      credit_three[p] = 4'(count_now[p]) + 4'd3 <= 4'(DESCRIPTOR_DEPTH);
+      credit_one[p] = 4'(count_now[p]) + 4'd1 <= descriptor_depth(p);
+      credit_two[p] = 4'(count_now[p]) + 4'd2 <= descriptor_depth(p);
+      credit_three[p] = 4'(count_now[p]) + 4'd3 <= descriptor_depth(p);
     end
   end
 

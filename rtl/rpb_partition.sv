@@ -125,6 +125,7 @@ module rpb_partition
   logic       link_initializing;
   logic       control_initializing;
   logic       configuration_wanted;
+  logic       stop;
   logic [8:0] free_blocks;
   logic [15:0] malformed_count;
 
@@ -141,7 +142,7 @@ module rpb_partition
     .configuration_wanted  (configuration_wanted),
     .configuration_update  (configuration_update),
     .configuration_request (configuration_request),
-    .status_initializing   (link_initializing || control_initializing),
+    .status_initializing   (link_initializing || control_initializing || (stop && !memory_test)),
     .status_memory_test    (memory_test),
     .status_configuration  (configuration_in_force),
     .malformed_count       (malformed_count),
@@ -150,7 +151,6 @@ module rpb_partition
 
   // configuration changes and memory test
   logic       drained;
-  logic       stop;
   logic       reinitialize;
   logic       bist_start;
   logic       bist_done;
@@ -212,6 +212,7 @@ module rpb_partition
   logic [7:0]       start_grant;
   logic [7:0]       descriptor_pop;
   logic [7:0]       writer_ready;
+  logic             staging_crowded;
   logic [7:0]       beat_valid;
   logic [7:0]       beat_advance;
   logic [7:0]       beat_valid_next;
@@ -252,6 +253,7 @@ module rpb_partition
     .flush_done       (flush_done),
     .descriptor_pop   (descriptor_pop),
     .writer_ready     (writer_ready),
+    .staging_crowded  (staging_crowded),
     .beat_valid       (beat_valid),
     .beat_advance     (beat_advance),
     .beat_data        (beat_data),
@@ -346,6 +348,7 @@ module rpb_partition
     .beat_last           (beat_last),
     .beat_end            (beat_end),
     .writer_ready        (writer_ready),
+    .staging_crowded     (staging_crowded),
     .beat_valid_next     (beat_valid_next),
     .beat_last_next      (beat_last_next),
     .centre_data         (centre_data),

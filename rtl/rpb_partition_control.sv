@@ -43,9 +43,19 @@ module rpb_partition_control (
   logic       initializing_seen;
 
   assign stop = state != RUNNING;
-  assign waiting = state == WAITING;
   assign initializing = state == WAITING || state == RESTARTING;
   assign memory_test = test_requested || state == TESTING;
+
+  // We ask the ring only once the core is out of reset, so that a write made
+  // during the reset reaches us as the one value we start with. The request
+  // is a flop because it crosses into the ring domain.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      waiting <= 1'b0;
+    end else begin
+      waiting <= state == WAITING && !configuration_update;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -90,7 +90,8 @@ module rpb_partition_registers (
       if (write_valid && write_register == REGISTER_CONFIGURATION) begin
         configuration_register <= write_data[1:0];
         transfer_pending <= 1'b1;
-      end else if (wanted && !wanted_served) begin
+      end else if (wanted && !wanted_served && !(transfer_request && !acknowledge_seen)) begin
+        // a request the core has not taken yet serves it as well
         transfer_pending <= 1'b1;
       end else if (!transfer_request && !acknowledge_seen && transfer_pending) begin
         transfer_pending <= 1'b0;
@@ -164,6 +165,9 @@ module rpb_partition_registers (
 
   logic       toggle_seen;
   logic       toggle_taken;
+  logic       written;
+  logic       written_taken;
+  logic [1:0] written_snapshots;
   logic [3:0] ring_status;
   logic [15:0] ring_malformed;
   logic [8:0] ring_free;
@@ -177,11 +181,28 @@ module rpb_partition_registers (
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       toggle_taken <= 1'b0;
+      written <= 1'b0;
+      written_taken <= 1'b0;
+      written_snapshots <= '0;
       ring_status <= '0;
       ring_malformed <= '0;
       ring_free <= 9'd256;
     end else begin
       toggle_taken <= toggle_seen;
+
+      // A CONFIGURATION write reads as initializing until the second snapshot
+      // after the core took it, because a snapshot can be older than the write.
+      if (write_valid && write_register == REGISTER_CONFIGURATION) begin
+        written <= 1'b1;
+        written_taken <= 1'b0;
+        written_snapshots <= '0;
+      end else if (written && !written_taken) begin
+        written_taken <= transfer_request && acknowledge_seen && !transfer_pending;
+      end else if (written && toggle_seen != toggle_taken) begin
+        written_snapshots <= written_snapshots + 2'd1;
+        written <= written_snapshots == 2'd0;
+      end
+
       if (toggle_seen != toggle_taken) begin
         ring_status <= snapshot_status;
         ring_malformed <= snapshot_malformed;
@@ -194,7 +215,7 @@ module rpb_partition_registers (
   always_comb begin
     case (read_register)
       REGISTER_CONFIGURATION: read_data = {14'd0, configuration_register};
-      REGISTER_STATUS: read_data = {10'd0, ring_status[3:2], 2'b00, ring_status[1:0]};
+      REGISTER_STATUS: read_data = {10'd0, ring_status[3:2], 2'b00, ring_status[1], ring_status[0] || written};
       REGISTER_MALFORMED: read_data = ring_malformed;
       REGISTER_FREE_BLOCKS: read_data = {7'd0, ring_free};
       default: read_data = '0;

@@ -23,6 +23,7 @@ module rpb_segment_writer
   input  logic [7:0]            beat_last,
   input  logic [7:0][3:0]       beat_end,
   output logic [7:0]            writer_ready,
+  output logic                  staging_crowded,
 
   // S1 in the next cycle; last is high whenever that beat may be a last beat
   input  logic [7:0]            beat_valid_next,
@@ -63,7 +64,7 @@ module rpb_segment_writer
 );
 
   localparam int SOURCES = 8;
-  localparam int SLOTS = 4;
+  localparam int SLOTS = 6;
   localparam int CANDIDATES = SLOTS + SOURCES;
 
   // Configuration decoded into flops next to its loads. It changes only while
@@ -221,6 +222,18 @@ module rpb_segment_writer
     end
   end
 
+  // The ingress stops new TLPs while the slots fill up, so that a taken beat
+  // never has to wait for a slot. The count is a cycle old.
+  localparam int CROWDED = SLOTS - 1;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      staging_crowded <= 1'b0;
+    end else begin
+      staging_crowded <= $countones(slot_valid) >= CROWDED;
+    end
+  end
+
   // losers ask for a slot
   logic [7:0] loser;
   logic [7:0] slot_grant;
@@ -263,25 +276,59 @@ module rpb_segment_writer
     .slot_data   (slot_data)
   );
 
-  // Descriptors waiting to be sent, four a port as the ingress credit allows.
-  // An entry keeps the DW offset and whether the port has opened a block since
-  // the TLP ended; the blocks themselves come from the port's last three.
-  localparam int ENTRIES = 4;
+  // Descriptors waiting to be sent, as many a port as the ingress credit
+  // allows. An entry keeps the DW offset and whether the port has opened a
+  // block since the TLP ended; the blocks themselves come from the port's last
+  // three. Port 0 has a deeper ring, because 1x16 can end a TLP every cycle.
+  logic [7:0][2:0] entry_count;
+  logic [7:0][4:0] head_offset;
+  logic [7:0]      head_moved;
+  logic [7:0]      moved_waiting;
+  logic [7:0]      entry_push;
+  logic [7:0][4:0] entry_new;
 
-  logic [7:0][2:0]                 entry_count;
-  logic [7:0][1:0]                 entry_head;
-  logic [7:0][ENTRIES-1:0][4:0]    entry_offset;
-  logic [7:0][ENTRIES-1:0]         entry_moved;
-  logic [7:0]                      moved_waiting;
+  for (genvar p = 0; p < MAX_PORTS; p++) begin : g_descriptor
+    localparam int ENTRIES = p == 0 ? 8 : 4;
+    localparam int INDEX_BITS = $clog2(ENTRIES);
 
-  always_comb begin
-    for (int p = 0; p < MAX_PORTS; p++) begin
-      moved_waiting[p] = 1'b0;
+    logic [INDEX_BITS-1:0]   head;
+    logic [INDEX_BITS-1:0]   tail;
+    logic [ENTRIES-1:0][4:0] offset;
+    logic [ENTRIES-1:0]      moved;
+    logic                    waiting;
+
+    assign tail = head + INDEX_BITS'(entry_count[p]);
+    assign head_offset[p] = offset[head];
+    assign head_moved[p] = moved[head];
+    assign moved_waiting[p] = waiting;
+
+    always_comb begin
+      waiting = 1'b0;
       for (int e = 0; e < ENTRIES; e++) begin
-        logic [1:0] place;
-        place = 2'(e) - entry_head[p];
-        if (3'(place) < entry_count[p] && entry_moved[p][e] && !(place == 2'd0 && descriptor_pop[p])) begin
-          moved_waiting[p] = 1'b1;
+        logic [INDEX_BITS-1:0] place;
+        place = INDEX_BITS'(e) - head;
+        if (3'(place) < entry_count[p] && moved[e] && !(place == '0 && descriptor_pop[p])) begin
+          waiting = 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n || clear_port[p]) begin
+        head <= '0;
+      end else begin
+        head <= head + INDEX_BITS'(descriptor_pop[p]);
+      end
+    end
+
+    // The entry pushed with a beat that opens a block refers to the new block.
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_push[p] && tail == INDEX_BITS'(e)) begin
+          offset[e] <= entry_new[p];
+          moved[e] <= 1'b0;
+        end else if (block_take[p]) begin
+          moved[e] <= 1'b1;
         end
       end
     end
@@ -367,7 +414,7 @@ module rpb_segment_writer
       source = write_source[b][2:0];
       lanes = b < 4 ? group_lanes : centre_data;
       if (write_source[b][3]) begin
-        write_data[b] = slot_data[source[1:0]];
+        write_data[b] = slot_data[source];
       end else if (narrow) begin
         write_data[b] = {lanes[64 * source +: 64],
                          write_collection[b] ? collection[source] : lanes[64 * source +: 64]};
@@ -512,9 +559,6 @@ module rpb_segment_writer
   end
 
   // DW offset of the TLP ending in this beat
-  logic [7:0]       entry_push;
-  logic [7:0][4:0]  entry_new;
-
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
       if (narrow) begin
@@ -547,22 +591,21 @@ module rpb_segment_writer
 
     // ordinals run on in chain order, so the current block is one before the queue head
     port = descriptor_port;
-    moved = entry_moved[port][entry_head[port]];
+    moved = head_moved[port];
     descriptor_sequence = descriptor_base[port];
     if (moved) begin
       descriptor_data = {previous_block[port], older_block[port], block_ordinal[port] - 8'd2,
-                         entry_offset[port][entry_head[port]]};
+                         head_offset[port]};
     end else begin
       descriptor_data = {current_block[port], previous_block[port], block_ordinal[port] - 8'd1,
-                         entry_offset[port][entry_head[port]]};
+                         head_offset[port]};
     end
   end
 
-  // each port's entries form a ring, read at the head
+  // entry counts and the port turn
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       entry_count <= '0;
-      entry_head <= '0;
       descriptor_turn <= '0;
     end else begin
       if (descriptor_valid) begin
@@ -571,26 +614,8 @@ module rpb_segment_writer
       for (int p = 0; p < MAX_PORTS; p++) begin
         if (clear_port[p]) begin
           entry_count[p] <= '0;
-          entry_head[p] <= '0;
         end else begin
           entry_count[p] <= entry_count[p] + 3'(entry_push[p]) - 3'(descriptor_pop[p]);
-          entry_head[p] <= entry_head[p] + 2'(descriptor_pop[p]);
-        end
-      end
-    end
-  end
-
-  // The entry pushed with a beat that opens a block refers to the new block.
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < MAX_PORTS; p++) begin
-      logic [1:0] tail;
-      tail = entry_head[p] + 2'(entry_count[p]);
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (entry_push[p] && tail == 2'(e)) begin
-          entry_offset[p][e] <= entry_new[p];
-          entry_moved[p][e] <= 1'b0;
-        end else if (block_take[p]) begin
-          entry_moved[p][e] <= 1'b1;
         end
       end
     end
