@@ -101,8 +101,18 @@
       ring_next_valid = 1'b0;
       ring_driven_number = -2;
     end
+  end
+
+  always @(negedge ring_clk) begin
+    ring_in_ready = pin_ring_in_ready;
+    ring_out_valid = pin_ring_out_valid;
+    ring_out_data = pin_ring_out_data;
+    ring_in_valid = ring_next_valid;
+    ring_in_data = ring_next_data;
 
     // reset pin; frames in flight across a ring reset are lost
+    // Seen here rather than at the rising edge, where the test task may move ring_rst_n_want
+    // after the rising-edge block has run.
     if (ring_rst_n_want != ring_rst_n) begin
       if (!ring_rst_n_want) begin
         ring_block_from = ring_cycle + 4;
@@ -121,14 +131,6 @@
         ring_ready_rise = -1;
       end
     end
-  end
-
-  always @(negedge ring_clk) begin
-    ring_in_ready = pin_ring_in_ready;
-    ring_out_valid = pin_ring_out_valid;
-    ring_out_data = pin_ring_out_data;
-    ring_in_valid = ring_next_valid;
-    ring_in_data = ring_next_data;
     ring_rst_n = ring_rst_n_want;
   end
 
