@@ -64,7 +64,7 @@ module rpb_segment_writer
 );
 
   localparam int SOURCES = 8;
-  localparam int SLOTS = 6;
+  localparam int SLOTS = 8;
   localparam int CANDIDATES = SLOTS + SOURCES;
 
   // Configuration decoded into flops next to its loads. It changes only while
@@ -186,7 +186,7 @@ module rpb_segment_writer
     end
   end
 
-  // Bank decision. Candidates 0 to 3 are the slots, 4 to 11 the S1 words.
+  // Bank decision. The slots are the first candidates, then the S1 words.
   // A staged word is older than any word in S1, and among staged words the
   // older, then the lower source, wins.
   logic [CANDIDATES-1:0]      present;
@@ -223,8 +223,9 @@ module rpb_segment_writer
   end
 
   // The ingress stops new TLPs while the slots fill up, so that a taken beat
-  // never has to wait for a slot. The count is a cycle old.
-  localparam int CROWDED = SLOTS - 1;
+  // never has to wait for a slot. The count is a cycle old, and three slots
+  // stay in reserve for the words of TLPs already under way.
+  localparam int CROWDED = SLOTS - 3;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
