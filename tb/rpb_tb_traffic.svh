@@ -574,9 +574,14 @@
       first_slice = port * width;
 
       // link_up fell: the TLP on the wire is cut and replayed later
-      if (!link_up[key] && cycle >= link_fall[key] + 4 && egress_in_tlp[key]) begin
-        egress_in_tlp[key] = 1'b0;
-        egress_cursor[key] = egress_index[key];
+      // Every TLP taken so far now leaves by the replay after link_up rises, the cut one
+      // included, so none of them is judged as a pass-through beat.
+      if (!link_up[key] && cycle >= link_fall[key] + 4) begin
+        last_restart[key] = cycle;
+        if (egress_in_tlp[key]) begin
+          egress_in_tlp[key] = 1'b0;
+          egress_cursor[key] = egress_index[key];
+        end
       end
 
       any = 1'b0;
