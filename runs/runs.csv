@@ -22,3 +22,8 @@ top-place-3,rpb_top,placement,-0.190,-66.217,0.019,,,167551,25015,partition_late
 partition-place-6,rpb_partition,placement,-0.233,-490.998,0.004,0,,21907,79832,partition_later_placements.rst,"RTL rewritten with the same counts; final scripts; make place-partition"
 partition-equivalence-5,rpb_partition,equivalence,,,,,,,,partition_equivalence.rst,"EQUIVALENT on partition-place-6"
 top-place-4,rpb_top,placement,-0.165,-56.574,0.023,,,172507,25143,partition_later_placements.rst,"top-synth-2 on the abstract of partition-place-6; make place-top"
+partition-synth-6,rpb_partition,synthesis,-0.911,,,,,21849,76381,trial_netlist.rst,"commit 813a140; 9,374 registers; SLVT 12.4%; estimate before repair"
+partition-place-7,rpb_partition,placement,-0.015,-0.396,0.004,1,,23594,93591,trial_netlist.rst,"commit 813a140; ideal clocks; 56% utilization; SLVT 17.3%; global route 1 gcell edge over"
+top-synth-3,rpb_top,synthesis,,,,,,,18073,trial_netlist.rst,"commit 813a140; 3,871 registers; SLVT 2.1%"
+top-place-5,rpb_top,placement,0.029,0.000,0.023,,,177705,25210,trial_netlist.rst,"commit 813a140; on the abstract of partition-place-7; area includes the partitions; SLVT 7.3%"
+bench-1,rpb_top,testbench,,,,,,,,trial_netlist.rst,"commit 813a140; 3 of 10 runs pass (link_down, malformed, replay_order)"
