@@ -59,7 +59,7 @@ var
   replays_since_ack: 0..4;
   link_cycled: boolean;
 
--- helpers
+-- common functions
 function seq_distance(newer: seq_t; older: seq_t): seq_t;
 begin
   return (newer - older + SEQ_MOD) % SEQ_MOD;

@@ -656,7 +656,7 @@ module rpb_partition_tb;
     ring_answer = ring_out_data;
   endtask
 
-  // helpers
+  // common tasks
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
   endtask
