@@ -182,8 +182,8 @@ Scan and test modes
      - 0
      - as functional, started from the TAP
 
-The block has 48 scan chains (``scan_in[47:0]``, ``scan_out[47:0]``) of about
-511 flops each, by the current estimate and at most 600, with lengths within
+The block has 64 scan chains (``scan_in[63:0]``, ``scan_out[63:0]``) of at
+most 579 flops each by the flop budgets, and at most 600, with lengths within
 2% of one another. ``scan_enable`` and ``test_mode`` are static and must be
 held low in functional use. With ``test_mode`` high the clock gates pass the
 clock, the TAP's asynchronous reset is held off, and TDO moves to the rising

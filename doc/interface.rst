@@ -147,7 +147,7 @@ Top-level ports
      - scan shift; test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 48
+     - 64
      - ``clk``
      - scan chains
 
@@ -588,7 +588,7 @@ registered inside the partition. Commands from the top are one-cycle pulses.
      - tied at the top; the ring node answers to node ``1 + partition_id``
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 12
+     - 16
      - scan chains
 
 The descriptor of a TLP is its last block (bits 28:21), the block before it

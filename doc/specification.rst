@@ -729,10 +729,10 @@ Scan chains
 ~~~~~~~~~~~
 
 Every flop is a scan flop, and chains are ordered by placement. A partition
-has 12 chains between ``scan_in[11:0]`` and ``scan_out[11:0]`` on its south
-edge. The top has 48. Top chain ``12n + c`` enters chain ``c`` of partition
+has 16 chains between ``scan_in[15:0]`` and ``scan_out[15:0]`` on its south
+edge. The top has 64. Top chain ``16n + c`` enters chain ``c`` of partition
 ``n`` straight from the top's ``scan_in`` pin, leaves the partition and
-continues through a segment of the top's own flops to ``scan_out[12n + c]``.
+continues through a segment of the top's own flops to ``scan_out[16n + c]``.
 
 A lockup latch sits wherever a chain changes clock domain and at every
 partition exit. The partition ends every chain with a latch before its
@@ -741,7 +741,7 @@ chain, flops are grouped by domain (``clk`` first, then ``ring_clk``, and at
 the top ``tck`` last), so a chain changes domain at most twice. Each latch
 is transparent while the clock of the flop before it is low.
 
-.. list-table:: Chain plan (flop counts are estimates)
+.. list-table:: Chain plan (flop budgets)
    :header-rows: 1
 
    * - level
@@ -750,27 +750,28 @@ is transparent while the clock of the flop before it is low.
      - flops per chain
      - limit
    * - partition
-     - about 5,500
-     - 12
-     - about 459
+     - at most 8,500
+     - 16
+     - at most 532
      - 600
    * - top segments
-     - about 2,500
-     - 48
-     - about 52
+     - at most 3,000
+     - 64
+     - at most 47
      - --
    * - top chains
-     - about 24,500
-     - 48
-     - about 511
+     - at most 37,000
+     - 64
+     - at most 579
      - 600
 
 Partition chains are balanced to within one flop, and so are the top's
 segments, so every top chain is within a few flops of the others, well inside
-the 2% that the requirements allow. We chose 12 chains so that the top has
-4 x 12 = 48 of equal length. A partition can grow to about 12 x (600 - 52) =
-6,576 flops, 20% above the estimate, before it needs a 13th chain, and up to
-16 chains per partition still keep the top at 64.
+the 2% that the requirements allow. The first synthesis gave about 9,400
+flops a partition and 3,900 at the top, 41,400 in all, which is more than the
+64 x 600 = 38,400 that the requirements allow. The chains therefore take the
+largest count the top allows, 16 per partition, and the flop budgets above
+are what the RTL must meet.
 
 Floorplan
 ---------

@@ -59,8 +59,8 @@ module rpb_partition
   // scan
   input  logic         scan_enable,
   input  logic         test_mode,
-  input  logic [11:0]  scan_in,
-  output logic [11:0]  scan_out
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out
 );
 
   // resets

@@ -115,8 +115,8 @@ module rpb_top (
   // scan
   input  logic         scan_enable,
   input  logic         test_mode,
-  input  logic [47:0]  scan_in,
-  output logic [47:0]  scan_out
+  input  logic [63:0]  scan_in,
+  output logic [63:0]  scan_out
 );
 
 
@@ -503,8 +503,8 @@ module rpb_top (
     .ring_out_data       (ring_data[1]),
     .scan_enable         (scan_enable),
     .test_mode           (test_mode),
-    .scan_in             (scan_in[11:0]),
-    .scan_out            (scan_out[11:0])
+    .scan_in             (scan_in[15:0]),
+    .scan_out            (scan_out[15:0])
   );
 
   // partition 1
@@ -550,8 +550,8 @@ module rpb_top (
     .ring_out_data       (ring_data[2]),
     .scan_enable         (scan_enable),
     .test_mode           (test_mode),
-    .scan_in             (scan_in[23:12]),
-    .scan_out            (scan_out[23:12])
+    .scan_in             (scan_in[31:16]),
+    .scan_out            (scan_out[31:16])
   );
 
   // partition 2
@@ -597,8 +597,8 @@ module rpb_top (
     .ring_out_data       (ring_data[3]),
     .scan_enable         (scan_enable),
     .test_mode           (test_mode),
-    .scan_in             (scan_in[35:24]),
-    .scan_out            (scan_out[35:24])
+    .scan_in             (scan_in[47:32]),
+    .scan_out            (scan_out[47:32])
   );
 
   // partition 3
@@ -644,8 +644,8 @@ module rpb_top (
     .ring_out_data       (ring_data[4]),
     .scan_enable         (scan_enable),
     .test_mode           (test_mode),
-    .scan_in             (scan_in[47:36]),
-    .scan_out            (scan_out[47:36])
+    .scan_in             (scan_in[63:48]),
+    .scan_out            (scan_out[63:48])
   );
 
 endmodule

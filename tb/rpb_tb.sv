@@ -58,8 +58,8 @@ module rpb_tb;
   logic tdo;
   logic scan_enable = 1'b0;
   logic test_mode = 1'b0;
-  logic [47:0] scan_in = '0;
-  logic [47:0] scan_out;
+  logic [63:0] scan_in = '0;
+  logic [63:0] scan_out;
 
   // Outputs are taken on the falling edge and inputs change there too, so the
   // bench never races a clock that passes through gate cells inside the design.

@@ -57,7 +57,7 @@ module rpb_partition_tb;
   logic [31:0]  ring_in_data;
   logic         ring_out_valid;
   logic [31:0]  ring_out_data;
-  logic [11:0]  scan_out;
+  logic [15:0]  scan_out;
 
   rpb_partition #(
     .BANK_GROUPS (BANK_GROUPS)
@@ -103,7 +103,7 @@ module rpb_partition_tb;
     .ring_out_data       (ring_out_data),
     .scan_enable         (1'b0),
     .test_mode           (1'b0),
-    .scan_in             (12'd0),
+    .scan_in             (16'd0),
     .scan_out            (scan_out)
   );
 

@@ -57,8 +57,8 @@ module rpb_top_tb;
   logic         trst_n;
   logic         scan_enable;
   logic         test_mode;
-  logic [47:0]  scan_in;
-  logic [47:0]  scan_out;
+  logic [63:0]  scan_in;
+  logic [63:0]  scan_out;
 
   rpb_top dut (
     .clk             (clk),
@@ -259,7 +259,7 @@ module rpb_top_tb;
     check(!$isunknown({ingress_ready, dllp_ready, ring_in_ready, tdo, retrain_request, egress_valid, ring_out_valid}),
           "no control output unknown in reset");
     check(ingress_ready == '0 && dllp_ready == '0 && !ring_in_ready, "readies low in reset");
-    check(scan_out == 48'd0, "chain outputs low in functional use");
+    check(scan_out == 64'd0, "chain outputs low in functional use");
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     trst_n = 1'b1;
