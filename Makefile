@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := place-partition
 
 include tools/flow.mk
+-include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
 -include model/model.mk
 -include $(wildcard mk/*.mk)
 
