@@ -256,8 +256,9 @@ port's ready is high only while all of these hold:
 Within a TLP, ready stays high, except when several ports start TLPs in the
 same cycle and the pool cannot reserve all of them at once. A port not
 granted then holds its first beat, takes one more beat into its skid, and
-keeps ready low until the pool can reserve its TLP. A beat is never lost and
-never taken twice. Every TLP that starts
+keeps ready low until the pool can reserve its TLP. The beats already taken
+leave the egress at the usual latency, so the TLP pauses there as well. A
+beat is never lost and never taken twice. Every TLP that starts
 is taken to its end. Ready is low from the first cycle of a core reset, and
 rises no earlier than 256 cycles after the reset ends, once the free list is
 rebuilt.
@@ -577,7 +578,8 @@ registered inside the partition. Commands from the top are one-cycle pulses.
    * - ``mbist_start``, ``mbist_done``, ``mbist_fail``
      - in, out, out
      - 1, 1, 10
-     - memory test of the partition's ten macros
+     - memory test of the partition's ten macros; ``mbist_fail`` is valid
+       from the rise of ``mbist_done`` until the next start
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
      - in, in, out, out
      - 1, 32, 1, 32

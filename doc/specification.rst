@@ -39,24 +39,27 @@ Ingress
    (stage S1). S1 has one entry and one skid entry per slice. For a first
    beat it parses the framing DW, counts malformed TLPs and asks the link
    manager to reserve pool space for the whole TLP (see "Admission"). Until
-   the reservation is granted the first beat stays in S1.
+   the reservation is granted the first beat stays in S1 for the writer.
 
 Pass-through
-   From S1 the beat moves to the centre register (S2) and then to the egress
-   register (S3) at the east edge, whose outputs are the partition's egress
-   ports. A beat taken at rising edge ``t`` is in S1 after ``t``, in S2 after
-   ``t+1``, in S3 after ``t+2``, and on the egress from ``t+3`` to ``t+4``.
-   The top has no flop on this path, so the latency at the top's ports is
-   three cycles, one less than the requirement's four.
+   The skid entry loads the pins whenever it is empty, so in the cycle after
+   a beat is taken it holds a copy of that beat, wherever the beat waits for
+   the writer. The beat moves from there to the centre register (S2) and then
+   to the egress register (S3) at the east edge, whose outputs are the
+   partition's egress ports. It never waits for the pool. A beat taken at
+   rising edge ``t`` is in S2 after ``t+1`` and in S3 after ``t+2``, so it is
+   driven on the egress from ``t+2`` and taken by the PCS at ``t+3``. The top
+   has no flop on this path, so the latency at the top's ports is three
+   cycles, one less than the requirement's four.
 
 Storage in the pool
    The same beat also feeds ``rpb_segment_writer``. Every TLP is stored,
    whichever path it is sent on. The writer cuts the port's beats into
    128-bit words, takes blocks from the link manager's queue for the port in
    chain order, and asks the bank arbiters for a write slot for every word.
-   The west banks take their words from the beat between S1 and S2, and the
-   east banks from the beat between S2 and S3, so the bus crosses the
-   partition once and serves both the pool and the pass-through.
+   Every bank takes its words from the beat in S2, in the cycle after the
+   words won their banks, so no copy of the beat is kept for the pool. The
+   west banks' words therefore run back from the centre column.
 
 Descriptor
    When the TLP's last word is in the banks, the writer sends its descriptor
@@ -499,6 +502,16 @@ then the port's ready falls. The port asks again every cycle and resumes when
 it is granted. Other ports are not held up. A TLP that starts is always
 taken to its end.
 
+The beats held in S1 and the skid entry have already gone on to the
+pass-through, so the egress of the port pauses inside the TLP until its
+ready rises again. The same holds whenever the writer cannot take a beat
+from S1, for example when every staging slot is taken or the port's next
+block has not arrived. In a cycle without a new beat, S2 loads S1 instead,
+because the writer takes the words of a beat that leaves S1 from S2 one
+cycle later. A beat that went into the skid entry alone has S1 occupied by
+an older beat, so in the cycle after it was taken S1 does not move on, even
+if the writer could take it.
+
 The grant order is fixed by port number. A port that waits can in principle
 be passed over by lower ports as long as they keep starting TLPs that fit,
 which the link manager model has to rule out or bound (see "Open items").
@@ -518,10 +531,13 @@ writer announces a cycle ahead which banks it will write
 write-first rule rarely has to refuse a read. Purges do not touch the banks,
 so the arbiter has two requesters only.
 
-Read data leaves a bank the cycle after the read. Words of the west banks
-pass one more register in the centre column on their way east, which adds a
-cycle to the pool path only. The words land in the read buffers, two 64-bit
-chunks per slice (1,024 bits), which sit beside the egress column. The egress
+Read data leaves a bank the cycle after the read and is written into the
+read buffers, two 64-bit chunks per slice (1,024 bits), which sit beside the
+egress column. A word of the west banks counts as landed a cycle later than
+one of the east banks, so its length field is taken from the buffer register
+and not over the long wire from the west. In 8x2 a port's buffer is a single
+word whose high chunk may still be on its way out when the next west word
+arrives, so that chunk waits a cycle in a 64-bit register per west bank. The egress
 takes a port's slices from the buffers while the port's ``pool_sending`` bit
 is set.
 
@@ -831,8 +847,7 @@ From west to east:
      - as above
    * - link RAMs 0 and 1 with the centre column
      - 8.36 + 18 + 8.36 um
-     - S2, the register of the west read bus, the link manager, the south
-       interface to the top
+     - S2, the link manager, the south interface to the top
    * - banks 4 and 5, banks 6 and 7
      - as for banks 0 to 3
      - as above
@@ -847,10 +862,10 @@ has cells above and below them inside the macro row. The macro row is 84 um
 tall, which leaves a cell strip of 18 um above and below it.
 
 Banks 0 to 3 form group 0 with two groups, and groups 0 and 1 with four. The
-read words of these west banks travel east on their own registered bus
-through the centre column, because they must reach the read buffers at the
-east edge, up to 200 um away, after the macro's 218 ps clock-to-output. The
-SRAM views are typical only, so that figure and every timing figure that
+read words of these west banks travel up to 200 um east to the read buffers
+after the macro's 218 ps clock-to-output. Only the buffer write sits at the
+end of that wire, because the reader counts a west word as landed a cycle
+later. The SRAM views are typical only, so that figure and every timing figure that
 rests on it are estimates. Each arbiter sits in its pair's channel at its
 bank's pins, because the grant drives the macro's enables in the cycle it is
 decided. Its requests are registered. The SRAM clock pins hang on the
@@ -863,14 +878,17 @@ Wires over the macro row
 Only M5 and M6 pass over the macros, and M6 is the horizontal one. The
 west-to-east wires are the beat (560 wires between S1 and S2, and again
 between S2 and S3), the west read bus (512) and a few dozen control wires.
+The write words of the west banks (512) run the other way, from S2 to the
+channels of banks 0 to 3.
 
 .. list-table:: Wires and tracks (estimates)
    :header-rows: 1
 
    * - cut
      - wires
-   * - west half (S1 to S2 beat, west read bus, control)
-     - about 1,100
+   * - west half, centre to banks 2 and 3 (S1 to S2 beat, west read bus,
+       west write words, control)
+     - about 1,650
    * - east half, centre to banks 4 and 5 (S2 to S3 beat, west read bus)
      - about 1,100
    * - east half, between the two east pairs (adds the read words of banks 4
@@ -883,7 +901,7 @@ between S2 and S3), the west read bus (512) and a few dozen control wires.
 
 The free M6 count takes out the partition's M6 straps, a pair of 0.288 um
 straps every 5.4 um. M6 alone cannot carry the busiest cut, so the
-router must use the strips as well. Together they give about 1.8 times the
+router must use the strips as well. Together they give about 1.5 times the
 tracks that the busiest cut needs. The partition's global-route congestion map is the check.
 
 Pins
@@ -1156,8 +1174,9 @@ Latency, test and size
      - 48
 
 The flop estimate follows from the large registers: S1 with its
-skid (1,120), S2 (560), S3 (560), the bank write words (8 x 138), the west
-read bus register (512) and the read buffers (1,024) come to about 4,900, and
+skid (1,120), S2 (560), S3 (560), the bank write words (8 x 138), the held
+high chunks of west read words (256) and the read buffers (1,024) come to
+about 4,650, and
 control adds the rest. Hold buffers on the SRAM inputs come on top of the
 cell count as placed, and the placed count is reported beside the
 synthesized one.

@@ -1,9 +1,10 @@
 // Sequence state, purges and replays of one port group.
-// An accepted ACK or NAK that moves a port's ACKD_SEQ leaves a purge pending,
-// and a newer one replaces it. Once its descriptor has been written, the purge
-// is taken into a held lookup that keeps its sequence number until its macro
-// has no write, and the descriptor read a cycle later leaves as the purge
-// command. A replay leaves only when no purge of its port is pending or in flight.
+// An accepted ACK or NAK that moves a port's ACKD_SEQ leaves a purge pending
+// for the new ACKD_SEQ, and a newer one replaces it. Once its descriptor has
+// been written, the purge is taken into a held lookup that keeps its sequence
+// number until its macro has no write, and the descriptor read a cycle later
+// leaves as the purge command. A replay leaves only when no purge of its port
+// is pending or in flight.
 module rpb_ack_engine (
   input  logic             clk,
   input  logic             reset_n,
@@ -18,13 +19,12 @@ module rpb_ack_engine (
   input  logic [2:0]       accept_port,
   input  logic [11:0]      accept_sequence,
   output logic [7:0][11:0] acknowledged,
-  output logic [7:0][11:0] next_transmit,
+  output logic [7:0][11:0] last_transmit,
 
   // partition progress
   input  logic [7:0]       tlp_stored,
   input  logic             descriptor_valid,
   input  logic [2:0]       descriptor_port,
-  input  logic [11:0]      descriptor_sequence,
   input  logic [7:0]       link_reset,
 
   // replay timer
@@ -52,9 +52,8 @@ module rpb_ack_engine (
 
   logic [7:0]       clear;
   logic [7:0]       link_reset_seen;
-  logic [7:0][11:0] written_next;
+  logic [7:0][3:0]  unwritten;
   logic [7:0]       purge_pending;
-  logic [7:0][11:0] purge_sequence_pending;
   logic [7:0]       replay_pending;
   logic [7:0]       flush_pending;
 
@@ -96,36 +95,59 @@ module rpb_ack_engine (
     end
   end
 
-  // sequence numbers
+  // sequence numbers, with NEXT_TRANSMIT_SEQ kept as the last one taken
   always_ff @(posedge clk) begin
     for (int port = 0; port < 8; port++) begin
       if (!reset_n || clear[port]) begin
         acknowledged[port] <= 12'hFFF;
-        next_transmit[port] <= 12'd0;
-        written_next[port] <= 12'd0;
+        last_transmit[port] <= 12'hFFF;
       end else begin
         if (advance_port[port]) begin
           acknowledged[port] <= accept_sequence;
         end
         if (tlp_stored[port]) begin
-          next_transmit[port] <= next_transmit[port] + 12'd1;
-        end
-        if (descriptor_valid && descriptor_port == 3'(port)) begin
-          written_next[port] <= descriptor_sequence + 12'd1;
+          last_transmit[port] <= last_transmit[port] + 12'd1;
         end
       end
     end
   end
 
+  // TLPs taken whose descriptor has not been written yet. A descriptor always
+  // reaches us after its tlp_stored, and the descriptor credit of the ingress
+  // keeps this count well under 16. The newest written sequence number is then
+  // last_transmit less this count, so we keep no copy of it.
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 8; port++) begin
+      logic arrived;
+      arrived = descriptor_valid && descriptor_port == 3'(port);
+      if (!reset_n || clear[port]) begin
+        unwritten[port] <= 4'd0;
+      end else if (tlp_stored[port] && !arrived) begin
+        unwritten[port] <= unwritten[port] + 4'd1;
+      end else if (!tlp_stored[port] && arrived && unwritten[port] != 4'd0) begin
+        unwritten[port] <= unwritten[port] - 4'd1;
+      end
+    end
+  end
+
+  // TLPs taken and not acknowledged
+  logic [7:0][11:0] outstanding_count;
+
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      outstanding_count[port] = last_transmit[port] - acknowledged[port];
+      outstanding[port] = last_transmit[port] != acknowledged[port];
+    end
+  end
+
   // events for the replay timer
+
   always_ff @(posedge clk) begin
     for (int port = 0; port < 8; port++) begin
       if (!reset_n) begin
-        outstanding[port] <= 1'b0;
         acknowledge_event[port] <= 1'b0;
         nak_event[port] <= 1'b0;
       end else begin
-        outstanding[port] <= next_transmit[port] != acknowledged[port] + 12'd1;
         acknowledge_event[port] <= advance_port[port] && !clear[port];
         nak_event[port] <= accept_valid && accept_nak && accept_port == 3'(port) && !clear[port];
       end
@@ -133,11 +155,11 @@ module rpb_ack_engine (
   end
 
   // pending purges
-  // A descriptor counts as written once the port's newest written sequence
-  // number is at or past it, compared modulo 4096 over half the range.
+  // A pending purge is for the port's ACKD_SEQ. Its descriptor has been
+  // written when every TLP still without one lies past ACKD_SEQ.
   always_comb begin
     for (int port = 0; port < 8; port++) begin
-      written[port] = written_next[port] - 12'd1 - purge_sequence_pending[port] < 12'd2048;
+      written[port] = outstanding_count[port] >= 12'(unwritten[port]);
     end
   end
 
@@ -171,7 +193,6 @@ module rpb_ack_engine (
         purge_pending[port] <= 1'b0;
       end else if (advance_port[port]) begin
         purge_pending[port] <= 1'b1;
-        purge_sequence_pending[port] <= accept_sequence;
       end else if (held_load && chosen[port]) begin
         purge_pending[port] <= 1'b0;
       end
@@ -200,7 +221,7 @@ module rpb_ack_engine (
   always_ff @(posedge clk) begin
     if (held_load) begin
       held_port <= chosen_port;
-      held_sequence <= purge_sequence_pending[chosen_port];
+      held_sequence <= acknowledged[chosen_port];
     end
   end
 

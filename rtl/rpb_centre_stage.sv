@@ -6,11 +6,11 @@ module rpb_centre_stage
   input  logic            reset_n,
   input  logic [1:0]      configuration_in,
 
-  input  logic [7:0]      beat_advance,
-  input  logic [511:0]    beat_data,
-  input  logic [7:0]      beat_first,
-  input  logic [7:0]      beat_last,
-  input  logic [7:0][3:0] beat_end,
+  input  logic [7:0]      pass_valid,
+  input  logic [511:0]    pass_data,
+  input  logic [7:0]      pass_first,
+  input  logic [7:0]      pass_last,
+  input  logic [7:0][3:0] pass_end,
 
   output logic [7:0]      centre_valid,
   output logic [7:0]      centre_first,
@@ -38,11 +38,11 @@ module rpb_centre_stage
       logic [2:0] end_slice;
       owner = 3'(s) >> (2'd3 - configuration);
       offset = 3'(s) & 3'(8'hFF >> (4'd5 + 4'(configuration)));
-      end_slice = beat_end[owner][3:1];
-      load[s] = beat_advance[owner];
-      valid_next[s] = load[s] && (!beat_last[owner] || offset <= end_slice);
-      first_next[s] = load[s] && beat_first[owner] && offset == 3'd0;
-      last_next[s] = load[s] && beat_last[owner] && offset == end_slice;
+      end_slice = pass_end[owner][3:1];
+      load[s] = pass_valid[owner];
+      valid_next[s] = load[s] && (!pass_last[owner] || offset <= end_slice);
+      first_next[s] = load[s] && pass_first[owner] && offset == 3'd0;
+      last_next[s] = load[s] && pass_last[owner] && offset == end_slice;
     end
   end
 
@@ -58,10 +58,11 @@ module rpb_centre_stage
     end
   end
 
-  // The data follows S1 in every cycle and counts only where valid is set, so
-  // the wide load does not wait for the writer's answer.
+  // The data loads in every cycle and counts only where valid is set. In the
+  // cycle after a beat left S1 for the writer it holds that beat, and the
+  // writer takes the beat's words from here.
   always_ff @(posedge clk) begin
-    centre_data <= beat_data;
+    centre_data <= pass_data;
   end
 
 endmodule

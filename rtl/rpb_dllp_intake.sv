@@ -18,9 +18,10 @@ module rpb_dllp_intake (
 
   // group state
   input  logic             testing,
+  input  logic             testing_start,
   input  logic             initializing,
   input  logic [7:0][11:0] acknowledged,
-  input  logic [7:0][11:0] next_transmit,
+  input  logic [7:0][11:0] last_transmit,
   input  logic [7:0]       link_reset,
 
   // accepted DLLP
@@ -33,7 +34,6 @@ module rpb_dllp_intake (
   output logic [15:0]      dropped
 );
 
-  logic        testing_seen;
   logic        initialized;
   logic        taken;
   logic        held_valid;
@@ -44,18 +44,16 @@ module rpb_dllp_intake (
   logic [11:0] limit;
   logic        in_window;
   logic        drop;
-  logic        drop_pending;
 
   // ready
   // We wait to see initialization start and end, after a reset and after a
   // memory test, because the partition raises its flag some cycles later.
+  // testing_start is high in the first cycle of a memory test.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      testing_seen <= 1'b0;
       initialized <= 1'b0;
     end else begin
-      testing_seen <= testing;
-      if (testing && !testing_seen) begin
+      if (testing_start) begin
         initialized <= 1'b0;
       end else if (initializing) begin
         initialized <= 1'b1;
@@ -92,7 +90,7 @@ module rpb_dllp_intake (
 
   // window check
   assign offset = held_sequence - acknowledged[held_port];
-  assign limit = next_transmit[held_port] - 12'd1 - acknowledged[held_port];
+  assign limit = last_transmit[held_port] - acknowledged[held_port];
   assign in_window = offset <= limit;
 
   assign accept_valid = held_valid && in_window && !link_reset[held_port];
@@ -105,13 +103,9 @@ module rpb_dllp_intake (
   // drop counter
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      drop_pending <= 1'b0;
       dropped <= 16'd0;
-    end else begin
-      drop_pending <= drop;
-      if (drop_pending && dropped != 16'hFFFF) begin
-        dropped <= dropped + 16'd1;
-      end
+    end else if (drop && dropped != 16'hFFFF) begin
+      dropped <= dropped + 16'd1;
     end
   end
 

@@ -106,12 +106,11 @@ module rpb_egress
     end
   end
 
+  // The data counts only where valid is set, so it loads in every cycle.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       egress_port[3 * s +: 3] <= owner[s];
-      if (valid_next[s]) begin
-        egress_data[64 * s +: 64] <= from_pool[s] ? pool_data[64 * s +: 64] : centre_data[64 * s +: 64];
-      end
+      egress_data[64 * s +: 64] <= from_pool[s] ? pool_data[64 * s +: 64] : centre_data[64 * s +: 64];
     end
   end
 

@@ -1,8 +1,10 @@
 // West-edge ingress register (S1) with a one-beat skid for every port.
-// We track each port's TLP length from its framing DW as beats are taken, so
-// ready can fall exactly at a TLP boundary, and a first beat waits in S1 until
-// the pool grants its reservation. Sequence numbers, the descriptor window and
-// the malformed checks are kept here as well.
+// Every beat goes on to the pass-through in the cycle after it is taken, and
+// S1 and the skid hold it only for the writer, so a first beat waiting for its
+// pool grant or a beat waiting for a staging slot delays nothing on the egress.
+// Ready falls once the skid is full. We track each port's TLP length from its
+// framing DW, so ready can fall exactly at a TLP boundary, and keep the
+// sequence numbers, the descriptor window and the malformed checks here.
 module rpb_ingress
   import rpb_pkg::*;
 (
@@ -43,12 +45,18 @@ module rpb_ingress
   output logic [7:0]           beat_valid,
   output logic [7:0]           beat_advance,
   output logic [511:0]         beat_data,
-  output logic [7:0]           beat_first,
   output logic [7:0]           beat_last,
   output logic [7:0][3:0]      beat_end,
   output logic [7:0]           beat_valid_next,
   output logic [7:0]           beat_last_next,
   output logic [7:0][11:0]     descriptor_base,
+
+  // beats taken in the last cycle, to the pass-through
+  output logic [7:0]           pass_valid,
+  output logic [511:0]         pass_data,
+  output logic [7:0]           pass_first,
+  output logic [7:0]           pass_last,
+  output logic [7:0][3:0]      pass_end,
 
   // status
   output logic [7:0]           tlp_stored,
@@ -225,6 +233,25 @@ module rpb_ingress
   // does not wait for the writer.
   logic [7:0] granted;
 
+  // Ready is low while the skid is full, and the skid loads the pins
+  // whenever it is empty, so in the cycle after a beat is taken the skid
+  // holds a copy of it, and the pass-through takes the beat from there. When
+  // the beat went into the skid alone, S1 stays put in that cycle, because
+  // the writer takes the words of a beat that moves on from the pass-through
+  // register in the next cycle.
+  logic [7:0] taken;
+  logic [7:0] skid_passing;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      taken <= '0;
+    end else begin
+      taken <= accept;
+    end
+  end
+
+  assign skid_passing = taken & skid_valid;
+
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
       start_request[p] = s1_valid[p] && s1_first[p] && !granted[p];
@@ -251,7 +278,8 @@ module rpb_ingress
       left_now[p] = fresh[p] ? beats_after_second(length[p], configuration) : length[p][9:0];
 
       // S1 moves on
-      beat_advance[p] = s1_valid[p] && writer_ready[p] && (!s1_first[p] || start_grant[p] || granted[p]);
+      beat_advance[p] = s1_valid[p] && writer_ready[p] && !skid_passing[p]
+                     && (!s1_first[p] || start_grant[p] || granted[p]);
       s1_free[p] = !s1_valid[p] || beat_advance[p];
       skid_full_next[p] = s1_free[p] ? skid_valid[p] && accept[p] : skid_valid[p] || accept[p];
 
@@ -412,9 +440,21 @@ module rpb_ingress
 
   assign beat_valid = s1_valid;
   assign beat_data = s1_data;
-  assign beat_first = s1_first;
   assign beat_last = s1_last;
   assign beat_end = s1_end;
+
+  // Pass-through beats come from the skid copy. In the other cycles S1 goes
+  // to the centre as well, for the writer.
+  assign pass_valid = taken;
+  assign pass_first = skid_first;
+  assign pass_last = skid_last;
+  assign pass_end = skid_end;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      pass_data[64 * s +: 64] = taken[slice_owner[s]] ? skid_data[64 * s +: 64] : s1_data[64 * s +: 64];
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
@@ -431,10 +471,13 @@ module rpb_ingress
   logic [7:0]       credit_two;
   logic [7:0]       credit_three;
 
-  // A first beat is counted in the cycle after it is taken (first_taken), so
-  // no adder hangs on the valid pins. The counts in force include it.
+  // A first beat is counted in the cycle after it is taken (first_taken, from
+  // the skid's copy), so no adder hangs on the valid pins. The counts in
+  // force include it. A flush or a clear comes only after the port's ready
+  // has been low for a cycle, so it never meets a first beat counted late.
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
+      first_taken[p] = taken[p] && skid_first[p];
       sequence_now[p] = next_sequence[p] + 12'(first_taken[p]);
       count_now[p] = descriptor_count[p] + 3'(first_taken[p]);
       descriptor_base[p] = sequence_now[p] - 12'(count_now[p]);
@@ -451,7 +494,6 @@ module rpb_ingress
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       next_sequence <= '0;
-      first_taken <= '0;
       acknowledged <= '1;
       descriptor_count <= '0;
       room_one <= '0;
@@ -470,12 +512,10 @@ module rpb_ingress
         // A flush takes effect at a TLP boundary, when the link side reports it.
         if (clear || flush_done[p]) begin
           next_sequence[p] <= '0;
-          first_taken[p] <= 1'b0;
           acknowledged[p] <= '1;
           descriptor_count[p] <= '0;
         end else begin
           next_sequence[p] <= sequence_now[p];
-          first_taken[p] <= accept_first[p];
           if (purge_valid && !purge_flush && purge_port == 3'(p)) begin
             acknowledged[p] <= purge_sequence;
           end
@@ -487,15 +527,7 @@ module rpb_ingress
 
   // A TLP counts as taken in the cycle after its last beat, well before that
   // beat reaches the egress.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      tlp_stored <= '0;
-    end else begin
-      for (int p = 0; p < MAX_PORTS; p++) begin
-        tlp_stored[p] <= accept[p] && offered_last[p];
-      end
-    end
-  end
+  assign tlp_stored = taken & skid_last;
 
   // malformed checks on the beat leaving S1
   logic [7:0] beat_error;

@@ -128,6 +128,7 @@ module rpb_link_manager
   logic [7:0][7:0] owed_runs;
   logic [7:0][8:0] held_blocks;
   logic [7:0][7:0] next_ordinal;
+  logic [7:0][6:0] next_run;
   logic [7:0][7:0] release_head;
   logic [7:0][7:0] release_ordinal;
   logic [7:0][7:0] chain_tail;
@@ -206,7 +207,7 @@ module rpb_link_manager
   // never less than its real need. The runs granted last cycle are taken off at their
   // real need, which is in flops by now.
   logic [7:0] granted;
-  logic [7:0][5:0] held_need;
+  logic [7:0][4:0] held_need;
   logic [7:0] in_flight;
   logic [8:0] room;
   logic [7:0] coarse_runs;
@@ -220,7 +221,7 @@ module rpb_link_manager
     in_flight = '0;
     for (int p = 0; p < 8; p++)
       if (granted[p])
-        in_flight = in_flight + {2'b0, held_need[p]};
+        in_flight = in_flight + {3'b0, held_need[p]};
     room = {1'b0, unpromised[8:1]} - {1'b0, in_flight};
     coarse_runs = {4'b0, 4'($countones(request))} + {5'($countones({over_run, over_eight})), 3'b0};
     fast_fits = !room[8] && coarse_runs <= room[7:0];
@@ -234,7 +235,7 @@ module rpb_link_manager
     total = '0;
     for (int p = 0; p < 8; p++) begin
       if (slow_request[p])
-        total = total + {3'b0, held_need[p]};
+        total = total + {4'b0, held_need[p]};
       slow_fits[p] = !room[8] && total <= room;
     end
     slow_candidates = slow_request & slow_fits & {8{slow_turn}};
@@ -257,7 +258,9 @@ module rpb_link_manager
       slow_turn <= !slow_turn && !fast_fits && request != 8'b0;
       slow_request <= request;
     end
-    held_need <= need_runs;
+    // a TLP needs at most 17 runs
+    for (int p = 0; p < 8; p++)
+      held_need[p] <= need_runs[p][4:0];
   end
 
   always_ff @(posedge clk) begin
@@ -555,7 +558,7 @@ module rpb_link_manager
       if (clear || flush_now || sweeping) begin
         fill[p] <= 4'd15;
         owed_runs[p] <= port_active[p] && !clear ? 8'd1 : 8'd0;
-        next_ordinal[p] <= '0;
+        next_run[p] <= '0;
         release_ordinal[p] <= '0;
         start_ordinal[p] <= '0;
         chain_empty[p] <= 1'b1;
@@ -571,7 +574,7 @@ module rpb_link_manager
           release_head[p] <= 8'(2 * p);
           start_block[p] <= 8'(2 * p);
           queue_count[p] <= 2'd2;
-          next_ordinal[p] <= 8'd2;
+          next_run[p] <= 7'd1;
           chain_empty[p] <= 1'b0;
         end
       end else begin
@@ -603,7 +606,7 @@ module rpb_link_manager
         end
 
         if (granted[p])
-          owed_runs[p] <= owed_runs[p] + {2'b0, held_need[p]} - (push ? 8'd1 : 8'd0);
+          owed_runs[p] <= owed_runs[p] + {3'b0, held_need[p]} - (push ? 8'd1 : 8'd0);
         else
           owed_runs[p] <= owed_runs[p] - (push ? 8'd1 : 8'd0);
 
@@ -612,7 +615,7 @@ module rpb_link_manager
         if (push) begin
           queue_oldest[p] <= chain_tail[p];
           queue_head[p] <= prefetch_block[0];
-          next_ordinal[p] <= next_ordinal[p] + 8'd2;
+          next_run[p] <= next_run[p] + 7'd1;
           chain_tail[p] <= prefetch_block[1];
           chain_empty[p] <= 1'b0;
           if (chain_empty[p]) begin
@@ -627,6 +630,9 @@ module rpb_link_manager
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
+      // blocks come in runs of two, so the next ordinal is always even
+      next_ordinal[p] = {next_run[p], 1'b0};
+
       // A port that holds any block holds at least the one with its last acknowledged
       // TLP's end, so an ordinal difference of zero means all 256.
       held_blocks[p] = {next_ordinal[p] == release_ordinal[p] && !chain_empty[p],

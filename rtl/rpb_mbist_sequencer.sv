@@ -2,9 +2,10 @@
 // The TAP's request level is synchronized and acknowledged back as a level.
 // On its rise we lower every DLLP ready, start the four partitions, wait for
 // the ack engines to finish their lookups and then run our own controller on
-// the eight descriptor macros. Done and the 48 fail bits are held until the
-// next start or a core reset, and the fail bits change only as done rises,
-// so the TAP can sample them once it sees done.
+// the eight descriptor macros. Done is held until the next start or a core
+// reset. The 48 fail bits are the wrappers' own sticky flags, which settle
+// before done rises and are cleared only at a start or a core reset, so the
+// TAP samples them once it sees done and we keep no copy.
 module rpb_mbist_sequencer (
   input  logic             clk,
   input  logic             reset_n,
@@ -52,6 +53,7 @@ module rpb_mbist_sequencer (
   // so it only counts after it has been seen low.
   assign controller_start = draining && &engine_idle;
   assign finished = running && controller_done && &(partition_started & partition_done);
+  assign fail = {controller_fail, partition_fail};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -61,7 +63,6 @@ module rpb_mbist_sequencer (
       partition_start <= 1'b0;
       partition_started <= 4'd0;
       done <= 1'b0;
-      fail <= 48'd0;
     end else begin
       partition_start <= request_sync && !acknowledge;
       partition_started <= (partition_started | ~partition_done) & {4{!partition_start}};
@@ -78,7 +79,6 @@ module rpb_mbist_sequencer (
         testing <= 1'b0;
         running <= 1'b0;
         done <= 1'b1;
-        fail <= {controller_fail, partition_fail};
       end
     end
   end

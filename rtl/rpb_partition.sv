@@ -220,12 +220,16 @@ module rpb_partition
   logic [7:0][11:0] descriptor_base;
   logic [7:0]       flush_done;
   logic [511:0]     beat_data;
-  logic [7:0]       beat_first;
   logic [7:0]       beat_last;
   logic [7:0][3:0]  beat_end;
   logic [7:0]       tlp_stored_core;
   logic [7:0]       port_idle;
   logic [7:0]       ready_next;
+  logic [7:0]       pass_valid;
+  logic [511:0]     pass_data;
+  logic [7:0]       pass_first;
+  logic [7:0]       pass_last;
+  logic [7:0][3:0]  pass_end;
 
   rpb_ingress u_ingress (
     .clk              (clk),
@@ -257,12 +261,16 @@ module rpb_partition
     .beat_valid       (beat_valid),
     .beat_advance     (beat_advance),
     .beat_data        (beat_data),
-    .beat_first       (beat_first),
     .beat_last        (beat_last),
     .beat_end         (beat_end),
     .beat_valid_next  (beat_valid_next),
     .beat_last_next   (beat_last_next),
     .descriptor_base  (descriptor_base),
+    .pass_valid       (pass_valid),
+    .pass_data        (pass_data),
+    .pass_first       (pass_first),
+    .pass_last        (pass_last),
+    .pass_end         (pass_end),
     .tlp_stored       (tlp_stored_core),
     .port_idle        (port_idle),
     .ready_next       (ready_next),
@@ -284,11 +292,11 @@ module rpb_partition
     .clk           (clk),
     .reset_n       (reset_n),
     .configuration_in (configuration_in_force),
-    .beat_advance  (beat_advance),
-    .beat_data     (beat_data),
-    .beat_first    (beat_first),
-    .beat_last     (beat_last),
-    .beat_end      (beat_end),
+    .pass_valid    (pass_valid),
+    .pass_data     (pass_data),
+    .pass_first    (pass_first),
+    .pass_last     (pass_last),
+    .pass_end      (pass_end),
     .centre_valid  (centre_valid),
     .centre_first  (centre_first),
     .centre_last   (centre_last),
@@ -321,10 +329,6 @@ module rpb_partition
   logic [7:0][7:0]   block_number;
   logic [7:0][7:0]   block_ordinal;
   logic [7:0]        block_take;
-  logic [7:0][7:0]   write_block;
-  logic [7:0][2:0]   write_word;
-  logic [7:0][7:0]   written_block;
-  logic [7:0][2:0]   written_word;
   logic [7:0]        staging_empty;
   logic [7:0]        bank_write_next;
   logic [7:0]        write_valid;
@@ -357,10 +361,6 @@ module rpb_partition
     .block_number        (block_number),
     .block_ordinal       (block_ordinal),
     .block_take          (block_take),
-    .write_block         (write_block),
-    .write_word          (write_word),
-    .written_block       (written_block),
-    .written_word        (written_word),
     .staging_empty       (staging_empty),
     .bank_write_next     (bank_write_next),
     .write_valid         (write_valid),
@@ -439,10 +439,6 @@ module rpb_partition
     .configuration   (configuration_in_force),
     .reinitialize    (reinitialize),
     .port_enable     (port_enable_q),
-    .write_block     (write_block),
-    .write_word      (write_word),
-    .written_block   (written_block),
-    .written_word    (written_word),
     .staging_empty   (staging_empty),
     .replay_request  (replay_request),
     .port_quiet      (port_quiet),

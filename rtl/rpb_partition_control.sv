@@ -2,7 +2,8 @@
 // After a core reset we wait for the ring's configuration and re-initialize
 // with it. A change or a memory test holds every ready low at the next TLP
 // boundary and waits for the pass-through to drain, then takes the new value,
-// or runs March C- over the ten macros and keeps the result, and re-initializes.
+// or runs March C- over the ten macros and re-initializes. The fail flags are
+// the wrappers' own, which hold from the end of a test to the next start.
 module rpb_partition_control (
   input  logic       clk,
   input  logic       reset_n,
@@ -45,6 +46,7 @@ module rpb_partition_control (
   assign stop = state != RUNNING;
   assign initializing = state == WAITING || state == RESTARTING;
   assign memory_test = test_requested || state == TESTING;
+  assign mbist_fail = bist_fail;
 
   // We ask the ring only once the core is out of reset, so that a write made
   // during the reset reaches us as the one value we start with. The request
@@ -68,7 +70,6 @@ module rpb_partition_control (
       bist_start <= 1'b0;
       reinitialize <= 1'b0;
       mbist_done <= 1'b0;
-      mbist_fail <= '0;
     end else begin
       bist_start <= 1'b0;
       reinitialize <= 1'b0;
@@ -80,7 +81,6 @@ module rpb_partition_control (
       if (mbist_start) begin
         test_requested <= 1'b1;
         mbist_done <= 1'b0;
-        mbist_fail <= '0;
       end
 
       case (state)
@@ -114,7 +114,6 @@ module rpb_partition_control (
         TESTING: begin
           if (bist_done && !bist_start && !mbist_start) begin
             mbist_done <= 1'b1;
-            mbist_fail <= bist_fail;
             reinitialize <= 1'b1;
             initializing_seen <= 1'b0;
             state <= RESTARTING;

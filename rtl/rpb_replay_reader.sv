@@ -18,10 +18,6 @@ module rpb_replay_reader
   input  logic [7:0]            port_enable,
 
   // writer progress
-  input  logic [7:0][7:0]       write_block,
-  input  logic [7:0][2:0]       write_word,
-  input  logic [7:0][7:0]       written_block,
-  input  logic [7:0][2:0]       written_word,
   input  logic [7:0]            staging_empty,
 
   // replay commands
@@ -132,22 +128,25 @@ module rpb_replay_reader
   logic [7:0][2:0] request_slot;
   logic [7:0] arrive;
   logic [7:0][2:0] arrive_slot;
-  logic [3:0] centre_valid;
-  logic [3:0][2:0] centre_slot;
-  logic [3:0][127:0] centre_data;
+  logic [3:0] west_landed;
+  logic [3:0][2:0] west_slot;
+  logic [3:0][63:0] west_high;
   logic [7:0] slot_valid;
   logic [7:0][127:0] slot_data;
 
-  // credits per port: may a word landing two or three cycles from now reuse its half
+  // Credits per port: may a word written into its half two cycles from now
+  // (three for the high chunks of west words in 8x2) reuse that half.
   logic [7:0][1:0] open_fits;
   logic [7:0][1:0] next_fits;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       logic [2:0] open_out;
+      logic [2:0] west_limit;
       open_out = narrow ? last_out[p] : previous_out[p];
-      open_fits[p] = {open_out <= 3'd2, open_out <= 3'd3};
-      next_fits[p] = {last_out[p] <= 3'd2, last_out[p] <= 3'd3};
+      west_limit = narrow ? 3'd3 : 3'd2;
+      open_fits[p] = {open_out <= 3'd2, open_out <= west_limit};
+      next_fits[p] = {last_out[p] <= 3'd2, last_out[p] <= west_limit};
     end
   end
 
@@ -278,42 +277,61 @@ module rpb_replay_reader
     if (clear) begin
       read_request <= '0;
       arrive <= '0;
-      centre_valid <= '0;
+      west_landed <= '0;
     end else begin
       for (int bank = 0; bank < 8; bank++)
         read_request[bank] <= bank_claimed[bank];
       arrive <= read_request;
       arrive_slot <= request_slot;
-
-      // the west group's words cross the centre column through one register
-      centre_valid <= arrive[3:0];
-      for (int bank = 0; bank < 4; bank++) begin
-        centre_slot[bank] <= arrive_slot[bank];
-        if (arrive[bank])
-          centre_data[bank] <= read_data[bank];
-      end
+      west_landed <= arrive[3:0];
+      west_slot <= arrive_slot[3:0];
     end
+    for (int bank = 0; bank < 4; bank++)
+      if (arrive[bank])
+        west_high[bank] <= read_data[bank][127:64];
   end
 
-  // buffer slots
+  // Buffer slots. A word is written into its slot as it leaves the macro, but
+  // a word of the west group counts as landed a cycle later, so that its length
+  // field comes from the slot register and the long wire from the west banks
+  // stays out of the pool flags. In 8x2 the high chunk of a west word is still
+  // being sent from the slot in that cycle, so it follows a cycle later.
+  logic [7:0] low_write;
+  logic [7:0] high_write;
+  logic [7:0] east_fill;
   logic [7:0] slot_fill;
-  logic [7:0][127:0] slot_input;
+  logic [7:0][63:0] low_input;
+  logic [7:0][63:0] high_input;
   logic [7:0] slot_free;
 
   always_comb begin
     for (int slot = 0; slot < 8; slot++) begin
+      low_write[slot] = 1'b0;
+      high_write[slot] = 1'b0;
+      east_fill[slot] = 1'b0;
       slot_fill[slot] = 1'b0;
-      slot_input[slot] = '0;
-      for (int bank = 0; bank < 4; bank++)
-        if (centre_valid[bank] && centre_slot[bank] == 3'(slot)) begin
-          slot_fill[slot] = 1'b1;
-          slot_input[slot] = slot_input[slot] | centre_data[bank];
-        end
-      for (int bank = 4; bank < 8; bank++)
+      low_input[slot] = '0;
+      high_input[slot] = '0;
+      for (int bank = 0; bank < 8; bank++)
         if (arrive[bank] && arrive_slot[bank] == 3'(slot)) begin
-          slot_fill[slot] = 1'b1;
-          slot_input[slot] = slot_input[slot] | read_data[bank];
+          low_write[slot] = 1'b1;
+          low_input[slot] = low_input[slot] | read_data[bank][63:0];
+          if (bank >= 4 || !narrow) begin
+            high_write[slot] = 1'b1;
+            high_input[slot] = high_input[slot] | read_data[bank][127:64];
+          end
+          if (bank >= 4)
+            east_fill[slot] = 1'b1;
         end
+      for (int bank = 0; bank < 4; bank++)
+        if (west_landed[bank] && west_slot[bank] == 3'(slot)) begin
+          slot_fill[slot] = 1'b1;
+          if (narrow) begin
+            high_write[slot] = 1'b1;
+            high_input[slot] = high_input[slot] | west_high[bank];
+          end
+        end
+      slot_fill[slot] = slot_fill[slot] || east_fill[slot];
     end
   end
 
@@ -322,9 +340,12 @@ module rpb_replay_reader
       slot_valid <= '0;
     else
       slot_valid <= (slot_valid & ~slot_free) | slot_fill;
-    for (int slot = 0; slot < 8; slot++)
-      if (slot_fill[slot])
-        slot_data[slot] <= slot_input[slot];
+    for (int slot = 0; slot < 8; slot++) begin
+      if (low_write[slot])
+        slot_data[slot][63:0] <= low_input[slot];
+      if (high_write[slot])
+        slot_data[slot][127:64] <= high_input[slot];
+    end
   end
 
   // Beats out of the buffer. We pick each port's next beat a cycle ahead, from the state
@@ -381,31 +402,26 @@ module rpb_replay_reader
 
   // What a TLP's length field says about its first beat: whether it ends there, and its
   // DW in that beat. Words from the east banks come straight off the macros late in the
-  // cycle, so we decode every source before it is steered to its slot.
+  // cycle, so we decode each of them before it is steered to its slot.
   function automatic logic [16:0] length_facts(input logic [10:0] length, input logic [11:0] dw_per_beat);
     logic [4:0] beat_words;
     beat_words = length < 11'd2 ? 5'd2 : length[4:0];
     return {{1'b0, length} <= dw_per_beat, beat_words, length};
   endfunction
 
-  logic [7:0][16:0] source_facts;
+  logic [7:4][16:0] source_facts;
   logic [7:0][16:0] facts_next;
 
   always_comb begin
-    for (int bank = 0; bank < 4; bank++)
-      source_facts[bank] = length_facts(centre_data[bank][10:0], beat_dw);
     for (int bank = 4; bank < 8; bank++)
       source_facts[bank] = length_facts(read_data[bank][10:0], beat_dw);
     for (int slot = 0; slot < 8; slot++) begin
       logic [16:0] landing;
       landing = '0;
-      for (int bank = 0; bank < 4; bank++)
-        if (centre_valid[bank] && centre_slot[bank] == 3'(slot))
-          landing = landing | source_facts[bank];
       for (int bank = 4; bank < 8; bank++)
         if (arrive[bank] && arrive_slot[bank] == 3'(slot))
           landing = landing | source_facts[bank];
-      facts_next[slot] = slot_fill[slot] ? landing : length_facts(slot_data[slot][10:0], beat_dw);
+      facts_next[slot] = east_fill[slot] ? landing : length_facts(slot_data[slot][10:0], beat_dw);
     end
   end
 
@@ -538,8 +554,7 @@ module rpb_replay_reader
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       starting[p] = state[p] == PENDING && port_enable[p] && port_quiet[p] && staging_empty[p]
-                    && chain_ready[p] && written_block[p] == write_block[p]
-                    && written_word[p] == write_word[p];
+                    && chain_ready[p];
       block_after[p] = block[p];
       if (state[p] == PENDING)
         block_after[p] = start_block[p];

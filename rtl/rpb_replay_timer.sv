@@ -12,6 +12,7 @@ module rpb_replay_timer (
   input  logic [15:0] timeout,
 
   input  logic [31:0] link_up,
+  input  logic [31:0] link_was_up,
   input  logic [31:0] link_reset,
   input  logic [3:0]  initializing,
   input  logic [31:0] outstanding,
@@ -27,8 +28,6 @@ module rpb_replay_timer (
     logic        clear;
     logic        waiting;
     logic        suppressed;
-    logic        link_seen_down;
-    logic        active_seen;
     logic        running;
     logic        restart;
     logic        gated_clk;
@@ -40,7 +39,9 @@ module rpb_replay_timer (
 
     assign clear = link_reset[port] || initializing[port / 8];
     assign running = outstanding[port] && link_up[port] && !replay_active[port] && !waiting && !suppressed;
-    assign restart = acknowledge_event[port] || (active_seen && !replay_active[port]) || retrain_request[port];
+    // The timer is held at 0 for as long as a replay shows, so it counts from
+    // 0 again when the replay ends.
+    assign restart = acknowledge_event[port] || replay_active[port] || retrain_request[port];
 
     // timer
     rpb_clock_gate u_gate (
@@ -63,19 +64,17 @@ module rpb_replay_timer (
     // REPLAY_NUM and replay decisions
     // An ACK that frees TLPs resets REPLAY_NUM before a NAK in the same DLLP
     // raises it again. A restart wins over a timeout in the same cycle.
-    assign trigger = !suppressed && (nak_event[port] || expired);
+    assign trigger = reset_n && !clear && !suppressed && (nak_event[port] || expired);
     assign base = acknowledge_event[port] ? 2'd0 : replay_num;
+    assign replay_request[port] = trigger && base != 2'd3;
 
     always_ff @(posedge clk) begin
       if (!reset_n || clear) begin
         replay_num <= 2'd0;
         waiting <= 1'b0;
         suppressed <= 1'b0;
-        link_seen_down <= 1'b0;
-        replay_request[port] <= 1'b0;
         retrain_request[port] <= 1'b0;
       end else begin
-        replay_request[port] <= trigger && base != 2'd3;
         retrain_request[port] <= trigger && base == 2'd3;
 
         if (trigger) begin
@@ -92,25 +91,13 @@ module rpb_replay_timer (
           waiting <= 1'b0;
         end
 
+        // link_was_up is link_up a cycle earlier, and low in link reset,
+        // where clear holds suppressed low anyway
         if (trigger && base == 2'd3) begin
           suppressed <= 1'b1;
-        end else if (link_seen_down && link_up[port]) begin
+        end else if (link_up[port] && !link_was_up[port]) begin
           suppressed <= 1'b0;
         end
-
-        if (!suppressed) begin
-          link_seen_down <= 1'b0;
-        end else if (!link_up[port]) begin
-          link_seen_down <= 1'b1;
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        active_seen <= 1'b0;
-      end else begin
-        active_seen <= replay_active[port];
       end
     end
   end

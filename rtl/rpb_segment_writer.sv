@@ -1,11 +1,9 @@
 // Write side of the segment pool. The banks are shared out while a beat is in
 // S1: staged words first, oldest first, then the words of the beat, lower
-// source first. Winners are written in the next cycle, when the beat is in S2:
-// group 0 from a copy of the bus into the centre held at its arbiters, group 1
-// from the bus behind the centre, each picked by a registered select, and only
-// losers go into the shared staging slots. bank_write_next is predicted one
-// cycle earlier from what S1 and the slots will hold, so the reader can keep
-// off those banks.
+// source first. Winners are written in the next cycle, when the beat is in S2,
+// from the bus behind the centre by a registered select, and only losers go
+// into the shared staging slots. bank_write_next is predicted one cycle earlier
+// from what S1 and the slots will hold, so the reader can keep off those banks.
 module rpb_segment_writer
   import rpb_pkg::*;
 #(
@@ -41,11 +39,7 @@ module rpb_segment_writer
   input  logic [7:0][7:0]       block_ordinal,
   output logic [7:0]            block_take,
 
-  // write points
-  output logic [7:0][7:0]       write_block,
-  output logic [7:0][2:0]       write_word,
-  output logic [7:0][7:0]       written_block,
-  output logic [7:0][2:0]       written_word,
+  // nothing of the port waits in the writer
   output logic [7:0]            staging_empty,
 
   // bank requests
@@ -67,8 +61,11 @@ module rpb_segment_writer
   localparam int SLOTS = 8;
   localparam int CANDIDATES = SLOTS + SOURCES;
 
-  // Configuration decoded into flops next to its loads. It changes only while
-  // the partition is re-initialized, with every ready low.
+  // A local copy of the configuration, decoded where it is used. It changes
+  // only while the partition is re-initialized, with every ready low. Decoding
+  // from the two bits lets synthesis shrink every select by source to the
+  // choices the four configurations leave.
+  logic [1:0]           mode;
   logic                 narrow;
   logic [2:0]           beat_words;
   logic [7:0]           source_used;
@@ -77,27 +74,29 @@ module rpb_segment_writer
   logic [7:0][1:0]      source_rotation;
 
   always_ff @(posedge clk) begin
-    narrow <= configuration_in == CONFIG_8X2;
-    case (configuration_in)
-      CONFIG_1X16: beat_words <= 3'd4;
-      CONFIG_2X8: beat_words <= 3'd2;
-      default: beat_words <= 3'd1;
+    mode <= configuration_in;
+  end
+
+  always_comb begin
+    narrow = mode == CONFIG_8X2;
+    case (mode)
+      CONFIG_1X16: beat_words = 3'd4;
+      CONFIG_2X8: beat_words = 3'd2;
+      default: beat_words = 3'd1;
     endcase
     for (int k = 0; k < SOURCES; k++) begin
-      logic [2:0] port;
-      case (configuration_in)
-        CONFIG_1X16: port = 3'd0;
-        CONFIG_2X8: port = 3'(k >> 1);
-        default: port = 3'(k);
+      case (mode)
+        CONFIG_1X16: source_port[k] = 3'd0;
+        CONFIG_2X8: source_port[k] = 3'(k >> 1);
+        default: source_port[k] = 3'(k);
       endcase
-      source_used[k] <= k < 4 || configuration_in == CONFIG_8X2;
-      source_port[k] <= port;
-      case (configuration_in)
-        CONFIG_1X16: source_offset[k] <= 2'(k);
-        CONFIG_2X8: source_offset[k] <= 2'(k & 1);
-        default: source_offset[k] <= 2'd0;
+      source_used[k] = k < 4 || mode == CONFIG_8X2;
+      case (mode)
+        CONFIG_1X16: source_offset[k] = 2'(k);
+        CONFIG_2X8: source_offset[k] = 2'(k & 1);
+        default: source_offset[k] = 2'd0;
       endcase
-      source_rotation[k] <= rotation_of(BANK_GROUPS, configuration_in, port);
+      source_rotation[k] = rotation_of(BANK_GROUPS, mode, source_port[k]);
     end
   end
 
@@ -124,8 +123,6 @@ module rpb_segment_writer
       need_block[p] = !block_open[p];
       block_ready[p] = block_open[p] || block_valid[p];
       beat_block[p] = block_open[p] ? current_block[p] : block_number[p];
-      write_block[p] = block_open[p] ? current_block[p] : (block_valid[p] ? block_number[p] : 8'd0);
-      write_word[p] = point_word[p];
       block_take[p] = beat_advance[p] && need_block[p];
     end
   end
@@ -134,6 +131,7 @@ module rpb_segment_writer
   logic [7:0]             fresh_present;
   logic [7:0][7:0]        fresh_block;
   logic [7:0][2:0]        fresh_word;
+  logic [7:0][7:0]        fresh_row;
   logic [7:0][2:0]        fresh_bank;
   logic [7:0][2:0]        fresh_bank_early;
   logic [7:0][2:0]        fresh_bank_next;
@@ -149,6 +147,7 @@ module rpb_segment_writer
       fresh_present[k] = source_used[k] && beat_valid[port] && complete && block_ready[port];
       fresh_block[k] = beat_block[port];
       fresh_word[k] = point_word[port] + 3'(source_offset[k]);
+      fresh_row[k] = row_of(BANK_GROUPS, fresh_block[k], fresh_word[k]);
 
       // The bank is worked out a cycle early. With four groups its top bit is
       // the block's lowest bit, taken from the queue head when the beat opens a block.
@@ -173,8 +172,7 @@ module rpb_segment_writer
   // staging slots
   logic [SLOTS-1:0]            slot_valid;
   logic [SLOTS-1:0][2:0]       slot_source;
-  logic [SLOTS-1:0][7:0]       slot_block;
-  logic [SLOTS-1:0][2:0]       slot_word;
+  logic [SLOTS-1:0][7:0]       slot_row;
   logic [SLOTS-1:0][1:0]       slot_age;
   logic [SLOTS-1:0][127:0]     slot_data;
   logic [SLOTS-1:0][2:0]       slot_port;
@@ -263,15 +261,13 @@ module rpb_segment_writer
     .drop        (slot_drop),
     .request     (loser),
     .push        (slot_push),
-    .push_block  (fresh_block),
-    .push_word   (fresh_word),
+    .push_row    (fresh_row),
     .push_bank   (fresh_bank),
     .push_data   (fresh_data),
     .grant       (slot_grant),
     .slot_valid  (slot_valid),
     .slot_source (slot_source),
-    .slot_block  (slot_block),
-    .slot_word   (slot_word),
+    .slot_row    (slot_row),
     .slot_bank   (slot_bank),
     .slot_age    (slot_age),
     .slot_data   (slot_data)
@@ -357,34 +353,31 @@ module rpb_segment_writer
   logic [7:0]      bank_claim;
   logic [7:0][7:0] claim_row;
   logic [7:0][3:0] claim_source;
-  logic [7:0]      claim_collection;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_claim[b] = 1'b0;
       claim_row[b] = '0;
       claim_source[b] = '0;
-      claim_collection[b] = 1'b0;
       for (int i = 0; i < SLOTS; i++) begin
         if (win[i] && slot_bank[i] == 3'(b)) begin
           bank_claim[b] = !slot_drop[i];
-          claim_row[b] = row_of(BANK_GROUPS, slot_block[i], slot_word[i]);
+          claim_row[b] = slot_row[i];
           claim_source[b] = {1'b1, 3'(i)};
         end
       end
       for (int k = 0; k < SOURCES; k++) begin
         if (win[SLOTS + k] && fresh_bank[k] == 3'(b)) begin
           bank_claim[b] = fresh_advance[k];
-          claim_row[b] = row_of(BANK_GROUPS, fresh_block[k], fresh_word[k]);
+          claim_row[b] = fresh_row[k];
           claim_source[b] = {1'b0, 3'(k)};
-          claim_collection[b] = partial[k];
         end
       end
     end
   end
 
   logic [7:0][3:0] write_source;
-  logic [7:0]      write_collection;
+  logic [7:0]      source_collected;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -394,34 +387,31 @@ module rpb_segment_writer
     end
   end
 
+  // A source whose word completes an x2 collection takes its low half from
+  // there, so the flag follows the word into the write cycle.
   always_ff @(posedge clk) begin
     write_row <= claim_row;
     write_source <= claim_source;
-    write_collection <= claim_collection;
+    source_collected <= partial;
   end
 
-  // group 0: the S1 word lanes, copied at the arbiters in every cycle
-  logic [511:0] group_lanes;
+  // Each source's word is put together once from the beat, now in S2, and
+  // every bank picks a source word or a slot.
+  logic [7:0][127:0] source_word;
 
-  always_ff @(posedge clk) begin
-    group_lanes <= beat_data;
-  end
-
-  // The beat is in S2 now (group 0 holds its own copy), or the word is in its slot.
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      logic [2:0]   source;
-      logic [511:0] lanes;
-      source = write_source[b][2:0];
-      lanes = b < 4 ? group_lanes : centre_data;
-      if (write_source[b][3]) begin
-        write_data[b] = slot_data[source];
-      end else if (narrow) begin
-        write_data[b] = {lanes[64 * source +: 64],
-                         write_collection[b] ? collection[source] : lanes[64 * source +: 64]};
-      end else begin
-        write_data[b] = lanes[128 * source[1:0] +: 128];
+    for (int k = 0; k < SOURCES; k++) begin
+      logic [63:0] chunk;
+      chunk = centre_data[64 * k +: 64];
+      source_word[k] = {chunk, source_collected[k] ? collection[k] : chunk};
+      if (k < 4 && !narrow) begin
+        source_word[k] = centre_data[128 * k +: 128];
       end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      logic [2:0] source;
+      source = write_source[b][2:0];
+      write_data[b] = write_source[b][3] ? slot_data[source] : source_word[source];
     end
   end
 
@@ -543,17 +533,14 @@ module rpb_segment_writer
     fresh_bank_early <= fresh_bank_next;
   end
 
-  // written point: a staged word of the port, or the write point
+  // Every word before the write point is in a bank request once the port has
+  // no staged word and no half word.
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
       staging_empty[p] = !partial[p];
-      written_block[p] = write_block[p];
-      written_word[p] = write_word[p];
-      for (int i = SLOTS - 1; i >= 0; i--) begin
+      for (int i = 0; i < SLOTS; i++) begin
         if (slot_valid[i] && slot_port[i] == 3'(p)) begin
           staging_empty[p] = 1'b0;
-          written_block[p] = slot_block[i];
-          written_word[p] = slot_word[i];
         end
       end
     end

@@ -18,8 +18,7 @@ module rpb_staging_queue #(
   // requests and pushes from the word sources
   input  logic [SOURCES-1:0]            request,
   input  logic [SOURCES-1:0]            push,
-  input  logic [SOURCES-1:0][7:0]       push_block,
-  input  logic [SOURCES-1:0][2:0]       push_word,
+  input  logic [SOURCES-1:0][7:0]       push_row,
   input  logic [SOURCES-1:0][2:0]       push_bank,
   input  logic [SOURCES-1:0][127:0]     push_data,
   output logic [SOURCES-1:0]            grant,
@@ -27,8 +26,7 @@ module rpb_staging_queue #(
   // slot contents
   output logic [SLOTS-1:0]              slot_valid,
   output logic [SLOTS-1:0][2:0]         slot_source,
-  output logic [SLOTS-1:0][7:0]         slot_block,
-  output logic [SLOTS-1:0][2:0]         slot_word,
+  output logic [SLOTS-1:0][7:0]         slot_row,
   output logic [SLOTS-1:0][2:0]         slot_bank,
   output logic [SLOTS-1:0][1:0]         slot_age,
   output logic [SLOTS-1:0][127:0]       slot_data
@@ -97,8 +95,7 @@ module rpb_staging_queue #(
     for (int i = 0; i < SLOTS; i++) begin
       if (copy[i]) begin
         slot_source[i] <= load_source[i];
-        slot_block[i] <= push_block[load_source[i]];
-        slot_word[i] <= push_word[load_source[i]];
+        slot_row[i] <= push_row[load_source[i]];
         slot_bank[i] <= push_bank[load_source[i]];
         slot_data[i] <= push_data[load_source[i]];
         slot_age[i] <= 2'd1;

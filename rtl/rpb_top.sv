@@ -169,17 +169,19 @@ module rpb_top (
   logic [3:0]            mbist_done_out;
   logic [3:0][9:0]       mbist_fail_out;
 
-  // the same, registered at the top
+  // The same, registered at the top. The memory test's fail flags are not
+  // registered here, because they settle before done rises and the TAP reads
+  // them only once it sees done. Only the address bits of a descriptor's
+  // sequence number are kept.
   logic [3:0]            descriptor_valid;
   logic [3:0][2:0]       descriptor_port;
-  logic [3:0][11:0]      descriptor_sequence;
+  logic [3:0][8:0]       descriptor_sequence;
   logic [3:0][28:0]      descriptor_data;
   logic [3:0][7:0]       tlp_stored;
   logic [31:0]           replay_active;
   logic [3:0][1:0]       configuration;
   logic [3:0]            initializing;
   logic [3:0]            mbist_done;
-  logic [3:0][9:0]       mbist_fail;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -189,7 +191,6 @@ module rpb_top (
       configuration <= '0;
       initializing <= 4'd0;
       mbist_done <= 4'd0;
-      mbist_fail <= '0;
     end else begin
       descriptor_valid <= descriptor_valid_out;
       tlp_stored <= tlp_stored_out;
@@ -197,13 +198,14 @@ module rpb_top (
       configuration <= configuration_out;
       initializing <= initializing_out;
       mbist_done <= mbist_done_out;
-      mbist_fail <= mbist_fail_out;
     end
   end
 
   always_ff @(posedge clk) begin
     descriptor_port <= descriptor_port_out;
-    descriptor_sequence <= descriptor_sequence_out;
+    for (int group = 0; group < 4; group++) begin
+      descriptor_sequence[group] <= descriptor_sequence_out[group][8:0];
+    end
     descriptor_data <= descriptor_data_out;
   end
 
@@ -261,7 +263,7 @@ module rpb_top (
     logic [2:0]       accept_port;
     logic [11:0]      accept_sequence;
     logic [7:0][11:0] acknowledged;
-    logic [7:0][11:0] next_transmit;
+    logic [7:0][11:0] last_transmit;
     logic             lookup_valid;
     logic [2:0]       lookup_port;
     logic [8:0]       lookup_sequence;
@@ -278,9 +280,10 @@ module rpb_top (
       .dllp_port       (group_dllp_port[group]),
       .dllp_sequence   (group_dllp_sequence[group]),
       .testing         (testing),
+      .testing_start   (partition_mbist_start),
       .initializing    (initializing[group]),
       .acknowledged    (acknowledged),
-      .next_transmit   (next_transmit),
+      .last_transmit   (last_transmit),
       .link_reset      (link_reset_held[8 * group +: 8]),
       .accept_valid    (accept_valid),
       .accept_nak      (accept_nak),
@@ -302,11 +305,10 @@ module rpb_top (
       .accept_port         (accept_port),
       .accept_sequence     (accept_sequence),
       .acknowledged        (acknowledged),
-      .next_transmit       (next_transmit),
+      .last_transmit       (last_transmit),
       .tlp_stored          (tlp_stored[group]),
       .descriptor_valid    (descriptor_valid[group]),
       .descriptor_port     (descriptor_port[group]),
-      .descriptor_sequence (descriptor_sequence[group]),
       .link_reset          (link_reset_held[8 * group +: 8]),
       .outstanding         (outstanding[8 * group +: 8]),
       .acknowledge_event   (acknowledge_event[8 * group +: 8]),
@@ -331,7 +333,7 @@ module rpb_top (
       .configuration  (configuration[group]),
       .write_valid    (descriptor_valid[group]),
       .write_port     (descriptor_port[group]),
-      .write_sequence (descriptor_sequence[group][8:0]),
+      .write_sequence (descriptor_sequence[group]),
       .write_data     (descriptor_data[group]),
       .read_valid     (lookup_valid),
       .read_port      (lookup_port),
@@ -356,6 +358,7 @@ module rpb_top (
     .test_mode         (test_mode),
     .timeout           (replay_timeout),
     .link_up           (link_up_held),
+    .link_was_up       (port_enable),
     .link_reset        (link_reset_held),
     .initializing      (initializing),
     .outstanding       (outstanding),
@@ -399,7 +402,7 @@ module rpb_top (
     .engine_idle      (engine_idle),
     .partition_start  (partition_mbist_start),
     .partition_done   (mbist_done),
-    .partition_fail   (mbist_fail),
+    .partition_fail   (mbist_fail_out),
     .controller_start (controller_start),
     .controller_done  (controller_done),
     .controller_fail  (descriptor_fail)

@@ -22,6 +22,7 @@ module rpb_ack_engine_tb;
 
   logic [7:0]       link_up;
   logic [7:0]       link_reset;
+  logic [7:0]       link_was_up;
   logic [7:0]       tlp_stored;
   logic             descriptor_valid;
   logic [2:0]       descriptor_port;
@@ -36,7 +37,7 @@ module rpb_ack_engine_tb;
   logic [2:0]       accept_port;
   logic [11:0]      accept_sequence;
   logic [7:0][11:0] acknowledged;
-  logic [7:0][11:0] next_transmit;
+  logic [7:0][11:0] last_transmit;
   logic [15:0]      dropped;
   logic             idle;
   logic [7:0]       outstanding;
@@ -68,9 +69,10 @@ module rpb_ack_engine_tb;
     .dllp_port       (dllp_port),
     .dllp_sequence   (dllp_sequence),
     .testing         (testing),
+    .testing_start   (testing_start),
     .initializing    (initializing),
     .acknowledged    (acknowledged),
-    .next_transmit   (next_transmit),
+    .last_transmit   (last_transmit),
     .link_reset      (link_reset),
     .accept_valid    (accept_valid),
     .accept_nak      (accept_nak),
@@ -92,11 +94,10 @@ module rpb_ack_engine_tb;
     .accept_port         (accept_port),
     .accept_sequence     (accept_sequence),
     .acknowledged        (acknowledged),
-    .next_transmit       (next_transmit),
+    .last_transmit       (last_transmit),
     .tlp_stored          (tlp_stored),
     .descriptor_valid    (descriptor_valid),
     .descriptor_port     (descriptor_port),
-    .descriptor_sequence (descriptor_sequence),
     .link_reset          (link_reset),
     .outstanding         (outstanding),
     .acknowledge_event   (acknowledge_event),
@@ -145,6 +146,7 @@ module rpb_ack_engine_tb;
     .test_mode         (1'b0),
     .timeout           (timeout),
     .link_up           ({24'd0, link_up}),
+    .link_was_up       ({24'd0, link_was_up}),
     .link_reset        ({24'd0, link_reset}),
     .initializing      ({3'b000, initializing}),
     .outstanding       ({24'd0, outstanding}),
@@ -198,6 +200,20 @@ module rpb_ack_engine_tb;
     if (retrain_request != 32'd0) begin
       retrains <= retrains + 1;
     end
+  end
+
+  // first cycle of a memory test, as the sequencer marks it
+  logic testing_before;
+  logic testing_start;
+
+  always @(posedge clk) begin
+    testing_before <= testing;
+  end
+  assign testing_start = testing && !testing_before;
+
+  // link_up a cycle late and low in link reset, as the top gives it
+  always @(posedge clk) begin
+    link_was_up <= link_up & ~link_reset;
   end
 
   // The partition model shows each replay on replay_active for a few cycles,
@@ -288,7 +304,7 @@ module rpb_ack_engine_tb;
     initializing = 1'b0;
     tick(2);
     check(dllp_ready, "ready high after initialization");
-    check(acknowledged[0] == 12'hFFF && next_transmit[0] == 12'd0, "sequence numbers after reset");
+    check(acknowledged[0] == 12'hFFF && last_transmit[0] == 12'hFFF, "sequence numbers after reset");
     check(idle && bist_fail == 2'b00, "engine idle and no memory test failure after reset");
 
     // ten TLPs on port 0
@@ -296,7 +312,7 @@ module rpb_ack_engine_tb;
       store_tlp(0, sequence_number);
     end
     tick(2);
-    check(next_transmit[0] == 12'd10, "NEXT_TRANSMIT_SEQ follows tlp_stored");
+    check(last_transmit[0] == 12'd9, "NEXT_TRANSMIT_SEQ follows tlp_stored");
     check(outstanding[0], "port 0 has TLPs outstanding");
 
     // ACK inside the window
@@ -382,7 +398,7 @@ module rpb_ack_engine_tb;
     link_reset[0] = 1'b1;
     tick(6);
     check(flushes == 1, "link reset sends one flush purge");
-    check(acknowledged[0] == 12'hFFF && next_transmit[0] == 12'd0, "link reset clears the sequence numbers");
+    check(acknowledged[0] == 12'hFFF && last_transmit[0] == 12'hFFF, "link reset clears the sequence numbers");
     send_dllp(0, 12, 1'b0);
     tick(4);
     check(dropped == 16'd4, "DLLP for a port in link reset is dropped");

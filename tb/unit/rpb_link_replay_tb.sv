@@ -73,7 +73,7 @@ module rpb_link_replay_tb;
 
   rpb_replay_reader #(.BANK_GROUPS(BANK_GROUPS)) u_reader (
     .clk, .reset_n, .configuration, .reinitialize, .port_enable,
-    .write_block, .write_word, .written_block, .written_word, .staging_empty,
+    .staging_empty,
     .replay_request, .port_quiet, .replay_busy,
     .replaying, .chain_ready, .stored_words, .start_block, .start_word,
     .walk_request, .walk_block, .walk_grant, .walk_next,

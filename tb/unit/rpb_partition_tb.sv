@@ -260,6 +260,7 @@ module rpb_partition_tb;
   bit          receive_fresh[8];
   bit          rewind_allowed[8];
   int          rewind_low[8];
+  bit          link_cut[8];
 
   function automatic void fail(input string message);
     errors++;
@@ -273,6 +274,14 @@ module rpb_partition_tb;
     bit ended;
     if (receive_dw[port] == 0) begin
       int index;
+      // A replay cut by a link going down may have rewound the model behind
+      // TLPs that were acknowledged since, and those are never sent again.
+      if (link_cut[port]) begin
+        link_cut[port] = 1'b0;
+        if (receive_index[port] < acked[port]) begin
+          receive_index[port] = acked[port];
+        end
+      end
       index = receive_index[port] - ((receive_index[port] - 32'(value[27:16])) & 4095);
       if (!first_flag) begin
         fail($sformatf("port %0d: TLP start without first flag", port));
@@ -380,6 +389,13 @@ module rpb_partition_tb;
         end
       end
     end
+    // The pass-through sends every new beat from the skid's copy, which only
+    // holds if no beat is ever taken while the skid is full.
+    for (int p = 0; p < 8; p++) begin
+      if (dut.reset_n && dut.u_ingress.accept[p] && dut.u_ingress.skid_valid[p]) begin
+        fail($sformatf("port %0d: beat taken while its skid entry is full", p));
+      end
+    end
     if (dut.reset_n && ($isunknown(dut.write_valid) || $isunknown(dut.read_request))) begin
       fail($sformatf("bank request unknown: write %b read %b", dut.write_valid, dut.read_request));
     end
@@ -453,6 +469,7 @@ module rpb_partition_tb;
         down_countdown[p]--;
         if (down_countdown[p] == 0) begin
           receive_dw[p] = 0;
+          link_cut[p] = 1'b1;
           accept_cycle[p].delete();
           first_unsent[p] = taken_length[p].size() + 1000000;
         end
@@ -717,6 +734,7 @@ module rpb_partition_tb;
       receive_dw[p] = 0;
       receive_fresh[p] = 1'b0;
       rewind_allowed[p] = 1'b0;
+      link_cut[p] = 1'b0;
     end
   endtask
 

@@ -298,7 +298,7 @@ module rpb_top_tb;
           "other groups idle");
     repeat (10) @(posedge clk);
     #0.1;
-    check(dut.g_group[0].u_engine.next_transmit[0] == 12'd1, "NEXT_TRANSMIT_SEQ moved on");
+    check(dut.g_group[0].u_engine.last_transmit[0] == 12'd0, "NEXT_TRANSMIT_SEQ moved on");
     dllp_valid[0] = 1'b1;
     dllp_sequence[0] = 12'd0;
     @(posedge clk);
