@@ -76,7 +76,8 @@
       "+test=link_down",
       "+test=malformed",
       "+test=replay_order",
-      "+test=pool_limits"
+      "+test=pool_limits",
+      "+test=every_port"
     ]
   },
   "spec": "doc/interface.rst",

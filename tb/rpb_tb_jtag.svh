@@ -48,6 +48,38 @@
     tap_go(1'b0);
   endtask
 
+  // A scan from Run-Test/Idle that can stop in Pause after pause_at bits and
+  // go on through Exit2, and with pause_end pass Pause and Exit2 again on the
+  // way to Update. A length of 0 leaves Capture for Exit1 with no shift.
+  task automatic tap_scan(input bit instruction_register, input int length, input int pause_at, input bit pause_end,
+                          input logic [63:0] data_in, output logic [63:0] data_out);
+    data_out = '0;
+    tap_go(1'b1);
+    if (instruction_register)
+      tap_go(1'b1);
+    tap_go(1'b0);
+    if (length == 0)
+      tap_go(1'b1);
+    else begin
+      tap_go(1'b0);
+      for (int i = 0; i < length; i++) begin
+        tap_step(i == length - 1 || i == pause_at - 1, data_in[i], data_out[i]);
+        if (i == pause_at - 1 && i != length - 1) begin
+          tap_go(1'b0);
+          tap_go(1'b0);
+          tap_go(1'b1);
+          tap_go(1'b0);
+        end
+      end
+    end
+    if (pause_end) begin
+      tap_go(1'b0);
+      tap_go(1'b1);
+    end
+    tap_go(1'b1);
+    tap_go(1'b0);
+  endtask
+
   task automatic tap_load(input logic [3:0] instruction);
     logic [3:0] captured;
     tap_shift_ir(instruction, captured);

@@ -54,7 +54,8 @@
       ring_ready_rise = ring_cycle;
     if (ring_checks_on && ($isunknown(ring_in_ready) || $isunknown(ring_out_valid)))
       report_error("ring ready or valid unknown");
-    if (ring_checks_on && ring_cycle >= ring_high_from + 4 && ring_in_ready !== 1'b1)
+    // Written as a difference because ring_high_from is FOREVER in reset, where a sum would wrap.
+    if (ring_checks_on && ring_cycle - ring_high_from >= 4 && ring_in_ready !== 1'b1)
       report_error("ring_in_ready low while the ring is out of reset (Register ring)");
     if (ring_cycle >= ring_block_from && ring_cycle < ring_block_until && ring_in_ready !== 1'b0)
       report_error("ring_in_ready high while the ring is in reset (Resets of one domain)");

@@ -346,6 +346,8 @@
   task automatic run_core_reset();
     int release_cycle;
     int index;
+    int low;
+    int longest_low;
     logic [48:0] status;
     bring_up_mixed();
     ring_write(0, 0, 2500);
@@ -398,6 +400,26 @@
     tap_read_status(status);
     if (status !== '0)
       report_error($sformatf("MBIST_STATUS %h after a core reset, expected cleared (Resets of one domain)", status));
+
+    // A CONFIGURATION write while the core is in reset is taken when it
+    // leaves reset, and the group then initializes once.
+    rst_n_want = 1'b0;
+    wait_cycles(30);
+    ring_write(3, 0, 2);
+    wait_cycles(10);
+    rst_n_want = 1'b1;
+    wait_ready(2, 800, "after a CONFIGURATION write in core reset");
+    longest_low = 0;
+    low = 0;
+    repeat (800) begin
+      @(posedge clk);
+      low = (in_ready[2] === 8'h00) ? low + 1 : 0;
+      if (low > longest_low)
+        longest_low = low;
+    end
+    if (longest_low >= 100)
+      report_error($sformatf("group 2: readies low for %0d cycles after the first rise, a second initialization (Resets of one domain)",
+                             longest_low));
     finish_run();
   endtask
 
@@ -416,6 +438,11 @@
     ring_rst_n_want = 1'b0;
     repeat (8) @(posedge ring_clk);
     ring_rst_n_want = 1'b1;
+
+    // The ring block clears ring_first_take where it drives the pin, so wait
+    // for the pin before looking at it.
+    while (ring_rst_n !== 1'b1)
+      @(posedge ring_clk);
     while (ring_first_take < 0 || ring_cycle < ring_first_take + 20)
       @(posedge ring_clk);
     ring_flood = 1'b0;
@@ -437,6 +464,32 @@
     end
     wait_cycles(300);
     finish_run();
+  endtask
+
+  // Scans through Pause and Exit2, and scans that leave Capture at once
+  task automatic tap_pauses();
+    logic [63:0] value;
+    logic [15:0] pattern;
+    pattern = 16'h6C1B;
+
+    tap_scan(1'b0, 32, 13, 1'b1, 64'h0, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      report_error($sformatf("IDCODE with a paused scan reads %h, expected %h (Test access port)", value[31:0],
+                             IDCODE_VALUE));
+
+    tap_scan(1'b1, 4, 2, 1'b0, {60'h0, IR_BYPASS}, value);
+    if (value[3:0] !== 4'b0001)
+      report_error($sformatf("instruction register captured %b in a paused scan, expected 0001 (Test access port)",
+                             value[3:0]));
+    tap_scan(1'b0, 17, 9, 1'b0, {47'h0, 1'b0, pattern}, value);
+    if (value[0] !== 1'b0 || value[16:1] !== pattern)
+      report_error($sformatf("BYPASS loaded by a paused scan shifted %h out of %h (Test access port)", value[16:0],
+                             pattern));
+
+    // Capture-IR loads 0001, which Update-IR then takes as IDCODE
+    tap_scan(1'b1, 0, 0, 1'b1, 64'h0, value);
+    tap_scan(1'b0, 0, 0, 1'b0, 64'h0, value);
+    tap_expect_idcode("after an instruction scan with no shift");
   endtask
 
   task automatic run_tap_reset();
@@ -471,6 +524,7 @@
     // the first rising edge of tck leaves Test-Logic-Reset
     @(posedge tck);
     tap_expect_idcode("in the first tck cycles after trst_n");
+    tap_pauses();
     ring_flood = 1'b0;
     ring_expect(0, 1, 16'h5250, "IDENTITY after trst_n");
     wait_cycles(200);
@@ -478,7 +532,39 @@
     // a running memory test goes on through trst_n
     memory_test(1'b1);
     wait_cycles(400);
+    for (int g = 0; g < GROUPS; g++)
+      stop_sources(g);
+    tap_every_instruction();
     finish_run();
+  endtask
+
+  // Every code but MBIST_START, which would start a test, after a memory
+  // test has passed. Unlisted codes must select the one-bit BYPASS. Each scan
+  // is a little longer than the register it expects.
+  task automatic tap_every_instruction();
+    logic [63:0] pattern;
+    logic [63:0] value;
+    int length;
+    pattern = 64'h9E37_79B9_7F4A_7C15;
+    for (int code = 0; code < 16; code++) begin
+      if (4'(code) == IR_MBIST_START)
+        continue;
+      tap_load(4'(code));
+      length = (4'(code) == IR_IDCODE) ? 40 : (4'(code) == IR_MBIST_STATUS) ? 57 : 9;
+      tap_shift_dr(length, pattern, value);
+      if (4'(code) == IR_IDCODE) begin
+        if (value[31:0] !== IDCODE_VALUE || value[39:32] !== pattern[7:0])
+          report_error($sformatf("instruction %b shifted %h, expected IDCODE then the input (Test access port)", 4'(code),
+                                 value[39:0]));
+      end
+      else if (4'(code) == IR_MBIST_STATUS) begin
+        if (value[48:0] !== 49'h1 || value[56:49] !== pattern[7:0])
+          report_error($sformatf("instruction %b shifted %h, expected 49 bits of passing status then the input (Test access port)",
+                                 4'(code), value[56:0]));
+      end
+      else if (value[0] !== 1'b0 || value[8:1] !== pattern[7:0])
+        report_error($sformatf("instruction %b shifted %h, expected BYPASS (Test access port)", 4'(code), value[8:0]));
+    end
   endtask
 
   // CONFIGURATION writes under traffic
@@ -905,6 +991,118 @@
     finish_run();
   endtask
 
+  // every port of every group, all in 8x2
+
+  // long TLPs replayed from the pool on a NAK equal to ACKD_SEQ
+  task automatic every_port_replay(input int key);
+    ack_hold[key] = 1'b1;
+    send(key, 3, 100);
+    source_max_length[key] = 300;
+    wait_source_done(key, 6000);
+    nak_and_replay(key, "NAK of long TLPs");
+    ack_hold[key] = 1'b0;
+    wait_settled(key / 8, 1 << (key % 8), 1'b1, 3000, "acknowledgement of long TLPs");
+  endtask
+
+  // Two timeouts, then an ACK that frees one TLP and clears REPLAY_NUM, so
+  // three more timeouts replay and the fourth rolls it over.
+  task automatic every_port_timeouts(input int key);
+    int restarts;
+    int retrains;
+    int target;
+    ack_hold[key] = 1'b1;
+    send(key, 4, 30);
+    wait_source_done(key, 3000);
+    restarts = restart_count[key];
+    wait_restart(key, restarts, 4 * replay_timeout, "first timeout");
+    wait_restart(key, restarts + 1, 4 * replay_timeout, "second timeout");
+    wait_replay(key, restarts + 2, 4 * replay_timeout, "second timeout");
+    target = acked[key] + 1;
+    inject_dllp(key / 8, 1'b0, key % 8, sequence_of(key, target));
+    while (acked[key] < target)
+      @(posedge clk);
+    restarts = restart_count[key];
+    retrains = retrain_count[key];
+    while (retrain_count[key] == retrains && cycle < watchdog_cycles - 100)
+      @(posedge clk);
+    if (restart_count[key] - restarts != 3)
+      report_error($sformatf("group %0d port %0d: %0d timeout replays after an ACK before the retrain request, expected 3 (Replay timer, REPLAY_NUM and retraining)",
+                             key / 8, key % 8, restart_count[key] - restarts));
+    wait_cycles(10);
+
+    // a link drop brings the replay back
+    restarts = restart_count[key];
+    link_up_want[key] = 1'b0;
+    wait_cycles(2 * replay_timeout);
+    if (restart_count[key] != restarts)
+      report_error($sformatf("group %0d port %0d: replay while link_up is low (Replay timer, REPLAY_NUM and retraining)",
+                             key / 8, key % 8));
+    expect_restart[key] = acked[key] + 1;
+    link_up_want[key] = 1'b1;
+    wait_replay(key, restarts, 3000, "replay on the rise of link_up");
+    ack_hold[key] = 1'b0;
+    wait_settled(key / 8, 1 << (key % 8), 1'b1, 3000, "acknowledgement after link_up");
+  endtask
+
+  // link_up falls for a few cycles while the port is sending a TLP, so the
+  // rest of that TLP is still coming in when it rises again. The egress must
+  // stay quiet to its end and replay it whole.
+  task automatic every_port_cut(input int key);
+    int cut;
+    int waited;
+    while (!(egress_in_tlp[key] && egress_dw[key] > 20 && source_busy[key] && source_dw[key] > 0
+             && source_length[key] - source_dw[key] > 80)
+           && cycle < watchdog_cycles - 100)
+      @(posedge clk);
+    link_up_want[key] = 1'b0;
+    wait_cycles(10);
+    cut = egress_cursor[key];
+    link_up_want[key] = 1'b1;
+    waited = 0;
+    while (receive_next[key] <= cut && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (receive_next[key] <= cut)
+      report_error($sformatf("group %0d port %0d: TLP %0d cut by link_up not replayed whole within 3000 cycles (Egress)",
+                             key / 8, key % 8, sequence_of(key, cut)));
+  endtask
+
+  task automatic every_port_group(input int group);
+    for (int port = 0; port < 8; port++)
+      fork
+        automatic int key = 8 * group + port;
+        every_port_replay(key);
+      join_none
+    wait fork;
+    for (int port = 0; port < 8; port++)
+      fork
+        automatic int key = 8 * group + port;
+        every_port_timeouts(key);
+      join_none
+    wait fork;
+    start_traffic(group, 200, 300, 1'b1);
+    for (int port = 0; port < 8; port++)
+      fork
+        automatic int key = 8 * group + port;
+        every_port_cut(key);
+      join_none
+    wait fork;
+    wait_cycles(300);
+  endtask
+
+  task automatic run_every_port();
+    bring_up(3, 3, 3, 3);
+    ring_write(0, 0, 300);
+    fork
+      every_port_group(0);
+      every_port_group(1);
+      every_port_group(2);
+      every_port_group(3);
+    join
+    finish_run();
+  endtask
+
   initial begin
     #0;
     random_state = seed_of(test_name);
@@ -919,6 +1117,7 @@
       "malformed": run_malformed();
       "replay_order": run_replay_order();
       "pool_limits": run_pool_limits();
+      "every_port": run_every_port();
       default: report_error($sformatf("no run named %s", test_name));
     endcase
     end_run();

@@ -138,6 +138,13 @@
   // link state wanted by the tests
   logic [31:0] link_up_want = '1;
   logic [31:0] link_reset_want = '0;
+
+  // Levels that pins_follow has taken up, which the pins then follow. A test
+  // task can write a wanted level after the clocked block has run at that
+  // edge, so the pins never move before the bench has seen the change.
+  logic [31:0] link_up_seen = '1;
+  logic [31:0] link_reset_seen = '0;
+  logic rst_n_seen = 1'b0;
   int link_fall [KEYS];
   int link_rise [KEYS];
   int link_reset_from [KEYS];
@@ -357,13 +364,13 @@
         if (in_core_block())
           report_error($sformatf("group %0d port %0d: beat taken while the core is in reset (Resets of one domain)",
                                  group, port));
-        if (link_reset[key] && cycle >= link_reset_from[key] + 3)
+        if (link_reset[key] && cycle - link_reset_from[key] >= 3)
           report_error($sformatf("group %0d port %0d: beat taken during link_reset (Replay timer, REPLAY_NUM and retraining)",
                                  group, port));
         if (source_dw[key] == 0) begin
           if (cycle >= start_block_from && cycle < start_block_until)
             report_error($sformatf("group %0d port %0d: TLP start taken during memory test (Memory test)", group, port));
-          if (!link_up[key] && cycle >= link_fall[key] + 3)
+          if (!link_up[key] && cycle - link_fall[key] >= 3)
             report_error($sformatf("group %0d port %0d: TLP start taken while link_up is low (Ingress ready and admission)",
                                    group, port));
           at = record_at(key, source_index[key]);
@@ -576,7 +583,7 @@
       // link_up fell: the TLP on the wire is cut and replayed later
       // Every TLP taken so far now leaves by the replay after link_up rises, the cut one
       // included, so none of them is judged as a pass-through beat.
-      if (!link_up[key] && cycle >= link_fall[key] + 4) begin
+      if (!link_up[key] && cycle - link_fall[key] >= 4) begin
         last_restart[key] = cycle;
         if (egress_in_tlp[key]) begin
           egress_in_tlp[key] = 1'b0;
@@ -597,7 +604,7 @@
         report_error($sformatf("group %0d port %0d: egress active during core reset (Resets of one domain)", group, port));
         continue;
       end
-      if (!link_up[key] && cycle >= link_fall[key] + 4) begin
+      if (!link_up[key] && cycle - link_fall[key] >= 4) begin
         report_error($sformatf("group %0d port %0d: egress active %0d cycles after link_up fell (Egress)",
                                group, port, cycle - link_fall[key]));
         continue;
@@ -728,7 +735,7 @@
     acked_number = sequence_of(key, acked[key]);
     next_number = sequence_of(key, taken[key]);
     dllp_accepted[group]++;
-    if ((link_reset[key] && cycle >= link_reset_from[key] + 3)
+    if ((link_reset[key] && cycle - link_reset_from[key] >= 3)
         || ((number - acked_number) & 4095) > ((next_number - 1 - acked_number) & 4095)) begin
       if (dropped_expected[group] < 16'hffff)
         dropped_expected[group]++;
@@ -868,7 +875,7 @@
   // link and reset pins follow what the tests want
   function automatic void pins_follow();
     for (int key = 0; key < KEYS; key++) begin
-      if (link_up_want[key] != link_up[key]) begin
+      if (link_up_want[key] != link_up_seen[key]) begin
         if (!link_up_want[key])
           link_fall[key] = cycle + 1;
         else begin
@@ -882,7 +889,7 @@
           end
         end
       end
-      if (link_reset_want[key] != link_reset[key]) begin
+      if (link_reset_want[key] != link_reset_seen[key]) begin
         if (link_reset_want[key])
           link_reset_from[key] = cycle + 1;
         else begin
@@ -891,7 +898,10 @@
         end
       end
     end
-    if (rst_n_want != rst_n) begin
+    link_up_seen = link_up_want;
+    link_reset_seen = link_reset_want;
+
+    if (rst_n_want != rst_n_seen) begin
       if (!rst_n_want) begin
         core_block_from = cycle + 4;
         core_block_until = FOREVER;
@@ -907,6 +917,7 @@
       for (int key = 0; key < KEYS; key++)
         port_ready_rise[key] = -1;
     end
+    rst_n_seen = rst_n_want;
   endfunction
 
   // Offered DLLPs are swapped for one that does nothing, so the first one
@@ -994,9 +1005,9 @@
       dllp_sequence[g] = 12'(dllp_offer_sequence[g]);
     end
     retrain_request = pin_retrain_request;
-    link_up = link_up_want;
-    link_reset = link_reset_want;
-    rst_n = rst_n_want;
+    link_up = link_up_seen;
+    link_reset = link_reset_seen;
+    rst_n = rst_n_seen;
   end
 
   // shared test tasks
