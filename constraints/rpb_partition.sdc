@@ -98,6 +98,12 @@ set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Every chain ends on a lockup latch that opens at the falling edge, and the next chain segment
+# takes scan_out only through scan inputs, which are selected only while shifting. Outside shift
+# mode we therefore drop the setup check on scan_out and keep hold.
+if {$sdc_mode ne "shift"} {
+  set_false_path -setup -to [get_ports scan_out*]
+}
 
 # resets and static inputs
 # These ports get an arrival at the clock edge only so that their set_max_delay bound below is timed.

@@ -1,3 +1,4 @@
 # rpb_partition, at-speed capture
 set sdc_mode capture
 source [file join [file dirname [info script]] rpb_partition.sdc]
+

@@ -121,5 +121,8 @@ source $::env(PDN_SCRIPT)
 # pins
 source $::env(PIN_SCRIPT)
 
+# scan flops
+source $::env(FLOW_DIR)/scan_swap.tcl
+
 write_db $::env(OUT_DIR)/floorplan.odb
 write_def $::env(OUT_DIR)/floorplan.def

@@ -10,6 +10,9 @@ file mkdir $reports
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -random_seed 1
 
+# scan chains by placement
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
 estimate_parasitics -placement
 report_worst_slack -max > $reports/global_place_summary.rpt
 report_tns >> $reports/global_place_summary.rpt

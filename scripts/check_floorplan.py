@@ -6,7 +6,8 @@ import glob
 import os
 import shlex
 import sys
-from collections import defaultdict
+
+import scan_chains
 
 TARGETS = {
     "rpb_partition": {"aspect": 2.0, "aspect_tolerance": 0.1, "utilization": 0.53,
@@ -18,6 +19,9 @@ KEEP_OUT_UM = 1.08
 EPSILON_UM = 0.0005
 CHAIN_FLOPS = 600
 CHAIN_SPREAD = 0.02
+# A chain ordered by placement runs close to the nearest-neighbour path over its cells, and an
+# order that ignores placement runs many times longer.
+CHAIN_ORDER_RATIO = 2.0
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP", "FILLCELL")
 # pin edge of a macro whose pins lie on its west side, by DEF orientation
 FACING = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
@@ -243,81 +247,89 @@ def check_channels(design, sizes):
              if not faults else "; ".join(faults))]
 
 
-def trace_chains(design, block_chains):
-    """Follow each chain from its scan_in port through scan inputs, lockup latches and buffers."""
-    net_of = {}
-    for net, connections in design["nets"].items():
-        for instance, pin in connections:
-            net_of[(instance, pin)] = net
-    masters = {name: c[0] for name, c in design["components"].items()}
-    chains, faults = {}, []
-    for port in sorted(p for p in design["pins"] if p.startswith("scan_in")):
-        net, flops, seen = design["pins"][port][3], 0, set()
-        while net is not None and net not in seen:
-            seen.add(net)
-            step = None
-            for instance, pin in design["nets"].get(net, []):
-                master = masters.get(instance, "")
-                if instance == "PIN" and pin.startswith("scan_out"):
-                    step = ("end", pin)
-                elif master.startswith("SDF") and pin == "SI":
-                    step = ("flop", instance)
-                elif master == "rpb_partition" and pin.startswith("scan_in"):
-                    step = ("block", (instance, pin))
-                elif step is None and master.startswith(("DLL", "DHL")) and pin == "D":
-                    step = ("latch", instance)
-                elif step is None and master.startswith(("BUF", "INV")) and pin == "A":
-                    step = ("buffer", instance)
-                if step and step[0] in ("end", "flop", "block"):
-                    break
-            if step is None:
-                faults.append(f"{port} ends at net {net}")
-                break
-            kind, what = step
-            if kind == "end":
-                chains[port] = flops
-                break
-            if kind == "flop":
-                flops += 1
-                net = net_of.get((what, "QN"), net_of.get((what, "Q")))
-            elif kind == "block":
-                instance, pin = what
-                flops += block_chains.get(pin.replace("scan_in", "scan_out"), 0)
-                net = net_of.get((instance, pin.replace("scan_in", "scan_out")))
-            else:
-                net = net_of.get((what, "Q"), net_of.get((what, "Y")))
-    return chains, faults
+def path_length(points):
+    return sum(abs(x1 - x0) + abs(y1 - y0) for (x0, y0), (x1, y1) in zip(points, points[1:]))
 
 
-def check_scan(level, design, block_chains):
-    scan_flops = sum(1 for c in design["components"].values() if c[0].startswith("SDF"))
-    if scan_flops == 0:
+def nearest_neighbour_length(points):
+    """Length of the greedy nearest-neighbour path over the same cells from the same start."""
+    left = list(points[1:])
+    here, total = points[0], 0.0
+    while left:
+        index = min(range(len(left)), key=lambda i: abs(left[i][0] - here[0]) + abs(left[i][1] - here[1]))
+        total += abs(left[index][0] - here[0]) + abs(left[index][1] - here[1])
+        here = left.pop(index)
+    return total
+
+
+def chain_order(chain, design):
+    """Worst ratio of a chain's own-level wire to the nearest-neighbour path over the same cells."""
+    worst, runs, run = 0.0, [], []
+    for cell in chain["cells"]:
+        point = design["components"].get(cell["name"], (None, None))[1]
+        if cell["kind"] == "partition" or point is None:
+            runs.append(run)
+            run = []
+        else:
+            run.append(point)
+    runs.append(run)
+    for run in runs:
+        if len(run) < 3:
+            continue
+        shortest = nearest_neighbour_length(run)
+        if shortest > 0:
+            worst = max(worst, path_length(run) / shortest)
+    return worst
+
+
+def check_scan(level, def_file, block_def):
+    design = scan_chains.read_def(def_file)
+    own_flops = sum(1 for cell, _ in design["components"].values() if cell.startswith(("SDF", "DFFASRHQN")))
+    if not any(cell.startswith("SDF") for cell, _ in design["components"].values()):
         return [("scan", None, "scan chains are not stitched yet: no scan flop in the layout, "
                  "so chain count, lengths and balance were not checked")]
-    chains, faults = trace_chains(design, block_chains)
-    lengths = sorted(chains.values())
-    limit = TARGETS[level].get("max_chains", len([p for p in design["pins"] if p.startswith("scan_in")]))
+    block_chains = {}
+    if block_def:
+        inner, _ = scan_chains.trace(scan_chains.read_def(block_def), {})
+        block_chains = {chain["scan_in"]: chain for chain in inner}
+    chains, faults = scan_chains.trace(design, block_chains)
+    lengths = sorted(chain["length"] for chain in chains)
+    limit = TARGETS[level].get("max_chains", len([p for p in design["ports"] if p.startswith("scan_in")]))
     if len(chains) > limit:
         faults.append(f"{len(chains)} chains, at most {limit}")
     if lengths and lengths[-1] > CHAIN_FLOPS:
         faults.append(f"a chain of {lengths[-1]} flops, at most {CHAIN_FLOPS}")
     if lengths and (lengths[-1] - lengths[0]) > CHAIN_SPREAD * lengths[-1]:
         faults.append(f"lengths {lengths[0]} to {lengths[-1]} differ by more than {100 * CHAIN_SPREAD:.0f}%")
-    counted = sum(chains.values())
-    if level == "rpb_partition" and counted != scan_flops:
-        faults.append(f"{counted} of {scan_flops} scan flops lie on a chain")
-    figure = f"{len(chains)} chains of {lengths[0]} to {lengths[-1]} flops" if lengths else "no chain traced"
+    counted = sum(chain["length"] - sum(cell["length"] for cell in chain["cells"] if cell["kind"] == "partition")
+                  for chain in chains)
+    if counted != own_flops:
+        faults.append(f"{counted} of {own_flops} scan flops lie on a chain")
+    order = {chain["chain"]: chain_order(chain, design) for chain in chains}
+    disordered = sorted((ratio, index) for index, ratio in order.items() if ratio > CHAIN_ORDER_RATIO)
+    for ratio, index in disordered[::-1][:3]:
+        faults.append(f"chain {index} runs {ratio:.1f} times the nearest-neighbour path, at most {CHAIN_ORDER_RATIO}")
+    worst = max(order.values()) if order else 0.0
+    figure = (f"{len(chains)} chains of {lengths[0]} to {lengths[-1]} flops, wire at most {worst:.2f} times "
+              f"the nearest-neighbour path" if lengths else "no chain traced")
     return [("scan", not faults, figure if not faults else "; ".join(faults[:5]))]
 
 
-def read_pending(path):
+def read_pending(path, level):
+    """Open misses: rows floorplan_PART hold for every level, floorplan_LEVEL_PART for one."""
     if not path or not os.path.exists(path):
         return {}
     rows = {}
     for line in open(path):
         words = line.split(None, 1)
-        if words and words[0].startswith("floorplan_"):
-            rows[words[0][len("floorplan_"):]] = words[1].strip() if len(words) > 1 else ""
+        if not words or not words[0].startswith("floorplan_"):
+            continue
+        part = words[0][len("floorplan_"):]
+        if part.startswith(level + "_"):
+            part = part[len(level) + 1:]
+        elif any(part.startswith(other + "_") for other in TARGETS):
+            continue
+        rows[part] = words[1].strip() if len(words) > 1 else ""
     return rows
 
 
@@ -330,7 +342,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block")
     parser.add_argument("--block-def", help="placed DEF of the partition, for chain lengths at the top")
     parser.add_argument("--settings", default="", help="the flow's settings, as NAME=VALUE words")
-    parser.add_argument("--pending", help="the pending list; rows floorplan_PART keep a miss open")
+    parser.add_argument("--pending", help="the pending list; rows floorplan_PART or floorplan_LEVEL_PART "
+                        "keep a miss open")
     args = parser.parse_args()
 
     sizes, pin_side = read_lef(glob.glob(os.path.join(args.platform, "lef", "*.lef")) + args.lef)
@@ -346,12 +359,9 @@ def main():
         results += check_channels(design, sizes)
     results += check_pins(design)
     results += check_layers(args.level, design, settings)
-    block_chains = {}
-    if args.block_def:
-        block_chains, _ = trace_chains(read_def(args.block_def), {})
-    results += check_scan(args.level, design, block_chains)
+    results += check_scan(args.level, args.def_file, args.block_def)
 
-    pending = read_pending(args.pending)
+    pending = read_pending(args.pending, args.level)
     failed = open_items = 0
     for part, passed, figure in results:
         verdict = "PASS" if passed else "NOT CHECKED" if passed is None else "FAIL"
