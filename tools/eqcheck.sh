@@ -1,7 +1,8 @@
 #!/bin/sh
 # Equivalence by eqcheck, in two steps that chain to the RTL:
 #   tools/eqcheck.sh rtl LEVEL NETLIST STAGES WORK "PARAMETERS" RTL...   RTL against the synthesized netlist
-#   tools/eqcheck.sh netlist LEVEL GOLDEN NETLIST WORK                  synthesized against laid-out netlist
+#   tools/eqcheck.sh netlist LEVEL GOLDEN NETLIST WORK                  synthesized against laid-out netlist,
+#                                                                       scan chains aside
 # eqcheck refuses paths through symbolic links and inputs in its own folder, so it runs in the
 # real build folder with its inputs one folder below. Only exit 0 is a proof.
 set -e
@@ -81,8 +82,28 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
 else
-  # Layout keeps every register and its name, so the second step pairs them one to one.
+  # Layout keeps every register and its name, so the second step pairs them one to one. The
+  # chains drive scan_out only in the layout, so both copies keep it as an inner net, and
+  # scan_enable is held low. Each lockup latch becomes a wire in the copy, because it has no
+  # partner and with scan_enable low nothing reads it.
   cp $golden in/golden.v
+  for file in in/golden.v in/netlist.v; do
+    python3 - $file <<'EDIT'
+import re
+import sys
+path = sys.argv[1]
+text = open(path).read()
+header = re.search(r"module\s+\S+\s*\((.*?)\);", text, re.S)
+ports = [port.strip() for port in header.group(1).split(",") if port.strip() != "scan_out"]
+text = text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
+text = re.sub(r"^(\s*)output(\s+\[\d+:\d+\]\s+scan_out;)", r"\1wire\2", text, count=1, flags=re.M)
+def as_wire(match):
+    pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(1)))
+    return f"assign {pins['Q']} = {pins['D']};"
+text = re.sub(r"DLLx\d_ASAP7_75t_\w+\s+scan_lockup\w*\s*\((.*?)\);", as_wire, text, flags=re.S)
+open(path, "w").write(text)
+EDIT
+  done
   cat > job.yaml <<JOB
 input_paths:
   - ['in/golden.v']
@@ -91,6 +112,7 @@ verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [${lib_list%, }]
 registers: paired
+constants: {scan_enable: 0}
 clock: ['clk', 'ring_clk']
 control_rule: off
 ignored_cells: ['TAPCELL_ASAP7_75t_L']
