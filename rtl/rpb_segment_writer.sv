@@ -221,9 +221,10 @@ module rpb_segment_writer
   end
 
   // The ingress stops new TLPs while the slots fill up, so that a taken beat
-  // never has to wait for a slot. The count is a cycle old, and three slots
-  // stay in reserve for the words of TLPs already under way.
-  localparam int CROWDED = SLOTS - 3;
+  // seldom has to wait for a slot. The count is a cycle old, and four slots
+  // stay in reserve for the words of TLPs already under way: with three, eight
+  // x2 ports in step held a TLP's ready low for three cycles.
+  localparam int CROWDED = SLOTS - 4;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
