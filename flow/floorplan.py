@@ -238,7 +238,11 @@ def main():
     sizes = read_sizes(args.platform)
     cells = count_cells(args.netlist, sizes)
     macro_area = sum(sizes[m] * n for m, n in cells.items() if m.startswith("fakeram"))
-    cell_area = sum(sizes[m] * n for m, n in cells.items() if not m.startswith("fakeram"))
+    # The floorplan swaps every flop for its scan twin, so the outline is sized for the twins.
+    def placed_master(name):
+        match = re.match(r"DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$", name)
+        return f"SDF{match[1]}x{match[2]}_{match[3]}" if match else name
+    cell_area = sum(sizes.get(placed_master(m), sizes[m]) * n for m, n in cells.items() if not m.startswith("fakeram"))
     if args.level == "top":
         block = read_block_size(args.block_lef, "rpb_partition")
         plan = top_plan(cell_area, macro_area, block, args.margin, args.south, args.strip, args.channel)
