@@ -5,9 +5,11 @@ SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 comma := ,
 
-# Set CI_MUTANTS to 1 once the testbench passes, to add the mutant check to every landing.
-CI_MUTANTS ?= 0
-CI_FUNCTION_CHECKS := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+# The mutants run on the top, whose bench and RTL hold the partition's as well; at the
+# partition they would repeat the same runs.
+CI_MUTANTS ?= 1
+CI_FUNCTION_CHECKS := lock,design,bench
+CI_TOP_CHECKS := $(CI_FUNCTION_CHECKS)$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 CI_STEPS := ci-model ci-function-partition ci-function-top ci-flow ci-early-partition ci-early-top \
   check-floorplan check-floorplan-fault
@@ -26,7 +28,7 @@ ci-function-partition:
 	$(SIGNOFF) run signoff/rpb_partition.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/rpb_partition
 
 ci-function-top:
-	$(SIGNOFF) run signoff/rpb_top.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/rpb_top
+	$(SIGNOFF) run signoff/rpb_top.toml --only $(CI_TOP_CHECKS) --out $(CI_DIR)/rpb_top
 
 ci-flow: place-partition equivalence-partition
 
