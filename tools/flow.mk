@@ -24,6 +24,9 @@ FORCE:
 BANK_GROUPS ?=
 PARTITION_PARAMETERS := $(if $(BANK_GROUPS),BANK_GROUPS=$(BANK_GROUPS))
 
+# The top is laid out on the routed partition's views.
+PARTITION_VIEWS = $(PARTITION_DIR)/views
+
 PARTITION_SDC ?= constraints/rpb_partition_flow.sdc
 PARTITION_VIEWS_SDC ?= constraints/rpb_partition_views.sdc
 TOP_SDC ?= constraints/rpb_top_flow.sdc
@@ -44,7 +47,7 @@ PARTITION_ENV = $(LAYOUT_ENV) LEVEL=rpb_partition OUT_DIR=$(CURDIR)/$(PARTITION_
 TOP_ENV = $(LAYOUT_ENV) LEVEL=rpb_top OUT_DIR=$(CURDIR)/$(TOP_DIR) \
   NETLIST=$(CURDIR)/$(TOP_DIR)/synth.v SDC=$(CURDIR)/$(TOP_SDC) \
   SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PLACE_DENSITY=0.6 \
-  PARTITION_ABSTRACT=$(CURDIR)/$(PARTITION_DIR)/abstract \
+  PARTITION_ABSTRACT=$(CURDIR)/$(PARTITION_VIEWS) \
   FLOORPLAN_PLAN=$(CURDIR)/$(TOP_DIR)/floorplan_plan.tcl \
   PDN_SCRIPT=$(CURDIR)/flow/pdn_top.tcl PIN_SCRIPT=$(CURDIR)/flow/pins_top.tcl
 
@@ -106,7 +109,7 @@ congestion-partition: $(PARTITION_DIR)/reports/crossings.csv
 $(PARTITION_DIR)/stamps/floorplan: FORCE | $(PARTITION_DIR)/synth.v
 	@$(STAMP) $@ $(PARTITION_DIR)/synth.v $(PARTITION_SDC) constraints/rpb_partition.sdc flow/floorplan.py \
 	  flow/floorplan.tcl flow/setup.tcl flow/parasitics.tcl flow/pdn_partition.tcl flow/pins_partition.tcl \
-	  -- "$(PARTITION_ENV)" $(THREADS)
+	  flow/scan_swap.tcl -- "$(PARTITION_ENV)" $(THREADS)
 
 $(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/stamps/floorplan
 	$(PYTHON) flow/floorplan.py --level partition --netlist $(PARTITION_DIR)/synth.v --platform $(PLATFORM_DIR) \
@@ -116,7 +119,7 @@ $(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/stamps/floorplan
 	$(call check_log,$(@D)/floorplan.log)
 
 $(PARTITION_DIR)/stamps/global_place: FORCE | $(PARTITION_DIR)/floorplan.odb
-	@$(STAMP) $@ $(PARTITION_DIR)/floorplan.odb flow/global_place.tcl -- "$(PARTITION_ENV)" $(THREADS)
+	@$(STAMP) $@ $(PARTITION_DIR)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl -- "$(PARTITION_ENV)" $(THREADS)
 
 $(PARTITION_DIR)/global_place.odb: $(PARTITION_DIR)/stamps/global_place
 	$(PARTITION_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/global_place.tcl > $(@D)/global_place.log 2>&1 \
@@ -166,29 +169,30 @@ $(PARTITION_DIR)/stamps/abstract: FORCE | $(PARTITION_DIR)/place.odb
 $(PARTITION_DIR)/abstract/rpb_partition.lef: $(PARTITION_DIR)/stamps/abstract
 	for corner in slow typical fast; do \
 	  $(PARTITION_ENV) VIEWS_SDC=$(CURDIR)/$(PARTITION_VIEWS_SDC) CORNER=$$corner \
+	    ABSTRACT_DB=$(CURDIR)/$(PARTITION_DIR)/place.odb ABSTRACT_DIR=$(CURDIR)/$(PARTITION_DIR)/abstract \
 	    $(LAYPNR) -threads $(THREADS) -exit flow/abstract.tcl > $(PARTITION_DIR)/abstract_$$corner.log 2>&1 \
 	    || { tail -30 $(PARTITION_DIR)/abstract_$$corner.log; exit 1; }; \
 	done
 
-# top floorplan and placement on the partition's abstract
+# top floorplan and placement on the routed partition's views
 floorplan-top: $(TOP_DIR)/floorplan.odb
 place-top: $(TOP_DIR)/place.odb
 
-$(TOP_DIR)/stamps/floorplan: FORCE | $(TOP_DIR)/synth.v $(PARTITION_DIR)/abstract/rpb_partition.lef
-	@$(STAMP) $@ $(TOP_DIR)/synth.v $(TOP_SDC) constraints/rpb_top.sdc $(wildcard $(PARTITION_DIR)/abstract/*) \
+$(TOP_DIR)/stamps/floorplan: FORCE | $(TOP_DIR)/synth.v $(PARTITION_VIEWS)/rpb_partition.lef
+	@$(STAMP) $@ $(TOP_DIR)/synth.v $(TOP_SDC) constraints/rpb_top.sdc $(wildcard $(PARTITION_VIEWS)/*) \
 	  flow/floorplan.py flow/floorplan.tcl flow/setup.tcl flow/parasitics.tcl flow/pdn_top.tcl flow/pins_top.tcl \
-	  -- "$(TOP_ENV)" $(THREADS)
+	  flow/scan_swap.tcl -- "$(TOP_ENV)" $(THREADS)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	$(PYTHON) flow/floorplan.py --level top --netlist $(TOP_DIR)/synth.v --platform $(PLATFORM_DIR) \
-	  --block-lef $(PARTITION_DIR)/abstract/rpb_partition.lef --tcl $(@D)/floorplan_plan.tcl \
+	  --block-lef $(PARTITION_VIEWS)/rpb_partition.lef --tcl $(@D)/floorplan_plan.tcl \
 	  --derivation $(@D)/outline.txt
 	$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
 	  || (tail -30 $(@D)/floorplan.log; exit 1)
 	$(call check_log,$(@D)/floorplan.log)
 
 $(TOP_DIR)/stamps/global_place: FORCE | $(TOP_DIR)/floorplan.odb
-	@$(STAMP) $@ $(TOP_DIR)/floorplan.odb flow/global_place.tcl -- "$(TOP_ENV)" $(THREADS)
+	@$(STAMP) $@ $(TOP_DIR)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl -- "$(TOP_ENV)" $(THREADS)
 
 $(TOP_DIR)/global_place.odb: $(TOP_DIR)/stamps/global_place
 	$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/global_place.tcl > $(@D)/global_place.log 2>&1 \
@@ -207,3 +211,136 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
 # the same check under the name that speaks of the step, not the tool
 .PHONY: equivalence-partition
 equivalence-partition: eqcheck-partition
+
+# Clock tree, routing and final views of one level, the same stages at both
+# $(call layout_stages,LEVEL_DIR,ENVIRONMENT,VIEWS_SDC,BLOCK_GDS_AND_LEF)
+STAGE_SCRIPTS = flow/setup.tcl flow/parasitics.tcl tools/hooks/parasitics.tcl
+CORNERS := slow typical fast
+
+define layout_stages
+$(1)/stamps/cts: FORCE | $(1)/place.odb
+	@$$(STAMP) $$@ $(1)/place.odb flow/cts.tcl $$(STAGE_SCRIPTS) -- "$(2)" $$(THREADS)
+
+$(1)/cts.odb: $(1)/stamps/cts
+	$(2) $$(LAYPNR) -threads $$(THREADS) -exit flow/cts.tcl > $(1)/cts.log 2>&1 \
+	  || (tail -30 $(1)/cts.log; exit 1)
+	cat $(1)/reports/cts_summary.rpt
+
+$(1)/stamps/route: FORCE | $(1)/cts.odb
+	@$$(STAMP) $$@ $(1)/cts.odb flow/route.tcl $$(STAGE_SCRIPTS) -- "$(2)" $$(THREADS)
+
+$(1)/route.odb: $(1)/stamps/route
+	$(2) $$(LAYPNR) -threads $$(THREADS) -exit flow/route.tcl > $(1)/route.log 2>&1 \
+	  || (tail -30 $(1)/route.log; exit 1)
+	cat $(1)/reports/global_route_summary.rpt
+
+$(1)/stamps/final: FORCE | $(1)/route.odb
+	@$$(STAMP) $$@ $(1)/route.odb flow/final.tcl $$(STAGE_SCRIPTS) -- "$(2)" $$(THREADS)
+
+$(1)/final.odb: $(1)/stamps/final
+	for corner in $$(CORNERS); do \
+	  $(2) CORNERS=$$$$corner CORNER=$$$$corner $$(LAYPNR) -threads $$(THREADS) -exit flow/final.tcl \
+	    > $(1)/final_$$$$corner.log 2>&1 || { tail -30 $(1)/final_$$$$corner.log; exit 1; }; \
+	  cat $(1)/reports/final_summary_$$$$corner.rpt; \
+	done
+
+$(1)/stamps/views: FORCE | $(1)/final.odb
+	@$$(STAMP) $$@ $(1)/final.odb $(wildcard $(1)/final_*.spef) flow/abstract.tcl $(3) $$(STAGE_SCRIPTS) \
+	  -- "$(2)" $$(THREADS)
+
+$(1)/views/$(notdir $(1)).lef: $(1)/stamps/views
+	for corner in $$(CORNERS); do \
+	  $(2) CORNERS=$$$$corner CORNER=$$$$corner VIEWS_SDC=$$(CURDIR)/$(3) ABSTRACT_DB=$$(CURDIR)/$(1)/final.odb \
+	    ABSTRACT_SPEF=$$(CURDIR)/$(1)/final_$$$$corner.spef ABSTRACT_DIR=$$(CURDIR)/$(1)/views \
+	    $$(LAYPNR) -threads $$(THREADS) -exit flow/abstract.tcl > $(1)/views_$$$$corner.log 2>&1 \
+	    || { tail -30 $(1)/views_$$$$corner.log; exit 1; }; \
+	done
+
+$(1)/stamps/gds: FORCE | $(1)/final.odb $(4)
+	@$$(STAMP) $$@ $(1)/final.def flow/merge_gds.py $(4)
+
+$(1)/final.gds: $(1)/stamps/gds
+	$$(KLAYOUT_PYTHON) flow/merge_gds.py --def $(1)/final.def --platform $$(PLATFORM_DIR) \
+	  $(foreach block,$(4),$(if $(filter %.gds,$(block)),--block,--block-lef) $(block)) --out $$@ \
+	  > $(1)/gds.log 2>&1 || (tail -30 $(1)/gds.log; exit 1)
+	tail -2 $(1)/gds.log
+endef
+
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# Global route stops a level whose setup slack is below -ROUTE_SETUP_LIMIT ps or that ends with
+# more than ROUTE_OVERFLOW_LIMIT gcell edges over capacity. Detailed routing stops after
+# ROUTE_ITERATIONS rounds, with whatever violations are left.
+ROUTE_SETUP_LIMIT ?= 40
+ROUTE_OVERFLOW_LIMIT ?= 0
+ROUTE_ITERATIONS ?= 64
+ROUTE_LIMITS = ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) \
+  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+
+# Repair after the tree loads the slow and fast corners together. The partition's tree is
+# held to 40 ps, half of its 80 ps, because derates and routing added 30 to 40 ps in trials.
+# The top's tree balances its registers against the partitions' own latency.
+PARTITION_LAYOUT_ENV = $(PARTITION_ENV) CORNERS='slow fast' CTS_MAX_SKEW=40 HOLD_MARGIN=15 ROUTE_HOLD_MARGIN=0 \
+  $(ROUTE_LIMITS)
+TOP_LAYOUT_ENV = $(TOP_ENV) CORNERS='slow fast' CTS_MAX_SKEW=60 HOLD_MARGIN=15 ROUTE_HOLD_MARGIN=0 $(ROUTE_LIMITS)
+
+$(eval $(call layout_stages,$(PARTITION_DIR),$(PARTITION_LAYOUT_ENV),$(PARTITION_VIEWS_SDC),))
+$(eval $(call layout_stages,$(TOP_DIR),$(TOP_LAYOUT_ENV),$(TOP_SDC),$(PARTITION_DIR)/final.gds $(PARTITION_VIEWS)/rpb_partition.lef))
+
+.PHONY: cts-partition route-partition final-partition views-partition gds-partition \
+  cts-top route-top final-top views-top gds-top
+cts-partition: $(PARTITION_DIR)/cts.odb
+route-partition: $(PARTITION_DIR)/route.odb
+final-partition: $(PARTITION_DIR)/final.odb
+views-partition: $(PARTITION_VIEWS)/rpb_partition.lef
+gds-partition: $(PARTITION_DIR)/final.gds
+cts-top: $(TOP_DIR)/cts.odb
+route-top: $(TOP_DIR)/route.odb
+final-top: $(TOP_DIR)/final.odb
+views-top: $(TOP_DIR)/views/rpb_top.lef
+gds-top: $(TOP_DIR)/final.gds
+
+# supply bumps of the top, as the drop analysis's feed points
+TOP_BUMPS = signoff/rpb_top_bumps.toml
+bumps-top: $(TOP_BUMPS)
+
+$(TOP_BUMPS): $(TOP_DIR)/final.odb flow/bumps.tcl
+	BUMP_DB=$(CURDIR)/$(TOP_DIR)/final.odb BUMP_TOML=$(CURDIR)/$@ $(LAYPNR) -exit flow/bumps.tcl \
+	  > $(TOP_DIR)/bumps.log 2>&1 || (tail -30 $(TOP_DIR)/bumps.log; exit 1)
+	grep "feed points" $(TOP_DIR)/bumps.log
+
+# hand-off views of both levels
+HANDOFF_DIR = $(BUILD)/handoff
+.PHONY: handoff bumps-top signoff
+
+# $(call handoff_views,LEVEL_DIR,LEVEL)
+define handoff_views
+	rm -rf $(HANDOFF_DIR)/$(2) && mkdir -p $(HANDOFF_DIR)/$(2)
+	cp $(1)/final.gds $(HANDOFF_DIR)/$(2)/$(2).gds
+	cp $(1)/views/$(2).lef $(HANDOFF_DIR)/$(2)/$(2).lef
+	cp $(1)/final.v $(HANDOFF_DIR)/$(2)/$(2).v
+	cp $(1)/final.sdc $(HANDOFF_DIR)/$(2)/$(2).sdc
+	cp $(1)/scan_chains.json $(HANDOFF_DIR)/$(2)/$(2)_scan_chains.json
+	for corner in $(CORNERS); do \
+	  cp $(1)/views/$(2)_$$corner.lib $(HANDOFF_DIR)/$(2)/$(2)_$$corner.lib && \
+	  cp $(1)/final_$$corner.spef $(HANDOFF_DIR)/$(2)/$(2)_$$corner.spef || exit 1; \
+	done
+endef
+
+handoff: gds-partition views-partition gds-top views-top scan-chains-partition scan-chains-top
+	$(call handoff_views,$(PARTITION_DIR),rpb_partition)
+	$(call handoff_views,$(TOP_DIR),rpb_top)
+	ls -l $(HANDOFF_DIR)/*
+
+# Every level is built to GDS, then signed off whole, partition first, then the project's
+# own checks. Each step runs even when one before it failed, and any failure fails the target.
+SIGNOFF ?= signoff
+SIGNOFF_VARS = -D build=$(BUILD) -D partition_views=$(PARTITION_VIEWS)
+
+signoff: gds-partition views-partition gds-top $(TOP_BUMPS)
+	status=0; \
+	$(SIGNOFF) run signoff/rpb_partition.toml $(SIGNOFF_VARS) --out $(BUILD)/signoff/rpb_partition || status=1; \
+	$(SIGNOFF) run signoff/rpb_top.toml $(SIGNOFF_VARS) --out $(BUILD)/signoff/rpb_top || status=1; \
+	$(MAKE) BUILD=$(BUILD) THREADS=$(THREADS) checks || status=1; \
+	$(MAKE) BUILD=$(BUILD) THREADS=$(THREADS) scan-sim-partition scan-sim-top || status=1; \
+	exit $$status
