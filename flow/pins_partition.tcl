@@ -13,4 +13,7 @@ foreach port [get_ports *] {
 set_io_pin_constraint -pin_names $west -region left:*
 set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1.08 -min_distance 2 -min_distance_in_tracks
+# The ingress and egress buses have about 570 pins an edge. Left to themselves they gather
+# above and below the macro row and crowd the corners of the edge columns, so a pitch of
+# 0.44 um on each layer spreads them along the whole edge.
+place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 1.08 -min_distance 0.44

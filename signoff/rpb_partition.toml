@@ -2,10 +2,14 @@ include = "signoff/rpb_partition.limits.toml"
 design = "designs/rpb_partition.json"
 patience = 2
 
+# the build folder; a run on another copy sets it with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/rpb_partition/synth.v"
-def = "build/rpb_partition/final.def"
-gds = "build/rpb_partition/final.gds"
+synth = "$build/rpb_partition/synth.v"
+def = "$build/rpb_partition/final.def"
+gds = "$build/rpb_partition/final.gds"
 
 # modes
 [[mode]]
@@ -30,7 +34,9 @@ sdc = ["constraints/rpb_partition_mbist.sdc"]
 # delays are the top's specified ones plus 50 ps. On the south edge, each end
 # of a partition-to-top path keeps 200 ps of the 1 ns period and the wire gets
 # the other 600 ps, so these ports see 800 ps outside; the ring, at 10 ns,
-# keeps 2 ns at each end. Scan ports have half the clk period each way.
+# keeps 2 ns at each end. Scan inputs have half the clk period. Every
+# chain ends on a lockup latch that opens at the falling edge, so a scan
+# output keeps 1 ns after that edge inside and 40% of the period outside.
 [[timing.port]]
 name = "ingress*"
 input_ns = [0.0, 0.500]
@@ -114,7 +120,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "scan_out*"
-output_pct = [0, 50]
+output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -157,6 +163,11 @@ name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
 
 # scan
+[[allow]]
+what = "latch"
+names = ["*scan_lockup_*"]
+reason = "every chain ends on a lockup latch before its scan_out, and a chain that changes clock domain has one at the change; each is transparent while the clock of the flop before it is low"
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]

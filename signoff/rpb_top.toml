@@ -1,15 +1,16 @@
-include = "signoff/rpb_top.limits.toml"
+include = ["signoff/rpb_top.limits.toml", "signoff/rpb_top_bumps.toml"]
 design = "design.json"
 patience = 3
 
-# the partition's views; an early run can point this at another placed copy with -D
+# the build folder and the routed partition's views; a run on another copy sets them with -D
 [vars]
-partition_views = "build/rpb_partition/abstract"
+build = "build"
+partition_views = "build/rpb_partition/views"
 
 [files]
-synth = "build/rpb_top/synth.v"
-def = "build/rpb_top/final.def"
-gds = "build/rpb_top/final.gds"
+synth = "$build/rpb_top/synth.v"
+def = "$build/rpb_top/final.def"
+gds = "$build/rpb_top/final.gds"
 
 # modes
 [[mode]]
@@ -29,7 +30,9 @@ name = "mbist"
 sdc = ["constraints/rpb_top_mbist.sdc"]
 
 # Link state comes from the receive link layers, beside the DLLPs, so it has
-# their budget. Scan ports have half the clk period each way.
+# their budget. Scan inputs have half the clk period. The chain that ends in
+# the TAP ends on its falling-edge TDO flop, so scan outputs have 40% of the
+# period outside.
 [[timing.port]]
 name = "link_*"
 input_ns = [0.0, 0.500]
@@ -44,7 +47,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "scan_out*"
-output_pct = [0, 50]
+output_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -132,7 +135,8 @@ driver = "BUFx2_ASAP7_75t_L"
 [[macro]]
 name = "rpb_partition"
 lef = "$partition_views/rpb_partition.lef"
-gds = "build/rpb_partition/final.gds"
+gds = "$build/rpb_partition/final.gds"
+report = "$build/signoff/rpb_partition/report.json"
 lib = { slow = "$partition_views/rpb_partition_slow.lib", typical = "$partition_views/rpb_partition_typical.lib", fast = "$partition_views/rpb_partition_fast.lib" }
 
 # SRAM macros, with models that replace the word on a write
@@ -145,6 +149,11 @@ name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
 
 # scan
+[[allow]]
+what = "latch"
+names = ["*scan_lockup_*"]
+reason = "lockup latches where a chain changes clock domain, here and at the end of every partition chain; each is transparent while the clock of the flop before it is low"
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
