@@ -235,11 +235,12 @@ $(1)/route.odb: $(1)/stamps/route
 	cat $(1)/reports/global_route_summary.rpt
 
 $(1)/stamps/final: FORCE | $(1)/route.odb
-	@$$(STAMP) $$@ $(1)/route.odb flow/final.tcl $$(STAGE_SCRIPTS) -- "$(2)" $$(THREADS)
+	@$$(STAMP) $$@ $(1)/route.odb flow/final.tcl $$(STAGE_SCRIPTS) tools/hooks/extraction_with_faults.tcl \
+	  -- "$(2)" "$$(EXTRACTION_ENV)" $$(THREADS)
 
 $(1)/final.odb: $(1)/stamps/final
 	for corner in $$(CORNERS); do \
-	  $(2) CORNERS=$$$$corner CORNER=$$$$corner $$(LAYPNR) -threads $$(THREADS) -exit flow/final.tcl \
+	  $(2) $$(EXTRACTION_ENV) CORNERS=$$$$corner CORNER=$$$$corner $$(LAYPNR) -threads $$(THREADS) -exit flow/final.tcl \
 	    > $(1)/final_$$$$corner.log 2>&1 || { tail -30 $(1)/final_$$$$corner.log; exit 1; }; \
 	  cat $(1)/reports/final_summary_$$$$corner.rpt; \
 	done
@@ -274,8 +275,12 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ROUTE_SETUP_LIMIT ?= 40
 ROUTE_OVERFLOW_LIMIT ?= 0
 ROUTE_ITERATIONS ?= 64
+# EXTRACT_WITH_FAULTS=1 keeps the parasitics of a layout that still has router violations, so a
+# first pass can be signed off however dirty; by default such a layout stops at extraction.
+EXTRACT_WITH_FAULTS ?= 0
 ROUTE_LIMITS = ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) \
   ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+EXTRACTION_ENV = EXTRACTION_HOOK=$(if $(filter 1,$(EXTRACT_WITH_FAULTS)),$(CURDIR)/tools/hooks/extraction_with_faults.tcl)
 
 # Repair after the tree loads the slow and fast corners together. The partition's tree is
 # held to 40 ps, half of its 80 ps, because derates and routing added 30 to 40 ps in trials.
