@@ -17,7 +17,12 @@ if {$corner eq "slow"} {
 }
 
 # ASAP7 has one set of extraction rules, so each corner differs in its cells alone.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# A first pass with router violations left may keep its parasitics through the hook.
+if {[info exists ::env(EXTRACTION_HOOK)] && $::env(EXTRACTION_HOOK) ne ""} {
+  source $::env(EXTRACTION_HOOK)
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 write_spef $::env(OUT_DIR)/final_$corner.spef
 read_spef $::env(OUT_DIR)/final_$corner.spef
 
