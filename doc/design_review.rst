@@ -78,11 +78,14 @@ Hassan-RPB specification, "Verification".
        1,100 wires cross each half against about 1,070 free M6 tracks over
        the macro row.
      - serious
-     - The ingress beat crosses once and serves writes and the
-       pass-through. The west read words have their own registered bus
-       through the centre column, and the cell strips above and below the
-       macro row carry wires as well as M6.
-     - partition global-route congestion map
+     - The ingress beat crosses once to the centre register and serves the
+       pass-through and the writes of both groups from there. The west read
+       words have their own registered bus through the centre column, and
+       the cell strips above and below the macro row carry wires as well as
+       M6.
+     - partition global-route congestion map; with scan the partition
+       overflows around the ingress column, where the chains cross it (see
+       the runs of the first full pass)
    * - R8
      - In 8x2 eight ports each start a 4,124-byte TLP. Together they need
        more than the pool, the free list empties with no TLP complete, no
@@ -110,8 +113,8 @@ Hassan-RPB specification, "Verification".
      - The TAP is reset asynchronously by ``trst_n``, entering memory test
        drains the ports, and a 256-cycle sweep rebuilds the free list after
        every core reset and memory test.
-     - four-state simulation after reset with ``tck`` held, core_reset run,
-       mbist run
+     - four-state check (``make xcheck``, seen failing on a copy whose TDO
+       flop has no reset), core_reset run, mbist run
    * - R11
      - After four timeouts the retrain request pulses and a replay starts
        while the PCS enters Recovery. The timer keeps running and raises
@@ -142,11 +145,12 @@ Hassan-RPB specification, "Verification".
        which do not fit in eight chains of 600, and the scan flops push the
        starting utilization to about 55%.
      - serious
-     - About 5,500 flops a partition in 12 chains, the top's flops in
-       segments of equal length after the partition chains, and the
-       outline fixed from the first synthesis.
-     - first synthesis flop count, scan shift simulation, CI placement
-       check of chains
+     - 16 chains a partition and 64 at the top, the top's flops in segments
+       of equal length after the partition chains, flop budgets of 8,500 a
+       partition and 3,000 at the top, and the outline sized for the scan
+       flops from synthesis.
+     - synthesis flop counts (8,482 and 2,995), scan shift simulation of
+       both levels, CI placement check of chains
    * - R15
      - In 1x16 with an ACK every cycle at an even lag, every lookup of the
        newest ACK falls on the descriptor macro that the same cycle's write
@@ -177,9 +181,11 @@ Hassan-RPB specification, "Verification".
      - Hold buffers on the 1,188 SRAM inputs of a partition can add
        thousands of cells as placed.
      - minor
-     - The SRAM clock pins hang on the register tree to keep them few, and
-       the placed cell count is reported beside the synthesized one.
-     - partition placement run report
+     - The SRAM clock pins are taken off before the tree is built and hung
+       on the register tree beside the nearest leaf buffer, and the placed
+       and routed cell counts are reported beside the synthesized one.
+     - partition clock tree run report (hold buffers with and without the
+       SRAMs on the register tree)
 
 A second review of the plan found six more cases by reading the plan and the
 requirements. Their outcome in this design follows.

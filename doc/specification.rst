@@ -795,11 +795,13 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a rectangle about twice as wide as tall, 240 x 120 um, at
-53% starting utilization. It is derived from the estimated cell area and will
-be fixed from the first synthesis.
+The partition is a rectangle twice as wide as tall at 53% starting
+utilization. Its outline is derived by ``flow/floorplan.py`` from the
+synthesized netlist, with every flop counted at the area of the scan twin
+that the floorplan swaps in, so the starting utilization holds once scan is
+inserted.
 
-.. list-table:: Partition outline (estimate)
+.. list-table:: Partition outline at RTL freeze (``partition-synth-7``)
    :header-rows: 1
 
    * - item
@@ -808,10 +810,15 @@ be fixed from the first synthesis.
      - 11,236 um2
    * - two ``fakeram7_256x32``, 8.36 x 42 um each
      - 702 um2
-   * - about 24,000 cells
-     - about 3,400 um2
+   * - 69,822 cells, flops as scan flops
+     - 9,813 um2
    * - total at 53%
-     - 28,940 um2, so 2h x h with h = 120.3 um
+     - 41,039 um2, so 2h x h with h = 143.2 um
+
+The height is rounded up to the macro placement grid, 144.72 um, and the
+width to twice that, 289.44 um. The core of 41,888 um2 then starts at 51.9%,
+and a 1.08 um margin on every side gives a die of 291.60 x 146.88 um
+(42,830 um2).
 
 The ten macros stand in one row across the middle, in mirrored pairs whose
 pins face a common channel. A macro has all its signal pins on its west edge
@@ -941,20 +948,25 @@ about 60 um tall. Strips of a few um on the west and east edges hold the port
 buffers, so each partition's ingress pins face the top's west pins at the
 same height and its egress pins face the top's east pins.
 
-.. list-table:: Top outline (estimate)
+.. list-table:: Top outline at RTL freeze (``top-synth-4``)
    :header-rows: 1
 
    * - item
      - figure
    * - width
-     - 240 um of partition plus the two buffer strips and edge margins, about
-       260 um
+     - 4.32 um port strip, a 291.60 um partition die and the east strip,
+       rounded to the site grid: a core 300.456 um wide
    * - height
-     - 60 (south region) + 4 x 120 + 3 x 10 (channels) + edge margins, about
-       590 um
+     - 60.48 um south region, four partition dies of 146.88 um and three
+       channels of 10.176 um, rounded to the row grid: a core 678.78 um tall
    * - south region contents
-     - eight ``fakeram7_256x32`` (2,809 um2) and about 16,000 cells (about
-       2,200 um2) in about 15,600 um2
+     - eight ``fakeram7_256x32`` (2,809 um2) and 16,329 cells (2,376 um2),
+       28.5% of the region
+
+The south region is as tall as the 42 um descriptor macros with a row band
+above and below them needs, so the top's own logic starts well below 53%.
+The 53% target applies to the partition, and the top's outline follows from
+the partition's die, the column and the channels.
 
 Top pins follow the partitions. The ingress pins of all four groups (2,272)
 are on the west edge on M4 and M6, the egress pins (2,240) on the east edge,
@@ -1136,50 +1148,82 @@ numbers allow.
 Latency, test and size
 ~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
+.. list-table:: Measured at RTL freeze
    :header-rows: 1
 
    * - item
      - figure
      - limit
+     - run
    * - pass-through latency (S1, S2, S3)
      - 3 cycles
      - 4 cycles
+     - ``bench-2``
    * - ingress input budget
-     - 450 ps outside, about 520 ps inside
+     - 450 ps outside, 500 ps at the partition
      - 1,000 ps less 30 ps uncertainty
+     - constraints
    * - egress output budget
-     - 550 ps outside, about 420 ps inside
+     - 550 ps outside, 600 ps at the partition
      - as above
+     - constraints
    * - memory test
-     - about 2,600 cycles (estimate)
+     - 2,680 cycles
      - 10,000 cycles
+     - ``bench-2``
    * - cells
-     - about 24,000 per partition, 16,000 at the top (estimates)
-     - the specification's ceilings of 48,000 and 32,000
+     - 69,822 per partition, 16,329 at the top, after synthesis
+     - 1.5 times the ceilings of 48,000 and 32,000
+     - ``partition-synth-7``, ``top-synth-4``
    * - flops
-     - about 5,500 per partition, 2,500 at the top (estimates)
-     - --
+     - 8,482 per partition, 2,995 at the top
+     - 8,500 and 3,000 (scan budget)
+     - as above
    * - scan chains
-     - 12 per partition, 48 at the top, about 511 flops
+     - 16 per partition of 530 to 531 flops, 64 at the top of 577 to 578
      - 64 chains, 600 flops, 2%
-   * - partition outline
-     - 240 x 120 um at 53% (estimate)
+     - ``partition-place-8``, ``top-place-6``
+   * - partition die
+     - 291.60 x 146.88 um (42,830 um2), 51.9% at the floorplan
      - twice as wide as tall, 53%
-   * - top outline
-     - about 260 x 590 um (estimate)
+     - ``partition-place-8``
+   * - top die
+     - 302.616 x 680.940 um (206,063 um2)
      - channels of at most 12 um
+     - ``top-place-6``
    * - SRAM macros
      - 48
      - 48
+     - --
 
-The flop estimate follows from the large registers: S1 with its
-skid (1,120), S2 (560), S3 (560), the bank write words (8 x 138), the held
-high chunks of west read words (256) and the read buffers (1,024) come to
-about 4,650, and
-control adds the rest. Hold buffers on the SRAM inputs come on top of the
-cell count as placed, and the placed count is reported beside the
-synthesized one.
+The large registers are S1 with its skid, S2, S3, the bank write words, the
+held high chunks of west read words and the read buffers. The eight shared
+staging slots, the per-port read contexts and the link manager's runs and
+prefetch make up most of the rest. Hold buffers, port buffers and repair add
+about 16,000 cells to the partition as placed and routed.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit d7a0c2d. Every later change to the design is an
+ECO on the routed database. The die outline of each level follows from that
+RTL as derived above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die width
+     - die height
+     - die area
+   * - ``rpb_partition``
+     - 291.60 um
+     - 146.88 um
+     - 42,830 um2
+   * - ``rpb_top``
+     - 302.616 um
+     - 680.940 um
+     - 206,063 um2
 
 Verification
 ------------
@@ -1286,14 +1330,18 @@ own for:
 Open items
 ----------
 
-* No model, testbench run, synthesis or layout has run yet. Every figure
-  above is derived or estimated, and the figures marked as estimates are
-  replaced by measured ones, with the run that made them, as the runs come.
-* What the two models find, and what their writer had to decide, is to be
-  added to this document.
-* Whether a port that waits for its reservation can be passed over for long
-  by lower ports is not settled. The link manager model is to bound it.
+* The partition's global route overflows at the ingress column's east edge,
+  beside the cell strips, where the column's flops take their scan inputs
+  from the west. The column needs more horizontal room there before the
+  partition can route clean.
+* Ready's next value at a first beat still depends on the beat's length
+  field in the same cycle, through the 500 ps ingress budget. After routing
+  that path misses by about 60 ps at the slow corner.
+* The top's clock tree is not yet balanced against the partitions' own
+  latency, so hold repair at the top adds thousands of buffers.
 * The top's sign-off power report must confirm that each partition counts
   with its own run's power, including the 3.2 mW added per bank.
+* Whether a port that waits for its reservation can be passed over for long
+  by lower ports is not settled. The link manager model is to bound it.
 * ``BANK_GROUPS`` of 4 does not keep line rate with ports in step in 2x8,
   4x4 and 8x2, as shown under "Word-to-bank mapping", and is not tested.

@@ -20,4 +20,10 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
+# A routed level hides its strap layers, which would cover everything else.
+if {[info exists ::env(IMAGE_HIDDEN_LAYERS)]} {
+  foreach layer $::env(IMAGE_HIDDEN_LAYERS) {
+    lappend options -display_option [list Layers/$layer false]
+  }
+}
 save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_PNG)

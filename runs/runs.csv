@@ -27,3 +27,16 @@ partition-place-7,rpb_partition,placement,-0.015,-0.396,0.004,1,,23594,93591,tri
 top-synth-3,rpb_top,synthesis,,,,,,,18073,trial_netlist.rst,"commit 813a140; 3,871 registers; SLVT 2.1%"
 top-place-5,rpb_top,placement,0.029,0.000,0.023,,,177705,25210,trial_netlist.rst,"commit 813a140; on the abstract of partition-place-7; area includes the partitions; SLVT 7.3%"
 bench-1,rpb_top,testbench,,,,,,,,trial_netlist.rst,"commit 813a140; 3 of 10 runs pass (link_down, malformed, replay_order)"
+partition-scan-1,rpb_partition,placement,-0.101,-14.985,0.014,,,23884,91287,scan_chains.rst,"16 chains of 554 to 555 flops; worst path a chain end at 1 ns in the flow constraints, worst functional path -0.068; shift simulation passes"
+top-scan-1,rpb_top,placement,-0.068,-0.536,0.031,,,177642,23745,scan_chains.rst,"on the abstract of partition-scan-1; 64 chains of 600 to 602 flops; area includes the partitions; shift simulation passes"
+bench-2,rpb_top,testbench,,,,,,,,first_full_pass.rst,"commit d7a0c2d; 11 of 11 runs pass; 993.5 in, 997.5 out, 993.7 purges, latency 3, mbist_cycles 2680"
+function-top-1,rpb_top,sign-off function,,,,,,,,first_full_pass.rst,"commit d7a0c2d; bench passes; coverage 99.2% lines, 97.8% branches; mutants 93.3% (control 90.0%)"
+partition-synth-7,rpb_partition,synthesis,-0.199,,,,,20890,69822,first_full_pass.rst,"commit d7a0c2d; 8,482 registers; SLVT 12.8%; estimate before repair"
+partition-trial-route-1,rpb_partition,detailed route,-0.246,-143,-0.017,320,9831,23492,,first_full_pass.rst,"working tree between 8746e5f and 821832f (69,673 cells); limits raised by hand; router stopped after 5 rounds; SPEF not readable by sign-off's timer"
+top-trial-route-1,rpb_top,detailed route,-0.183,,0.004,296,17923,,,first_full_pass.rst,"on partition-trial-route-1's views; 5,716 hold buffers; tree skew 314 ps"
+top-synth-4,rpb_top,synthesis,,,,,,,16329,first_full_pass.rst,"commit d7a0c2d; 2,995 registers; SLVT 3.5%"
+partition-stitch-1,rpb_partition,global route,,,,225,,,,first_full_pass.rst,"compact regions and serpentine order on its own build: 281 -> 225 edges over, 19% more chain wire; not kept"
+partition-place-8,rpb_partition,placement,-0.014,-0.074,0.011,,,23016,83348,first_full_pass.rst,"commit 2e1fb30 (RTL d7a0c2d); scan stitched; 55% utilization; SLVT 19.2%"
+partition-cts-1,rpb_partition,clock tree,-0.050,-3.145,0.002,,,23200,,first_full_pass.rst,"commit 2e1fb30; SRAM clock pins on the register tree; 1,302 hold buffers"
+partition-route-1,rpb_partition,detailed route,-0.117,-74.433,0.001,180,36836,23286,,first_full_pass.rst,"commit 2e1fb30; limits raised on the make line; 5 router rounds"
+partition-final-1,rpb_partition,final,-0.078,-33.390,-0.007,180,36836,23286,86260,first_full_pass.rst,"commit 2e1fb30; slow WNS, fast hold; parasitics kept despite router violations; SLVT 17.9%"

@@ -168,6 +168,16 @@ what = "latch"
 names = ["*scan_lockup_*"]
 reason = "every chain ends on a lockup latch before its scan_out, and a chain that changes clock domain has one at the change; each is transparent while the clock of the flop before it is low"
 
+[[allow]]
+what = "unread_input"
+names = ["purge_descriptor[0]", "purge_descriptor[1]"]
+reason = "a purge needs only the word of the TLP's last DW (bits 4:2); the descriptor carries the DW within the word for its own format"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock gate and no asynchronous reset, so test_mode has no load there; the port keeps the test pins the same at both levels"
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -202,6 +212,17 @@ reason = "test pins, set before a test and held through it"
 scheme = "synchroniser"
 from = ["u_registers.transfer_request", "u_registers.request_taken", "u_registers.snapshot_toggle"]
 reason = "the configuration handshake and the snapshot toggle, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.waiting"]
+reason = "the core's wish to take a configuration change, into a two-flop synchronizer of the ring"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_*_end"]
+to = ["scan_out"]
+reason = "a chain whose last flops are in the ring domain ends on a latch of ring_clk; scan_out moves only while shifting, when clk and ring_clk run in phase at 10 ns, and the next segment takes it only through scan inputs"
 
 [[crossing]]
 scheme = "qualified"
