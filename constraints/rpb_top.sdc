@@ -114,6 +114,11 @@ set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# The tester reads scan_out only while shifting at 10 ns, and one chain ends on the TAP's
+# falling-edge TDO flop, so outside shift mode we drop the setup check on scan_out and keep hold.
+if {$sdc_mode ne "shift"} {
+  set_false_path -setup -to [get_ports scan_out*]
+}
 
 # resets
 # These ports get an arrival at the clock edge only so that their set_max_delay bound below is timed.
