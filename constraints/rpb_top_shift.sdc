@@ -7,7 +7,3 @@ source [file join [file dirname [info script]] rpb_top.sdc]
 # period after the rising edge. We leave it 1 ns of that half period and the tester 4 ns.
 set_output_delay {*}$core -max 4000 [get_ports scan_out*]
 
-# TDO
-# With test_mode high, tdo carries the end of the TAP's own chain, whose last flop launches on the
-# falling edge of tck. The tester strobes it like scan_out, so it gets the same 4 ns budget.
-set_output_delay {*}$jtag -max 4000 [get_ports tdo]
