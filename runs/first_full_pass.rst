@@ -2,10 +2,10 @@ First full pass of both levels
 ==============================
 
 This pass takes the RTL of commit d7a0c2d, which is the frozen RTL, through
-scan, clock trees, routing and GDS at both levels, and signs off each level
-whole. Both layouts are dirty: the partition's global route overflows around
-its ingress column, so detailed routing leaves tens of thousands of
-violations, and the sign-off runs record every miss. The layout runs use the
+scan, clock trees, routing and GDS at both levels, and starts the whole
+sign-off run of the partition. Both layouts are dirty: the partition's global
+route overflows around its ingress column, so detailed routing leaves tens of
+thousands of violations, and ``signoff/pending`` lists every miss. The layout runs use the
 scripts of commit 2e1fb30 with ``make THREADS=8 ROUTE_OVERFLOW_LIMIT=100000
 ROUTE_SETUP_LIMIT=100000 ROUTE_ITERATIONS=5 EXTRACT_WITH_FAULTS=1``, which
 lets a level go on past the global-route limits and keeps its parasitics
@@ -127,6 +127,110 @@ The worst path after routing runs from ``ingress_data`` to
 field of a first beat that arrives in the same cycle, through the 500 ps
 input budget. Placement alone met it (-14 ps); the tree and routing took it
 to -63 ps at global route.
+
+Top layout
+----------
+
+The top was placed on the routed partition's views and routed with the same
+limits (``top-place-6`` to ``top-final-1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS
+     - TNS
+     - hold
+     - other
+   * - placement
+     - -38 ps
+     - -0.14 ns
+     - +30 ps
+     - 23,664 cells, 87% of the rows with the partitions
+   * - clock tree
+     - -197 ps
+     - -30.1 ns
+     - +0.6 ps
+     - register latency 280 to 608 ps, 2,358 hold buffers
+   * - detailed route, 5 rounds
+     - -243 ps
+     - -36.2 ns
+     - +0.7 ps
+     - 70 gcell edges over, 6,973 violations left
+   * - final, slow corner
+     - -187 ps
+     - -34.2 ns
+     - +19.7 ps
+     - 31,910 cells, SLVT 4.7%
+   * - final, fast corner
+     - +41 ps
+     - 0
+     - -3.1 ps
+     -
+
+The worst paths at the top in the flow's constraints run from the
+partitions' chain ends, latches that open at the falling edge, into the
+top's segments: shift paths that the flow times at 1 ns because it leaves
+``scan_enable`` free. Sign-off times them in shift mode at 10 ns. The top's
+tree is still not balanced against the partitions' own latency of about
+280 ps.
+
+Both levels' chains shift on the final netlists (``scan-sim-1``): 16 chains
+of 530 to 531 cycles in the partition and 64 of 575 to 578 at the top. All
+eleven bench runs also pass in the four-state simulator
+(``bench-four-state-1``), and no control output of the top is unknown after
+any reset with ``tck`` held (``xcheck-1``).
+
+Flat timing across the hierarchy (``flat-timing-1``), on the flow's own
+extraction with the router's faults kept, reads -181 ps of setup at the slow
+corner in functional mode (TNS -144 ns) and +1 ps of hold at the fast one.
+
+Sign-off
+--------
+
+The whole sign-off run of the partition (``signoff-partition-1``, ``signoff
+run signoff/rpb_partition.toml -j 5 --record``) ran on ``partition-final-1``
+for about 100 minutes and was stopped at landing, still in its DRC windows
+(27 of 90 done) and its gate-level runs, so it recorded nothing. The top's
+whole run was not started. The checks that ended gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, size, design, bench, coverage
+     - pass (size 69,822 cells; the bench through the top)
+   * - placement, grid, macros, antenna, power, equiv, rtl, parasitics,
+       corners
+     - pass (equivalence with ``scan_enable`` at 0; 53 of 27,320 compare
+       points rest on 20,000 random cycles)
+   * - structure, crossings
+     - two unread inputs and ``test_mode``, and two crossings, had no entry;
+       each is now listed with its reason
+   * - slack
+     - setup -68.9 ps at SS in functional mode, ``ingress_data`` to
+       ``u_ingress.ingress_ready`` (1,022 endpoints); hold -1.7 ps at FF on
+       four skid inputs; hold -154 ps in shift mode from the ring's
+       ``transfer_request`` into the core's synchronizer
+   * - electrical
+     - 19 pins over the 0.32 ns slew limit at SS, worst 0.416 ns
+   * - lvs
+     - 1,041 shorts traced in the GDS
+   * - ir
+     - 0.634% on VDD and 0.642% on VSS against 0.6%, at clock leaf buffers
+       in the ingress column
+
+Its timing read the SPEF of its own extraction, so the router's shorts did
+not stop it. The project's own checks on the final netlists
+(``mbist-gate-1``, ``checks-1``, ``flat-timing-1``, ``scan-sim-1``) gave:
+the memory test passes through the TAP in 2,660 core cycles; the partition
+starts at 51.9% and ends at 55.2%; SLVT is 17.9% and 4.7%; flat timing
+fails setup in functional mode (-181 ps) and hold in shift mode (-382 ps at
+SS, -219 ps at FF), and its capture and memory-test sessions were killed
+when the machine ran out of memory beside the sign-off run; skew through the
+hierarchy and the IR check at 1.25 times the workload did not run, the
+latter because no sign-off report exists yet.
 
 Earlier trials
 --------------

@@ -40,3 +40,14 @@ partition-place-8,rpb_partition,placement,-0.014,-0.074,0.011,,,23016,83348,firs
 partition-cts-1,rpb_partition,clock tree,-0.050,-3.145,0.002,,,23200,,first_full_pass.rst,"commit 2e1fb30; SRAM clock pins on the register tree; 1,302 hold buffers"
 partition-route-1,rpb_partition,detailed route,-0.117,-74.433,0.001,180,36836,23286,,first_full_pass.rst,"commit 2e1fb30; limits raised on the make line; 5 router rounds"
 partition-final-1,rpb_partition,final,-0.078,-33.390,-0.007,180,36836,23286,86260,first_full_pass.rst,"commit 2e1fb30; slow WNS, fast hold; parasitics kept despite router violations; SLVT 17.9%"
+bench-four-state-1,rpb_top,testbench,,,,,,,,first_full_pass.rst,"commit a09c24c (RTL d7a0c2d); 11 of 11 runs pass in the four-state simulator"
+xcheck-1,rpb_top,four-state check,,,,,,,,first_full_pass.rst,"commit a09c24c; no control output unknown after each reset with tck held; passes"
+scan-sim-1,both,scan shift simulation,,,,,,,,first_full_pass.rst,"final netlists of partition-final-1 and top-final-1; partition 16 chains 530 to 531 deep, top 64 chains 575 to 578 deep; passes"
+top-place-6,rpb_top,placement,-0.038,-0.138,0.030,,,177457,,first_full_pass.rst,"commit 2e1fb30 (RTL d7a0c2d); on the routed partition's views; 87% of the rows with the partitions"
+top-cts-1,rpb_top,clock tree,-0.197,-30.054,0.001,,,177730,,first_full_pass.rst,"commit 2e1fb30; register latency 280 to 608 ps, not balanced against the partitions; 2,358 hold buffers"
+top-route-1,rpb_top,detailed route,-0.243,-36.207,0.001,70,6973,178172,,first_full_pass.rst,"commit 2e1fb30; limits raised on the make line; 5 router rounds"
+top-final-1,rpb_top,final,-0.187,-34.216,-0.003,70,6973,178172,31910,first_full_pass.rst,"commit 2e1fb30; slow WNS, fast hold; worst paths are scan paths from the partitions' chain ends in the flow constraints; SLVT 4.7%"
+flat-timing-1,both,flat timing,-0.181,-144.245,0.001,,,,,first_full_pass.rst,"func mode; slow setup, fast hold; own extraction with router faults kept"
+mbist-gate-1,rpb_top,memory test simulation,,,,,,,,first_full_pass.rst,"final netlists of partition-final-1 and top-final-1 through the TAP; all 48 macros pass, done 2,660 core cycles after the start"
+checks-1,both,own checks,,,,,,,,first_full_pass.rst,"partition start 51.9%, final 55.2%; top start 86.5%, final 87.2% with the partitions; SLVT 17.9% and 4.7%; flat timing in capture and memory-test modes not finished (the machine ran out of memory)"
+signoff-partition-1,rpb_partition,sign-off,-0.069,-17.870,-0.002,,,,,first_full_pass.rst,"whole run on partition-final-1, stopped at landing after 100 minutes in DRC and gate-level runs; IR 0.634% against 0.6%; 1,041 shorts in LVS"

@@ -41,3 +41,48 @@ Early run of the top's synthesized netlist::
 The early run of the top judged no path into or out of the partitions,
 because CI does not build the partition's timing views; the placement of the
 top on those views (``top-place-5``) is the only timing of it so far.
+
+Whole run of the partition, signoff-partition-1 (stopped at landing)
+--------------------------------------------------------------------
+
+The run's lines up to the stop, shortened to the first failing item of each check::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  FAIL  antenna      0 of 1 items passed, 61 s
+          fail pending/*: nothing fails under the pending row rpb_partition:antenna: remove the row
+  PASS  size         2 of 2 items passed, 100 s
+  FAIL  placement    4 of 5 items passed, 110 s
+          fail pending/*: nothing fails under the pending row rpb_partition:placement: remove the row
+  PASS  design       14 of 14 items passed, 111 s
+  OPEN  structure    6 of 7 items passed, 122 s
+          fail unread_input: 3 unread inputs not listed under [[allow]] what = "unread_input": purge_descriptor[0], purge_descriptor[1], test_mode [open: no final netlist yet: the flow stops after detai
+  FAIL  grid         7 of 8 items passed, 140 s
+          fail pending/*: nothing fails under the pending row rpb_partition:grid: remove the row
+  FAIL  equiv        6 of 7 items passed, 1642 s
+          fail pending/*: nothing fails under the pending row rpb_partition:equiv: remove the row
+  OPEN  crossings    10 of 13 items passed, 1668 s
+          fail unlisted/func: 2 crossings with no [[crossing]] entry: scan_lockup_9_end (ring_clk) to scan_out[9] (clk), u_control.waiting (clk) to u_registers.u_wanted_sync.capture (ring_clk). Mend the
+  PASS  bench        15 of 15 items passed, 1684 s
+          note: tested through a level above, as rpb_tb.dut.u_partition0, rpb_tb.dut.u_partition1, rpb_tb.dut.u_partition2, rpb_tb.dut.u_partition3
+  OPEN  lvs          6 of 7 items passed, 1779 s
+          fail shorts: 1041 shorts: _000001_ to _000003_ to _000005_ to _000006_, _003609_ to _003887_ to ingress_data[103], _003305_ to _003872_ to ingress_data[105], _014015_ to _069921_ to ingress_da
+  FAIL  macros       11 of 12 items passed, 3961 s
+          fail pending/*: nothing fails under the pending row rpb_partition:macros: remove the row
+  PASS  coverage     3 of 3 items passed, 3964 s
+          note: 7 points in constant functions, or in code that constants switch off, are not counted
+  FAIL  power        4 of 5 items passed, 4632 s
+          fail pending/*: nothing fails under the pending row rpb_partition:power: remove the row
+  FAIL  rtl          7 of 8 items passed, 4965 s
+          fail pending/*: nothing fails under the pending row rpb_partition:rtl: remove the row
+  FAIL  parasitics   3 of 4 items passed, 4985 s
+          fail pending/*: nothing fails under the pending row rpb_partition:parasitics: remove the row
+  OPEN  electrical   12 of 25 items passed, 4985 s
+          fail slew/func/SS: 19 pins over; worst _095451_/B1 0.4158 ns (at most 0.32), _086731_/B1 0.4158 ns (at most 0.32) [open: not routed yet]
+  OPEN  slack        63 of 72 items passed, 4990 s
+          fail setup/func/SS: -0.068945 ns (at least 0), ingress_data[257] to u_ingress.ingress_ready[0]$_DFF_P_/D; 1022 of 18129 endpoints miss, by 17.87 ns in all [open: not routed yet; no clock tree]
+  FAIL  corners      17 of 18 items passed, 4991 s
+          fail pending/*: nothing fails under the pending row rpb_partition:corners: remove the row
+  OPEN  ir           0 of 2 items passed, 5509 s
+          fail drop/VDD: 0.63371 % (at most 0.6), 4.44 mV at clkbuf_leaf_103_clk (16.254, 118.53) [open: not routed yet]
