@@ -160,18 +160,22 @@ if {$sdc_mode eq "flow"} {
 if {$sdc_mode ne "shift"} {
   # Core to ring: synchronizers and held counters whose strobe passes a two-flop synchronizer, so one clk period bounds the skew between bits.
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks ring_clk]
-  # Core to ring: the synchronizer takes care of hold.
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
   # Ring to core: held registers whose update strobe passes a two-flop synchronizer, so one clk period bounds the skew between bits.
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks clk]
-  # Ring to core: the synchronizer takes care of hold.
-  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
   # Core to TAP: memory test results, held and qualified by the synchronized done flag, so one clk period bounds the skew between bits.
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks tck]
-  # Core to TAP: the synchronizer takes care of hold.
-  set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
   # TAP to core: the memory test start, through a synchronizer, bounded at one clk period.
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks tck] -to [get_clocks clk]
-  # TAP to core: the synchronizer takes care of hold.
-  set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+  # The flow keeps hold on the crossings: in shift mode every clock runs in phase at 10 ns and
+  # sign-off checks hold on them there, so the flow repairs it in the same run.
+  if {$sdc_mode ne "flow"} {
+    # Core to ring: the synchronizer takes care of hold.
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    # Ring to core: the synchronizer takes care of hold.
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+    # Core to TAP: the synchronizer takes care of hold.
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+    # TAP to core: the synchronizer takes care of hold.
+    set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+  }
 }
