@@ -48,7 +48,7 @@ def count_cells(netlist, sizes):
     return cells
 
 
-def partition_plan(cell_area, macro_area, utilization, margin, ingress_weight):
+def partition_plan(cell_area, macro_area, utilization, margin, ingress_weight, ingress_region):
     """Macro places are absolute, so they stay on rows and tracks whatever the margin."""
     # outline twice as wide as tall at the starting utilization
     core_area = (cell_area + macro_area) / utilization
@@ -75,9 +75,12 @@ def partition_plan(cell_area, macro_area, utilization, margin, ingress_weight):
         macros.append((kind, pair, west, y, "MY"))
         macros.append((kind, pair, east, y, "R0"))
     column["egress"] = margin + width - x
+    # The ingress registers may keep to the west part of their column, leaving the rest beside
+    # bank 0 to the wires that turn round it.
+    region = column["ingress"] if ingress_region <= 0 else min(ingress_region, column["ingress"])
     return {
         "width": width, "height": height, "margin": margin, "core_area": core_area,
-        "column": column, "macros": macros, "row_y": row_y,
+        "column": column, "macros": macros, "row_y": row_y, "ingress_region": region,
     }
 
 
@@ -104,7 +107,7 @@ def write_partition(plan, out):
         lines.append(f"place_macro -macro_name {name} -location {{{x:.3f} {y:.3f}}} "
                      f"-orientation {orient} -exact")
     lines.append("")
-    ingress = plan["column"]["ingress"]
+    ingress = plan["ingress_region"]
     egress = plan["column"]["egress"]
     lines.append("# edge columns for the port registers")
     lines.append(f"register_column ingress_column {{{margin:.3f} {margin:.3f} {margin + ingress:.3f} "
@@ -213,6 +216,7 @@ def write_derivation(plan, cells, sizes, cell_area, macro_area, utilization, out
         f"core area             {plan['width'] * plan['height']:.1f} um2",
         f"utilization reached   {(cell_area + macro_area) / (plan['width'] * plan['height']):.3f}",
         "columns and channels  " + ", ".join(f"{k} {v:.2f} um" for k, v in plan["column"].items()),
+        f"ingress region        {plan['ingress_region']:.2f} um",
     ]
     for kind, pair, x, y, orient in plan["macros"]:
         lines.append(f"macro {kind:7s} pair {pair} at {x:8.3f} {y:7.3f} {orient}")
@@ -231,6 +235,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.53)
     parser.add_argument("--margin", type=float, default=1.08)
     parser.add_argument("--ingress-weight", type=float, default=1.0)
+    parser.add_argument("--ingress-region", type=float, default=0.0,
+                        help="width of the ingress registers' region in um; 0 for the whole column")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--derivation", required=True)
     args = parser.parse_args()
@@ -249,7 +255,8 @@ def main():
         write_top(plan, args.tcl)
         write_top_derivation(plan, cells, cell_area, macro_area, args.derivation)
         return
-    plan = partition_plan(cell_area, macro_area, args.utilization, args.margin, args.ingress_weight)
+    plan = partition_plan(cell_area, macro_area, args.utilization, args.margin, args.ingress_weight,
+                          args.ingress_region)
     write_partition(plan, args.tcl)
     write_derivation(plan, cells, sizes, cell_area, macro_area, args.utilization, args.derivation)
 
