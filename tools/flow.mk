@@ -31,6 +31,12 @@ PARTITION_SDC ?= constraints/rpb_partition_flow.sdc
 PARTITION_VIEWS_SDC ?= constraints/rpb_partition_views.sdc
 TOP_SDC ?= constraints/rpb_top_flow.sdc
 
+# Share of the spare width given to the ingress column, and the width of its registers' region
+# (0 for the whole column)
+INGRESS_WEIGHT ?= 1.0
+INGRESS_REGION ?= 0
+PARTITION_PLAN_ARGS = --ingress-weight $(INGRESS_WEIGHT) --ingress-region $(INGRESS_REGION)
+
 # Registers held in the partition's edge columns, by module path
 INGRESS_REGISTERS ?= u_ingress.*
 EGRESS_REGISTERS ?= u_egress.*
@@ -109,11 +115,11 @@ congestion-partition: $(PARTITION_DIR)/reports/crossings.csv
 $(PARTITION_DIR)/stamps/floorplan: FORCE | $(PARTITION_DIR)/synth.v
 	@$(STAMP) $@ $(PARTITION_DIR)/synth.v $(PARTITION_SDC) constraints/rpb_partition.sdc flow/floorplan.py \
 	  flow/floorplan.tcl flow/setup.tcl flow/parasitics.tcl flow/pdn_partition.tcl flow/pins_partition.tcl \
-	  flow/scan_swap.tcl -- "$(PARTITION_ENV)" $(THREADS)
+	  flow/scan_swap.tcl -- "$(PARTITION_ENV)" "$(PARTITION_PLAN_ARGS)" $(THREADS)
 
 $(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/stamps/floorplan
 	$(PYTHON) flow/floorplan.py --level partition --netlist $(PARTITION_DIR)/synth.v --platform $(PLATFORM_DIR) \
-	  --tcl $(@D)/floorplan_plan.tcl --derivation $(@D)/outline.txt
+	  $(PARTITION_PLAN_ARGS) --tcl $(@D)/floorplan_plan.tcl --derivation $(@D)/outline.txt
 	$(PARTITION_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
 	  || (tail -30 $(@D)/floorplan.log; exit 1)
 	$(call check_log,$(@D)/floorplan.log)
