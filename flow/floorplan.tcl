@@ -32,6 +32,10 @@ proc registers_matching {patterns} {
 
 # Registers of the column are held in it by an inclusive region; other cells may use it too.
 proc register_column {name box registers} {
+  if {[llength $registers] == 0} {
+    puts "$name: no registers, no region"
+    return
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign $box x0 y0 x1 y1
