@@ -33,12 +33,13 @@ TOP_SDC ?= constraints/rpb_top_flow.sdc
 
 # Share of the spare width given to the ingress column, and the width of its registers' region
 # (0 for the whole column)
-INGRESS_WEIGHT ?= 1.0
+INGRESS_WEIGHT ?= 2.0
 INGRESS_REGION ?= 0
 PARTITION_PLAN_ARGS = --ingress-weight $(INGRESS_WEIGHT) --ingress-region $(INGRESS_REGION)
 
-# Registers held in the partition's edge columns, by module path
-INGRESS_REGISTERS ?= u_ingress.*
+# Registers held in the partition's edge columns, by module path. The ingress registers go
+# unfenced: held in the column they crowded its east edge against bank 0 (partition-route-1).
+INGRESS_REGISTERS ?=
 EGRESS_REGISTERS ?= u_egress.*
 
 # Every laypnr step is a plain script of flow/, with its settings in the environment.
@@ -290,10 +291,11 @@ EXTRACTION_ENV = EXTRACTION_HOOK=$(if $(filter 1,$(EXTRACT_WITH_FAULTS)),$(CURDI
 
 # Repair after the tree loads the slow and fast corners together. The partition's tree is
 # held to 40 ps, half of its 80 ps, because derates and routing added 30 to 40 ps in trials.
-# The top's tree balances its registers against the partitions' own latency.
-PARTITION_LAYOUT_ENV = $(PARTITION_ENV) CORNERS='slow fast' CTS_MAX_SKEW=40 HOLD_MARGIN=15 ROUTE_HOLD_MARGIN=0 \
+# The top's tree balances its registers against the partitions' own latency. Hold repair on the
+# global routes keeps 10 ps, since the fast corner lost 7 ps from there to extraction (partition-final-1).
+PARTITION_LAYOUT_ENV = $(PARTITION_ENV) CORNERS='slow fast' CTS_MAX_SKEW=40 HOLD_MARGIN=15 ROUTE_HOLD_MARGIN=10 \
   $(ROUTE_LIMITS)
-TOP_LAYOUT_ENV = $(TOP_ENV) CORNERS='slow fast' CTS_MAX_SKEW=60 HOLD_MARGIN=15 ROUTE_HOLD_MARGIN=0 $(ROUTE_LIMITS)
+TOP_LAYOUT_ENV = $(TOP_ENV) CORNERS='slow fast' CTS_MAX_SKEW=60 HOLD_MARGIN=15 ROUTE_HOLD_MARGIN=10 $(ROUTE_LIMITS)
 
 $(eval $(call layout_stages,$(PARTITION_DIR),$(PARTITION_LAYOUT_ENV),$(PARTITION_VIEWS_SDC),))
 $(eval $(call layout_stages,$(TOP_DIR),$(TOP_LAYOUT_ENV),$(TOP_SDC),$(PARTITION_DIR)/final.gds $(PARTITION_VIEWS)/rpb_partition.lef))
