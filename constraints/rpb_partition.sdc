@@ -139,7 +139,11 @@ if {$sdc_mode ne "shift"} {
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks clk]
   # The flow keeps hold on the crossings: in shift mode every clock runs in phase at 10 ns and
   # sign-off checks hold on them there, so the flow repairs it in the same run.
-  if {$sdc_mode ne "flow"} {
+  if {$sdc_mode eq "flow"} {
+    # In the flow clk runs at 1 ns, while a ring chain's lockup latch opens on ring_clk's falling
+    # edge, so its hold check to scan_out comes from the periods alone. Shift mode checks it at 10 ns.
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_ports scan_out*]
+  } else {
     # Core to ring: the synchronizer takes care of hold.
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
     # Ring to core: the synchronizer takes care of hold.
