@@ -9,8 +9,12 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set reports $::env(OUT_DIR)/reports
 file mkdir $reports
 
-# Overflowing gcell edges, as the congestion report lists them
+# Overflowing gcell edges, as the congestion report lists them. The router writes no report
+# when nothing overflows, so an old one is deleted before each route.
 proc overflow_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
   set file [open $report]
   set count [regexp -all {violation type} [read $file]]
   close $file
@@ -18,6 +22,7 @@ proc overflow_count {report} {
 }
 
 # global route
+file delete $reports/route_congestion.rpt
 # A route with more overflowing gcell edges than ROUTE_OVERFLOW_LIMIT stops here, before the
 # long detailed route.
 global_route -guide_file $::env(OUT_DIR)/route.guide -congestion_report_file $reports/route_congestion.rpt \
@@ -40,6 +45,7 @@ detailed_placement
 
 # Hold buffers crowd the ingress column, where an incremental update overflowed, so the
 # whole design is routed again instead.
+file delete $reports/route_congestion.rpt
 global_route -guide_file $::env(OUT_DIR)/route.guide -congestion_report_file $reports/route_congestion.rpt \
   -congestion_iterations 100 -allow_congestion
 set overflow [overflow_count $reports/route_congestion.rpt]
