@@ -30,6 +30,9 @@ PARTITION_VIEWS = $(PARTITION_DIR)/views
 PARTITION_SDC ?= constraints/rpb_partition_flow.sdc
 PARTITION_VIEWS_SDC ?= constraints/rpb_partition_views.sdc
 TOP_SDC ?= constraints/rpb_top_flow.sdc
+# Every stage reads the constraints again, so they are part of every stage's stamp.
+PARTITION_SDC_FILES = $(PARTITION_SDC) $(PARTITION_VIEWS_SDC) constraints/rpb_partition.sdc
+TOP_SDC_FILES = $(TOP_SDC) constraints/rpb_top.sdc
 
 # Share of the spare width given to the ingress column, and the width of its registers' region
 # (0 for the whole column)
@@ -126,14 +129,15 @@ $(PARTITION_DIR)/floorplan.odb: $(PARTITION_DIR)/stamps/floorplan
 	$(call check_log,$(@D)/floorplan.log)
 
 $(PARTITION_DIR)/stamps/global_place: FORCE | $(PARTITION_DIR)/floorplan.odb
-	@$(STAMP) $@ $(PARTITION_DIR)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl -- "$(PARTITION_ENV)" $(THREADS)
+	@$(STAMP) $@ $(PARTITION_DIR)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(PARTITION_SDC_FILES) \
+	  -- "$(PARTITION_ENV)" $(THREADS)
 
 $(PARTITION_DIR)/global_place.odb: $(PARTITION_DIR)/stamps/global_place
 	$(PARTITION_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/global_place.tcl > $(@D)/global_place.log 2>&1 \
 	  || (tail -30 $(@D)/global_place.log; exit 1)
 
 $(PARTITION_DIR)/stamps/place: FORCE | $(PARTITION_DIR)/global_place.odb
-	@$(STAMP) $@ $(PARTITION_DIR)/global_place.odb flow/place.tcl tools/hooks/place_reports.tcl \
+	@$(STAMP) $@ $(PARTITION_DIR)/global_place.odb flow/place.tcl tools/hooks/place_reports.tcl $(PARTITION_SDC_FILES) \
 	  tools/hooks/parasitics.tcl -- "$(PARTITION_ENV)" $(THREADS)
 
 $(PARTITION_DIR)/place.odb: $(PARTITION_DIR)/stamps/place
@@ -199,14 +203,15 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	$(call check_log,$(@D)/floorplan.log)
 
 $(TOP_DIR)/stamps/global_place: FORCE | $(TOP_DIR)/floorplan.odb
-	@$(STAMP) $@ $(TOP_DIR)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl -- "$(TOP_ENV)" $(THREADS)
+	@$(STAMP) $@ $(TOP_DIR)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(TOP_SDC_FILES) \
+	  -- "$(TOP_ENV)" $(THREADS)
 
 $(TOP_DIR)/global_place.odb: $(TOP_DIR)/stamps/global_place
 	$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/global_place.tcl > $(@D)/global_place.log 2>&1 \
 	  || (tail -30 $(@D)/global_place.log; exit 1)
 
 $(TOP_DIR)/stamps/place: FORCE | $(TOP_DIR)/global_place.odb
-	@$(STAMP) $@ $(TOP_DIR)/global_place.odb flow/place.tcl tools/hooks/place_reports.tcl \
+	@$(STAMP) $@ $(TOP_DIR)/global_place.odb flow/place.tcl tools/hooks/place_reports.tcl $(TOP_SDC_FILES) \
 	  tools/hooks/parasitics.tcl -- "$(TOP_ENV)" $(THREADS)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
@@ -220,13 +225,13 @@ $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
 equivalence-partition: eqcheck-partition
 
 # Clock tree, routing and final views of one level, the same stages at both
-# $(call layout_stages,LEVEL_DIR,ENVIRONMENT,VIEWS_SDC,BLOCK_GDS_AND_LEF)
+# $(call layout_stages,LEVEL_DIR,ENVIRONMENT,VIEWS_SDC,BLOCK_GDS_AND_LEF,SDC_FILES)
 STAGE_SCRIPTS = flow/setup.tcl flow/parasitics.tcl tools/hooks/parasitics.tcl
 CORNERS := slow typical fast
 
 define layout_stages
 $(1)/stamps/cts: FORCE | $(1)/place.odb
-	@$$(STAMP) $$@ $(1)/place.odb flow/cts.tcl $$(STAGE_SCRIPTS) -- "$(2)" $$(THREADS)
+	@$$(STAMP) $$@ $(1)/place.odb flow/cts.tcl $$(STAGE_SCRIPTS) $(5) -- "$(2)" $$(THREADS)
 
 $(1)/cts.odb: $(1)/stamps/cts
 	$(2) $$(LAYPNR) -threads $$(THREADS) -exit flow/cts.tcl > $(1)/cts.log 2>&1 \
@@ -234,7 +239,7 @@ $(1)/cts.odb: $(1)/stamps/cts
 	cat $(1)/reports/cts_summary.rpt
 
 $(1)/stamps/route: FORCE | $(1)/cts.odb
-	@$$(STAMP) $$@ $(1)/cts.odb flow/route.tcl $$(STAGE_SCRIPTS) -- "$(2)" $$(THREADS)
+	@$$(STAMP) $$@ $(1)/cts.odb flow/route.tcl $$(STAGE_SCRIPTS) $(5) -- "$(2)" $$(THREADS)
 
 $(1)/route.odb: $(1)/stamps/route
 	$(2) $$(LAYPNR) -threads $$(THREADS) -exit flow/route.tcl > $(1)/route.log 2>&1 \
@@ -242,7 +247,7 @@ $(1)/route.odb: $(1)/stamps/route
 	cat $(1)/reports/global_route_summary.rpt
 
 $(1)/stamps/final: FORCE | $(1)/route.odb
-	@$$(STAMP) $$@ $(1)/route.odb flow/final.tcl $$(STAGE_SCRIPTS) tools/hooks/extraction_with_faults.tcl \
+	@$$(STAMP) $$@ $(1)/route.odb flow/final.tcl $$(STAGE_SCRIPTS) $(5) tools/hooks/extraction_with_faults.tcl \
 	  -- "$(2)" "$$(EXTRACTION_ENV)" $$(THREADS)
 
 $(1)/final.odb: $(1)/stamps/final
@@ -253,7 +258,7 @@ $(1)/final.odb: $(1)/stamps/final
 	done
 
 $(1)/stamps/views: FORCE | $(1)/final.odb
-	@$$(STAMP) $$@ $(1)/final.odb $(wildcard $(1)/final_*.spef) flow/abstract.tcl $(3) $$(STAGE_SCRIPTS) \
+	@$$(STAMP) $$@ $(1)/final.odb $(wildcard $(1)/final_*.spef) flow/abstract.tcl $(3) $$(STAGE_SCRIPTS) $(5) \
 	  -- "$(2)" $$(THREADS)
 
 $(1)/views/$(notdir $(1)).lef: $(1)/stamps/views
@@ -297,8 +302,8 @@ PARTITION_LAYOUT_ENV = $(PARTITION_ENV) CORNERS='slow fast' CTS_MAX_SKEW=40 HOLD
   $(ROUTE_LIMITS)
 TOP_LAYOUT_ENV = $(TOP_ENV) CORNERS='slow fast' CTS_MAX_SKEW=60 HOLD_MARGIN=15 ROUTE_HOLD_MARGIN=10 $(ROUTE_LIMITS)
 
-$(eval $(call layout_stages,$(PARTITION_DIR),$(PARTITION_LAYOUT_ENV),$(PARTITION_VIEWS_SDC),))
-$(eval $(call layout_stages,$(TOP_DIR),$(TOP_LAYOUT_ENV),$(TOP_SDC),$(PARTITION_DIR)/final.gds $(PARTITION_VIEWS)/rpb_partition.lef))
+$(eval $(call layout_stages,$(PARTITION_DIR),$(PARTITION_LAYOUT_ENV),$(PARTITION_VIEWS_SDC),,$(PARTITION_SDC_FILES)))
+$(eval $(call layout_stages,$(TOP_DIR),$(TOP_LAYOUT_ENV),$(TOP_SDC),$(PARTITION_DIR)/final.gds $(PARTITION_VIEWS)/rpb_partition.lef,$(TOP_SDC_FILES)))
 
 .PHONY: cts-partition route-partition final-partition views-partition gds-partition \
   cts-top route-top final-top views-top gds-top
