@@ -93,11 +93,16 @@ foreach {pin root} $sram_pins {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+source $::env(FLOW_DIR)/port_skew.tcl
+read_sdc $::env(SDC)
+estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_latency >> $reports/cts_skew.rpt
 
 # repair, both corners
-repair_design
+# Extraction after detailed routing raised slews by up to 40% over these estimates
+# (partition-final-2), so the repair keeps a margin.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -max_wire_length 100
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
