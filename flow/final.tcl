@@ -1,7 +1,7 @@
 # Extraction and sign-off reports of the routed level, one corner a session
 
 source $::env(FLOW_DIR)/setup.tcl
-read_db $::env(OUT_DIR)/route.odb
+read_db $::env(OUT_DIR)/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/parasitics.tcl

@@ -1,0 +1,119 @@
+# Repair on the routed level with its extracted wires, then incremental routing of what changed
+
+source $::env(FLOW_DIR)/setup.tcl
+read_db $::env(OUT_DIR)/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/parasitics.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set reports $::env(OUT_DIR)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# extracted wires
+# ASAP7 has one set of extraction rules, so one extraction serves every corner.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT_DIR)/eco_before.spef
+foreach corner_name $corners {
+  read_spef -corner $corner_name $::env(OUT_DIR)/eco_before.spef
+}
+set before $reports/eco_before.rpt
+report_worst_slack -max > $before
+report_tns >> $before
+report_worst_slack -min >> $before
+report_check_types -max_slew -max_capacitance -violators >> $before
+
+# cells as routed
+# Each cell's master, place and nets are kept, so that only the nets of cells that the repair
+# adds, removes, resizes or moves lose their wires.
+set routed [dict create]
+foreach inst [$block getInsts] {
+  set nets {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets [$net getName]
+    }
+  }
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# repair
+# Unchanged cells are locked while the new and resized ones are legalized.
+repair_design -slew_margin 5 -cap_margin 5 -max_wire_length 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets to route again
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set same 0
+  if {[dict exists $routed $name]} {
+    lassign [dict get $routed $name] master location
+    set same [expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]}]
+    dict unset routed $name
+  }
+  if {$same} { continue }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+# cells that the repair removed
+dict for {name record} $routed {
+  foreach net_name [lindex $record 2] {
+    dict set touched $net_name 1
+  }
+}
+set rerouted 0
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} { continue }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set violations 0
+if {[file exists $reports/eco_drc.rpt]} {
+  set file [open $reports/eco_drc.rpt]
+  set violations [regexp -all {violation type} [read $file]]
+  close $file
+}
+puts "eco detailed route: $violations violations"
+
+# fill
+filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL FILLER*_ASAP7_75t_R DECAP*_ASAP7_75t_L \
+  DECAP*_ASAP7_75t_SL DECAP*_ASAP7_75t_R}
+global_connect
+check_placement -verbose -report_file_name $reports/eco_check_placement.rpt
+
+set file [open $reports/eco_summary.rpt w]
+puts $file "nets routed again $rerouted"
+puts $file "detailed route violations $violations"
+close $file
+write_db $::env(OUT_DIR)/eco.odb
