@@ -9,9 +9,11 @@ set reports $::env(OUT_DIR)/reports
 file mkdir $reports
 
 # a buffer at every switching port, then electrical repair
+# A write word ran 76 fF of wire into a far bank with a 560 ps slew (partition-final-3), which
+# the macro's view does not limit, so wires are cut at 100 um.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 100
 detailed_placement
 
 # setup repair, ideal clocks
