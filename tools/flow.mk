@@ -231,7 +231,7 @@ CORNERS := slow typical fast
 
 define layout_stages
 $(1)/stamps/cts: FORCE | $(1)/place.odb
-	@$$(STAMP) $$@ $(1)/place.odb flow/cts.tcl $$(STAGE_SCRIPTS) $(5) -- "$(2)" $$(THREADS)
+	@$$(STAMP) $$@ $(1)/place.odb flow/cts.tcl flow/port_skew.tcl $$(STAGE_SCRIPTS) $(5) -- "$(2)" $$(THREADS)
 
 $(1)/cts.odb: $(1)/stamps/cts
 	$(2) $$(LAYPNR) -threads $$(THREADS) -exit flow/cts.tcl > $(1)/cts.log 2>&1 \
@@ -246,8 +246,16 @@ $(1)/route.odb: $(1)/stamps/route
 	  || (tail -30 $(1)/route.log; exit 1)
 	cat $(1)/reports/global_route_summary.rpt
 
-$(1)/stamps/final: FORCE | $(1)/route.odb
-	@$$(STAMP) $$@ $(1)/route.odb flow/final.tcl $$(STAGE_SCRIPTS) $(5) tools/hooks/extraction_with_faults.tcl \
+$(1)/stamps/eco: FORCE | $(1)/route.odb
+	@$$(STAMP) $$@ $(1)/route.odb flow/eco.tcl $$(STAGE_SCRIPTS) $(5) -- "$(2)" $$(THREADS)
+
+$(1)/eco.odb: $(1)/stamps/eco
+	$(2) $$(LAYPNR) -threads $$(THREADS) -exit flow/eco.tcl > $(1)/eco.log 2>&1 \
+	  || (tail -30 $(1)/eco.log; exit 1)
+	cat $(1)/reports/eco_before.rpt $(1)/reports/eco_summary.rpt
+
+$(1)/stamps/final: FORCE | $(1)/eco.odb
+	@$$(STAMP) $$@ $(1)/eco.odb flow/final.tcl $$(STAGE_SCRIPTS) $(5) tools/hooks/extraction_with_faults.tcl \
 	  -- "$(2)" "$$(EXTRACTION_ENV)" $$(THREADS)
 
 $(1)/final.odb: $(1)/stamps/final
@@ -296,24 +304,32 @@ EXTRACTION_ENV = EXTRACTION_HOOK=$(if $(filter 1,$(EXTRACT_WITH_FAULTS)),$(CURDI
 
 # Repair after the tree loads the slow and fast corners together. The partition's tree is
 # held to 40 ps, half of its 80 ps, because derates and routing added 30 to 40 ps in trials.
-# The top's tree balances its registers against the partitions' own latency. Hold repair on the
-# global routes keeps 10 ps, since the fast corner lost 7 ps from there to extraction (partition-final-1).
-PARTITION_LAYOUT_ENV = $(PARTITION_ENV) CORNERS='slow fast' CTS_MAX_SKEW=40 HOLD_MARGIN=15 ROUTE_HOLD_MARGIN=10 \
-  $(ROUTE_LIMITS)
-TOP_LAYOUT_ENV = $(TOP_ENV) CORNERS='slow fast' CTS_MAX_SKEW=60 HOLD_MARGIN=15 ROUTE_HOLD_MARGIN=10 $(ROUTE_LIMITS)
+# Hold repair keeps 8 ps after the tree and on the global routes: 15 ps padded every output
+# port with two buffers, which then missed setup by 10 to 20 ps (partition-final-3). The ECO
+# stage repairs on the extracted wires and pads only ends that miss.
+# The ready registers are clocked up to 30 ps after the mean arrival, within the 5% that sign-off
+# allows on port registers, since their input path from the ingress budget missed by 12 ps
+# (partition-final-2).
+LAYOUT_MARGINS = HOLD_MARGIN=8 ROUTE_HOLD_MARGIN=8 ROUTE_SETUP_MARGIN=10 SLEW_MARGIN=20 \
+  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=2
+PARTITION_LAYOUT_ENV = $(PARTITION_ENV) CORNERS='slow fast' CTS_MAX_SKEW=40 $(LAYOUT_MARGINS) \
+  PORT_SKEW_REGISTERS='u_ingress.ingress_ready*' PORT_SKEW=30 $(ROUTE_LIMITS)
+TOP_LAYOUT_ENV = $(TOP_ENV) CORNERS='slow fast' CTS_MAX_SKEW=60 $(LAYOUT_MARGINS) $(ROUTE_LIMITS)
 
 $(eval $(call layout_stages,$(PARTITION_DIR),$(PARTITION_LAYOUT_ENV),$(PARTITION_VIEWS_SDC),,$(PARTITION_SDC_FILES)))
 $(eval $(call layout_stages,$(TOP_DIR),$(TOP_LAYOUT_ENV),$(TOP_SDC),$(PARTITION_DIR)/final.gds $(PARTITION_VIEWS)/rpb_partition.lef,$(TOP_SDC_FILES)))
 
-.PHONY: cts-partition route-partition final-partition views-partition gds-partition \
+.PHONY: cts-partition route-partition eco-partition eco-top final-partition views-partition gds-partition \
   cts-top route-top final-top views-top gds-top
 cts-partition: $(PARTITION_DIR)/cts.odb
 route-partition: $(PARTITION_DIR)/route.odb
+eco-partition: $(PARTITION_DIR)/eco.odb
 final-partition: $(PARTITION_DIR)/final.odb
 views-partition: $(PARTITION_VIEWS)/rpb_partition.lef
 gds-partition: $(PARTITION_DIR)/final.gds
 cts-top: $(TOP_DIR)/cts.odb
 route-top: $(TOP_DIR)/route.odb
+eco-top: $(TOP_DIR)/eco.odb
 final-top: $(TOP_DIR)/final.odb
 views-top: $(TOP_DIR)/views/rpb_top.lef
 gds-top: $(TOP_DIR)/final.gds
