@@ -42,8 +42,9 @@ remove_fillers
 global_route -start_incremental
 
 # repair
-# Unchanged cells are locked while the new and resized ones are legalized.
-repair_design -slew_margin 5 -cap_margin 5 -max_wire_length 100
+# Unchanged cells are locked while the new and resized ones are legalized. Routed wires are not
+# cut for length here: buffers legalized among locked cells landed far off and lost 90 ps.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
 set locked {}
