@@ -177,9 +177,9 @@ def write_top(plan, out):
                      f"-location {{{east:.3f} {y:.3f}}} -orientation R0 -exact")
         x = snap_up(east + LINK[0] + spacing, MACRO_STEP_X)
     lines.append("")
-    lines.append("# channels between partitions, at half density")
+    lines.append("# The channels between partitions carry wires only.")
     for (_, x0, y0), (_, x1, y1) in zip(plan["blocks"], plan["blocks"][1:]):
-        lines.append(f"channel_blockage {{{margin:.3f} {y0 + block_height:.3f} {width + margin:.3f} {y1:.3f}}} 50")
+        lines.append(f"channel_blockage {{{margin:.3f} {y0 + block_height:.3f} {width + margin:.3f} {y1:.3f}}}")
     lines.append("")
     lines.append("# port pin windows beside each partition")
     for index, x, y in plan["blocks"]:

@@ -50,15 +50,20 @@ proc register_column {name box registers} {
   puts "$name: [llength $registers] registers"
 }
 
-# A channel between partitions keeps its rows for repeaters and the cells at the partitions'
-# south pins, but only up to a density, so that its wires keep their room.
-proc channel_blockage {box density} {
+# A channel gets no rows, so neither taps nor cells can land in it.
+proc channel_blockage {box} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign $box x0 y0 x1 y1
-  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
-  $blockage setMaxDensity $density
+  set low [expr {round($y0 * $dbu)}]
+  set high [expr {round($y1 * $dbu)}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < $high && [$row_box yMax] > $low} {
+      odb::dbRow_destroy $row
+    }
+  }
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] $low [expr {round($x1 * $dbu)}] $high
 }
 
 if {[info exists ::env(INGRESS_REGISTERS)]} {
