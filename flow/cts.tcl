@@ -102,7 +102,7 @@ report_clock_latency >> $reports/cts_skew.rpt
 # repair, both corners
 # Extraction after detailed routing raised slews by up to 40% over these estimates
 # (partition-final-2), so the repair keeps a margin.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -max_wire_length 100
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

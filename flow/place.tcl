@@ -10,10 +10,11 @@ file mkdir $reports
 
 # a buffer at every switching port, then electrical repair
 # A write word ran 76 fF of wire into a far bank with a 560 ps slew (partition-final-3), which
-# the macro's view does not limit, so wires are cut at 100 um.
+# the macro's view does not limit, so the partition's wires are cut at 100 um. The top's long
+# wires run over the partitions, where no buffer can stand.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design -max_wire_length 100
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 detailed_placement
 
 # setup repair, ideal clocks

@@ -38,7 +38,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max > $reports/global_route_summary.rpt
 report_tns >> $reports/global_route_summary.rpt
 report_worst_slack -min >> $reports/global_route_summary.rpt
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -max_wire_length 100
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
