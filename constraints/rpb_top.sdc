@@ -119,6 +119,12 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 if {$sdc_mode ne "shift"} {
   set_false_path -setup -to [get_ports scan_out*]
 }
+# Each partition's chains leave through its scan_out pins into the top's scan inputs alone, and a
+# scan flop takes its scan input only while scan_enable is high, so outside shift mode we drop
+# the setup check through those pins and keep hold.
+if {$sdc_mode ne "shift"} {
+  set_false_path -setup -through [get_pins u_partition*/scan_out*]
+}
 
 # resets
 # These ports get an arrival at the clock edge only so that their set_max_delay bound below is timed.

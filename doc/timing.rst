@@ -232,7 +232,7 @@ with its reason, and the same reason stands beside it in the SDC.
      - reason
    * - ``set_max_delay -ignore_clock_latency 1000`` and
        ``set_false_path -hold`` between ``clk`` and ``ring_clk``, both ways
-     - all but ``shift``
+     - all but ``shift``, and the hold part not in the flow
      - Every crossing is a two-flop synchronizer, or a held value whose
        strobe passes one. The held value must settle before the strobe
        leaves the synchronizer, two cycles later, so one ``clk`` period
@@ -266,6 +266,20 @@ with its reason, and the same reason stands beside it in the SDC.
      - ``test_mode`` only picks the edge that launches TDO, and ``tdo`` is
        not sampled until the TAP shifts again. Without it the 5 ns bound
        would be measured against the 8 ns JTAG budget and could never be met.
+   * - ``set_false_path -setup`` to ``scan_out`` (both levels) and through
+       the partitions' ``scan_out`` pins (top)
+     - all but ``shift``
+     - A scan flop takes its scan input only while ``scan_enable`` is high,
+       and the chains leave a partition into scan inputs alone. The project's
+       scan select check proves both on each placed or routed level: every
+       scan flop's select follows ``scan_enable`` through buffers, and every
+       load of a partition's chain end is a scan input or a ``scan_out`` port.
+   * - ``set_false_path -hold`` from ``ring_clk`` to ``scan_out``
+     - flow only
+     - In the flow ``clk`` runs at 1 ns, while a ring chain's lockup latch
+       opens on the falling edge of ``ring_clk``, so the hold check comes from
+       the periods alone. Shift mode checks the path at 10 ns. The flow keeps
+       hold on the other crossings, because shift mode checks them.
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_enable``
      - every sign-off mode
      - The mode table above.

@@ -28,13 +28,14 @@ FLAT_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS)
 SKEW_SESSIONS := $(foreach corner,$(CHECK_CORNERS),clock-skew-$(corner))
 
 .PHONY: checks checks-fault check-flat-timing check-clock-skew check-utilization check-vt-mix check-ir-drop \
+  check-scan-select \
   $(FLAT_SESSIONS) $(SKEW_SESSIONS) check-cell-models
 
 # Every check runs even when an earlier one fails.
 checks:
 	@$(MAKE) --no-print-directory -k check-flat-timing check-clock-skew check-utilization check-vt-mix \
-	  check-mbist check-ir-drop
-	@echo "CHECKS PASS: flat timing, clock skew, utilization, Vt mix, memory test and IR drop"
+	  check-mbist check-ir-drop check-scan-select
+	@echo "CHECKS PASS: flat timing, clock skew, utilization, Vt mix, memory test, IR drop and scan select"
 
 # Prints every result file and fails unless each holds a PASS line and none a FAIL line.
 define judge
@@ -89,6 +90,12 @@ check-ir-drop:
 	$(PYTHON) scripts/check_ir_drop.py --level rpb_partition $(PARTITION_SIGNOFF_REPORT) signoff/rpb_partition.limits.toml \
 	  --level rpb_top $(TOP_SIGNOFF_REPORT) signoff/rpb_top.limits.toml
 
+# scan select
+# The proof behind the setup exceptions through scan outputs outside shift mode.
+check-scan-select:
+	$(PYTHON) scripts/check_scan_select.py --def $(PARTITION_FINAL_DEF)
+	$(PYTHON) scripts/check_scan_select.py --def $(TOP_FINAL_DEF)
+
 # cell models for netlist simulation
 # The kit models only the RVT cells, so the LVT and SLVT cells get renamed copies. The
 # sequential primitives are left out, because sim/asap7_cells.v gives every sequential
@@ -136,4 +143,6 @@ checks-fault: fault-cases check-mbist-fault
 	  --level rpb_partition $(FAULT_DIR)/over_limit.json signoff/rpb_partition.limits.toml,^FAIL rpb_partition: .* gives)
 	$(call expect_failure,ir_drop_missing,$(PYTHON) scripts/check_ir_drop.py \
 	  --level rpb_top $(FAULT_DIR)/no_figures.json signoff/rpb_top.limits.toml,^FAIL rpb_top: no power_mw)
+	sed 's/ SE )/ SEN )/' $(TOP_FINAL_DEF) > $(FAULT_DIR)/scan_select.def
+	$(call expect_failure,scan_select,$(PYTHON) scripts/check_scan_select.py --def $(FAULT_DIR)/scan_select.def,^scan select check failed)
 	@echo "CHECKS FAULT PASS: every check failed on its bad input"

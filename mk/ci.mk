@@ -12,7 +12,7 @@ CI_FUNCTION_CHECKS := lock,design,bench
 CI_TOP_CHECKS := $(CI_FUNCTION_CHECKS)$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
 CI_STEPS := ci-model ci-function-partition ci-function-top ci-flow ci-early-partition ci-early-top \
-  check-floorplan check-floorplan-fault
+  check-floorplan check-floorplan-fault ci-scan-select
 
 .PHONY: ci $(CI_STEPS) check-floorplan-top
 
@@ -34,6 +34,13 @@ ci-flow: place-partition equivalence-partition
 
 ci-early-partition: place-partition
 	$(SIGNOFF) run signoff/rpb_partition.toml --early $(PARTITION_DIR)/place.def --out $(CI_DIR)/rpb_partition.early
+
+# scan selects on the placed partition, and the check seen failing on a select taken elsewhere
+ci-scan-select: place-partition
+	@mkdir -p $(CI_DIR)
+	$(PYTHON) scripts/check_scan_select.py --def $(PARTITION_DIR)/place.def
+	sed 's/ SE )/ SEN )/' $(PARTITION_DIR)/place.def > $(CI_DIR)/scan_select_fault.def
+	! $(PYTHON) scripts/check_scan_select.py --def $(CI_DIR)/scan_select_fault.def
 
 ci-early-top: synth-top
 	$(SIGNOFF) run signoff/rpb_top.toml --early $(TOP_DIR)/synth.v --out $(CI_DIR)/rpb_top.early
