@@ -119,10 +119,11 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 if {$sdc_mode ne "shift"} {
   set_false_path -setup -to [get_ports scan_out*]
 }
-# Each partition's chains leave through its scan_out pins into the top's scan inputs alone, and a
-# scan flop takes its scan input only while scan_enable is high, so outside shift mode we drop
-# the setup check through those pins and keep hold.
+# The scan_in ports and each partition's scan_out pins feed scan inputs alone, and a scan flop
+# takes its scan input only while scan_enable is high, so outside shift mode we drop the setup
+# check from those ports and through those pins, and keep hold.
 if {$sdc_mode ne "shift"} {
+  set_false_path -setup -from [get_ports scan_in*]
   set_false_path -setup -through [get_pins u_partition*/scan_out*]
 }
 

@@ -266,14 +266,15 @@ with its reason, and the same reason stands beside it in the SDC.
      - ``test_mode`` only picks the edge that launches TDO, and ``tdo`` is
        not sampled until the TAP shifts again. Without it the 5 ns bound
        would be measured against the 8 ns JTAG budget and could never be met.
-   * - ``set_false_path -setup`` to ``scan_out`` (both levels) and through
-       the partitions' ``scan_out`` pins (top)
+   * - ``set_false_path -setup`` to ``scan_out`` (both levels), from
+       ``scan_in`` and through the partitions' ``scan_out`` pins (top)
      - all but ``shift``
      - A scan flop takes its scan input only while ``scan_enable`` is high,
-       and the chains leave a partition into scan inputs alone. The project's
-       scan select check proves both on each placed or routed level: every
-       scan flop's select follows ``scan_enable`` through buffers, and every
-       load of a partition's chain end is a scan input or a ``scan_out`` port.
+       and the chains enter the top and leave a partition into scan inputs
+       alone. The project's scan select check proves both on each placed or
+       routed level: every scan flop's select follows ``scan_enable`` through
+       buffers, and every load of a ``scan_in`` port or of a partition's chain
+       end is a scan input or a ``scan_out`` port.
    * - ``set_false_path -hold`` from ``ring_clk`` to ``scan_out``
      - flow only
      - In the flow ``clk`` runs at 1 ns, while a ring chain's lockup latch

@@ -2,10 +2,10 @@
 """Prove that scan data reaches state only while scan_enable is high, on a placed or routed level.
 
 Outside shift mode the constraints drop the setup check through the partitions' scan_out pins
-(top) and to scan_out (both levels). That holds if every scan flop's SE pin follows scan_enable
-through buffers alone, and every load of a partition's scan_out net, through buffers, is a scan
-flop's SI pin, a lockup latch whose output does the same, a partition's scan_in pin or a
-scan_out port. The check fails on anything else.
+(top), from scan_in (top) and to scan_out (both levels). That holds if every scan flop's SE pin
+follows scan_enable through buffers alone, and every load of a partition's scan_out net or of a
+scan_in port, through buffers, is a scan flop's SI pin, a lockup latch whose output does the
+same, a partition's scan_in pin or a scan_out port. The check fails on anything else.
 """
 
 import argparse
@@ -94,6 +94,18 @@ def main():
                     if not scan_input:
                         faults.append(f"{partition}/{pin} reaches {load}/{load_pin}, not a scan input")
 
+    # the chain starts feed scan inputs only
+    starts = 0
+    for port, net in design["ports"].items():
+        if not port.startswith("scan_in"):
+            continue
+        starts += 1
+        for load, load_pin in loads(design, net):
+            scan_input = (load in design["partitions"] and load_pin.startswith("scan_in")) \
+                or (master(design, load).startswith(SCAN_FLOP) and load_pin == "SI")
+            if not scan_input:
+                faults.append(f"{port} reaches {load}/{load_pin}, not a scan input")
+
     if not flops:
         faults.append("no scan flop found")
     for fault in faults[:20]:
@@ -102,7 +114,7 @@ def main():
         print(f"scan select check failed: {len(faults)} faults")
         return 1
     print(f"scan select check passed: {len(flops)} scan flops and {len(design['partitions'])} partitions "
-          f"follow scan_enable, {ends} partition chain ends feed scan inputs only")
+          f"follow scan_enable, {ends} partition chain ends and {starts} scan_in ports feed scan inputs only")
     return 0
 
 
