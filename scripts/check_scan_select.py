@@ -101,6 +101,8 @@ def main():
             continue
         starts += 1
         for load, load_pin in loads(design, net):
+            if (load, load_pin) == ("PIN", port):
+                continue
             scan_input = (load in design["partitions"] and load_pin.startswith("scan_in")) \
                 or (master(design, load).startswith(SCAN_FLOP) and load_pin == "SI")
             if not scan_input:
