@@ -228,7 +228,7 @@ def main():
     parser.add_argument("--level", choices=["partition", "top"], required=True)
     parser.add_argument("--block-lef", help="the partition's abstract, for the top")
     parser.add_argument("--south", type=float, default=60.48)
-    parser.add_argument("--strip", type=float, default=4.32)
+    parser.add_argument("--strip", type=float, default=8.64)
     parser.add_argument("--channel", type=float, default=10.0)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--platform", required=True)
