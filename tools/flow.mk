@@ -30,6 +30,9 @@ PARTITION_VIEWS = $(PARTITION_DIR)/views
 PARTITION_SDC ?= constraints/rpb_partition_flow.sdc
 PARTITION_VIEWS_SDC ?= constraints/rpb_partition_views.sdc
 TOP_SDC ?= constraints/rpb_top_flow.sdc
+# Port strips of 4.32 um beside the partitions left 1,339 router violations where the west strip
+# meets the first channel (top-route-3); 8.64 um routed clean (top-route-4).
+TOP_STRIP ?= 8.64
 # Every stage reads the constraints again, so they are part of every stage's stamp.
 PARTITION_SDC_FILES = $(PARTITION_SDC) $(PARTITION_VIEWS_SDC) constraints/rpb_partition.sdc
 TOP_SDC_FILES = $(TOP_SDC) constraints/rpb_top.sdc
@@ -192,11 +195,11 @@ place-top: $(TOP_DIR)/place.odb
 $(TOP_DIR)/stamps/floorplan: FORCE | $(TOP_DIR)/synth.v $(PARTITION_VIEWS)/rpb_partition.lef
 	@$(STAMP) $@ $(TOP_DIR)/synth.v $(TOP_SDC) constraints/rpb_top.sdc $(wildcard $(PARTITION_VIEWS)/*) \
 	  flow/floorplan.py flow/floorplan.tcl flow/setup.tcl flow/parasitics.tcl flow/pdn_top.tcl flow/pins_top.tcl \
-	  flow/scan_swap.tcl -- "$(TOP_ENV)" $(THREADS)
+	  flow/scan_swap.tcl -- "$(TOP_ENV)" $(TOP_STRIP) $(THREADS)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	$(PYTHON) flow/floorplan.py --level top --netlist $(TOP_DIR)/synth.v --platform $(PLATFORM_DIR) \
-	  --block-lef $(PARTITION_VIEWS)/rpb_partition.lef --tcl $(@D)/floorplan_plan.tcl \
+	  --strip $(TOP_STRIP) --block-lef $(PARTITION_VIEWS)/rpb_partition.lef --tcl $(@D)/floorplan_plan.tcl \
 	  --derivation $(@D)/outline.txt
 	$(TOP_ENV) $(LAYPNR) -threads $(THREADS) -exit flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 \
 	  || (tail -30 $(@D)/floorplan.log; exit 1)
