@@ -9,6 +9,9 @@ module rpb_tb;
   localparam int RECORDS = 1024;
   localparam int BEAT_SLOTS = 8192;
   localparam int FOREVER = 32'h7fff_ffff;
+  // The logic enters the power-up reset two to three cycles of its clock after the pin
+  // (Clocks and resets), so outputs are judged only after that.
+  localparam int RESET_ENTRY = 3;
 
   // clocks and resets
   real period_ns = 1.0;

@@ -61,7 +61,7 @@
       report_error("ring_in_ready high while the ring is in reset (Resets of one domain)");
 
     // frame out
-    if (ring_out_valid === 1'b1) begin
+    if (ring_out_valid === 1'b1 && ring_cycle > RESET_ENTRY) begin
       ring_frames_out++;
       if (ring_expect_frame.size() == 0) begin
         if (!ring_lost)

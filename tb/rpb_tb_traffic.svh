@@ -574,6 +574,8 @@
     width = width_of(group);
     step = dw_per_beat(group);
     received_at[group * 64 + cycle % 64] = -1;
+    if (cycle <= RESET_ENTRY)
+      return;
     if (checks_on && $isunknown(out_valid[group]))
       report_error($sformatf("group %0d: egress valid unknown", group));
     for (int port = 0; port < ports_of(group); port++) begin
@@ -827,6 +829,8 @@
   endfunction
 
   function automatic void retrain_check();
+    if (cycle <= RESET_ENTRY)
+      return;
     if (checks_on && $isunknown(retrain_request))
       report_error("retrain_request unknown");
     for (int key = 0; key < KEYS; key++) begin
