@@ -41,11 +41,41 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# port buffers
+# Logic that repair rebuilt can take an input port's net directly, where sign-off wants a
+# buffer between every switching port and its logic, so such loads get a buffer of their own,
+# and the repair below rebuilds no logic. Cells that the flow must not touch keep their port.
+set port_buffers 0
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [get_ports -filter "direction==input"] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq "" || [get_full_name $port] in $clock_ports} { continue }
+  set logic {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]] || [[$block findInst [get_full_name $cell]] isDoNotTouch]} {
+      continue
+    }
+    lappend logic [get_full_name $pin]
+  }
+  if {[llength $logic] > 0} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $logic \
+      -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
+    incr port_buffers
+  }
+}
+puts "eco: $port_buffers input ports buffered again"
+
 # repair
 # Unchanged cells are locked while the new and resized ones are legalized. Routed wires are not
 # cut for length here: buffers legalized among locked cells landed far off and lost 90 ps.
 repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_remap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
 set locked {}
 foreach inst [$block getInsts] {
