@@ -83,9 +83,10 @@ Hassan-RPB specification, "Verification".
        words have their own registered bus through the centre column, and
        the cell strips above and below the macro row carry wires as well as
        M6.
-     - partition global-route congestion map; with scan the partition
-       overflows around the ingress column, where the chains cross it (see
-       the runs of the first full pass)
+     - partition global-route congestion map: no gcell edge over and no
+       router violation with the ingress column at 25.27 um and its
+       registers free (``partition-column-3``, ``partition-final-5``); the
+       first full pass overflowed at the narrower column's east edge
    * - R8
      - In 8x2 eight ports each start a 4,124-byte TLP. Together they need
        more than the pool, the free list empties with no TLP complete, no
@@ -185,7 +186,9 @@ Hassan-RPB specification, "Verification".
        on the register tree beside the nearest leaf buffer, and the placed
        and routed cell counts are reported beside the synthesized one.
      - partition clock tree run report (hold buffers with and without the
-       SRAMs on the register tree)
+       SRAMs on the register tree); in ``partition-final-5`` about 1,590
+       hold buffers in all, and 69,822 cells synthesized, 85,436 placed and
+       88,595 routed
 
 A second review of the plan found six more cases by reading the plan and the
 requirements. Their outcome in this design follows.

@@ -837,36 +837,43 @@ From west to east:
    +------+------------------------------------------------------------------------------+------+
              south edge: top interface, ring, scan, clocks
 
-.. list-table:: Columns across the partition (widths are estimates)
+.. list-table:: Columns across the partition (from ``flow/floorplan.py``)
    :header-rows: 1
 
    * - column
      - width
      - holds
-   * - west register column
-     - about 9 um
+   * - west ingress column
+     - 25.27 um
      - S1 with its skid, framing parse, ready logic
    * - banks 0 and 1 with their channel
-     - 16.72 + 13.4 + 16.72 um
+     - 16.72 + 18.95 + 16.72 um
      - two arbiters, write registers, staging words, hold buffers
    * - banks 2 and 3 with their channel
-     - 16.72 + 13.4 + 16.72 um
+     - 16.72 + 18.95 + 16.72 um
      - as above
    * - link RAMs 0 and 1 with the centre column
-     - 8.36 + 18 + 8.36 um
+     - 8.36 + 25.27 + 8.36 um
      - S2, the link manager, the south interface to the top
    * - banks 4 and 5, banks 6 and 7
      - as for banks 0 to 3
      - as above
-   * - east register column
-     - about 9 um
+   * - east egress column
+     - 11.14 um
      - S3, the read buffers, pool beat selection
 
-The width left beside the macros, about 89.5 um, is divided by weight:
-1 for each edge column, 1.5 for each bank channel and 2 for the centre
-column. The link RAMs are 42 um tall and sit at mid-height, so the centre column also
-has cells above and below them inside the macro row. The macro row is 84 um
-tall, which leaves a cell strip of 18 um above and below it.
+The width left beside the macros, 138.96 um, is divided by weight: 2 for the
+ingress column, 1 for the egress column, 1.5 for each bank channel and 2 for
+the centre column, and the egress column gives up what snapping the macros to
+their grid takes. The egress registers are held in their
+column by a region. The ingress registers are not: held in a 13.9 um column
+flush against bank 0, they filled its east edge, and the global route
+overflowed there on 180 gcell edges (``partition-route-1``). With the column
+twice as wide and its registers free, the placed partition overflowed on 3
+edges (``partition-column-3``) and the routed one on none. The link RAMs are
+42 um tall and sit at mid-height, so the centre column also has cells above
+and below them inside the macro row. The macro row is 84 um tall, which
+leaves a cell strip of 18 um above and below it.
 
 Banks 0 to 3 form group 0 with two groups, and groups 0 and 1 with four. The
 read words of these west banks travel up to 200 um east to the read buffers
@@ -944,24 +951,24 @@ Top
 The top stacks the four partitions in a column, partition 0 at the south, all
 in the same orientation, with plain channels of 10 um between them. The
 common logic, the eight descriptor macros and the TAP sit in a south region
-about 60 um tall. Strips of a few um on the west and east edges hold the port
+about 60 um tall. Strips of 8.64 um on the west and east edges hold the port
 buffers, so each partition's ingress pins face the top's west pins at the
 same height and its egress pins face the top's east pins.
 
-.. list-table:: Top outline at RTL freeze (``top-synth-4``)
+.. list-table:: Top outline at RTL freeze (``top-synth-5``)
    :header-rows: 1
 
    * - item
      - figure
    * - width
-     - 4.32 um port strip, a 291.60 um partition die and the east strip,
-       rounded to the site grid: a core 300.456 um wide
+     - 8.64 um port strip, a 291.60 um partition die and the east strip,
+       rounded to the site grid: a core 308.988 um wide
    * - height
      - 60.48 um south region, four partition dies of 146.88 um and three
        channels of 10.176 um, rounded to the row grid: a core 678.78 um tall
    * - south region contents
-     - eight ``fakeram7_256x32`` (2,809 um2) and 16,329 cells (2,376 um2),
-       28.5% of the region
+     - eight ``fakeram7_256x32`` (2,809 um2) and 16,262 cells (2,373 um2),
+       27.7% of the region
 
 The south region is as tall as the 42 um descriptor macros with a row band
 above and below them needs, so the top's own logic starts well below 53%.
@@ -973,10 +980,19 @@ are on the west edge on M4 and M6, the egress pins (2,240) on the east edge,
 and the other 342 on the south edge on M5. The top routes signals on M1 to
 M7 and uses M7 over the partitions. The wires from the south region to
 partitions 1 to 3 run north on M7 and drop to each partition's south pins in
-the channel below it. The longest, to partition 3, is about 450 um, so it
-needs repeaters, which stand in the channels. The channels hold nothing else.
+the channel below it. The longest, to partition 3, is about 450 um. The
+channels have no rows and carry wires only, so these wires are not cut for
+length, and the repeaters that slew repair adds stand in the port strips.
 Partition ports are registered at both ends, which leaves about 600 ps of
 such a path for wire (an estimate).
+
+The strips were 4.32 um wide at first. The port, slew, repair and hold
+buffers beside partition 0 then filled the west strip, and the router left
+1,339 violations, most of them where that strip meets the first channel
+(``top-route-3``). Rows in the channels at half density drew logic as well
+as repeaters out of the south region and made it worse (15,242 gcell edges
+over at global route). With strips of 8.64 um the router leaves none
+(``top-route-4``).
 
 The top's clock tree has its root in the south region and balances the
 partitions' clock pins against the top's own flops, taking each partition's
@@ -1172,9 +1188,9 @@ Latency, test and size
      - 10,000 cycles
      - ``bench-2``
    * - cells
-     - 69,822 per partition, 16,329 at the top, after synthesis
+     - 69,822 per partition, 16,262 at the top, after synthesis
      - 1.5 times the ceilings of 48,000 and 32,000
-     - ``partition-synth-7``, ``top-synth-4``
+     - ``partition-synth-7``, ``top-synth-5``
    * - flops
      - 8,482 per partition, 2,995 at the top
      - 8,500 and 3,000 (scan budget)
@@ -1188,9 +1204,9 @@ Latency, test and size
      - twice as wide as tall, 53%
      - ``partition-place-8``
    * - top die
-     - 302.616 x 680.940 um (206,063 um2)
+     - 311.148 x 680.940 um (211,873 um2)
      - channels of at most 12 um
-     - ``top-place-6``
+     - ``top-place-9``
    * - SRAM macros
      - 48
      - 48
@@ -1221,9 +1237,9 @@ RTL as derived above:
      - 146.88 um
      - 42,830 um2
    * - ``rpb_top``
-     - 302.616 um
+     - 311.148 um
      - 680.940 um
-     - 206,063 um2
+     - 211,873 um2
 
 Verification
 ------------
@@ -1330,15 +1346,18 @@ own for:
 Open items
 ----------
 
-* The partition's global route overflows at the ingress column's east edge,
-  beside the cell strips, where the column's flops take their scan inputs
-  from the west. The column needs more horizontal room there before the
-  partition can route clean.
 * Ready's next value at a first beat still depends on the beat's length
-  field in the same cycle, through the 500 ps ingress budget. After routing
-  that path misses by about 60 ps at the slow corner.
-* The top's clock tree is not yet balanced against the partitions' own
-  latency, so hold repair at the top adds thousands of buffers.
+  field in the same cycle, through the 500 ps ingress budget. The ready
+  registers are clocked 24 ps after the mean arrival to meet it, within the
+  sign-off bound on port registers.
+* The top's clock tree is not balanced against the partitions' own latency.
+  At the slow corner the partitions' clock pins are reached at 257 ps and
+  the top's last registers at 697 ps, about 160 ps after the partitions'
+  registers, and hold repair adds about 5,800 buffers at the top
+  (``top-final-2``).
+* In shift mode the timer sees a path from the falling-edge TDO flop through
+  the gate that ``test_mode`` steers, which ``test_mode`` masks but case
+  analysis does not cut (-3.2 ns in the flat timing check).
 * The top's sign-off power report must confirm that each partition counts
   with its own run's power, including the 3.2 mW added per bank.
 * Whether a port that waits for its reservation can be passed over for long

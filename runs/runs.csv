@@ -51,3 +51,37 @@ flat-timing-1,both,flat timing,-0.181,-144.245,0.001,,,,,first_full_pass.rst,"fu
 mbist-gate-1,rpb_top,memory test simulation,,,,,,,,first_full_pass.rst,"final netlists of partition-final-1 and top-final-1 through the TAP; all 48 macros pass, done 2,660 core cycles after the start"
 checks-1,both,own checks,,,,,,,,first_full_pass.rst,"partition start 51.9%, final 55.2%; top start 86.5%, final 87.2% with the partitions; SLVT 17.9% and 4.7%; flat timing in capture and memory-test modes not finished (the machine ran out of memory)"
 signoff-partition-1,rpb_partition,sign-off,-0.069,-17.870,-0.002,,,,,first_full_pass.rst,"whole run on partition-final-1, stopped at landing after 100 minutes in DRC and gate-level runs; IR 0.634% against 0.6%; 1,041 shorts in LVS"
+partition-column-1,rpb_partition,global route,-0.021,-0.443,0.012,175,,,,closure_pass.rst,"commit 4988bde (RTL d7a0c2d); ingress column 25.27 um with its registers held in all of it; placed, before the tree"
+partition-column-2,rpb_partition,global route,0.003,0.000,0.011,8,,,,closure_pass.rst,"commit 4988bde; ingress column 25.27 um with its registers held in the west 13.9 um"
+partition-column-3,rpb_partition,global route,0.017,0.000,0.010,3,,,,closure_pass.rst,"commit 4988bde; ingress column 25.27 um with its registers free; kept"
+partition-route-2,rpb_partition,global route,,,,0,,,,closure_pass.rst,"commit 2f6aa69; global route clean, but an old congestion report was counted again and stopped the run (fixed in adc2ed7)"
+partition-cts-2,rpb_partition,clock tree,-0.017,-0.329,0.002,,,23309,,closure_pass.rst,"commit 552b8ec; crossings keep hold in the flow; 1,728 hold buffers"
+partition-route-3,rpb_partition,detailed route,-0.030,-1.337,0.008,0,0,23378,,closure_pass.rst,"commit 552b8ec; slack after repair on the global routes"
+partition-final-2,rpb_partition,final,-0.012,-0.164,0.008,0,0,23378,87686,closure_pass.rst,"commit 552b8ec; worst path ingress_data to ingress_ready; 16 pins over the slew limit, up to 460 ps"
+partition-final-3,rpb_partition,final,-0.028,-1.521,0.001,0,0,23384,,closure_pass.rst,"commit 9ff87e2 without the ECO stage; ready registers clocked 16 ps later, slew margin 20%; a write word of 76 fF with a 560 ps slew; output ports padded for hold with two buffers"
+partition-eco-1,rpb_partition,eco,-0.025,,,,0,,,closure_pass.rst,"first ECO script on partition-final-3's route: 1,176 nets routed again, no violation; estimated slack only; 573 hold buffers on ends that met hold"
+partition-final-4,rpb_partition,final,-0.093,-0.723,0.006,0,0,23422,,closure_pass.rst,"commit 9ff87e2; the ECO cut routed wires at 100 um and its buffers were legalized far off; not kept"
+partition-place-9,rpb_partition,placement,0.018,0.000,0.010,,,23127,85436,closure_pass.rst,"commit b8fe41f; wires cut at 100 um; 55% utilization"
+partition-cts-3,rpb_partition,clock tree,0.000,0.000,0.008,,,23285,,closure_pass.rst,"commit b8fe41f; ready registers 24 ps after the mean arrival; about 800 hold buffers"
+partition-route-4,rpb_partition,detailed route,-0.013,-0.038,0.002,0,0,23421,,closure_pass.rst,"commit b8fe41f; slack after repair on the global routes"
+partition-eco-2,rpb_partition,eco,0.004,0.000,0.001,,0,,,closure_pass.rst,"commit b8fe41f; slack on the extracted route before the ECO; 22 nets routed again, no violation"
+partition-final-5,rpb_partition,final,0.002,0.000,0.006,0,0,23422,88595,closure_pass.rst,"commit b8fe41f; slow setup, fast hold; no slew or load violation; SLVT 22.2%"
+top-synth-5,rpb_top,synthesis,,,,,,,16262,closure_pass.rst,"commit cc7b68c (RTL d7a0c2d); constraints with hold kept on the crossings in the flow"
+top-place-7,rpb_top,placement,,,,,,,,closure_pass.rst,"commit 82c71be; rows in the channels at half density: legalization stopped on taps under the blockage"
+top-route-2,rpb_top,global route,,,,15242,,,,closure_pass.rst,"commit 82c71be with the blockage made soft, on partition-final-3's views; rows in the channels at half density: logic and buffers in the west strip"
+top-place-8,rpb_top,placement,-3.827,-4577.881,0.031,,,184141,98669,closure_pass.rst,"soft blockages over the port strips: repair grew the top to 98,669 cells; not kept"
+top-cts-2,rpb_top,clock tree,-0.241,-6.578,0.001,,,177691,,closure_pass.rst,"commit d1fd7e2; worst path partition 3's scan_out to a top flop's scan input at 1 GHz; 1,937 hold buffers; global route 3 edges over"
+top-cts-3,rpb_top,clock tree,-0.132,-1.366,0.008,,,177668,,closure_pass.rst,"commit 2b6ad90; worst path scan_in to partition 3's scan_in at 1 GHz"
+top-route-3,rpb_top,detailed route,-0.004,-0.027,0.009,10,1339,178016,,closure_pass.rst,"commit c64b4b8 with 4.32 um strips; 1,153 violations where the west strip meets the first channel"
+top-route-4,rpb_top,detailed route,-0.007,-0.012,0.010,3,0,178023,,closure_pass.rst,"8.64 um strips, THREADS=4 on its own build; routed clean"
+top-place-9,rpb_top,placement,0.073,0.000,0.031,,,177444,23657,closure_pass.rst,"commit 83d541e on partition-final-5's views; 8.64 um strips"
+top-cts-4,rpb_top,clock tree,0.004,0.000,0.008,,,177591,,closure_pass.rst,"commit 83d541e"
+top-route-5,rpb_top,detailed route,-0.007,-0.012,0.010,3,0,178023,,closure_pass.rst,"commit 83d541e; ROUTE_OVERFLOW_LIMIT=10 ROUTE_SETUP_LIMIT=100000 on the make line"
+top-final-2,rpb_top,final,-0.005,-0.013,0.008,3,0,178024,29893,closure_pass.rst,"commit 83d541e; after the ECO stage (33 nets routed again); 5,799 hold buffers; SLVT 9.7%"
+partition-final-6,rpb_partition,final,0.002,0.000,0.006,0,0,23425,88613,closure_pass.rst,"commit 3fdda8a; the same layout as partition-final-5 up to the route, then the ECO stage buffers 18 input ports again and aims at 15 ps (361 nets routed again, no violation); no whole sign-off run"
+top-final-3,rpb_top,final,-0.018,-0.030,-0.006,1,0,177899,28293,closure_pass.rst,"commit 3fdda8a on partition-final-6's views; global route 1 gcell edge over, no router violation; fast hold -6 ps; not kept"
+signoff-partition-2,rpb_partition,sign-off,-0.0055,-0.098,0.0077,,130,,88595,closure_pass.rst,"commit d64feef (layout partition-final-5); whole run, 3 h 15 min; FAIL: open slack, electrical (30 ports unbuffered), drc (M4.S.2), gatesim (bench before reset), mutants (control 65%), and nine checks that pass under old pending rows; IR 0.56%; 92.0 mW"
+top-signoff-only-1,rpb_top,sign-off,-0.0091,-0.038,-0.0016,,,,29893,closure_pass.rst,"top-final-2 with --only slack, clocks, electrical, lvs, routing, placement, macros, grid, levels, structure; all but slack, electrical and levels pass; 13 slew pins up to 0.419 ns; shift mode TDO -3.23 ns"
+flat-timing-2,both,flat timing,0.003,0.000,0.008,,,,,closure_pass.rst,"partition-final-5 and top-final-2 in every mode at slow and fast; func, capture and mbist pass; shift fails setup by 3.2 ns on the TDO path through the gate that test_mode steers, its hold passes"
+mbist-gate-2,rpb_top,memory test simulation,,,,,,,,closure_pass.rst,"final netlists of partition-final-5 and top-final-2 through the TAP; all 48 macros pass, done 2,660 core cycles after the start"
+scan-sim-2,both,scan shift simulation,,,,,,,,closure_pass.rst,"final netlists of partition-final-5 and top-final-2; partition 16 chains 530 to 531 deep, top 64 chains 575 to 578 deep; passes"

@@ -1,5 +1,5 @@
-Sign-off excerpts of the trial netlist
-======================================
+Sign-off excerpts
+=================
 
 Lines from the sign-off command's function and early runs, as ``make ci``
 ran them on a clean clone of commit d5e4cd2 (the trial netlist's RTL is that
@@ -86,3 +86,59 @@ The run's lines up to the stop, shortened to the first failing item of each chec
           fail pending/*: nothing fails under the pending row rpb_partition:corners: remove the row
   OPEN  ir           0 of 2 items passed, 5509 s
           fail drop/VDD: 0.63371 % (at most 0.6), 4.44 mV at clkbuf_leaf_103_clk (16.254, 118.53) [open: not routed yet]
+
+Whole run of the partition, signoff-partition-2
+-----------------------------------------------
+
+The run's lines on ``partition-final-5``, shortened to the first failing item
+of each check. A failure under ``pending/*`` is an old row of the first pass
+under which nothing fails any more::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  design       14 of 14 items passed, 100 s
+  PASS  size         2 of 2 items passed, 102 s
+  PASS  placement    4 of 4 items passed, 111 s
+  PASS  structure    7 of 7 items passed, 119 s
+  PASS  grid         7 of 7 items passed, 136 s
+  PASS  equiv        6 of 6 items passed, 567 s
+  FAIL  lvs          7 of 8 items passed, 1150 s
+          fail pending/*: nothing fails under the pending row rpb_partition:lvs: remove the row
+  PASS  crossings    15 of 15 items passed, 2666 s
+  PASS  bench        15 of 15 items passed, 3229 s
+  PASS  macros       11 of 11 items passed, 3552 s
+  PASS  coverage     3 of 3 items passed, 3812 s
+  PASS  power        4 of 4 items passed, 3874 s
+  PASS  parasitics   3 of 3 items passed, 4122 s
+  OPEN  electrical   24 of 25 items passed, 4122 s
+          fail port_buffers: 30 ports meet logic with no buffer or pad between: ingress_data[144], ingress_data[149], ingress_data[150], ingress_data[15
+  OPEN  slack        69 of 72 items passed, 4132 s
+          fail setup/func/SS: -0.005517 ns (at least 0), replay_valid to replay_request[0]$_SDFF_PP0_/D; 40 of 18129 endpoints miss, by 0.09774 ns in al
+  PASS  corners      17 of 17 items passed, 4134 s
+  PASS  rtl          7 of 7 items passed, 4425 s
+  FAIL  routing      6 of 7 items passed, 4834 s
+          fail pending/*: nothing fails under the pending row rpb_partition:routing: remove the row
+  OPEN  gatesim      0 of 22 items passed, 4848 s
+          fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR cycle 1: group 0 port 0: egress slice valid while the
+  FAIL  ir           2 of 3 items passed, 4949 s
+          fail pending/*: nothing fails under the pending row rpb_partition:ir: remove the row
+  OPEN  drc          3 of 4 items passed, 5489 s
+          fail rule/M4.S.2: 130 of 'Min. horizontal spacing between M4 : 40nm' at (114.96, 115.40) in rpb_partition, (114.94, 115.40) in rpb_partition, 
+  FAIL  mutants      1 of 2 items passed, 6036 s
+          fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent); see /var/cache/rpb/build/signoff/rpb_partition/mutants/mutants
+  FAIL  exceptions   3 of 4 items passed, 11678 s
+          fail pending/*: nothing fails under the pending row rpb_partition:exceptions: remove the row
+  FAIL  clocks       32 of 33 items passed, 11678 s
+          fail pending/*: nothing fails under the pending row rpb_partition:clocks: remove the row
+  FAIL  constrained  33 of 34 items passed, 11678 s
+          fail pending/*: nothing fails under the pending row rpb_partition:constrained: remove the row
+  FAIL  sdc          39 of 40 items passed, 11683 s
+          fail pending/*: nothing fails under the pending row rpb_partition:sdc: remove the row
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  FAIL  record       0 of 1 items passed, 0 s
+          fail pending/*: nothing fails under the pending row rpb_partition:record: remove the row
+  SIGNOFF FAIL rpb_partition (not signed off): 16 passed; failed: mutants, routing, ir, lvs, clocks, sdc, constrained, exceptions, record; open: gatesim
