@@ -281,6 +281,15 @@ All ran on the final netlists and extractions of ``partition-final-5`` and
      - ``flat-timing-2``
      - fail: setup -3.2 ns at both corners on the TDO path above; hold +25
        and +8 ps, where the first pass missed by 382 and 219 ps
+   * - clock skew
+     - ``checks-2``
+     - in each partition 74.2 ps at slow and 43.5 ps at fast (limit 80);
+       through the hierarchy 141.1 ps at slow, over the limit of 100, and
+       79.2 ps at fast; the top's registers reach 657 ps at slow against
+       the partitions' 516 to 612 ps
+   * - IR drop
+     - ``checks-2``
+     - the partition's 0.56% from its sign-off figures; the top has none yet
    * - utilization
      - ``checks-2``
      - partition 51.9% at the floorplan and 55.5% as routed; top 84.2% and

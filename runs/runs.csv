@@ -85,3 +85,4 @@ top-signoff-only-1,rpb_top,sign-off,-0.0091,-0.038,-0.0016,,,,29893,closure_pass
 flat-timing-2,both,flat timing,0.003,0.000,0.008,,,,,closure_pass.rst,"partition-final-5 and top-final-2 in every mode at slow and fast; func, capture and mbist pass; shift fails setup by 3.2 ns on the TDO path through the gate that test_mode steers, its hold passes"
 mbist-gate-2,rpb_top,memory test simulation,,,,,,,,closure_pass.rst,"final netlists of partition-final-5 and top-final-2 through the TAP; all 48 macros pass, done 2,660 core cycles after the start"
 scan-sim-2,both,scan shift simulation,,,,,,,,closure_pass.rst,"final netlists of partition-final-5 and top-final-2; partition 16 chains 530 to 531 deep, top 64 chains 575 to 578 deep; passes"
+checks-2,both,own checks,,,,,,,,closure_pass.rst,"final netlists of partition-final-5 and top-final-2; skew in a partition 74.2 ps slow, 43.5 fast; through the hierarchy 141.1 ps slow (over 100), 79.2 fast; partition start 51.9%, final 55.5%; SLVT 22.2% and 9.7%; scan select passes; the top's IR has no sign-off figures"
