@@ -57,7 +57,7 @@ $(FLAT_SESSIONS): flat-timing-%:
 	@mkdir -p $(CHECKS_DIR)/flat_timing
 	-@$(call sta_session,$*) MODE=$(firstword $(subst -, ,$*)) OUT_DIR=$(CHECKS_DIR)/flat_timing \
 	  IDEAL_CLOCKS=$(IDEAL_CLOCKS) $(STA) -no_init -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_timing/$*.log 2>&1
-	@grep -E '^(PASS|FAIL) ' $(CHECKS_DIR)/flat_timing/$*.log > $(CHECKS_DIR)/flat_timing/$*.txt \
+	@grep -a -E '^(PASS|FAIL) ' $(CHECKS_DIR)/flat_timing/$*.log > $(CHECKS_DIR)/flat_timing/$*.txt \
 	  || echo "FAIL $*: no result, see $(CHECKS_DIR)/flat_timing/$*.log" > $(CHECKS_DIR)/flat_timing/$*.txt
 
 check-flat-timing: $(FLAT_SESSIONS)
@@ -66,7 +66,7 @@ check-flat-timing: $(FLAT_SESSIONS)
 $(SKEW_SESSIONS): clock-skew-%:
 	@mkdir -p $(CHECKS_DIR)/clock_skew
 	-@$(call sta_session,$*) $(STA) -no_init -exit scripts/clock_skew.tcl > $(CHECKS_DIR)/clock_skew/$*.log 2>&1
-	@grep -E '^(PASS|FAIL|INFO) ' $(CHECKS_DIR)/clock_skew/$*.log > $(CHECKS_DIR)/clock_skew/$*.txt \
+	@grep -a -E '^(PASS|FAIL|INFO) ' $(CHECKS_DIR)/clock_skew/$*.log > $(CHECKS_DIR)/clock_skew/$*.txt \
 	  || echo "FAIL $*: no result, see $(CHECKS_DIR)/clock_skew/$*.log" > $(CHECKS_DIR)/clock_skew/$*.txt
 
 check-clock-skew: $(SKEW_SESSIONS)
