@@ -107,6 +107,12 @@ set_input_delay {*}$jtag -max 8000 [get_ports {tdi tms}]
 set_input_delay {*}$jtag -min 0 [get_ports {tdi tms}]
 set_output_delay {*}$jtag -max 8000 [get_ports tdo]
 set_output_delay {*}$jtag -min 0 [get_ports tdo]
+# With test_mode at 1 tdo comes from the rising-edge shift registers alone. The gate that test_mode
+# steers masks the falling-edge TDO flop there, which case analysis cannot see, since that gate's
+# output still switches. The TDO select check proves the mask on the routed top.
+if {$sdc_mode in {shift capture}} {
+  set_false_path -from [get_cells u_tap.u_tdo.u_cell] -to [get_ports tdo]
+}
 
 # scan chains, south
 set scan_budget [expr {$clk_period / 2}]

@@ -266,6 +266,17 @@ with its reason, and the same reason stands beside it in the SDC.
      - ``test_mode`` only picks the edge that launches TDO, and ``tdo`` is
        not sampled until the TAP shifts again. Without it the 5 ns bound
        would be measured against the 8 ns JTAG budget and could never be met.
+   * - ``set_false_path`` from the falling-edge TDO flop ``u_tap.u_tdo.u_cell``
+       to ``tdo`` (top)
+     - ``shift`` and ``capture``
+     - With ``test_mode`` at 1, ``tdo`` is taken from the rising-edge shift
+       registers alone. The gate that ``test_mode`` steers masks the flop, but
+       its output still switches, so case analysis leaves the arc in place and
+       the timer read -3.2 ns against the 8 ns budget at 10 ns (top-signoff-only-1).
+       The project's TDO select check proves the mask on the routed top: it
+       evaluates the whole cone of ``tdo`` with ``test_mode`` at 1 for every
+       value of its free inputs, with the flop at 0 and at 1, and is seen to
+       fail with ``test_mode`` at 0.
    * - ``set_false_path -setup`` to ``scan_out`` (both levels), from
        ``scan_in`` and through the partitions' ``scan_out`` pins (top)
      - all but ``shift``

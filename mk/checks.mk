@@ -28,14 +28,14 @@ FLAT_SESSIONS := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS)
 SKEW_SESSIONS := $(foreach corner,$(CHECK_CORNERS),clock-skew-$(corner))
 
 .PHONY: checks checks-fault check-flat-timing check-clock-skew check-utilization check-vt-mix check-ir-drop \
-  check-scan-select \
+  check-scan-select check-tdo-select \
   $(FLAT_SESSIONS) $(SKEW_SESSIONS) check-cell-models
 
 # Every check runs even when an earlier one fails.
 checks:
 	@$(MAKE) --no-print-directory -k check-flat-timing check-clock-skew check-utilization check-vt-mix \
-	  check-mbist check-ir-drop check-scan-select
-	@echo "CHECKS PASS: flat timing, clock skew, utilization, Vt mix, memory test, IR drop and scan select"
+	  check-mbist check-ir-drop check-scan-select check-tdo-select
+	@echo "CHECKS PASS: flat timing, clock skew, utilization, Vt mix, memory test, IR drop, scan select and TDO select"
 
 # Prints every result file and fails unless each holds a PASS line and none a FAIL line.
 define judge
@@ -96,6 +96,11 @@ check-scan-select:
 	$(PYTHON) scripts/check_scan_select.py --def $(PARTITION_FINAL_DEF)
 	$(PYTHON) scripts/check_scan_select.py --def $(TOP_FINAL_DEF)
 
+# TDO select
+# The proof behind dropping the paths from the falling-edge TDO flop to tdo where test_mode is 1.
+check-tdo-select:
+	$(PYTHON) scripts/check_tdo_select.py --def $(TOP_FINAL_DEF) --lib-dir $(PLATFORM_DIR)/lib/NLDM
+
 # cell models for netlist simulation
 # The kit models only the RVT cells, so the LVT and SLVT cells get renamed copies. The
 # sequential primitives are left out, because sim/asap7_cells.v gives every sequential
@@ -145,4 +150,6 @@ checks-fault: fault-cases check-mbist-fault
 	  --level rpb_top $(FAULT_DIR)/no_figures.json signoff/rpb_top.limits.toml,^FAIL rpb_top: no power_mw)
 	sed 's/ SE )/ SEN )/' $(TOP_FINAL_DEF) > $(FAULT_DIR)/scan_select.def
 	$(call expect_failure,scan_select,$(PYTHON) scripts/check_scan_select.py --def $(FAULT_DIR)/scan_select.def,^scan select check failed)
+	$(call expect_failure,tdo_select,$(PYTHON) scripts/check_tdo_select.py --def $(TOP_FINAL_DEF) \
+	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --value 0,^tdo select check failed)
 	@echo "CHECKS FAULT PASS: every check failed on its bad input"
