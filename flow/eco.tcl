@@ -43,9 +43,12 @@ global_route -start_incremental
 
 # port buffers
 # Logic that repair rebuilt can take an input port's net directly, where sign-off wants a
-# buffer between every switching port and its logic, so such loads get a buffer of their own,
-# and the repair below rebuilds no logic. Cells that the flow must not touch keep their port.
+# buffer between every switching port and its logic, so such loads get a buffer of their own.
+# An inverter counts as logic here. Each port's net and the buffers on it are then held, so that
+# the repair below neither removes them nor moves logic back onto the port (partition-final-6
+# still had 18 such ports after the repair). Cells that the flow must not touch keep their port.
 set port_buffers 0
+set held_port_nets 0
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -56,11 +59,14 @@ foreach port [get_ports -filter "direction==input"] {
   set net [get_nets -quiet -of_objects $port]
   if {$net eq "" || [get_full_name $port] in $clock_ports} { continue }
   set logic {}
+  set untouchable 0
   foreach pin [get_pins -of_objects $net -filter "direction==input"] {
     set cell [get_cells -of_objects $pin]
-    if {[string match BUF* [get_property $cell ref_name]] || [[$block findInst [get_full_name $cell]] isDoNotTouch]} {
+    if {[[$block findInst [get_full_name $cell]] isDoNotTouch]} {
+      set untouchable 1
       continue
     }
+    if {[string match BUF* [get_property $cell ref_name]]} { continue }
     lappend logic [get_full_name $pin]
   }
   if {[llength $logic] > 0} {
@@ -68,15 +74,24 @@ foreach port [get_ports -filter "direction==input"] {
       -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
     incr port_buffers
   }
+  if {!$untouchable} {
+    set net [get_nets -quiet -of_objects $port]
+    set_dont_touch $net
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set_dont_touch [get_cells -of_objects $pin]
+    }
+    incr held_port_nets
+  }
 }
-puts "eco: $port_buffers input ports buffered again"
+puts "eco: $port_buffers input ports buffered again, $held_port_nets port nets held"
 
 # repair
 # Unchanged cells are locked while the new and resized ones are legalized. Routed wires are not
 # cut for length here: buffers legalized among locked cells landed far off and lost 90 ps.
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_remap
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_after_repair.rpt
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
