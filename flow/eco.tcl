@@ -44,9 +44,10 @@ global_route -start_incremental
 # port buffers
 # Logic that repair rebuilt can take an input port's net directly, where sign-off wants a
 # buffer between every switching port and its logic, so such loads get a buffer of their own.
-# An inverter counts as logic here. Each port's net and the buffers on it are then held, so that
-# the repair below neither removes them nor moves logic back onto the port (partition-final-6
-# still had 18 such ports after the repair). Cells that the flow must not touch keep their port.
+# An inverter counts as logic here. Each port's net is then held and the repair below removes no
+# buffer, so that it moves no logic back onto the port (partition-final-6 still had 18 such ports
+# after the repair). A BUFx2 that drove seven loads missed by 10 ps (partition-final-7), so ports
+# with more than two loads get a BUFx6f. Cells that the flow must not touch keep their port.
 set port_buffers 0
 set held_port_nets 0
 set clock_ports {}
@@ -70,26 +71,78 @@ foreach port [get_ports -filter "direction==input"] {
     lappend logic [get_full_name $pin]
   }
   if {[llength $logic] > 0} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $logic \
+    set port_buffer BUFx2_ASAP7_75t_L
+    if {[llength $logic] > 2} {
+      set port_buffer BUFx6f_ASAP7_75t_L
+    }
+    insert_buffer -buffer_cell $port_buffer -load_pins $logic \
       -buffer_name port_buffer_$port_buffers -net_name port_buffer_net_$port_buffers
     incr port_buffers
   }
   if {!$untouchable} {
-    set net [get_nets -quiet -of_objects $port]
-    set_dont_touch $net
-    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-      set_dont_touch [get_cells -of_objects $pin]
-    }
+    set_dont_touch [get_nets -quiet -of_objects $port]
     incr held_port_nets
   }
 }
 puts "eco: $port_buffers input ports buffered again, $held_port_nets port nets held"
 
+# spare hold buffers
+# An input port's capture register can sit early on the tree at the slow corner and late at the
+# fast one, so the hold buffers that the fast corner asked for after the tree cost the slow setup
+# more than it has (partition-final-7: -10 ps on purge_sequence, 17 ps of hold left). Setup repair
+# does not take hold buffers out, so on each failing end we remove hold buffers of its last
+# buffer chain, the fastest first, while its fast hold slack stays above the margin with room
+# for their delay.
+proc hold_buffer_delay {name} {
+  set delay 0
+  foreach edge {rise fall} {
+    set input [get_property [get_pins $name/A] arrival_min_$edge]
+    set output [get_property [get_pins $name/Y] arrival_min_$edge]
+    set delay [expr {max($delay, $output - $input)}]
+  }
+  return $delay
+}
+
+set spared 0
+foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+  set endpoint [get_property $end endpoint]
+  set chain {}
+  foreach point [get_property $end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} { continue }
+    if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} {
+      set chain {}
+      continue
+    }
+    set buffer [string match BUF* [get_property $cell ref_name]]
+    set single [expr {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]] == 1}]
+    if {$buffer && $single && [string match hold* [get_full_name $cell]]} {
+      lappend chain [get_full_name $cell]
+    } else {
+      set chain {}
+    }
+  }
+  set candidates {}
+  foreach name $chain {
+    lappend candidates [list $name [hold_buffer_delay $name]]
+  }
+  set hold_slack [get_property $endpoint slack_min]
+  foreach candidate [lsort -real -index 1 $candidates] {
+    lassign $candidate name delay
+    if {[get_property $endpoint slack_max] >= 0 || [llength [get_cells -quiet $name]] != 1} { break }
+    if {$hold_slack - 1.1 * $delay < $::env(ECO_HOLD_MARGIN)} { break }
+    remove_buffers [get_cells $name]
+    set hold_slack [get_property $endpoint slack_min]
+    incr spared
+  }
+}
+puts "eco: $spared hold buffers taken out of failing setup paths"
+
 # repair
 # Unchanged cells are locked while the new and resized ones are legalized. Routed wires are not
 # cut for length here: buffers legalized among locked cells landed far off and lost 90 ps.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_remap
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_remap -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_after_repair.rpt
 set locked {}
