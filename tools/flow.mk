@@ -318,15 +318,12 @@ EXTRACTION_ENV = EXTRACTION_HOOK=$(if $(filter 1,$(EXTRACT_WITH_FAULTS)),$(CURDI
 # The ready registers are clocked up to 30 ps after the mean arrival, within the 5% that sign-off
 # allows on port registers, since their input path from the ingress budget missed by 12 ps
 # (partition-final-2).
-# The replay request registers take replay_valid and replay_port straight from their ports, and
-# sign-off missed them by 5.5 ps with these registers clocked 44 ps before the mean
-# (signoff-partition-2), so they are skewed the same way.
 # The top's long wires to the partitions read up to 0.42 ns of slew at sign-off where the flow
 # read under 0.32 (top-signoff-only-1), so the top's last repair keeps 25% in hand.
 LAYOUT_MARGINS = HOLD_MARGIN=8 ROUTE_HOLD_MARGIN=8 ROUTE_SETUP_MARGIN=10 SLEW_MARGIN=20 \
   ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=2
 PARTITION_LAYOUT_ENV = $(PARTITION_ENV) CORNERS='slow fast' CTS_MAX_SKEW=40 $(LAYOUT_MARGINS) ECO_SLEW_MARGIN=5 \
-  PORT_SKEW_REGISTERS='u_ingress.ingress_ready* replay_request*' PORT_SKEW=30 $(ROUTE_LIMITS)
+  PORT_SKEW_REGISTERS='u_ingress.ingress_ready*' PORT_SKEW=30 $(ROUTE_LIMITS)
 TOP_LAYOUT_ENV = $(TOP_ENV) CORNERS='slow fast' CTS_MAX_SKEW=60 $(LAYOUT_MARGINS) ECO_SLEW_MARGIN=25 \
   $(TOP_ROUTE_LIMITS)
 
