@@ -776,8 +776,11 @@
     wait_replay(key, restarts, 1000, "NAK 4095 across the wrap");
     ack_hold[key] = 1'b0;
 
-    // one of each malformation among good TLPs
+    // One of each malformation among good TLPs, with valid dropping between
+    // beats. A pause right after a first beat must not upset the length count.
     start_traffic(group, 20, 60, 1'b1);
+    for (int other = 0; other < ports_of(group); other++)
+      source_pause[8 * group + other] = 30;
     for (int fault = FAULT_TAG; fault <= FAULT_LONG; fault++) begin
       wait_cycles(40);
       source_fault_next[key] = fault;
@@ -786,6 +789,8 @@
       wait_taken(key, source_index[key], 3000);
     end
     wait_cycles(60);
+    for (int other = 0; other < ports_of(group); other++)
+      source_pause[8 * group + other] = 0;
 
     // outside the window: dropped and counted
     inject_dllp(group, 1'b0, port, sequence_of(key, acked[key]) + 2000);
@@ -844,6 +849,42 @@
     wait_replay(key, restarts, 1000, what);
   endtask
 
+  // Every port of the group sends with ACKs held, so whatever lost its bank
+  // and waited in the write staging is still stored when a NAK equal to
+  // ACKD_SEQ on every port reads it all back. The 8x2 ports start in step,
+  // which pairs them on a bank, and +crowded_length=N sets their length.
+  int crowded_length = 16;
+
+  initial
+    void'($value$plusargs("crowded_length=%d", crowded_length));
+
+  task automatic replay_crowded(input int group);
+    int restarts [8];
+    int key;
+    for (int port = 0; port < ports_of(group); port++)
+      ack_hold[8 * group + port] = 1'b1;
+    if (configuration[group] == 3)
+      start_traffic(group, crowded_length, crowded_length, 1'b0);
+    else
+      start_traffic(group, 64, 64, 1'b1);
+    wait_cycles(200);
+    stop_sources(group);
+    wait_settled(group, all_ports(group), 1'b0, 1000, "traffic under contention");
+
+    for (int port = 0; port < ports_of(group); port++) begin
+      key = 8 * group + port;
+      restarts[port] = restart_count[key];
+      expect_restart[key] = acked[key] + 1;
+      inject_dllp(group, 1'b1, port, sequence_of(key, acked[key]));
+    end
+    for (int port = 0; port < ports_of(group); port++)
+      wait_replay(8 * group + port, restarts[port], 2000, "replay after contention");
+
+    for (int port = 0; port < ports_of(group); port++)
+      ack_hold[8 * group + port] = 1'b0;
+    wait_settled(group, all_ports(group), 1'b1, 1000, "acknowledgement after contention");
+  endtask
+
   task automatic replay_order_group(input int group);
     int key;
     int lengths [3];
@@ -883,6 +924,9 @@
       ack_hold[key] = 1'b0;
       wait_settled(group, 1, 1'b1, 500, "acknowledgement");
     end
+
+    // every port at once under bank contention, then everything replayed
+    replay_crowded(group);
 
     // consecutive ACKs inside one block
     ack_mode[group] = ACK_EACH;

@@ -78,6 +78,7 @@
   int source_stall [KEYS];
   bit source_stall_allowed [KEYS];
   bit source_withdraw [KEYS];
+  int source_pause [KEYS];
   int next_uid = 1;
 
   // the top's sequence state as the specification defines it
@@ -228,6 +229,7 @@
       source_stall[k] = 0;
       source_stall_allowed[k] = 1'b0;
       source_withdraw[k] = 1'b0;
+      source_pause[k] = 0;
       started[k] = 0;
       beats_in[k] = 0;
       retrain_count[k] = 0;
@@ -429,6 +431,10 @@
         create_tlp(key);
       for (int j = 0; j < width; j++)
         tag[3 * (port * width + j) +: 3] = 3'(port);
+      // valid may drop between the beats of a TLP
+      if (source_busy[key] && source_dw[key] > 0 && source_pause[key] > 0
+          && random_range(0, 99) < source_pause[key])
+        continue;
       if (source_busy[key]) begin
         length = source_length[key];
         for (int j = 0; j < width; j++) begin
