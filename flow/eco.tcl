@@ -41,6 +41,29 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# partition clock pins
+# The top's registers gain more latency from their routed clock wires than the partitions' clock
+# pins do, so after routing the partitions' mean register arrival comes before the top's again,
+# by up to 80 ps (top-final-4). Each pin gets the nearest whole number of 25 ps buffers to what
+# its extracted arrival lacks. The top's clock wires count alike at both corners, while the
+# partitions' trees are cells, so the pins come out right at the slow corner and late at the
+# fast one: rounding up left 11 ps of hold missing into partition 3 (top-final-6).
+set partition_buffers 0
+if {[info exists ::env(PARTITION_CLOCK_PINS)] && $::env(PARTITION_CLOCK_PINS) ne ""} {
+  set reference [lindex [at_mean_arrival clk] end]
+  set target [expr {[get_property $reference arrival_max_rise] - $::env(PARTITION_LATENCY)}]
+  foreach pin [get_pins $::env(PARTITION_CLOCK_PINS)] {
+    set arrival [get_property $pin arrival_max_rise]
+    set count [expr {int(round(($target - $arrival) / 25.0))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [get_full_name $pin]] \
+        -buffer_name eco_partition_skew_$partition_buffers -net_name eco_partition_skew_net_$partition_buffers
+      incr partition_buffers
+    }
+    puts [format "eco: %s at %.1f ps, target %.1f ps, %d buffers" [get_full_name $pin] $arrival $target $count]
+  }
+}
+
 # port buffers
 # Logic that repair rebuilt can take an input port's net directly, where sign-off wants a
 # buffer between every switching port and its logic, so such loads get a buffer of their own.
