@@ -207,5 +207,21 @@ reason = "DLLP_DROPPED counts held by the core while a sample request is out; th
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_sequencer.fail"]
-reason = "sticky memory test results, which the TAP captures only while the synchronized done flag is 1"
+from = ["g_group[*].u_store.g_macro[*].u_sram.bist_fail", "u_partition*.mbist_fail"]
+to = ["u_tap.dr_shift"]
+reason = "sticky memory test results of the top's SRAMs and of each partition, which the TAP captures only while the synchronized done flag is 1"
+
+# scan chains outside shift mode
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_partition*.scan_in"]
+modes = ["func", "capture", "mbist"]
+reason = "scan inputs, read only while shifting, where every clock runs in phase at 10 ns; outside shift mode the constraints time them for hold alone, so they count as asynchronous here"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_out_data[29]", "u_registers.dropped_copy[19]", "u_registers.frame_data[4]", "u_registers.u_refresh_sync.data_out", "u_tap.dr_shift[39]", "u_tap.u_tdo.u_cell"]
+to = ["scan_out"]
+modes = ["func", "capture", "mbist"]
+reason = "chain ends of the ring and TAP chains, read by the tester only while shifting, where every clock runs in phase at 10 ns"
