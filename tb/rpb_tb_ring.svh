@@ -15,7 +15,10 @@
   int ring_issued = 0;
   int ring_driven_number = -2;
   bit ring_flood = 1'b0;
-  bit ring_lost = 1'b0;
+  // The ring starts in reset, and its outputs are unknown until the reset has passed the
+  // synchronizer on ring_clk (three ring cycles, where the core's RESET_ENTRY counts core
+  // cycles): frames seen before the first release are not judged.
+  bit ring_lost = 1'b1;
   int ring_cycle = 0;
   int ring_frames_out = 0;
   logic ring_rst_n_want = 1'b0;
