@@ -109,13 +109,50 @@ foreach port [get_ports -filter "direction==input"] {
 }
 puts "eco: $port_buffers input ports buffered again, $held_port_nets port nets held"
 
+# output port buffers
+# The scan chains end on lockup latches that drive their scan_out ports with no buffer. Sign-off
+# asks for a buffer at each switching port (partition-only-7), and the top's wires from those
+# pins read up to 0.45 ns of slew (signoff-top-1), so each output port that no buffer drives
+# gets a BUFx4 at the port.
+set output_buffers 0
+foreach port [get_ports -filter "direction==output"] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} { continue }
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} { continue }
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {[string match BUF* $master] || [string match TIE* $master]
+      || [[$block findNet [get_full_name $net]] isDoNotTouch]} {
+    continue
+  }
+  set box [[$block findBTerm [get_full_name $port]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  # a lockup latch is held, and the buffer goes in after it all the same
+  set held [[$block findInst [get_full_name $cell]] isDoNotTouch]
+  if {$held} {
+    unset_dont_touch $cell
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_full_name $net] -location [list $x $y] \
+    -buffer_name output_buffer_$output_buffers -net_name output_buffer_net_$output_buffers
+  if {$held} {
+    set_dont_touch $cell
+  }
+  incr output_buffers
+}
+puts "eco: $output_buffers output ports buffered"
+
 # spare hold buffers
 # An input port's capture register can sit early on the tree at the slow corner and late at the
 # fast one, so the hold buffers that the fast corner asked for after the tree cost the slow setup
 # more than it has (partition-final-7: -10 ps on purge_sequence, 17 ps of hold left). Setup repair
-# does not take hold buffers out, so on each failing end we remove hold buffers of its last
-# buffer chain, the fastest first, while its fast hold slack stays above the margin with room
-# for their delay.
+# does not take hold buffers out, so on each end whose setup slack is below ECO_SPARE_SETUP we
+# remove hold buffers of its last buffer chain, the fastest first, while its fast hold slack
+# stays above the margin with room for their delay. In a partition, sign-off takes the port
+# budgets from another register than this two-corner session does, and read the south port
+# paths 8 ps worse (partition-only-7: -5.6 ps where the flow read +2.2 ps), so there the bound
+# lies above zero.
 proc hold_buffer_delay {name} {
   set delay 0
   foreach edge {rise fall} {
@@ -127,7 +164,8 @@ proc hold_buffer_delay {name} {
 }
 
 set spared 0
-foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0] {
+set spare_below $::env(ECO_SPARE_SETUP)
+foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $spare_below] {
   set endpoint [get_property $end endpoint]
   set chain {}
   foreach point [get_property $end points] {
@@ -152,14 +190,14 @@ foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_p
   set hold_slack [get_property $endpoint slack_min]
   foreach candidate [lsort -real -index 1 $candidates] {
     lassign $candidate name delay
-    if {[get_property $endpoint slack_max] >= 0 || [llength [get_cells -quiet $name]] != 1} { break }
+    if {[get_property $endpoint slack_max] >= $spare_below || [llength [get_cells -quiet $name]] != 1} { break }
     if {$hold_slack - 1.1 * $delay < $::env(ECO_HOLD_MARGIN)} { break }
     remove_buffers [get_cells $name]
     set hold_slack [get_property $endpoint slack_min]
     incr spared
   }
 }
-puts "eco: $spared hold buffers taken out of failing setup paths"
+puts "eco: $spared hold buffers taken out of setup paths under $spare_below ps"
 
 # repair
 # Unchanged cells are locked while the new and resized ones are legalized. Routed wires are not
