@@ -180,12 +180,11 @@ if {$sdc_mode ne "shift"} {
   # TAP to core: the memory test start, through a synchronizer, bounded at one clk period.
   set_max_delay -ignore_clock_latency 1000 -from [get_clocks tck] -to [get_clocks clk]
   # The flow keeps hold on the crossings: in shift mode every clock runs in phase at 10 ns and
-  # sign-off checks hold on them there, so the flow repairs it in the same run.
-  if {$sdc_mode eq "flow"} {
-    # In the flow clk runs at 1 ns, while a ring chain's lockup latch opens on ring_clk's falling
-    # edge, so its hold check to scan_out comes from the periods alone. Shift mode checks it at 10 ns.
-    set_false_path -hold -from [get_clocks ring_clk] -to [get_ports scan_out*]
-  } else {
+  # sign-off checks hold on them there, so the flow repairs it in the same run. That includes the
+  # ring chain's end at scan_out, which missed hold by 32 ps at FF in shift mode when the flow
+  # left it out (signoff-top-1); a latch there that opens on ring_clk's falling edge is held
+  # against clk's edge 5 ns later in the flow, which costs only hold buffers on scan_out.
+  if {$sdc_mode ne "flow"} {
     # Core to ring: the synchronizer takes care of hold.
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
     # Ring to core: the synchronizer takes care of hold.
