@@ -44,23 +44,54 @@ global_route -start_incremental
 # partition clock pins
 # The top's registers gain more latency from their routed clock wires than the partitions' clock
 # pins do, so after routing the partitions' mean register arrival comes before the top's again,
-# by up to 80 ps (top-final-4). Each pin gets the nearest whole number of 25 ps buffers to what
-# its extracted arrival lacks. The top's clock wires count alike at both corners, while the
+# by up to 80 ps (top-final-4), so each pin is delayed by buffers to what its extracted arrival
+# lacks at the slow corner. The top's clock wires count alike at both corners, while the
 # partitions' trees are cells, so the pins come out right at the slow corner and late at the
-# fast one: rounding up left 11 ps of hold missing into partition 3 (top-final-6).
+# fast one: rounding up to whole 25 ps buffers left 11 ps of hold missing into partition 3
+# (top-final-6).
 set partition_buffers 0
 if {[info exists ::env(PARTITION_CLOCK_PINS)] && $::env(PARTITION_CLOCK_PINS) ne ""} {
   set reference [lindex [at_mean_arrival clk] end]
   set target [expr {[get_property $reference arrival_max_rise] - $::env(PARTITION_LATENCY)}]
+  # Each pin gets buffers one at a time while it lies over 5 ps short of the target, and the
+  # size of each new buffer is the one that brings the pin nearest to the target, so that what
+  # is left under a whole buffer is made up too: partition 3's pin lay 12 ps short, got none, and
+  # its inputs missed by 3 ps (top-final-8), and one BUFx2 can add 50 ps before a partition's pin.
+  set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L}
   foreach pin [get_pins $::env(PARTITION_CLOCK_PINS)] {
-    set arrival [get_property $pin arrival_max_rise]
-    set count [expr {int(round(($target - $arrival) / 25.0))}]
-    for {set index 0} {$index < $count} {incr index} {
+    set before [get_property $pin arrival_max_rise]
+    set added {}
+    while {[llength $added] < 6} {
+      set arrival [get_property $pin arrival_max_rise]
+      set short [expr {$target - $arrival}]
+      if {$short <= 5.0} { break }
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [get_full_name $pin]] \
         -buffer_name eco_partition_skew_$partition_buffers -net_name eco_partition_skew_net_$partition_buffers
       incr partition_buffers
+      # the buffer's name may come back with a number appended, so it is found as the pin's driver
+      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] \
+        -filter "direction==output"]]
+      if {[llength $buffer] != 1} {
+        error "eco: no single buffer drives [get_full_name $pin]"
+      }
+      set best ""
+      foreach size $sizes {
+        replace_cell $buffer [get_lib_cells */$size]
+        set gap [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+        if {$best eq "" || $gap < [lindex $best 1]} {
+          set best [list $size $gap]
+        }
+      }
+      if {[lindex $best 1] >= $short} {
+        remove_buffers $buffer
+        break
+      }
+      replace_cell $buffer [get_lib_cells */[lindex $best 0]]
+      lappend added [lindex $best 0]
     }
-    puts [format "eco: %s at %.1f ps, target %.1f ps, %d buffers" [get_full_name $pin] $arrival $target $count]
+    puts [format "eco: %s from %.1f to %.1f ps, target %.1f ps, buffers: %s" [get_full_name $pin] \
+      $before [get_property $pin arrival_max_rise] $target [expr {[llength $added] ? $added : "none"}]]
   }
 }
 
@@ -205,6 +236,34 @@ puts "eco: $spared hold buffers taken out of setup paths under $spare_below ps"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_remap -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
+
+# hold on the JTAG ports
+# This session times both corners at once and takes the port budgets from another register
+# than sign-off does at the fast corner alone. On tck, whose tree spreads over 40 ps, that read
+# the hold from tms into the TAP's state 15 ps better than the fast corner alone (top-final-8:
+# -5.4 ps). Those ports (ECO_SLOW_PORTS) have nanoseconds of setup, so their capture pins get
+# buffers until ECO_SLOW_PORT_HOLD ps of hold are left.
+set slow_port_buffers 0
+if {[info exists ::env(ECO_SLOW_PORTS)] && $::env(ECO_SLOW_PORTS) ne ""} {
+  set margin $::env(ECO_SLOW_PORT_HOLD)
+  foreach port [get_ports $::env(ECO_SLOW_PORTS)] {
+    for {set round 0} {$round < 4} {incr round} {
+      set ends [find_timing_paths -from $port -path_delay min -group_path_count 50 -endpoint_path_count 1 \
+        -slack_max $margin]
+      set added 0
+      foreach path $ends {
+        set end [get_full_name [get_property $path endpoint]]
+        if {![catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $end] \
+              -buffer_name eco_port_hold_$slow_port_buffers -net_name eco_port_hold_net_$slow_port_buffers}]} {
+          incr slow_port_buffers
+          incr added
+        }
+      }
+      if {!$added} { break }
+    }
+  }
+}
+puts "eco: $slow_port_buffers hold buffers on the JTAG ports"
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_after_repair.rpt
 set locked {}
 foreach inst [$block getInsts] {
