@@ -2,6 +2,13 @@
 
 POPPY ?= poppy
 
+# Flat timing and skew: laypnr reads both final netlists with their SPEF in under a minute and
+# 2 GB a session, where sta took 25 minutes and 8 GB. On the same netlists (partition-final-8,
+# top-final-9) in func mode at the slow corner, laypnr read setup WNS -18 ps and TNS -212 ps and
+# sta -13 ps and -173 ps, with hold +25 ps in both, so laypnr is the stricter here
+# (flat-timing-4).
+STA ?= laypnr -threads $(CHECK_THREADS)
+
 .PHONY: check-mbist check-mbist-fault
 
 # $(1): the 256x32 macro's model, $(2): log
