@@ -331,10 +331,13 @@ PARTITION_LAYOUT_ENV = $(PARTITION_ENV) CORNERS='slow fast' CTS_MAX_SKEW=40 $(LA
 # (partition-final-7), and the top aligns that mean with its own. The ECO stage read some of
 # the top's input hold paths 9 ps better than the final extraction did (top-final-5), so the
 # top keeps 10 ps of hold in hand there, and 25 ps on the JTAG inputs, where this two-corner
-# session read 15 ps better than the fast corner alone (top-final-8).
+# session read 15 ps better than the fast corner alone (top-final-8). Sign-off read the inputs
+# into partition 0 22 ps worse than the flow at SS, from a reference register 35 ps later and
+# clock wires 14 ps slower in its own extraction (top-only-9: -13.6 ps behind a 31 ps hold
+# buffer), so the top's ECO stage spares hold buffers on paths with less than 25 ps of setup.
 TOP_LAYOUT_ENV = $(TOP_ENV) CORNERS='slow fast' CTS_MAX_SKEW=60 $(LAYOUT_MARGINS) ECO_SLEW_MARGIN=25 \
   PARTITION_CLOCK_PINS='u_partition*/clk' PARTITION_LATENCY=286 ECO_HOLD_MARGIN=10 \
-  ECO_SLOW_PORTS='tms tdi' ECO_SLOW_PORT_HOLD=25 $(TOP_ROUTE_LIMITS)
+  ECO_SLOW_PORTS='tms tdi' ECO_SLOW_PORT_HOLD=25 ECO_SPARE_SETUP=25 $(TOP_ROUTE_LIMITS)
 
 $(eval $(call layout_stages,$(PARTITION_DIR),$(PARTITION_LAYOUT_ENV),$(PARTITION_VIEWS_SDC),,$(PARTITION_SDC_FILES)))
 $(eval $(call layout_stages,$(TOP_DIR),$(TOP_LAYOUT_ENV),$(TOP_SDC),$(PARTITION_DIR)/final.gds $(PARTITION_VIEWS)/rpb_partition.lef,$(TOP_SDC_FILES)))
