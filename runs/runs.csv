@@ -86,3 +86,30 @@ flat-timing-2,both,flat timing,0.003,0.000,0.008,,,,,closure_pass.rst,"partition
 mbist-gate-2,rpb_top,memory test simulation,,,,,,,,closure_pass.rst,"final netlists of partition-final-5 and top-final-2 through the TAP; all 48 macros pass, done 2,660 core cycles after the start"
 scan-sim-2,both,scan shift simulation,,,,,,,,closure_pass.rst,"final netlists of partition-final-5 and top-final-2; partition 16 chains 530 to 531 deep, top 64 chains 575 to 578 deep; passes"
 checks-2,both,own checks,,,,,,,,closure_pass.rst,"final netlists of partition-final-5 and top-final-2; skew in a partition 74.2 ps slow, 43.5 fast; through the hierarchy 141.1 ps slow (over 100), 79.2 fast; partition start 51.9%, final 55.5%; SLVT 22.2% and 9.7%; scan select passes; the top's IR has no sign-off figures"
+partition-final-7,rpb_partition,final,0.002,0.000,0.006,0,0,,88613,top_signoff.rst,"commit bb17538; port nets held through the ECO stage, BUFx6f on ports with three loads or more, hold buffers spared on failing port paths; no input port meets logic; SLVT 22.2%; utilization 51.9% at the start, 55.5% final"
+partition-only-7,rpb_partition,sign-off,-0.0056,,,,,,88613,top_signoff.rst,"partition-final-7 with --only placement, structure, grid, macros, lvs, slack, electrical; slack -5.6 ps from replay_valid to replay_request[0] (35 endpoints); electrical: the 16 scan_out ports are driven by lockup latches with no buffer; the rest pass"
+top-final-4,rpb_top,final,-0.068,,-0.007,,0,,,top_signoff.rst,"commit 8c17b73 on partition-final-7's views; partition clock pins as the tree left them: 586 endpoints into the partitions miss"
+top-final-5,rpb_top,final,-0.016,,-0.007,,0,,,top_signoff.rst,"partition clock pins given the nearest whole number of 25 ps buffers (0/3/3/3)"
+top-final-6,rpb_top,final,-0.003,,-0.011,,0,,,top_signoff.rst,"buffer counts rounded up (1/3/3/4), 10 ps hold margin; hold into partition 3 misses by 11 ps; not kept"
+top-final-7,rpb_top,final,-0.015,,-0.001,,0,,30066,top_signoff.rst,"commit a5fa25f; nearest count (0/3/3/3), 10 ps hold margin; 6,014 hold buffers; SLVT 9.7%; 30 slew violations on the partitions' scan_out nets"
+top-crossings-1,rpb_top,sign-off,,,,,,,30066,top_signoff.rst,"top-final-7 with --only crossings after commit bcb6124 named the memory test results and the scan chain ends; passes (154 s)"
+signoff-top-1,rpb_top,sign-off,-0.0128,,-0.0016,,,,30066,top_signoff.rst,"commit a5fa25f (layout top-final-7), whole run with --record -j 11; cut off when its machine shut down, with drc, mutants, bench, clocks, power, sdc, constrained, exceptions, levels and record unseen; seen: 12 checks pass; crossings fail (chain ends, mended since); electrical 26 slew pins up to 0.449 ns; slack -12.8 ps into partition 0 and shift-mode output hold -32 ps at FF on scan_out[62]; gatesim fails in all 22 runs at the bench's ring check before the ring reset; ir 9.64% VDD and 7.59% VSS"
+checks-3,both,own checks,,,,,,,,top_signoff.rst,"final netlists of partition-final-7 and top-final-7; scan select and TDO select pass; skew in a partition 74.2 ps slow, 43.6 fast; through the hierarchy 126.5 ps slow (over 100: partition 0 early), 62.3 fast; partition 51.9% at the start and 55.5% final; SLVT 22.2% and 9.7%"
+flat-timing-3,both,flat timing,-0.032,,,,,,,top_signoff.rst,"partition-final-7 and top-final-7 in every mode at slow and fast with the router's timer; func, capture and mbist miss setup by 32 ps into partition 0 at slow and pass at fast; shift misses hold by 121 ps slow and 83 ps fast at scan_out[62] from the ring chain's end"
+mbist-gate-3,rpb_top,memory test simulation,,,,,,,,top_signoff.rst,"final netlists of partition-final-7 and top-final-7 through the TAP; all 48 macros pass, done 2,660 core cycles after the start"
+scan-sim-3,both,scan shift simulation,,,,,,,,top_signoff.rst,"final netlists of partition-final-7 and top-final-7; partition 16 chains, top 64 chains 575 to 578 deep; passes"
+bench-3,rpb_top,testbench,,,,,,,,top_signoff.rst,"commit 6f08cf9; --only bench: 16 of 16 items pass; 993.5 in, 997.5 out, 993.7 purges, latency 3, mbist_cycles 2700"
+partition-mutants-3,rpb_partition,sign-off function,,,,,,,,top_signoff.rst,"commit 6f08cf9; --only mutants on the partition: passes its limits, control mutants at least 70%; 8 survivors listed (8, 28, 96, 99, 101, 106, 108, 110)"
+partition-final-8,rpb_partition,final,0.005,0.000,0.006,0,0,23423,88588,top_signoff.rst,"commit d9dac5c; 16 scan_out ports buffered, 38 hold buffers spared on port paths under 12 ps of setup; SLVT 22.2%"
+top-final-8,rpb_top,final,-0.003,-0.003,-0.005,0,0,,,top_signoff.rst,"commit 468696c on partition-final-8's views; M8 across the partitions; partition 2's pin given two BUFx2 came out late; hold -5.4 ps at FF from tms into the TAP's state"
+top-only-8,rpb_top,sign-off,-0.0069,,-0.0029,,,,,top_signoff.rst,"top-final-8 with --only slack, electrical, ir, clocks; electrical passes; setup -6.9 ps into partition 0 at SS, hold -2.9 ps into partition 2 at FF (61 endpoints); ir stopped: no partition report at the path the top names"
+top-final-9,rpb_top,final,-0.004,-0.004,0.010,0,0,,,top_signoff.rst,"commit 557292f; partition 2's pin given one BUFx4 (308 of 312 ps); JTAG inputs padded (6 buffers); slow setup -3.9 ps into partition 3"
+top-only-9,rpb_top,sign-off,-0.0136,,0.0055,,,,,top_signoff.rst,"top-final-9 with --only slack; hold passes in every mode; setup -13.6 ps at SS into partition 0 behind a 31 ps hold buffer, 41 endpoints: sign-off's reference register sits 35 ps later and its clock wires 14 ps slower than the flow's"
+flat-timing-4,both,flat timing,-0.018,-0.212,0.025,,,,,top_signoff.rst,"partition-final-8 and top-final-9, func mode at slow only, once with the router's timer and once with sta: router's timer -18 ps WNS and -212 ps TNS, sta -13 ps and -173 ps, hold +25 ps in both; sta took 25 minutes and 8 GB, the router's timer under a minute"
+partition-only-8,rpb_partition,sign-off,-0.0024,-0.0097,,,,,88588,top_signoff.rst,"partition-final-8 with --only slack, electrical, clocks, lvs, gatesim; electrical, lvs and gatesim pass (the mended bench at gate level, from all ones and three random starts); setup -2.4 ps at SS from replay_port[1] into replay_request[1], 6 endpoints"
+top-final-10,rpb_top,final,-0.003,-0.003,0.010,0,0,,,top_signoff.rst,"commit 1777931; 182 hold buffers spared on paths under 25 ps of setup; slow setup -3.1 ps into partition 3 in the flow"
+top-only-10,rpb_top,sign-off,-0.0127,-0.0625,0.0049,,,,,top_signoff.rst,"top-final-10 with --only slack; hold passes in every mode (+4.9 ps); setup -12.7 ps at SS into partition 0, 12 endpoints, -62.5 ps in all"
+top-crossings-2,rpb_top,sign-off,,,,,,,27308,top_signoff.rst,"top-final-10 with --only crossings after the chain-end entry named the ring's and the TAP's registers as a whole; passes (110 s)"
+partition-ir-3,rpb_partition,sign-off,,,,,,,88588,top_signoff.rst,"partition-final-8 with --only ir into the folder that the top's sign-off reads: 0.56% (3.9 mV), passes its 0.6%; 50 minutes, most of it the activity simulation's build"
+checks-4,both,own checks,-0.019,-0.174,-0.008,,,,,top_signoff.rst,"final netlists of partition-final-8 and top-final-10; flat timing misses setup by 19 ps at slow into partition 3's ingress registers in func, capture and mbist, and hold by 7.9 ps at fast in shift mode on partition 2's ring-to-core request synchronizer; skew in a partition 74.2 ps slow, 43.6 fast; through the hierarchy 135.7 ps slow (over 100: the top's own registers spread 127 ps), 84.8 fast; partition 51.9% at the start, 55.5% final; SLVT 22.2% and 6.9%; memory test passes (2,660 cycles); scan select and TDO select pass; IR waits for the sign-off figures"
+scan-sim-4,both,scan shift simulation,,,,,,,,top_signoff.rst,"final netlists of partition-final-8 and top-final-10; partition 16 chains 530 to 531 deep with 17 lockup latches, top 64 chains 575 to 578 deep; passes"
