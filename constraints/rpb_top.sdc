@@ -127,10 +127,17 @@ if {$sdc_mode ne "shift"} {
 }
 # The scan_in ports and each partition's scan_out pins feed scan inputs alone, and a scan flop
 # takes its scan input only while scan_enable is high, so outside shift mode we drop the setup
-# check from those ports and through those pins, and keep hold.
+# check from those ports and through those pins, and keep hold. Where a chain leaves a
+# partition into a top flop of another clock, that path is a crossing, which sign-off wants
+# bound rather than dropped (signoff-top-2), so in the sign-off modes the paths through those
+# pins get the shift period as their bound instead; the flow keeps the false path.
 if {$sdc_mode ne "shift"} {
   set_false_path -setup -from [get_ports scan_in*]
-  set_false_path -setup -through [get_pins u_partition*/scan_out*]
+  if {$sdc_mode eq "flow"} {
+    set_false_path -setup -through [get_pins u_partition*/scan_out*]
+  } else {
+    set_max_delay -ignore_clock_latency 10000 -through [get_pins u_partition*/scan_out*]
+  }
 }
 
 # resets

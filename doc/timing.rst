@@ -278,20 +278,23 @@ with its reason, and the same reason stands beside it in the SDC.
        value of its free inputs, with the flop at 0 and at 1, and is seen to
        fail with ``test_mode`` at 0.
    * - ``set_false_path -setup`` to ``scan_out`` (both levels), from
-       ``scan_in`` and through the partitions' ``scan_out`` pins (top)
+       ``scan_in`` (top), and through the partitions' ``scan_out`` pins (the
+       top's flow); ``set_max_delay -ignore_clock_latency`` of 10 ns through
+       the partitions' ``scan_out`` pins (the top's sign-off modes)
      - all but ``shift``
      - A scan flop takes its scan input only while ``scan_enable`` is high,
        and the chains enter the top and leave a partition into scan inputs
        alone. The project's scan select check proves both on each placed or
        routed level: every scan flop's select follows ``scan_enable`` through
        buffers, and every load of a ``scan_in`` port or of a partition's chain
-       end is a scan input or a ``scan_out`` port.
+       end is a scan input or a ``scan_out`` port. Where a chain leaves a
+       partition into a flop of another clock, the path is a crossing, which
+       sign-off wants bound rather than dropped (signoff-top-2), so the
+       sign-off modes bound those paths at the shift period.
    * - ``set_false_path -hold`` from ``ring_clk`` to ``scan_out``
-     - flow only
-     - In the flow ``clk`` runs at 1 ns, while a ring chain's lockup latch
-       opens on the falling edge of ``ring_clk``, so the hold check comes from
-       the periods alone. Shift mode checks the path at 10 ns. The flow keeps
-       hold on the other crossings, because shift mode checks them.
+     - none since this pass
+     - The flow dropped it, and sign-off's shift mode then read -32 ps of
+       hold at the fast corner (signoff-top-1); the flow now repairs it.
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_enable``
      - every sign-off mode
      - The mode table above.
