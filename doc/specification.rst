@@ -1350,14 +1350,17 @@ Open items
   field in the same cycle, through the 500 ps ingress budget. The ready
   registers are clocked 24 ps after the mean arrival to meet it, within the
   sign-off bound on port registers.
-* The top's clock tree is not balanced against the partitions' own latency.
-  At the slow corner the partitions' clock pins are reached at 257 ps and
-  the top's last registers at 697 ps, about 160 ps after the partitions'
-  registers, and hold repair adds about 5,800 buffers at the top
-  (``top-final-2``).
-* In shift mode the timer sees a path from the falling-edge TDO flop through
-  the gate that ``test_mode`` steers, which ``test_mode`` masks but case
-  analysis does not cut (-3.2 ns in the flat timing check).
+* The partitions' clock pins are delayed by buffers after routing until
+  their registers' mean arrival meets the top's at the slow corner, but the
+  top's own registers spread over 127 ps there, so skew through the
+  hierarchy is 136 ps at the slow corner against 100 ps (``checks-4``), and
+  sign-off, which takes the port budgets from a register 35 ps later than
+  the flow does, reads the inputs into partition 0 12.7 ps short
+  (``signoff-top-2``).
+* In shift mode every clock runs in phase at 10 ns, and flat timing reads
+  hold 7.9 ps short at the fast corner on a ring-to-core synchronizer's first
+  stage inside partition 2, whose clock pin was delayed for the port budgets
+  (``checks-4``).
 * The top's sign-off power report must confirm that each partition counts
   with its own run's power, including the 3.2 mW added per bank.
 * Whether a port that waits for its reservation can be passed over for long

@@ -113,3 +113,10 @@ top-crossings-2,rpb_top,sign-off,,,,,,,27308,top_signoff.rst,"top-final-10 with 
 partition-ir-3,rpb_partition,sign-off,,,,,,,88588,top_signoff.rst,"partition-final-8 with --only ir into the folder that the top's sign-off reads: 0.56% (3.9 mV), passes its 0.6%; 50 minutes, most of it the activity simulation's build"
 checks-4,both,own checks,-0.019,-0.174,-0.008,,,,,top_signoff.rst,"final netlists of partition-final-8 and top-final-10; flat timing misses setup by 19 ps at slow into partition 3's ingress registers in func, capture and mbist, and hold by 7.9 ps at fast in shift mode on partition 2's ring-to-core request synchronizer; skew in a partition 74.2 ps slow, 43.6 fast; through the hierarchy 135.7 ps slow (over 100: the top's own registers spread 127 ps), 84.8 fast; partition 51.9% at the start, 55.5% final; SLVT 22.2% and 6.9%; memory test passes (2,660 cycles); scan select and TDO select pass; IR waits for the sign-off figures"
 scan-sim-4,both,scan shift simulation,,,,,,,,top_signoff.rst,"final netlists of partition-final-8 and top-final-10; partition 16 chains 530 to 531 deep with 17 lockup latches, top 64 chains 575 to 578 deep; passes"
+checks-fault-3,both,own checks,,,,,,,,top_signoff.rst,"commit 4b626ce: every own check, flat timing and skew now with the router's timer, fails on its planted bad input"
+signoff-top-2,rpb_top,sign-off,-0.0127,-0.0625,0.0049,,6817,3304,27308,top_signoff.rst,"commit 1777931 (layout top-final-10 on partition-final-8), whole run with --record -j 11, 90 minutes; SIGNOFF FAIL with 21 checks passing; failed: crossings (three chain ends moved by placement), electrical (a stale pending row only), power and ir (the partition's report came after the start), constrained (chain crossings out of the partitions dropped, not bound), drc (6,817 markers in 442 of 2,208 windows: the grid's via stacks and the SRAM abstracts' M4); open: slack (-12.7 ps into partition 0), levels; coverage 99.2% lines, 97.8% branches; mutants 90.0%"
+top-ir-1,rpb_top,sign-off,,,,,,,27308,top_signoff.rst,"top-final-10 with --only power, ir while the partition's report held no power: 33.2 mW and 1.37% with the partitions counted at nothing, so it does not stand for the top"
+partition-power-3,rpb_partition,sign-off,,,,,,,88588,top_signoff.rst,"partition-final-8 with --only power, ir: 92.0 mW, IR 0.56% (3.9 mV); both pass"
+top-ir-2,rpb_top,sign-off,,,,,,,27308,top_signoff.rst,"top-final-10 with --only power, ir on a partition report that holds 92.0 mW: the same 33.2 mW and 1.37% as top-ir-1, the partitions again counted at nothing"
+top-ir-3,rpb_top,sign-off,,,,,,,27308,top_signoff.rst,"top-final-10 with --only power, ir after the configuration gave each partition 92.0 mW: 401 mW; IR 6.24% on VDD at partition 3's middle and 3.32% on VSS at partition 0's, against 1.8%"
+ir-check-2,both,own checks,,,,,,,,top_signoff.rst,"the own IR check on partition-power-3 and top-ir-3: partition 0.562% at 92.0 mW, 0.702% at 1.25 times (share 0.750%), passes; top 6.236% at 401.2 mW, 7.795% at 1.25 times (share 2.250%), fails"

@@ -3,7 +3,7 @@ Sign-off excerpts
 
 Lines from the sign-off command's function and early runs, as ``make ci``
 ran them on a clean clone of commit d5e4cd2 (the trial netlist's RTL is that
-of 813a140). Long lines are cut. No whole sign-off run was made.
+of 813a140). Long lines are cut. The whole runs follow below.
 
 Function checks, ``rpb_partition`` (tested in place through the top's bench)::
 
@@ -142,3 +142,53 @@ under which nothing fails any more::
   FAIL  record       0 of 1 items passed, 0 s
           fail pending/*: nothing fails under the pending row rpb_partition:record: remove the row
   SIGNOFF FAIL rpb_partition (not signed off): 16 passed; failed: mutants, routing, ir, lvs, clocks, sdc, constrained, exceptions, record; open: gatesim
+
+Whole run of the top, signoff-top-2
+-----------------------------------
+
+The run's lines on ``top-final-10`` and ``partition-final-8``, shortened to
+the first failing item of each check (``runs/top_signoff.rst`` explains each)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 52 s
+  PASS  size         2 of 2 items passed, 64 s
+  PASS  structure    7 of 7 items passed, 67 s
+  PASS  design       14 of 14 items passed, 92 s
+  PASS  equiv        6 of 6 items passed, 184 s
+  PASS  grid         7 of 7 items passed, 247 s
+  FAIL  crossings    13 of 17 items passed, 259 s
+          fail unlisted/func: 3 crossings with no [[crossing]] entry: ring_out_data[16] (ring_clk) to scan_out[46] (clk), u_registers.dropped_copy[29] (ring_clk ...
+  PASS  parasitics   3 of 3 items passed, 285 s
+  FAIL  electrical   25 of 26 items passed, 294 s
+          fail pending/*: nothing fails under the pending row rpb_top:electrical: remove the row
+  PASS  corners      17 of 17 items passed, 295 s
+  OPEN  slack        75 of 78 items passed, 296 s
+          fail setup/func/SS: -0.012679 ns (at least 0), ingress0_data[65] to u_partition0/ingress_data[65]; 12 of 8893 endpoints miss, by 0.06252 ns in all
+  PASS  rtl          6 of 6 items passed, 947 s
+  PASS  macros       11 of 11 items passed, 1180 s
+  PASS  coverage     3 of 3 items passed, 1429 s
+  PASS  lvs          7 of 7 items passed, 1488 s
+  PASS  routing      6 of 6 items passed, 1534 s
+  PASS  bench        16 of 16 items passed, 1633 s
+  PASS  gatesim      22 of 22 items passed, 1844 s
+  ERROR power        0 of 1 items passed, 2030 s
+          error run: macro.report: there is no file build/signoff/rpb_partition/report.json
+  ERROR ir           0 of 1 items passed, 2030 s
+          error run: macro.report: there is no file build/signoff/rpb_partition/report.json
+  PASS  exceptions   3 of 3 items passed, 3471 s
+  PASS  clocks       44 of 44 items passed, 3472 s
+  FAIL  constrained  30 of 33 items passed, 3474 s
+          fail crossings/func: clk to ring_clk: no bound on the paths to ring_out_data[30]$_SDFF_PP0_/SI, u_registers.dropped_copy[2]$_SDFFE_PP0P_/SI and 2 more ...
+  PASS  sdc          40 of 40 items passed, 3496 s
+  PASS  mutants      2 of 2 items passed, 4461 s
+  FAIL  drc          3 of 8 items passed, 5376 s
+          fail rule/M4.S.2: 608 of 'Min. horizontal spacing between M4 : 40nm' at (112.37, 51.18) in rpb_top, (112.34, 51.18) in rpb_top, (99.92, 51.18) in rpb_ ...
+  OPEN  levels       0 of 1 items passed, 0 s
+          error run: macro.report: there is no file build/signoff/rpb_partition/report.json
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL rpb_top (not signed off): 21 passed; failed: crossings, power, ir, drc, electrical, constrained; 
