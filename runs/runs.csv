@@ -106,7 +106,7 @@ top-only-8,rpb_top,sign-off,-0.0069,,-0.0029,,,,,top_signoff.rst,"top-final-8 wi
 top-final-9,rpb_top,final,-0.004,-0.004,0.010,0,0,,,top_signoff.rst,"commit 557292f; partition 2's pin given one BUFx4 (308 of 312 ps); JTAG inputs padded (6 buffers); slow setup -3.9 ps into partition 3"
 top-only-9,rpb_top,sign-off,-0.0136,,0.0055,,,,,top_signoff.rst,"top-final-9 with --only slack; hold passes in every mode; setup -13.6 ps at SS into partition 0 behind a 31 ps hold buffer, 41 endpoints: sign-off's reference register sits 35 ps later and its clock wires 14 ps slower than the flow's"
 flat-timing-4,both,flat timing,-0.018,-0.212,0.025,,,,,top_signoff.rst,"partition-final-8 and top-final-9, func mode at slow only, once with the router's timer and once with sta: router's timer -18 ps WNS and -212 ps TNS, sta -13 ps and -173 ps, hold +25 ps in both; sta took 25 minutes and 8 GB, the router's timer under a minute"
-partition-only-8,rpb_partition,sign-off,-0.0024,-0.0097,,,,,88588,top_signoff.rst,"partition-final-8 with --only slack, electrical, clocks, lvs, gatesim; electrical, lvs and gatesim pass (the mended bench at gate level, from all ones and three random starts); setup -2.4 ps at SS from replay_port[1] into replay_request[1], 6 endpoints"
+partition-only-8,rpb_partition,sign-off,-0.0024,-0.0097,0.0077,,,,88588,top_signoff.rst,"partition-final-8 with --only slack, electrical, clocks, lvs, gatesim; electrical, clocks, lvs and gatesim pass (the mended bench at gate level, from all ones and three random starts); setup -2.4 ps at SS from replay_port[1] into replay_request[1], 6 endpoints; hold +7.7 ps; electrical and gatesim print FAIL only for pending rows that no longer apply, removed since"
 top-final-10,rpb_top,final,-0.003,-0.003,0.010,0,0,,,top_signoff.rst,"commit 1777931; 182 hold buffers spared on paths under 25 ps of setup; slow setup -3.1 ps into partition 3 in the flow"
 top-only-10,rpb_top,sign-off,-0.0127,-0.0625,0.0049,,,,,top_signoff.rst,"top-final-10 with --only slack; hold passes in every mode (+4.9 ps); setup -12.7 ps at SS into partition 0, 12 endpoints, -62.5 ps in all"
 top-crossings-2,rpb_top,sign-off,,,,,,,27308,top_signoff.rst,"top-final-10 with --only crossings after the chain-end entry named the ring's and the TAP's registers as a whole; passes (110 s)"
@@ -120,3 +120,4 @@ partition-power-3,rpb_partition,sign-off,,,,,,,88588,top_signoff.rst,"partition-
 top-ir-2,rpb_top,sign-off,,,,,,,27308,top_signoff.rst,"top-final-10 with --only power, ir on a partition report that holds 92.0 mW: the same 33.2 mW and 1.37% as top-ir-1, the partitions again counted at nothing"
 top-ir-3,rpb_top,sign-off,,,,,,,27308,top_signoff.rst,"top-final-10 with --only power, ir after the configuration gave each partition 92.0 mW: 401 mW; IR 6.24% on VDD at partition 3's middle and 3.32% on VSS at partition 0's, against 1.8%"
 ir-check-2,both,own checks,,,,,,,,top_signoff.rst,"the own IR check on partition-power-3 and top-ir-3: partition 0.562% at 92.0 mW, 0.702% at 1.25 times (share 0.750%), passes; top 6.236% at 401.2 mW, 7.795% at 1.25 times (share 2.250%), fails"
+top-sdc-1,rpb_top,sign-off,-0.0127,-0.0625,0.0049,,,,27308,top_signoff.rst,"top-final-10 with --only constrained, exceptions, sdc, slack after commit 21043e4 bound the paths through the partitions' scan_out pins at the shift period in the sign-off modes; constrained (33 of 33), exceptions and sdc pass; slack as in signoff-top-2"

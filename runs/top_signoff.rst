@@ -194,3 +194,106 @@ THREADS=8``), with these changes:
 * The ECO stage pads the hold of the JTAG inputs ``tms`` and ``tdi`` to
   25 ps: the two-corner session read hold into the TAP's state 15 ps better
   than the fast corner alone (``top-final-8``: -5.4 ps).
+
+The top's whole run
+-------------------
+
+``signoff-top-2`` ran the whole command with ``--record -j 11`` on
+``top-final-10`` and ``partition-final-8`` in 90 minutes. Its verdict is
+SIGNOFF FAIL, with 21 checks passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, placement, size, structure, design, equiv, grid, parasitics,
+       corners, rtl, macros, coverage, lvs, routing, bench, gatesim,
+       exceptions, clocks, sdc, mutants, goals
+     - pass; coverage 99.2% of lines and 97.8% of branches, mutants 90.0%
+       (control 90.0%); gatesim passes all 22 runs with the mended bench
+   * - crossings
+     - fail: three new scan chain ends from the ring's registers, since the
+       chains are stitched by placement; the entry names the ring's and the
+       TAP's registers since, and ``top-crossings-2`` passes
+   * - electrical
+     - fail on a stale pending row alone: no slew, load or port-buffer miss,
+       where ``signoff-top-1`` had 26 slew pins
+   * - slack
+     - open: setup -12.7 ps at SS into partition 0's ingress pins in func,
+       capture and mbist, 12 endpoints, -62.5 ps in all; hold +4.9 ps at FF
+       in every mode; the shift-mode TDO path and ``scan_out`` hold are gone
+   * - power, ir
+     - error: the partition's report, which the top reads for the
+       partitions' power, was written 20 minutes after the run began, and
+       the run looks for it at its start
+   * - constrained
+     - fail: where a chain leaves a partition into a top flop of another
+       clock, the path to the flop's scan input was dropped by the false path
+       through the partitions' ``scan_out`` pins, and a crossing must be
+       bound; the sign-off modes bound those paths at the shift period since
+   * - drc
+     - fail on 442 of the die's 2,208 windows: 608 M4.S.2 markers at the
+       SRAMs' pins, as in the partition; 4,878 V6.S.1-2-3, 716 M6.W.2, 457
+       M7.W.2 and 158 V7.M7.EN.1 markers at the power grid's via stacks from
+       M5 and M6 up to M8 and M9
+   * - levels
+     - open: the partition's report was not there when the run began
+   * - rebuilt, frozen, antenna, faults, record
+     - not applicable; 18 figures went to ``runs/signoff.csv``
+
+After the whole run
+-------------------
+
+The fixes for what the whole run found went into the configuration and the
+sign-off modes' constraints, not the layout, and were judged with ``--only``
+on the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - result
+   * - ``top-crossings-2``
+     - crossings
+     - pass, with the chain-end entry naming the ring's and the TAP's
+       registers as a whole
+   * - ``top-sdc-1``
+     - constrained, exceptions, sdc, slack
+     - constrained 33 of 33, exceptions and sdc pass; slack as in the whole
+       run, -12.7 ps at SS and +4.9 ps of hold at FF
+   * - ``partition-power-3``
+     - the partition's power and ir
+     - 92.0 mW, 0.56%; both pass
+   * - ``top-ir-1``, ``top-ir-2``
+     - power, ir
+     - 33.2 mW and 1.37% both times: the partitions counted at nothing,
+       whether or not their report held their power
+   * - ``top-ir-3``
+     - power, ir, with ``power.macro_mw`` giving each partition 92.0 mW
+     - 401 mW; 6.24% on VDD at partition 3's middle and 3.32% on VSS at
+       partition 0's, against 1.8%
+
+The configuration's help says that a hardened block's power defaults to its
+own run's, but with the partition's report in place the top counted the
+partitions at nothing (``top-ir-2``); the configuration now states their
+power. On the old grid the top read 9.64% (``signoff-top-1``); the M8
+straps across the partitions took the drop without the partitions' power
+to 1.37%, and with it the M8 and M9 straps over the partitions are too thin:
+each partition's 131 mA comes down 1.6 um straps at a 10.8 um pitch, where
+M9 has 0.4 ohm a square.
+
+The DRC markers of the top's grid come from its via stacks. Where a 0.12 um
+M5 strap meets a 1.6 um M8 strap, the stack's M6 landing is as tall as the
+M8 strap is wide, over the 640 nm that M6 allows; the partitions' M6 pins
+meet the 1.6 um M9 straps the same way on M7, and their V6 arrays stand
+closer than 45 nm. A grid with M7 straps of at most 640 nm between M5 and
+M8, and between the partitions' pins and M9, avoids both; it has not been
+built.
+
+The own checks on the final netlists (``checks-4``, ``scan-sim-4``) and
+the bad inputs (``checks-fault-3``) are in ``runs.csv``. The own IR check on
+``partition-power-3`` and ``top-ir-3`` passes the partition at 0.70% of its
+0.75% share at 1.25 times its power, and fails the top at 7.80% of 2.25%
+(``ir-check-2``).
