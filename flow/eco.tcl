@@ -17,6 +17,14 @@ write_spef $::env(OUT_DIR)/eco_before.spef
 foreach corner_name $corners {
   read_spef -corner $corner_name $::env(OUT_DIR)/eco_before.spef
 }
+# The port budgets count from the register nearest the mean clock arrival, chosen when the
+# constraints are read. Read before extraction, they took a register that the extracted wires
+# put 10 ps early, and the flow read the south port paths 8 ps better than sign-off
+# (partition-only-8). So they are read again on the extracted wires, and the wires after them.
+read_sdc $::env(SDC)
+foreach corner_name $corners {
+  read_spef -corner $corner_name $::env(OUT_DIR)/eco_before.spef
+}
 set before $reports/eco_before.rpt
 report_worst_slack -max > $before
 report_tns >> $before

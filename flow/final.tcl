@@ -25,6 +25,9 @@ if {[info exists ::env(EXTRACTION_HOOK)] && $::env(EXTRACTION_HOOK) ne ""} {
 }
 write_spef $::env(OUT_DIR)/final_$corner.spef
 read_spef $::env(OUT_DIR)/final_$corner.spef
+# port budgets from the register at the mean arrival on the extracted wires, as in the ECO stage
+read_sdc $::env(SDC)
+read_spef $::env(OUT_DIR)/final_$corner.spef
 
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
   > $reports/final_setup_$corner.rpt

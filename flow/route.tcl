@@ -34,6 +34,10 @@ if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
 }
 
 # repair on global routes, both corners
+# The constraints are read again on the routed estimates, so that the port budgets count from
+# the register nearest the mean arrival on these wires, not on the placement's.
+estimate_parasitics -global_routing
+read_sdc $::env(SDC)
 estimate_parasitics -global_routing
 report_worst_slack -max > $reports/global_route_summary.rpt
 report_tns >> $reports/global_route_summary.rpt
@@ -54,6 +58,8 @@ if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
   error "global route after repair ends with $overflow gcell edges over capacity"
 }
 
+estimate_parasitics -global_routing
+read_sdc $::env(SDC)
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
   > $reports/global_route_setup.rpt
