@@ -5,11 +5,12 @@ SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
 comma := ,
 
-# The mutants run on the top, whose bench and RTL hold the partition's as well; at the
-# partition they would repeat the same runs.
+# The mutants and coverage run on the top, whose bench and RTL hold the partition's as well;
+# at the partition they would repeat the same runs. Coverage counts since the RTL freeze.
 CI_MUTANTS ?= 1
+CI_COVERAGE ?= 1
 CI_FUNCTION_CHECKS := lock,design,bench
-CI_TOP_CHECKS := $(CI_FUNCTION_CHECKS)$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_TOP_CHECKS := $(CI_FUNCTION_CHECKS)$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)$(if $(filter 1,$(CI_COVERAGE)),$(comma)coverage)
 
 CI_STEPS := ci-model ci-function-partition ci-function-top ci-flow ci-early-partition ci-early-top \
   check-floorplan check-floorplan-fault ci-scan-select
