@@ -370,7 +370,12 @@ $(TOP_BUMPS): $(TOP_DIR)/final.odb flow/bumps.tcl
 HANDOFF_DIR = $(BUILD)/handoff
 .PHONY: handoff bumps-top signoff
 
-# $(call handoff_views,LEVEL_DIR,LEVEL)
+HANDOFF_MODES := func shift capture mbist
+
+# Each mode's SDC is written by laypnr from the mode file under constraints/, read on the final
+# database with the slow corner's parasitics, so the reference registers of the port budgets are
+# fixed pins and the file stands alone.
+# $(call handoff_views,LEVEL_DIR,LEVEL,ENVIRONMENT)
 define handoff_views
 	rm -rf $(HANDOFF_DIR)/$(2) && mkdir -p $(HANDOFF_DIR)/$(2)
 	cp $(1)/final.gds $(HANDOFF_DIR)/$(2)/$(2).gds
@@ -382,22 +387,47 @@ define handoff_views
 	  cp $(1)/views/$(2)_$$corner.lib $(HANDOFF_DIR)/$(2)/$(2)_$$corner.lib && \
 	  cp $(1)/final_$$corner.spef $(HANDOFF_DIR)/$(2)/$(2)_$$corner.spef || exit 1; \
 	done
+	for mode in $(HANDOFF_MODES); do \
+	  $(3) CORNER=slow MODE_DB=$(1)/final.odb MODE_SPEF=$(1)/final_slow.spef MODE_SDC=constraints/$(2)_$$mode.sdc \
+	    MODE_OUT=$(HANDOFF_DIR)/$(2)/$(2)_$$mode.sdc $(LAYPNR) -threads $(THREADS) -exit scripts/write_mode_sdc.tcl \
+	    > $(HANDOFF_DIR)/$(2)/sdc_$$mode.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(2)/sdc_$$mode.log; exit 1; }; \
+	done
+	rm -f $(HANDOFF_DIR)/$(2)/sdc_*.log
 endef
 
 handoff: gds-partition views-partition gds-top views-top scan-chains-partition scan-chains-top
-	$(call handoff_views,$(PARTITION_DIR),rpb_partition)
-	$(call handoff_views,$(TOP_DIR),rpb_top)
+	$(call handoff_views,$(PARTITION_DIR),rpb_partition,$(LAYOUT_ENV))
+	$(call handoff_views,$(TOP_DIR),rpb_top,$(LAYOUT_ENV) PARTITION_ABSTRACT=$(CURDIR)/$(PARTITION_VIEWS))
 	ls -l $(HANDOFF_DIR)/*
 
-# Every level is built to GDS, then signed off whole, partition first, then the project's
-# own checks. Each step runs even when one before it failed, and any failure fails the target.
+# Every level is built to GDS and signed off whole. The partition's run goes beside the top's
+# layout, which needs only its views, and the top's run follows it, since it reads the
+# partition's report. Each run keeps its exit status, so every step runs even when one before
+# it failed, and any failure fails the target (make -j 2 signoff runs the two side by side).
 SIGNOFF ?= signoff
 SIGNOFF_VARS = -D build=$(BUILD) -D partition_views=$(PARTITION_VIEWS)
+SIGNOFF_JOBS ?= 6
+SIGNOFF_STATUS = $(BUILD)/signoff/status
+.PHONY: signoff-partition signoff-top
 
-signoff: gds-partition views-partition gds-top $(TOP_BUMPS)
+signoff-partition: gds-partition views-partition
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/rpb_partition.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rpb_partition \
+	  > $(BUILD)/signoff_rpb_partition.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/rpb_partition
+	tail -3 $(BUILD)/signoff_rpb_partition.log
+
+signoff-top: gds-top $(TOP_BUMPS) signoff-partition
+	@mkdir -p $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/rpb_top.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rpb_top \
+	  > $(BUILD)/signoff_rpb_top.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/rpb_top
+	tail -3 $(BUILD)/signoff_rpb_top.log
+
+signoff: signoff-partition signoff-top
 	status=0; \
-	$(SIGNOFF) run signoff/rpb_partition.toml $(SIGNOFF_VARS) --out $(BUILD)/signoff/rpb_partition || status=1; \
-	$(SIGNOFF) run signoff/rpb_top.toml $(SIGNOFF_VARS) --out $(BUILD)/signoff/rpb_top || status=1; \
 	$(MAKE) BUILD=$(BUILD) THREADS=$(THREADS) checks || status=1; \
-	$(MAKE) BUILD=$(BUILD) THREADS=$(THREADS) scan-sim-partition scan-sim-top || status=1; \
+	$(MAKE) BUILD=$(BUILD) THREADS=$(THREADS) netlist-sims || status=1; \
+	for level in rpb_partition rpb_top; do \
+	  grep -h "^SIGNOFF" $(BUILD)/signoff_$$level.log || status=1; \
+	  test "$$(cat $(SIGNOFF_STATUS)/$$level)" = 0 || status=1; \
+	done; \
 	exit $$status
