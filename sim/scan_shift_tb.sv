@@ -1,7 +1,7 @@
 // Scan shift through every chain of a netlist, checked against its chain definitions.
-// The depth of each chain in shift cycles and its inversion come from the generated
-// scan_chains.svh, and every chain shifts its own pseudo-random pattern at once, so a chain
-// that is short, long or crossed with another shows as a mismatch.
+// Each chain is filled with alternating pairs (0011...) and then carries a single one through
+// zeros, so a stuck flop, a lost flop and a doubled flop each show as mismatches. The one enters
+// each chain at its own cycle, so two chains of equal depth that are crossed also fail.
 `timescale 1ps/1ps
 
 module scan_shift_tb;
@@ -9,9 +9,10 @@ module scan_shift_tb;
   `include "scan_chains.svh"
 
   localparam int PERIOD_PS = 10000;
-  localparam int MARGIN = 64;
   localparam int LONGEST = max_depth();
-  localparam int CYCLES = LONGEST + MARGIN;
+  localparam int PAIR_CYCLES = LONGEST + 4;
+  localparam int ONE_OFFSET = 3;
+  localparam int CYCLES = PAIR_CYCLES + ONE_OFFSET + CHAINS + LONGEST + 8;
 
   logic clk = 1'b0;
   logic test_mode = 1'b1;
@@ -29,6 +30,16 @@ module scan_shift_tb;
       end
     end
     return longest;
+  endfunction
+
+  function automatic int min_depth();
+    int shortest = LONGEST;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      if (DEPTH[chain] < shortest) begin
+        shortest = DEPTH[chain];
+      end
+    end
+    return shortest;
   endfunction
 
   // All clocks run together at the shift period, as in the shift mode's constraints.
@@ -61,28 +72,36 @@ module scan_shift_tb;
   );
 `endif
 
-  // one LFSR per chain, each from its own seed
-  logic [30:0] lfsr [CHAINS];
-
-  initial begin
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      lfsr[chain] = 31'h1234567 + 31'(chain * 7919);
+  // pattern
+  function automatic logic pattern_bit(int chain, int cycle);
+    if (cycle < PAIR_CYCLES) begin
+      return cycle[1];
     end
-  end
+    return cycle == PAIR_CYCLES + ONE_OFFSET + chain;
+  endfunction
+
+  // The zeros after the single one leave the chain steady, so the last cycle that differs from
+  // the steady value is the single bit's, whatever the chain's polarity. -1 if there is none.
+  function automatic int lone_bit_cycle(int chain);
+    for (int cycle = CYCLES - 2; cycle >= PAIR_CYCLES; cycle--) begin
+      if (seen[cycle][chain] !== seen[CYCLES - 1][chain]) begin
+        return cycle;
+      end
+    end
+    return -1;
+  endfunction
 
   // shift
   // Inputs change in the middle of the low phase and outputs are read just before the rising
   // edge, after the lockup latch at a partition's end has passed the last flop's value.
   initial begin
-    int errors;
-    int measured;
-    errors = 0;
+    int failed;
+    failed = 0;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clk);
       #(PERIOD_PS / 4);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        lfsr[chain] = {lfsr[chain][29:0], lfsr[chain][30] ^ lfsr[chain][27]};
-        scan_in[chain] = lfsr[chain][0];
+        scan_in[chain] = pattern_bit(chain, cycle);
       end
       sent[cycle] = scan_in;
       #(PERIOD_PS / 4 - 100);
@@ -90,63 +109,38 @@ module scan_shift_tb;
     end
 
     // check
+    // Output cycle c carries the bit sent DEPTH cycles before, inverted where the chain is.
     for (int chain = 0; chain < CHAINS; chain++) begin
-      bit inverted;
-      inverted = INVERTED[chain];
-      measured = find_delay(chain, inverted);
-      if (measured < 0) begin
-        inverted = !inverted;
-        measured = find_delay(chain, inverted);
-      end
-      if (measured == DEPTH[chain] && inverted == INVERTED[chain]) begin
-        $display("chain %0d: %0d cycles deep, %s, data matches", chain, measured,
-                 inverted ? "inverted" : "true");
-      end else begin
-        errors++;
-        if (measured < 0) begin
-          $display("chain %0d: FAIL, no delay carries the pattern (%0d cycles expected)", chain, DEPTH[chain]);
-        end else begin
-          $display("chain %0d: FAIL, %0d cycles %s measured, %0d %s expected", chain, measured,
-                   inverted ? "inverted" : "true", DEPTH[chain], INVERTED[chain] ? "inverted" : "true");
+      int wrong;
+      int lone_cycle;
+      int lone_delay;
+      wrong = 0;
+      for (int cycle = DEPTH[chain]; cycle < CYCLES; cycle++) begin
+        if (seen[cycle][chain] !== (sent[cycle - DEPTH[chain]][chain] ^ INVERTED[chain])) begin
+          wrong++;
         end
+      end
+      lone_cycle = lone_bit_cycle(chain);
+      lone_delay = lone_cycle < 0 ? -1 : lone_cycle - (PAIR_CYCLES + ONE_OFFSET + chain);
+      if (wrong == 0) begin
+        $display("chain %0d: PASS, %0d flops, %0d lockup latches, %0d cycles deep, %s", chain, LENGTH[chain],
+                 LATCHES[chain], DEPTH[chain], INVERTED[chain] ? "inverted" : "true");
+      end else begin
+        failed++;
+        $display("chain %0d: FAIL, %0d flops, %0d lockup latches, %0d of %0d bits wrong, single bit after %0d cycles %s, %0d %s expected",
+                 chain, LENGTH[chain], LATCHES[chain], wrong, CYCLES - DEPTH[chain], lone_delay,
+                 seen[CYCLES - 1][chain] === 1'b1 ? "inverted" : "true", DEPTH[chain],
+                 INVERTED[chain] ? "inverted" : "true");
       end
     end
 
-    if (errors == 0) begin
+    if (failed == 0) begin
       $display("SCAN SHIFT PASS: %0d chains, %0d to %0d cycles deep, %0d shifted", CHAINS, min_depth(),
                LONGEST, CYCLES);
     end else begin
-      $error("SCAN SHIFT FAIL: %0d of %0d chains", errors, CHAINS);
+      $error("SCAN SHIFT FAIL: %0d of %0d chains", failed, CHAINS);
     end
     $finish;
   end
-
-  // The shortest delay from which every bit that comes out is the one sent that many cycles before.
-  function automatic int find_delay(int chain, bit inverted);
-    for (int delay = 0; delay < CYCLES - MARGIN / 2; delay++) begin
-      bit match;
-      match = 1'b1;
-      for (int cycle = delay; cycle < CYCLES; cycle++) begin
-        if (seen[cycle][chain] !== (sent[cycle - delay][chain] ^ inverted)) begin
-          match = 1'b0;
-          break;
-        end
-      end
-      if (match) begin
-        return delay;
-      end
-    end
-    return -1;
-  endfunction
-
-  function automatic int min_depth();
-    int shortest = LONGEST;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      if (DEPTH[chain] < shortest) begin
-        shortest = DEPTH[chain];
-      end
-    end
-    return shortest;
-  endfunction
 
 endmodule

@@ -133,6 +133,15 @@ module rpb_mbist_gate_tb;
 
   `include "rpb_tb_jtag.svh"
 
+  // Macro m as the status register numbers it, by its instance in the netlists
+  function automatic string macro_path(input int m);
+    if (m >= 40)
+      return $sformatf("g_group[%0d].u_store.g_macro[%0d].u_sram.u_macro", (m - 40) / 2, (m - 40) % 2);
+    if (m % 10 < 8)
+      return $sformatf("u_partition%0d.g_bank[%0d].u_bank.u_macro", m / 10, m % 10);
+    return $sformatf("u_partition%0d.u_link_manager.g_link[%0d].u_link.u_macro", m / 10, m % 10 - 8);
+  endfunction
+
   task automatic wait_ready();
     for (int group = 0; group < 4; group++) begin
       while (ready[group][0] !== 1'b1) begin
@@ -155,6 +164,10 @@ module rpb_mbist_gate_tb;
   initial begin
     int start_cycle;
     int done_cycle;
+    int start_errors;
+    int planted;
+    string planted_path;
+    string failing;
     logic [48:0] status;
     logic [63:0] value;
 
@@ -170,6 +183,12 @@ module rpb_mbist_gate_tb;
 
     tap_go(1'b0);
     tap_expect_idcode("after reset");
+    if (error_count == 0)
+      $display("IDCODE read 0x%h after reset", IDCODE_VALUE);
+    start_errors = error_count;
+    tap_check_bypass();
+    if (error_count == start_errors)
+      $display("BYPASS shifted a 16-bit pattern through with one bit of delay");
     tap_mbist_start(start_cycle);
     tap_load(IR_MBIST_STATUS);
     tap_mbist_poll(start_cycle + CYCLE_LIMIT, done_cycle);
@@ -186,6 +205,28 @@ module rpb_mbist_gate_tb;
         report_error($sformatf("memory test took %0d core cycles", done_cycle - start_cycle));
     end
     $display("MBIST done %b, failing macros %012h (bit m for macro m)", status[0], status[MACROS:1]);
+    failing = "";
+    for (int m = 0; m < MACROS; m++) begin
+      $display("macro %0d %s: %s", m, macro_path(m), status[1 + m] === 1'b0 ? "pass" : "FAIL");
+      if (status[1 + m] !== 1'b0)
+        failing = {failing, failing.len() ? " " : "", $sformatf("%0d", m)};
+    end
+    $display("MBIST failing macros: %s", failing.len() ? failing : "none");
+
+    // A model made faulty with +faulty_macro must show as that macro alone.
+    planted = -1;
+    if ($value$plusargs("faulty_macro=%s", planted_path)) begin
+      for (int m = 0; m < MACROS; m++)
+        if (macro_path(m) == planted_path)
+          planted = m;
+      if (planted < 0)
+        $display("MBIST FAULT MISSED: %s is none of the %0d macros", planted_path, MACROS);
+      else if (failing == $sformatf("%0d", planted))
+        $display("MBIST FAULT FOUND: macro %0d (%s) failed alone", planted, planted_path);
+      else
+        $display("MBIST FAULT MISSED: macro %0d (%s) planted, failing: %s", planted, planted_path,
+                 failing.len() ? failing : "none");
+    end
 
     if (error_count == 0) begin
       $display("MBIST PASS: all %0d macros passed", MACROS);

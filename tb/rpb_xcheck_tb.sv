@@ -5,6 +5,15 @@ module rpb_xcheck_tb;
 
   localparam int GROUPS = 4;
   localparam int CORE_RESET_CYCLES = 20;
+`ifdef NETLIST
+  // On the netlists the first core reset lasts until the ring's own reset has acted. Released
+  // earlier, the partitions' configuration request synchronizer carries the ring's state from
+  // before its reset into the core, which the RTL's if statements read as 0 and the gates pass
+  // on as unknown.
+  localparam int FIRST_CORE_RESET_CYCLES = 60;
+`else
+  localparam int FIRST_CORE_RESET_CYCLES = CORE_RESET_CYCLES;
+`endif
   localparam int RING_RESET_CYCLES = 8;
   localparam int SECOND_RESET_CYCLE = 900;
   localparam int CORE_CYCLES = 1800;
@@ -15,7 +24,13 @@ module rpb_xcheck_tb;
   logic tck = 1'b0;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
+`ifdef NETLIST
+  // The cell model of the TAP's flops resets on the edge of RESETN, so trst_n starts unknown and
+  // falls at 0.5 ns, as a pin does at power-on.
+  logic trst_n;
+`else
   logic trst_n = 1'b0;
+`endif
 
   // inputs
   logic [7:0] in_valid [GROUPS];
@@ -195,8 +210,12 @@ module rpb_xcheck_tb;
         if ($isunknown(out_port[g]))
           unknown_seen($sformatf("egress%0d_port = %b", g, out_port[g]), "clk");
       end
+      // On the netlists scan_out is not judged, because after scan insertion it shows the last
+      // flop of each chain, which need not be reset.
+`ifndef NETLIST
       if ($isunknown(scan_out))
         unknown_seen($sformatf("scan_out = %b", scan_out), "clk");
+`endif
     end
   end
 
@@ -240,6 +259,10 @@ module rpb_xcheck_tb;
 
   // TAP reset with tck held low
   initial begin
+`ifdef NETLIST
+    #0.5;
+    trst_n = 1'b0;
+`endif
     #1.0;
     tap_judged = 1'b1;
     #99.0;
@@ -321,7 +344,7 @@ module rpb_xcheck_tb;
   initial begin
     repeat (4) @(posedge clk);
     core_in_reset = 1'b1;
-    repeat (CORE_RESET_CYCLES - 4) @(posedge clk);
+    repeat (FIRST_CORE_RESET_CYCLES - 4) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
     core_judged = 1'b1;
