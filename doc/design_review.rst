@@ -133,14 +133,16 @@ Hassan-RPB specification, "Verification".
        256x32 macros are taken at the Liberty's 2.8 mW, above their
        estimate.
      - sign-off power report of each level, with macro power beside the
-       estimate
+       estimate (``partition-power-3``: 54.0 mW of macros in a partition
+       against the 53.6 mW estimate)
    * - R13
      - With ``tck`` at 10 ns in shift, a falling-edge TDO launches at 5 ns
        and must be valid by 2 ns to meet the 8 ns budget.
      - serious
      - With ``test_mode`` at 1, TDO comes from a rising-edge path, and the
        JTAG budgets are locked for all four modes.
-     - top sign-off timing in the shift mode
+     - top sign-off timing in the shift mode (``signoff-top-2``), and the
+       TDO select proof of ``make checks`` behind its exception
    * - R14
      - The registers the plan names come to about 4,900 flops a partition,
        which do not fit in eight chains of 600, and the scan flops push the
@@ -151,7 +153,8 @@ Hassan-RPB specification, "Verification".
        partition and 3,000 at the top, and the outline sized for the scan
        flops from synthesis.
      - synthesis flop counts (8,482 and 2,995), scan shift simulation of
-       both levels, CI placement check of chains
+       both levels on the final netlists (``scan-sim-4``), CI placement check
+       of chains
    * - R15
      - In 1x16 with an ACK every cycle at an even lag, every lookup of the
        newest ACK falls on the descriptor macro that the same cycle's write
@@ -223,12 +226,12 @@ requirements. Their outcome in this design follows.
      - The top's IR-drop check seems to leave out the power of the
        partitions' SRAMs, since the top's limits have no power entry for
        the banks.
-     - serious if it holds
-     - Does not hold if the sign-off command counts each partition with its
-       own run's power, which is its default for a hardened block and
-       includes the 3.2 mW added per bank. Open until the top's power report
-       confirms it. If the command cannot do it, the case stays open.
-     - top sign-off power and IR runs (not yet run)
+     - serious
+     - Held. The command's help gives a hardened block its own run's power
+       by default, but the top counted the partitions at nothing (33.2 mW in
+       all, ``top-ir-2``). The top's configuration now states each
+       partition's 92.0 mW, which includes the 3.2 mW added per bank.
+     - top sign-off power and IR run ``top-ir-3`` (401 mW in all)
    * - S4
      - After a replay an 8x2 partition cannot return to line rate. New TLPs
        stored behind replayed ones need writes and reads at once, 4.44 +
@@ -254,6 +257,86 @@ requirements. Their outcome in this design follows.
        clears the group's state at the top and rebuilds the free list with
        the 256-cycle sweep.
      - configuration run
+
+After RTL freeze, the testbench and the runs of the routed levels found four
+more cases. They are kept here in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - Eight 8x2 ports in step send TLPs of 14 DW, whose last two words
+       complete in consecutive cycles, and replay them with ACKs held. Port 0
+       of group 3 holds its ingress ready low for three cycles inside a TLP
+       (cycle 1,847 of ``replay_order`` with ``+crowded_length=14``), where
+       ready may fall only between TLPs.
+     - serious
+     - Fix in the RTL, so that ready falls only at a TLP boundary.
+     - replay_order run, with the 8x2 TLPs of the replay with ACKs held
+       swept from 9 to 20 DW
+   * - C2
+     - With each partition counted at its own 92.0 mW, static IR drop at the
+       top is 6.24% on VDD and 3.32% on VSS against 1.8% (``top-ir-3``). The
+       1.6 um M8 and M9 straps at a 10.8 um pitch cannot carry a partition's
+       131 mA. Their via stacks from the M5 straps and from the partitions'
+       M6 pins land on M6 and M7 shapes wider than 640 nm and put V6 cuts
+       closer than 45 nm (6,209 markers in ``signoff-top-2``).
+     - serious
+     - A top grid derived from a current budget of the partitions and the
+       south region, with M7 straps of at most 640 nm between M5 and M6
+       below and M8 and M9 above.
+     - sign-off's ir and drc checks of the top
+   * - C3
+     - The partitions' clock pins are delayed by buffers after routing until
+       their mean register arrival meets the top's, but the top's own
+       registers spread over 127 ps. Skew through the hierarchy is then 136 ps
+       at the slow corner against 100 ps (``checks-4``), and hold in scan
+       shift rests on it.
+     - serious
+     - A matched clock trunk from the root in the south region to every
+       partition's clock pin and to the top's own registers.
+     - the project's clock skew check (``make checks``) and sign-off's clocks
+       check of the top
+   * - C4
+     - The GDS merge drew the kit's SRAMs from their abstracts, whose M4
+       signal pins lie 24 nm from the abstract's own M4 supply stripes,
+       against the 40 nm M4 spacing. DRC fails with 130 markers in the
+       partition (``signoff-partition-2``) and 608 at the top
+       (``signoff-top-2``).
+     - serious
+     - Stream the SRAMs as black boxes, so that the merged GDS holds no
+       shapes of their abstracts.
+     - sign-off's drc check of both levels
+
+The testbench found one more case after the RTL freeze. Its fix changes the
+word-to-bank mapping of 8x2, so it is recorded here with the review's cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - Eight 8x2 ports in step send 14-DW TLPs (seven beats, four words).
+       The padded last word completes in the cycle after the word before it,
+       and ports 4 to 7 shared the banks of ports 0 to 3, so 16 words met on
+       the four banks of one group in two cycles. Four of them found no free
+       staging slot, and port 0 held ready low for three cycles inside a TLP.
+     - serious
+     - In 8x2, ports 4 to 7 swap the bank groups (rotation bit 2), so ports
+       in step never meet at a bank and need no staging.
+     - replay_order run (8x2 ports in step at every length from 9 to 20 DW,
+       with ready not allowed low for any cycle inside a TLP)
 
 Any later change of the architecture goes through the same review before it
 is made, and its cases are added to this record.

@@ -5,7 +5,7 @@ Hassan-RPB keeps a copy of every TLP that a PCIe Gen5 switch transmits on its
 64 lanes until the link partner acknowledges it. This document gives what is
 seen at the ports and registers of ``rpb_top`` and of its hardened partition
 ``rpb_partition``, with every rule that a testbench needs. Sizes and the
-floorplan are in the specification (``doc/specification.rst``).
+floorplan are in the Hassan-RPB specification.
 
 Clocks and resets
 -----------------
@@ -50,6 +50,11 @@ Top-level ports
      - width
      - clock
      - meaning
+   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``
+     - in
+     - 1
+     - --
+     - clocks and their resets, as in the table above
    * - ``ingress<n>_valid``
      - in
      - 8
@@ -148,7 +153,7 @@ Top-level ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 64
-     - ``clk``
+     - all three in shift
      - scan chains
 
 Port groups and slices
@@ -281,8 +286,9 @@ acknowledged, with the same slices, flags and data, up to the last TLP taken.
 It starts when the TLP that the egress of the port is sending (if any) has
 ended, and no new TLP is taken for the port until the replayed beats have all
 left. New TLPs then follow in order. Beats of a replay may have idle cycles
-between them. A replay that starts while another runs restarts from the
-first TLP not acknowledged.
+between them. A replay asked for while another runs is held: the running
+replay ends, and the port then replays again from the first TLP not
+acknowledged at that time.
 
 When ``link_up`` of a port falls, its egress stops at once, even within a
 TLP, and the rest of that TLP is still taken and stored. When ``link_up``
@@ -359,7 +365,7 @@ on ``ring_out`` seven ``ring_clk`` cycles later, in order, one a cycle at most.
 
 A write leaves the ring unchanged as its acknowledgement. A read leaves with
 the register's value in bits 15:0. A frame for no node, or for an unlisted
-register, leaves unchanged.
+register, leaves unchanged, and a write to a read-only register is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +406,9 @@ register, leaves unchanged.
      - ``STATUS``
      - read
      - --
-     - bit 0 initializing, bit 1 memory test, bits 5:4 the configuration in force
+     - bit 0 initializing, and 1 from a write of ``CONFIGURATION`` until the
+       change is complete; bit 1 memory test; bits 5:4 the configuration in
+       force
    * - 1 to 4
      - 2
      - ``MALFORMED``
@@ -468,7 +476,8 @@ Memory test
 ~~~~~~~~~~~
 
 ``MBIST_START`` puts the whole core into memory test. Every ingress ready
-and every ``dllp<n>_ready`` falls at the next TLP boundary. Once every port
+falls at the next TLP boundary, and every ``dllp<n>_ready`` falls one cycle
+after the core enters the test, since DLLPs have no boundary. Once every port
 has ended the TLP it was taking and the pass-through is empty, replays and
 stored TLPs are abandoned and all 48 macros run March C- at once:
 up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0).
@@ -480,8 +489,9 @@ core reset.
 Scan
 ----
 
-``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``, clocked by
-``clk``, with ``scan_enable`` high to shift. ``test_mode`` holds the TAP's
+``scan_in[i]`` and ``scan_out[i]`` are the ends of chain ``i``, with
+``scan_enable`` high to shift. A chain can hold flops of all three clocks, so
+in shift the three clocks run at 10 ns in phase. ``test_mode`` holds the TAP's
 asynchronous reset off, bypasses the clock gates' enables and takes TDO on
 the rising edge. In functional use both are low, and the chain outputs are
 low until scan is inserted.
@@ -493,14 +503,26 @@ Resets of one domain
   cycle before the core logic enters reset and stays low until the free list
   is rebuilt. Stored TLPs, sequence numbers, timers and REPLAY_NUM are
   cleared, a running memory test is abandoned and its results are cleared.
-  The egress is idle from the first cycle of reset. Ring registers keep
-  their values, and the partition takes its ``CONFIGURATION`` from the ring
-  when it leaves reset. The TAP is not affected.
+  The egress is idle from the first cycle of reset. A beat or DLLP taken in
+  the cycle before its ready fell is discarded with the rest. Ring registers
+  keep their values, and the partition takes its ``CONFIGURATION`` from the
+  ring when it leaves reset. It waits in initialization while the ring is in
+  reset, so its ready cannot rise before the ring has left reset. The ring
+  runs on, but until the first sample after the reset a partition's
+  ``STATUS``, ``MALFORMED`` and ``FREE_BLOCKS`` read either their values
+  from before the reset or 0. The TAP is not affected.
 * ``ring_rst_n`` alone: ``ring_in_ready`` is low, the ring's registers
   return to their reset values and frames in flight are lost. The core keeps
   the configuration and timeout in force, and traffic runs on.
-* ``trst_n`` alone: the TAP enters Test-Logic-Reset. Traffic, the ring and a
-  running memory test go on; results stay readable.
+  ``CONFIGURATION`` and ``REPLAY_TIMEOUT`` then read their reset values
+  while other values are in force, and ``STATUS`` bits 5:4 show the
+  configuration in force from the first sample after the reset. The TAP and
+  a running memory test are not affected.
+* ``trst_n`` alone: the TAP enters Test-Logic-Reset and selects ``IDCODE``.
+  Traffic, the ring and a running memory test go on, and the results stay
+  readable through ``MBIST_STATUS``. The release is not timed against
+  ``tck``, so ``tms`` must be high at the first rising edge of ``tck`` after
+  it.
 
 Where requests meet
 -------------------
@@ -511,7 +533,13 @@ Where requests meet
    * - requests
      - outcome
    * - a write and a replay read on one bank in one cycle
-     - the write wins; the read waits for a later cycle
+     - the write wins. The replay reader issues no read to a bank that the
+       write side takes in the next cycle, so the word is read in a later
+       cycle and nothing is lost
+   * - replay reads of two ports on one bank in one cycle
+     - one is read and the other waits for a later cycle. The port that goes
+       first changes every cycle, in turn among the ports of the
+       configuration
    * - two writes on one bank in one cycle
      - the older word wins, then the lower port; the other waits in its port's
        staging
@@ -519,15 +547,63 @@ Where requests meet
      - purges are applied in order of arrival; a replay starts from the first
        TLP that no purge before its start has freed. A purge that arrives
        during a replay is held (a newer one replacing it) and applied when the
-       replay ends, and the replay goes on to the end
+       replay ends, and the replay goes on to the end. The top sends a
+       replay command for a port only when no purge of that port is waiting
+       or being looked up, so the purge that a NAK carries always arrives
+       first
    * - an ACK and a NAK for one port
-     - DLLPs of a group are taken one a cycle in order; a NAK acts on the
-       newest ACK before it
+     - they cannot arrive in one cycle, because an intake takes one DLLP a
+       cycle and the ports of group ``n`` are reached only through
+       ``dllp<n>``. DLLPs for one port are applied in the order taken, and
+       each is judged against the ``ACKD_SEQ`` that the one before it left,
+       even in the next cycle. A NAK acts on the newest ACK before it
+   * - DLLPs at two or more of the four intakes in one cycle
+     - each acts on a port of its own group, at once and independently of
+       the others
+   * - a NAK and a replay timeout of one port in one cycle
+     - one replay, and REPLAY_NUM rises by one
+   * - an ACK that frees TLPs and a replay timeout of one port in one cycle
+     - the ACK wins, the timer restarts from 0 and there is no replay
    * - a ring write to ``CONFIGURATION`` while traffic runs
      - as in the register ring section; TLPs taken before the write but not
-       yet acknowledged are lost
+       yet acknowledged are lost. The group's DLLPs are still taken while it
+       drains, and ``dllp<n>_ready`` is low while it re-initializes. Other
+       groups are not affected
+   * - two writes to ``CONFIGURATION`` of one group before the first has
+       taken effect
+     - the value written last is in force at the end. Depending on when the
+       second reaches the core, the group re-initializes once or twice
+   * - a write to ``CONFIGURATION`` during a memory test
+     - the change waits for the end of the test and the re-initialization
+       after it, then drains the group and re-initializes it again. If both
+       wait for the same drain, the memory test goes first
+   * - ``MBIST_START`` while traffic runs
+     - as in "Memory test". DLLPs taken before ``dllp<n>_ready`` fell still
+       move ``ACKD_SEQ``. Purges and replays that the top has not begun to
+       send are held back, and the re-initialization after the test clears
+       them with the rest
    * - a DLLP for a port in ``link_reset``
      - dropped and counted
+   * - a DLLP for a port that the configuration does not use
+     - judged as for a port with no TLP outstanding: 4095 is accepted and
+       every other number is dropped and counted
+   * - a DLLP offered in the first cycle after a core reset
+     - not taken. ``dllp<n>_ready`` rises only after the free list is
+       rebuilt. The first DLLP taken then meets ``ACKD_SEQ``
+       4095 and ``NEXT_TRANSMIT_SEQ`` 0, so only 4095 is accepted: an ACK
+       4095 does nothing and a NAK 4095 replays nothing but raises
+       REPLAY_NUM
+   * - a beat offered in the first cycle after a core reset
+     - not taken until ready rises after the sweep. The first beat taken
+       must start a TLP with sequence number 0
+   * - a ring frame offered in the first cycle after a ring reset
+     - taken once ``ring_in_ready`` is high, and handled like any other.
+       ``ring_in_ready`` rises only when the ring logic has left reset, so
+       the first frame taken is never lost
+   * - a TAP access right after ``trst_n``
+     - with ``tms`` high at the first rising edge of ``tck`` after the
+       release, the TAP leaves Test-Logic-Reset as after power-on, with
+       ``IDCODE`` selected
    * - several ports starting TLPs in one cycle with the pool nearly full
      - reservations are granted in port order; a port not granted holds its
        first beat and its ready falls until the pool frees enough
