@@ -314,29 +314,5 @@ more cases. They are kept here in the same form.
        shapes of their abstracts.
      - sign-off's drc check of both levels
 
-The testbench found one more case after the RTL freeze. Its fix changes the
-word-to-bank mapping of 8x2, so it is recorded here with the review's cases.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 30 8 32 25
-
-   * - case
-     - failing case
-     - severity
-     - fix, or reason for none
-     - covered by
-   * - T1
-     - Eight 8x2 ports in step send 14-DW TLPs (seven beats, four words).
-       The padded last word completes in the cycle after the word before it,
-       and ports 4 to 7 shared the banks of ports 0 to 3, so 16 words met on
-       the four banks of one group in two cycles. Four of them found no free
-       staging slot, and port 0 held ready low for three cycles inside a TLP.
-     - serious
-     - In 8x2, ports 4 to 7 swap the bank groups (rotation bit 2), so ports
-       in step never meet at a bank and need no staging.
-     - replay_order run (8x2 ports in step at every length from 9 to 20 DW,
-       with ready not allowed low for any cycle inside a TLP)
-
 Any later change of the architecture goes through the same review before it
 is made, and its cases are added to this record.
