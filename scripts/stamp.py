@@ -2,6 +2,7 @@
 """Write a stage's input hash to STAMP, touching it only when the hash changes."""
 
 import hashlib
+import os
 import pathlib
 import sys
 
@@ -23,8 +24,11 @@ def main() -> int:
             return 1
         digest.update(name.encode() + b"\0")
         digest.update(path.read_bytes())
+    # Settings name the checkout's own folder, so that a copy elsewhere would rerun every stage
+    # although nothing changed: the folder is hashed as '.'.
+    root = os.getcwd()
     for setting in settings:
-        digest.update(b"setting\0" + setting.encode())
+        digest.update(b"setting\0" + setting.replace(root, ".").encode())
     value = digest.hexdigest() + "\n"
 
     if stamp.is_file() and stamp.read_text() == value:
