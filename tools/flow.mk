@@ -16,7 +16,11 @@ SYNTH_LEAK_PRICE ?= 0.04
 # Each stage runs again only when the content of its inputs or settings changes. Its stamp
 # holds their hash and is rewritten only when that differs, so a new date alone reruns nothing.
 STAMP = $(PYTHON) scripts/stamp.py
-RTL_SOURCES = $(wildcard rtl/*.sv) design.json designs/rpb_partition.json flow/rtl_files.py
+# A level's synthesis reads only its file list from design.json (designs/ for the partition), so
+# the stamps hold that list, and a change to the bench's runs reruns no layout.
+RTL_SOURCES = $(wildcard rtl/*.sv) flow/rtl_files.py
+PARTITION_RTL_LIST := $(shell $(PYTHON) flow/rtl_files.py rpb_partition)
+TOP_RTL_LIST := $(shell $(PYTHON) flow/rtl_files.py rpb_top)
 .PHONY: FORCE
 FORCE:
 
@@ -86,7 +90,7 @@ endef
 
 $(PARTITION_DIR)/stamps/synth: FORCE
 	@$(STAMP) $@ $(RTL_SOURCES) $(PARTITION_SDC) constraints/rpb_partition.sdc tools/synthesis.tcl \
-	  -- "$(PARTITION_PARAMETERS)" $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)
+	  -- "$(PARTITION_PARAMETERS)" $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) "$(PARTITION_RTL_LIST)"
 
 $(PARTITION_DIR)/synth.v: $(PARTITION_DIR)/stamps/synth
 	@mkdir -p $(@D)
@@ -101,7 +105,7 @@ $(PARTITION_DIR)/synth.v: $(PARTITION_DIR)/stamps/synth
 
 $(TOP_DIR)/stamps/synth: FORCE
 	@$(STAMP) $@ $(RTL_SOURCES) $(TOP_SDC) constraints/rpb_top.sdc tools/synthesis.tcl \
-	  -- $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)
+	  -- $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) "$(TOP_RTL_LIST)"
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
 	@mkdir -p $(@D)
@@ -165,7 +169,8 @@ eqcheck-partition: $(PARTITION_DIR)/eqcheck/synth/pass $(PARTITION_DIR)/place.od
 	  $(PARTITION_DIR)/synth.v $(PARTITION_DIR)/place.v $(PARTITION_DIR)/eqcheck/place
 
 $(PARTITION_DIR)/stamps/equivalence: FORCE | $(PARTITION_DIR)/synth.v
-	@$(STAMP) $@ $(PARTITION_DIR)/synth.v tools/eqcheck.sh $(RTL_SOURCES) -- "$(PARTITION_PARAMETERS)"
+	@$(STAMP) $@ $(PARTITION_DIR)/synth.v tools/eqcheck.sh $(RTL_SOURCES) -- "$(PARTITION_PARAMETERS)" \
+	  "$(PARTITION_RTL_LIST)"
 
 $(PARTITION_DIR)/eqcheck/synth/pass: $(PARTITION_DIR)/stamps/equivalence
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/eqcheck.sh rtl rpb_partition $(PARTITION_DIR)/synth.v \
