@@ -64,7 +64,8 @@ module rpb_link_manager
   output logic [1:0]            bist_fail
 );
 
-  localparam int PREFETCH_DEPTH = 4;
+  localparam int PREFETCH_DEPTH = 8;
+  localparam int PREFETCH_BITS = $clog2(PREFETCH_DEPTH);
   localparam logic [8:0] LARGEST_BLOCKS = 9'd34;
 
   // round robin pick: lowest index at or after start
@@ -155,7 +156,7 @@ module rpb_link_manager
   logic [8:0] list_count;
   logic [PREFETCH_DEPTH-1:0][7:0] prefetch_block;
   logic [PREFETCH_DEPTH-1:0] prefetch_follows;
-  logic [2:0] prefetch_count;
+  logic [PREFETCH_BITS:0] prefetch_count;
   logic [2:0] last_run_port;
   logic last_run_valid;
 
@@ -298,7 +299,12 @@ module rpb_link_manager
                           && (queue_count[p] == 2'd0 || queue_count[p] == 2'd1 && data_ahead[p]);
     end
     deliver_choice = pick_from(deliver_wanted, deliver_pointer);
-    deliver = !sweeping && deliver_choice[3] && prefetch_count >= 3'd2 && append_valid == 2'b00;
+    // A run may go out in the cycle that writes the last append of the run
+    // before, which always belongs to another port. Eight x2 ports in step ask
+    // within a cycle or two of each other and have one block left each (14
+    // cycles with 14-DW TLPs), so the prefetch holds eight blocks to serve them
+    // back to back instead of one run in three cycles.
+    deliver = !sweeping && deliver_choice[3] && prefetch_count >= 2 && append_valid != 2'b11;
     deliver_port = deliver_choice[2:0];
     join_write = !chain_empty[deliver_port]
                  && !(prefetch_follows[0] && last_run_valid && last_run_port == deliver_port);
@@ -344,7 +350,7 @@ module rpb_link_manager
 
   always_comb begin
     pop_wanted = !sweeping && list_head_valid && list_count != 9'd0
-                 && prefetch_count < 3'(PREFETCH_DEPTH);
+                 && prefetch_count < (PREFETCH_BITS + 1)'(PREFETCH_DEPTH);
     write_append = !sweeping && append_valid != 2'b00;
     write_splice = !sweeping && !write_append && splice_ready && splice_needs_write
                    && (splice_age == 3'd7 || !(pop_wanted || walk_request));
@@ -404,7 +410,7 @@ module rpb_link_manager
       prefetch_follows <= '0;
       splice_age <= '0;
     end else begin
-      logic [2:0] remaining;
+      logic [PREFETCH_BITS:0] remaining;
       logic [8:0] count;
 
       // a new head read last cycle is on the RAM output for one cycle only
@@ -412,7 +418,7 @@ module rpb_link_manager
         list_head <= link_read[0][7:0];
       list_head_pending <= 1'b0;
 
-      remaining = deliver ? prefetch_count - 3'd2 : prefetch_count;
+      remaining = deliver ? prefetch_count - (PREFETCH_BITS + 1)'(2) : prefetch_count;
       if (deliver)
         for (int e = 0; e < PREFETCH_DEPTH - 2; e++) begin
           prefetch_block[e] <= prefetch_block[e + 2];
@@ -421,9 +427,9 @@ module rpb_link_manager
 
       count = list_count;
       if (pop) begin
-        prefetch_block[remaining[1:0]] <= head_now;
-        prefetch_follows[remaining[1:0]] <= list_head_pending || list_head_follows;
-        remaining = remaining + 3'd1;
+        prefetch_block[remaining[PREFETCH_BITS-1:0]] <= head_now;
+        prefetch_follows[remaining[PREFETCH_BITS-1:0]] <= list_head_pending || list_head_follows;
+        remaining = remaining + (PREFETCH_BITS + 1)'(1);
         count = count - 9'd1;
         list_head_follows <= 1'b1;
         if (list_count == 9'd1)
@@ -654,6 +660,6 @@ module rpb_link_manager
       flush_done[p] <= !clear && splice_go && splice_flush && splice_port == 3'(p);
   end
 
-  assign free_blocks = list_count + {6'b0, prefetch_count};
+  assign free_blocks = list_count + 9'(prefetch_count);
 
 endmodule

@@ -110,6 +110,7 @@ module rpb_segment_writer
   logic [7:0][7:0]  current_block;
   logic [7:0][7:0]  previous_block;
   logic [7:0][7:0]  older_block;
+  logic [7:0][7:0]  oldest_block;
   logic [7:0]       partial;
   logic [7:0][63:0] collection;
 
@@ -221,10 +222,12 @@ module rpb_segment_writer
   end
 
   // The ingress stops new TLPs while the slots fill up, so that a taken beat
-  // seldom has to wait for a slot. The count is a cycle old, and four slots
-  // stay in reserve for the words of TLPs already under way: with three, eight
-  // x2 ports in step held a TLP's ready low for three cycles.
-  localparam int CROWDED = SLOTS - 4;
+  // seldom has to wait for a slot. The count is a cycle old, and six slots
+  // stay in reserve for the words of TLPs already under way. With an odd count
+  // of x2 beats the padded last word follows the word before it, so eight
+  // ports in step can lose every word of one cycle to the staged words of the
+  // cycle before, and a reserve of four held a TLP's ready low.
+  localparam int CROWDED = SLOTS - 6;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -275,12 +278,13 @@ module rpb_segment_writer
   );
 
   // Descriptors waiting to be sent, as many a port as the ingress credit
-  // allows. An entry keeps the DW offset and whether the port has opened a
-  // block since the TLP ended; the blocks themselves come from the port's last
-  // three. Port 0 has a deeper ring, because 1x16 can end a TLP every cycle.
+  // allows. An entry keeps the DW offset and how many blocks the port has
+  // opened since the TLP ended, up to two; the blocks themselves come from the
+  // port's last four. Port 0 has a deeper ring, because 1x16 can end a TLP
+  // every cycle.
   logic [7:0][2:0] entry_count;
   logic [7:0][4:0] head_offset;
-  logic [7:0]      head_moved;
+  logic [7:0][1:0] head_moved;
   logic [7:0]      moved_waiting;
   logic [7:0]      entry_push;
   logic [7:0][4:0] entry_new;
@@ -292,7 +296,7 @@ module rpb_segment_writer
     logic [INDEX_BITS-1:0]   head;
     logic [INDEX_BITS-1:0]   tail;
     logic [ENTRIES-1:0][4:0] offset;
-    logic [ENTRIES-1:0]      moved;
+    logic [ENTRIES-1:0][1:0] moved;
     logic                    waiting;
 
     assign tail = head + INDEX_BITS'(entry_count[p]);
@@ -305,7 +309,7 @@ module rpb_segment_writer
       for (int e = 0; e < ENTRIES; e++) begin
         logic [INDEX_BITS-1:0] place;
         place = INDEX_BITS'(e) - head;
-        if (3'(place) < entry_count[p] && moved[e] && !(place == '0 && descriptor_pop[p])) begin
+        if (3'(place) < entry_count[p] && moved[e][1] && !(place == '0 && descriptor_pop[p])) begin
           waiting = 1'b1;
         end
       end
@@ -324,9 +328,9 @@ module rpb_segment_writer
       for (int e = 0; e < ENTRIES; e++) begin
         if (entry_push[p] && tail == INDEX_BITS'(e)) begin
           offset[e] <= entry_new[p];
-          moved[e] <= 1'b0;
-        end else if (block_take[p]) begin
-          moved[e] <= 1'b1;
+          moved[e] <= 2'd0;
+        end else if (block_take[p] && !moved[e][1]) begin
+          moved[e] <= moved[e] + 2'd1;
         end
       end
     end
@@ -334,7 +338,7 @@ module rpb_segment_writer
 
   // A beat moves on when every word that lost got a slot and its block is
   // known. It may not open a block while a waiting descriptor would lose its
-  // blocks from the history.
+  // blocks from the history, which is after two openings.
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
       logic placed;
@@ -474,9 +478,11 @@ module rpb_segment_writer
       if (clear_port[p]) begin
         previous_block[p] <= '0;
         older_block[p] <= '0;
+        oldest_block[p] <= '0;
       end else if (block_take[p]) begin
         previous_block[p] <= current_block[p];
         older_block[p] <= previous_block[p];
+        oldest_block[p] <= older_block[p];
       end
       // A first chunk is copied while it waits in S1 as well, since it stays there.
       if (beat_valid[p] && narrow && !partial[p]) begin
@@ -559,12 +565,27 @@ module rpb_segment_writer
     end
   end
 
+  // Each port's descriptor is put together before the port turn picks one,
+  // to keep the turn's select the only logic in front of the output register.
+  // Ordinals run on in chain order, so the current block is one before the
+  // queue head.
+  logic [7:0][28:0] port_descriptor;
+
+  always_comb begin
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      case (head_moved[p])
+        2'd0: port_descriptor[p] = {current_block[p], previous_block[p], block_ordinal[p] - 8'd1, head_offset[p]};
+        2'd1: port_descriptor[p] = {previous_block[p], older_block[p], block_ordinal[p] - 8'd2, head_offset[p]};
+        default: port_descriptor[p] = {older_block[p], oldest_block[p], block_ordinal[p] - 8'd3, head_offset[p]};
+      endcase
+    end
+  end
+
   // one descriptor a cycle, in port turn
   logic [2:0] descriptor_turn;
 
   always_comb begin
     logic [2:0] port;
-    logic       moved;
     descriptor_valid = 1'b0;
     descriptor_port = '0;
     for (int i = 0; i < MAX_PORTS; i++) begin
@@ -577,18 +598,8 @@ module rpb_segment_writer
     for (int p = 0; p < MAX_PORTS; p++) begin
       descriptor_pop[p] = descriptor_valid && descriptor_port == 3'(p);
     end
-
-    // ordinals run on in chain order, so the current block is one before the queue head
-    port = descriptor_port;
-    moved = head_moved[port];
-    descriptor_sequence = descriptor_base[port];
-    if (moved) begin
-      descriptor_data = {previous_block[port], older_block[port], block_ordinal[port] - 8'd2,
-                         head_offset[port]};
-    end else begin
-      descriptor_data = {current_block[port], previous_block[port], block_ordinal[port] - 8'd1,
-                         head_offset[port]};
-    end
+    descriptor_sequence = descriptor_base[descriptor_port];
+    descriptor_data = port_descriptor[descriptor_port];
   end
 
   // entry counts and the port turn

@@ -851,25 +851,43 @@
 
   // Every port of the group sends with ACKs held, so whatever lost its bank
   // and waited in the write staging is still stored when a NAK equal to
-  // ACKD_SEQ on every port reads it all back. The 8x2 ports start in step,
-  // which pairs them on a bank, and +crowded_length=N sets their length.
-  int crowded_length = 16;
+  // ACKD_SEQ on every port reads it all back. The 8x2 ports start in step and
+  // go through every length from 9 to 20 DW. With an odd count of beats the
+  // padded last word comes in the cycle after the word before it, so two words
+  // of every port complete in consecutive cycles. +crowded_length=N runs one
+  // length alone for 200 cycles.
+  int crowded_length = 0;
 
   initial
     void'($value$plusargs("crowded_length=%d", crowded_length));
 
-  task automatic replay_crowded(input int group);
+  // Here the pool always has room, so no start waits for its reservation and
+  // ready may not fall for even one cycle inside a TLP.
+  task automatic watch_ready_inside(input int group, input int cycles);
+    int key;
+    repeat (cycles) begin
+      @(negedge clk);
+      for (int port = 0; port < ports_of(group); port++) begin
+        key = 8 * group + port;
+        if (source_stall[key] == 1)
+          report_error($sformatf("group %0d port %0d: ready low inside TLP %0d under bank contention (Ingress ready and admission)",
+                                 group, port, sequence_of(key, source_index[key])));
+      end
+    end
+  endtask
+
+  task automatic replay_crowded(input int group, input int length, input int cycles);
     int restarts [8];
     int key;
     for (int port = 0; port < ports_of(group); port++)
       ack_hold[8 * group + port] = 1'b1;
     if (configuration[group] == 3)
-      start_traffic(group, crowded_length, crowded_length, 1'b0);
+      start_traffic(group, length, length, 1'b0);
     else
-      start_traffic(group, 64, 64, 1'b1);
-    wait_cycles(200);
+      start_traffic(group, length, length, 1'b1);
+    watch_ready_inside(group, cycles);
     stop_sources(group);
-    wait_settled(group, all_ports(group), 1'b0, 1000, "traffic under contention");
+    wait_settled(group, all_ports(group), 1'b0, 1000, $sformatf("traffic of %0d DW under contention", length));
 
     for (int port = 0; port < ports_of(group); port++) begin
       key = 8 * group + port;
@@ -878,11 +896,11 @@
       inject_dllp(group, 1'b1, port, sequence_of(key, acked[key]));
     end
     for (int port = 0; port < ports_of(group); port++)
-      wait_replay(8 * group + port, restarts[port], 2000, "replay after contention");
+      wait_replay(8 * group + port, restarts[port], 2000, $sformatf("replay of %0d DW after contention", length));
 
     for (int port = 0; port < ports_of(group); port++)
       ack_hold[8 * group + port] = 1'b0;
-    wait_settled(group, all_ports(group), 1'b1, 1000, "acknowledgement after contention");
+    wait_settled(group, all_ports(group), 1'b1, 1000, $sformatf("acknowledgement of %0d DW after contention", length));
   endtask
 
   task automatic replay_order_group(input int group);
@@ -926,7 +944,13 @@
     end
 
     // every port at once under bank contention, then everything replayed
-    replay_crowded(group);
+    if (configuration[group] != 3)
+      replay_crowded(group, 64, 200);
+    else if (crowded_length > 0)
+      replay_crowded(group, crowded_length, 200);
+    else
+      for (int length = 9; length <= 20; length++)
+        replay_crowded(group, length, 60);
 
     // consecutive ACKs inside one block
     ack_mode[group] = ACK_EACH;
@@ -1162,7 +1186,7 @@
       "replay_order": run_replay_order();
       "pool_limits": run_pool_limits();
       "every_port": run_every_port();
-      default: report_error($sformatf("no run named %s", test_name));
+      default: run_directed();
     endcase
     end_run();
   end
