@@ -5,70 +5,74 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set partitions [lsort -dictionary [macros_of rpb_partition]]
+set first [[$block findInst [lindex $partitions 0]] getBBox]
+set second [[$block findInst [lindex $partitions 1]] getBBox]
+
+# rails and straps outside the partitions
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+
+# M6 joins M5 to M7 in the south region and the port strips. A pair right under partition 0
+# left the wires to its south pins no room (12 shorts at its edge in a trial route), so the pairs
+# are centred 2.7 um below that edge, which keeps them at least 1.0 um from every other edge.
+set m6_offset [expr {fmod([$first yMin] / double($dbu) - 2.7 - 0.192 - $core_y + 54.0, 5.4)}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
+
+# M7 straps stay within the 640 nm width limit and take signal tracks, so they come in pairs at
+# 10.8 um. Sign-off draws each partition's current where its pins cross the partition's vertical
+# centre line, so one pair straddles that line, VDD to the west.
+set centre [expr {([$first xMin] + [$first xMax]) / 2.0 / $dbu}]
+set m7_offset [expr {fmod($centre - $core_x - 0.32, 10.8)}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset $m7_offset \
+  -starts_with POWER
+
+# M8 repeats at the partitions' spacing over a whole number of straps, so every partition sees
+# the same pattern. The 1.0 um gap between the rails is centred on the VDD and VSS pin pair in
+# the middle of partition 0, which leaves each pin at most 0.4 um of M7 from an M8 strap of its
+# own net.
+set spacing [expr {([$second yMin] - [$first yMin]) / double($dbu)}]
+set m8_pitch [expr {$spacing / round($spacing / 5.4)}]
+set master [[$block findInst [lindex $partitions 0]] getMaster]
+set pins {}
+foreach net {VDD VSS} {
+  foreach mpin [[$master findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend pins [list [$box yMin] [$box yMax] $net]
+    }
+  }
+}
+set pins [lsort -integer -index 0 $pins]
+set middle [expr {[llength $pins] / 2 / 2 * 2}]
+lassign [lrange $pins $middle [expr {$middle + 1}]] lower upper
+set gap [expr {([$first yMin] + ([lindex $lower 0] + [lindex $upper 1]) / 2.0) / $dbu}]
+set m8_offset [expr {fmod($gap + 0.5 + 0.85 - $core_y, $m8_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch $m8_pitch -offset $m8_offset \
+  -starts_with [expr {[lindex $upper 2] eq "VDD" ? "POWER" : "GROUND"}]
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The default via arrays break the kit's cut spacing from V6 up (45 nm on V6, 57 nm on V8),
-# so every stack through V6 gets a cut pitch of 78 nm, and every stack through V8 one of 114 nm.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M6}
+# Each stack climbs one layer at a time through straps within the width limits, with cut pitches
+# that keep V6 and V7 45 nm apart and V8 57 nm.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions are fed from the M9 straps down to their M6 supply pins. The core grid's M8
-# straps stop at each partition, which left the port strips' M9 straps fed from the south
-# end alone (9.6% of drop at the north end in signoff-top-1). Each partition therefore gets M8
-# straps of its own in line with the core's, and the gaps between the two are bridged below.
-set core_box [ord::get_db_core]
-set core_y [expr {[$core_box yMin] / 1000.0}]
-foreach inst [lsort -dictionary [macros_of rpb_partition]] {
-  set box [[[ord::get_db_block] findInst $inst] getBBox]
-  set inst_y [expr {[$box yMin] / 1000.0}]
-  set offset [expr {2.0 + fmod(10.8 - fmod($inst_y - $core_y, 10.8), 10.8)}]
-  set grid partition_[string map {/ _} $inst]
-  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $inst -halo {1.08 0 1.08 0}
-  add_pdn_stripe -grid $grid -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset $offset \
-    -starts_with GROUND -extend_to_boundary
-  add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch 0.114
-  add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch 0.114
-}
+# partitions' M6 supply pins
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells rpb_partition
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 define_pdn_grid -name descriptors -voltage_domains CORE -macro -cells fakeram7_256x32 \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid descriptors -layers {M4 M5}
 
 pdngen
-
-# Bridge each gap of up to 10 um between M8 straps in one line of one supply, where the core's
-# straps end short of a partition's.
-set m8 [[ord::get_db_tech] findLayer M8]
-set bridges 0
-foreach name {VDD VSS} {
-  set net [[ord::get_db_block] findNet $name]
-  set lines [dict create]
-  set swire ""
-  foreach wire [$net getSWires] {
-    set swire $wire
-    foreach box [$wire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $m8} continue
-      dict lappend lines "[$box yMin] [$box yMax]" [list [$box xMin] [$box xMax]]
-    }
-  }
-  dict for {line spans} $lines {
-    lassign $line y1 y2
-    set spans [lsort -integer -index 0 $spans]
-    set reach [lindex $spans 0 1]
-    foreach span [lrange $spans 1 end] {
-      lassign $span x1 x2
-      if {$x1 > $reach && $x1 - $reach <= 10000} {
-        odb::dbSBox_create $swire $m8 $reach $y1 $x1 $y2 STRIPE
-        incr bridges
-      }
-      set reach [expr {max($reach, $x2)}]
-    }
-  }
-}
-puts "power grid: $bridges M8 bridges between the core's straps and the partitions'"
