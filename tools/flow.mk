@@ -410,7 +410,8 @@ handoff: gds-partition views-partition gds-top views-top scan-chains-partition s
 # partition's report. Each run keeps its exit status, so every step runs even when one before
 # it failed, and any failure fails the target (make -j 2 signoff runs the two side by side).
 SIGNOFF ?= signoff
-SIGNOFF_VARS = -D build=$(BUILD) -D partition_views=$(PARTITION_VIEWS)
+SIGNOFF_VARS = -D build=$(BUILD)
+SIGNOFF_TOP_VARS = $(SIGNOFF_VARS) -D partition_views=$(PARTITION_VIEWS)
 SIGNOFF_JOBS ?= 6
 SIGNOFF_STATUS = $(BUILD)/signoff/status
 .PHONY: signoff-partition signoff-top
@@ -423,7 +424,7 @@ signoff-partition: gds-partition views-partition
 
 signoff-top: gds-top $(TOP_BUMPS) signoff-partition
 	@mkdir -p $(SIGNOFF_STATUS)
-	$(SIGNOFF) run signoff/rpb_top.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rpb_top \
+	$(SIGNOFF) run signoff/rpb_top.toml $(SIGNOFF_TOP_VARS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rpb_top \
 	  > $(BUILD)/signoff_rpb_top.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/rpb_top
 	tail -3 $(BUILD)/signoff_rpb_top.log
 
