@@ -89,6 +89,21 @@ foreach {pin root} $sram_pins {
   puts "[[$pin getInst] getName]/clk on $best, leaf buffer [expr {$best_distance / 1000.0}] um away"
 }
 
+# The top's SRAMs stand side by side, so several land on one net, and each clock pin loads 25 fF:
+# six of them gave that net 150 fF and 260 ps of slew, and put the 127 ps spread into the top's
+# own registers behind it. Where CLOCK_SRAM_BUFFER is set, each SRAM clock pin therefore gets a
+# buffer of its own on that net.
+if {[info exists ::env(CLOCK_SRAM_BUFFER)]} {
+  set index 0
+  foreach {pin root} $sram_pins {
+    set box [$pin getBBox]
+    insert_buffer -buffer_cell $::env(CLOCK_SRAM_BUFFER) -load_pins [list [[$pin getInst] getName]/clk] \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name clock_sram_$index -net_name clock_sram_net_$index
+    incr index
+  }
+}
+
 # Port budgets count from the mean clock arrival, so the constraints are read again on the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
