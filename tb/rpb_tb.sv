@@ -265,5 +265,6 @@ module rpb_tb;
   `include "rpb_tb_ring.svh"
   `include "rpb_tb_jtag.svh"
   `include "rpb_tb_tests.svh"
+  `include "rpb_tb_directed.svh"
 
 endmodule
