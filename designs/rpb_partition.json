@@ -77,7 +77,8 @@
       "+test=malformed",
       "+test=replay_order",
       "+test=pool_limits",
-      "+test=every_port"
+      "+test=every_port",
+      "+test=pool_edges"
     ]
   },
   "spec": "doc/interface.rst",
