@@ -37,11 +37,8 @@ if {[info exists ::env(PORT_SKEW_REGISTERS)] && $::env(PORT_SKEW_REGISTERS) ne "
 # its clock pin at the slow corner, while the top's count from the top's mean. The tree builder
 # balances a partition by its latest register and within CTS_MAX_SKEW, which left the partitions'
 # mean up to 80 ps before the top's and the top's input paths into them 68 ps short (top-final-4).
-# We delay each partition's clock pin until the two means meet. With PARTITION_PINS_AT_TREE=0 this
-# waits for the ECO stage: pins padded here on placement estimates came out up to 30 ps late after
-# routing, which only more delay could not undo (top-final-11).
-set pad_at_tree [expr {![info exists ::env(PARTITION_PINS_AT_TREE)] || $::env(PARTITION_PINS_AT_TREE)}]
-if {$pad_at_tree && [info exists ::env(PARTITION_CLOCK_PINS)] && $::env(PARTITION_CLOCK_PINS) ne ""} {
+# We delay each partition's clock pin until the two means meet.
+if {[info exists ::env(PARTITION_CLOCK_PINS)] && $::env(PARTITION_CLOCK_PINS) ne ""} {
   set reference [lindex [at_mean_arrival clk] end]
   set target [expr {[clock_arrival $reference] - $::env(PARTITION_LATENCY)}]
   set skew_buffer BUFx2_ASAP7_75t_L
