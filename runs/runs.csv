@@ -121,3 +121,15 @@ top-ir-2,rpb_top,sign-off,,,,,,,27308,top_signoff.rst,"top-final-10 with --only 
 top-ir-3,rpb_top,sign-off,,,,,,,27308,top_signoff.rst,"top-final-10 with --only power, ir after the configuration gave each partition 92.0 mW: 401 mW; IR 6.24% on VDD at partition 3's middle and 3.32% on VSS at partition 0's, against 1.8%"
 ir-check-2,both,own checks,,,,,,,,top_signoff.rst,"the own IR check on partition-power-3 and top-ir-3: partition 0.562% at 92.0 mW, 0.702% at 1.25 times (share 0.750%), passes; top 6.236% at 401.2 mW, 7.795% at 1.25 times (share 2.250%), fails"
 top-sdc-1,rpb_top,sign-off,-0.0127,-0.0625,0.0049,,,,27308,top_signoff.rst,"top-final-10 with --only constrained, exceptions, sdc, slack after commit 21043e4 bound the paths through the partitions' scan_out pins at the shift period in the sign-off modes; constrained (33 of 33), exceptions and sdc pass; slack as in signoff-top-2"
+sram-stream-1,rpb_partition,sign-off,,,,,,,88588,closure_signoff.rst,"partition-final-8's GDS streamed again with the SRAMs as outlines, --only drc,lvs: lvs passes with the SRAMs as black boxes; drc has no M4.S.2 marker (90 of 450 windows) and fails only on the pending row that no longer applies"
+port-reference-1,rpb_partition,timing probe,-0.0034,,,,,,88588,closure_signoff.rst,"partition-final-8 in the router's timer at the slow corner: constraints read before the SPEF take u_core_reset.reset_n (276.4 ps) as the port budgets' reference and read +5.32 ps, as the flow's final report did; read again after the SPEF they take u_centre.centre_data[78] (285.1 ps) and read -3.39 ps, against sign-off's -2.4 ps"
+top-grid-ir-1,rpb_top,sign-off,,,,,,,27308,top_grid.rst,"copy of top-final-10 with the new grid and the old bumps, --only power,ir: VDD 1.72%, VSS 0.92%"
+top-grid-ir-2,rpb_top,sign-off,,,,,,,27308,top_grid.rst,"copy of top-final-10 with the new grid and both rails' bump columns over the partitions' centre line, --only power,ir: VDD 1.00%, VSS 1.00% (limit 1.8%)"
+top-grid-route-1,rpb_top,route,,,,0,12,,,top_grid.rst,"place-top and route-top on the new grid: 12 M6 shorts at partition 0's south pins from an M6 pair 0.1 um below its edge"
+top-grid-route-2,rpb_top,route,,,,2,0,,23760,top_grid.rst,"the M6 pairs centred 2.7 um below partition 0: 2 M6 gcell edges over at global route (limit 10), no router violation; the via-stack rules give no marker in four DRC windows"
+partition-final-9,rpb_partition,final,0.0026,0.000,0.0038,0,0,,88588,closure_signoff.rst,"RTL of d7a0c2d from the route stage on with the constraints read again on the extracted wires; the flow now reads the south port paths as sign-off does, and the ECO stage repairs them"
+partition-only-9,rpb_partition,sign-off,0.0055,,0.0018,,,,88588,closure_signoff.rst,"partition-final-9 with --only slack,clocks,electrical: every slack item passes (setup +5.5 ps at SS, hold +1.8 ps at FF), electrical passes; the pending setup row no longer applies"
+partition-final-10,rpb_partition,final,0.0083,0.000,0.0046,0,0,,89490,closure_signoff.rst,"RTL of 3064099 (the ready fix), whole flow at 8 threads in 35 minutes; 70,345 cells after synthesis, 8,619 flops, 52.1% at the floorplan, 16 chains of 538 to 539 flops"
+top-trunk-9,rpb_top,final,-0.0062,,-0.0222,,0,,,top_clock.rst,"matched trunks for clk and ring_clk in the east strip, the top's tree on a tap, a buffer on each SRAM clock pin; skew 83.6 ps SS and 56.2 ps FF; sign-off (--only slack) setup -13.4 ps, hold -53 ps at FF on 524 ingress endpoints; 4,297 hold buffers"
+top-final-11,rpb_top,final,-0.0148,-0.0407,0.0020,,0,,29983,top_clock.rst,"new grid, a buffer on each SRAM clock pin, pins padded at the tree and ECO stages, on partition-final-10's views; skew 120.2 ps SS (top's own 39.8) and 72.1 ps FF; 6,028 hold buffers; SLVT 8.9%"
+top-final-12,rpb_top,final,-0.0125,-0.1229,-0.0096,,0,,,top_clock.rst,"as top-final-11 with the pins padded in the ECO stage alone; skew 123.8 ps SS and 91.0 ps FF; hold -9.6 ps at FF into partition 2; 8,000 hold buffers; not kept"
