@@ -360,6 +360,14 @@ it, and the only write is the append that joins the run to the port's chain.
 With a single port the runs continue each other in the free list, and no
 append is needed at all.
 
+The prefetch queue holds eight blocks, and a run can go out in the cycle that
+writes the append of the run before it, which is always another port's. Eight
+x2 ports in step ask for their next run within a cycle or two of each other,
+each with one block left (14 cycles of data at 14 DW), so the runs must go
+out back to back. With four blocks and one run every three cycles (pop,
+append, pop), the last of the eight waited about 24 cycles and its ready fell
+inside a TLP.
+
 For example, in 2x8 right after the sweep, port 0 takes run (0, 1) and port 1
 takes run (2, 3). When port 0 needs more, it takes run (4, 5), and the append
 writes entry 1 as 4, which replaces the free-list link 1 to 2. Port 1 then
@@ -504,9 +512,17 @@ taken to its end.
 
 The beats held in S1 and the skid entry have already gone on to the
 pass-through, so the egress of the port pauses inside the TLP until its
-ready rises again. The same holds whenever the writer cannot take a beat
-from S1, for example when every staging slot is taken or the port's next
-block has not arrived. In a cycle without a new beat, S2 loads S1 instead,
+ready rises again. Once granted, a TLP is never held up again, because the
+writer keeps enough in reserve to take every beat as it comes. Each port
+keeps its last four blocks, and a descriptor that waits for the descriptor
+output counts the blocks its port has opened since the TLP ended, so a beat
+is held only at a third opening. That needs TLPs of more than eight words on
+ports whose descriptors wait, which no run has shown, and it is not proved
+either, so it stays among the open items. The ingress also holds new TLP starts while
+two or more staging slots are in use (the count is a cycle old). With an odd
+count of x2 beats the padded last word follows the word before it, and eight
+ports in step can then lose every word of one cycle to the staged words of
+the cycle before, which needs six free slots. In a cycle without a new beat, S2 loads S1 instead,
 because the writer takes the words of a beat that leaves S1 from S2 one
 cycle later. A beat that went into the skid entry alone has S1 occupied by
 an older beat, so in the cycle after it was taken S1 does not move on, even
@@ -670,6 +686,45 @@ pass-through to empty, discards the stored TLPs, has the top clear the
 group's sequence numbers, descriptors, timers and REPLAY_NUM
 (``initializing``), and rebuilds the free list with the 256-cycle sweep. Old
 blocks and write points never carry over into the new configuration.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+Each partition's ``clk`` and ``ring_clk`` pins lie on one vertical line, one
+partition pitch (157 um) apart. At the top the tree builder builds one tree
+for each clock over the top's own registers and the four partition pins,
+and each SRAM clock pin gets a buffer of its own on the net that feeds the
+nearest leaf buffer, since side by side up to six of them (25 fF each) loaded
+one net to 260 ps of slew. A partition's registers sit about 286 ps after its
+``clk`` pin at SS on the mean, so the tree stage and again the ECO stage
+delay each partition pin by buffers until that mean meets the top's own.
+
+.. list-table:: Insertion delay at SS, as routed (``top-final-11``)
+   :header-rows: 1
+
+   * - part
+     - delay
+   * - port to a partition pin
+     - 270 to 340 ps
+   * - partition pin to its registers (timing view)
+     - 228 to 310 ps, mean 286 ps
+   * - port to the top's registers
+     - 557 to 597 ps
+   * - partition's own skew
+     - 78 ps
+
+Skew through the hierarchy is a partition's own 78 ps, plus the spread of
+the four pins, plus however far the top's registers reach outside a
+partition's window. The top's registers spread over 40 ps and lie inside
+that window, so about 20 ps are left for the pins. On-chip variation does not
+enter the skew figure, which takes each register midway between its early
+and late arrival, but it costs timing: the port budgets count from a top
+register through ``-reference_pin``, which shares only the first few tree
+levels with the capture side, so 5% of most of both latencies is lost on
+every path into a partition, about 40 ps at SS. A deeper, matched trunk
+(run record "The top's clock through the hierarchy") met skew but lost more of it. The pins of
+partitions 1 and 2 still come about 40 ps after those of 0 and 3 once
+routed, which keeps skew at 120 ps at SS (see "Open items").
 
 Modes
 -----
@@ -1004,11 +1059,15 @@ Power grid and IR drop
 
 Inside a partition the grid has M1 and M2 rails and M5 and M6 straps. The M5
 straps cross the macros' M4 power stripes and connect to them, and the M6
-straps are the partition's supply pins. At the top, M8 and M9 carry power
-from bumps at a 50 um pitch for each rail over the whole top, and M7 straps
-take it down to the partitions' M6 straps and to the south region's own grid.
-The top has about 5 x 12 bump sites per rail, about 12 of them over each
-partition.
+straps are the partition's supply pins. At the top, each rail is fed from
+bumps at a 50 um pitch over the whole die, 6 x 13 bumps per rail with 16 um
+pads. The VSS rows lie halfway between the VDD rows, and the columns of the
+two rails stand 12.5 um apart, on either side of the partitions' vertical
+centre line (see "Top grid" below). M9 straps under the pads take the current
+to M8, M8 to M7, and M7 down to the partitions' M6 pins and to the M6 and M5
+straps of the south region and the port strips. Every via joins two
+neighbouring layers, so no stack lands on a wide M6 or M7 shape. The kit
+allows at most 640 nm on M6 and M7 and 2.0 um on M8 and M9.
 
 The macros set the density. A bank at its estimate of 6 mW over 1,404 um2 is
 about 4.3 W/mm2, and a partition's macros draw 8 x 6 + 2 x 2.8 = 53.6 mW at
@@ -1034,6 +1093,185 @@ With the replay hold, a port writes or replays but never both, so the
 workload run keeps every port busy with one or the other. The macro power in
 the check does not depend on this, because the limits take each bank at one
 access every cycle.
+
+Top grid
+~~~~~~~~
+
+The top carries 401 mW in the workload run, 92.0 mW for each partition and
+33 mW for its own cells and descriptor macros. At the slow corner's 0.63 V
+that is 0.64 A per rail (0.80 A at 1.25 times), against a limit of 1.8% or
+11.3 mV. The sign-off analysis runs at the typical corner's 0.7 V, where the
+same power is 0.57 A against 12.6 mV, so a budget made at 0.63 V keeps about
+20% in hand there. Each rail has 78 bumps, 8.2 mA each on average, and about
+17 of them lie over each partition, which draws 146 mA.
+
+Spread over a partition that current is 2.1 W/mm2, and 4 W/mm2 in the macro
+row. The sign-off analysis does not spread it, though. It draws the whole
+partition's current where its supply pins cross the partition's vertical
+centre line, 5.4 mA on each of the 27 pins of a rail, or 1.0 mA for each um
+of the line. From there the only way to a bump runs east or west on M8 to an
+M9 strap under a pad of the same rail, then north or south on M9 to the
+pad. In ``top-ir-3`` the VSS pads at x = 150 um covered that line and the
+nearest VDD pads lay 11 um beside it, which is why VDD read 6.24% and VSS
+3.32% on one grid. So the columns of both rails now straddle the line, VDD
+6.25 um to the west and VSS 6.25 um to the east, and both rails' 16 um pads
+cover it. Each rail keeps its 50 um pitch, and the two rails' pads stay
+28 um apart. The last VDD column then stands 49 um from the die's west edge
+and the last VSS column 49 um from its east edge, where only the port strips
+and the corners of the south region draw current.
+
+M8 is the only layer that carries current from west to east, so it gets the
+largest share: 1.7 um straps with the 1.0 um gap that wide metal needs, one of
+each rail every 5.416 um. That pitch is the partitions' spacing of 157.056 um
+over 29 straps, so every partition sees the same pattern. The gap between the
+two rails lies between the VDD and VSS pins of a pair, so each pin is at most
+0.4 um of M7 away from an M8 strap of its own net. M9 carries current north
+and south to the bump rows. Its straps are 2.0 um at 6.0 um per rail, so every
+pad covers two or three straps of its rail. M7 may be at most 640 nm wide and
+also carries the top's signals over the partitions, so it has 0.544 um straps
+in pairs every 10.8 um, which leaves about 90% of its tracks. One pair
+straddles the partitions' centre line, VDD to the west, so that the pins
+reach M7 where the analysis draws their current. In the south region and the
+port strips, M6 straps of the partition's size join the M5 straps to M7. They
+are placed 2.4 um below partition 0 and at least 1.0 um from the other
+partitions' edges, so that the top's wires can reach the pins there.
+
+.. list-table:: Top grid straps
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch per rail
+     - share per rail
+     - resistance
+   * - M9
+     - north-south
+     - 2.0 um
+     - 6.0 um
+     - 33%
+     - 0.20 ohm/um
+   * - M8
+     - east-west
+     - 1.7 um
+     - 5.416 um
+     - 31%
+     - 0.24 ohm/um
+   * - M7
+     - north-south
+     - 0.544 um
+     - 10.8 um
+     - 5%
+     - 0.74 ohm/um
+   * - M6, the partition's pins
+     - east-west
+     - 0.288 um
+     - 5.4 um
+     - 5%
+     - 1.32 ohm/um
+
+The resistances are those of the sign-off analysis, 0.38 ohm a square on M6
+and 0.40 on M7, M8 and M9. Note that M8 and M9 are no better than M7 a
+square there, so only width and pitch lower their drop.
+
+.. list-table:: Vias at each crossing
+   :header-rows: 1
+
+   * - crossing
+     - cuts
+     - cut pitch
+     - resistance
+   * - partition pin and M7
+     - 4 x 7
+     - 78 nm
+     - 0.29 ohm
+   * - M7 and M8
+     - 7 x 22
+     - 78 nm
+     - 0.053 ohm
+   * - M8 and M9
+     - 18 x 15
+     - 114 nm
+     - 0.023 ohm
+
+A cut is 8.2 ohm on V6 and V7 and 6.3 ohm on V8. The cut pitches keep V6
+and V7 at least 45 nm apart and V8 57 nm, as the kit's rules require.
+
+The expected drop adds up along the path from a bump to a cell. Where the
+current is spread, a bump takes the current of the 50 um square around it,
+and M8 and M9 together act as a sheet of about 1.25 ohm a square per rail.
+From the square's edge to a 16 um pad that is 1.25 / 2 pi x ln(28 / 7) =
+0.28 ohm, or 2.4 mV at 8.6 mA. On the centre line, each pin passes its 5.4 mA
+through one V6 array, up to 0.4 um of M7, one V7 array and about 0.7 um of
+M8 to the nearest strap under a pad. M9 then carries 1.0 mA for each um of
+line for up to 19 um north or south, from halfway between two rows to the
+nearest feed point. On its way the current spreads over about 50 um of M9,
+eight straps of the rail or 0.025 ohm/um, which gives 1.0 x 19 x 19 / 2 x
+0.025 = 4.5 mV.
+
+.. list-table:: Expected drop at 0.64 A and 0.63 V
+   :header-rows: 1
+
+   * - segment
+     - south region
+     - partition, spread
+     - partition, at its centre line
+   * - bump to M9
+     - none, the pads' feed points are ideal
+     - none
+     - none
+   * - M9 and M8 to the pad
+     - 2.4 mV
+     - 2.4 mV
+     - 4.5 mV on M9, 0.9 mV on M8
+   * - M8 to M9 vias
+     - under 0.1 mV
+     - under 0.1 mV
+     - 0.1 mV
+   * - M7 to M8, vias and M7
+     - 0.1 mV
+     - 0.1 mV
+     - 1.9 mV
+   * - partition pins to M7, V6 and M6
+     - none
+     - 0.4 mV
+     - 1.6 mV
+   * - M7 down to the M1 rails
+     - 0.7 mV
+     - none
+     - none
+   * - total
+     - 3.2 mV (0.51%)
+     - 2.9 mV (0.46%)
+     - 9.0 mV (1.43%)
+
+The worst case is the centre line, with 20% of the 11.3 mV left. At
+sign-off's 0.7 V the same grid should read about 8.1 mV, or 1.16%.
+
+.. list-table:: Static drop in the sign-off analysis at 401 mW and 0.7 V (``top-grid-ir-2``)
+   :header-rows: 1
+
+   * - rail
+     - worst
+     - partitions
+     - south region
+     - port strips
+   * - VDD
+     - 1.00%, 7.0 mV at partition 3
+     - 5.0 to 7.0 mV
+     - 5.6 mV
+     - 3.1 mV west, 0.7 mV east
+   * - VSS
+     - 1.00%, 7.0 mV at partition 0
+     - 6.4 to 7.0 mV
+     - 6.1 mV
+     - 3.1 mV west, 0.9 mV east
+
+These figures rest on the partitions' 92.0 mW and on the SRAM abstracts, so
+they are estimates. With this grid the router keeps 90% of its M7 and 89% of
+its M6 resources, and a route of the top ended with 2 gcell edges over
+capacity in the west port strip and no violation after detailed routing
+(``top-grid-route-2``).
 
 Sizes and margins
 -----------------
@@ -1188,17 +1426,17 @@ Latency, test and size
      - 10,000 cycles
      - ``bench-2``
    * - cells
-     - 69,822 per partition, 16,262 at the top, after synthesis
+     - 70,345 per partition, TOP_SYNTH at the top, after synthesis
      - 1.5 times the ceilings of 48,000 and 32,000
-     - ``partition-synth-7``, ``top-synth-5``
+     - ``partition-final-10``, ``top-final-12``
    * - flops
-     - 8,482 per partition, 2,995 at the top
-     - 8,500 and 3,000 (scan budget)
+     - 8,619 per partition, 2,995 at the top
+     - 9,600 a partition (16 chains of 600) and 3,000 at the top
      - as above
    * - scan chains
-     - 16 per partition of 530 to 531 flops, 64 at the top of 577 to 578
+     - 16 per partition of 538 to 539 flops, 64 at the top of TOP_CHAINS
      - 64 chains, 600 flops, 2%
-     - ``partition-place-8``, ``top-place-6``
+     - ``partition-final-10``, ``top-final-12``
    * - partition die
      - 291.60 x 146.88 um (42,830 um2), 51.9% at the floorplan
      - twice as wide as tall, 53%
@@ -1215,15 +1453,62 @@ Latency, test and size
 The large registers are S1 with its skid, S2, S3, the bank write words, the
 held high chunks of west read words and the read buffers. The eight shared
 staging slots, the per-port read contexts and the link manager's runs and
-prefetch make up most of the rest. Hold buffers, port buffers and repair add
-about 16,000 cells to the partition as placed and routed.
+prefetch make up most of the rest.
+
+The plan's estimates of about 24,000 cells a partition and 16,000 at the top
+counted the registers and a light share of logic. The design's own count is
+below, from the routed netlists (taps and fill left out). The 512-bit
+datapath registered four times across the partition, with its multiplexers
+into the banks and the egress, is most of the logic, and repair at 1 GHz adds
+a buffer for every three logic cells. These are the figures a reader should
+compare against.
+
+.. list-table:: Cells by kind, as routed
+   :header-rows: 1
+
+   * - kind
+     - partition (``partition-final-10``)
+     - top (``top-final-12``)
+   * - registers
+     - 8,619
+     - TOP_REGISTERS
+   * - logic from synthesis
+     - 58,188
+     - TOP_LOGIC
+   * - timing and slew repair buffers
+     - 19,332
+     - TOP_REPAIR
+   * - hold buffers
+     - 1,490
+     - TOP_HOLD
+   * - port buffers
+     - 1,314
+     - TOP_PORTS
+   * - clock tree buffers
+     - 530
+     - TOP_TREE
+   * - clock gates
+     - 0
+     - 32
+   * - lockup latches
+     - 17
+     - 2
+   * - all
+     - 89,490
+     - TOP_ALL
+
+``flow/cell_count.py --breakdown`` makes this count from a netlist.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit d7a0c2d. Every later change to the design is an
-ECO on the routed database. The die outline of each level follows from that
-RTL as derived above:
+The RTL was first frozen at commit d7a0c2d. The testbench then found ingress
+ready falling inside a TLP with eight 8x2 ports in step (``replay_order``,
+TLPs of 9 to 20 DW), and that failing test was the reason for the one change
+since, in the link manager and the segment writer. The RTL is frozen again at
+commit 3064099. The change adds about 140 flops to a partition and keeps the
+die outline of each level, which follows from the first freeze as derived
+above:
 
 .. list-table::
    :header-rows: 1
@@ -1365,5 +1650,19 @@ Open items
   with its own run's power, including the 3.2 mW added per bank.
 * Whether a port that waits for its reservation can be passed over for long
   by lower ports is not settled. The link manager model is to bound it.
+* A beat is still held inside a TLP at a third block opening while the
+  port's descriptor waits for the descriptor output. No run has shown it,
+  and it is not proved that no input sequence reaches it.
+* A core reset released before the ring's reset has acted can take a
+  configuration from the ring's power-up state through the configuration
+  request synchronizer. The four-state simulation of the netlists shows every
+  ready unknown from 27 ns when the core is released after 20 cycles, so it
+  holds the first core reset for 60 cycles. The ring must be reset no later
+  than the core until the design orders the two itself.
+* ``drained``, which starts the memory test, looks at the ports' traffic but
+  not at a replay that is asked for or running. A NAK just before
+  ``MBIST_START`` could let the replay reader read banks under test and send
+  those words on the egress. This comes from reading the RTL and has not been
+  simulated.
 * ``BANK_GROUPS`` of 4 does not keep line rate with ports in step in 2x8,
   4x4 and 8x2, as shown under "Word-to-bank mapping", and is not tested.
