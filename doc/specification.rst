@@ -1426,17 +1426,17 @@ Latency, test and size
      - 10,000 cycles
      - ``bench-2``
    * - cells
-     - 70,345 per partition, TOP_SYNTH at the top, after synthesis
+     - 70,345 per partition, 16,262 at the top, after synthesis
      - 1.5 times the ceilings of 48,000 and 32,000
-     - ``partition-final-10``, ``top-final-12``
+     - ``partition-final-10``, ``top-final-11``
    * - flops
      - 8,619 per partition, 2,995 at the top
      - 9,600 a partition (16 chains of 600) and 3,000 at the top
      - as above
    * - scan chains
-     - 16 per partition of 538 to 539 flops, 64 at the top of TOP_CHAINS
+     - 16 per partition of 538 to 539 flops, 64 at the top of 585 to 586
      - 64 chains, 600 flops, 2%
-     - ``partition-final-10``, ``top-final-12``
+     - ``partition-final-10``, ``top-final-11``
    * - partition die
      - 291.60 x 146.88 um (42,830 um2), 51.9% at the floorplan
      - twice as wide as tall, 53%
@@ -1468,25 +1468,25 @@ compare against.
 
    * - kind
      - partition (``partition-final-10``)
-     - top (``top-final-12``)
+     - top (``top-final-11``)
    * - registers
      - 8,619
-     - TOP_REGISTERS
+     - 2,995
    * - logic from synthesis
      - 58,188
-     - TOP_LOGIC
+     - 13,113
    * - timing and slew repair buffers
      - 19,332
-     - TOP_REPAIR
+     - 2,798
    * - hold buffers
      - 1,490
-     - TOP_HOLD
+     - 6,028
    * - port buffers
      - 1,314
-     - TOP_PORTS
+     - 4,756
    * - clock tree buffers
      - 530
-     - TOP_TREE
+     - 259
    * - clock gates
      - 0
      - 32
@@ -1495,7 +1495,7 @@ compare against.
      - 2
    * - all
      - 89,490
-     - TOP_ALL
+     - 29,983
 
 ``flow/cell_count.py --breakdown`` makes this count from a netlist.
 
