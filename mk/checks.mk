@@ -88,7 +88,8 @@ check-vt-mix:
 # IR drop
 check-ir-drop:
 	$(PYTHON) scripts/check_ir_drop.py --level rpb_partition $(PARTITION_SIGNOFF_REPORT) signoff/rpb_partition.limits.toml \
-	  --level rpb_top $(TOP_SIGNOFF_REPORT) signoff/rpb_top.limits.toml
+	  --level rpb_top $(TOP_SIGNOFF_REPORT) signoff/rpb_top.limits.toml \
+	  --block-power signoff/rpb_top.toml rpb_partition $(PARTITION_SIGNOFF_REPORT)
 
 # scan select
 # The proof behind the setup exceptions through scan outputs outside shift mode.
@@ -148,6 +149,10 @@ checks-fault: fault-cases check-mbist-fault
 	  --level rpb_partition $(FAULT_DIR)/over_limit.json signoff/rpb_partition.limits.toml,^FAIL rpb_partition: .* gives)
 	$(call expect_failure,ir_drop_missing,$(PYTHON) scripts/check_ir_drop.py \
 	  --level rpb_top $(FAULT_DIR)/no_figures.json signoff/rpb_top.limits.toml,^FAIL rpb_top: no power_mw)
+	sed 's/^rpb_partition = .*/rpb_partition = 1.0/' signoff/rpb_top.toml > $(FAULT_DIR)/wrong_block_power.toml
+	$(call expect_failure,ir_drop_block_power,$(PYTHON) scripts/check_ir_drop.py \
+	  --level rpb_partition $(FAULT_DIR)/over_limit.json signoff/rpb_partition.limits.toml \
+	  --block-power $(FAULT_DIR)/wrong_block_power.toml rpb_partition $(FAULT_DIR)/over_limit.json,^FAIL rpb_partition: .* states 1.00 mW)
 	sed 's/ SE )/ SEN )/' $(TOP_FINAL_DEF) > $(FAULT_DIR)/scan_select.def
 	$(call expect_failure,scan_select,$(PYTHON) scripts/check_scan_select.py --def $(FAULT_DIR)/scan_select.def,^scan select check failed)
 	$(call expect_failure,tdo_select,$(PYTHON) scripts/check_tdo_select.py --def $(TOP_FINAL_DEF) \

@@ -30,9 +30,27 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", nargs=3, action="append", required=True,
                         metavar=("NAME", "REPORT", "LIMITS"), help="a level's report.json and limits file")
+    parser.add_argument("--block-power", nargs=3, action="append", default=[],
+                        metavar=("CONFIG", "BLOCK", "REPORT"),
+                        help="a configuration whose [power.macro_mw] must hold the block's own run's power")
     args = parser.parse_args()
 
     failed = False
+    # The top counts each hardened block at the power its configuration states, which must be
+    # the block's own run's figure.
+    for config_path, block, report_path in args.block_power:
+        try:
+            with open(config_path, "rb") as handle:
+                stated = tomllib.load(handle)["power"]["macro_mw"][block]
+            with open(report_path) as handle:
+                measured = json.load(handle)["figures"]["power_mw"]
+        except (OSError, KeyError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
+            print(f"FAIL {block}: no stated or measured power ({error})")
+            failed = True
+            continue
+        verdict = "PASS" if abs(stated - measured) <= 0.05 else "FAIL"
+        failed |= verdict == "FAIL"
+        print(f"{verdict} {block}: {config_path} states {stated:.2f} mW, its own run measured {measured:.2f} mW")
     total = 0.0
     for name, report_path, limits_path in args.level:
         if not os.path.exists(report_path):
