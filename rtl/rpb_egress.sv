@@ -1,6 +1,7 @@
 // East-edge egress register (S3): each slice from the pool or from S2.
 // A port whose link is down is muted, and stays muted to the end of the
-// pass-through TLP it was sending, so the PCS never sees the tail of a TLP.
+// pass-through TLP or the replay it was sending, so the PCS never sees the
+// tail of a TLP. A cut replay runs out unseen and is then replayed again.
 module rpb_egress
   import rpb_pkg::*;
 (
@@ -44,6 +45,7 @@ module rpb_egress
   logic [7:0]      open;
   logic [7:0]      open_next;
   logic [7:0]      mute_now;
+  logic [7:0]      pool_muted;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -79,11 +81,20 @@ module rpb_egress
     end
   end
 
+  // replay cut by the link
+  always_ff @(posedge clk) begin
+    if (!reset_early_n) begin
+      pool_muted <= '0;
+    end else begin
+      pool_muted <= pool_sending & (pool_muted | ~port_enable);
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       from_pool[s] = pool_sending[owner[s]];
       if (from_pool[s]) begin
-        valid_next[s] = port_enable[owner[s]] && pool_valid[s];
+        valid_next[s] = port_enable[owner[s]] && !pool_muted[owner[s]] && pool_valid[s];
       end else begin
         valid_next[s] = !mute_now[owner[s]] && centre_valid[s];
       end

@@ -303,6 +303,12 @@ module rpb_partition
     .centre_data   (centre_data)
   );
 
+  // Replays stop in the cycle a memory test or re-initialization starts. The pool beat
+  // already on its way to the egress register is dropped with them.
+  logic abandon;
+
+  assign abandon = bist_start || reinitialize;
+
   rpb_egress u_egress (
     .clk           (clk),
     .reset_early_n (reset_early_n),
@@ -312,7 +318,7 @@ module rpb_partition
     .centre_first  (centre_first),
     .centre_last   (centre_last),
     .centre_data   (centre_data),
-    .pool_valid    (pool_valid),
+    .pool_valid    (pool_valid & ~{8{abandon}}),
     .pool_first    (pool_first),
     .pool_last     (pool_last),
     .pool_data     (pool_data),
@@ -437,11 +443,12 @@ module rpb_partition
     .clk             (clk),
     .reset_n         (reset_n),
     .configuration   (configuration_in_force),
-    .reinitialize    (reinitialize),
+    .reinitialize    (abandon),
     .port_enable     (port_enable_q),
     .staging_empty   (staging_empty),
     .replay_request  (replay_request),
     .port_quiet      (port_quiet),
+    .hold            (stop),
     .replay_busy     (replay_busy),
     .replaying       (replaying),
     .chain_ready     (chain_ready),
@@ -529,8 +536,9 @@ module rpb_partition
     end
   end
 
-  // Replays in flight are dropped by the re-initialization that follows.
-  assign drained = &port_quiet;
+  // A port in replay has no TLP on its ingress or in the pass-through, so the drain does not
+  // wait for its replay. The replay is abandoned as the test or re-initialization starts.
+  assign drained = &(port_quiet | replaying);
 
   // south outputs
   always_ff @(posedge clk) begin

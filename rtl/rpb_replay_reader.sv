@@ -23,6 +23,7 @@ module rpb_replay_reader
   // replay commands
   input  logic [7:0]            replay_request,
   input  logic [7:0]            port_quiet,
+  input  logic                  hold,
   output logic [7:0]            replay_busy,
 
   // link manager
@@ -553,7 +554,7 @@ module rpb_replay_reader
   // the block and candidate registers.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      starting[p] = state[p] == PENDING && port_enable[p] && port_quiet[p] && staging_empty[p]
+      starting[p] = state[p] == PENDING && !hold && port_enable[p] && port_quiet[p] && staging_empty[p]
                     && chain_ready[p];
       block_after[p] = block[p];
       if (state[p] == PENDING)

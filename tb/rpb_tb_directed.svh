@@ -148,6 +148,7 @@
   // TLP not acknowledged.
   task automatic replay_cut(input int key, input int delay);
     int restarts;
+    int waited;
     ack_hold[key] = 1'b1;
     send(key, 3, 60);
     wait_source_done(key, 3000);
@@ -158,10 +159,23 @@
     wait_cycles(delay);
     link_up_want[key] = 1'b0;
     wait_cycles(12);
-    restarts = restart_count[key];
     expect_restart[key] = acked[key] + 1;
     link_up_want[key] = 1'b1;
-    wait_replay(key, restarts, 2000, "replay after a cut replay");
+
+    // The cut moves the cursor back to the cut TLP, so a replay that starts
+    // there is not counted as a restart. We wait instead for the first TLP
+    // not acknowledged to start again and for the partner to take every TLP.
+    waited = 0;
+    while ((expect_restart[key] >= 0 || receive_next[key] < taken[key] || !port_idle(key)) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (expect_restart[key] >= 0)
+      report_error($sformatf("group %0d port %0d: no replay from TLP %0d within 2000 cycles of link_up rising after a cut replay (Egress)",
+                             key / 8, key % 8, sequence_of(key, acked[key] + 1)));
+    else if (receive_next[key] < taken[key] || !port_idle(key))
+      report_error($sformatf("group %0d port %0d: TLP %0d not taken whole by the partner within 2000 cycles of link_up rising after a cut replay (Egress)",
+                             key / 8, key % 8, sequence_of(key, receive_next[key])));
     ack_hold[key] = 1'b0;
     wait_settled(key / 8, 1 << (key % 8), 1'b1, 2000, "acknowledgement after a cut replay");
   endtask

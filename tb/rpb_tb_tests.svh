@@ -258,7 +258,7 @@
 
   // memory test
 
-  task automatic memory_test(input bit with_tap_reset);
+  task automatic memory_test(input bit with_tap_reset, input bit with_replays = 1'b0);
     int start_cycle;
     int done_cycle;
     int boundary;
@@ -303,8 +303,9 @@
     start_block_until = cycle;
     for (int g = 0; g < GROUPS; g++)
       quiet_until[g] = cycle;
+    // A replay cut by the test leaves the cursor behind, so only first transmissions count then.
     for (int key = 0; key < KEYS; key++)
-      if (key % 8 < ports_of(key / 8) && !port_sent(key))
+      if (key % 8 < ports_of(key / 8) && (with_replays ? egress_next_new[key] < beats_in[key] : !port_sent(key)))
         report_error($sformatf("group %0d port %0d: TLPs taken before the memory test were not all sent (Memory test)",
                                key / 8, key % 8));
     for (int key = 0; key < KEYS; key++)
@@ -326,6 +327,78 @@
     end
   endtask
 
+  // The bench sees the test from the pins only: from 30 cycles after the last TLP on the way
+  // has ended until the TAP reports done, every group must be quiet.
+  function automatic bit macros_under_test(input int group);
+    return cycle >= quiet_from[group] && cycle < quiet_until[group];
+  endfunction
+
+  // NAK cycles against the start of the memory test, by port
+  int nak_offsets [2][8] = '{'{-1, -4, -12, -40, -2, -8, -24, -80},
+                            '{0, -3, -6, -20, -60, -1, -16, -120}};
+  bit replay_step_on = 1'b0;
+  int replays_at_start [GROUPS];
+
+  // No egress beat may leave while a partition's macros are under test, since a
+  // replay would then send words read from banks that March C- is writing.
+  always @(posedge clk)
+    if (replay_step_on)
+      for (int g = 0; g < GROUPS; g++)
+        if (macros_under_test(g))
+          for (int port = 0; port < ports_of(g); port++)
+            if (out_valid[g][port * width_of(g)] === 1'b1)
+              report_error($sformatf("group %0d port %0d: egress beat (first %b, last %b) while the macros are under test (Memory test)",
+                                     g, port, out_first[g][port * width_of(g)], out_last[g][port * width_of(g)]));
+
+  // Replays that have not begun when the core enters the test are held back,
+  // so none may start on the egress once the start has reached every partition.
+  int restarts_seen [KEYS];
+
+  always @(posedge clk)
+    if (replay_step_on)
+      for (int key = 0; key < KEYS; key++) begin
+        if (restart_count[key] != restarts_seen[key] && cycle >= start_block_from + 10 && cycle < start_block_until)
+          report_error($sformatf("group %0d port %0d: replay started %0d cycles after the memory test start was taken (Memory test, Where requests meet)",
+                                 key / 8, key % 8, cycle - start_block_from + 10));
+        restarts_seen[key] = restart_count[key];
+      end
+
+  // The NAKs are placed from the TAP's clock, whose eleventh rising edge after
+  // the instruction scan begins is the start.
+  task automatic replay_naks(input int round);
+    int edge_cycle;
+    int period;
+    int start_cycle;
+    int key;
+    int restarts_before [KEYS];
+    wait_cycles(4);
+    @(negedge tck);
+    repeat (4) @(posedge tck);
+    edge_cycle = cycle;
+    @(posedge tck);
+    period = cycle - edge_cycle;
+    start_cycle = cycle + 6 * period;
+    for (int g = 0; g < GROUPS; g++)
+      replays_at_start[g] = 0;
+    for (int k = 0; k < KEYS; k++)
+      restarts_before[k] = restart_count[k];
+    while (cycle <= start_cycle + 2) begin
+      for (int g = 0; g < GROUPS; g++)
+        for (int port = 0; port < ports_of(g); port++)
+          if (cycle == start_cycle + nak_offsets[round][port]) begin
+            key = 8 * g + port;
+            forced_dllp[g].push_back((1 << 16) | (port << 12) | sequence_of(key, acked[key]));
+          end
+      if (cycle == start_cycle)
+        for (int k = 0; k < KEYS; k++)
+          if (restart_count[k] != restarts_before[k])
+            replays_at_start[k / 8]++;
+      @(posedge clk);
+    end
+    $display("replay round %0d: memory test due at cycle %0d, replays begun by then by group %0d %0d %0d %0d",
+             round, start_cycle, replays_at_start[0], replays_at_start[1], replays_at_start[2], replays_at_start[3]);
+  endtask
+
   task automatic run_mbist();
     bring_up_mixed();
     tap_go(1'b0);
@@ -338,6 +411,17 @@
     wait_cycles(400);
     memory_test(1'b0);
     wait_cycles(600);
+
+    // replays asked for and running as the test starts
+    replay_step_on = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      fork
+        replay_naks(round);
+        memory_test(1'b0, 1'b1);
+      join
+      wait_cycles(600);
+    end
+    replay_step_on = 1'b0;
     finish_run();
   endtask
 
@@ -735,6 +819,12 @@
     wait_cycles(400);
   endtask
 
+  task automatic link_replay_cut(input int group);
+    stop_sources(group);
+    wait_settled(group, all_ports(group), 1'b1, 4000, "traffic before the replay cuts");
+    replay_cut_group(group);
+  endtask
+
   task automatic run_link_down();
     bring_up_mixed();
     ring_write(0, 0, 300);
@@ -746,6 +836,15 @@
         link_discard(3, 5);
         link_cut(3, 2, 600);
       end
+    join
+
+    // replays cut by link_up, with the timeout back at its reset value
+    ring_write(0, 0, 3000);
+    fork
+      link_replay_cut(0);
+      link_replay_cut(1);
+      link_replay_cut(2);
+      link_replay_cut(3);
     join
     finish_run();
   endtask
