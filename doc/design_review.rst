@@ -258,7 +258,7 @@ requirements. Their outcome in this design follows.
        the 256-cycle sweep.
      - configuration run
 
-After RTL freeze, the testbench and the runs of the routed levels found four
+After RTL freeze, the testbench and the runs of the routed levels found six
 more cases. They are kept here in the same form.
 
 .. list-table::
@@ -277,7 +277,11 @@ more cases. They are kept here in the same form.
        (cycle 1,847 of ``replay_order`` with ``+crowded_length=14``), where
        ready may fall only between TLPs.
      - serious
-     - Fix in the RTL, so that ready falls only at a TLP boundary.
+     - Fixed in the RTL (commit 3064099): runs of blocks go out back to
+       back from an eight-block prefetch, a waiting descriptor counts two
+       block openings, and new TLP starts keep six staging slots in reserve.
+       A third opening while a descriptor waits can still hold a beat, which
+       no run reaches and nothing proves unreachable.
      - replay_order run, with the 8x2 TLPs of the replay with ACKs held
        swept from 9 to 20 DW
    * - C2
@@ -290,8 +294,11 @@ more cases. They are kept here in the same form.
      - serious
      - A top grid derived from a current budget of the partitions and the
        south region, with M7 straps of at most 640 nm between M5 and M6
-       below and M8 and M9 above.
-     - sign-off's ir and drc checks of the top
+       below and M8 and M9 above, vias only between neighbouring layers, and
+       both rails' bumps over the partitions' centre line, where their
+       current enters. 1.00% on both rails on a copy of the routed top
+       (``top-grid-ir-2``).
+     - sign-off's ir and drc checks of the top (``signoff-top-3``)
    * - C3
      - The partitions' clock pins are delayed by buffers after routing until
        their mean register arrival meets the top's, but the top's own
@@ -299,9 +306,12 @@ more cases. They are kept here in the same form.
        at the slow corner against 100 ps (``checks-4``), and hold in scan
        shift rests on it.
      - serious
-     - A matched clock trunk from the root in the south region to every
-       partition's clock pin and to the top's own registers.
-     - the project's clock skew check (``make checks``) and sign-off's clocks
+     - Open. The spread came from the SRAM clock pins, up to six on one net;
+       a buffer on each brought it to 40 ps. A matched trunk met skew (83.6
+       ps) but lost setup and hold to derates on its longer latency; with the
+       buffered SRAM pins the partitions' pins still differ by 40 ps once
+       routed, and skew is 120.2 ps (``top-final-11``).
+     - the project's clock skew check (``checks-5``) and sign-off's clocks
        check of the top
    * - C4
      - The GDS merge drew the kit's SRAMs from their abstracts, whose M4
@@ -310,9 +320,31 @@ more cases. They are kept here in the same form.
        partition (``signoff-partition-2``) and 608 at the top
        (``signoff-top-2``).
      - serious
-     - Stream the SRAMs as black boxes, so that the merged GDS holds no
-       shapes of their abstracts.
-     - sign-off's drc check of both levels
+     - Fixed: the SRAMs are streamed as cells that hold only their outline,
+       which lvs takes as black boxes.
+     - sign-off's drc check of both levels (``sram-stream-1``,
+       ``signoff-partition-3``)
+   * - C5
+     - A NAK arrives in the cycles before ``MBIST_START``. The replay starts
+       in the cycle that the drain ends, so the memory test begins while the
+       reader reads the banks, and group 1 port 1 sends zeros from banks
+       under March C- (cycle 9,640 of ``mbist``), then loops.
+     - serious
+     - Fixed in the RTL after commit 3064099: no replay starts while the
+       core drains or tests, and a running one is abandoned when the test
+       starts.
+     - mbist run, two more tests with NAKs from 120 cycles before the start
+       to the start
+   * - C6
+     - ``link_up`` falls during a replay in 2x8, 4x4 or 8x2 and rises again.
+       The egress sends the rest of the cut TLP without its first flag,
+       where the port must replay from the first TLP not acknowledged.
+     - serious
+     - Fixed in the RTL after commit 3064099: the egress mutes the port's
+       replay from the fall until that replay ends, and the fall makes the
+       port replay again.
+     - link_down run, replays cut at eight points on the last port of every
+       group
 
 Any later change of the architecture goes through the same review before it
 is made, and its cases are added to this record.

@@ -293,7 +293,11 @@ acknowledged at that time.
 When ``link_up`` of a port falls, its egress stops at once, even within a
 TLP, and the rest of that TLP is still taken and stored. When ``link_up``
 rises again, the port replays everything not acknowledged before it takes
-new TLPs.
+new TLPs. This holds when ``link_up`` falls during a replay too: the egress
+sends nothing more of that replay, and after the rise the port replays from
+the first TLP not acknowledged. That replay begins once the cut one has run
+out unseen, which takes as long as the cut replay had left to send (up to
+about 4,100 cycles for a whole pool in 8x2).
 
 ACK and NAK DLLPs
 -----------------
@@ -479,7 +483,10 @@ Memory test
 falls at the next TLP boundary, and every ``dllp<n>_ready`` falls one cycle
 after the core enters the test, since DLLPs have no boundary. Once every port
 has ended the TLP it was taking and the pass-through is empty, replays and
-stored TLPs are abandoned and all 48 macros run March C- at once:
+stored TLPs are abandoned and all 48 macros run March C- at once. A replay
+that has not begun when the core enters the test is held back, and one still
+running when the drain ends is cut at once, even within a TLP, and no further
+beat of it leaves the egress. The March C- elements are:
 up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0).
 Done is reported within 10,000 ``clk`` cycles of the start. The core then
 re-initializes as after a core reset: stored TLPs are discarded and sequence

@@ -585,9 +585,18 @@ counter is zero, the port is no longer busy, and the next TLP takes the
 pass-through. This choice is made per port at S1, so a new TLP can never
 overtake the end of a replay.
 
-A replay command for a port that is already replaying restarts it from the
-first TLP not acknowledged, after the egress has ended the TLP it is sending.
-Beats already read beyond that TLP are dropped from the buffers.
+A replay command for a port that is already replaying is held: the running
+replay ends, and the port then replays again from the first TLP not
+acknowledged at that time.
+
+No replay starts while the partition control stops the core (draining for a
+memory test or a configuration change, testing, or initializing). A port
+whose replay runs has no TLP at its ingress or in the pass-through, so it
+counts as drained, and the running replay is abandoned in the cycle that the
+memory test or a re-initialization starts: the reader is cleared and the pool
+beat on its way to the egress register is dropped. Before this, a replay
+asked for just before ``MBIST_START`` could start in the cycle the drain
+ended and send words of banks under test (``mbist`` run).
 
 Link state
 ~~~~~~~~~~
@@ -597,7 +606,12 @@ egress stops the port at once, even within a TLP, the rest of that TLP is
 still taken and stored, and the port waits. Its timer holds and any replay
 waits. When ``link_up`` rises, the port replays everything not acknowledged,
 which covers the tail of the cut TLP and never puts a TLP on the link without
-its framing DW. If the cut TLP is still arriving, the reader waits at the
+its framing DW. A fall during a replay counts as a new replay request: the
+reader runs the cut replay out unseen, since the egress mutes the port's pool
+beats from the fall until that replay ends, even if the link rises meanwhile,
+and the port then replays from the first TLP not acknowledged. Before this,
+the egress sent the rest of the cut TLP without its first flag once the link
+rose (``link_down`` run). If the cut TLP is still arriving, the reader waits at the
 port's written point for its remaining words, and the egress drops the
 pass-through copies of those beats.
 
@@ -1659,10 +1673,5 @@ Open items
   ready unknown from 27 ns when the core is released after 20 cycles, so it
   holds the first core reset for 60 cycles. The ring must be reset no later
   than the core until the design orders the two itself.
-* ``drained``, which starts the memory test, looks at the ports' traffic but
-  not at a replay that is asked for or running. A NAK just before
-  ``MBIST_START`` could let the replay reader read banks under test and send
-  those words on the egress. This comes from reading the RTL and has not been
-  simulated.
 * ``BANK_GROUPS`` of 4 does not keep line rate with ports in step in 2x8,
   4x4 and 8x2, as shown under "Word-to-bank mapping", and is not tested.
