@@ -133,3 +133,8 @@ partition-final-10,rpb_partition,final,0.0083,0.000,0.0046,0,0,,89490,closure_si
 top-trunk-9,rpb_top,final,-0.0062,,-0.0222,,0,,,top_clock.rst,"matched trunks for clk and ring_clk in the east strip, the top's tree on a tap, a buffer on each SRAM clock pin; skew 83.6 ps SS and 56.2 ps FF; sign-off (--only slack) setup -13.4 ps, hold -53 ps at FF on 524 ingress endpoints; 4,297 hold buffers"
 top-final-11,rpb_top,final,-0.0148,-0.0407,0.0020,,0,,29983,top_clock.rst,"new grid, a buffer on each SRAM clock pin, pins padded at the tree and ECO stages, on partition-final-10's views; skew 120.2 ps SS (top's own 39.8) and 72.1 ps FF; 6,028 hold buffers; SLVT 8.9%"
 top-final-12,rpb_top,final,-0.0125,-0.1229,-0.0096,,0,,,top_clock.rst,"as top-final-11 with the pins padded in the ECO stage alone; skew 123.8 ps SS and 91.0 ps FF; hold -9.6 ps at FF into partition 2; 8,000 hold buffers; not kept"
+bench-4,rpb_top,testbench,,,,,,,,closure_signoff.rst,"RTL of the landing commit with the replay fixes, in Verilator at -O1: 12 of 12 runs pass; 993.3 in, 996.8 out, 993.3 purges, latency 3, mbist_cycles 2,700; the new mbist and link_down steps fail the RTL of 3064099 with 11,210 and 31 errors"
+top-only-11,rpb_top,sign-off,-0.0118,-0.2127,-0.0067,,,,29983,closure_signoff.rst,"top-final-11 with --only slack,electrical: setup -11.8 ps at SS into partition 0's ingress pins (57 endpoints), hold -6.7 ps at FF into partition 3 (8 endpoints); slew 0.66 ns on one net of the west strip"
+checks-5,both,own checks,-0.041,-1.785,-0.016,,,,,closure_signoff.rst,"final netlists of partition-final-10 and top-final-11: flat timing -41 ps setup at slow in func, capture and mbist, -15.7 ps hold at fast in shift on partition 2's ring-to-core synchronizer; skew in a partition 78.0 ps slow and 59.9 fast, through the hierarchy 120.2 ps slow (partitions 1 and 2 40 ps late) and 72.1 fast; utilization 52.1% at the start and 55.6% final; SLVT 20.4% and 8.9%"
+scan-sim-5,both,scan shift simulation,,,,,,,,closure_signoff.rst,"final netlists of partition-final-10 and top-final-11: partition 16 chains of 538 to 539 cycles, top 64 chains of 584 to 586; every chain passes the alternating pairs and the walking one"
+mbist-sim-5,both,memory test simulation,,,,,,,,closure_signoff.rst,"final netlists of partition-final-10 and top-final-11: the partition's 10 macros pass in 2,570 cycles from its own ports; at the top IDCODE and BYPASS, then all 48 macros pass in 2,660 cycles through the TAP; four-state check passes"
