@@ -190,12 +190,53 @@
     endcase
   endtask
 
+  // Heavy workload: the link partner drops the TLP that follows every `spacing`
+  // good ones, so each NAK also acknowledges at least one TLP and REPLAY_NUM
+  // never climbs to a rollover. A NAK that arrives during a replay is held
+  // until it ends, and the partner takes nothing more until the next replay
+  // starts, so every NAK gives exactly one restart.
+  bit heavy_running = 1'b0;
+  int heavy_naks [KEYS];
+
+  task automatic heavy_port_naks(input int key, input int spacing);
+    int mark;
+    while (heavy_running) begin
+      mark = receive_next[key];
+      while (heavy_running && receive_next[key] < mark + spacing)
+        @(posedge clk);
+      if (!heavy_running)
+        break;
+      corrupt_next[key] = 1'b1;
+      while (heavy_running && corrupt_next[key])
+        @(posedge clk);
+      if (corrupt_next[key])
+        corrupt_next[key] = 1'b0;
+      else
+        heavy_naks[key]++;
+    end
+  endtask
+
+  task automatic heavy_group_naks(input int group, input int spacing);
+    for (int port = 0; port < ports_of(group); port++)
+      fork
+        automatic int key = 8 * group + port;
+        heavy_port_naks(key, spacing);
+      join_none
+    wait fork;
+  endtask
+
   task automatic run_workload();
     real ingress_low;
     real egress_low;
     real purge_low;
     real replay_low;
     real value;
+    bit heavy;
+    int spacing;
+    int restarts_before [KEYS];
+    heavy = $test$plusargs("heavy");
+    spacing = 1;
+    void'($value$plusargs("heavy=%d", spacing));
     bring_up_mixed();
     for (int g = 0; g < GROUPS; g++) begin
       ack_filler[g] = 1'b1;
@@ -204,13 +245,31 @@
     wait_cycles(100);
     for (int g = 0; g < GROUPS; g++)
       measure_start(g);
-    fork
-      workload_naks(0);
-      workload_naks(1);
-      workload_naks(2);
-      workload_naks(3);
-      wait_cycles(WORKLOAD_CYCLES);
-    join
+    if (heavy) begin
+      for (int k = 0; k < KEYS; k++) begin
+        heavy_naks[k] = 0;
+        restarts_before[k] = restart_count[k];
+      end
+      heavy_running = 1'b1;
+      fork
+        heavy_group_naks(0, spacing);
+        heavy_group_naks(1, spacing);
+        heavy_group_naks(2, spacing);
+        heavy_group_naks(3, spacing);
+        begin
+          wait_cycles(WORKLOAD_CYCLES);
+          heavy_running = 1'b0;
+        end
+      join
+    end
+    else
+      fork
+        workload_naks(0);
+        workload_naks(1);
+        workload_naks(2);
+        workload_naks(3);
+        wait_cycles(WORKLOAD_CYCLES);
+      join
     for (int g = 0; g < GROUPS; g++)
       measure_stop(g);
 
@@ -235,25 +294,44 @@
       value = per_kcycle(replay_eighths[g], g);
       if (value < replay_low)
         replay_low = value;
-      for (int port = 0; port < ports_of(g); port++)
-        if (restart_count[8 * g + port] == 0)
-          report_error($sformatf("group %0d port %0d: the NAK of the workload gave no replay", g, port));
+      if (!heavy)
+        for (int port = 0; port < ports_of(g); port++)
+          if (restart_count[8 * g + port] == 0)
+            report_error($sformatf("group %0d port %0d: the NAK of the workload gave no replay", g, port));
     end
     $display("FIGURE ingress_beats_per_kcycle %0.1f", ingress_low);
     $display("FIGURE egress_beats_per_kcycle %0.1f", egress_low);
     $display("FIGURE purges_per_kcycle %0.1f", purge_low);
     $display("FIGURE replay_beats_per_kcycle %0.1f", replay_low);
     $display("FIGURE pass_through_latency_cycles %0d", latency_max);
-    if (ingress_low < 990.0)
-      report_error($sformatf("ingress %0.1f beats per 1000 cycles, below 990 (Throughput figures)", ingress_low));
-    if (egress_low < 990.0)
-      report_error($sformatf("egress %0.1f beats per 1000 cycles, below 990 (Throughput figures)", egress_low));
-    if (purge_low < 990.0)
-      report_error($sformatf("%0.1f purges per 1000 cycles, below 990 (Throughput figures)", purge_low));
+    // Under replay load only the latency is bounded. A replaying port takes
+    // no TLP, so ingress and the purges that follow it fall, and replay
+    // beats may leave with idle cycles between them.
+    if (!heavy) begin
+      if (ingress_low < 990.0)
+        report_error($sformatf("ingress %0.1f beats per 1000 cycles, below 990 (Throughput figures)", ingress_low));
+      if (egress_low < 990.0)
+        report_error($sformatf("egress %0.1f beats per 1000 cycles, below 990 (Throughput figures)", egress_low));
+      if (purge_low < 990.0)
+        report_error($sformatf("%0.1f purges per 1000 cycles, below 990 (Throughput figures)", purge_low));
+    end
     if (latency_max > 4 || latency_beats == 0)
       report_error($sformatf("pass-through latency %0d cycles over %0d beats, bound 4 (Throughput figures)",
                              latency_max, latency_beats));
     finish_run();
+
+    // one restart for every NAK
+    if (heavy)
+      for (int g = 0; g < GROUPS; g++)
+        for (int port = 0; port < ports_of(g); port++) begin
+          int key;
+          key = 8 * g + port;
+          $display("group %0d port %0d: %0d NAKs, %0d replays", g, port, heavy_naks[key],
+                   restart_count[key] - restarts_before[key]);
+          if (heavy_naks[key] == 0 || restart_count[key] - restarts_before[key] != heavy_naks[key])
+            report_error($sformatf("group %0d port %0d: %0d NAKs of the heavy workload gave %0d replays",
+                                   g, port, heavy_naks[key], restart_count[key] - restarts_before[key]));
+        end
   endtask
 
   // memory test
