@@ -83,15 +83,23 @@ if {[info exists ::env(PARTITION_CLOCK_PINS)] && $::env(PARTITION_CLOCK_PINS) ne
       if {[llength $buffer] != 1} {
         error "eco: no single buffer drives [get_full_name $pin]"
       }
+      # A pin put past its target takes that much hold from every input of the partition, while
+      # one left short loses only setup on them: padding partition 3 from 16 ps short to 10 ps
+      # late left 352 of its inputs up to 22 ps short of hold, and the 433 hold buffers then
+      # failed to route in the west strip (top-final-13). No size may end over 5 ps late.
       set best ""
       foreach size $sizes {
         replace_cell $buffer [get_lib_cells */$size]
-        set gap [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+        set late [expr {[get_property $pin arrival_max_rise] - $target}]
+        if {$late > 5.0} {
+          continue
+        }
+        set gap [expr {abs($late)}]
         if {$best eq "" || $gap < [lindex $best 1]} {
           set best [list $size $gap]
         }
       }
-      if {[lindex $best 1] >= $short} {
+      if {$best eq "" || [lindex $best 1] >= $short} {
         remove_buffers $buffer
         break
       }
@@ -100,6 +108,46 @@ if {[info exists ::env(PARTITION_CLOCK_PINS)] && $::env(PARTITION_CLOCK_PINS) ne
     }
     puts [format "eco: %s from %.1f to %.1f ps, target %.1f ps, buffers: %s" [get_full_name $pin] \
       $before [get_property $pin arrival_max_rise] $target [expr {[llength $added] ? $added : "none"}]]
+  }
+}
+
+# port registers' useful skew
+# The tree stage delayed the registers of PORT_SKEW_REGISTERS by whole buffers on placement
+# estimates. On the extracted wires the ingress ready registers sat 17 ps after the mean clock
+# arrival, and their paths from the ingress ports missed by 4.8 ps (partition-final-13), with
+# 13 ps left under the PORT_SKEW bound and less than a buffer's delay. So the buffer that
+# drives each one's clock pin takes the size and threshold voltage that bring the pin nearest
+# to 5 ps inside the bound without passing it.
+if {[info exists ::env(PORT_SKEW_REGISTERS)] && $::env(PORT_SKEW_REGISTERS) ne ""} {
+  set mean [get_property [lindex [at_mean_arrival clk] end] arrival_max_rise]
+  set limit [expr {$mean + $::env(PORT_SKEW) - 5.0}]
+  set skew_sizes {}
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx6f} {
+    foreach flavour {SL L R} {
+      lappend skew_sizes ${size}_ASAP7_75t_$flavour
+    }
+  }
+  foreach pattern $::env(PORT_SKEW_REGISTERS) {
+    foreach cell [get_cells $pattern] {
+      set clock_pin [get_pins -of_objects $cell -filter "is_register_clock"]
+      set before [get_property $clock_pin arrival_max_rise]
+      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] \
+        -filter "direction==output"]]
+      if {[llength $buffer] != 1 || ![string match port_skew_* [get_full_name $buffer]]} {
+        continue
+      }
+      set best [list [get_property [get_lib_cells -of_objects $buffer] name] $before]
+      foreach size $skew_sizes {
+        replace_cell $buffer [get_lib_cells */$size]
+        set arrival [get_property $clock_pin arrival_max_rise]
+        if {$arrival <= $limit && $arrival > [lindex $best 1]} {
+          set best [list $size $arrival]
+        }
+      }
+      replace_cell $buffer [get_lib_cells */[lindex $best 0]]
+      puts [format "eco: %s from %.1f to %.1f ps, mean %.1f ps, %s" [get_full_name $clock_pin] \
+        $before [get_property $clock_pin arrival_max_rise] $mean [lindex $best 0]]
+    }
   }
 }
 
