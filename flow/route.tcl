@@ -43,11 +43,17 @@ report_worst_slack -max > $reports/global_route_summary.rpt
 report_tns >> $reports/global_route_summary.rpt
 report_worst_slack -min >> $reports/global_route_summary.rpt
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -max_wire_length $::env(MAX_WIRE_LENGTH)
-# Setup repair here keeps the buffers that split long wires: judged on these estimates it took
-# them out of 265 nets of the partition, one of which, a 230 um SRAM data wire, then read 411 ps
-# of slew and -7.6 ps on the extracted wires (partition-final-11). Putting them back after the
-# repair left -70 ps (partition-route-12).
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_buffer_removal
+# Where ROUTE_KEEP_BUFFERS is set, setup repair here keeps the buffers that split long wires.
+# Judged on these estimates it took them out of 265 nets of the partition, one of which, a
+# 230 um SRAM data wire, then read 411 ps of slew and -7.6 ps on the extracted wires
+# (partition-final-11), and putting them back after the repair left -70 ps
+# (partition-route-12). The top needs the removal: without it this repair ended at -217 ps
+# (top-route-15).
+if {[info exists ::env(ROUTE_KEEP_BUFFERS)] && $::env(ROUTE_KEEP_BUFFERS)} {
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_buffer_removal
+} else {
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
 
