@@ -332,7 +332,7 @@ LAYOUT_MARGINS = HOLD_MARGIN=8 ROUTE_HOLD_MARGIN=8 ROUTE_SETUP_MARGIN=10 SLEW_MA
 # Sign-off read the partition's south port paths 8 ps worse than the flow (partition-only-7), so
 # the partition's ECO stage spares hold buffers on paths with less than 12 ps of setup.
 PARTITION_LAYOUT_ENV = $(PARTITION_ENV) CORNERS='slow fast' CTS_MAX_SKEW=40 $(LAYOUT_MARGINS) ECO_SLEW_MARGIN=5 \
-  ECO_SPARE_SETUP=12 \
+  ECO_SPARE_SETUP=12 ROUTE_KEEP_BUFFERS=1 \
   PORT_SKEW_REGISTERS='u_ingress.ingress_ready*' PORT_SKEW=30 $(ROUTE_LIMITS)
 # A partition's registers sit 286 ps after its clock pin on the mean at the slow corner
 # (partition-final-7), and the top aligns that mean with its own. The ECO stage read some of
