@@ -1103,10 +1103,39 @@ Liberty's 2.8 mW, above their estimate of 2 mW. The top's check counts each
 partition with the power of the partition's own run, which includes that
 addition. This is to be confirmed in the top's sign-off power report.
 
-With the replay hold, a port writes or replays but never both, so the
-workload run keeps every port busy with one or the other. The macro power in
-the check does not depend on this, because the limits take each bank at one
-access every cycle.
+The requirement names the heaviest workload as every group writing at line
+rate, purging every cycle and replaying from the other bank group. A port
+writes or replays but never both, since a replaying port holds its ingress
+ready low, so the design cannot write and replay at line rate on one port.
+We measured both ends of the range on one layout (partition-final-11). The
+testbench's workload run writes at line rate and purges every cycle, with a
+few replays. Its replay load (``+heavy``) NAKs every port after each TLP, so
+the ports replay about 95% of the time and write little, and replays in 2x8,
+4x4 and 8x2 run beside other ports' writes in both bank groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - activity
+     - ingress, egress, replay beats per 1,000 cycles
+     - partition power
+     - logic (combinational, sequential, clock)
+     - SRAM macros
+   * - workload run
+     - 993, 997, 2
+     - 91.6 mW
+     - 19.0, 13.1, 5.5 mW
+     - 54.0 mW
+   * - replay load
+     - 50, 465, 410
+     - 80.7 mW
+     - 9.3, 11.8, 5.5 mW
+     - 54.1 mW
+
+The workload run is the heavier by 11 mW, nearly all of it in the ingress
+path's logic, so sign-off's power and IR checks take their activity from it.
+The macro power does not depend on the choice, because the limits take each
+bank at one access every cycle.
 
 Top grid
 ~~~~~~~~
