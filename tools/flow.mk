@@ -61,11 +61,9 @@ PARTITION_ENV = $(LAYOUT_ENV) LEVEL=rpb_partition OUT_DIR=$(CURDIR)/$(PARTITION_
   INGRESS_REGISTERS='$(INGRESS_REGISTERS)' EGRESS_REGISTERS='$(EGRESS_REGISTERS)' \
   FLOORPLAN_PLAN=$(CURDIR)/$(PARTITION_DIR)/floorplan_plan.tcl \
   PDN_SCRIPT=$(CURDIR)/flow/pdn_partition.tcl PIN_SCRIPT=$(CURDIR)/flow/pins_partition.tcl
-# One net of the top's west strip, routed over about 250 um from one buffer, read 0.66 ns of slew at
-# sign-off against 0.32 (top-only-11), so the top's repairs split wires longer than 120 um too.
 TOP_ENV = $(LAYOUT_ENV) LEVEL=rpb_top OUT_DIR=$(CURDIR)/$(TOP_DIR) \
   NETLIST=$(CURDIR)/$(TOP_DIR)/synth.v SDC=$(CURDIR)/$(TOP_SDC) \
-  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PLACE_DENSITY=0.6 MAX_WIRE_LENGTH=120 \
+  SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 PLACE_DENSITY=0.6 MAX_WIRE_LENGTH=0 \
   PARTITION_ABSTRACT=$(CURDIR)/$(PARTITION_VIEWS) \
   FLOORPLAN_PLAN=$(CURDIR)/$(TOP_DIR)/floorplan_plan.tcl \
   PDN_SCRIPT=$(CURDIR)/flow/pdn_top.tcl PIN_SCRIPT=$(CURDIR)/flow/pins_top.tcl
