@@ -47,8 +47,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin 10 -max_wire_length $
 # Judged on these estimates it took them out of 265 nets of the partition, one of which, a
 # 230 um SRAM data wire, then read 411 ps of slew and -7.6 ps on the extracted wires
 # (partition-final-11), and putting them back after the repair left -70 ps
-# (partition-route-12). The top needs the removal: without it this repair ended at -217 ps
-# (top-route-15).
+# (partition-route-12). The top keeps the removal.
 if {[info exists ::env(ROUTE_KEEP_BUFFERS)] && $::env(ROUTE_KEEP_BUFFERS)} {
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_buffer_removal
 } else {
