@@ -105,3 +105,104 @@ and drc finds no M4.S.2 marker (``sram-stream-1``).
            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeram_256x128
    FAIL  drc          3 of 4 items passed, 1095 s
            fail pending/rule/M4.S.2: nothing fails under the pending row rpb_partition:drc:rule/M4.S.2: remove the row
+
+Layouts on the replay fixes
+---------------------------
+
+The replay fixes changed the RTL after ``partition-final-10`` and
+``top-final-11``, so both levels were built again from it. The first
+partition (``partition-final-11``) missed setup by 7.6 ps on a single path,
+into the data pin ``wd_in[32]`` of bank 5, where one OR5x2 drove 230 um of
+wire at 411 ps of slew. The tree stage had split that wire with two
+buffers, and setup repair on global routes took them out, judging the
+unbuffered wire on its estimates. The ECO stage did not see the path, since
+its own incremental routing changed that wire after its extraction.
+
+Putting the wire limit back after setup repair buffered 261 nets with weak
+buffers and left -70.5 ps on global routes (``partition-route-12``). Setup
+repair that keeps the buffers it finds (``ROUTE_KEEP_BUFFERS``, the
+partition only) ended at -4.8 ps (``partition-final-13``), now on two paths
+from ``ingress_data[74]`` into the ingress ready registers. Those registers
+take useful skew from buffers that the tree stage places on estimates, and
+on the extracted wires they sat 17 ps after the mean clock arrival, 13 ps
+inside the 30 ps bound but less than one more buffer's delay. The ECO stage
+now gives the buffer on each ready register's clock pin the size and
+threshold voltage that bring it nearest to 5 ps inside the bound, which
+gained 2 to 7 ps. Two other ideas gained nothing: a new buffer on each clock
+pin (none fitted under the bound) and logic rebuilding in the ECO's setup
+repair.
+
+::
+
+   eco: u_ingress.ingress_ready[3]$_DFF_P_/CLK from 311.5 to 318.4 ps, mean 294.0 ps, BUFx4_ASAP7_75t_L
+   eco: u_ingress.ingress_ready[7]$_DFF_P_/CLK from 311.5 to 318.4 ps, mean 294.0 ps, BUFx4_ASAP7_75t_L
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - flow setup SS
+     - flow hold FF
+     - worst path
+   * - ``partition-final-11``
+     - -7.6 ps
+     - not kept
+     - SRAM data wire after buffer removal
+   * - ``partition-route-12``
+     - -70.5 ps on global routes
+     - --
+     - weak buffers put back on 261 wires
+   * - ``partition-final-13``
+     - -4.8 ps
+     - +3.0 ps
+     - ingress port into a ready register
+   * - ``partition-final-14``
+     - +0.3 ps
+     - +3.0 ps
+     - --
+
+Sign-off's slack, electrical, clocks and routing groups pass on
+``partition-final-14`` (``partition-only-14``, slack 72 of 72 items). The
+committed scripts build this layout again exactly. It keeps 0.3 ps of setup
+at the flow's slow corner, not the 10 ps that was the aim.
+
+The top at first took a 120 um wire limit for the long net of the west strip
+whose slew sign-off read at 0.66 ns. The route stage's repair then ended at
+-97.5 ps on global routes (``top-wire-1``, -126.3 ps at 200 um in
+``top-wire-2``), against -2.9 ps without it (``top-route-14``), because the
+buffers on the long strip and partition wires slowed paths that repair could
+not mend. The limit was taken back. In that run the ECO stage padded
+partition 3's clock pin from 16 ps short of its target to 10 ps past it,
+352 of its inputs then missed hold by up to 22 ps, and the 433 hold buffers
+failed to route in the west strip (``top-final-13``, 5,279 router
+violations). The ECO stage now never pads a pin past its target by more
+than 5 ps. ``top-final-17`` is the top on ``partition-final-14``'s views.
+
+Flat timing on these two (``checks-6``) read skew through the hierarchy at
+99.3 ps, within 100 ps, and a hold miss of 16.9 ps at the fast corner in
+shift mode, on partition 3's ring-to-core configuration crossing
+(``configuration_transfer`` into ``configuration_request``). It is a
+functional path, timed in shift mode because every clock runs in phase
+there. At the top ``ring_clk`` reaches the partitions' pins about 40 ps
+before ``clk``, while the partition alone sees both at its pins at once. The
+partition's flow now keeps 40 ps more hold on its ring-to-core crossings, and
+flat hold passes in every mode (``partition-final-18``, ``checks-7``).
+
+Flat setup still misses by 38 ps at the slow corner, and sign-off reads the
+top's inputs into partition 3 24.1 ps short (``top-only-18``). On this path
+the top's input passes three hold buffers (66 ps) before partition 3's pin.
+Partitions 0 and 3 take their clock 20 to 30 ps after the arrival that would
+align their registers with the top's mean, so their pins need hold buffers
+on the input paths that setup then lacks. The tree stage left them late
+without padding, and the ECO stage can delay a pin but not make it earlier.
+
+Power at the heaviest workload
+------------------------------
+
+A port writes or replays but never both, so the requirement's heaviest
+workload cannot run on one port. The workload run's replay load
+(``+heavy``) NAKs every port after each TLP, and on one layout
+(``partition-final-11``) it draws 80.7 mW against the workload run's
+91.6 mW (``partition-power-heavy-1``, ``partition-ir-5``), so sign-off keeps
+the workload run. The partition's drop on that layout is 0.46% on VDD and
+0.52% on VSS, within 0.6%.

@@ -138,3 +138,22 @@ top-only-11,rpb_top,sign-off,-0.0118,-0.2127,-0.0067,,,,29983,closure_signoff.rs
 checks-5,both,own checks,-0.041,-1.785,-0.016,,,,,closure_signoff.rst,"final netlists of partition-final-10 and top-final-11: flat timing -41 ps setup at slow in func, capture and mbist, -15.7 ps hold at fast in shift on partition 2's ring-to-core synchronizer; skew in a partition 78.0 ps slow and 59.9 fast, through the hierarchy 120.2 ps slow (partitions 1 and 2 40 ps late) and 72.1 fast; utilization 52.1% at the start and 55.6% final; SLVT 20.4% and 8.9%"
 scan-sim-5,both,scan shift simulation,,,,,,,,closure_signoff.rst,"final netlists of partition-final-10 and top-final-11: partition 16 chains of 538 to 539 cycles, top 64 chains of 584 to 586; every chain passes the alternating pairs and the walking one"
 mbist-sim-5,both,memory test simulation,,,,,,,,closure_signoff.rst,"final netlists of partition-final-10 and top-final-11: the partition's 10 macros pass in 2,570 cycles from its own ports; at the top IDCODE and BYPASS, then all 48 macros pass in 2,660 cycles through the TAP; four-state check passes"
+partition-final-11,rpb_partition,final,-0.0076,-0.0076,,0,0,,,closure_signoff.rst,"RTL of the replay fixes; one SRAM data wire of 230 um (bank 5 wd_in[32]) behind a single OR5x2 at 411 ps of slew after setup repair on global routes took its buffers out"
+partition-ir-5,rpb_partition,sign-off,,,,,,,,closure_signoff.rst,"partition-final-11 with --only power,ir: 91.57 mW in the workload run; drop 0.46% on VDD and 0.52% on VSS (limit 0.6%)"
+partition-power-heavy-1,rpb_partition,sign-off,,,,,,,,closure_signoff.rst,"partition-final-11 with --only power and the workload run's replay load (+heavy): 80.68 mW, combinational 9.3 mW against 19.0 mW"
+partition-route-12,rpb_partition,route,-0.0705,,0.0080,0,,,,closure_signoff.rst,"the wire limit applied again after setup repair on global routes: 373 buffers on 261 nets, -70.5 ps on global routes, not routed"
+partition-final-13,rpb_partition,final,-0.0048,-0.0069,0.0030,0,0,,,closure_signoff.rst,"setup repair on global routes keeps the long wires' buffers: -4.8 ps from ingress_data[74] into ingress ready 3, whose clock sat 17 ps after the mean"
+partition-final-14,rpb_partition,final,0.0003,0.000,0.0030,0,0,,88207,closure_signoff.rst,"the ECO stage fits the ready registers' clock buffers (BUFx4 SLVT or LVT) to 5 ps inside the port skew bound: +0.34 ps at SS, +3.0 ps hold at FF; sign-off --only slack,electrical,clocks,routing passes (partition-only-14)"
+top-wire-1,rpb_top,route,-0.0975,,,,,,,closure_signoff.rst,"a 120 um wire limit at the top: -97.5 ps on global routes after repair, not routed"
+top-wire-2,rpb_top,route,-0.1263,,,,,,,closure_signoff.rst,"a 200 um wire limit at the top: -126.3 ps on global routes after repair, not routed"
+top-route-14,rpb_top,route,-0.0029,,0.0051,,,,,closure_signoff.rst,"no wire limit, on partition-final-11's views: -2.9 ps on global routes after repair"
+top-final-13,rpb_top,eco,,,-0.0070,,5279,,,closure_signoff.rst,"top-route-14's ECO stage: partition 3's clock pin padded from 16 ps short to 10 ps late, 352 of its inputs 22 ps short of hold, 433 hold buffers in the west strip and 5,279 router violations"
+top-route-15,rpb_top,route,-0.2168,,,,,,,closure_signoff.rst,"120 um wire limit still in and setup repair keeping long wires' buffers: -216.8 ps on global routes, not routed"
+top-route-16,rpb_top,route,-0.1469,,,,,,,closure_signoff.rst,"120 um wire limit still in, on partition-final-14's views: -146.9 ps on global routes, not routed"
+top-final-17,rpb_top,final,-0.0122,-0.0362,0.0010,1,0,,29844,closure_signoff.rst,"no wire limit, partition-final-14's views, no pin padded past its target: partition clock pins 313.3, 284.8, 277.5 and 303.0 ps against 283.0; 5,733 hold buffers"
+top-only-17,rpb_top,sign-off,-0.0231,-0.5924,,,,,29844,closure_signoff.rst,"top-final-17 with --only slack,electrical,clocks,sdc,constrained,exceptions,crossings: setup -23.1 ps at SS from ingress3_data[1] into partition 3 (95 endpoints); slew 0.40 ns on load_slew7911/A"
+checks-6,both,own checks,-0.035,-1.460,-0.017,,,,,closure_signoff.rst,"final netlists of partition-final-14 and top-final-17: skew through the hierarchy 99.3 ps slow and 73.8 fast (pass); flat setup -35 ps at slow into partition 3's ready registers; shift hold -16.9 ps at fast on partition 3's ring-to-core configuration crossing; SLVT 17.5% and 5.1%; 52.3% at the start"
+partition-final-18,rpb_partition,final,0.0009,0.000,0.0025,0,0,,88235,closure_signoff.rst,"40 ps more hold in the flow on the ring-to-core crossings; placement as partition-final-14"
+top-final-18,rpb_top,final,-0.0122,-0.0362,0.0010,1,0,,29844,closure_signoff.rst,"top-final-17's layout on partition-final-18's views"
+top-only-18,rpb_top,sign-off,-0.0241,-0.5166,0.0043,,,,29844,closure_signoff.rst,"top-final-18 with --only slack,electrical: setup -24.1 ps at SS from ingress3_data[1] into partition 3 (85 endpoints), hold +4.3 ps; slew 0.40 ns on load_slew7911/A and 0.36 ns on one scan input"
+checks-7,both,own checks,-0.038,-1.630,0.004,,,,,closure_signoff.rst,"final netlists of partition-final-18 and top-final-18: flat hold passes in every mode (+4 ps at fast), flat setup -38 ps at slow into partition 3's ready registers behind three top hold buffers; skew through the hierarchy 97.2 ps slow and 75.3 fast"
