@@ -258,7 +258,7 @@ requirements. Their outcome in this design follows.
        the 256-cycle sweep.
      - configuration run
 
-After RTL freeze, the testbench and the runs of the routed levels found six
+After RTL freeze, the testbench and the runs of the routed levels found nine
 more cases. They are kept here in the same form.
 
 .. list-table::
@@ -306,13 +306,13 @@ more cases. They are kept here in the same form.
        at the slow corner against 100 ps (``checks-4``), and hold in scan
        shift rests on it.
      - serious
-     - Open. The spread came from the SRAM clock pins, up to six on one net;
-       a buffer on each brought it to 40 ps. A matched trunk met skew (83.6
-       ps) but lost setup and hold to derates on its longer latency; with the
-       buffered SRAM pins the partitions' pins still differ by 40 ps once
-       routed, and skew is 120.2 ps (``top-final-11``).
-     - the project's clock skew check (``checks-5``) and sign-off's clocks
-       check of the top
+     - A buffer on each SRAM clock pin brought the top's own spread from
+       127 ps to 40 ps, and no partition pin is padded past its target. Skew
+       through the hierarchy is 97.2 ps at the slow corner and 75.3 ps at the
+       fast one (``checks-7``). Partitions 0 and 3 still take their clock 20
+       to 30 ps late, which costs setup on the top's inputs into them (C7).
+     - the project's clock skew check (``checks-7``) and sign-off's clocks
+       check of the top (``signoff-top-3``)
    * - C4
      - The GDS merge drew the kit's SRAMs from their abstracts, whose M4
        signal pins lie 24 nm from the abstract's own M4 supply stripes,
@@ -345,6 +345,40 @@ more cases. They are kept here in the same form.
        port replay again.
      - link_down run, replays cut at eight points on the last port of every
        group
+   * - C7
+     - Partitions 0 and 3 take their clock 20 to 30 ps after the arrival that
+       aligns their registers with the top's mean. Hold at their input pins
+       then needs buffers on the top's input paths (three of 66 ps from
+       ``ingress3_data[1]``), and setup into partition 3 misses by 24.1 ps
+       at sign-off (``top-only-18``) and by 38 ps in flat timing
+       (``checks-7``).
+     - serious
+     - Open. The ECO stage can delay a partition's clock pin but not make it
+       earlier, and the tree stage builds the top's tree with the partitions
+       as sinks. Listed in ``signoff/pending`` with its figures.
+     - sign-off's slack check of the top (``signoff-top-3``) and the
+       project's flat timing check
+   * - C8
+     - In shift mode every clock runs in phase, and at the top ``ring_clk``
+       reaches a partition's pin about 40 ps before ``clk``. Flat timing read
+       partition 3's ring-to-core configuration crossing 16.9 ps short of
+       hold at the fast corner (``checks-6``), which the partition alone,
+       with both clocks at its pins at once, does not see.
+     - serious
+     - Fixed in the partition's flow constraints: the ring-to-core crossings
+       keep 40 ps more hold. Flat hold passes in every mode (``checks-7``).
+     - the project's flat timing check in shift mode
+   * - C9
+     - The requirement's heaviest workload writes at line rate and replays
+       from the other bank group, but a port writes or replays and never
+       both, so sign-off's power could stand for a lighter workload.
+     - moderate
+     - The workload run's replay load (``+heavy``) replays about 95% of the
+       time and draws 80.7 mW in a partition against the workload run's
+       91.6 mW on one layout (``partition-power-heavy-1``,
+       ``partition-ir-5``). The specification states this, and sign-off
+       keeps the workload run.
+     - sign-off's power check of both levels
 
 Any later change of the architecture goes through the same review before it
 is made, and its cases are added to this record.
