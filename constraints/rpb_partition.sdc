@@ -143,10 +143,6 @@ if {$sdc_mode ne "shift"} {
     # In the flow clk runs at 1 ns, while a ring chain's lockup latch opens on ring_clk's falling
     # edge, so its hold check to scan_out comes from the periods alone. Shift mode checks it at 10 ns.
     set_false_path -hold -from [get_clocks ring_clk] -to [get_ports scan_out*]
-    # At the top ring_clk reaches a partition's pin about 40 ps before clk, and flat timing read
-    # the ring-to-core crossings 17 ps short of hold in shift mode (top-final-17), while the
-    # partition alone sees both clocks at its pins at once. So the flow keeps 40 ps more on them.
-    set_clock_uncertainty -hold 48 -from [get_clocks ring_clk] -to [get_clocks clk]
   } else {
     # Core to ring: the synchronizer takes care of hold.
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
