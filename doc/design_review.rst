@@ -308,10 +308,10 @@ more cases. They are kept here in the same form.
      - serious
      - A buffer on each SRAM clock pin brought the top's own spread from
        127 ps to 40 ps, and no partition pin is padded past its target. Skew
-       through the hierarchy is 97.2 ps at the slow corner and 75.3 ps at the
-       fast one (``checks-7``). Partitions 0 and 3 still take their clock 20
+       through the hierarchy is 99.3 ps at the slow corner and 73.8 ps at the
+       fast one (``checks-6``). Partitions 0 and 3 still take their clock 20
        to 30 ps late, which costs setup on the top's inputs into them (C7).
-     - the project's clock skew check (``checks-7``) and sign-off's clocks
+     - the project's clock skew check (``checks-6``) and sign-off's clocks
        check of the top (``signoff-top-3``)
    * - C4
      - The GDS merge drew the kit's SRAMs from their abstracts, whose M4
@@ -350,8 +350,8 @@ more cases. They are kept here in the same form.
        aligns their registers with the top's mean. Hold at their input pins
        then needs buffers on the top's input paths (three of 66 ps from
        ``ingress3_data[1]``), and setup into partition 3 misses by 24.1 ps
-       at sign-off (``top-only-18``) and by 38 ps in flat timing
-       (``checks-7``).
+       at sign-off (``top-only-17``) and by 35 ps in flat timing
+       (``checks-6``).
      - serious
      - Open. The ECO stage can delay a partition's clock pin but not make it
        earlier, and the tree stage builds the top's tree with the partitions
@@ -365,8 +365,12 @@ more cases. They are kept here in the same form.
        hold at the fast corner (``checks-6``), which the partition alone,
        with both clocks at its pins at once, does not see.
      - serious
-     - Fixed in the partition's flow constraints: the ring-to-core crossings
-       keep 40 ps more hold. Flat hold passes in every mode (``checks-7``).
+     - Open. 40 ps more hold on the ring-to-core crossings in the
+       partition's flow closed it (``checks-7``), but the partition's views
+       then changed enough that the top's tree came out 76 ps later on its
+       own registers and the top stopped at -115 ps on global routes
+       (``make-signoff-1``), so the margin was taken back. Listed in
+       ``signoff/pending`` with its figure.
      - the project's flat timing check in shift mode
    * - C9
      - The requirement's heaviest workload writes at line rate and replays

@@ -305,9 +305,3 @@ timed together and the crossing exceptions are left out, so every path between
 domains, the chains included, is timed for setup and hold at 10 ns. There the
 chains rest on their lockup latches.
 
-At the top ``ring_clk`` reaches a partition's pin about 40 ps before ``clk``,
-while the partition's own constraints see both clocks at its pins at once. So
-the partition's flow keeps 48 ps of hold uncertainty, 40 ps more than the
-other paths, from ``ring_clk`` to ``clk``, and these crossings keep their hold
-in shift mode once the partition sits in the top (flat timing, ``checks-7``).
-Sign-off's own modes keep 8 ps.

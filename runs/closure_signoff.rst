@@ -184,17 +184,29 @@ shift mode, on partition 3's ring-to-core configuration crossing
 (``configuration_transfer`` into ``configuration_request``). It is a
 functional path, timed in shift mode because every clock runs in phase
 there. At the top ``ring_clk`` reaches the partitions' pins about 40 ps
-before ``clk``, while the partition alone sees both at its pins at once. The
-partition's flow now keeps 40 ps more hold on its ring-to-core crossings, and
-flat hold passes in every mode (``partition-final-18``, ``checks-7``).
+before ``clk``, while the partition alone sees both at its pins at once. With
+40 ps more hold on its ring-to-core crossings in the partition's flow, flat
+hold passed in every mode (``partition-final-18``, ``checks-7``, on the top's
+layout of ``top-final-17``). But the clean build of that commit
+(``make-signoff-1``) built the top on the new partition's views, whose clock
+tree arcs differ by 2 ps, and its tree came out with the top's own registers
+76 ps later at the tree stage and up to 758 ps at global route. The route
+stage stopped at -115 ps, so the margin was taken back, and the layouts of
+the release are ``partition-final-14`` and ``top-final-17``. The shift hold
+miss stays open.
 
-Flat setup still misses by 38 ps at the slow corner, and sign-off reads the
-top's inputs into partition 3 24.1 ps short (``top-only-18``). On this path
-the top's input passes three hold buffers (66 ps) before partition 3's pin.
+Flat setup misses by 35 ps at the slow corner, and sign-off reads the top's
+inputs into partition 3 23.1 ps short (``top-only-17``). On this path the
+top's input passes three hold buffers (66 ps) before partition 3's pin.
 Partitions 0 and 3 take their clock 20 to 30 ps after the arrival that would
 align their registers with the top's mean, so their pins need hold buffers
 on the input paths that setup then lacks. The tree stage left them late
 without padding, and the ECO stage can delay a pin but not make it earlier.
+
+The top's result follows small changes in the partition's views: the
+placement, the tree and the route stage's repair all read them. A top built
+again from scratch on equal views gives equal results, but we found no
+setting that keeps the top's tree stable against a change of the views.
 
 Power at the heaviest workload
 ------------------------------
