@@ -159,3 +159,4 @@ top-only-18,rpb_top,sign-off,-0.0241,-0.5166,0.0043,,,,29844,closure_signoff.rst
 checks-7,both,own checks,-0.038,-1.630,0.004,,,,,closure_signoff.rst,"final netlists of partition-final-18 and top-final-18: flat hold passes in every mode (+4 ps at fast), flat setup -38 ps at slow into partition 3's ready registers behind three top hold buffers; skew through the hierarchy 97.2 ps slow and 75.3 fast"
 partition-power-18,rpb_partition,sign-off,,,,,,,,closure_signoff.rst,"partition-final-18 with --only power: 91.79 mW in the workload run, the figure the top's configuration states for each partition"
 make-signoff-1,both,make signoff,-0.1155,,-0.0282,,,,,closure_signoff.rst,"clean checkout of commit 33e866e with make -j 2 signoff: partition-final-18 again, then the top stopped at -115.5 ps on global routes (the top's own registers up to 758 ps late on partition-final-18's views); no sign-off run started"
+partition-power-14,rpb_partition,sign-off,,,,,,,,closure_signoff.rst,"partition-final-14 with --only power: 91.84 mW in the workload run, the figure the top's configuration states for each partition"
