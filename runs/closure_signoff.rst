@@ -218,3 +218,22 @@ workload cannot run on one port. The workload run's replay load
 91.6 mW (``partition-power-heavy-1``, ``partition-ir-5``), so sign-off keeps
 the workload run. The partition's drop on that layout is 0.46% on VDD and
 0.52% on VSS, within 0.6%.
+
+Hand-off views
+--------------
+
+``make handoff`` and ``make check-handoff`` on the layouts of
+``make-signoff-2`` (``partition-final-14`` and ``top-final-17``, commit
+39151cb) wrote the 14 views of each level into ``build/handoff/`` and checked
+them against one another (``handoff-1``). ``make check-handoff-fault``, with
+one partition pin renamed in a copy of its LEF, failed as it must.
+
+::
+
+   rpb_partition: LEF against netlist, 1368 signal pins and 1368 ports, the same with the same directions
+   rpb_partition: LEF against GDS, 1370 pins and 1370 labels, the same
+   rpb_top: LEF against netlist, 4886 signal pins and 4886 ports, the same with the same directions
+   rpb_top: LEF against GDS, 4888 pins and 4888 labels, the same
+   rpb_top: 4 instances of rpb_partition read 1368 of its pin bits, 1368 with arcs in the fast Liberty or without a load inside
+   rpb_top: rpb_partition leaves 3 inputs without a load, so they need no arc: purge_descriptor[0], purge_descriptor[1], test_mode
+   hand-off check passed: rpb_partition, rpb_top

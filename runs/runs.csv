@@ -160,3 +160,6 @@ checks-7,both,own checks,-0.038,-1.630,0.004,,,,,closure_signoff.rst,"final netl
 partition-power-18,rpb_partition,sign-off,,,,,,,,closure_signoff.rst,"partition-final-18 with --only power: 91.79 mW in the workload run, the figure the top's configuration states for each partition"
 make-signoff-1,both,make signoff,-0.1155,,-0.0282,,,,,closure_signoff.rst,"clean checkout of commit 33e866e with make -j 2 signoff: partition-final-18 again, then the top stopped at -115.5 ps on global routes (the top's own registers up to 758 ps late on partition-final-18's views); no sign-off run started"
 partition-power-14,rpb_partition,sign-off,,,,,,,,closure_signoff.rst,"partition-final-14 with --only power: 91.84 mW in the workload run, the figure the top's configuration states for each partition"
+handoff-1,both,hand-off,,,,,,,,closure_signoff.rst,"make handoff and make check-handoff on the layouts of make-signoff-2 (commit 39151cb): 14 views of each level, LEF, netlist, GDS labels and the three Liberty views agree; the renamed-pin case fails as it must"
+scan-sim-6,both,scan shift simulation,,,,,,,,scan_shift_results.rst,"final netlists of make-signoff-2 (partition-final-14, top-final-17): partition 16 chains of 539 to 540 flops, top 64 chains of 585 to 587; every chain passes the alternating pairs and the walking one"
+mbist-sim-6,both,memory test simulation,,,,,,,,mbist_results.rst,"final netlists of make-signoff-2: the partition's 10 macros pass from its own ports; at the top IDCODE and BYPASS, then all 48 macros pass through the TAP; four-state check passes"
