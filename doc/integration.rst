@@ -11,7 +11,9 @@ Hassan-RPB interface and the design in the Hassan-RPB specification. Here we
 collect what the chip must provide around the block and what it gets.
 
 The block is not signed off yet. What is still open is listed at the end with
-its figures, and every figure below names the run that measured it.
+its figures, and every figure below names the run that measured it. The final
+layouts are ``partition-final-14`` and ``top-final-17``, and a figure taken
+from an earlier layout says so.
 
 Pins and budgets
 ----------------
@@ -86,7 +88,7 @@ keeps a hold check with 0 ps outside.
      - --
      - --
 
-The pin counts are those of the routed top (``top-final-10``). The
+The pin counts are those of the routed top (``top-final-17``). The
 transaction layer of group ``n`` must drive its ingress from registers placed
 at the block's west edge, because 450 ps is all that the block leaves it. On
 the east side the chip has 550 ps from the block's edge to the capture flops
@@ -146,6 +148,7 @@ budgets").
      - half the period for ``scan_in``
      - 40% of the period for ``scan_out``
 
+The pin counts are those of the routed partition (``partition-final-14``).
 The supply pins of the partition are its M6 straps.
 
 Clocks
@@ -204,30 +207,34 @@ block's ports at that mean.
      - fast
      - run
    * - ``rpb_top``, ``clk``
-     - 583 ps
-     - 449 ps
-     - 372 ps
-     - ``signoff-top-2``
+     - 563 ps
+     - 435 ps
+     - 361 ps
+     - ``top-only-17``
    * - ``rpb_top``, ``ring_clk``
-     - 420 ps
-     - 321 ps
-     - 264 ps
-     - ``signoff-top-2``
+     - 410 ps
+     - 322 ps
+     - 270 ps
+     - ``top-only-17``
    * - ``rpb_top``, ``tck``
-     - 326 ps
-     - 252 ps
-     - 210 ps
-     - ``signoff-top-2``
+     - 360 ps
+     - 283 ps
+     - 238 ps
+     - ``top-only-17``
    * - ``rpb_partition``, ``clk``
-     - 268 ps
-     - 200 ps
+     - 274 ps
+     - 202 ps
      - 162 ps
-     - ``partition-only-8``
+     - ``signoff-partition-4``
    * - ``rpb_partition``, ``ring_clk``
-     - 121 ps
+     - 120 ps
      - 87 ps
-     - 68 ps
-     - ``partition-only-8``
+     - 69 ps
+     - ``signoff-partition-4``
+
+The top's figures come from sign-off's clock check on ``top-final-17``
+(``top-only-17``), and the partition's from its whole run
+(``signoff-partition-4``).
 
 .. list-table:: Insertion delay from the clock pin to the registers, earliest to latest
    :header-rows: 1
@@ -237,35 +244,35 @@ block's ports at that mean.
      - typical (TT, 0.70 V, 25 C)
      - fast (FF, 0.77 V, 0 C)
    * - ``rpb_top``, ``clk``
-     - 506 to 653 ps
-     - 393 to 500 ps
-     - 323 to 414 ps
+     - 501 to 610 ps
+     - 377 to 469 ps
+     - 307 to 387 ps
    * - ``rpb_top``, ``ring_clk``
-     - 359 to 414 ps
-     - 270 to 319 ps
-     - 219 to 265 ps
+     - 342 to 434 ps
+     - 259 to 343 ps
+     - 211 to 291 ps
    * - ``rpb_top``, ``tck``
-     - 288 to 319 ps
-     - 218 to 249 ps
-     - 177 to 209 ps
+     - 300 to 327 ps
+     - 233 to 261 ps
+     - 193 to 222 ps
    * - ``rpb_partition``, ``clk``
-     - 226 to 307 ps
-     - 172 to 230 ps
-     - 141 to 189 ps
+     - 230 to 311 ps
+     - 167 to 230 ps
+     - 132 to 185 ps
    * - ``rpb_partition``, ``ring_clk``
-     - 92 to 98 ps
-     - 69 to 73 ps
-     - 55 to 59 ps
+     - 87 to 95 ps
+     - 66 to 71 ps
+     - 54 to 58 ps
 
 The figures are the rising-edge clock tree arcs of the Liberty views at a
-sharp input edge, those of ``rpb_top`` from ``top-final-10`` and those of
-``rpb_partition`` from ``partition-final-8``. The latest ``tck`` figure is the
+sharp input edge, those of ``rpb_top`` from ``top-final-17`` and those of
+``rpb_partition`` from ``partition-final-14``. The latest ``tck`` figure is the
 falling-edge TDO flop. The SRAM macros have typical timing views only, so all
 of these are estimates.
 
 Skew must stay within 80 ps inside a partition and 100 ps through the
 hierarchy. The project's skew check reads, on the final netlists of
-``partition-final-8`` and ``top-final-10`` (``checks-4``):
+``partition-final-14`` and ``top-final-17`` (``checks-6``):
 
 .. list-table::
    :header-rows: 1
@@ -274,19 +281,24 @@ hierarchy. The project's skew check reads, on the final netlists of
      - slow
      - fast
    * - each partition
-     - 74.2 ps
-     - 43.6 ps
+     - 73.9 ps
+     - 50.1 ps
    * - the top's own registers
-     - 127.2 ps
-     - 79.8 ps
+     - 39.3 ps
+     - 29.7 ps
    * - all, through the hierarchy
-     - 135.7 ps, over the 100 ps limit
-     - 84.8 ps
+     - 99.3 ps
+     - 73.8 ps
 
-In ``top-final-10`` the balance is made after routing, when each partition's
-clock pin is delayed by buffers until the partition's mean register arrival
-meets the top's at the slow corner. The top's own registers then spread over
-127 ps, so the hierarchy misses its limit at the slow corner.
+Each SRAM clock pin of the top has a buffer of its own, which keeps the top's
+own registers within 40 ps. The tree stage and the ECO stage may delay each
+partition's clock pin with buffers until the partition's mean register
+arrival meets the top's at the slow corner, but they never make a pin
+earlier. In ``top-final-17`` neither stage added a buffer. On the extracted
+wires the ECO stage read the pins of partitions 0 to 3 at 313.3, 284.8, 277.5
+and 303.0 ps against a target of 283.0 ps, so partitions 0 and 3 take their
+clock 20 to 30 ps late. Skew through the hierarchy still passes at both
+corners.
 
 Resets
 ------
@@ -360,11 +372,14 @@ Power
 
 The block takes VDD and VSS from bumps over its whole area. Its supply pins
 are the M9 straps of its grid, and it has no supply pin at its edges. Each
-rail has a bump every 50 um in both directions, with the VSS bumps shifted by
-half a pitch from the VDD bumps, which gives 78 bumps per rail over the
-block. Sign-off feeds each rail at these points, under a 16 um pad, as listed
-in ``signoff/rpb_top_bumps.toml``. The chip's bump plan over the block must be
-at least as dense, or the IR figures below do not hold.
+rail has a bump every 50 um in both directions, 78 per rail over the block,
+and the VSS rows lie halfway between the VDD rows. Sign-off draws each
+partition's current on the partitions' vertical centre line, so a VDD column
+stands 6.25 um west of that line and a VSS column 6.25 um east of it, and the
+16 um pads of both rails cover it. Sign-off feeds each rail at the M9 straps
+under these pads, as listed in ``signoff/rpb_top_bumps.toml``. The chip's bump
+plan over the block must be at least as dense, and its columns must keep this
+position, or the IR figures below do not hold.
 
 Grid
 ~~~~
@@ -372,14 +387,40 @@ Grid
 In the partition, the cells sit on M1 and M2 rails, and M5 and M6 straps at a
 5.4 um pitch cross the whole die. The M5 straps also land on the SRAM macros'
 M4 supply stripes, and the M6 straps are the partition's supply pins. At the
-top, the south region has the same rails and M5 straps. M8 and M9 straps carry
-the current from the bumps to the south region's M5 straps and down to each
-partition's M6 pins.
+top, the south region and the port strips have the same rails and M5 straps,
+with M6 straps that join them to M7. M9, M8 and M7 carry the current from the
+bumps down to these and to each partition's M6 pins. Every via joins two
+neighbouring layers, so no stack lands on a wide M6 or M7 shape.
 
-In ``top-final-10`` the M8 and M9 straps are 1.6 um wide at a 10.8 um pitch.
-Each partition has M8 straps of its own in line with those of the south
-region, and 210 M8 bridges join the two across the port strips. The M9 straps
-drop straight onto the partitions' M6 pins.
+.. list-table:: Top grid straps in ``top-final-17``
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch per rail
+   * - M6, outside the partitions
+     - east-west
+     - 0.288 um
+     - 5.4 um
+   * - M7
+     - north-south
+     - 0.544 um
+     - 10.8 um
+   * - M8
+     - east-west
+     - 1.7 um
+     - 5.416 um
+   * - M9
+     - north-south
+     - 2.0 um
+     - 6.0 um
+
+The M6 and M7 straps come in VDD and VSS pairs and stay within the kit's
+640 nm width limit. One M7 pair straddles the partitions' centre line, VDD to
+the west, and each partition's M6 pins reach M7 wherever an M7 strap crosses
+them. The M8 pitch is the partitions' spacing over 29 straps, so every
+partition sees the same pattern.
 
 IR budget
 ~~~~~~~~~
@@ -399,27 +440,44 @@ the package and the bumps is the chip's.
      - limit
      - run
    * - one partition
-     - 92.0 mW, 54.0 mW of it in its ten SRAM macros
-     - 0.56% (3.9 mV)
+     - 91.84 mW, 54.0 mW of it in its ten SRAM macros
+     - 0.47% on VDD and 0.50% on VSS
      - 0.6%
-     - ``partition-power-3``
+     - ``partition-power-14``, ``signoff-partition-4``
    * - the top's own logic
-     - 33.2 mW, 22.6 mW of it in the eight descriptor macros
+     - 33.2 mW, 22.6 mW of it in the eight descriptor macros, on
+       ``top-final-10``
      - --
      - --
-     - ``top-ir-1``
+     - ``top-ir-1``, older layout
    * - the whole block
-     - 401 mW, 573 mA at 0.7 V
-     - 6.24% on VDD and 3.32% on VSS, over the limit
+     - 401 mW, 573 mA at 0.7 V, with each partition at 92.0 mW, on
+       ``top-final-10``
+     - 1.00% on VDD and 1.00% on VSS, on a copy of ``top-final-10`` with the
+       present grid and bumps
      - 1.8%
-     - ``top-ir-3``
+     - ``top-ir-3`` and ``top-grid-ir-2``, older layout
 
-The heaviest workload is the testbench's workload run: every group writing at
-line rate, purging every cycle and replaying from the other bank group. At
-1.25 times its power a partition draws 115 mW and the whole block 501 mW. The
-SRAM power rests on the estimates of 6 mW per 256x128 macro and 2 mW per
-256x32 macro at one access per cycle, and the SRAM views are typical only, so
-these figures are estimates.
+The top's figures are not yet measured on ``top-final-17``. They come from
+the top's whole sign-off run (``signoff-top-3``), which had not ended when
+this pass closed.
+
+The requirement names the heaviest workload as every group writing at line
+rate, purging every cycle and replaying from the other bank group. A port
+writes or replays but never both, because a replaying port holds its ingress
+ready low, so that workload cannot run on one port. We measured both ends of
+the range on one layout (``partition-final-11``). The testbench's workload
+run writes at line rate and purges every cycle, with few replays, and a
+partition draws 91.6 mW in it (``partition-ir-5``). Its replay load
+(``+heavy``) NAKs every port after each TLP, so the ports replay about 95% of
+the time and write little, and a partition draws 80.7 mW
+(``partition-power-heavy-1``). The workload run is the heavier, so sign-off's
+power and IR checks take their activity from it (Hassan-RPB specification,
+"Power grid and IR drop"). At 1.25 times its power a partition draws 115 mW.
+The SRAM power rests on the estimate of 6 mW per 256x128 macro at one access
+per cycle, and takes each 256x32 macro at its Liberty's 2.8 mW, above the
+estimate of 2 mW. The SRAM views are typical only, so these figures are
+estimates.
 
 JTAG and the memory test
 ------------------------
@@ -476,12 +534,16 @@ TAP as follows:
 4. Shift ``1001`` into the instruction register, pass Capture-DR and shift
    out 49 bits. The block passes when bit 0 is 1 and bits 48 to 1 are 0.
 
-The test took 2,700 ``clk`` cycles on the RTL (``bench-3``) and 2,660 on the
-final netlists (``checks-4``). It drains and then stops traffic, and the block
-re-initializes afterwards as after a core reset, so stored TLPs are lost and
-sequence numbers restart at 0. The chip should run it only in production test
-or with ``link_reset`` high on every port. The results stay readable until the
-next start or a core reset, and a TAP reset does not clear them.
+The test took 2,700 ``clk`` cycles on the RTL (``bench-4``) and 2,660 on the
+final netlists of ``partition-final-14`` and ``top-final-17``
+(``mbist-sim-6``). ``make signoff`` runs it after the sign-off runs, and
+``make mbist-sim`` runs it alone.
+
+The test drains and then stops traffic, and the block re-initializes
+afterwards as after a core reset, so stored TLPs are lost and sequence
+numbers restart at 0. The chip should run it only in production test or with
+``link_reset`` high on every port. The results stay readable until the next
+start or a core reset, and a TAP reset does not clear them.
 
 Scan and test modes
 -------------------
@@ -519,7 +581,7 @@ The block has 64 chains from ``scan_in[i]`` to ``scan_out[i]``. Top chain
 runs through a segment of the top's own flops to ``scan_out[16n + c]``. The
 flops of each chain are ordered by placement.
 
-.. list-table:: Scan chains on the final netlists (``scan-sim-4``)
+.. list-table:: Scan chains of ``partition-final-14`` and ``top-final-17``
    :header-rows: 1
 
    * - level
@@ -528,18 +590,20 @@ flops of each chain are ordered by placement.
      - lockup latches
    * - ``rpb_partition``
      - 16
-     - 530 to 531
+     - 539 to 540
      - 17: one at the end of every chain, and one where chain 9 passes from
        ``clk`` to ``ring_clk``
    * - ``rpb_top``
      - 64
-     - 576 to 578 (575 to 578 shift cycles)
-     - the 68 of the partitions, and two where chains 37 and 46 change
+     - 585 to 587 (584 to 587 shift cycles)
+     - the 68 of the partitions, and two where chains 33 and 36 change
        domain
 
-Each lockup latch is transparent while the clock of the flop before it is
-low. The shift simulation passes on every chain of both levels. The tester
-drives ``scan_in`` 5 ns before the rising edge. Chain 53 ends on the TAP's
+The chains were traced from the final layouts by the script that writes the
+hand-off's chain definitions. Each lockup latch is transparent while the clock
+of the flop before it is low. The shift simulation passes on every chain of
+both levels on these netlists (``scan-sim-6``). The tester drives
+``scan_in`` 5 ns before the rising edge. Chain 52 ends on the TAP's
 falling-edge TDO flop, so ``scan_out`` is timed to be valid 4 ns before the
 next rising edge, and the tester should strobe it at the end of each shift
 cycle.
@@ -566,17 +630,30 @@ folder per level. The chip needs those of ``rpb_top``. Those of
      - ``<level>.v``
    * - parasitics per corner
      - ``<level>_slow.spef``, ``<level>_typical.spef``, ``<level>_fast.spef``
+   * - constraints of each mode
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``, ``<level>_capture.sdc``,
+       ``<level>_mbist.sdc``
    * - constraints of the layout flow
      - ``<level>.sdc``
    * - scan chain definitions
      - ``<level>_scan_chains.json``
 
-The hand-off SDC is the one that the layout flow timed, with ``test_mode``
-and ``scan_enable`` left free. The chip should time the block with the mode
-files in ``constraints/`` (``<level>_func.sdc``, ``_shift.sdc``,
-``_capture.sdc`` and ``_mbist.sdc``). The scan shift and memory test
-simulations on the final netlists are run by ``make signoff`` and their logs
-stay in the build folder.
+The chip should time the block with the four mode files. Each is written by
+the layout tool from that mode's constraints in ``constraints/``, read on the
+final database with the slow corner's parasitics. The port budgets count from
+the register nearest the mean clock arrival, which the constraints find on
+the routed tree, so the written file names that register's pin and stands
+alone. ``<level>.sdc`` is the one that the layout flow timed, with
+``test_mode`` and ``scan_enable`` left free, and is given for reference.
+``make check-handoff`` fails unless every file above is present, and checks
+the views against one another: the LEF's pins against the netlist's ports and
+the GDS's labels, and each corner's Liberty against the LEF.
+
+``make signoff`` also runs the scan shift, memory test and four-state
+simulations on the final netlists. Their logs stay in the build folder
+(``build/scan_sim/`` and ``build/netlist_sim/``), and their results are
+written into the run records "Scan shift on the final netlists", "Memory
+test on the final netlists" and "Four-state check on the final netlists".
 
 Open items
 ----------
@@ -587,38 +664,33 @@ Open items
    * - item
      - figure
      - run
-   * - setup at the slow corner into partition 0's ingress pins
-     - -12.7 ps on 12 endpoints, -62.5 ps in all
-     - ``signoff-top-2``
-   * - setup at the slow corner inside the partition, from ``replay_port``
-       to the replay request registers
-     - -2.4 ps on 6 endpoints
-     - ``partition-only-8``
+   * - setup at the slow corner from ``ingress3_data[1]`` into partition 3's
+       ingress pins, in the functional, capture and memory test modes
+     - -23.1 ps on 95 of 8,957 endpoints, -592 ps in all
+     - ``top-only-17``
+   * - slew at the top
+     - 0.40 ns against 0.32 ns at the slow corner on ``load_slew7911/A``, and
+       0.36 ns on one scan input of group 3's ACK engine
+     - ``top-only-17``
    * - flat timing across the hierarchy
-     - setup -19 ps into partition 3's ingress registers, and hold -7.9 ps
-       at the fast corner in scan shift on a ring-to-core synchronizer in
-       partition 2
-     - ``checks-4``
-   * - skew through the hierarchy
-     - 135.7 ps at the slow corner, against 100 ps
-     - ``checks-4``
-   * - static IR drop at the top
-     - 6.24% on VDD and 3.32% on VSS, against 1.8%
-     - ``top-ir-3``
-   * - DRC at the top's power grid
-     - 6,209 markers of M6 and M7 width, V6 spacing and V7 enclosure at the
-       via stacks up to M8 and M9
-     - ``signoff-top-2``
-   * - DRC at the SRAM pins, where the GDS draws the kit's SRAM abstracts
-     - M4 spacing, 130 markers in the partition and 608 at the top
-     - ``signoff-partition-2``, ``signoff-top-2``
+     - setup -35 ps at the slow corner in the functional, capture and memory
+       test modes (-1.46 ns in all), from ``ingress3_data[1]`` into partition
+       3's ingress ready registers behind three of the top's hold buffers;
+       hold -16.9 ps at the fast corner in scan shift on partition 3's
+       ring-to-core configuration crossing
+     - ``checks-6``
+   * - the top's whole sign-off run on the final layout
+     - not ended in this pass; the top's power, IR drop and DRC on
+       ``top-final-17`` are not judged yet. The present grid read 1.00% per
+       rail on a copy of an earlier layout.
+     - ``signoff-top-3``, ``top-grid-ir-2``
    * - ingress ready inside a TLP
-     - low for three cycles with eight 8x2 ports in step and TLPs of 14 DW
-     - ``replay_order`` with ``+crowded_length=14``
-   * - the partition's final layout
-     - judged only in part, with no whole sign-off run
-     - ``partition-only-8``, ``partition-ir-3``
+     - no run shows it since the fix. A beat can still be held at a third
+       block opening while the port's descriptor waits, and that this is
+       unreachable is not proved.
+     - ``bench-4``
 
 Until these are closed, the GDS, netlists and views in the hand-off come from
-the best routed databases (``partition-final-8`` and ``top-final-10``), and
-the block is not signed off.
+the best routed databases (``partition-final-14`` and ``top-final-17``, built
+again exactly by ``make-signoff-2`` from commit 39151cb), and the block is
+not signed off.
