@@ -237,3 +237,31 @@ one partition pin renamed in a copy of its LEF, failed as it must.
    rpb_top: 4 instances of rpb_partition read 1368 of its pin bits, 1368 with arcs in the fast Liberty or without a load inside
    rpb_top: rpb_partition leaves 3 inputs without a load, so they need no arc: purge_descriptor[0], purge_descriptor[1], test_mode
    hand-off check passed: rpb_partition, rpb_top
+
+Clean rebuild and sign-off
+--------------------------
+
+A clean checkout of commit 39151cb rebuilt both levels with ``make -j 2
+signoff THREADS=8`` (``make-signoff-2``) and gave ``partition-final-14`` and
+``top-final-17`` again exactly (the same final slacks, views and placements).
+The partition's whole run (``signoff-partition-4``) took 2 h 28 min, most of
+it in the single-threaded audit of the exceptions in each mode, and failed
+only its record check: ``runs/signoff.csv`` still held the wire length of an
+earlier layout. Its figures were then recorded with ``--record --only
+routing`` (``partition-record-1``).
+
+::
+
+   PASS  slack        72 of 72 items passed, 3072 s
+   PASS  ir           2 of 2 items passed, 3569 s
+   PASS  drc          3 of 3 items passed, 4192 s
+   PASS  mutants      2 of 2 items passed, 4577 s
+   PASS  exceptions   3 of 3 items passed, 8902 s
+   FAIL  record       20 of 21 items passed, 0 s
+           fail wire_length_um: 1.235e+06, recorded as 1.2637e+06 (within 2.53e+04)
+   SIGNOFF FAIL rpb_partition (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's whole run (``signoff-top-3``) began after it. Groups of it were
+judged on their own on the same layout: slack and electrical miss as listed
+in ``signoff/pending`` (``top-only-17``), and lvs, routing and clocks pass
+(``top-only-19``).
