@@ -17,7 +17,7 @@ rpb_partition,power_mw,91.9925
 rpb_partition,setup_slack_ns,-0.005517
 rpb_partition,synth_cells,69822
 rpb_partition,timed_endpoints,75236
-rpb_partition,wire_length_um,1.26367e+06
+rpb_partition,wire_length_um,1.23498e+06
 rpb_top,bench_egress_beats_per_kcycle,997.5
 rpb_top,bench_ingress_beats_per_kcycle,993.5
 rpb_top,bench_mbist_cycles,2700
