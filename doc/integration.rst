@@ -444,23 +444,11 @@ the package and the bumps is the chip's.
      - 0.47% on VDD and 0.50% on VSS
      - 0.6%
      - ``partition-power-14``, ``signoff-partition-4``
-   * - the top's own logic
-     - 33.2 mW, 22.6 mW of it in the eight descriptor macros, on
-       ``top-final-10``
-     - --
-     - --
-     - ``top-ir-1``, older layout
    * - the whole block
-     - 401 mW, 573 mA at 0.7 V, with each partition at 92.0 mW, on
-       ``top-final-10``
-     - 1.00% on VDD and 1.00% on VSS, on a copy of ``top-final-10`` with the
-       present grid and bumps
+     - 401.7 mW, with each partition at 91.84 mW
+     - 1.00% on VDD and 1.00% on VSS
      - 1.8%
-     - ``top-ir-3`` and ``top-grid-ir-2``, older layout
-
-The top's figures are not yet measured on ``top-final-17``. They come from
-the top's whole sign-off run (``signoff-top-3``), which had not ended when
-this pass closed.
+     - ``top-power-19``
 
 The requirement names the heaviest workload as every group writing at line
 rate, purging every cycle and replaying from the other bank group. A port
@@ -679,11 +667,13 @@ Open items
        hold -16.9 ps at the fast corner in scan shift on partition 3's
        ring-to-core configuration crossing
      - ``checks-6``
+   * - DRC at the top
+     - 42 M4 spacing markers at the west pin edge of each partition's bank
+       3, in the 442 of 2,208 windows that the deck ran on; cause not found
+     - ``top-only-19``
    * - the top's whole sign-off run on the final layout
-     - not ended in this pass; the top's power, IR drop and DRC on
-       ``top-final-17`` are not judged yet. The present grid read 1.00% per
-       rail on a copy of an earlier layout.
-     - ``signoff-top-3``, ``top-grid-ir-2``
+     - not ended in this pass
+     - ``signoff-top-3``
    * - ingress ready inside a TLP
      - no run shows it since the fix. A beat can still be held at a third
        block opening while the port's descriptor waits, and that this is

@@ -264,4 +264,19 @@ routing`` (``partition-record-1``).
 The top's whole run (``signoff-top-3``) began after it. Groups of it were
 judged on their own on the same layout: slack and electrical miss as listed
 in ``signoff/pending`` (``top-only-17``), and lvs, routing and clocks pass
-(``top-only-19``).
+(``top-only-19``). Power and IR drop pass on the present grid: 401.7 mW and
+1.00% on both rails against 1.8% (``top-power-19``). DRC finds 42 M4
+spacing markers in a column at bank 3's west pin edge in each partition,
+which the partition's own run does not report; their cause is not found
+yet.
+
+::
+
+   PASS  lvs          7 of 7 items passed, 846 s
+   PASS  routing      6 of 6 items passed, 972 s
+   PASS  clocks       44 of 44 items passed, 2240 s
+   FAIL  drc          3 of 4 items passed, 3324 s
+           fail rule/M4.S.2: 42 of 'Min. horizontal spacing between M4 : 40nm' at (124.77, 600.97) in rpb_top, (124.73, 600.97) in rpb_top, (124.77, 598.66) in rpb_top and 39 more; stock blocks have none
+   PASS  power        5 of 5 items passed, 603 s
+   PASS  ir           2 of 2 items passed, 957 s
+   figures: power_mw=401.67

@@ -167,3 +167,4 @@ ci-2,both,ci,,,,,,,,closure_signoff.rst,"CI on a clean clone of commit 39151cb w
 signoff-partition-4,rpb_partition,sign-off,0.0022,,0.0024,,0,,88207,closure_signoff.rst,"make-signoff-2 (commit 39151cb, layout partition-final-14), whole run, 2 h 28 min, most of it in the exceptions audit of each mode: SIGNOFF FAIL on record alone (wire length 1.235e6 um against 1.264e6 recorded, 2.3%); 28 checks pass: slack, drc, lvs, ir 0.47% and 0.50% at 91.84 mW, coverage 99.4% lines and 98.6% branches, mutants 28 of 30 and 14 of 20 in control"
 top-only-19,rpb_top,sign-off,,,,,,,29844,closure_signoff.rst,"top-final-17 from make-signoff-2 with --only power,ir,drc,lvs,routing,clocks: lvs, routing and clocks (44 of 44) pass; power and ir stopped for want of the partition's report, and were run again as top-power-19"
 partition-record-1,rpb_partition,sign-off,,,,,,,,closure_signoff.rst,"make-signoff-2's partition layout with --only routing --record: wire length 1.235e6 um written to runs/signoff.csv"
+top-power-19,rpb_top,sign-off,,,,,,,29844,closure_signoff.rst,"top-final-17 from make-signoff-2 with --only power,ir and the partition's report of signoff-partition-4: 401.67 mW; drop 1.00% on VDD and 1.00% on VSS (limit 1.8%)"
