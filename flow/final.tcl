@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 read_db $::env(OUT_DIR)/eco.odb
+source $::env(FLOW_DIR)/macro_vias.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/parasitics.tcl
