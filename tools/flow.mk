@@ -263,7 +263,7 @@ $(1)/eco.odb: $(1)/stamps/eco
 	cat $(1)/reports/eco_before.rpt $(1)/reports/eco_summary.rpt
 
 $(1)/stamps/final: FORCE | $(1)/eco.odb
-	@$$(STAMP) $$@ $(1)/eco.odb flow/final.tcl $$(STAGE_SCRIPTS) $(5) tools/hooks/extraction_with_faults.tcl \
+	@$$(STAMP) $$@ $(1)/eco.odb flow/final.tcl flow/macro_vias.tcl $$(STAGE_SCRIPTS) $(5) tools/hooks/extraction_with_faults.tcl \
 	  -- "$(2)" "$$(EXTRACTION_ENV)" $$(THREADS)
 
 $(1)/final.odb: $(1)/stamps/final
@@ -415,18 +415,20 @@ SIGNOFF ?= signoff
 SIGNOFF_VARS = -D build=$(BUILD)
 SIGNOFF_TOP_VARS = $(SIGNOFF_VARS) -D partition_views=$(PARTITION_VIEWS)
 SIGNOFF_JOBS ?= 6
+# SIGNOFF_FLAGS=--release applies the release bars to both whole runs
+SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS = $(BUILD)/signoff/status
 .PHONY: signoff-partition signoff-top
 
 signoff-partition: gds-partition views-partition
 	@mkdir -p $(SIGNOFF_STATUS)
-	$(SIGNOFF) run signoff/rpb_partition.toml $(SIGNOFF_VARS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rpb_partition \
+	$(SIGNOFF) run signoff/rpb_partition.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rpb_partition \
 	  > $(BUILD)/signoff_rpb_partition.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/rpb_partition
 	tail -3 $(BUILD)/signoff_rpb_partition.log
 
 signoff-top: gds-top $(TOP_BUMPS) signoff-partition
 	@mkdir -p $(SIGNOFF_STATUS)
-	$(SIGNOFF) run signoff/rpb_top.toml $(SIGNOFF_TOP_VARS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rpb_top \
+	$(SIGNOFF) run signoff/rpb_top.toml $(SIGNOFF_TOP_VARS) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rpb_top \
 	  > $(BUILD)/signoff_rpb_top.log 2>&1; echo $$? > $(SIGNOFF_STATUS)/rpb_top
 	tail -3 $(BUILD)/signoff_rpb_top.log
 
