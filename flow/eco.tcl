@@ -57,57 +57,73 @@ global_route -start_incremental
 # partitions' trees are cells, so the pins come out right at the slow corner and late at the
 # fast one: rounding up to whole 25 ps buffers left 11 ps of hold missing into partition 3
 # (top-final-6).
+# Each pin gets buffers one at a time while it lies over 5 ps short of the target, and the
+# size of each new buffer is the one that brings the pin nearest to the target, so that what
+# is left under a whole buffer is made up too: partition 3's pin lay 12 ps short, got none, and
+# its inputs missed by 3 ps (top-final-8), and one BUFx2 can add 50 ps before a partition's pin.
 set partition_buffers 0
+proc delay_pin_to {pin target {arrival_property arrival_max_rise}} {
+  set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L}
+  set before [get_property $pin $arrival_property]
+  set added {}
+  while {[llength $added] < 6} {
+    set arrival [get_property $pin $arrival_property]
+    set short [expr {$target - $arrival}]
+    if {$short <= 5.0} { break }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [get_full_name $pin]] \
+      -buffer_name eco_partition_skew_$::partition_buffers -net_name eco_partition_skew_net_$::partition_buffers
+    incr ::partition_buffers
+    # the buffer's name may come back with a number appended, so it is found as the pin's driver
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] \
+      -filter "direction==output"]]
+    if {[llength $buffer] != 1} {
+      error "eco: no single buffer drives [get_full_name $pin]"
+    }
+    # A pin put past its target takes that much hold from every input of the partition, while
+    # one left short loses only setup on them: padding partition 3 from 16 ps short to 10 ps
+    # late left 352 of its inputs up to 22 ps short of hold, and the 433 hold buffers then
+    # failed to route in the west strip (top-final-13). No size may end over 5 ps late.
+    set best ""
+    foreach size $sizes {
+      replace_cell $buffer [get_lib_cells */$size]
+      set late [expr {[get_property $pin $arrival_property] - $target}]
+      if {$late > 5.0} {
+        continue
+      }
+      set gap [expr {abs($late)}]
+      if {$best eq "" || $gap < [lindex $best 1]} {
+        set best [list $size $gap]
+      }
+    }
+    if {$best eq "" || [lindex $best 1] >= $short} {
+      remove_buffers $buffer
+      break
+    }
+    replace_cell $buffer [get_lib_cells */[lindex $best 0]]
+    lappend added [lindex $best 0]
+  }
+  puts [format "eco: %s from %.1f to %.1f ps, target %.1f ps, buffers: %s" [get_full_name $pin] \
+    $before [get_property $pin $arrival_property] $target [expr {[llength $added] ? $added : "none"}]]
+}
+
 if {[info exists ::env(PARTITION_CLOCK_PINS)] && $::env(PARTITION_CLOCK_PINS) ne ""} {
   set reference [lindex [at_mean_arrival clk] end]
   set target [expr {[get_property $reference arrival_max_rise] - $::env(PARTITION_LATENCY)}]
-  # Each pin gets buffers one at a time while it lies over 5 ps short of the target, and the
-  # size of each new buffer is the one that brings the pin nearest to the target, so that what
-  # is left under a whole buffer is made up too: partition 3's pin lay 12 ps short, got none, and
-  # its inputs missed by 3 ps (top-final-8), and one BUFx2 can add 50 ps before a partition's pin.
-  set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-    BUFx12f_ASAP7_75t_L}
   foreach pin [get_pins $::env(PARTITION_CLOCK_PINS)] {
-    set before [get_property $pin arrival_max_rise]
-    set added {}
-    while {[llength $added] < 6} {
-      set arrival [get_property $pin arrival_max_rise]
-      set short [expr {$target - $arrival}]
-      if {$short <= 5.0} { break }
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [get_full_name $pin]] \
-        -buffer_name eco_partition_skew_$partition_buffers -net_name eco_partition_skew_net_$partition_buffers
-      incr partition_buffers
-      # the buffer's name may come back with a number appended, so it is found as the pin's driver
-      set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] \
-        -filter "direction==output"]]
-      if {[llength $buffer] != 1} {
-        error "eco: no single buffer drives [get_full_name $pin]"
-      }
-      # A pin put past its target takes that much hold from every input of the partition, while
-      # one left short loses only setup on them: padding partition 3 from 16 ps short to 10 ps
-      # late left 352 of its inputs up to 22 ps short of hold, and the 433 hold buffers then
-      # failed to route in the west strip (top-final-13). No size may end over 5 ps late.
-      set best ""
-      foreach size $sizes {
-        replace_cell $buffer [get_lib_cells */$size]
-        set late [expr {[get_property $pin arrival_max_rise] - $target}]
-        if {$late > 5.0} {
-          continue
-        }
-        set gap [expr {abs($late)}]
-        if {$best eq "" || $gap < [lindex $best 1]} {
-          set best [list $size $gap]
-        }
-      }
-      if {$best eq "" || [lindex $best 1] >= $short} {
-        remove_buffers $buffer
-        break
-      }
-      replace_cell $buffer [get_lib_cells */[lindex $best 0]]
-      lappend added [lindex $best 0]
-    }
-    puts [format "eco: %s from %.1f to %.1f ps, target %.1f ps, buffers: %s" [get_full_name $pin] \
-      $before [get_property $pin arrival_max_rise] $target [expr {[llength $added] ? $added : "none"}]]
+    delay_pin_to $pin $target
+  }
+
+  # A partition is signed off with ring_clk and clk at its pins together, and in shift mode,
+  # where both run in phase, its ring-to-core configuration crossing keeps only a few ps of
+  # hold. The top's ring_clk tree reached partition 3's pin 22 ps before clk at the fast corner
+  # (checks-6: -16.9 ps of hold) and 10 ps before at the slow one, so each partition's ring_clk
+  # pin is delayed to its clk pin by their early arrivals, which are the fast corner's. Its
+  # core-to-ring paths start over 100 ps later inside the partition.
+  foreach pin [get_pins $::env(PARTITION_CLOCK_PINS)] {
+    set ring_pin [get_pins -quiet [file dirname [get_full_name $pin]]/ring_clk]
+    if {$ring_pin eq ""} { continue }
+    delay_pin_to $ring_pin [expr {[get_property $pin arrival_min_rise] + 5.0}] arrival_min_rise
   }
 }
 
@@ -290,6 +306,39 @@ puts "eco: $spared hold buffers taken out of setup paths under $spare_below ps"
 # Unchanged cells are locked while the new and resized ones are legalized. Routed wires are not
 # cut for length here: buffers legalized among locked cells landed far off and lost 90 ps.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 5
+
+# wide wires from partition pins
+# A net that a partition's pin drives has no driver that repair could size, and routed wires
+# are not cut here. Scan hops from partition 2's south edge to the south region run 315 um
+# straight over two partitions, where no row can take a repeater (one put halfway was
+# legalized 114 um off into the east strip), and sign-off read 0.40 ns of slew at the end of
+# one against 0.32 (top-only-17). Such a net whose slowest load lies within ECO_SLEW_MARGIN of
+# the library's 320 ps is routed again at twice the width and spacing, which halves its wire
+# resistance.
+set wide_slew [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set wide_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} { continue }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {![$term isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    set worst 0.0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} { continue }
+      set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst < $wide_slew} { continue }
+    lappend wide_nets [$net getName]
+    puts [format "eco: wide wires on %s, slew %.1f ps" [$net getName] $worst]
+  }
+}
+if {[llength $wide_nets]} {
+  create_ndr -name eco_wide -width *2 -spacing *2
+  foreach net_name $wide_nets {
+    assign_ndr -ndr eco_wide -net $net_name
+  }
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_remap -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
 
@@ -358,6 +407,9 @@ dict for {name record} $routed {
   foreach net_name [lindex $record 2] {
     dict set touched $net_name 1
   }
+}
+foreach net_name $wide_nets {
+  dict set touched $net_name 1
 }
 set rerouted 0
 foreach net_name [dict keys $touched] {
