@@ -321,9 +321,14 @@ more cases. They are kept here in the same form.
        (``signoff-top-2``).
      - serious
      - Fixed: the SRAMs are streamed as cells that hold only their outline,
-       which lvs takes as black boxes.
+       which lvs takes as black boxes. The top then still read 42 markers
+       between the router's wire on a pin of bank 3 and a grid via 37 nm
+       off on the SRAM's supply stripe (``top-only-19``), a case of the
+       partition that its own sampled run did not draw. The final stage
+       removes grid vias within 50 nm of an SRAM's signal pin
+       (``sram-vias-1``).
      - sign-off's drc check of both levels (``sram-stream-1``,
-       ``signoff-partition-3``)
+       ``signoff-partition-3``, the release runs)
    * - C5
      - A NAK arrives in the cycles before ``MBIST_START``. The replay starts
        in the cycle that the drain ends, so the memory test begins while the
@@ -365,12 +370,13 @@ more cases. They are kept here in the same form.
        hold at the fast corner (``checks-6``), which the partition alone,
        with both clocks at its pins at once, does not see.
      - serious
-     - Open. 40 ps more hold on the ring-to-core crossings in the
-       partition's flow closed it (``checks-7``), but the partition's views
-       then changed enough that the top's tree came out 76 ps later on its
-       own registers and the top stopped at -115 ps on global routes
-       (``make-signoff-1``), so the margin was taken back. Listed in
-       ``signoff/pending`` with its figure.
+     - Fixed at the top. 40 ps more hold on the ring-to-core crossings in
+       the partition's flow closed it (``checks-7``), but the partition's
+       views then changed enough that the top stopped at -115 ps on global
+       routes (``make-signoff-1``), so that margin was taken back. The top's
+       ECO stage now delays each partition's ``ring_clk`` pin until it
+       arrives no earlier than ``clk`` at the fast corner: +4 ps of flat
+       shift hold (``top-final-19``, ``checks-8``).
      - the project's flat timing check in shift mode
    * - C9
      - The requirement's heaviest workload writes at line rate and replays
@@ -383,6 +389,29 @@ more cases. They are kept here in the same form.
        ``partition-ir-5``). The specification states this, and sign-off
        keeps the workload run.
      - sign-off's power check of both levels
+
+   * - C10
+     - Scan chains at the top are stitched by placement, so the register
+       that ends a chain at ``scan_out`` changes with the layout. On
+       ``top-final-17`` chain 49 ended on the ring's reset synchronizer and
+       chain 4 on ``u_registers.timeout_held``, and sign-off's crossings
+       check failed on both (``signoff-top-3``).
+     - moderate
+     - Fixed in the top's sign-off configuration: one entry takes every
+       register that ends a chain at ``scan_out``, which the tester reads
+       only while shifting, and stands ahead of the qualified entries.
+     - sign-off's crossings check of the top (``top-cross-1``)
+   * - C11
+     - Nets that a partition's pin drives have no driver that repair can
+       size, and scan hops from partition 2's south edge to the south region
+       run 315 um over two partitions where no row can take a repeater.
+       Sign-off read 0.40 ns of slew against 0.32 ns (``top-only-17``).
+     - moderate
+     - Fixed in the top's ECO stage: such nets within the slew margin are
+       routed again on wires of twice the width and spacing
+       (``top-final-19``). A repeater halfway was tried first and taken
+       back (``top-eco-1``).
+     - sign-off's electrical check of the top (``top-only-21``)
 
 Any later change of the architecture goes through the same review before it
 is made, and its cases are added to this record.

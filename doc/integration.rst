@@ -300,6 +300,18 @@ and 303.0 ps against a target of 283.0 ps, so partitions 0 and 3 take their
 clock 20 to 30 ps late. Skew through the hierarchy still passes at both
 corners.
 
+A partition is signed off with ``clk`` and ``ring_clk`` at its pins at the
+same time. In shift mode the two run in phase, and the partition's
+ring-to-core configuration crossing then keeps only a few ps of hold at the
+fast corner, so a tree that hands a partition ``ring_clk`` before ``clk``
+must make up the difference. The top's ``ring_clk`` tree is shallower than
+its ``clk`` tree and reached partition 3's pin 22 ps early at the fast corner
+(flat shift hold -16.9 ps, ``checks-6``). The ECO stage therefore delays each
+partition's ``ring_clk`` pin until it arrives no earlier than the ``clk`` pin
+at the fast corner. In ``top-final-19`` partitions 2 and 3 each have one BUFx4
+before their ``ring_clk`` pin, and partitions 0 and 1 already took it after
+``clk``.
+
 Resets
 ------
 

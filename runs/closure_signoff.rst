@@ -238,6 +238,113 @@ one partition pin renamed in a copy of its LEF, failed as it must.
    rpb_top: rpb_partition leaves 3 inputs without a load, so they need no arc: purge_descriptor[0], purge_descriptor[1], test_mode
    hand-off check passed: rpb_partition, rpb_top
 
+Grid vias at the SRAMs' pin edge
+--------------------------------
+
+The top's drc found 42 M4.S.2 markers in a column at x 124.7 um, two at each
+of 21 places, at the same spot over each partition (``top-only-19``). Each
+pair lies between the end of a signal wire on a pin of bank 3's SRAM
+(partition x 114.576 to 114.936 um) and the M4 enclosure of a grid via at
+x 114.973 um, 37 nm away against the deck's 40 nm. The via joins one of the
+partition's M5 straps to the SRAM's M4 supply stripe, which starts 48 nm from
+the pin edge, and this strap happens to cross bank 3 61 nm from that edge.
+The router's rules accept the gap. The partition's own run samples a fifth of
+its windows and drew none there, so the marker is the partition's. The top's
+own SRAMs have the same case at one macro (55 vias at 61 nm).
+
+The final stage now removes each M4-M5 grid via inside an SRAM whose
+enclosure lies within 50 nm of a signal pin across and 40 nm along it
+(``flow/macro_vias.tcl``): 33 in the partition and 14 at the top. Every stripe keeps the straps that cross it further in, at
+the grid's 5.4 um pitch. The partition's views came out unchanged, so the
+top was not placed again. The top's whole run at the release (below) is the drc run on the
+trimmed layouts.
+
+::
+
+   macro_vias: removed 33 M4-M5 grid vias within 50.0 nm of a signal pin in 10 SRAMs
+   macro_vias: removed 14 M4-M5 grid vias within 50.0 nm of a signal pin in 8 SRAMs
+
+Chain ends at the top's crossings
+---------------------------------
+
+The top's whole run (``signoff-top-3``, stopped at the end of the earlier
+pass) had already failed crossings on two chain ends. Chain 49 ends on the
+ring's reset synchronizer, which no entry named, and chain 4 ends on
+``u_registers.timeout_held``, which the qualified entry for that register took
+first, since the first entry that matches a crossing takes it. Both are read
+by the tester only while shifting. The entry for chain ends at ``scan_out``
+now names every register and stands ahead of the others, and crossings passes
+on the same layout (``top-cross-1``).
+
+::
+
+   FAIL  crossings    13 of 17 items passed, 1556 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ring_reset_sync.u_sync.data_out (ring_clk) to scan_out[49] (clk)
+           fail qualified/u_registers.timeout_held: scan_out[4] takes u_registers.timeout_held with no select, enable or clock gate that follows from a listed synchroniser out of ring_clk
+
+The top's ECO on ring_clk and slow nets
+---------------------------------------
+
+Flat timing missed hold by 16.9 ps at the fast corner in shift mode, on
+partition 3's ring-to-core configuration crossing (``checks-6``). Each
+partition is signed off with ``ring_clk`` and ``clk`` at its pins together,
+and in shift mode the two run in phase. At the top ``ring_clk`` reached
+partition 3's pin 22 ps before ``clk`` at the fast corner and 10 ps before at
+the slow one. The ECO stage now delays each partition's ``ring_clk`` pin to
+its ``clk`` pin by their fast-corner arrivals. A first try took the slow
+arrivals, gave partition 3 one BUFx12f worth 11 ps at the fast corner and
+left -8 ps (``top-eco-1``). With the fast arrivals partitions 2 and 3 get one
+BUFx4 each (``top-eco-2``), and flat shift hold passes with +4 ps on the
+final layout (``checks-8``). Partitions
+0 and 1 already took ``ring_clk`` after ``clk``. Inside a partition the
+core-to-ring paths start over 100 ps after the ring's registers, so they do
+not feel the delay.
+
+::
+
+   eco: u_partition2/ring_clk from 149.5 to 165.9 ps, target 165.5 ps, buffers: BUFx4_ASAP7_75t_L
+   eco: u_partition3/ring_clk from 168.3 to 184.1 ps, target 187.1 ps, buffers: BUFx4_ASAP7_75t_L
+
+Sign-off read 0.40 ns of slew against 0.32 ns at ``load_slew7911/A``. Its net
+runs 315 um straight from partition 2's ``scan_out[0]`` on the partition's
+south edge to the south region, over partitions 1 and 0, and a partition's
+pin has no driver that repair could size. A repeater halfway along was the
+first try (``top-eco-1``, with the ring_clk delay's first form). No row lies under that route, so the legalizer put
+it 114 um off in the east strip, its input wire grew to 273 um, and new slew
+misses up to 0.45 ns appeared in the west strip. It was taken back. The
+stage now routes each net from a partition's pin whose slowest load lies
+within the slew margin (25%) again at twice the width and spacing, which
+halves its wire resistance: seven nets, four scan hops and three descriptor
+data bits of partition 2. Without it one miss of 0.398 ns stayed
+(``top-only-20`` on ``top-eco-2``). Sign-off's electrical group then passes in every
+mode and corner, and setup and hold stay where they were
+(``top-only-21`` on ``top-final-19``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-final-17``
+     - ``top-final-19``
+   * - slew at SS, worst pin
+     - 0.398 ns (``load_slew7911/A``), 2 pins over
+     - none over 0.32 ns
+   * - setup at SS (sign-off)
+     - -23.1 ps, 95 endpoints
+     - -23.7 ps, 102 endpoints
+   * - hold (sign-off)
+     - +6.2 ps
+     - +5.8 ps
+   * - flat shift hold at FF
+     - -16.9 ps
+     - +4 ps
+   * - flat setup at SS
+     - -35 ps
+     - -37 ps
+
+The partition's ECO result is unchanged by the new steps (the same database),
+so the release rebuilds ``partition-final-14`` with the trimmed grid vias.
+
 Clean rebuild and sign-off
 --------------------------
 

@@ -168,3 +168,11 @@ signoff-partition-4,rpb_partition,sign-off,0.0022,,0.0024,,0,,88207,closure_sign
 top-only-19,rpb_top,sign-off,,,,,,,29844,closure_signoff.rst,"top-final-17 from make-signoff-2 with --only power,ir,drc,lvs,routing,clocks: lvs, routing and clocks (44 of 44) pass; power and ir stopped for want of the partition's report, and were run again as top-power-19"
 partition-record-1,rpb_partition,sign-off,,,,,,,,closure_signoff.rst,"make-signoff-2's partition layout with --only routing --record: wire length 1.235e6 um written to runs/signoff.csv"
 top-power-19,rpb_top,sign-off,,,,,,,29844,closure_signoff.rst,"top-final-17 from make-signoff-2 with --only power,ir and the partition's report of signoff-partition-4: 401.67 mW; drop 1.00% on VDD and 1.00% on VSS (limit 1.8%)"
+top-cross-1,rpb_top,sign-off,,,,,,,29844,closure_signoff.rst,"top-final-17 with --only crossings after the entry for chain ends at scan_out took every register and moved ahead of the qualified entries: crossings pass (signoff-top-3 had failed on chains 4 and 49)"
+sram-vias-1,both,final,,,,,,,,closure_signoff.rst,"the final stage removes grid vias within 50 nm of an SRAM's signal pin: 33 in partition-final-14 (bank 3) and 14 in top-final-17; the partition's views are unchanged"
+top-eco-1,rpb_top,final,-0.0135,-0.0439,0.0013,,0,,,closure_signoff.rst,"ECO repeaters halfway on eight long nets within the slew margin, legalized in the east strip 114 um off the route, with new slew misses up to 0.45 ns in the west strip; partition 2 and 3's ring_clk pins delayed to their clk pins by slow-corner arrivals (one BUFx12f each, 11 ps at the fast corner): flat shift hold -8 ps at FF; taken back"
+top-eco-2,rpb_top,final,-0.0137,-0.0524,0.0017,,0,,,closure_signoff.rst,"ECO delays partitions 2 and 3's ring_clk pins to their clk pins by fast-corner arrivals (one BUFx4 each), no repeaters: flat shift hold passes; slew 0.343 ns at load_slew7911/A in the flow's extraction"
+top-only-20,rpb_top,sign-off,-0.0248,-0.7435,0.0067,,,,,closure_signoff.rst,"top-eco-2 with --only slack,electrical: setup -24.8 ps (110 endpoints), hold +6.7 ps, slew 0.398 ns at load_slew7911/A"
+top-final-19,rpb_top,final,-0.0131,-0.0442,0.0011,,0,,29845,closure_signoff.rst,"top-final-17's placement and routes with the ECO's ring_clk delays (BUFx4 before partitions 2 and 3), seven nets from partition pins on wide wires and 14 grid vias removed"
+top-only-21,rpb_top,sign-off,-0.0237,-0.6516,0.0058,,,,29845,closure_signoff.rst,"top-final-19 with --only slack,electrical: electrical passes in every mode and corner (0.398 ns before); setup -23.7 ps from ingress3_data[1] into partition 3 (102 endpoints), hold +5.8 ps"
+checks-8,both,own checks,-0.037,-1.623,0.004,,,,,closure_signoff.rst,"flat timing on partition-final-14 and top-final-19: shift mode passes (+4 ps of hold at fast), setup -37 ps at slow in func, capture and mbist into partition 3's ready registers"
