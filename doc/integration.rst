@@ -342,9 +342,12 @@ leaves its initialization only once it has taken ``CONFIGURATION`` from the
 ring. ``ring_clk`` must therefore run and ``ring_rst_n`` must be released
 before the ingress ready can rise after a core reset.
 
-The chip must assert ``trst_n`` at power-on, or hold ``tms`` high for five
-``tck`` cycles, before it relies on the block. Until the TAP is reset, its
-instruction can select the memory test and take the SRAMs from traffic. The
+The chip must assert ``trst_n`` at power-on before it relies on the block.
+Until the TAP is reset, its flops can hold a memory test request that takes
+the SRAMs from traffic. Five ``tck`` cycles with ``tms`` high reach
+Test-Logic-Reset too, but keep such a request until the core has taken it,
+so the core then runs one memory test (Hassan-RPB interface, "Clocks and
+resets"). The
 release of ``trst_n`` is not timed against ``tck``, so ``tms`` must be high
 at the first rising edge of ``tck`` after the release.
 

@@ -451,7 +451,11 @@ A flush purge (``purge_flush``, from ``link_reset`` or a configuration
 change) frees every block of the port in one splice, from its release head
 to its chain tail, and drops what is still reserved for the port. It runs
 once no TLP of the port is open at the ingress, because a TLP that has
-started is always taken to its end.
+started is always taken to its end. The RTL of release 1.0 misses this for
+``link_reset``: the flush stops the delivery of blocks to the port at once,
+so an open TLP that needs another block stalls and the flush never runs
+(the bench's listed miss ``link_reset_open``). The delivery must go on while
+the port's TLP is open.
 
 Descriptor store
 ----------------
@@ -1445,7 +1449,7 @@ numbers allow.
 Latency, test and size
 ~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Measured at RTL freeze
+.. list-table:: Measured figures, each with its run
    :header-rows: 1
 
    * - item
@@ -1469,17 +1473,18 @@ Latency, test and size
      - 10,000 cycles
      - ``bench-2``
    * - cells
-     - 70,345 per partition, 16,262 at the top, after synthesis
-     - 1.5 times the ceilings of 48,000 and 32,000
-     - ``partition-final-10``, ``top-final-11``
+     - 70,845 per partition and 16,262 at the top after synthesis, 88,206
+       and 29,843 as routed (taps, fill and macros left out)
+     - after synthesis, 1.5 times the ceilings of 48,000 and 32,000
+     - ``partition-final-14``, ``top-final-17``
    * - flops
-     - 8,619 per partition, 2,995 at the top
+     - 8,627 per partition, 2,995 at the top
      - 9,600 a partition (16 chains of 600) and 3,000 at the top
      - as above
    * - scan chains
-     - 16 per partition of 538 to 539 flops, 64 at the top of 585 to 586
+     - 16 per partition of 539 to 540 flops, 64 at the top of 585 to 587
      - 64 chains, 600 flops, 2%
-     - ``partition-final-10``, ``top-final-11``
+     - ``scan-sim-6`` on ``partition-final-14`` and ``top-final-17``
    * - partition die
      - 291.60 x 146.88 um (42,830 um2), 51.9% at the floorplan
      - twice as wide as tall, 53%
@@ -1500,47 +1505,70 @@ prefetch make up most of the rest.
 
 The plan's estimates of about 24,000 cells a partition and 16,000 at the top
 counted the registers and a light share of logic. The design's own count is
-below, from the routed netlists (taps and fill left out). The 512-bit
-datapath registered four times across the partition, with its multiplexers
-into the banks and the egress, is most of the logic, and repair at 1 GHz adds
-a buffer for every three logic cells. These are the figures a reader should
-compare against.
+below. The 512-bit datapath registered four times across the partition, with
+its multiplexers into the banks and the egress, is most of the logic, and
+repair at 1 GHz adds about one cell for every three and a half logic cells.
+These are the figures a reader should compare against.
+
+After synthesis the partition has 70,845 cells, 8,627 of them registers, and
+its 10 macros. The top has 16,262 cells, 2,995 of them registers, its 8
+descriptor macros and the four partitions. Synthesis itself reports 70,855
+and 16,274, because it counts the macros and partitions as cells. Both
+figures come from the synthesis step of the flow that built
+``partition-final-14`` and ``top-final-17``.
 
 .. list-table:: Cells by kind, as routed
    :header-rows: 1
 
    * - kind
-     - partition (``partition-final-10``)
-     - top (``top-final-11``)
+     - partition (``partition-final-14``)
+     - top (``top-final-17``)
+   * - logic
+     - 59,826
+     - 13,136
    * - registers
-     - 8,619
+     - 8,627
      - 2,995
-   * - logic from synthesis
-     - 58,188
-     - 13,113
-   * - timing and slew repair buffers
-     - 19,332
-     - 2,798
-   * - hold buffers
-     - 1,490
-     - 6,028
-   * - port buffers
-     - 1,314
-     - 4,756
    * - clock tree buffers
-     - 530
-     - 259
+     - 368
+     - 237
    * - clock gates
      - 0
      - 32
+   * - hold buffers
+     - 1,024
+     - 5,733
+   * - timing and slew repair buffers and inverters
+     - 17,011
+     - 2,891
+   * - port buffers
+     - 1,333
+     - 4,817
    * - lockup latches
      - 17
      - 2
-   * - all
-     - 89,490
-     - 29,983
+   * - all of the above
+     - 88,206
+     - 29,843
+   * - tap cells
+     - 6,201
+     - 12,628
+   * - decap and filler cells
+     - 131,299
+     - 86,911
+   * - macros
+     - 10 SRAMs
+     - 8 SRAMs and 4 partitions
 
-``flow/cell_count.py --breakdown`` makes this count from a netlist.
+The count comes from ``flow/cell_count.py --breakdown`` on a DEF written
+from each level's final database, and the top's count holds only the top's
+own cells. The script sorts the cells that the flow adds by their instance
+names, so the logic row still holds 28 of them in the partition (20 port
+buffers and the 8 clock buffers of the ingress ready registers) and 60 at
+the top (54 buffers at chain ends and 6 on the ``partition_id`` ties). The
+clock trees are built of buffers alone. On the final netlists the script
+gives one cell more at each level, because it counts the module header as
+a cell.
 
 RTL freeze
 ~~~~~~~~~~
