@@ -413,5 +413,36 @@ more cases. They are kept here in the same form.
        back (``top-eco-1``).
      - sign-off's electrical check of the top (``top-only-21``)
 
+   * - C12
+     - ``link_reset`` rises while a port is taking a TLP. The flush purge
+       stops the delivery of pool blocks to the port at once, but waits for
+       the port's open TLP to end, so the TLP stalls with ready low once it
+       needs a new block and never ends. Every later drain of the group
+       (configuration change, memory test) then waits until a core reset. A
+       1,031-DW TLP in 8x2 stopped at 324 DW in a scratch run of the bench.
+     - serious
+     - Open in release 1.0, whose RTL was frozen and signed off before the
+       case was found. The fix is to keep delivering blocks to a port while
+       its TLP is open and flush after it. The bench's listed miss
+       ``link_reset_open`` fails on it.
+     - ``link_reset_open`` (a listed miss)
+   * - C13
+     - A second ``MBIST_START`` while the partitions test: each partition
+       ends its run, raises done and tests again, and the top counts the
+       first done, so it reports done and raises ``dllp<n>_ready`` up to
+       about 2,800 cycles before the partitions' second run ends.
+     - moderate
+     - A usage rule in the interface: a new start waits until done is 1.
+       The core does not yet ignore a start while it tests.
+     - none (a scratch run of the bench)
+   * - C14
+     - The TAP's flops may power up with a memory test request, which
+       Test-Logic-Reset reached with ``tms`` alone does not clear.
+     - moderate
+     - ``trst_n`` must be asserted at power-up, as the interface and the
+       integration notes now say.
+     - the four-state check on the final netlists, with ``trst_n`` held low
+       at start
+
 Any later change of the architecture goes through the same review before it
 is made, and its cases are added to this record.
