@@ -358,9 +358,15 @@ more cases. They are kept here in the same form.
        at sign-off (``top-only-17``) and by 35 ps in flat timing
        (``checks-6``).
      - serious
-     - Open. The ECO stage can delay a partition's clock pin but not make it
-       earlier, and the tree stage builds the top's tree with the partitions
-       as sinks. Listed in ``signoff/pending`` with its figures.
+     - Open (-23.7 ps, ``top-only-21``). Each ingress pin feeds both the
+       partition's ready logic (414 ps at the slow corner inside its 500 ps
+       budget) and data registers whose short paths ask 133 ps of hold at
+       the pin at the fast corner. The top has 50 ps at the slow corner
+       between its 450 ps port budget and the partition's 500 ps, and the
+       33 ps that hold wants at the fast corner cost 66 ps of buffers at the
+       slow one. The next attempt is a negative minimum input budget at the
+       partition's ingress pins, so that the partition's flow puts those hold
+       buffers on its short paths alone. Listed in ``signoff/pending``.
      - sign-off's slack check of the top (``signoff-top-3``) and the
        project's flat timing check
    * - C8
