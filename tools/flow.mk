@@ -40,6 +40,9 @@ TOP_STRIP ?= 8.64
 # Every stage reads the constraints again, so they are part of every stage's stamp.
 PARTITION_SDC_FILES = $(PARTITION_SDC) $(PARTITION_VIEWS_SDC) constraints/rpb_partition.sdc
 TOP_SDC_FILES = $(TOP_SDC) constraints/rpb_top.sdc
+# The top's placement and later stages time the partitions through their Liberty views, so a new
+# view redoes them even where the partition's LEF and the top's floorplan stay the same.
+TOP_STAGE_INPUTS = $(TOP_SDC_FILES) $(foreach corner,slow typical fast,$(PARTITION_VIEWS)/rpb_partition_$(corner).lib)
 
 # Share of the spare width given to the ingress column, and the width of its registers' region
 # (0 for the whole column)
@@ -211,7 +214,7 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	$(call check_log,$(@D)/floorplan.log)
 
 $(TOP_DIR)/stamps/global_place: FORCE | $(TOP_DIR)/floorplan.odb
-	@$(STAMP) $@ $(TOP_DIR)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(TOP_SDC_FILES) \
+	@$(STAMP) $@ $(TOP_DIR)/floorplan.odb flow/global_place.tcl flow/scan_stitch.tcl $(TOP_STAGE_INPUTS) \
 	  -- "$(TOP_ENV)" $(THREADS)
 
 $(TOP_DIR)/global_place.odb: $(TOP_DIR)/stamps/global_place
@@ -219,7 +222,7 @@ $(TOP_DIR)/global_place.odb: $(TOP_DIR)/stamps/global_place
 	  || (tail -30 $(@D)/global_place.log; exit 1)
 
 $(TOP_DIR)/stamps/place: FORCE | $(TOP_DIR)/global_place.odb
-	@$(STAMP) $@ $(TOP_DIR)/global_place.odb flow/place.tcl tools/hooks/place_reports.tcl $(TOP_SDC_FILES) \
+	@$(STAMP) $@ $(TOP_DIR)/global_place.odb flow/place.tcl tools/hooks/place_reports.tcl $(TOP_STAGE_INPUTS) \
 	  tools/hooks/parasitics.tcl -- "$(TOP_ENV)" $(THREADS)
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/stamps/place
@@ -347,7 +350,7 @@ TOP_LAYOUT_ENV = $(TOP_ENV) CORNERS='slow fast' CTS_MAX_SKEW=60 $(LAYOUT_MARGINS
   ECO_SLOW_PORTS='tms tdi' ECO_SLOW_PORT_HOLD=25 ECO_SPARE_SETUP=25 $(TOP_ROUTE_LIMITS)
 
 $(eval $(call layout_stages,$(PARTITION_DIR),$(PARTITION_LAYOUT_ENV),$(PARTITION_VIEWS_SDC),,$(PARTITION_SDC_FILES)))
-$(eval $(call layout_stages,$(TOP_DIR),$(TOP_LAYOUT_ENV),$(TOP_SDC),$(PARTITION_DIR)/final.gds $(PARTITION_VIEWS)/rpb_partition.lef,$(TOP_SDC_FILES)))
+$(eval $(call layout_stages,$(TOP_DIR),$(TOP_LAYOUT_ENV),$(TOP_SDC),$(PARTITION_DIR)/final.gds $(PARTITION_VIEWS)/rpb_partition.lef,$(TOP_STAGE_INPUTS)))
 
 .PHONY: cts-partition route-partition eco-partition eco-top final-partition views-partition gds-partition \
   cts-top route-top final-top views-top gds-top
