@@ -345,6 +345,54 @@ mode and corner, and setup and hold stay where they were
 The partition's ECO result is unchanged by the new steps (the same database),
 so the release rebuilds ``partition-final-14`` with the trimmed grid vias.
 
+Hold of the ingress pins inside the partition
+---------------------------------------------
+
+The top's last setup miss runs from ``ingress3_data[1]`` into partition 3's
+ingress pins (-23.7 ps, ``top-only-21``). Each ingress pin feeds the
+partition's ready logic, 17 cells and 414 ps at the slow corner inside the
+partition's 500 ps budget, and also data registers a few cells in, whose
+short paths ask 133 ps of hold at the pin at the fast corner. Between the
+top's 450 ps port budget and the partition's 500 ps the top has 50 ps, and
+the 33 ps that hold wanted at the fast corner cost three buffers, 66 ps at
+the slow corner, on the net that the ready path shares.
+
+An experiment on a copy of the landing commit (``ingress-hold-1``) timed the
+partition's ingress inputs in the flow against data 40 ps earlier than its
+minimum budget, so that the partition's own hold repair put its buffers on
+the short paths inside. The partition then had 90,749 cells (88,207 before),
++6.8 ps of setup in the flow and its views asked less hold at the pins. The
+top, placed and routed again on those views, met setup at sign-off with
++10.6 ps and hold with +9.8 ps (against -23.7 ps and +5.8 ps), but two new
+slew misses appeared in its west strip (0.47 ns on a 41 um connection routed
+330 um around congestion, and 0.35 ns at one buffer's output).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top-final-19``
+     - ``ingress-hold-1``
+   * - partition cells as routed
+     - 88,207
+     - 90,749
+   * - top setup at SS, sign-off
+     - -23.7 ps
+     - +10.6 ps
+   * - top hold, sign-off
+     - +5.8 ps
+     - +9.8 ps
+   * - top slew, sign-off
+     - none over 0.32 ns
+     - 0.47 ns and 0.35 ns
+
+The change moves the partition's layout, its power and its views, so it needs
+a whole sign-off run of both levels, with the partition's new power stated in
+the top's configuration, and the release runs had already begun on the
+layouts before it. It is not in release 1.0, and the committed flow does not
+carry it. The change as tried is ``runs/ingress_hold_1.diff``. It is the first
+step of the next pass, with the two slew misses.
+
 Clean rebuild and sign-off
 --------------------------
 

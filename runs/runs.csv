@@ -176,3 +176,4 @@ top-only-20,rpb_top,sign-off,-0.0248,-0.7435,0.0067,,,,,closure_signoff.rst,"top
 top-final-19,rpb_top,final,-0.0131,-0.0442,0.0011,,0,,29845,closure_signoff.rst,"top-final-17's placement and routes with the ECO's ring_clk delays (BUFx4 before partitions 2 and 3), seven nets from partition pins on wide wires and 14 grid vias removed"
 top-only-21,rpb_top,sign-off,-0.0237,-0.6516,0.0058,,,,29845,closure_signoff.rst,"top-final-19 with --only slack,electrical: electrical passes in every mode and corner (0.398 ns before); setup -23.7 ps from ingress3_data[1] into partition 3 (102 endpoints), hold +5.8 ps"
 checks-8,both,own checks,-0.037,-1.623,0.004,,,,,closure_signoff.rst,"flat timing on partition-final-14 and top-final-19: shift mode passes (+4 ps of hold at fast), setup -37 ps at slow in func, capture and mbist into partition 3's ready registers"
+ingress-hold-1,both,sign-off,0.0106,,0.0098,1,0,,90749,closure_signoff.rst,"experiment on a copy: the partition's flow times its ingress inputs against data 40 ps early (runs/ingress_hold_1.diff), so its hold buffers go on the short paths inside; the top placed and routed again on its views meets setup at sign-off (+10.6 ps, hold +9.8 ps) with two new slew misses (0.47 ns, 0.35 ns); not in release 1.0"
