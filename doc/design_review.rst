@@ -364,9 +364,12 @@ more cases. They are kept here in the same form.
        the pin at the fast corner. The top has 50 ps at the slow corner
        between its 450 ps port budget and the partition's 500 ps, and the
        33 ps that hold wants at the fast corner cost 66 ps of buffers at the
-       slow one. The next attempt is a negative minimum input budget at the
-       partition's ingress pins, so that the partition's flow puts those hold
-       buffers on its short paths alone. Listed in ``signoff/pending``.
+       slow one. With the partition's flow timing its ingress inputs against
+       data 40 ps early, so that those hold buffers stand on its short paths
+       inside, the top met setup at sign-off with +10.6 ps on a copy
+       (``ingress-hold-1``), with two new slew misses. That change needs a
+       whole run of both levels and is not in release 1.0. Listed in
+       ``signoff/pending``.
      - sign-off's slack check of the top (``signoff-top-3``) and the
        project's flat timing check
    * - C8
