@@ -385,6 +385,9 @@ slew misses appeared in its west strip (0.47 ns on a 41 um connection routed
    * - top slew, sign-off
      - none over 0.32 ns
      - 0.47 ns and 0.35 ns
+   * - hold buffers as routed, partition and top
+     - 1,024 and 5,733
+     - 3,245 and 2,174
 
 The change moves the partition's layout, its power and its views, so it needs
 a whole sign-off run of both levels, with the partition's new power stated in
