@@ -453,5 +453,19 @@ more cases. They are kept here in the same form.
      - the four-state check on the final netlists, with ``trst_n`` held low
        at start
 
+   * - C15
+     - An ACK for a port is taken during a ``CONFIGURATION`` drain, which the
+       interface allows, and its purge reaches the partition two cycles after
+       the partition has cleared the port's state for the new width. The
+       ingress then counts 4,055 TLPs outstanding against a cleared next
+       sequence number, sees the descriptor window full and keeps the port's
+       ready low for good (group 1, port 0 of the ``configuration`` run).
+       The run had passed because its sources stop offering TLPs at the end.
+     - serious
+     - Open in release 1.0, found after its RTL was frozen. The
+       ``configuration`` run now checks that every port is ready again once
+       a change completes, and fails on the RTL of release 1.0.
+     - ``configuration`` run
+
 Any later change of the architecture goes through the same review before it
 is made, and its cases are added to this record.
