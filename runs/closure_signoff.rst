@@ -361,7 +361,10 @@ An experiment on a copy of the landing commit (``ingress-hold-1``) timed the
 partition's ingress inputs in the flow against data 40 ps earlier than its
 minimum budget, so that the partition's own hold repair put its buffers on
 the short paths inside. The partition then had 90,749 cells (88,207 before),
-+6.8 ps of setup in the flow and its views asked less hold at the pins. The
++6.8 ps of setup in the flow and its views asked less hold at the pins. At
+sign-off the partition met setup with +7.7 ps but missed hold by 4.7 ps at
+the fast corner on one south port path (``replay_port[0]`` to
+``replay_request[0]``), which its flow read as met. The
 top, placed and routed again on those views, met setup at sign-off with
 +10.6 ps and hold with +9.8 ps (against -23.7 ps and +5.8 ps), but two new
 slew misses appeared in its west strip (0.47 ns on a 41 um connection routed
@@ -385,6 +388,9 @@ slew misses appeared in its west strip (0.47 ns on a 41 um connection routed
    * - top slew, sign-off
      - none over 0.32 ns
      - 0.47 ns and 0.35 ns
+   * - partition setup and hold, sign-off
+     - +2.2 ps and +2.4 ps
+     - +7.7 ps and -4.7 ps
    * - hold buffers as routed, partition and top
      - 1,024 and 5,733
      - 3,245 and 2,174
@@ -394,7 +400,8 @@ a whole sign-off run of both levels, with the partition's new power stated in
 the top's configuration, and the release runs had already begun on the
 layouts before it. It is not in release 1.0, and the committed flow does not
 carry it. The change as tried is ``runs/ingress_hold_1.diff``. It is the first
-step of the next pass, with the two slew misses.
+step of the next pass, with the two slew misses and the partition's hold
+miss.
 
 Clean rebuild and sign-off
 --------------------------
