@@ -1,5 +1,5 @@
 # Checks of every landing: sign-off's function checks, the partition through placement,
-# equivalence, early sign-off of each level and the floorplan check
+# equivalence, early sign-off of each level, the floorplan check and the bench's listed misses
 
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
@@ -13,13 +13,13 @@ CI_FUNCTION_CHECKS := lock,design,bench
 CI_TOP_CHECKS := $(CI_FUNCTION_CHECKS)$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)$(if $(filter 1,$(CI_COVERAGE)),$(comma)coverage)
 
 CI_STEPS := ci-model ci-function-partition ci-function-top ci-flow ci-early-partition ci-early-top \
-  check-floorplan check-floorplan-fault ci-scan-select
+  check-floorplan check-floorplan-fault ci-scan-select bench-misses
 
 .PHONY: ci $(CI_STEPS) check-floorplan-top
 
 # The steps may run side by side (make -j); each one's failure fails the whole.
 ci: $(CI_STEPS)
-	@echo "CI PASS: function checks, placement, equivalence, early sign-off and floorplan"
+	@echo "CI PASS: function checks, placement, equivalence, early sign-off, floorplan and listed misses"
 
 # reference model of a port group, driven through the kept cases
 ci-model:

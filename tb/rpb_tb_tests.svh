@@ -759,6 +759,20 @@
       if (!port_sent(8 * group + port) && port < ports_of(group))
         report_error($sformatf("group %0d port %0d: TLPs taken before the CONFIGURATION write not sent (Register ring)",
                                group, port));
+
+    // The sources are stopped, so every port of the new width must be ready
+    // between TLPs once the change is complete. The RTL misses this after a
+    // purge that arrives in the sweep, so only the listed miss asks for it.
+    if ($test$plusargs("ready_after_change")) begin
+      waited = 0;
+      while (in_ready[group] !== 8'hff && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (in_ready[group] !== 8'hff)
+        report_error($sformatf("group %0d: readies %b with CONFIGURATION %0d in force and no TLP offered, ready must rise again (Register ring)",
+                               group, in_ready[group], width));
+    end
     configuration[group] = width;
     reconfiguring[group] = 1'b0;
     for (int port = 0; port < 8; port++) begin

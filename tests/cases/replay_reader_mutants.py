@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Equivalence of two replay reader mutants that no bench run can catch."""
+"""Equivalence of three replay reader mutants that no bench run can catch."""
 
 import argparse
 import pathlib
@@ -8,6 +8,7 @@ import sys
 
 ISSUE = "        if (candidate_port[earlier] == candidate_port[c] && !clear_to_go[earlier])"
 BLOCK = "        if (issue[c] && candidate_port[c] == 3'(p)) begin"
+AT_LEAST = "        at_least[p][k] = k < (1 << issue_shift) && own < 6'd8 && issue[own[2:0]];"
 
 # name, original line, mutated line, whether it must prove equal
 MUTANTS = [
@@ -18,10 +19,20 @@ MUTANTS = [
     ("block_5_port_0", BLOCK,
      "        if (issue[c] && ((p == 0 && c == 5) ? 1'b0 : candidate_port[c] == 3'(p))) begin",
      True),
-    # Candidates 0 and 1 share a port in 1x16 and 2x8, so this one must fail.
+    # Port 7's fourth word would be candidate 10 or more, which does not exist.
+    ("at_least_7_3", AT_LEAST,
+     "        at_least[p][k] = ((p == 7 && k == 3) ? 1'b0 : k < (1 << issue_shift))"
+     " && own < 6'd8 && issue[own[2:0]];",
+     True),
+    # These two change the issue and must fail: candidates 0 and 1 share a
+    # port in 1x16 and 2x8, and port 0's fourth word is candidate 3 in 1x16.
     ("issue_0_1", ISSUE,
      "        if (candidate_port[earlier] == candidate_port[c]"
      " && ((c == 1 && earlier == 0) ? 1'b0 : !clear_to_go[earlier]))",
+     False),
+    ("at_least_0_3", AT_LEAST,
+     "        at_least[p][k] = ((p == 0 && k == 3) ? 1'b0 : k < (1 << issue_shift))"
+     " && own < 6'd8 && issue[own[2:0]];",
      False),
 ]
 
