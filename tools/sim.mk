@@ -10,7 +10,7 @@ SIM_MODELS = sim/fakeram_256x128.v sim/fakeram7_256x32.v \
 BENCH_RUNS = $(shell $(PYTHON) -c "import json; \
   print(' '.join(p.split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
 
-.PHONY: xcheck xcheck-fault xcheck-copy bench-four-state
+.PHONY: xcheck xcheck-fault xcheck-copy bench-four-state bench-misses
 
 # $(1) output folder, $(2) RTL files; passes only on XCHECK PASS with exit 0
 define run_xcheck
@@ -55,6 +55,40 @@ bench-four-state:
 	    && ! grep -q "BENCH FAIL" $(VERIF_DIR)/four_state/$$run.log; then echo "$$run PASS"; \
 	  else echo "$$run FAIL (exit $$status, $$(grep -c '^ERROR' $(VERIF_DIR)/four_state/$$run.log) errors shown)"; failed=1; fi; \
 	done; exit $$failed
+
+# Runs listed in tb/misses, which the present RTL must fail. A listed run that passes
+# must come off the list, and one that ends with no verdict is a broken run, not a miss.
+MISSES_DIR := $(VERIF_DIR)/misses
+MISSES_LIST ?= tb/misses
+
+bench-misses:
+	@mkdir -p $(MISSES_DIR)
+	@failed=0; listed=0; \
+	while read -r line; do \
+	  case "$$line" in ''|'#'*) continue ;; esac; \
+	  listed=$$((listed + 1)); plusargs=""; reason=""; \
+	  for word in $$line; do \
+	    case "$$word" in +*) if [ -z "$$reason" ]; then plusargs="$${plusargs:+$$plusargs }$$word"; continue; fi ;; esac; \
+	    reason="$$reason $$word"; \
+	  done; \
+	  name=$$(echo $$plusargs | sed -e 's/+test=//g' -e 's/[+= ][+= ]*/_/g' -e 's/^_//'); \
+	  log=$(MISSES_DIR)/$$name.log; \
+	  $(POPPY) sim --threads $(SIM_THREADS) --cache $(MISSES_DIR)/cache -I tb $(SIM_RTL) $(SIM_MODELS) \
+	    tb/rpb_tb.sv --top rpb_tb $$plusargs +period_ns=1 > $$log 2>&1 < /dev/null; \
+	  status=$$?; \
+	  passes=$$(grep -c "^BENCH PASS" $$log); fails=$$(grep -c "^BENCH FAIL" $$log); \
+	  if grep -q "no run named" $$log; then \
+	    echo "$$plusargs names no run of the bench"; failed=1; \
+	  elif [ $$status -eq 0 ] && [ $$passes -eq 0 ] && [ $$fails -ge 1 ] && grep -q "^ERROR" $$log; then \
+	    echo "$$plusargs fails as listed:$$reason"; grep "^ERROR" $$log | head -6 | sed 's/^/  /'; \
+	  elif [ $$status -eq 0 ] && [ $$passes -ge 1 ] && [ $$fails -eq 0 ]; then \
+	    echo "$$plusargs PASSES, so it is no longer a miss: take it off tb/misses"; failed=1; \
+	  else \
+	    echo "$$plusargs ended with no verdict (exit $$status, see $$log)"; tail -5 $$log | sed 's/^/  /'; failed=1; \
+	  fi; \
+	done < $(MISSES_LIST); \
+	test $$listed -gt 0 || { echo "$(MISSES_LIST) lists no run"; failed=1; }; \
+	exit $$failed
 
 # Memory test and four-state check on the final netlists in Poppy, with the kit's cell models.
 # The logs go under NETLIST_SIM_DIR and the tables into runs/, naming the runs given as NETLIST_RUN.
