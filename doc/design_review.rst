@@ -432,8 +432,9 @@ more cases. They are kept here in the same form.
      - serious
      - Open in release 1.0, whose RTL was frozen and signed off before the
        case was found. The fix is to keep delivering blocks to a port while
-       its TLP is open and flush after it. The bench's listed miss
-       ``link_reset_open`` fails on it.
+       its TLP is open and flush after it (``runs/rtl_fixes_1.diff``, which
+       passes the bench in a copy). The bench's listed miss
+       ``link_reset_open`` fails on the release's RTL.
      - ``link_reset_open`` (a listed miss)
    * - C13
      - A second ``MBIST_START`` while the partitions test: each partition
@@ -443,7 +444,7 @@ more cases. They are kept here in the same form.
      - moderate
      - A usage rule in the interface: a new start waits until done is 1.
        The core does not yet ignore a start while it tests.
-     - none (a scratch run of the bench)
+     - ``mbist_twice`` (a listed miss)
    * - C14
      - The TAP's flops may power up with a memory test request, which
        Test-Logic-Reset reached with ``tms`` alone does not clear.
@@ -462,10 +463,11 @@ more cases. They are kept here in the same form.
        ready low for good (group 1, port 0 of the ``configuration`` run).
        The run had passed because its sources stop offering TLPs at the end.
      - serious
-     - Open in release 1.0, found after its RTL was frozen. The
-       ``configuration`` run now checks that every port is ready again once
-       a change completes, and fails on the RTL of release 1.0.
-     - ``configuration`` run
+     - Open in release 1.0, found after its RTL was frozen. The partition
+       must drop a purge that reaches the ingress in the sweep, as the link
+       manager already does; the change passes the bench in a copy
+       (``runs/rtl_fixes_1.diff``).
+     - ``configuration +ready_after_change`` (a listed miss)
 
 Any later change of the architecture goes through the same review before it
 is made, and its cases are added to this record.
