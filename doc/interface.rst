@@ -782,7 +782,7 @@ where no run aims at it.
      - Not allowed: a new start waits until done is 1 (see "Memory test").
        The RTL lets the top report done before the partitions' second run
        has ended
-     - none
+     - ``mbist_twice``, a listed miss that fails
    * - a core reset during a memory test
      - The test is abandoned and its done and fail bits are cleared. The core
        re-initializes as after any core reset
