@@ -177,3 +177,10 @@ top-final-19,rpb_top,final,-0.0131,-0.0442,0.0011,,0,,29845,closure_signoff.rst,
 top-only-21,rpb_top,sign-off,-0.0237,-0.6516,0.0058,,,,29845,closure_signoff.rst,"top-final-19 with --only slack,electrical: electrical passes in every mode and corner (0.398 ns before); setup -23.7 ps from ingress3_data[1] into partition 3 (102 endpoints), hold +5.8 ps"
 checks-8,both,own checks,-0.037,-1.623,0.004,,,,,closure_signoff.rst,"flat timing on partition-final-14 and top-final-19: shift mode passes (+4 ps of hold at fast), setup -37 ps at slow in func, capture and mbist into partition 3's ready registers"
 ingress-hold-1,both,sign-off,0.0106,,0.0098,1,0,,90749,closure_signoff.rst,"experiment on a copy: the partition's flow times its ingress inputs against data 40 ps early (runs/ingress_hold_1.diff), so its hold buffers go on the short paths inside; the top placed and routed again on its views meets setup at sign-off (+10.6 ps, hold +9.8 ps) with two new slew misses (0.47 ns, 0.35 ns); not in release 1.0"
+make-signoff-3,both,make signoff,,,,,,,,release_1_0.rst,"clean clone of commit 385e09f (v1.0) with make -j 2 signoff THREADS=8 SIGNOFF_JOBS=11 SIGNOFF_FLAGS=--release: partition-final-15 (partition-final-14 with trimmed grid vias) and top-final-19 rebuilt exactly"
+signoff-partition-5,rpb_partition,sign-off,,,,,,,,release_1_0.rst,"the partition's release run in make-signoff-3, stopped after 34 minutes when the machine ran out of memory"
+signoff-top-4,rpb_top,sign-off,-0.0237,-0.6516,0.0058,,0,,29845,release_1_0.rst,"the top's release run in make-signoff-3: SIGNOFF FAIL, 24 passed; slack fails on the open setup miss, record on the cell area; routing stopped by the memory shortage, power, ir and levels without the partition's report"
+signoff-partition-6,rpb_partition,sign-off,0.0022,,0.0024,,0,,88206,release_1_0.rst,"the partition's release run again by hand on make-signoff-3: SIGNOFF PASS, 29 passed"
+top-only-22,rpb_top,sign-off,,,,,,,29845,release_1_0.rst,"top-final-19 with --only routing, then power,ir,levels on signoff-partition-6's report: all pass, 401.7 mW, 1.00% on both rails"
+checks-9,both,own checks,-0.037,-1.623,0.004,,,,,release_1_0.rst,"make checks in make-signoff-3: flat setup -37 ps, hold passes in every mode, skew 99.2 ps, SLVT 17.5% and 5.1%, memory test passes; IR drop at 1.25 times 1.88% run again on the release reports"
+handoff-2,both,hand-off,,,,,,,,release_1_0.rst,"make handoff and make check-handoff on make-signoff-3's layouts: pass"

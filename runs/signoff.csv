@@ -24,7 +24,7 @@ rpb_top,bench_mbist_cycles,2700
 rpb_top,bench_pass_through_latency_cycles,3
 rpb_top,bench_purges_per_kcycle,993.7
 rpb_top,bench_replay_beats_per_kcycle,2
-rpb_top,cell_area_um2,3304.24
+rpb_top,cell_area_um2,3500.73
 rpb_top,core_area_um2,209735
 rpb_top,die_area_um2,211873
 rpb_top,excepted_endpoints,1658
