@@ -669,33 +669,27 @@ Open items
      - run
    * - setup at the slow corner from ``ingress3_data[1]`` into partition 3's
        ingress pins, in the functional, capture and memory test modes
-     - -23.1 ps on 95 of 8,957 endpoints, -592 ps in all
-     - ``top-only-17``
-   * - slew at the top
-     - 0.40 ns against 0.32 ns at the slow corner on ``load_slew7911/A``, and
-       0.36 ns on one scan input of group 3's ACK engine
-     - ``top-only-17``
-   * - flat timing across the hierarchy
-     - setup -35 ps at the slow corner in the functional, capture and memory
-       test modes (-1.46 ns in all), from ``ingress3_data[1]`` into partition
-       3's ingress ready registers behind three of the top's hold buffers;
-       hold -16.9 ps at the fast corner in scan shift on partition 3's
-       ring-to-core configuration crossing
-     - ``checks-6``
-   * - DRC at the top
-     - 42 M4 spacing markers at the west pin edge of each partition's bank
-       3, in the 442 of 2,208 windows that the deck ran on; cause not found
-     - ``top-only-19``
-   * - the top's whole sign-off run on the final layout
-     - not ended in this pass
-     - ``signoff-top-3``
+     - -23.7 ps on 102 of 8,957 endpoints, -652 ps in all; flat timing -37 ps
+     - ``signoff-top-4``, ``checks-9``
+   * - a purge that reaches a group in its sweep after a configuration
+       change holds a port's ready low for good
+     - listed miss ``configuration +ready_after_change``
+     - ``make bench-misses``
+   * - ``link_reset`` rising while a port takes a TLP stalls the port until
+       a core reset
+     - listed miss ``link_reset_open``
+     - ``make bench-misses``
+   * - a second ``MBIST_START`` during a test lets done come early; the chip
+       must wait for done before a new start
+     - listed miss ``mbist_twice``
+     - ``make bench-misses``
    * - ingress ready inside a TLP
      - no run shows it since the fix. A beat can still be held at a third
        block opening while the port's descriptor waits, and that this is
        unreachable is not proved.
-     - ``bench-4``
+     - ``signoff-top-4`` (bench)
 
 Until these are closed, the GDS, netlists and views in the hand-off come from
-the best routed databases (``partition-final-14`` and ``top-final-17``, built
-again exactly by ``make-signoff-2`` from commit 39151cb), and the block is
-not signed off.
+release 1.0 (``partition-final-15`` and ``top-final-19``, built by
+``make-signoff-3`` from commit 385e09f, ``handoff-2``), and the block is not
+signed off.
