@@ -192,7 +192,7 @@ module rpb_link_manager
   logic [7:0] over_eight;
 
   always_comb begin
-    request = start_request & port_active & ~flush_pending & {8{!sweeping}};
+    request = start_request & port_active & {8{!sweeping}};
     for (int p = 0; p < 8; p++) begin
       logic [4:0] low;
       low = {1'b0, start_words[p][3:0]} + {1'b0, fill[p]};
@@ -287,7 +287,9 @@ module rpb_link_manager
   logic inner_write;
 
   // A port with one block left gets its next run as soon as its granted data reaches into
-  // that block. An idle port keeps only one run ahead, as FREE_BLOCKS expects.
+  // that block. An idle port keeps only one run ahead, as FREE_BLOCKS expects. A pending
+  // flush stops the runs only once the port is quiet, because the TLP that the port is
+  // taking must still get its blocks, and the flush waits for it.
   logic [7:0] data_ahead;
 
   always_comb begin
@@ -295,7 +297,7 @@ module rpb_link_manager
       logic [10:0] past_last;
       past_last = end_position[p] - {next_ordinal[p], 3'b0} + 11'd8;
       data_ahead[p] = !past_last[10] && past_last != 11'd0;
-      deliver_wanted[p] = port_active[p] && owed_runs[p] != 8'd0 && !flush_pending[p]
+      deliver_wanted[p] = port_active[p] && owed_runs[p] != 8'd0 && !(flush_pending[p] && port_quiet[p])
                           && (queue_count[p] == 2'd0 || queue_count[p] == 2'd1 && data_ahead[p]);
     end
     deliver_choice = pick_from(deliver_wanted, deliver_pointer);

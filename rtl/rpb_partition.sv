@@ -231,6 +231,9 @@ module rpb_partition
   logic [7:0]       pass_last;
   logic [7:0][3:0]  pass_end;
 
+  // The top clears a group's ACK state only once it sees initializing, so a purge
+  // for a DLLP taken during the drain can still arrive in the sweep. The ingress
+  // drops it there, as the link manager does, and keeps its cleared window.
   rpb_ingress u_ingress (
     .clk              (clk),
     .reset_n          (reset_n),
@@ -250,7 +253,7 @@ module rpb_partition
     .start_request    (start_request),
     .start_words      (start_words),
     .start_grant      (start_grant),
-    .purge_valid      (purge_valid_q),
+    .purge_valid      (purge_valid_q && !link_initializing),
     .purge_port       (purge_port_q),
     .purge_sequence   (purge_sequence_q),
     .purge_flush      (purge_flush_q),

@@ -111,8 +111,13 @@ module rpb_partition_control (
             state <= RESTARTING;
           end
         end
+        // A start while we test restarts March C- from its first row, so that
+        // done reports the last start's test.
         TESTING: begin
-          if (bist_done && !bist_start && !mbist_start) begin
+          if (mbist_start) begin
+            test_requested <= 1'b0;
+            bist_start <= 1'b1;
+          end else if (bist_done && !bist_start) begin
             mbist_done <= 1'b1;
             reinitialize <= 1'b1;
             initializing_seen <= 1'b0;
