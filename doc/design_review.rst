@@ -430,21 +430,24 @@ more cases. They are kept here in the same form.
        (configuration change, memory test) then waits until a core reset. A
        1,031-DW TLP in 8x2 stopped at 324 DW in a scratch run of the bench.
      - serious
-     - Open in release 1.0, whose RTL was frozen and signed off before the
-       case was found. The fix is to keep delivering blocks to a port while
-       its TLP is open and flush after it (``runs/rtl_fixes_1.diff``, which
-       passes the bench in a copy). The bench's listed miss
-       ``link_reset_open`` fails on the release's RTL.
-     - ``link_reset_open`` (a listed miss)
+     - Fixed in the RTL (commit e66e2be), after release 1.0. The link
+       manager no longer holds back a port's runs while its flush is
+       pending, and stops delivering runs only once the flush is pending and
+       the port is quiet. The open TLP gets its blocks and ends, and the
+       flush runs after it.
+     - link_down run, with ``link_reset`` rising while a port takes a long TLP
    * - C13
      - A second ``MBIST_START`` while the partitions test: each partition
        ends its run, raises done and tests again, and the top counts the
        first done, so it reports done and raises ``dllp<n>_ready`` up to
        about 2,800 cycles before the partitions' second run ends.
      - moderate
-     - A usage rule in the interface: a new start waits until done is 1.
-       The core does not yet ignore a start while it tests.
-     - ``mbist_twice`` (a listed miss)
+     - Fixed in the RTL (commit e66e2be), after release 1.0. A start
+       that reaches a partition while it tests restarts March C- from its
+       first element and clears the pending test request, so done reports
+       the last start's test. Waiting for done before a new start is now a
+       recommendation in the interface.
+     - mbist run, with a second start while the macros are tested
    * - C14
      - The TAP's flops may power up with a memory test request, which
        Test-Logic-Reset reached with ``tms`` alone does not clear.
@@ -463,11 +466,11 @@ more cases. They are kept here in the same form.
        ready low for good (group 1, port 0 of the ``configuration`` run).
        The run had passed because its sources stop offering TLPs at the end.
      - serious
-     - Open in release 1.0, found after its RTL was frozen. The partition
-       must drop a purge that reaches the ingress in the sweep, as the link
-       manager already does; the change passes the bench in a copy
-       (``runs/rtl_fixes_1.diff``).
-     - ``configuration +ready_after_change`` (a listed miss)
+     - Fixed in the RTL (commit e66e2be), after release 1.0. The
+       ingress drops a purge that arrives while ``link_initializing`` is
+       high, as the link manager does, and keeps its cleared window.
+     - configuration run, which now checks that every ready of the new
+       width rises after the change
 
 Any later change of the architecture goes through the same review before it
 is made, and its cases are added to this record.

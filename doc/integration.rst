@@ -542,6 +542,10 @@ final netlists of ``partition-final-14`` and ``top-final-17``
 (``mbist-sim-6``). ``make signoff`` runs it after the sign-off runs, and
 ``make mbist-sim`` runs it alone.
 
+A start given while the macros are tested restarts the test, and done
+then reports the new one. We recommend waiting for done before a new start,
+because a restart discards the test that was running.
+
 The test drains and then stops traffic, and the block re-initializes
 afterwards as after a core reset, so stored TLPs are lost and sequence
 numbers restart at 0. The chip should run it only in production test or with
@@ -671,18 +675,6 @@ Open items
        ingress pins, in the functional, capture and memory test modes
      - -23.7 ps on 102 of 8,957 endpoints, -652 ps in all; flat timing -37 ps
      - ``signoff-top-4``, ``checks-9``
-   * - a purge that reaches a group in its sweep after a configuration
-       change holds a port's ready low for good
-     - listed miss ``configuration +ready_after_change``
-     - ``make bench-misses``
-   * - ``link_reset`` rising while a port takes a TLP stalls the port until
-       a core reset
-     - listed miss ``link_reset_open``
-     - ``make bench-misses``
-   * - a second ``MBIST_START`` during a test lets done come early; the chip
-       must wait for done before a new start
-     - listed miss ``mbist_twice``
-     - ``make bench-misses``
    * - ingress ready inside a TLP
      - no run shows it since the fix. A beat can still be held at a third
        block opening while the port's descriptor waits, and that this is
@@ -693,3 +685,26 @@ Until these are closed, the GDS, netlists and views in the hand-off come from
 release 1.0 (``partition-final-15`` and ``top-final-19``, built by
 ``make-signoff-3`` from commit 385e09f, ``handoff-2``), and the block is not
 signed off.
+
+Three cases that release 1.0 left open are fixed in the RTL frozen at commit
+e66e2be, and the testbench checks them in its ordinary runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome now
+     - run
+   * - ``link_reset`` rising while a port takes a TLP
+     - the TLP is taken to its end and the port is flushed after it
+     - ``link_down``
+   * - a second ``MBIST_START`` during a test
+     - the test restarts, and done reports the last start's test
+     - ``mbist``
+   * - an ACK taken while a group drains for a ``CONFIGURATION`` write
+     - its purge is dropped in the sweep, and every ready rises after the
+       change
+     - ``configuration``
+
+The hand-off of release 1.0 was built from the RTL before these fixes, so
+its netlists still show all three.

@@ -415,14 +415,13 @@ timer to 0, and DLLPs for the port are dropped and counted. The next TLP
 after it falls must carry sequence number 0.
 
 A TLP that the port has started when ``link_reset`` rises is taken to its
-end, and the discard runs after it (Hassan-RPB specification, "Purges and the
-link RAMs"). The RTL of release 1.0 does not do this. The discard stops the
-supply of pool blocks to the port at once, so a TLP still being taken stalls
-with its ready low as soon as it needs a new block, and the port, and every
-later drain of its group for a configuration change or a memory test, waits
-until a core reset. A TLP that ends before it needs a new block is taken
-whole, but the top may count it as sent while the partition discards it.
-The bench's listed miss ``link_reset_open`` shows the stall.
+end, with ready as within any other TLP, and the discard runs after it
+(Hassan-RPB specification, "Purges and the link RAMs"). The TLP does not
+leave the egress, since ``link_up`` is low, and it is discarded with the
+other stored TLPs once it has ended. The port then keeps one run of two
+blocks like every other idle port, and later drains of its group for a
+configuration change or a memory test end as usual. The ``link_down`` run
+raises ``link_reset`` while a port is taking a long TLP.
 
 Register ring
 -------------
@@ -543,7 +542,11 @@ ended its TLP. The partition lowers every ready of the group at the next TLP
 boundary and waits for its pass-through to empty. It then discards all
 stored TLPs, has the top clear the group's sequence numbers, descriptors,
 timers and REPLAY_NUM, rebuilds the free list in 256 cycles and raises ready
-again. A write of the value in force does the same.
+again. A write of the value in force does the same. DLLPs are still taken
+while the group drains. What such an ACK frees is freed before the group is
+cleared or not at all, because a purge that reaches the partition during the
+256-cycle sweep is dropped. With no TLP offered, every port of the new
+configuration is therefore ready once the change is complete.
 
 Test access port
 ----------------
@@ -601,14 +604,15 @@ re-initializes as after a core reset, so stored TLPs are discarded and
 sequence numbers restart at 0. The results stay readable until the next
 start or a core reset.
 
-A new ``MBIST_START`` must wait until done is 1. One that comes while the
-partitions run March C- lets each partition finish that run, re-initialize
-and run the test again, while the top restarts the test of its descriptor
-macros at once. The top then reports done as soon as its own test and the
-partitions' first run have ended, up to about 2,800 cycles before their
-second run ends. Until then ``MBIST_STATUS`` shows done with the fail bits
-of a run still going on, and ``dllp<n>_ready`` is high while the partitions
-test.
+A new ``MBIST_START`` that comes while the macros are tested restarts the
+test. Every level runs March C- again from its first element, done reads 0
+from the new start on, and done and the fail bits then report the test of
+the last start, within 10,000 ``clk`` cycles of it. Every ingress ready and
+``dllp<n>_ready`` stays low until the core has re-initialized after that
+test. A start that comes while the core still drains for a test joins that
+test. We recommend waiting until done is 1 before a new start all the same,
+because a restart throws away the test that was running. The ``mbist`` run
+gives a second start while the macros are tested.
 
 Scan
 ----
@@ -755,6 +759,12 @@ where no run aims at it.
        taken while it drains, and ``dllp<n>_ready`` is low while it
        re-initializes. Other groups are not affected
      - ``configuration``
+   * - an ACK taken while a group drains for a ``CONFIGURATION`` write
+     - The ACK frees what it acknowledges before the group is cleared, or
+       nothing. A purge that reaches the partition in the sweep is dropped,
+       so with no TLP offered every port of the new width is ready once the
+       change is complete (as in "Register ring")
+     - ``configuration``
    * - two writes to ``CONFIGURATION`` of one group before the first has
        taken effect
      - The value written last is in force at the end. Depending on when the
@@ -779,10 +789,11 @@ where no run aims at it.
        them with the rest
      - ``mbist``
    * - ``MBIST_START`` while a memory test runs
-     - Not allowed: a new start waits until done is 1 (see "Memory test").
-       The RTL lets the top report done before the partitions' second run
-       has ended
-     - ``mbist_twice``, a listed miss that fails
+     - The test restarts from the first March C- element on all 48 macros,
+       and done and the fail bits report the test of the last start (see
+       "Memory test"). The readies stay low until the core has
+       re-initialized after it
+     - ``mbist``
    * - a core reset during a memory test
      - The test is abandoned and its done and fail bits are cleared. The core
        re-initializes as after any core reset
@@ -791,10 +802,10 @@ where no run aims at it.
      - the test goes on, and its results can be read after the TAP is reset
      - ``tap_reset``
    * - ``link_reset`` rising while the port is taking a TLP
-     - The TLP is taken to its end and the discard runs after it. The RTL of
-       release 1.0 stalls the TLP for good once it needs a new block (as in
-       "Replay timer, REPLAY_NUM and retraining")
-     - ``link_reset_open``, a listed miss that fails
+     - The TLP is taken to its end and the discard runs after it. The port
+       then holds one run like any idle port, and later drains of its group
+       end as usual (as in "Replay timer, REPLAY_NUM and retraining")
+     - ``link_down``
    * - a DLLP for a port in ``link_reset``
      - dropped and counted
      - ``link_down``, ``rpb_ack_engine_tb``

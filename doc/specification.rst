@@ -451,11 +451,20 @@ A flush purge (``purge_flush``, from ``link_reset`` or a configuration
 change) frees every block of the port in one splice, from its release head
 to its chain tail, and drops what is still reserved for the port. It runs
 once no TLP of the port is open at the ingress, because a TLP that has
-started is always taken to its end. The RTL of release 1.0 misses this for
-``link_reset``: the flush stops the delivery of blocks to the port at once,
-so an open TLP that needs another block stalls and the flush never runs
-(the bench's listed miss ``link_reset_open``). The delivery must go on while
-the port's TLP is open.
+started is always taken to its end. A pending flush therefore does not stop
+the port's runs. The link manager goes on granting and delivering runs to
+the port until the flush is pending and the port is quiet, so the open TLP
+gets its blocks, ends, and the flush runs after it. Before this, a pending
+flush stopped the delivery at once, and a TLP open when ``link_reset`` rose
+stalled with its ready low as soon as it needed another block, until a core
+reset (``link_down`` run).
+
+The top clears a group's ACK state only once it sees ``initializing``, so
+the purge of an ACK taken during a configuration drain can still reach the
+partition in the 256-cycle sweep. The link manager and the ingress both drop
+a purge that arrives while ``link_initializing`` is high. Before this, the
+ingress applied such a purge to its cleared window, counted about 4,000 TLPs
+outstanding and kept the port's ready low for good (``configuration`` run).
 
 Descriptor store
 ----------------
@@ -805,6 +814,13 @@ drained. The top reports done when all five controllers are done, with the
 48 fail bits. Leaving the test re-initializes the
 core as a reset does, with the 256-cycle sweep, because March C- leaves every
 link entry zero.
+
+A start that arrives while a level tests restarts its controller from the
+first March C- element, and the start clears done at every level, so the
+done that the top reports is that of the last start's test. Before this, a
+partition ended its first run, raised done and tested again, and the top
+reported done up to about 2,800 cycles before the second run ended
+(``mbist`` run).
 
 March C- runs ``up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1,
 w0); up (r0)``, 10 operations per word. With 256 words per macro that is
@@ -1575,11 +1591,10 @@ RTL freeze
 
 The RTL was first frozen at commit d7a0c2d. The testbench then found ingress
 ready falling inside a TLP with eight 8x2 ports in step (``replay_order``,
-TLPs of 9 to 20 DW), and that failing test was the reason for the one change
-since, in the link manager and the segment writer. The RTL is frozen again at
-commit 3064099. The change adds about 140 flops to a partition and keeps the
-die outline of each level, which follows from the first freeze as derived
-above:
+TLPs of 9 to 20 DW), and that failing test was the reason for a change in
+the link manager and the segment writer. The RTL was frozen again at commit
+3064099. The change adds about 140 flops to a partition and keeps the die
+outline of each level, which follows from the first freeze as derived above:
 
 .. list-table::
    :header-rows: 1
@@ -1596,6 +1611,18 @@ above:
      - 311.148 um
      - 680.940 um
      - 211,873 um2
+
+After release 1.0, three runs of the testbench failed on that RTL, and they
+are the reason for the changes since. The RTL is frozen again at commit
+e66e2be, with the die outlines above:
+
+* ``link_down``: a pending flush no longer stops the port's runs, so a TLP
+  open when ``link_reset`` rises is taken to its end before the flush
+  (``rpb_link_manager``).
+* ``mbist``: a start during a test restarts March C- from its first element,
+  so done reports the last start's test (``rpb_partition_control``).
+* ``configuration``: the ingress drops a purge that arrives while the
+  partition initializes (``rpb_partition``).
 
 Verification
 ------------
@@ -1656,7 +1683,8 @@ them again on the netlists and for the mutants.
        interface, "Throughput figures", and gives the activity for power
    * - ``mbist``
      - memory test through the TAP on all 48 macros, results and
-       ``mbist_cycles``, then traffic in the first cycle the ports allow
+       ``mbist_cycles``, then traffic in the first cycle the ports allow, and
+       a second start while the macros are tested
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic, a transfer offered every cycle across
        both edges, an access in the first cycle after the sweep
@@ -1666,11 +1694,13 @@ them again on the netlists and for the mutants.
    * - ``tap_reset``
      - ``trst_n`` alone during traffic and during a memory test
    * - ``configuration``
-     - configuration changes after traffic in every configuration, with the
-       pool whole and sequence numbers restarted afterwards
+     - configuration changes after traffic in every configuration, with ACKs
+       taken during the drain, every ready high again, the pool whole and
+       sequence numbers restarted afterwards
    * - ``link_down``
      - ``link_up`` falling within a TLP and rising again, held low across a
-       REPLAY_NUM rollover, and ``link_reset`` in mid-traffic
+       REPLAY_NUM rollover, and ``link_reset`` in mid-traffic and while a
+       port is taking a TLP
    * - ``malformed``
      - every malformed case of Hassan-RPB interface, "Malformed TLPs"
    * - ``replay_order``

@@ -266,6 +266,5 @@ module rpb_tb;
   `include "rpb_tb_jtag.svh"
   `include "rpb_tb_tests.svh"
   `include "rpb_tb_directed.svh"
-  `include "rpb_tb_misses.svh"
 
 endmodule

@@ -200,8 +200,6 @@
     case (test_name)
       "pool_edges": run_pool_edges();
       "replay_cut": run_replay_cut();
-      "link_reset_open": run_link_reset_open();
-      "mbist_twice": run_mbist_twice();
       default: report_error($sformatf("no run named %s", test_name));
     endcase
   endtask
