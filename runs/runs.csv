@@ -184,3 +184,5 @@ signoff-partition-6,rpb_partition,sign-off,0.0022,,0.0024,,0,,88206,release_1_0.
 top-only-22,rpb_top,sign-off,,,,,,,29845,release_1_0.rst,"top-final-19 with --only routing, then power,ir,levels on signoff-partition-6's report: all pass, 401.7 mW, 1.00% on both rails"
 checks-9,both,own checks,-0.037,-1.623,0.004,,,,,release_1_0.rst,"make checks in make-signoff-3: flat setup -37 ps, hold passes in every mode, skew 99.2 ps, SLVT 17.5% and 5.1%, memory test passes; IR drop at 1.25 times 1.88% run again on the release reports"
 handoff-2,both,hand-off,,,,,,,,release_1_0.rst,"make handoff and make check-handoff on make-signoff-3's layouts: pass"
+function-top-next,rpb_top,sign-off function,,,,,,,,rtl_freeze_2.rst,"RTL of e66e2be, bench of c869b52, --only bench,mutants,coverage: 17 of 17 runs pass; 99.49% lines, 98.55% branches; mutants 28 of 30 (control 18 of 20)"
+function-partition-next,rpb_partition,sign-off function,,,,,,,,rtl_freeze_2.rst,"RTL of e66e2be, bench of c869b52, --only bench,mutants,coverage: 16 of 16 runs pass; 99.37% lines, 98.56% branches; mutants 28 of 30 (control 14 of 20)"
