@@ -81,6 +81,14 @@ set south_outputs [get_ports {descriptor_valid descriptor_port* descriptor_seque
   tlp_stored* replay_active* configuration* initializing mbist_done mbist_fail*}]
 set_input_delay {*}$core -max 800 $south_inputs
 set_input_delay {*}$core -min 0 $south_inputs
+if {$sdc_mode eq "flow"} {
+  # The flow times both corners in one session, and at the fast corner its reference register
+  # for the port budgets sat 6 ps later than the one-corner session's (partition-left-hold-1:
+  # 148.2 ps against 142.2 ps), so it read the south hold paths 6 ps better than sign-off does
+  # (ingress-hold-1: replay_port into replay_request 4.7 ps short at sign-off). The flow keeps
+  # 10 ps more hold in hand on these inputs.
+  set_input_delay {*}$core -min -10 $south_inputs
+}
 set_output_delay {*}$core -max 800 $south_outputs
 set_output_delay {*}$core -min 0 $south_outputs
 

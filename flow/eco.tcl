@@ -342,6 +342,81 @@ if {[llength $wide_nets]} {
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_remap -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
 
+# hold left by the repair
+# The hold repair passes over an end when a buffer at the end would cost one of its other
+# inputs its setup, and leaves the end short (partition-left-hold-1: -4.4 ps at FF from
+# replay_port into replay_request, whose clock comes 24 ps after the mean at FF and 37 ps
+# before it at SS). Such an end can still have a pin along its short path with setup to spare.
+# For each path left under ECO_LEFT_HOLD_MARGIN ps of hold, a buffer goes in at the load pin
+# along the path whose setup slack is largest, if that is at least ECO_LEFT_HOLD_SETUP ps; it
+# stays only while the buffer's output keeps ECO_LEFT_HOLD_KEEP ps of setup, in SLVT where the
+# LVT buffer is too slow at the slow corner; otherwise it is taken out again and the pin is not
+# tried again.
+set left_hold_buffers 0
+set left_hold_tried [dict create]
+if {[info exists ::env(ECO_LEFT_HOLD_MARGIN)]} {
+  set margin $::env(ECO_LEFT_HOLD_MARGIN)
+  set setup_floor $::env(ECO_LEFT_HOLD_SETUP)
+  set keep $::env(ECO_LEFT_HOLD_KEEP)
+  set left_hold_removed 0
+  for {set round 0} {$round < 8} {incr round} {
+    set added 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                    -slack_max $margin] {
+      set start [get_full_name [get_property $path startpoint]]
+      set best {}
+      set best_slack $setup_floor
+      set after_start 0
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set name [get_full_name $pin]
+        if {!$after_start} {
+          set after_start [expr {$name eq $start}]
+          continue
+        }
+        if {[dict exists $left_hold_tried $name] || [get_property $pin direction] ne "input"
+            || [catch {get_cells -of_objects $pin} cell] || [llength $cell] != 1} { continue }
+        set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {$net eq "NULL" || [$net isDoNotTouch]} { continue }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack >= $best_slack} {
+          set best $name
+          set best_slack $slack
+        }
+      }
+      if {$best eq ""} { continue }
+      dict set left_hold_tried $best 1
+      if {[catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $best] \
+            -buffer_name eco_left_hold_$left_hold_buffers -net_name eco_left_hold_net_$left_hold_buffers}]} {
+        continue
+      }
+      incr left_hold_buffers
+      # the new buffer drives the load pin
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins $best]] -filter "direction==output"]
+      set buffer [get_cells -of_objects $driver]
+      set after [get_property $driver slack_max]
+      if {$after ne "" && $after < $keep} {
+        # the same buffer in SLVT delays about half as much at each corner
+        replace_cell $buffer [get_lib_cells */BUFx2_ASAP7_75t_SL]
+        set after [get_property $driver slack_max]
+      }
+      puts [format "eco: left hold %s on %s, hold %.1f ps, setup %.1f ps, with %s %.1f ps" \
+        [get_full_name [get_property $path endpoint]] $best [get_property $path slack] $best_slack \
+        [get_property [get_lib_cells -of_objects $buffer] name] $after]
+      if {$after ne "" && $after < $keep} {
+        remove_buffers $buffer
+        incr left_hold_removed
+        continue
+      }
+      incr added
+    }
+    if {!$added} { break }
+  }
+  puts "eco: $left_hold_removed of them taken out again for setup"
+  set left_hold_buffers [expr {$left_hold_buffers - $left_hold_removed}]
+}
+puts "eco: $left_hold_buffers hold buffers where the repair left hold short"
+
 # hold on the JTAG ports
 # This session times both corners at once and takes the port budgets from another register
 # than sign-off does at the fast corner alone. On tck, whose tree spreads over 40 ps, that read
