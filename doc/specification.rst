@@ -1489,10 +1489,10 @@ Latency, test and size
      - 10,000 cycles
      - ``bench-2``
    * - cells
-     - 70,845 per partition and 16,262 at the top after synthesis, 88,206
-       and 29,843 as routed (taps, fill and macros left out)
+     - 71,690 per partition and 16,262 at the top after synthesis, 90,821
+       and 31,708 as routed (taps, fill and macros left out)
      - after synthesis, 1.5 times the ceilings of 48,000 and 32,000
-     - ``partition-final-14``, ``top-final-17``
+     - ``partition-left-hold-5``, ``top-final-20``
    * - flops
      - 8,627 per partition, 2,995 at the top
      - 9,600 a partition (16 chains of 600) and 3,000 at the top
@@ -1526,52 +1526,54 @@ its multiplexers into the banks and the egress, is most of the logic, and
 repair at 1 GHz adds about one cell for every three and a half logic cells.
 These are the figures a reader should compare against.
 
-After synthesis the partition has 70,845 cells, 8,627 of them registers, and
-its 10 macros. The top has 16,262 cells, 2,995 of them registers, its 8
-descriptor macros and the four partitions. Synthesis itself reports 70,855
+After synthesis of the RTL of commit e66e2be the partition has 71,690
+cells, 8,627 of them registers, and its 10 macros, 310 cells under the size
+bar of 72,000. The top has 16,262 cells, 2,995 of them registers, its 8
+descriptor macros and the four partitions. Synthesis itself reports 71,700
 and 16,274, because it counts the macros and partitions as cells. Both
-figures come from the synthesis step of the flow that built
-``partition-final-14`` and ``top-final-17``.
+figures come from the synthesis step of the clean rebuild
+(``make-signoff-4``) that built ``partition-left-hold-5`` and
+``top-final-20``.
 
 .. list-table:: Cells by kind, as routed
    :header-rows: 1
 
    * - kind
-     - partition (``partition-final-14``)
-     - top (``top-final-17``)
+     - partition (``partition-left-hold-5``)
+     - top (``top-final-20``)
    * - logic
-     - 59,826
-     - 13,136
+     - 60,266
+     - 13,173
    * - registers
      - 8,627
      - 2,995
    * - clock tree buffers
-     - 368
-     - 237
+     - 542
+     - 351
    * - clock gates
      - 0
      - 32
    * - hold buffers
-     - 1,024
-     - 5,733
+     - 1,149
+     - 7,360
    * - timing and slew repair buffers and inverters
-     - 17,011
-     - 2,891
+     - 18,884
+     - 3,025
    * - port buffers
-     - 1,333
-     - 4,817
+     - 1,336
+     - 4,770
    * - lockup latches
      - 17
      - 2
    * - all of the above
-     - 88,206
-     - 29,843
+     - 90,821
+     - 31,708
    * - tap cells
      - 6,201
      - 12,628
    * - decap and filler cells
-     - 131,299
-     - 86,911
+     - 133,305
+     - 87,251
    * - macros
      - 10 SRAMs
      - 8 SRAMs and 4 partitions
@@ -1579,9 +1581,10 @@ figures come from the synthesis step of the flow that built
 The count comes from ``flow/cell_count.py --breakdown`` on a DEF written
 from each level's final database, and the top's count holds only the top's
 own cells. The script sorts the cells that the flow adds by their instance
-names, so the logic row still holds 28 of them in the partition (20 port
-buffers and the 8 clock buffers of the ingress ready registers) and 60 at
-the top (54 buffers at chain ends and 6 on the ``partition_id`` ties). The
+names, so the logic row still holds 25 of them in the partition (17 port
+buffers and the 8 clock buffers of the ingress ready registers) and 71 at
+the top (56 buffers at chain ends, 6 buffers and 7 ties at the partitions'
+tied pins, one port buffer and one tie in the TAP). The
 clock trees are built of buffers alone. On the final netlists the script
 gives one cell more at each level, because it counts the module header as
 a cell.
