@@ -258,7 +258,7 @@ requirements. Their outcome in this design follows.
        the 256-cycle sweep.
      - configuration run
 
-After RTL freeze, the testbench and the runs of the routed levels found nine
+After RTL freeze, the testbench and the runs of the routed levels found
 more cases. They are kept here in the same form.
 
 .. list-table::
@@ -471,6 +471,23 @@ more cases. They are kept here in the same form.
        high, as the link manager does, and keeps its cleared window.
      - configuration run, which now checks that every ready of the new
        width rises after the change
+   * - C16
+     - On the RTL of commit e66e2be the partition's ``replay_request``
+       registers take their clock 37 ps before the mean arrival at the slow
+       corner and 24 ps after it at the fast one, on a branch with more wire
+       and less cell delay than the mean's. Their three-cell paths from the
+       south ports then keep too little hold at the fast corner (-4.4 ps,
+       ``partition-left-hold-1``), and the flow's hold repair passed over
+       them, since a buffer at the register costs the gate's other input its
+       setup. The flow's two-corner session also read them 6 ps better than
+       a one-corner session.
+     - serious
+     - Fixed in the flow: its constraints keep 10 ps more hold on the south
+       inputs, and the ECO stage buffers a pin along each path left short
+       where setup is to spare, keeping the buffer only while 1 ps of setup
+       stays (+2.2 ps of hold on the clean rebuild's partition,
+       ``partition-left-hold-5``, one corner).
+     - sign-off's slack check of the partition (``make-signoff-4``)
 
 Any later change of the architecture goes through the same review before it
 is made, and its cases are added to this record.
