@@ -82,11 +82,12 @@ set south_outputs [get_ports {descriptor_valid descriptor_port* descriptor_seque
 set_input_delay {*}$core -max 800 $south_inputs
 set_input_delay {*}$core -min 0 $south_inputs
 if {$sdc_mode eq "flow"} {
-  # The flow times both corners in one session, and at the fast corner its reference register
-  # for the port budgets sat 6 ps later than the one-corner session's (partition-left-hold-1:
-  # 148.2 ps against 142.2 ps), so it read the south hold paths 6 ps better than sign-off does
-  # (ingress-hold-1: replay_port into replay_request 4.7 ps short at sign-off). The flow keeps
-  # 10 ps more hold in hand on these inputs.
+  # The flow keeps 10 ps more hold in hand on the south inputs than their budget asks. The
+  # registers that take them get their clock about 40 ps before the mean arrival at the slow
+  # corner and 16 ps after it at the fast one, and without this margin sign-off read hold from
+  # replay_port into replay_request 4.7 ps short (ingress-hold-1). In the clean rebuild it also
+  # kept three hold buffers on each purge_descriptor path, with 21 ps of hold at the fast corner,
+  # and sign-off read their setup 2.0 ps short (make-signoff-4), an open item.
   set_input_delay {*}$core -min -10 $south_inputs
 }
 set_output_delay {*}$core -max 800 $south_outputs

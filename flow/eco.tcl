@@ -344,8 +344,8 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only
 
 # hold left by the repair
 # The hold repair passes over an end when a buffer at the end would cost one of its other
-# inputs its setup, and leaves the end short (partition-left-hold-1: -4.4 ps at FF from
-# replay_port into replay_request, whose clock comes 24 ps after the mean at FF and 37 ps
+# inputs its setup, and leaves the end short (ingress-hold-1: -4.7 ps at sign-off from
+# replay_port into replay_request, whose clock comes about 16 ps after the mean at FF and 40 ps
 # before it at SS). Such an end can still have a pin along its short path with setup to spare.
 # For each path left under ECO_LEFT_HOLD_MARGIN ps of hold, a buffer goes in at the load pin
 # along the path whose setup slack is largest, if that is at least ECO_LEFT_HOLD_SETUP ps; it
