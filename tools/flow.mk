@@ -332,11 +332,11 @@ LAYOUT_MARGINS = HOLD_MARGIN=8 ROUTE_HOLD_MARGIN=8 ROUTE_SETUP_MARGIN=10 SLEW_MA
   ECO_SETUP_MARGIN=15 ECO_HOLD_MARGIN=2 ECO_SPARE_SETUP=0
 # Sign-off read the partition's south port paths 8 ps worse than the flow (partition-only-7), so
 # the partition's ECO stage spares hold buffers on paths with less than 12 ps of setup.
-# The hold repair left replay_request short at the fast corner (partition-left-hold-1: -4.4 ps),
-# so the ECO stage then buffers a pin along each path left under 6 ps of hold whose setup
-# slack is at least 10 ps, and keeps the buffer while 1 ps of setup is left there. The stage
-# read those pins' setup 3 to 5 ps worse than the final extraction did, and a bound of 5 ps
-# or 2 ps left -4.0 and -2.3 ps of hold (partition-left-hold-3, partition-left-hold-4).
+# The hold repair left replay_request short at the fast corner (ingress-hold-1: -4.7 ps at
+# sign-off), so the ECO stage then buffers a pin along each path left under 6 ps of hold whose
+# setup slack is at least 10 ps, and keeps the buffer while 1 ps of setup is left there. The
+# stage read those pins' setup 3 to 5 ps worse than the final extraction did, so a bound of
+# 5 ps or 2 ps left more of them short (partition-left-hold-3, partition-left-hold-4).
 PARTITION_LAYOUT_ENV = $(PARTITION_ENV) CORNERS='slow fast' CTS_MAX_SKEW=40 $(LAYOUT_MARGINS) ECO_SLEW_MARGIN=5 \
   ECO_SPARE_SETUP=12 ECO_LEFT_HOLD_MARGIN=6 ECO_LEFT_HOLD_SETUP=10 ECO_LEFT_HOLD_KEEP=1 ROUTE_KEEP_BUFFERS=1 \
   PORT_SKEW_REGISTERS='u_ingress.ingress_ready*' PORT_SKEW=30 $(ROUTE_LIMITS)
