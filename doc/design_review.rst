@@ -472,21 +472,24 @@ more cases. They are kept here in the same form.
      - configuration run, which now checks that every ready of the new
        width rises after the change
    * - C16
-     - On the RTL of commit e66e2be the partition's ``replay_request``
-       registers take their clock 37 ps before the mean arrival at the slow
-       corner and 24 ps after it at the fast one, on a branch with more wire
-       and less cell delay than the mean's. Their three-cell paths from the
-       south ports then keep too little hold at the fast corner (-4.4 ps,
-       ``partition-left-hold-1``), and the flow's hold repair passed over
-       them, since a buffer at the register costs the gate's other input its
-       setup. The flow's two-corner session also read them 6 ps better than
-       a one-corner session.
+     - The partition's south port registers take their clock about 40 ps
+       before the mean arrival at the slow corner and 16 ps after it at the
+       fast one, on a branch with more wire and less cell delay than the
+       mean's. Their short paths from the south ports then keep little setup
+       at the slow corner and little hold at the fast one, and the flow's
+       hold repair passes over an end where a buffer would cost the gate's
+       other input its setup. Sign-off read hold from ``replay_port[0]``
+       into ``replay_request[0]`` 4.7 ps short (``ingress-hold-1``).
      - serious
-     - Fixed in the flow: its constraints keep 10 ps more hold on the south
-       inputs, and the ECO stage buffers a pin along each path left short
-       where setup is to spare, keeping the buffer only while 1 ps of setup
-       stays (+2.2 ps of hold on the clean rebuild's partition,
-       ``partition-left-hold-5``, one corner).
+     - Hold fixed in the flow: its constraints keep 10 ps more hold on the
+       south inputs, and the ECO stage buffers a pin along each path left
+       short where setup is to spare, keeping the buffer only while 1 ps of
+       setup stays (+7.7 ps of hold at sign-off, ``make-signoff-4``). The
+       10 ps margin then left three hold buffers on each
+       ``purge_descriptor`` path and their setup 2.0 ps short at sign-off,
+       with 21 ps of hold: open, in ``signoff/pending``. The fix at the
+       cause is a clock for the south port registers whose delay follows
+       the mean's at both corners.
      - sign-off's slack check of the partition (``make-signoff-4``)
 
 Any later change of the architecture goes through the same review before it

@@ -11,36 +11,55 @@ with one corner's Liberty and extracted wires and the functional mode's
 constraints, as sign-off times each corner. They are not sign-off figures;
 sign-off's own follow in the last section.
 
-The partition's south hold
---------------------------
+The judging session and its reference register
+-----------------------------------------------
 
-With the committed flow of release 1.0, the partition on the new RTL missed
-both setup and hold (``partition-next-1``, built with 4 threads, one-corner):
--4.8 ps of setup at SS into ``u_ingress.ingress_ready[0]`` and -5.4 ps of
-hold at FF into ``purge_descriptor_q[24]``, with ``replay_request`` and
-``mbist_start_q`` next.
+The port budgets count from the register nearest the mean clock arrival,
+chosen when the constraints are read (record "Port budgets' reference
+register"). The one-corner session that judged the layouts below read the
+constraints before the extracted wires, so its reference register came from
+unannotated wires: 142.2 ps at the fast corner and 282.1 ps at the slow one,
+where the wires put the mean's register at 149.6 ps and 285.1 ps. It read
+every hold path from a south or ingress port 7.4 ps worse than it is and
+every such setup path 3.0 ps better. This was found on the clean rebuild's
+partition, where sign-off's own extraction in the same session with the
+constraints read again after the wires gave sign-off's setup slack to
+0.1 ps (-1.86 ps against -1.97 ps). The figures in the table below are as
+that session read them; the two layouts still on disk were timed again:
 
-The south port registers ``replay_request`` sit on a branch of the
-partition's tree whose clock comes 37 ps before the mean arrival at SS and
-24 ps after it at FF, since its delay is more wire and less cell than the
-mean branch's. Their inputs have 800 ps of the 1,000 ps period outside, so
-the same three-cell paths from ``replay_port`` and ``replay_valid`` have
-little setup at SS and too little hold at FF:
+.. list-table::
+   :header-rows: 1
 
-::
+   * - layout
+     - read before the wires, setup / hold
+     - read after the wires, setup / hold
+   * - ``partition-left-hold-1``
+     - +4.52 ps / -4.42 ps
+     - +0.05 ps / +1.61 ps
+   * - ``partition-left-hold-5``
+     - +4.89 ps / +2.18 ps
+     - +0.33 ps / +7.96 ps (sign-off: -1.97 ps / +7.65 ps)
 
-   replay_request[2]  FF hold  reference 142.2 ps  capture 166.0 ps  data 33.4 ps  slack -4.42 ps
-   replay_request[2]  SS setup reference 282.1 ps  capture 245.4 ps                slack +16.69 ps
-   _087366_/B         SS setup +28.7 ps            FF hold -4.42 ps
+The south hold
+--------------
 
-The flow's repair passed over these ends (its warning that it could not
-repair all hold checks within the margin), since a buffer at the register
-would cost the AND gate's other input its setup. The flow also read them
-6 ps better than sign-off: with both corners in one session its reference
-register for the port budgets sat at 148.2 ps at FF, the one-corner
-session's at 142.2 ps.
+With the committed flow of release 1.0, the partition on the new RTL read
+-4.8 ps of setup at SS into ``u_ingress.ingress_ready[0]`` and -5.4 ps of hold
+at FF into ``purge_descriptor_q[24]`` (``partition-next-1``, built with 4
+threads, read before the wires; about -7.8 ps and +2.0 ps read after them).
 
-Two changes, made at those causes:
+The south port registers sit on a branch of the partition's tree whose clock
+comes about 40 ps before the mean arrival at SS and 16 ps after it at FF,
+since its delay is more wire and less cell than the mean branch's. Their
+inputs have 800 ps of the 1,000 ps period outside, so the same short paths
+from ``replay_port``, ``replay_valid`` and ``purge_descriptor`` keep little
+setup at SS and little hold at FF. Last pass, sign-off read hold from
+``replay_port[0]`` into ``replay_request[0]`` 4.7 ps short on a layout whose
+flow had read it as met (``ingress-hold-1``). The flow's repair had passed
+over those ends, since a buffer at the register would cost the AND gate's
+other input its setup.
+
+Two changes:
 
 * The flow keeps 10 ps more hold in hand on the south inputs (its own
   constraints mode only).
@@ -52,14 +71,18 @@ Two changes, made at those causes:
   is tried, and otherwise the buffer is taken out and the pin not tried
   again. Each attempt is written to the stage's log.
 
+The settings were chosen on the session that read the constraints before the
+wires, so the hold figures below are 7.4 ps worse than the layouts' own, and
+the setup figures 3.0 ps better:
+
 .. list-table::
    :header-rows: 1
 
    * - run
      - settings
      - kept / taken out
-     - one-corner setup at SS
-     - one-corner hold at FF
+     - setup at SS, read before the wires
+     - hold at FF, read before the wires
    * - ``partition-next-1``
      - release 1.0 flow
      - --
@@ -86,13 +109,27 @@ Two changes, made at those causes:
      - 24 / 57
      - +4.89 ps
      - -2.31 ps, ``replay_request[4]`` from ``replay_port[1]``
+   * - ``partition-left-hold-5``
+     - as 4, kept while 1 ps stays (committed; the clean rebuild)
+     - 26 / 52
+     - +4.89 ps
+     - +2.18 ps
 
 In ``partition-left-hold-4`` the stage read the setup at the pin that the
 last path needed, ``_087369_/B``, as 20.0 ps, and 1.4 ps with the SLVT buffer,
 where the final extraction reads 25.8 ps without it. On the pins where a
 buffer stayed, the final extraction read 3 to 5 ps more setup than the stage
-had. The committed setting keeps a buffer while 1 ps stays
-(``partition-left-hold-5``, the partition of the clean rebuild below).
+had.
+
+Read correctly, the release 1.0 flow's partition on the new RTL kept about
++2 ps of hold and missed setup, and the clean rebuild keeps +7.7 ps of hold at
+sign-off while its three hold buffers on each ``purge_descriptor`` path,
+placed for the 10 ps margin, leave those paths 2.0 ps short of setup with
+21 ps of hold at FF. The ECO stage's step that takes hold buffers out of
+paths with little setup could not take them, since it reads their hold
+against the same 10 ps margin. The next step is the flow without that margin
+and with the left-hold step, judged in a session that reads the constraints
+after the wires (``partition-no-south-margin-1`` below).
 
 The top's partition latency
 ---------------------------

@@ -186,9 +186,9 @@ checks-9,both,own checks,-0.037,-1.623,0.004,,,,,release_1_0.rst,"make checks in
 handoff-2,both,hand-off,,,,,,,,release_1_0.rst,"make handoff and make check-handoff on make-signoff-3's layouts: pass"
 function-top-next,rpb_top,sign-off function,,,,,,,,rtl_freeze_2.rst,"RTL of e66e2be, bench of c869b52, --only bench,mutants,coverage: 17 of 17 runs pass; 99.49% lines, 98.55% branches; mutants 28 of 30 (control 18 of 20)"
 function-partition-next,rpb_partition,sign-off function,,,,,,,,rtl_freeze_2.rst,"RTL of e66e2be, bench of c869b52, --only bench,mutants,coverage: 16 of 16 runs pass; 99.37% lines, 98.56% branches; mutants 28 of 30 (control 14 of 20)"
-partition-next-1,rpb_partition,final,-0.0048,-0.0048,-0.0054,,,,,closure_second_pass.rst,"release 1.0 flow on the RTL of e66e2be, 4 threads; one-corner figures: setup into ingress_ready[0], hold into purge_descriptor_q[24]"
-partition-left-hold-1,rpb_partition,final,0.0045,0,-0.0044,,,,,closure_second_pass.rst,"flow holds 10 ps more on south inputs; ECO buffers pins with >=25 ps setup on paths left under 12 ps (178 buffers); one-corner: hold -4.42 ps replay_request[2]"
-partition-left-hold-2,rpb_partition,final,0.0037,0,-0.0040,,,,,closure_second_pass.rst,"left-hold buffers kept while 5 ps of setup stay, SLVT tried, margin 2 ps: 21 kept, 9 out; one-corner hold -3.99 ps replay_request[4]"
-partition-left-hold-3,rpb_partition,final,0.0049,0,-0.0040,,,,,closure_second_pass.rst,"as left-hold-2 with margin 6 ps: 21 kept, 59 out; one-corner hold -3.99 ps replay_request[4]"
-partition-left-hold-4,rpb_partition,final,0.0049,0,-0.0023,,,,,closure_second_pass.rst,"as left-hold-3 keeping 2 ps of setup: 24 kept, 57 out; one-corner hold -2.31 ps replay_request[4] from replay_port[1]"
+partition-next-1,rpb_partition,final,-0.0048,-0.0048,-0.0054,,,,,closure_second_pass.rst,"release 1.0 flow on the RTL of e66e2be, 4 threads; one-corner figures: setup into ingress_ready[0], hold into purge_descriptor_q[24]; figures read with the constraints before the wires (hold 7.4 ps worse, setup 3.0 ps better on port paths)"
+partition-left-hold-1,rpb_partition,final,0.0045,0,-0.0044,,,,,closure_second_pass.rst,"flow holds 10 ps more on south inputs; ECO buffers pins with >=25 ps setup on paths left under 12 ps (178 buffers); one-corner: hold -4.42 ps replay_request[2]; figures read with the constraints before the wires (hold 7.4 ps worse, setup 3.0 ps better on port paths)"
+partition-left-hold-2,rpb_partition,final,0.0037,0,-0.0040,,,,,closure_second_pass.rst,"left-hold buffers kept while 5 ps of setup stay, SLVT tried, margin 2 ps: 21 kept, 9 out; one-corner hold -3.99 ps replay_request[4]; figures read with the constraints before the wires (hold 7.4 ps worse, setup 3.0 ps better on port paths)"
+partition-left-hold-3,rpb_partition,final,0.0049,0,-0.0040,,,,,closure_second_pass.rst,"as left-hold-2 with margin 6 ps: 21 kept, 59 out; one-corner hold -3.99 ps replay_request[4]; figures read with the constraints before the wires (hold 7.4 ps worse, setup 3.0 ps better on port paths)"
+partition-left-hold-4,rpb_partition,final,0.0049,0,-0.0023,,,,,closure_second_pass.rst,"as left-hold-3 keeping 2 ps of setup: 24 kept, 57 out; one-corner hold -2.31 ps replay_request[4] from replay_port[1]; figures read with the constraints before the wires (hold 7.4 ps worse, setup 3.0 ps better on port paths)"
 top-next-1,rpb_top,global route,-0.0474,,,,,,,closure_second_pass.rst,"PARTITION_LATENCY 246 on partition-left-hold-1: route stage stopped, -47.4 ps at global route into partition 2's ingress pins against the -40 ps bound"
