@@ -129,7 +129,20 @@ placed for the 10 ps margin, leave those paths 2.0 ps short of setup with
 paths with little setup could not take them, since it reads their hold
 against the same 10 ps margin. The next step is the flow without that margin
 and with the left-hold step, judged in a session that reads the constraints
-after the wires (``partition-no-south-margin-1`` below).
+after the wires. That layout (``partition-no-south-margin-1``, the same at 4
+and at 8 threads) kept +5.9 ps of hold at FF with six left-hold buffers, and
+44 hold buffers came out of paths with little setup, but its ingress ready
+path read -10.5 ps of setup in the flow's extraction, where the clean
+rebuild's read +0.3 ps:
+
+::
+
+   u_ingress.ingress_ready[0]  SS setup  ingress_data[257], 17 cells, 442 ps   -10.54 ps
+   purge_valid_q               FF hold                                          +5.90 ps
+
+That path does not take the south inputs, so the margin only moved where the
+layout's port paths fall. The partition's setup at sign-off stays open with
+its best figure, -2.0 ps, from the clean rebuild.
 
 The top's partition latency
 ---------------------------

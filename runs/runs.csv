@@ -192,3 +192,4 @@ partition-left-hold-2,rpb_partition,final,0.0037,0,-0.0040,,,,,closure_second_pa
 partition-left-hold-3,rpb_partition,final,0.0049,0,-0.0040,,,,,closure_second_pass.rst,"as left-hold-2 with margin 6 ps: 21 kept, 59 out; one-corner hold -3.99 ps replay_request[4]; figures read with the constraints before the wires (hold 7.4 ps worse, setup 3.0 ps better on port paths)"
 partition-left-hold-4,rpb_partition,final,0.0049,0,-0.0023,,,,,closure_second_pass.rst,"as left-hold-3 keeping 2 ps of setup: 24 kept, 57 out; one-corner hold -2.31 ps replay_request[4] from replay_port[1]; figures read with the constraints before the wires (hold 7.4 ps worse, setup 3.0 ps better on port paths)"
 top-next-1,rpb_top,global route,-0.0474,,,,,,,closure_second_pass.rst,"PARTITION_LATENCY 246 on partition-left-hold-1: route stage stopped, -47.4 ps at global route into partition 2's ingress pins against the -40 ps bound"
+partition-no-south-margin-1,rpb_partition,final,-0.0105,,0.0059,,,,,closure_second_pass.rst,"the flow without the 10 ps south hold margin, with the left-hold step, 4 threads; read after the wires on the flow's extraction: setup -10.5 ps into ingress_ready[0], hold +5.9 ps; 44 hold buffers spared on setup paths; the same layout again at 8 threads"
