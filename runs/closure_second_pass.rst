@@ -159,4 +159,88 @@ pad the partition clock pins. The top keeps 286 ps.
 Clean rebuild and sign-off
 --------------------------
 
-To be written from ``make-signoff-4``.
+A clean clone of commit af32d4c ran
+
+.. code-block:: sh
+
+   make -j 2 signoff THREADS=8 SIGNOFF_JOBS=11
+
+(``make-signoff-4``, 21:14 to 23:12 on one machine, nothing else large
+beside it). It built the partition as ``partition-left-hold-5`` and the top
+as ``top-final-20``. The top's configuration must state the partition's own
+power, which only the partition's run measures. The run's power report put
+it at 92.10 mW (the cells' 66.50 mW in the workload and eight banks at
+3.2 mW more than their Liberty views), so commit 7f78843 states that figure,
+and the checkout was brought to it while the partition's run went on; it
+changes no build input. The partition's run then measured 92.0986 mW.
+
+::
+
+   SIGNOFF FAIL rpb_partition (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL rpb_top (not signed off): 26 passed; failed: electrical, levels, record; open: slack; not applicable: frozen, antenna, rebuilt, faults
+
+``rpb_partition`` (``signoff-partition-7``)::
+
+   FAIL  slack        69 of 72 items passed, 2032 s
+           fail setup/func/SS: -0.001967 ns (at least 0), purge_descriptor[12] to purge_descriptor_q[12]$_DFF_P_/D; 8 of 18419 endpoints miss, by 0.01014 ns in all
+   FAIL  record       19 of 21 items passed, 0 s
+           fail synth_cells: 71690, recorded as 69822 (within 1.4e+03)
+           fail wire_length_um: 1.2772e+06, recorded as 1.235e+06 (within 2.47e+04)
+   figures: ... power_mw=92.099 ... setup_slack_ns=-0.001967 hold_slack_ns=0.007652
+
+``rpb_top`` (``signoff-top-5``)::
+
+   FAIL  electrical   21 of 25 items passed, 386 s
+           fail slew/func/SS: 2 pins over; worst descriptor_data[68]$_DFF_P_/D 0.3313 ns (at most 0.32), descriptor_data[64]$_DFF_P_/D 0.3299 ns (at most 0.32)
+   OPEN  slack        63 of 78 items passed, 386 s
+           fail setup/func/SS: -0.01579 ns (at least 0), ingress2_data[257] to u_partition2/ingress_data[257]; 84 of 8957 endpoints miss, by 0.398 ns in all
+           fail hold/func/FF: -0.013748 ns (at least 0), ingress1_data[322] to u_partition1/ingress_data[322]; 63 of 8993 endpoints miss, by 0.1867 ns in all
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail rpb_partition: build/signoff/rpb_partition/report.json says FAIL
+   FAIL  record       17 of 20 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): power_mw
+           fail cell_area_um2: 3652.3, recorded as 3500.7 (within 70)
+           fail wire_length_um: 4.7458e+05, recorded as 4.616e+05 (within 9.23e+03)
+
+The project's checks and netlist simulations (``checks-10``)::
+
+   FAIL func     slow  setup WNS   -0.028 ns TNS    -0.473 ns, hold WNS    0.003 ns TNS     0.000 ns (propagated clocks): setup
+   FAIL func     fast  setup WNS    0.199 ns TNS     0.000 ns, hold WNS   -0.005 ns TNS    -0.005 ns (propagated clocks): hold
+   FAIL shift    fast  setup WNS    0.820 ns TNS     0.000 ns, hold WNS   -0.005 ns TNS    -0.006 ns (propagated clocks): hold
+   PASS hierarchy     slow  clk skew   83.5 ps over  36962 sinks, latency  572.6 to  656.1 ps, limit 100.0 ps
+   PASS hierarchy     fast  clk skew   66.3 ps over  36962 sinks, latency  338.6 to  404.9 ps, limit 100.0 ps
+   PASS build/rpb_partition/final.v: SLVT 18.4% of 90821 cells (limit 28%; LVT 74129, SLVT 16692, RVT 0)
+   PASS build/rpb_top/final.v: SLVT 8.3% of 31708 cells (limit 28%; LVT 29056, SLVT 2620, RVT 32)
+   PASS rpb_partition: signoff/rpb_top.toml states 92.10 mW, its own run measured 92.10 mW
+   PASS levels together: 1.884% at 1.25 times the workload (limit 3.0%)
+   SCAN SHIFT PASS: 16 chains, 539 to 540 cycles deep, 1111 shifted
+   SCAN SHIFT PASS: 64 chains, 584 to 587 cycles deep, 1253 shifted
+   MBIST PASS: all 48 macros passed
+   XCHECK PASS
+
+The flat setup miss runs from ``ingress3_data[458]`` into partition 3's
+ingress ready registers (-27.8 ps) and the flat hold miss from
+``ingress1_data[322]`` into partition 1's ``u_ingress.skid_data[322]``
+(-4.7 ps at FF); in shift mode partition 2's ring-to-core request
+synchronizer misses hold by 1.6 ps. Against release 1.0 (``signoff-top-4``,
+``checks-9``) the top's setup miss fell from 23.7 ps to 15.8 ps and the flat
+one from 37 ps to 27.8 ps, but hold into partition 1 and the two slews are
+new. The top's hold buffers grew from 5,733 to 7,360.
+
+The partition's tree latency at the clock pin, from its slow view, is now
+240 to 303 ps, and the top aligned the partitions' mean register arrival with
+its own at the slow corner: the ECO stage read the pins at 332 to 352 ps
+against a target of 349 ps and put one BUFx12f before partition 1's pin,
+which brought it from 337.4 to 353.6 ps. At the fast corner the partitions'
+registers then come
+about 30 ps after the top's mean: the top's tree is mostly wire, whose delay
+changes little between the corners, and the partitions' trees are cells.
+That is the cause of the new hold miss into partition 1, whose pin is the
+latest, and the hold repair could not buffer those paths, which have little
+setup at the slow corner (its warnings that it could not repair all hold
+checks within the margin).
+
+The record checks failed on figures recorded from the release 1.0 layouts;
+they were recorded again from these layouts with ``--record --only
+size,routing`` (``partition-record-2``) and ``--record --only
+placement,routing,power`` (``top-record-2``).

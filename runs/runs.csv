@@ -193,3 +193,9 @@ partition-left-hold-3,rpb_partition,final,0.0049,0,-0.0040,,,,,closure_second_pa
 partition-left-hold-4,rpb_partition,final,0.0049,0,-0.0023,,,,,closure_second_pass.rst,"as left-hold-3 keeping 2 ps of setup: 24 kept, 57 out; one-corner hold -2.31 ps replay_request[4] from replay_port[1]; figures read with the constraints before the wires (hold 7.4 ps worse, setup 3.0 ps better on port paths)"
 top-next-1,rpb_top,global route,-0.0474,,,,,,,closure_second_pass.rst,"PARTITION_LATENCY 246 on partition-left-hold-1: route stage stopped, -47.4 ps at global route into partition 2's ingress pins against the -40 ps bound"
 partition-no-south-margin-1,rpb_partition,final,-0.0105,,0.0059,,,,,closure_second_pass.rst,"the flow without the 10 ps south hold margin, with the left-hold step, 4 threads; read after the wires on the flow's extraction: setup -10.5 ps into ingress_ready[0], hold +5.9 ps; 44 hold buffers spared on setup paths; the same layout again at 8 threads"
+partition-left-hold-5,rpb_partition,final,0.0003,0,-0.0018,0,0,11444,90821,closure_second_pass.rst,"the clean rebuild's partition in make-signoff-4 (commit af32d4c): left-hold buffers kept while 1 ps of setup stays, 26 kept, 52 out; flow figures with 10 ps more hold asked on south inputs"
+top-final-20,rpb_top,final,-0.0125,-0.3387,-0.0137,0,0,3652,31708,closure_second_pass.rst,"the clean rebuild's top in make-signoff-4 on partition-left-hold-5's views: 7,360 hold buffers; one BUFx12f before partition 1's clock pin"
+signoff-partition-7,rpb_partition,sign-off,-0.0020,-0.0101,0.0077,,0,11444,90821,closure_second_pass.rst,"the partition's whole run in make-signoff-4: SIGNOFF FAIL, 27 passed; slack fails on 8 south purge paths, record on synth_cells and wire length recorded from the release 1.0 layout; 92.10 mW, IR 0.50%"
+signoff-top-5,rpb_top,sign-off,-0.0158,-0.398,-0.0137,,0,3652,31708,closure_second_pass.rst,"the top's whole run in make-signoff-4: SIGNOFF FAIL, 26 passed; slack open (setup into partition 2, hold into partition 1), electrical fails on two slews of 0.331 ns, levels on the partition's verdict, record on figures of the release 1.0 layout; 403.5 mW, IR 1.00%"
+checks-10,both,own checks,-0.0278,-0.473,-0.0047,,,,,closure_second_pass.rst,"make checks in make-signoff-4: flat setup -27.8 ps, hold -4.7 ps (shift -1.6 ps); skew 83.5 ps and 66.3 ps through the hierarchy; SLVT 18.4% and 8.3%; IR at 1.25 times 1.88%; memory test, scan and TDO select pass"
+make-signoff-4,both,make signoff,,,,,,,,closure_second_pass.rst,"clean clone of af32d4c, make -j 2 signoff THREADS=8 SIGNOFF_JOBS=11, 21:14 to 23:12; brought to 7f78843 (the partition's power in the top's configuration) before the top's run; netlist simulations pass at both levels"
