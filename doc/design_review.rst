@@ -358,19 +358,23 @@ more cases. They are kept here in the same form.
        at sign-off (``top-only-17``) and by 35 ps in flat timing
        (``checks-6``).
      - serious
-     - Open (-23.7 ps, ``top-only-21``). Each ingress pin feeds both the
-       partition's ready logic (414 ps at the slow corner inside its 500 ps
-       budget) and data registers whose short paths ask 133 ps of hold at
-       the pin at the fast corner. The top has 50 ps at the slow corner
-       between its 450 ps port budget and the partition's 500 ps, and the
-       33 ps that hold wants at the fast corner cost 66 ps of buffers at the
-       slow one. With the partition's flow timing its ingress inputs against
-       data 40 ps early, so that those hold buffers stand on its short paths
-       inside, the top met setup at sign-off with +10.6 ps on a copy
-       (``ingress-hold-1``), with two new slew misses. That change needs a
-       whole run of both levels and is not in release 1.0. Listed in
+     - Open. On the layouts of the RTL of commit e66e2be setup misses by
+       15.8 ps into partition 2 and hold by 13.7 ps at the fast corner into
+       partition 1 (``signoff-top-5``; flat timing -27.8 ps and -4.7 ps,
+       ``checks-10``), against -23.7 ps of setup at release 1.0. Each
+       ingress pin feeds both the partition's ready logic (about 440 ps at
+       the slow corner inside its 500 ps budget) and data registers whose
+       short paths ask about 130 ps of hold at the pin at the fast corner,
+       and the top has 50 ps between its 450 ps port budget and the
+       partition's 500 ps. The top's tree is mostly wire and the partitions'
+       trees are cells, so with the pins aligned at the slow corner the
+       partitions' registers come about 30 ps after the top's mean at the
+       fast one. With the partition's flow timing its ingress inputs
+       against data 40 ps early, so that those hold buffers stand on its
+       short paths inside, the top met setup at sign-off with +10.6 ps on a
+       copy (``ingress-hold-1``), with two new slew misses. Listed in
        ``signoff/pending``.
-     - sign-off's slack check of the top (``signoff-top-3``) and the
+     - sign-off's slack check of the top (``signoff-top-5``) and the
        project's flat timing check
    * - C8
      - In shift mode every clock runs in phase, and at the top ``ring_clk``
@@ -385,7 +389,10 @@ more cases. They are kept here in the same form.
        routes (``make-signoff-1``), so that margin was taken back. The top's
        ECO stage now delays each partition's ``ring_clk`` pin until it
        arrives no earlier than ``clk`` at the fast corner: +4 ps of flat
-       shift hold (``top-final-19``, ``checks-8``).
+       shift hold (``top-final-19``, ``checks-8``). On the layouts of the
+       RTL of commit e66e2be flat shift hold on partition 2's ring-to-core
+       request synchronizer reads -1.6 ps again (``checks-10``), open with
+       the flat timing row of ``signoff/pending``.
      - the project's flat timing check in shift mode
    * - C9
      - The requirement's heaviest workload writes at line rate and replays
@@ -419,8 +426,10 @@ more cases. They are kept here in the same form.
      - Fixed in the top's ECO stage: such nets within the slew margin are
        routed again on wires of twice the width and spacing
        (``top-final-19``). A repeater halfway was tried first and taken
-       back (``top-eco-1``).
-     - sign-off's electrical check of the top (``top-only-21``)
+       back (``top-eco-1``). On the layouts of the RTL of commit e66e2be two
+       descriptor registers still read 0.331 ns and 0.330 ns at sign-off on
+       wide wires (``signoff-top-5``): open, in ``signoff/pending``.
+     - sign-off's electrical check of the top (``top-only-21``, ``signoff-top-5``)
 
    * - C12
      - ``link_reset`` rises while a port is taking a TLP. The flush purge
