@@ -207,34 +207,34 @@ block's ports at that mean.
      - fast
      - run
    * - ``rpb_top``, ``clk``
-     - 563 ps
-     - 435 ps
-     - 361 ps
-     - ``top-only-17``
+     - 618 ps
+     - 462 ps
+     - 373 ps
+     - ``signoff-top-5``
    * - ``rpb_top``, ``ring_clk``
-     - 410 ps
-     - 322 ps
-     - 270 ps
-     - ``top-only-17``
+     - 449 ps
+     - 347 ps
+     - 288 ps
+     - ``signoff-top-5``
    * - ``rpb_top``, ``tck``
-     - 360 ps
-     - 283 ps
-     - 238 ps
-     - ``top-only-17``
+     - 373 ps
+     - 280 ps
+     - 227 ps
+     - ``signoff-top-5``
    * - ``rpb_partition``, ``clk``
-     - 274 ps
-     - 202 ps
-     - 162 ps
-     - ``signoff-partition-4``
+     - 266 ps
+     - 197 ps
+     - 158 ps
+     - ``signoff-partition-7``
    * - ``rpb_partition``, ``ring_clk``
-     - 120 ps
-     - 87 ps
+     - 121 ps
+     - 88 ps
      - 69 ps
-     - ``signoff-partition-4``
+     - ``signoff-partition-7``
 
-The top's figures come from sign-off's clock check on ``top-final-17``
-(``top-only-17``), and the partition's from its whole run
-(``signoff-partition-4``).
+The figures come from sign-off's clock check in the whole runs of the clean
+rebuild on the RTL of commit e66e2be (``make-signoff-4``): the top's on
+``top-final-20`` and the partition's on ``partition-left-hold-5``.
 
 .. list-table:: Insertion delay from the clock pin to the registers, earliest to latest
    :header-rows: 1
@@ -244,35 +244,35 @@ The top's figures come from sign-off's clock check on ``top-final-17``
      - typical (TT, 0.70 V, 25 C)
      - fast (FF, 0.77 V, 0 C)
    * - ``rpb_top``, ``clk``
-     - 501 to 610 ps
-     - 377 to 469 ps
-     - 307 to 387 ps
+     - 557 to 657 ps
+     - 410 to 497 ps
+     - 327 to 405 ps
    * - ``rpb_top``, ``ring_clk``
-     - 342 to 434 ps
-     - 259 to 343 ps
-     - 211 to 291 ps
+     - 393 to 475 ps
+     - 300 to 370 ps
+     - 247 to 310 ps
    * - ``rpb_top``, ``tck``
-     - 300 to 327 ps
-     - 233 to 261 ps
-     - 193 to 222 ps
+     - 336 to 360 ps
+     - 253 to 272 ps
+     - 205 to 221 ps
    * - ``rpb_partition``, ``clk``
-     - 230 to 311 ps
-     - 167 to 230 ps
-     - 132 to 185 ps
+     - 240 to 303 ps
+     - 177 to 228 ps
+     - 141 to 186 ps
    * - ``rpb_partition``, ``ring_clk``
-     - 87 to 95 ps
-     - 66 to 71 ps
-     - 54 to 58 ps
+     - 90 to 97 ps
+     - 68 to 73 ps
+     - 55 to 59 ps
 
 The figures are the rising-edge clock tree arcs of the Liberty views at a
-sharp input edge, those of ``rpb_top`` from ``top-final-17`` and those of
-``rpb_partition`` from ``partition-final-14``. The latest ``tck`` figure is the
+sharp input edge, those of ``rpb_top`` from ``top-final-20`` and those of
+``rpb_partition`` from ``partition-left-hold-5``. The latest ``tck`` figure is the
 falling-edge TDO flop. The SRAM macros have typical timing views only, so all
 of these are estimates.
 
 Skew must stay within 80 ps inside a partition and 100 ps through the
 hierarchy. The project's skew check reads, on the final netlists of
-``partition-final-14`` and ``top-final-17`` (``checks-6``):
+``partition-left-hold-5`` and ``top-final-20`` (``checks-10``):
 
 .. list-table::
    :header-rows: 1
@@ -281,24 +281,26 @@ hierarchy. The project's skew check reads, on the final netlists of
      - slow
      - fast
    * - each partition
-     - 73.9 ps
-     - 50.1 ps
+     - 56.1 ps
+     - 41.0 ps
    * - the top's own registers
-     - 39.3 ps
-     - 29.7 ps
+     - 31.2 ps
+     - 26.6 ps
    * - all, through the hierarchy
-     - 99.3 ps
-     - 73.8 ps
+     - 83.5 ps
+     - 66.3 ps
 
 Each SRAM clock pin of the top has a buffer of its own, which keeps the top's
 own registers within 40 ps. The tree stage and the ECO stage may delay each
 partition's clock pin with buffers until the partition's mean register
 arrival meets the top's at the slow corner, but they never make a pin
-earlier. In ``top-final-17`` neither stage added a buffer. On the extracted
-wires the ECO stage read the pins of partitions 0 to 3 at 313.3, 284.8, 277.5
-and 303.0 ps against a target of 283.0 ps, so partitions 0 and 3 take their
-clock 20 to 30 ps late. Skew through the hierarchy still passes at both
-corners.
+earlier. In ``top-final-20`` the ECO stage read the pins of partitions 0 to 3
+at 351.9, 337.4, 332.1 and 347.0 ps against a target of 348.9 ps on the
+extracted wires and put one BUFx12f before partition 1's pin (353.6 ps).
+Skew through the hierarchy passes at both corners, but at the fast corner
+the partitions' registers come about 30 ps after the top's mean, since the
+top's tree is mostly wire and the partitions' are cells; hold into
+partition 1's ingress pins misses there (open item below).
 
 A partition is signed off with ``clk`` and ``ring_clk`` at its pins at the
 same time. In shift mode the two run in phase, and the partition's
@@ -455,15 +457,15 @@ the package and the bumps is the chip's.
      - limit
      - run
    * - one partition
-     - 91.84 mW, 54.0 mW of it in its ten SRAM macros
-     - 0.47% on VDD and 0.50% on VSS
+     - 92.10 mW, 53.95 mW of it in its ten SRAM macros
+     - 0.50% on VDD and 0.46% on VSS
      - 0.6%
-     - ``partition-power-14``, ``signoff-partition-4``
+     - ``signoff-partition-7``
    * - the whole block
-     - 401.7 mW, with each partition at 91.84 mW
+     - 403.5 mW, with each partition at 92.10 mW
      - 1.00% on VDD and 1.00% on VSS
      - 1.8%
-     - ``top-power-19``
+     - ``signoff-top-5``
 
 The requirement names the heaviest workload as every group writing at line
 rate, purging every cycle and replaying from the other bank group. A port
@@ -671,20 +673,34 @@ Open items
    * - item
      - figure
      - run
-   * - setup at the slow corner from ``ingress3_data[1]`` into partition 3's
-       ingress pins, in the functional, capture and memory test modes
-     - -23.7 ps on 102 of 8,957 endpoints, -652 ps in all; flat timing -37 ps
-     - ``signoff-top-4``, ``checks-9``
+   * - setup at the slow corner from ``ingress2_data[257]`` into partition
+       2's ingress pins, in the functional, capture and memory test modes
+     - -15.8 ps on 84 of 8,957 endpoints, -398 ps in all; flat timing
+       -27.8 ps into partition 3's ingress ready registers
+     - ``signoff-top-5``, ``checks-10``
+   * - hold at the fast corner from ``ingress1_data[322]`` into partition
+       1's ingress pins
+     - -13.7 ps on 63 endpoints, -187 ps in all; flat timing -4.7 ps, and
+       -1.6 ps in shift mode on partition 2's ring-to-core synchronizer
+     - ``signoff-top-5``, ``checks-10``
+   * - slew at two descriptor registers of the top, fed from a partition's
+       output pins
+     - 0.331 ns and 0.330 ns against 0.32 ns
+     - ``signoff-top-5``
+   * - the partition's setup at the slow corner on its south purge paths
+     - -2.0 ps on 8 of 18,419 endpoints, -10 ps in all
+     - ``signoff-partition-7``
    * - ingress ready inside a TLP
      - no run shows it since the fix. A beat can still be held at a third
        block opening while the port's descriptor waits, and that this is
        unreachable is not proved.
-     - ``signoff-top-4`` (bench)
+     - ``signoff-top-5`` (bench)
 
-Until these are closed, the GDS, netlists and views in the hand-off come from
-release 1.0 (``partition-final-15`` and ``top-final-19``, built by
-``make-signoff-3`` from commit 385e09f, ``handoff-2``), and the block is not
-signed off.
+Until these are closed the block is not signed off. The layouts of the RTL
+of commit e66e2be (``partition-left-hold-5`` and ``top-final-20``, built by
+``make-signoff-4``) are the best routed databases; ``make handoff`` builds
+their views. The hand-off of release 1.0 (``partition-final-15`` and
+``top-final-19``, ``handoff-2``) holds the RTL before that commit.
 
 Three cases that release 1.0 left open are fixed in the RTL frozen at commit
 e66e2be, and the testbench checks them in its ordinary runs:
@@ -707,4 +723,5 @@ e66e2be, and the testbench checks them in its ordinary runs:
      - ``configuration``
 
 The hand-off of release 1.0 was built from the RTL before these fixes, so
-its netlists still show all three.
+its netlists still show all three; the netlists of ``make-signoff-4`` do
+not.
