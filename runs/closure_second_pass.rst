@@ -244,3 +244,15 @@ The record checks failed on figures recorded from the release 1.0 layouts;
 they were recorded again from these layouts with ``--record --only
 size,routing`` (``partition-record-2``) and ``--record --only
 placement,routing,power`` (``top-record-2``).
+
+The ECO's left-hold step was also tried at the top, on a copy of
+``top-final-20`` (``top-left-hold-1``): of 30 buffers it tried on the paths
+into the partitions' ingress pins, 22 left too little setup and were taken
+out again, and the eight it kept sit in the west port strip, where the ECO
+stage's detailed route then left 38 violations and extraction stopped on 40
+shorts. The committed flow keeps the step in the partition only.
+
+``make handoff`` and ``make check-handoff`` then ran on the same checkout
+(``handoff-3``): every view of both levels is present, and the LEF, netlist,
+GDS labels and each corner's Liberty agree. The partition's views were
+written again from the same database and came out identical.

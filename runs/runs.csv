@@ -199,3 +199,6 @@ signoff-partition-7,rpb_partition,sign-off,-0.0020,-0.0101,0.0077,,0,11444,90821
 signoff-top-5,rpb_top,sign-off,-0.0158,-0.398,-0.0137,,0,3652,31708,closure_second_pass.rst,"the top's whole run in make-signoff-4: SIGNOFF FAIL, 26 passed; slack open (setup into partition 2, hold into partition 1), electrical fails on two slews of 0.331 ns, levels on the partition's verdict, record on figures of the release 1.0 layout; 403.5 mW, IR 1.00%"
 checks-10,both,own checks,-0.0278,-0.473,-0.0047,,,,,closure_second_pass.rst,"make checks in make-signoff-4: flat setup -27.8 ps, hold -4.7 ps (shift -1.6 ps); skew 83.5 ps and 66.3 ps through the hierarchy; SLVT 18.4% and 8.3%; IR at 1.25 times 1.88%; memory test, scan and TDO select pass"
 make-signoff-4,both,make signoff,,,,,,,,closure_second_pass.rst,"clean clone of af32d4c, make -j 2 signoff THREADS=8 SIGNOFF_JOBS=11, 21:14 to 23:12; brought to 7f78843 (the partition's power in the top's configuration) before the top's run; netlist simulations pass at both levels"
+top-left-hold-1,rpb_top,eco,,,,,38,,,closure_second_pass.rst,"copy of top-final-20 with the ECO's left-hold step at the top (margin 10 ps, setup 10 ps, keep 1 ps): 8 buffers kept, 22 taken out for setup; the ECO's detailed route left 38 violations and extraction stopped on 40 shorts, so it was not judged further"
+partition-record-2,rpb_partition,sign-off,,,,,,,,closure_second_pass.rst,"--record --only size,routing on partition-left-hold-5: synth_cells 71,690 and wire length 1.2772e6 um recorded"
+handoff-3,both,hand-off,,,,,,,,closure_second_pass.rst,"make handoff and make check-handoff on make-signoff-4's layouts: every view of both levels present, LEF, netlist, GDS labels and Liberty agree; the partition's views rebuilt identical"
