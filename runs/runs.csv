@@ -202,3 +202,4 @@ make-signoff-4,both,make signoff,,,,,,,,closure_second_pass.rst,"clean clone of 
 top-left-hold-1,rpb_top,eco,,,,,38,,,closure_second_pass.rst,"copy of top-final-20 with the ECO's left-hold step at the top (margin 10 ps, setup 10 ps, keep 1 ps): 8 buffers kept, 22 taken out for setup; the ECO's detailed route left 38 violations and extraction stopped on 40 shorts, so it was not judged further"
 partition-record-2,rpb_partition,sign-off,,,,,,,,closure_second_pass.rst,"--record --only size,routing on partition-left-hold-5: synth_cells 71,690 and wire length 1.2772e6 um recorded"
 handoff-3,both,hand-off,,,,,,,,closure_second_pass.rst,"make handoff and make check-handoff on make-signoff-4's layouts: every view of both levels present, LEF, netlist, GDS labels and Liberty agree; the partition's views rebuilt identical"
+top-record-2,rpb_top,sign-off,,,,,,,,closure_second_pass.rst,"--record --only placement,routing,power on top-final-20: cell area 3,652 um2, wire length 4.746e5 um and 403.5 mW recorded"
