@@ -256,3 +256,9 @@ shorts. The committed flow keeps the step in the partition only.
 (``handoff-3``): every view of both levels is present, and the LEF, netlist,
 GDS labels and each corner's Liberty agree. The partition's views were
 written again from the same database and came out identical.
+
+The commits after af32d4c change comments in the constraints and flow
+scripts, documents and records. A clean clone of commit 59b8a2c rebuilt both
+levels to GDS with ``THREADS=8`` (``verify-1``): the final netlists and DEFs
+of both levels are identical to those of ``make-signoff-4``, and the GDS
+files differ only in the date stamps of their library and structure headers.

@@ -203,3 +203,4 @@ top-left-hold-1,rpb_top,eco,,,,,38,,,closure_second_pass.rst,"copy of top-final-
 partition-record-2,rpb_partition,sign-off,,,,,,,,closure_second_pass.rst,"--record --only size,routing on partition-left-hold-5: synth_cells 71,690 and wire length 1.2772e6 um recorded"
 handoff-3,both,hand-off,,,,,,,,closure_second_pass.rst,"make handoff and make check-handoff on make-signoff-4's layouts: every view of both levels present, LEF, netlist, GDS labels and Liberty agree; the partition's views rebuilt identical"
 top-record-2,rpb_top,sign-off,,,,,,,,closure_second_pass.rst,"--record --only placement,routing,power on top-final-20: cell area 3,652 um2, wire length 4.746e5 um and 403.5 mW recorded"
+verify-1,both,rebuild,,,,,,,,closure_second_pass.rst,"make gds-partition views-partition gds-top THREADS=8 on a clean clone of 59b8a2c: final netlists and DEFs of both levels identical to make-signoff-4's; the GDS files differ only in the date stamps of their library and structure headers"
