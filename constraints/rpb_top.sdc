@@ -58,7 +58,8 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-set sram_cells [get_lib_cells */fakeram7_256x32]
+# The bank macros are found only where the partitions are linked flat under the top.
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
