@@ -375,7 +375,7 @@ Link and DLLP signals
 ``link_up`` is high while the port is in L0. ``link_reset`` is high while the
 port's data link is down, and it discards the port's retry buffer. Every
 ``retrain_request`` pulse must send the port's LTSSM to Recovery, and the
-block does not replay that port again until ``link_up`` has fallen and risen.
+block does not replay that port again until the next rise of ``link_up``.
 The receive link layers offer one ACK or NAK DLLP per group and cycle and must
 honour ``dllp<n>_ready``.
 
@@ -533,7 +533,8 @@ TAP as follows:
 
 1. Reset the TAP and check ``IDCODE`` if the chain needs it.
 2. Shift ``1000`` into the instruction register and pass Update-IR. The test
-   starts at the first rising edge of ``tck`` in Run-Test/Idle.
+   starts at the first rising edge of ``tck`` at which the TAP is already in
+   Run-Test/Idle, one ``tck`` after the edge that enters it.
 3. Wait at least 10,000 ``clk`` cycles (10 us), or poll step 4 until done
    is 1.
 4. Shift ``1001`` into the instruction register, pass Capture-DR and shift

@@ -241,9 +241,9 @@ of the TLP. A TLP always starts in the port's first slice of a new beat, with
 ``first`` high there.
 
 Only the ``valid`` of the port's first slice decides whether a beat is
-taken. The data of every slice of the port is taken with it, and on the
-other slices ``valid`` only qualifies the malformed checks of tags and
-flags below. The egress takes its ``valid``, ``first`` and ``last`` from the
+taken, and ``valid`` may fall before the beat is taken. The data of every
+slice of the port is taken with it, and on the other slices ``valid`` only
+qualifies the malformed checks of tags and flags below. The egress takes its ``valid``, ``first`` and ``last`` from the
 length field, so a ``valid`` above the last DW is ignored.
 
 Framing DW
@@ -304,7 +304,10 @@ port's ready is high only while all of these hold:
   (its descriptor window). An ACK frees its part of the window when its
   purge reaches the partition, a few cycles after the DLLP is taken,
 * the pool can reserve a TLP of the largest size for the port, that is 34
-  free blocks not yet promised to TLPs that have started.
+  free blocks not yet promised, where each port's next run of two blocks
+  counts as promised. A port can therefore be refused while the free list
+  holds up to ``33 + 2 * ports`` blocks (49 in 8x2) and no TLP is in
+  progress.
 
 Ready can also stay low between TLPs for a few cycles while two or more
 words of the partition wait in its write staging for their banks, or while a
@@ -348,7 +351,8 @@ and has left the egress, and no new TLP is taken for the port until the
 replayed beats have all left. New TLPs then follow in order. Beats of a
 replay may have idle cycles between them. A replay asked for while another
 runs is held. The running replay ends, and the port then replays again from
-the first TLP not acknowledged at that time. A replay still running when a
+the first TLP not acknowledged at that time. Any number of replay requests
+while a replay runs give one further replay. A replay still running when a
 memory test starts or its group re-initializes is cut at once, even within a
 TLP.
 
@@ -360,7 +364,10 @@ it takes new TLPs. This holds when ``link_up`` falls during a replay too. The
 egress sends nothing more of that replay, and after the rise the port
 replays from the first TLP not acknowledged. That replay begins once the
 cut one has run out unseen, which takes as long as the cut replay had left
-to send (up to about 4,100 cycles for a whole pool in 8x2).
+to send (up to about 4,100 cycles for a whole pool in 8x2). A TLP that
+starts after the fall and reaches the egress after the rise leaves ahead of
+that replay, which can happen only when ``link_up`` is low for one or two
+cycles.
 
 ACK and NAK DLLPs
 -----------------
@@ -399,20 +406,30 @@ replay on the rise of ``link_up``), it counts from 0 again once that replay
 has ended. When the count reaches the top register ``REPLAY_TIMEOUT``, the
 port replays and REPLAY_NUM rises by one. A new ``REPLAY_TIMEOUT`` applies
 to counts already running, so a value below a port's count times it out at
-once. A NAK that replays also raises REPLAY_NUM. When REPLAY_NUM
-would pass 3, it returns to 0, the port's bit of ``retrain_request`` is high
-for one cycle, and the port does not replay until its ``link_up`` has fallen
-and risen again (the replay on the rise of ``link_up`` covers it). Meanwhile
-a NAK still frees what it acknowledges, and neither a NAK nor the timer
-replays the port or raises REPLAY_NUM.
+once.
+
+Every accepted NAK and every timeout raises REPLAY_NUM by one, also when it
+joins a replay already asked for or held. A NAK and a timeout in the same
+cycle raise it by one. The replay on the rise of ``link_up`` does not raise
+REPLAY_NUM, and a fall and rise of ``link_up`` leave it as it is. When
+REPLAY_NUM would pass 3, it returns to 0, the port's bit of
+``retrain_request`` is high for one cycle, and the port does not replay
+until the next rise of its ``link_up`` (the replay on that rise covers it).
+That rise ends the wait also when the link was already down at the
+rollover, and ``link_reset`` and every re-initialization of the group end it
+too. Meanwhile a NAK still frees what it acknowledges, and neither a NAK nor
+the timer replays the port or raises REPLAY_NUM. A rollover in the last
+cycles before the port or its group is cleared may give no pulse.
 
 ``link_reset`` is raised only while the port's ``link_up`` is low, as the
 data link layer leaves DL_Active only from a link that has left L0.
 ``link_reset`` of a port discards its retry buffer. While it is high the
 port's ready is low at TLP boundaries, its stored TLPs are freed,
 ``ACKD_SEQ`` returns to 4095, ``NEXT_TRANSMIT_SEQ`` to 0, REPLAY_NUM and the
-timer to 0, and DLLPs for the port are dropped and counted. The next TLP
-after it falls must carry sequence number 0.
+timer to 0, and DLLPs for the port are dropped and counted. A DLLP is
+dropped when ``link_reset`` of its port is high at the rising edge that
+takes it, and otherwise judged against the window. The next TLP after it
+falls must carry sequence number 0.
 
 A TLP that the port has started when ``link_reset`` rises is taken to its
 end, with ready as within any other TLP, and the discard runs after it
@@ -487,8 +504,11 @@ value.
      - read
      - 0
      - DLLPs of group 0 to 3 that were dropped, outside the window or for a
-       port in ``link_reset``. Saturates at 0xFFFF and is cleared by a core
-       reset
+       port in ``link_reset``. A DLLP taken at the last rising edge at which
+       ``dllp<n>_ready`` is high before a re-initialization is judged after
+       the group is cleared, so it counts unless it names 4095. Saturates at
+       0xFFFF and is cleared by a core reset only, so a re-initialization
+       keeps it
    * - 1 to 4
      - 0
      - ``CONFIGURATION``
@@ -513,7 +533,7 @@ value.
      - read
      - 0
      - malformed TLPs of the group. Saturates at 0xFFFF and is cleared by a
-       core reset
+       core reset only, so a re-initialization keeps it
    * - 1 to 4
      - 3
      - ``FREE_BLOCKS``
@@ -566,9 +586,10 @@ value is ``0001``. Test-Logic-Reset, from ``trst_n`` or five cycles of
      - 32 bits, captures 0x10525001
    * - ``MBIST_START``
      - ``1000``
-     - 1 bit, captures 0. The memory test starts at the first rising edge
-       of ``tck`` in Run-Test/Idle after the instruction is updated, and
-       only then
+     - 1 bit, captures 0. After the instruction is updated, the memory
+       test starts at the first rising edge of ``tck`` at which the TAP is
+       already in Run-Test/Idle (one ``tck`` after the edge that enters
+       it), and only then
    * - ``MBIST_STATUS``
      - ``1001``
      - 49 bits, captured in Capture-DR. Bit 0 is done and bit ``1+m`` is set
@@ -582,9 +603,9 @@ Registers shift from ``tdi`` towards ``tdo``, so bit 0 leaves first. Macro
 (banks 0 to 7, then link RAMs 0 and 1), and for ``m`` from 40 to 47 the
 top's descriptor macro ``m - 40`` (partition ``(m-40)/2``, even and odd
 sequence numbers). ``tdo`` changes on the falling edge of ``tck``, except
-with ``test_mode`` high, where it changes on the rising edge. ``tdo`` has no
-output enable and is driven in every state (outside Shift-IR it shows bit 0
-of the data register), so the high impedance that IEEE 1149.1 asks for
+with ``test_mode`` high, where it changes on the rising edge, with the same
+bit order, half a cycle earlier. ``tdo`` has no output enable and is driven
+in every state (outside Shift-IR it shows bit 0 of the data register), so the high impedance that IEEE 1149.1 asks for
 outside the shift states must come from the chip's pad.
 
 Memory test
@@ -601,8 +622,17 @@ beat of it leaves the egress. The March C- elements are:
 up (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0).
 Done is reported within 10,000 ``clk`` cycles of the start. The core then
 re-initializes as after a core reset, so stored TLPs are discarded and
-sequence numbers restart at 0. The results stay readable until the next
-start or a core reset.
+sequence numbers restart at 0. Each partition raises its ingress readies
+when its own re-initialization ends. ``dllp<n>_ready`` rises only once every
+partition and the top have ended the test and group ``n`` has
+re-initialized, so it can rise well after the group's ingress readies when
+another partition took longer to drain. The results stay readable until
+the next start or a core reset.
+
+The replay timers keep counting through the test. A port with TLPs not
+acknowledged can therefore time out once, raise REPLAY_NUM and, at a
+rollover, pulse ``retrain_request``. Its replay is held back, and the
+re-initialization clears it.
 
 A new ``MBIST_START`` that comes while the macros are tested restarts the
 test. Every level runs March C- again from its first element, done reads 0
@@ -633,8 +663,10 @@ Resets of one domain
   cycle before the core logic enters reset and stays low until the free list
   is rebuilt. Stored TLPs, sequence numbers, timers and REPLAY_NUM are
   cleared, a running memory test is abandoned and its results are cleared.
-  The egress is idle from the first cycle of reset. A beat or DLLP taken in
-  the cycle before its ready fell is discarded with the rest. Ring registers
+  The egress is idle from the first cycle of reset. With ``rst_n`` low at
+  rising edge ``t``, no beat taken from edge ``t`` on leaves the egress. A
+  beat or DLLP taken in the cycle before its ready fell is discarded with
+  the rest. Ring registers
   keep their values, and the partition takes its ``CONFIGURATION`` from the
   ring when it leaves reset. It waits in initialization while the ring is in
   reset, so its ready cannot rise before the ring has left reset. The ring
@@ -645,7 +677,9 @@ Resets of one domain
   after it leaves reset. The TAP is not affected, and a memory test that it
   starts while the core is in reset, or in the last few ``tck`` cycles
   before, runs once the core has left reset, because the TAP holds its
-  request until the core answers it.
+  request until the core answers it. The partitions start that test after
+  their initialization sweep, so their ingress readies can be high for a
+  few cycles before the test drains them. ``dllp<n>_ready`` stays low.
 * ``ring_rst_n`` alone: ``ring_in_ready`` is low, the ring's registers
   return to their reset values and frames in flight are lost. The core keeps
   the configuration and timeout in force, and traffic runs on.
@@ -852,12 +886,13 @@ Partition ports
 ---------------
 
 ``rpb_partition`` has one parameter, ``BANK_GROUPS`` (2, or 4 at the same
-capacity), which changes replay bandwidth only. Its ingress and egress ports
-are those of the top without the index, with the same timing, and the
-egress is two cycles behind the ingress at the partition's own ports. Its
-other ports are below. Every output comes from a flop, and no input reaches
-an output without passing a flop. Commands from the top are one-cycle
-pulses.
+capacity). Only 2 keeps line rate. With 4 the four words of a 1x16 beat lie
+in two banks, so 1x16 runs at half rate, and 2x8, 4x4 and 8x2 miss line rate
+with ports in step. Its ingress and egress ports are those of the top
+without the index, with the same timing, and the egress is two cycles behind
+the ingress at the partition's own ports. Its other ports are below. Every
+output comes from a flop, and no input reaches an output without passing a
+flop. Commands from the top are one-cycle pulses.
 
 .. list-table::
    :header-rows: 1
@@ -887,7 +922,8 @@ pulses.
      - in
      - 1, 3, 12, 29, 1
      - free the port's TLPs up to the sequence number, with that TLP's
-       descriptor. With flush, free every block of the port
+       descriptor. With flush, free every block of the port and restart
+       its numbering at 0
      - --
    * - ``replay_valid``, ``replay_port``
      - in
@@ -946,7 +982,9 @@ a replay of a port only one cycle or more after the last purge of that port,
 so a testbench of the partition alone must keep that order too. A purge and
 a replay of different ports may come in the same cycle. ``replay_active``
 rises within three cycles of a replay command or a fall of
-``port_enable``. ``mbist_done`` falls within three cycles of
+``port_enable``. With ``port_enable`` low at rising edge ``t``, the port's
+slices are idle from edge ``t+1``, and a TLP start is not taken at edge
+``t+2`` or later. ``mbist_done`` falls within three cycles of
 ``mbist_start`` and rises when the test has ended.
 
 The descriptor of a TLP is its last block (bits 28:21), the block before it

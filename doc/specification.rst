@@ -629,8 +629,8 @@ port's written point for its remaining words, and the egress drops the
 pass-through copies of those beats.
 
 A REPLAY_NUM rollover pulses the port's ``retrain_request`` and stops further
-replays until ``link_up`` has fallen and risen, so the block never replays
-into a link in Recovery.
+replays until the next rise of ``link_up``, so the block never replays into a
+link in Recovery.
 
 ``link_reset`` means that the port's data link is down, and PCIe then
 discards the retry buffer. The ack engine sends a flush purge, which frees
@@ -1763,5 +1763,7 @@ Open items
   ready unknown from 27 ns when the core is released after 20 cycles, so it
   holds the first core reset for 60 cycles. The ring must be reset no later
   than the core until the design orders the two itself.
-* ``BANK_GROUPS`` of 4 does not keep line rate with ports in step in 2x8,
-  4x4 and 8x2, as shown under "Word-to-bank mapping", and is not tested.
+* ``BANK_GROUPS`` of 4 does not keep line rate in any configuration. The
+  four words of a 1x16 beat lie in two banks, so 1x16 runs at half rate,
+  and 2x8, 4x4 and 8x2 fall short with ports in step, as shown under
+  "Word-to-bank mapping". The value is not tested.

@@ -292,9 +292,14 @@ with its reason, and the same reason stands beside it in the SDC.
        sign-off wants bound rather than dropped (signoff-top-2), so the
        sign-off modes bound those paths at the shift period.
    * - ``set_false_path -hold`` from ``ring_clk`` to ``scan_out``
-     - none since this pass
-     - The flow dropped it, and sign-off's shift mode then read -32 ps of
-       hold at the fast corner (signoff-top-1); the flow now repairs it.
+       (partition)
+     - flow only
+     - In the flow ``clk`` runs at 1 ns, while a ring chain's lockup latch
+       opens on the falling edge of ``ring_clk``, so its hold check to
+       ``scan_out`` is set by the two periods and not by the path. The
+       partition's shift mode checks that path at 10 ns. The top's flow
+       keeps the check, where it costs only hold buffers on ``scan_out``
+       (signoff-top-1).
    * - ``set_case_analysis`` on ``test_mode`` and ``scan_enable``
      - every sign-off mode
      - The mode table above.
