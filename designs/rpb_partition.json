@@ -3,6 +3,7 @@
   "files": [
     "rtl/rpb_pkg.sv",
     "rtl/rpb_bank_arbiter.sv",
+    "rtl/rpb_clock_gate.sv",
     "rtl/rpb_centre_stage.sv",
     "rtl/rpb_egress.sv",
     "rtl/rpb_ingress.sv",
@@ -52,7 +53,6 @@
       "rtl/rpb_descriptor_store.sv",
       "rtl/rpb_dllp_intake.sv",
       "rtl/rpb_mbist_sequencer.sv",
-      "rtl/rpb_clock_gate.sv",
       "rtl/rpb_replay_timer.sv",
       "rtl/rpb_async_flop.sv",
       "rtl/rpb_tap.sv",

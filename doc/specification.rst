@@ -187,8 +187,52 @@ the constraints and the layout scripts.
 Both levels use the same wrappers: ``rpb_sync`` (two flops, no reset) for
 every single-bit crossing, ``rpb_reset_sync`` for each reset,
 ``rpb_clock_gate`` around the ASAP7 ICG with its test enable, and the two
-SRAM wrappers. The clock gates cover the per-port staging words, the read
-buffers and the timers.
+SRAM wrappers.
+
+Each clock gate serves a whole word, and its enable comes from flops or from
+one gate after them, because the gate sits early on the clock tree. The read
+buffer gates open exactly when a word loads. The pass-through and egress
+words are read only where a valid flag is set, and the pass-through word also
+in the cycle after a beat leaves S1 for the writer. Their gates open at every
+edge that loads a value read later, and may open at other edges too, so a
+word holds the same value whenever it is read as it would on the free clock.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - register
+     - unit
+     - gates
+     - flops
+     - gate opens when
+   * - read buffer, each half of a slot
+     - ``rpb_replay_reader``
+     - 16
+     - 1,024
+     - a replay word lands in that half
+   * - high chunk of a west word, held for 8x2
+     - ``rpb_replay_reader``
+     - 4
+     - 256
+     - that bank returns a replay word
+   * - pass-through data (S2), a slice each
+     - ``rpb_centre_stage``
+     - 8
+     - 512
+     - the slice's port has a beat taken or a beat in S1
+   * - egress data (S3), a slice each
+     - ``rpb_egress``
+     - 8
+     - 512
+     - the slice has a pool or pass-through beat
+   * - replay timer of each port (top)
+     - ``rpb_replay_timer``
+     - 32
+     - 512
+     - in reset, on a clear or restart, or while the timer runs
+
+A partition thus has 36 gates over 2,304 flops. Its ingress registers (S1 and
+the skid), the staging slots and the writer's registers run on the free clock.
 
 Segment pool
 ------------

@@ -4,6 +4,7 @@ module rpb_centre_stage
 (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            test_mode,
   input  logic [1:0]      configuration_in,
 
   input  logic [7:0]      pass_valid,
@@ -11,11 +12,14 @@ module rpb_centre_stage
   input  logic [7:0]      pass_first,
   input  logic [7:0]      pass_last,
   input  logic [7:0][3:0] pass_end,
+  input  logic [7:0]      beat_valid,
 
   output logic [7:0]      centre_valid,
   output logic [7:0]      centre_first,
   output logic [7:0]      centre_last,
+  /* verilator lint_off MULTIDRIVEN */
   output logic [511:0]    centre_data
+  /* verilator lint_on MULTIDRIVEN */
 );
 
   // A local copy keeps the fan-out of the configuration inside this module.
@@ -58,11 +62,26 @@ module rpb_centre_stage
     end
   end
 
-  // The data loads in every cycle and counts only where valid is set. In the
-  // cycle after a beat left S1 for the writer it holds that beat, and the
-  // writer takes the beat's words from here.
-  always_ff @(posedge clk) begin
-    centre_data <= pass_data;
+  // The data counts only where valid is set, and in the cycle after a beat
+  // left S1 for the writer, which then takes the beat's words from here. A
+  // slice's gate therefore opens while its port has a beat taken or a beat in
+  // S1, both from flops.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic [2:0] owner;
+    logic       gated_clk;
+
+    assign owner = 3'(s) >> (2'd3 - configuration);
+
+    rpb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pass_valid[owner] || beat_valid[owner]),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      centre_data[64 * s +: 64] <= pass_data[64 * s +: 64];
+    end
   end
 
 endmodule

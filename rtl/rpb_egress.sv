@@ -7,6 +7,7 @@ module rpb_egress
 (
   input  logic         clk,
   input  logic         reset_early_n,
+  input  logic         test_mode,
   input  logic [1:0]   configuration_in,
   input  logic [7:0]   port_enable,
 
@@ -24,7 +25,9 @@ module rpb_egress
   input  logic [7:0]   pool_sending,
 
   output logic [7:0]   egress_valid,
+  /* verilator lint_off MULTIDRIVEN */
   output logic [511:0] egress_data,
+  /* verilator lint_on MULTIDRIVEN */
   output logic [23:0]  egress_port,
   output logic [7:0]   egress_first,
   output logic [7:0]   egress_last
@@ -117,10 +120,25 @@ module rpb_egress
     end
   end
 
-  // The data counts only where valid is set, so it loads in every cycle.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       egress_port[3 * s +: 3] <= owner[s];
+    end
+  end
+
+  // The data counts only where valid is set, so a slice's gate opens whenever
+  // either source offers it a beat. Both flags come from flops.
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic gated_clk;
+
+    rpb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (pool_valid[s] || centre_valid[s]),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
       egress_data[64 * s +: 64] <= from_pool[s] ? pool_data[64 * s +: 64] : centre_data[64 * s +: 64];
     end
   end

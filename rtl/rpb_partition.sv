@@ -294,12 +294,14 @@ module rpb_partition
   rpb_centre_stage u_centre (
     .clk           (clk),
     .reset_n       (reset_n),
+    .test_mode     (test_mode),
     .configuration_in (configuration_in_force),
     .pass_valid    (pass_valid),
     .pass_data     (pass_data),
     .pass_first    (pass_first),
     .pass_last     (pass_last),
     .pass_end      (pass_end),
+    .beat_valid    (beat_valid),
     .centre_valid  (centre_valid),
     .centre_first  (centre_first),
     .centre_last   (centre_last),
@@ -315,6 +317,7 @@ module rpb_partition
   rpb_egress u_egress (
     .clk           (clk),
     .reset_early_n (reset_early_n),
+    .test_mode     (test_mode),
     .configuration_in (configuration_in_force),
     .port_enable   (port_enable_q),
     .centre_valid  (centre_valid),
@@ -445,6 +448,7 @@ module rpb_partition
   ) u_replay_reader (
     .clk             (clk),
     .reset_n         (reset_n),
+    .test_mode       (test_mode),
     .configuration   (configuration_in_force),
     .reinitialize    (abandon),
     .port_enable     (port_enable_q),
@@ -571,12 +575,12 @@ module rpb_partition
   end
 
   // Scan chains are stitched after synthesis, so until then the chain outputs
-  // stay low and the scan controls have no load.
+  // stay low and scan_enable has no load.
   assign scan_out = '0;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic scan_unused;
-  assign scan_unused = scan_enable ^ test_mode ^ (^scan_in);
+  assign scan_unused = scan_enable ^ (^scan_in);
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

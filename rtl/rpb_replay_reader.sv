@@ -11,6 +11,7 @@ module rpb_replay_reader
 ) (
   input  logic                  clk,
   input  logic                  reset_n,
+  input  logic                  test_mode,
 
   // control
   input  logic [1:0]            configuration,
@@ -131,9 +132,12 @@ module rpb_replay_reader
   logic [7:0][2:0] arrive_slot;
   logic [3:0] west_landed;
   logic [3:0][2:0] west_slot;
-  logic [3:0][63:0] west_high;
   logic [7:0] slot_valid;
+  // Each gate drives its own part of these words.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [3:0][63:0] west_high;
   logic [7:0][127:0] slot_data;
+  /* verilator lint_on MULTIDRIVEN */
 
   // Credits per port: may a word written into its half two cycles from now
   // (three for the high chunks of west words in 8x2) reuse that half.
@@ -287,9 +291,22 @@ module rpb_replay_reader
       west_landed <= arrive[3:0];
       west_slot <= arrive_slot[3:0];
     end
-    for (int bank = 0; bank < 4; bank++)
-      if (arrive[bank])
-        west_high[bank] <= read_data[bank][127:64];
+  end
+
+  // west high chunks, one gate a bank
+  for (genvar b = 0; b < 4; b++) begin : g_west_high
+    logic gated_clk;
+
+    rpb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arrive[b]),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      west_high[b] <= read_data[b][127:64];
+    end
   end
 
   // Buffer slots. A word is written into its slot as it leaves the macro, but
@@ -341,11 +358,34 @@ module rpb_replay_reader
       slot_valid <= '0;
     else
       slot_valid <= (slot_valid & ~slot_free) | slot_fill;
-    for (int slot = 0; slot < 8; slot++) begin
-      if (low_write[slot])
-        slot_data[slot][63:0] <= low_input[slot];
-      if (high_write[slot])
-        slot_data[slot][127:64] <= high_input[slot];
+  end
+
+  // Each half of a slot has its own gate, because in 8x2 the high chunk of a
+  // west word lands a cycle after the low one.
+  for (genvar i = 0; i < 8; i++) begin : g_slot
+    logic low_clk;
+    logic high_clk;
+
+    rpb_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (low_write[i]),
+      .test_enable (test_mode),
+      .gated_clk   (low_clk)
+    );
+
+    rpb_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (high_write[i]),
+      .test_enable (test_mode),
+      .gated_clk   (high_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+      slot_data[i][63:0] <= low_input[i];
+    end
+
+    always_ff @(posedge high_clk) begin
+      slot_data[i][127:64] <= high_input[i];
     end
   end
 

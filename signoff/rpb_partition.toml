@@ -173,11 +173,6 @@ what = "unread_input"
 names = ["purge_descriptor[0]", "purge_descriptor[1]"]
 reason = "a purge needs only the word of the TLP's last DW (bits 4:2); the descriptor carries the DW within the word for its own format"
 
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition has no clock gate and no asynchronous reset, so test_mode has no load there; the port keeps the test pins the same at both levels"
-
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]

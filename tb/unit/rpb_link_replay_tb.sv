@@ -72,7 +72,7 @@ module rpb_link_replay_tb;
   );
 
   rpb_replay_reader #(.BANK_GROUPS(BANK_GROUPS)) u_reader (
-    .clk, .reset_n, .configuration, .reinitialize, .port_enable,
+    .clk, .reset_n, .test_mode(1'b0), .configuration, .reinitialize, .port_enable,
     .staging_empty,
     .replay_request, .port_quiet, .hold(1'b0), .replay_busy,
     .replaying, .chain_ready, .stored_words, .start_block, .start_word,

@@ -36,12 +36,19 @@ MUTANTS = [
      False),
 ]
 
-SCRIPT = """read_slang --top rpb_replay_reader --single-unit --ignore-assertions {package} {gold}
+# The induction steps every flop on one clock, so the kit's clock gate cell
+# is read as the gate's logic alone, the same in both copies.
+GATE_CELL = """module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  assign GCLK = CLK & (ENA | SE);
+endmodule
+"""
+
+SCRIPT = """read_slang --top rpb_replay_reader --single-unit --ignore-assertions {package} {clock_gate} {gate_cell} {gold}
 proc
 flatten
 rename rpb_replay_reader gold
 design -stash gold
-read_slang --top rpb_replay_reader --single-unit --ignore-assertions {package} {gate}
+read_slang --top rpb_replay_reader --single-unit --ignore-assertions {package} {clock_gate} {gate_cell} {gate}
 proc
 flatten
 rename rpb_replay_reader gate
@@ -66,6 +73,9 @@ def main():
     root = pathlib.Path(__file__).resolve().parents[2]
     package = root / "rtl" / "rpb_pkg.sv"
     gold = root / "rtl" / "rpb_replay_reader.sv"
+    clock_gate = root / "rtl" / "rpb_clock_gate.sv"
+    gate_cell = args.out / "gate_cell.v"
+    gate_cell.write_text(GATE_CELL)
     source = gold.read_text()
 
     failures = 0
@@ -77,7 +87,8 @@ def main():
         gate = args.out / f"{name}.sv"
         gate.write_text(source.replace(original, mutated))
         script = args.out / f"{name}.ys"
-        script.write_text(SCRIPT.format(package=package, gold=gold, gate=gate))
+        script.write_text(SCRIPT.format(package=package, clock_gate=clock_gate, gate_cell=gate_cell,
+                                        gold=gold, gate=gate))
         log = args.out / f"{name}.log"
         try:
             result = subprocess.run(["yosys", "-q", "-l", str(log), str(script)],
