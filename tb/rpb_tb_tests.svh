@@ -602,8 +602,6 @@
   task automatic run_core_reset();
     int release_cycle;
     int index;
-    int low;
-    int longest_low;
     logic [48:0] status;
     bring_up_mixed();
     ring_write(0, 0, 2500);
@@ -657,26 +655,96 @@
     if (status !== '0)
       report_error($sformatf("MBIST_STATUS %h after a core reset, expected cleared (Resets of one domain)", status));
 
-    // A CONFIGURATION write while the core is in reset is taken when it
-    // leaves reset, and the group then initializes once.
+    for (int g = 0; g < GROUPS; g++)
+      stop_sources(g);
+    configuration_in_reset();
+    timeout_in_reset();
+    finish_run();
+  endtask
+
+  // A CONFIGURATION write while the core is in reset, with the release 0 to
+  // 69 cycles after the frame came back. The steps of three cycles meet every
+  // phase of ring_clk, which runs at a tenth of the core clock. With no TLP
+  // offered, group 3 must come up once in the written width, and its readies
+  // must then stay high.
+  task automatic configuration_in_reset();
+    int width;
+    int rise;
+    int fell;
+    int dllp_rise;
+    for (int delay = 0; delay < 70; delay += 3) begin
+      width = (configuration[3] + 1) % 4;
+      rst_n_want = 1'b0;
+      wait_cycles(30);
+      ring_write(4, 0, width);
+      configuration[3] = width;
+      wait_cycles(delay);
+      rst_n_want = 1'b1;
+      wait_ready(3, 800, $sformatf("after a CONFIGURATION write in core reset, released %0d cycles after it", delay));
+      rise = cycle;
+      fell = -1;
+      dllp_rise = -1;
+      // dllp3_ready rises a cycle or two after the ingress readies
+      fork
+        repeat (300) begin
+          @(negedge clk);
+          if (dllp_rise < 0 && pin_dllp_ready[3] === 1'b1)
+            dllp_rise = cycle;
+          if (fell < 0 && (pin_in_ready[3] !== 8'hff || dllp_rise >= 0 && pin_dllp_ready[3] !== 1'b1))
+            fell = cycle;
+        end
+        ring_expect_settled(4, 1, width << 4, $sformatf("STATUS of group 3 after a CONFIGURATION write in core reset, released %0d cycles after it",
+                                                        delay));
+      join
+      if (dllp_rise < 0)
+        report_error($sformatf("group 3: dllp3_ready not high within 300 cycles of the ingress readies, with CONFIGURATION written in core reset and released %0d cycles after (Resets of one domain)",
+                               delay));
+      if (fell >= 0)
+        report_error($sformatf("group 3: ready fell %0d cycles after it rose, with CONFIGURATION written in core reset and released %0d cycles after, so the group initialized twice (Where requests meet)",
+                               fell - rise, delay));
+    end
+  endtask
+
+  // REPLAY_TIMEOUT written while the core is in reset, in the power-on
+  // order. From the first TLP on, a TLP left without an ACK must be replayed
+  // at the written timeout and not at the reset value of 3000.
+  task automatic timeout_in_reset();
+    int key;
+    int last_beat [GROUPS];
+    int restarts [GROUPS];
     rst_n_want = 1'b0;
     wait_cycles(30);
-    ring_write(3, 0, 2);
-    wait_cycles(10);
+    ring_write(0, 0, 501);
     rst_n_want = 1'b1;
-    wait_ready(2, 800, "after a CONFIGURATION write in core reset");
-    longest_low = 0;
-    low = 0;
-    repeat (800) begin
-      @(posedge clk);
-      low = (in_ready[2] === 8'h00) ? low + 1 : 0;
-      if (low > longest_low)
-        longest_low = low;
+    for (int g = 0; g < GROUPS; g++)
+      wait_ready(g, 800, "after REPLAY_TIMEOUT was written in core reset");
+    for (int g = 0; g < GROUPS; g++) begin
+      key = 8 * g;
+      ack_hold[key] = 1'b1;
+      restarts[g] = restart_count[key];
+      send(key, 1, 16);
     end
-    if (longest_low >= 100)
-      report_error($sformatf("group 2: readies low for %0d cycles after the first rise, a second initialization (Resets of one domain)",
-                             longest_low));
-    finish_run();
+    for (int g = 0; g < GROUPS; g++) begin
+      key = 8 * g;
+      while (taken[key] == base[key])
+        @(posedge clk);
+      last_beat[g] = beat_take_cycle[key * BEAT_SLOTS + ((beats_in[key] - 1) & (BEAT_SLOTS - 1))];
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      key = 8 * g;
+      while (restart_count[key] == restarts[g] && cycle - last_beat[g] <= replay_timeout + 64)
+        @(posedge clk);
+      if (restart_count[key] == restarts[g])
+        report_error($sformatf("group %0d port 0: no replay within %0d cycles of the first TLP, with REPLAY_TIMEOUT %0d written in core reset (Resets of one domain)",
+                               g, replay_timeout + 64, replay_timeout));
+      else if (last_restart[key] - last_beat[g] < replay_timeout - 64)
+        report_error($sformatf("group %0d port 0: replay %0d cycles after the first TLP, with REPLAY_TIMEOUT %0d written in core reset (Resets of one domain)",
+                               g, last_restart[key] - last_beat[g], replay_timeout));
+      else
+        $display("group %0d port 0: first replay %0d cycles after the TLP, REPLAY_TIMEOUT %0d", g,
+                 last_restart[key] - last_beat[g], replay_timeout);
+      ack_hold[key] = 1'b0;
+    end
   endtask
 
   task automatic run_ring_reset();
