@@ -225,6 +225,50 @@
     wait fork;
   endtask
 
+  // Every group in 8x2 with the eight ports in step at line rate, one TLP
+  // length at a time, a quarter of the lengths in each group. The lengths of
+  // 16 DW and more that need a padded last word or crowd the staging come in
+  // runs (17 DW is the worst case of the pad), so the sweep takes every
+  // length from 16 to 35 DW and those from 60 to 63 and 100 to 103 DW.
+  localparam int SWEEP_WARM_UP = 200;
+  localparam int SWEEP_CYCLES = 1000;
+  int sweep_lengths [$];
+  real sweep_ingress_low [GROUPS];
+  real sweep_egress_low [GROUPS];
+
+  task automatic length_sweep(input int group);
+    real ingress;
+    real egress;
+    sweep_ingress_low[group] = 1.0e9;
+    sweep_egress_low[group] = 1.0e9;
+    // A filler ACK still offered when the group is cleared would be judged
+    // against the old sequence numbers, so the group settles without them.
+    ack_filler[group] = 1'b0;
+    stop_sources(group);
+    wait_settled(group, all_ports(group), 1'b1, 4000, "traffic before the change to 8x2");
+    wait_cycles(4);
+    reconfigure(group, 3);
+    for (int i = group; i < sweep_lengths.size(); i += GROUPS) begin
+      start_traffic(group, sweep_lengths[i], sweep_lengths[i], 1'b0);
+      wait_cycles(SWEEP_WARM_UP);
+      measure_start(group);
+      wait_cycles(SWEEP_CYCLES);
+      measure_stop(group);
+      ingress = per_kcycle(ingress_eighths[group], group);
+      egress = per_kcycle(egress_eighths[group], group);
+      $display("group %0d, 8x2 at %0d DW: ingress %0.1f, egress %0.1f per 1000 cycles", group, sweep_lengths[i], ingress,
+               egress);
+      if (ingress < 990.0 || egress < 990.0)
+        report_error($sformatf("group %0d, 8x2 at %0d DW: ingress %0.1f, egress %0.1f beats per 1000 cycles, below 990 (Throughput figures)",
+                               group, sweep_lengths[i], ingress, egress));
+      if (ingress < sweep_ingress_low[group])
+        sweep_ingress_low[group] = ingress;
+      if (egress < sweep_egress_low[group])
+        sweep_egress_low[group] = egress;
+    end
+    stop_sources(group);
+  endtask
+
   task automatic run_workload();
     real ingress_low;
     real egress_low;
@@ -298,6 +342,27 @@
         for (int port = 0; port < ports_of(g); port++)
           if (restart_count[8 * g + port] == 0)
             report_error($sformatf("group %0d port %0d: the NAK of the workload gave no replay", g, port));
+    end
+
+    if (!heavy) begin
+      for (int length = 16; length <= 35; length++)
+        sweep_lengths.push_back(length);
+      for (int length = 60; length <= 63; length++)
+        sweep_lengths.push_back(length);
+      for (int length = 100; length <= 103; length++)
+        sweep_lengths.push_back(length);
+      fork
+        length_sweep(0);
+        length_sweep(1);
+        length_sweep(2);
+        length_sweep(3);
+      join
+      for (int g = 0; g < GROUPS; g++) begin
+        if (sweep_ingress_low[g] < ingress_low)
+          ingress_low = sweep_ingress_low[g];
+        if (sweep_egress_low[g] < egress_low)
+          egress_low = sweep_egress_low[g];
+      end
     end
     $display("FIGURE ingress_beats_per_kcycle %0.1f", ingress_low);
     $display("FIGURE egress_beats_per_kcycle %0.1f", egress_low);
