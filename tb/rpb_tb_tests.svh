@@ -1381,10 +1381,32 @@
     wait_settled(group, all_ports(group), 1'b1, 1000, $sformatf("acknowledgement of %0d DW after contention", length));
   endtask
 
+  // Eight 8x2 ports in step from the end of the initialization, each with the
+  // same cycle of lengths. The short TLPs start in cycles in which the words
+  // of ports 4 to 7 lose their banks to ports 0 to 3 and fill the staging
+  // slots. The pool has room, so ready may not fall inside any TLP.
+  task automatic staging_fill_starts(input int group);
+    int lengths [10] = '{5, 3, 2, 2, 34, 7, 3, 2, 2, 33};
+    for (int port = 0; port < 8; port++) begin
+      source_cycle[8 * group + port].delete();
+      foreach (lengths[i])
+        source_cycle[8 * group + port].push_back(lengths[i]);
+      source_turn[8 * group + port] = 0;
+    end
+    start_traffic(group, 2, 34, 1'b0);
+    watch_ready_inside(group, 600);
+    stop_sources(group);
+    for (int port = 0; port < 8; port++)
+      source_cycle[8 * group + port].delete();
+    wait_settled(group, all_ports(group), 1'b1, 1000, "TLPs of the length cycle");
+  endtask
+
   task automatic replay_order_group(input int group);
     int key;
     int lengths [3];
     key = 8 * group;
+    if (configuration[group] == 3)
+      staging_fill_starts(group);
     lengths[0] = 6;
     lengths[1] = 2;
     lengths[2] = 10;
@@ -1458,6 +1480,50 @@
     wait_settled(0, 1, 1'b1, 1000, "ACKs at a lag");
   endtask
 
+  // Port 0 fills most of the pool with ACKs held, then ports 0 and 1 start
+  // TLPs of 1,031 DW in one cycle, and only port 0's can be reserved. While
+  // port 1 holds its first beat, a NAK equal to ACKD_SEQ replays everything
+  // of port 0. The replay must run to its end within the time that a whole
+  // pool takes in 8x2 (Egress), and once port 0 is acknowledged port 1 must
+  // be granted and take its TLP.
+  localparam int WHOLE_POOL_REPLAY = 4100;
+  bit held_group_stuck = 1'b0;
+
+  task automatic replay_beside_held(input int group);
+    int key;
+    int other;
+    int restarts;
+    key = 8 * group;
+    other = key + 1;
+    ack_hold[key] = 1'b1;
+    send(key, 6, 1031);
+    wait_source_done(key, 4000);
+
+    send(key, 1, 1031);
+    send(other, 1, 1031);
+    source_not_before[key] = cycle + 2;
+    source_not_before[other] = cycle + 2;
+    wait_source_done(key, 2000);
+    if (source_left[other] == 0 || source_dw[other] > 2 * dw_per_beat(group))
+      report_error($sformatf("group %0d port 1: TLP of 1031 DW taken beside port 0's, so the pool had room and no start was held",
+                             group));
+    wait_cycles(20);
+
+    restarts = restart_count[key];
+    expect_restart[key] = acked[key] + 1;
+    inject_dllp(group, 1'b1, 0, sequence_of(key, acked[key]));
+    wait_replay(key, restarts, WHOLE_POOL_REPLAY, "replay while port 1 holds a start");
+    if (restart_count[key] == restarts || !port_idle(key)) begin
+      report_error($sformatf("group %0d port 0: replay stopped at TLP %0d DW %0d, and port 1 holds its first beat, so the group cannot go on (Ingress ready and admission, ACK and NAK DLLPs)",
+                             group, sequence_of(key, egress_index[key]), egress_dw[key]));
+      held_group_stuck = 1'b1;
+      return;
+    end
+    ack_hold[key] = 1'b0;
+    wait_source_done(other, 1000);
+    wait_settled(group, 3, 1'b1, 1000, "acknowledgement after the held start");
+  endtask
+
   task automatic run_replay_order();
     bring_up_mixed();
     fork
@@ -1468,6 +1534,13 @@
     join
     ack_lag_window(6);
     ack_lag_window(7);
+    fork
+      replay_beside_held(1);
+      replay_beside_held(2);
+    join
+    // a group that cannot go on never drains, so the final checks are left out
+    if (held_group_stuck)
+      end_run();
     finish_run();
   endtask
 

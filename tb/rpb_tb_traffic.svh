@@ -79,6 +79,8 @@
   bit source_stall_allowed [KEYS];
   bit source_withdraw [KEYS];
   int source_pause [KEYS];
+  int source_cycle [KEYS][$];
+  int source_turn [KEYS];
   int next_uid = 1;
 
   // the top's sequence state as the specification defines it
@@ -230,6 +232,7 @@
       source_stall_allowed[k] = 1'b0;
       source_withdraw[k] = 1'b0;
       source_pause[k] = 0;
+      source_turn[k] = 0;
       started[k] = 0;
       beats_in[k] = 0;
       retrain_count[k] = 0;
@@ -298,7 +301,12 @@
     int length;
     int field;
     int fault;
-    length = random_range(source_min_length[key], source_max_length[key]);
+    if (source_cycle[key].size() > 0) begin
+      length = source_cycle[key][source_turn[key] % source_cycle[key].size()];
+      source_turn[key]++;
+    end
+    else
+      length = random_range(source_min_length[key], source_max_length[key]);
     fault = source_fault_next[key];
     source_fault_next[key] = FAULT_NONE;
     field = length;
