@@ -1599,6 +1599,33 @@
                              group, per_kcycle(ingress_eighths[group], group)));
   endtask
 
+  // Every port sends TLPs of 1,024 to 1,031 DW and each is acknowledged 10
+  // to 40 cycles after it left, so the pool runs short and starts wait for
+  // their reservation. Only a start made in the same cycle as another start
+  // of the group may be held, so a port whose TLP started alone must keep
+  // ready high inside it.
+  task automatic pool_short(input int group, input int cycles);
+    int key;
+    int step;
+    step = dw_per_beat(group);
+    ack_mode[group] = ACK_LATE;
+    late_low[group] = 10;
+    late_high[group] = 40;
+    start_traffic(group, 1024, 1031, 1'b1);
+    repeat (cycles) begin
+      @(negedge clk);
+      for (int port = 0; port < 8; port++) begin
+        key = 8 * group + port;
+        if (source_stall[key] == 1 && !(source_dw[key] <= 2 * step && started_together(group, key)))
+          report_error($sformatf("group %0d port %0d: ready low at DW %0d inside TLP %0d, which is no start held beside another start of its cycle (Ingress ready and admission)",
+                                 group, port, source_dw[key], sequence_of(key, source_index[key])));
+      end
+    end
+    stop_sources(group);
+    ack_mode[group] = ACK_NEWEST;
+    wait_settled(group, 8'hff, 1'b1, 3000, "TLPs with late ACKs");
+  endtask
+
   task automatic run_pool_limits();
     bring_up(3, 3, 3, 3);
     fork
@@ -1606,6 +1633,12 @@
       pool_group(1);
       pool_group(2);
       pool_group(3);
+    join
+    fork
+      pool_short(0, 4000);
+      pool_short(1, 4000);
+      pool_short(2, 4000);
+      pool_short(3, 4000);
     join
     finish_run();
   endtask

@@ -14,6 +14,7 @@
   localparam int ACK_NEWEST = 1;
   localparam int ACK_EACH = 2;
   localparam int ACK_LAG = 3;
+  localparam int ACK_LATE = 4;
 
   // group geometry
   int configuration [GROUPS];
@@ -131,6 +132,10 @@
   bit ack_filler [GROUPS];
   int ack_lag [GROUPS];
   int ack_turn [GROUPS];
+  int late_low [GROUPS];
+  int late_high [GROUPS];
+  int late_index [KEYS][$];
+  int late_due [KEYS][$];
   int forced_dllp [GROUPS][$];
   bit dllp_offered [GROUPS];
   bit dllp_offer_nak [GROUPS];
@@ -191,6 +196,8 @@
       ack_mode[g] = ACK_NEWEST;
       ack_filler[g] = 1'b0;
       ack_lag[g] = 0;
+      late_low[g] = 10;
+      late_high[g] = 40;
       ack_turn[g] = 0;
       dllp_offered[g] = 1'b0;
       measuring[g] = 1'b0;
@@ -267,6 +274,8 @@
     receive_next[key] = base[key];
     corrupt_next[key] = 1'b0;
     partner_nak_pending[key] = 1'b0;
+    late_index[key].delete();
+    late_due[key].delete();
     replay_num[key] = 0;
     replay_blocked[key] = 1'b0;
     replay_cause[key] = 1'b0;
@@ -575,6 +584,10 @@
     receive_next[key] = index + 1;
     if (key % 8 == 0)
       received_at[(key / 8) * 64 + cycle % 64] = index;
+    if (ack_mode[key / 8] == ACK_LATE) begin
+      late_index[key].push_back(index);
+      late_due[key].push_back(cycle + random_range(late_low[key / 8], late_high[key / 8]));
+    end
   endfunction
 
   function automatic void egress_check(input int group);
@@ -821,6 +834,22 @@
           key = 8 * group + port;
           if (!ack_hold[key] && receive_next[key] - 1 > acked[key]) begin
             index = (ack_mode[group] == ACK_EACH) ? acked[key] + 1 : receive_next[key] - 1;
+            offer_dllp(group, 1'b0, port, sequence_of(key, index));
+            ack_turn[group] = port + 1;
+            return;
+          end
+        end
+      // each TLP acknowledged its own lag after it was received
+      ACK_LATE:
+        for (int i = 0; i < ports_of(group); i++) begin
+          port = (ack_turn[group] + i) % ports_of(group);
+          key = 8 * group + port;
+          index = -1;
+          while (late_due[key].size() > 0 && late_due[key][0] <= cycle) begin
+            index = late_index[key].pop_front();
+            void'(late_due[key].pop_front());
+          end
+          if (!ack_hold[key] && index > acked[key]) begin
             offer_dllp(group, 1'b0, port, sequence_of(key, index));
             ack_turn[group] = port + 1;
             return;
