@@ -710,7 +710,11 @@ The three clocks are asynchronous to one another. Every crossing goes through
 registers are held values of this kind. A write sends a strobe through
 ``rpb_sync`` into the core, and the core copies the value on the strobe. The
 copy follows the write and not the value, so a ring reset does not change
-the configuration in force.
+the configuration in force. After its own reset a partition's core asks the
+ring for ``CONFIGURATION``, and its ring node starts a transfer for that
+request only when no transfer is in its handshake. A write made while the
+core is in reset leaves its transfer waiting, which the core takes in its
+first cycle, so the group initializes once with the written value.
 
 Each level has its own ``rpb_reset_sync`` for ``rst_n`` and ``ring_rst_n``.
 ASAP7 has no scan flop with an asynchronous reset, so the synchronizer is

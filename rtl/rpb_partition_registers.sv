@@ -1,9 +1,9 @@
 // Ring registers of a partition and their crossings into and out of the core.
 // CONFIGURATION travels to the core as a held value with a request and
 // acknowledge pair, both through synchronizers, after every ring write and
-// whenever the core asks for it after a reset. The read-only values are copied into a held
-// snapshot every 64 core cycles with a toggle, which the ring side
-// synchronizes before it samples the snapshot.
+// when the core asks for it after a reset with no transfer under way. The
+// read-only values are copied into a held snapshot every 64 core cycles with
+// a toggle, which the ring side synchronizes before it samples the snapshot.
 module rpb_partition_registers (
   // ring side
   input  logic        ring_clk,
@@ -90,8 +90,11 @@ module rpb_partition_registers (
       if (write_valid && write_register == REGISTER_CONFIGURATION) begin
         configuration_register <= write_data[1:0];
         transfer_pending <= 1'b1;
-      end else if (wanted && !wanted_served && !(transfer_request && !acknowledge_seen)) begin
-        // a request the core has not taken yet serves it as well
+      end else if (wanted && !wanted_served && !transfer_request && !acknowledge_seen) begin
+        // A transfer still in its handshake serves the core's request too,
+        // acknowledged or not. The core asks only until it takes a transfer,
+        // and one that waited through its reset is taken in its first cycle,
+        // so the request can reach us after that transfer is acknowledged.
         transfer_pending <= 1'b1;
       end else if (!transfer_request && !acknowledge_seen && transfer_pending) begin
         transfer_pending <= 1'b0;
