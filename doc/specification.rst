@@ -714,7 +714,12 @@ the configuration in force. After its own reset a partition's core asks the
 ring for ``CONFIGURATION``, and its ring node starts a transfer for that
 request only when no transfer is in its handshake. A write made while the
 core is in reset leaves its transfer waiting, which the core takes in its
-first cycle, so the group initializes once with the written value.
+first cycle, so the group initializes once with the written value. The
+top's core also asks for a copy of ``REPLAY_TIMEOUT``, and raises that
+request only once it has left reset, because the ring's answer to a request
+raised during the reset would be lost with it. Until the copy arrives, a few
+``ring_clk`` cycles later, replays are timed with the register's reset
+value.
 
 Each level has its own ``rpb_reset_sync`` for ``rst_n`` and ``ring_rst_n``.
 ASAP7 has no scan flop with an asynchronous reset, so the synchronizer is

@@ -1,9 +1,9 @@
 // The top's ring node and its registers, with their crossings into the core.
 // Each write of REPLAY_TIMEOUT flips a toggle that the core synchronizes
-// before it copies the held value. The core asks for a fresh copy after its
-// own reset and ignores the toggle while the ring is in reset, so a ring reset
-// alone leaves the timeout in force. DLLP_DROPPED comes the other way through
-// a request and acknowledge loop of toggles.
+// before it copies the held value. The core asks for a fresh copy once it
+// has left its own reset and ignores the toggle while the ring is in reset,
+// so a ring reset alone leaves the timeout in force. DLLP_DROPPED comes the
+// other way through a request and acknowledge loop of toggles.
 module rpb_top_registers (
   // ring side
   input  logic             ring_clk,
@@ -47,6 +47,7 @@ module rpb_top_registers (
   logic             toggle_sync;
   logic             toggle_seen;
   logic             refresh_request;
+  logic             refresh_done;
   logic             sample_request;
   logic             acknowledge_sync;
   logic [3:0][15:0] dropped_held;
@@ -127,16 +128,22 @@ module rpb_top_registers (
     .data_out ({ring_running, toggle_sync})
   );
 
+  // The request rises only once the core is out of reset. A flip answered
+  // while the core is still in reset would be swallowed with the other
+  // toggles, and no second edge would come.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       replay_timeout <= TIMEOUT_RESET;
       toggle_seen <= toggle_sync;
-      refresh_request <= 1'b1;
+      refresh_request <= 1'b0;
+      refresh_done <= 1'b0;
     end else begin
       toggle_seen <= toggle_sync;
+      refresh_request <= !refresh_done;
       if (ring_running && toggle_sync != toggle_seen) begin
         replay_timeout <= timeout_held;
         refresh_request <= 1'b0;
+        refresh_done <= 1'b1;
       end
     end
   end
