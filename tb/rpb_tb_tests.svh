@@ -1140,6 +1140,97 @@
     replay_cut_group(group);
   endtask
 
+  // link_reset rises and falls again inside a TLP, before its last beat. The
+  // TLP is taken to its end and discarded by the flush, so the port's next TLP
+  // is 0 and NEXT_TRANSMIT_SEQ counts only the TLPs taken after it. A short
+  // TLP is held after its first beat and released as link_reset falls, so its
+  // last beat follows a few cycles after the fall.
+  task automatic link_reset_inside(input int group, input int port, input int length, input int width, input bit held);
+    int key;
+    int waited;
+    int next_number;
+    int restarts;
+    int dropped_before;
+    int dropped_after;
+    key = 8 * group + port;
+    ack_hold[key] = 1'b1;
+    send(key, 1, length);
+    waited = 0;
+    while (!(source_busy[key] && source_dw[key] >= (held ? 1 : 10) * dw_per_beat(group)) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    source_hold[key] = held;
+
+    // link_up falls first, as the data link layer leaves DL_Active only after L0
+    link_up_want[key] = 1'b0;
+    wait_cycles(4);
+    link_reset_want[key] = 1'b1;
+    wait_cycles(width);
+    if (!source_busy[key])
+      report_error($sformatf("group %0d port %0d: TLP of %0d DW ended before a link_reset of %0d cycles fell, so the case was not made",
+                             group, port, length, width));
+    link_reset_want[key] = 1'b0;
+    source_hold[key] = 1'b0;
+
+    waited = 0;
+    while (source_busy[key] && waited < 3000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (source_busy[key]) begin
+      report_error($sformatf("group %0d port %0d: TLP of %0d DW open across a link_reset of %0d cycles stopped at DW %0d (Replay timer, REPLAY_NUM and retraining)",
+                             group, port, length, width, source_dw[key]));
+      end_run();
+    end
+    wait_cycles(40);
+    link_up_want[key] = 1'b1;
+
+    // new numbering from 0, a NAK of 0 and an ACK of the last
+    send(key, 3, 20);
+    wait_source_done(key, 2000);
+    if (receive_next[key] != base[key] + 3)
+      report_error($sformatf("group %0d port %0d: after a link_reset of %0d cycles inside a TLP of %0d DW the partner took %0d TLPs from sequence 0, expected 3 (Replay timer, REPLAY_NUM and retraining)",
+                             group, port, width, length, receive_next[key] - base[key]));
+    restarts = restart_count[key];
+    expect_restart[key] = base[key] + 1;
+    inject_dllp(group, 1'b1, port, 0);
+    wait_replay(key, restarts, 2000, "NAK 0 after link_reset");
+    ack_hold[key] = 1'b0;
+    wait_settled(group, 1 << port, 1'b1, 2000, "acknowledgement after link_reset");
+
+    // NEXT_TRANSMIT_SEQ is 3, so an ACK of 3 lies outside the window and is dropped
+    next_number = sequence_of(key, taken[key]);
+    repeat (18) @(posedge ring_clk);
+    ring_read(0, 4 + group, dropped_before);
+    inject_dllp(group, 1'b0, port, next_number);
+    while (forced_dllp[group].size() > 0 || dllp_offered[group])
+      @(posedge clk);
+    repeat (18) @(posedge ring_clk);
+    ring_read(0, 4 + group, dropped_after);
+    $display("group %0d port %0d: link_reset of %0d cycles inside a TLP of %0d DW, ACK %0d %s",
+             group, port, width, length, next_number, (dropped_after == dropped_before + 1) ? "dropped" : "accepted");
+    if (dropped_after != dropped_before + 1) begin
+      report_error($sformatf("group %0d port %0d: ACK %0d after a link_reset of %0d cycles inside a TLP of %0d DW moved DLLP_DROPPED from %0d to %0d, where NEXT_TRANSMIT_SEQ is %0d and the ACK must be dropped (Replay timer, REPLAY_NUM and retraining)",
+                             group, port, next_number, width, length, dropped_before, dropped_after, next_number));
+
+      // The accepted ACK purges with the descriptor of an old TLP, so the
+      // group is rebuilt before the next case and the count taken as read.
+      dropped_expected[group] = dropped_after;
+      reconfigure(group, configuration[group]);
+    end
+  endtask
+
+  task automatic link_reset_sweep(input int group, input int port, input int short_length);
+    int widths [4] = '{1, 2, 5, 20};
+    stop_sources(group);
+    wait_settled(group, all_ports(group), 1'b1, 4000, "traffic before the link_reset sweep");
+    foreach (widths[i]) begin
+      link_reset_inside(group, port, 1031, widths[i], 1'b0);
+      link_reset_inside(group, port, short_length, widths[i], 1'b1);
+    end
+  endtask
+
   // The port is inside a TLP of 1,031 DW when its link goes down and
   // link_reset rises. The TLP must still be taken to its end, the
   // flush must free the port's chain, and after link_reset falls the port
@@ -1217,11 +1308,15 @@
     // replays cut by link_up, with the timeout back at its reset value
     ring_write(0, 0, 3000);
     fork
-      link_replay_cut(0);
+      begin
+        link_replay_cut(0);
+        link_reset_sweep(0, 0, 50);
+      end
       link_replay_cut(1);
       link_replay_cut(2);
       begin
         link_replay_cut(3);
+        link_reset_sweep(3, 6, 9);
         link_reset_open(3, 1);
       end
     join

@@ -80,6 +80,7 @@
   bit source_stall_allowed [KEYS];
   bit source_withdraw [KEYS];
   int source_pause [KEYS];
+  bit source_hold [KEYS];
   int source_cycle [KEYS][$];
   int source_turn [KEYS];
   int next_uid = 1;
@@ -156,6 +157,7 @@
   int link_fall [KEYS];
   int link_rise [KEYS];
   int link_reset_from [KEYS];
+  bit discard_at_end [KEYS];
 
   // measurement
   bit measuring [GROUPS];
@@ -239,6 +241,7 @@
       source_stall_allowed[k] = 1'b0;
       source_withdraw[k] = 1'b0;
       source_pause[k] = 0;
+      source_hold[k] = 1'b0;
       source_turn[k] = 0;
       started[k] = 0;
       beats_in[k] = 0;
@@ -260,6 +263,7 @@
   // Forget everything stored for a port, as a reset or a re-initialization does.
   // A start offered but not yet taken is kept and renumbered from 0.
   function automatic void port_discard(input int key);
+    discard_at_end[key] = 1'b0;
     if (source_busy[key] && source_dw[key] > 0)
       source_busy[key] = 1'b0;
     base[key] = started[key];
@@ -415,6 +419,8 @@
           if (source_left[key] > 0)
             source_left[key]--;
           source_not_before[key] = cycle + source_gap[key];
+          if (discard_at_end[key])
+            port_discard(key);
         end
       end
     end
@@ -451,6 +457,8 @@
       for (int j = 0; j < width; j++)
         tag[3 * (port * width + j) +: 3] = 3'(port);
       // valid may drop between the beats of a TLP
+      if (source_busy[key] && source_dw[key] > 0 && source_hold[key])
+        continue;
       if (source_busy[key] && source_dw[key] > 0 && source_pause[key] > 0
           && random_range(0, 99) < source_pause[key])
         continue;
@@ -942,8 +950,13 @@
         if (link_reset_want[key])
           link_reset_from[key] = cycle + 1;
         else begin
+          // A TLP still open when link_reset falls is taken to its end and
+          // discarded with the rest, so the port numbers from 0 after it.
           link_reset_from[key] = FOREVER;
-          port_discard(key);
+          if (source_busy[key] && source_dw[key] > 0)
+            discard_at_end[key] = 1'b1;
+          else
+            port_discard(key);
         end
       end
     end
