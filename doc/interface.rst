@@ -997,7 +997,11 @@ number ``s`` of port ``p`` lies in macro ``s mod 2`` at address ``p * window
 Throughput figures
 ------------------
 
-The testbench's workload run prints, each the lowest over the four groups:
+The testbench's workload run prints the figures below, each the lowest over
+the four groups. The ingress and egress figures are also the lowest over an
+8x2 sweep of TLP lengths (16 to 35, 60 to 63 and 100 to 103 DW), in which
+the eight ports of a group run in step at line rate with one length at a
+time, each length measured over 1,000 cycles:
 
 .. list-table::
    :header-rows: 1
