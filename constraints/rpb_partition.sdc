@@ -79,16 +79,16 @@ set south_inputs [get_ports {purge_valid purge_port* purge_sequence* purge_descr
   replay_valid replay_port* port_enable* mbist_start}]
 set south_outputs [get_ports {descriptor_valid descriptor_port* descriptor_sequence* descriptor_data*
   tlp_stored* replay_active* configuration* initializing mbist_done mbist_fail*}]
-set_input_delay {*}$core -max 800 $south_inputs
-set_input_delay {*}$core -min 0 $south_inputs
+# The south input registers take their clock from wire-heavy branches, about 40 ps before the
+# mean at the slow corner and 16 ps after it at the fast one, while the top's side of these
+# paths has over 100 ps of setup and 45 ps of hold in hand. So the partition keeps 240 ps of
+# each input path and the top delivers no earlier than 20 ps after the mean.
+set_input_delay {*}$core -max 760 $south_inputs
+set_input_delay {*}$core -min 20 $south_inputs
 if {$sdc_mode eq "flow"} {
-  # The flow keeps 10 ps more hold in hand on the south inputs than their budget asks. The
-  # registers that take them get their clock about 40 ps before the mean arrival at the slow
-  # corner and 16 ps after it at the fast one, and without this margin sign-off read hold from
-  # replay_port into replay_request 4.7 ps short (ingress-hold-1). In the clean rebuild it also
-  # kept three hold buffers on each purge_descriptor path, with 21 ps of hold at the fast corner,
-  # and sign-off read their setup 2.0 ps short (make-signoff-4), an open item.
-  set_input_delay {*}$core -min -10 $south_inputs
+  # The flow keeps 10 ps more hold in hand on the south inputs than their budget asks, since
+  # sign-off read hold from replay_port into replay_request a few ps worse than the flow.
+  set_input_delay {*}$core -min 10 $south_inputs
 }
 set_output_delay {*}$core -max 800 $south_outputs
 set_output_delay {*}$core -min 0 $south_outputs

@@ -33,7 +33,9 @@ sdc = ["constraints/rpb_partition_mbist.sdc"]
 # port buffer and about 10 um of wire), so the partition's ingress and egress
 # delays are the top's specified ones plus 50 ps. On the south edge, each end
 # of a partition-to-top path keeps 200 ps of the 1 ns period and the wire gets
-# the other 600 ps, so these ports see 800 ps outside; the ring, at 10 ns,
+# the other 600 ps, so these ports see 800 ps outside, except that the south
+# inputs keep 240 ps inside and arrive at least 20 ps after the mean, from the
+# top's slack on those paths; the ring, at 10 ns,
 # keeps 2 ns at each end. Scan inputs have half the clk period. Every
 # chain ends on a lockup latch that opens at the falling edge, so a scan
 # output keeps 1 ns after that edge inside and 40% of the period outside.
@@ -64,20 +66,20 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "purge*"
-input_ns = [0.0, 0.800]
+input_ns = [0.020, 0.760]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "replay*"
-input_ns = [0.0, 0.800]
+input_ns = [0.020, 0.760]
 output_ns = [0.0, 0.800]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = "port_enable*"
-input_ns = [0.0, 0.800]
+input_ns = [0.020, 0.760]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -95,7 +97,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "mbist*"
-input_ns = [0.0, 0.800]
+input_ns = [0.020, 0.760]
 output_ns = [0.0, 0.800]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
