@@ -174,8 +174,14 @@ On the south edge a path runs from a register in the partition, across up to
 about 500 um of the top (partition 3 to the shared logic), to a register at
 the top, or back. Of the 1,000 ps period we give 600 ps to the wire and
 200 ps to each end, which covers a clock-to-output or a setup time and a port
-buffer. Seen from the partition, 800 ps lie outside. The ring splits its
-10 ns the same way.
+buffer. Seen from the partition, 800 ps lie outside. The south inputs are
+the exception. The registers that take them are clocked from wire-heavy
+branches, about 40 ps before the mean arrival at the slow corner and 16 ps
+after it at the fast one, while the top's side of these paths has over 100 ps
+of setup and over 40 ps of hold in hand at the partition pins. So the
+partition keeps 240 ps of each south input path, and the top delivers the
+input no earlier than 20 ps after the mean. The ring splits its 10 ns as the
+core does, 2 ns at each end.
 
 .. list-table::
    :header-rows: 1
@@ -198,9 +204,9 @@ buffer. Seen from the partition, 800 ps lie outside. The ring splits its
    * - ``purge_*``, ``replay_valid``, ``replay_port``, ``port_enable``,
        ``mbist_start``
      - ``clk``
-     - 800
+     - 760 (at least 20)
      -
-     - 600 wire and 200 at the top
+     - 600 wire and 160 at the top
    * - ``descriptor_*``, ``tlp_stored``, ``replay_active``,
        ``configuration``, ``initializing``, ``mbist_done``, ``mbist_fail``
      - ``clk``
