@@ -938,7 +938,9 @@ flop. Commands from the top are one-cycle pulses.
    * - ``port_enable``
      - in
      - 8
-     - the group's ``link_up`` and not ``link_reset``, from top flops
+     - the group's ``link_up`` and not ``link_reset``, from top flops. After
+       a rise of ``link_reset`` it stays low until the port's flush purge
+       has been sent
      - --
    * - ``configuration``, ``initializing``
      - out

@@ -682,6 +682,21 @@ every block of the port, and resets ``ACKD_SEQ``, ``NEXT_TRANSMIT_SEQ``, the
 timer and REPLAY_NUM. DLLPs for the port are dropped while it is high. The
 other ports of the group go on.
 
+The flush also discards the TLP that is open when ``link_reset`` rises, but
+that TLP's ``tlp_stored`` reaches the top only when it ends, which can be long
+after a short ``link_reset`` has fallen. The top therefore keeps the port's
+``port_enable`` low until the flush has been sent. The partition then holds
+the port's replay pending until the flush has run, and takes no new TLP
+before that replay ends. The ack engine ignores the port's ``tlp_stored``
+from the rise of ``link_reset`` until it sees ``replay_active`` low, which it
+judges only from the fourth cycle after sending the flush, when
+``replay_active`` already shows that pending replay. Every TLP
+ignored is one that the flush discards, and the first one counted is the
+port's TLP 0. Before this, the top counted a TLP open across a
+``link_reset`` of 1 to 20 cycles, so ``NEXT_TRANSMIT_SEQ`` stayed one above
+the partition's numbering and an ACK one past the last TLP sent was accepted
+(``link_down`` run).
+
 Clocks and resets
 -----------------
 

@@ -144,7 +144,11 @@ module rpb_top (
   logic [31:0] link_up_held;
   logic [31:0] link_reset_held;
   logic [31:0] port_enable;
+  logic [31:0] flush_pending;
 
+  // A port stays disabled until its flush has been sent, so that the
+  // partition starts no replay and no TLP of the port before the flush
+  // arrives.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       link_up_held <= 32'd0;
@@ -153,7 +157,7 @@ module rpb_top (
     end else begin
       link_up_held <= link_up;
       link_reset_held <= link_reset;
-      port_enable <= link_up_held & ~link_reset_held;
+      port_enable <= link_up_held & ~link_reset_held & ~flush_pending;
     end
   end
 
@@ -310,6 +314,8 @@ module rpb_top (
       .descriptor_valid    (descriptor_valid[group]),
       .descriptor_port     (descriptor_port[group]),
       .link_reset          (link_reset_held[8 * group +: 8]),
+      .replay_active       (replay_active[8 * group +: 8]),
+      .flush_pending       (flush_pending[8 * group +: 8]),
       .outstanding         (outstanding[8 * group +: 8]),
       .acknowledge_event   (acknowledge_event[8 * group +: 8]),
       .nak_event           (nak_event[8 * group +: 8]),

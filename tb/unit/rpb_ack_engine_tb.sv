@@ -29,6 +29,7 @@ module rpb_ack_engine_tb;
   logic [11:0]      descriptor_sequence;
   logic [28:0]      descriptor_data;
   logic [7:0]       replay_active;
+  logic [7:0]       flush_pending;
   logic [15:0]      timeout;
 
   logic             accept_valid;
@@ -99,6 +100,8 @@ module rpb_ack_engine_tb;
     .descriptor_valid    (descriptor_valid),
     .descriptor_port     (descriptor_port),
     .link_reset          (link_reset),
+    .replay_active       (replay_active),
+    .flush_pending       (flush_pending),
     .outstanding         (outstanding),
     .acknowledge_event   (acknowledge_event),
     .nak_event           (nak_event),
@@ -211,9 +214,10 @@ module rpb_ack_engine_tb;
   end
   assign testing_start = testing && !testing_before;
 
-  // link_up a cycle late and low in link reset, as the top gives it
+  // link_up a cycle late, low in link reset and until the flush is sent, as
+  // the top gives it
   always @(posedge clk) begin
-    link_was_up <= link_up & ~link_reset;
+    link_was_up <= link_up & ~link_reset & ~flush_pending;
   end
 
   // The partition model shows each replay on replay_active for a few cycles,
@@ -404,6 +408,27 @@ module rpb_ack_engine_tb;
     check(dropped == 16'd4, "DLLP for a port in link reset is dropped");
     link_reset[0] = 1'b0;
     tick(4);
+
+    // a TLP open across a short link reset ends after it and is not counted
+    link_up[0] = 1'b0;
+    tick(4);
+    link_reset[0] = 1'b1;
+    tick();
+    link_reset[0] = 1'b0;
+    tick(6);
+    store_tlp(0, 13, 1'b0);
+    tick(2);
+    check(flushes == 2, "a link reset of one cycle sends one flush purge");
+    check(last_transmit[0] == 12'hFFF, "a TLP that ends after a short link reset is not counted");
+    link_up[0] = 1'b1;
+    tick(12);
+    store_tlp(0, 0);
+    tick(2);
+    check(last_transmit[0] == 12'd0, "the first TLP after the flush is counted");
+    send_dllp(0, 1, 1'b0);
+    send_dllp(0, 0, 1'b0);
+    tick(6);
+    check(dropped == 16'd5 && acknowledged[0] == 12'd0, "the window after the flush holds TLP 0 alone");
 
     // another port in 4x4, with descriptor writes on the lookup's macro
     configuration = 2'd2;
