@@ -91,8 +91,9 @@ module rpb_replay_timer (
           waiting <= 1'b0;
         end
 
-        // link_was_up is link_up a cycle earlier, and low in link reset,
-        // where clear holds suppressed low anyway
+        // link_was_up is link_up a cycle earlier, and low in link reset and
+        // until the port's flush is sent, where clear holds suppressed low
+        // anyway
         if (trigger && base == 2'd3) begin
           suppressed <= 1'b1;
         end else if (link_up[port] && !link_was_up[port]) begin
