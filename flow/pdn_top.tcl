@@ -34,12 +34,17 @@ set m7_offset [expr {fmod($centre - $core_x - 0.32, 10.8)}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset $m7_offset \
   -starts_with POWER
 
-# M8 repeats at the partitions' spacing over a whole number of straps, so every partition sees
-# the same pattern. The 1.0 um gap between the rails is centred on the VDD and VSS pin pair in
-# the middle of partition 0, which leaves each pin at most 0.4 um of M7 from an M8 strap of its
-# own net.
+# M8 carries the current across to the bumps' M9 straps, so it is as dense as its rules allow:
+# under 0.5 um a strap needs only the minimum spacing, against 1.0 um beside a strap of 1.0 um or
+# more, so narrow straps cover 85% of the layer where straps of the largest width covered 63%.
+# The pattern repeats at the partitions' spacing over a whole number of straps, so every
+# partition sees the same, and the gap between a rail pair is centred on the VDD and VSS pin
+# pair in the middle of partition 0.
+set strap_width 0.44
+set strap_spacing 0.08
+set pair_pitch [expr {2 * ($strap_width + $strap_spacing)}]
 set spacing [expr {([$second yMin] - [$first yMin]) / double($dbu)}]
-set m8_pitch [expr {$spacing / round($spacing / 5.4)}]
+set m8_pitch [expr {$spacing / round($spacing / $pair_pitch)}]
 set master [[$block findInst [lindex $partitions 0]] getMaster]
 set pins {}
 foreach net {VDD VSS} {
@@ -53,10 +58,10 @@ set pins [lsort -integer -index 0 $pins]
 set middle [expr {[llength $pins] / 2 / 2 * 2}]
 lassign [lrange $pins $middle [expr {$middle + 1}]] lower upper
 set gap [expr {([$first yMin] + ([lindex $lower 0] + [lindex $upper 1]) / 2.0) / $dbu}]
-set m8_offset [expr {fmod($gap + 0.5 + 0.85 - $core_y, $m8_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch $m8_pitch -offset $m8_offset \
-  -starts_with [expr {[lindex $upper 2] eq "VDD" ? "POWER" : "GROUND"}]
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
+set m8_offset [expr {fmod($gap + ($strap_spacing + $strap_width) / 2.0 - $core_y, $m8_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$m8_pitch / 2.0 - $strap_width}] \
+  -pitch $m8_pitch -offset $m8_offset -starts_with [expr {[lindex $upper 2] eq "VDD" ? "POWER" : "GROUND"}]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $pair_pitch -offset 0.5
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
