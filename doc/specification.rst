@@ -565,7 +565,12 @@ A first beat that is not granted stays in S1. Its ready was already high for
 the next cycle, so one more beat of the TLP goes into the skid entry, and
 then the port's ready falls. The port asks again every cycle and resumes when
 it is granted. Other ports are not held up. A TLP that starts is always
-taken to its end.
+taken to its end. While the beat waits it is no write candidate and claims no
+bank, and it moves on in the cycle after its grant. Otherwise it would keep
+its banks from the replay reader in every cycle that it waits. The reader
+issues a port's words in order, so a replay that reaches one of those banks
+would stop, the replaying port's purges would wait for the replay's end, no
+block would be freed and the waiting start would never be granted.
 
 The beats held in S1 and the skid entry have already gone on to the
 pass-through, so the egress of the port pauses inside the TLP until its

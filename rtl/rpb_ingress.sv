@@ -230,8 +230,11 @@ module rpb_ingress
   logic [7:0]       port_empty;
 
   // A grant is kept until its first beat leaves S1, so the pool's answer
-  // does not wait for the writer.
+  // does not wait for the writer. A first beat that was refused is no write
+  // candidate until the cycle after its grant, so that it keeps no bank from
+  // the replay reader while it waits.
   logic [7:0] granted;
+  logic [7:0] refused;
 
   // Ready is low while the skid is full, and the skid loads the pins
   // whenever it is empty, so in the cycle after a beat is taken the skid
@@ -278,7 +281,7 @@ module rpb_ingress
       left_now[p] = fresh[p] ? beats_after_second(length[p], configuration) : length[p][9:0];
 
       // S1 moves on
-      beat_advance[p] = s1_valid[p] && writer_ready[p] && !skid_passing[p]
+      beat_advance[p] = s1_valid[p] && writer_ready[p] && !skid_passing[p] && !refused[p]
                      && (!s1_first[p] || start_grant[p] || granted[p]);
       s1_free[p] = !s1_valid[p] || beat_advance[p];
       skid_full_next[p] = s1_free[p] ? skid_valid[p] && accept[p] : skid_valid[p] || accept[p];
@@ -298,8 +301,10 @@ module rpb_ingress
   always_ff @(posedge clk) begin
     if (!reset_n || clear) begin
       granted <= '0;
+      refused <= '0;
     end else begin
       granted <= (granted | start_grant) & ~beat_advance;
+      refused <= start_request & ~start_grant;
     end
   end
 
@@ -308,7 +313,7 @@ module rpb_ingress
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
       if (!s1_free[p]) begin
-        beat_valid_next[p] = 1'b1;
+        beat_valid_next[p] = !(start_request[p] && !start_grant[p]);
         beat_last_next[p] = s1_last[p];
       end else if (skid_valid[p]) begin
         beat_valid_next[p] = 1'b1;
@@ -438,7 +443,7 @@ module rpb_ingress
     end
   end
 
-  assign beat_valid = s1_valid;
+  assign beat_valid = s1_valid & ~refused;
   assign beat_data = s1_data;
   assign beat_last = s1_last;
   assign beat_end = s1_end;

@@ -484,7 +484,7 @@ module rpb_segment_writer
         older_block[p] <= previous_block[p];
         oldest_block[p] <= older_block[p];
       end
-      // A first chunk is copied while it waits in S1 as well, since it stays there.
+      // A first chunk is copied in every cycle it is offered, since it may stay in S1.
       if (beat_valid[p] && narrow && !partial[p]) begin
         collection[p] <= beat_data[64 * p +: 64];
       end
