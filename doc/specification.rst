@@ -541,7 +541,13 @@ Admission is decided between TLPs. A port's ready can be high at a TLP
 boundary only while the conditions of Hassan-RPB interface, "Ingress ready
 and admission", hold. The pool part of them is ``admit[p]`` from the link
 manager, a registered flag that says the free blocks not yet promised cover a
-TLP of the largest size.
+TLP of the largest size after every start that asks for its reservation in
+the cycle the flag is computed. Those starts are counted whether they are
+granted in that cycle or wait, at a rounded-up need (one run up to 16 words,
+nine up to 127 and 17 beyond), because a grant shows in the promised blocks
+only a cycle later. A port that starts alone while its ready is high thus
+finds room for its TLP behind every start still waiting, and is granted at
+once.
 
 The largest TLP is 1,031 DW, 258 words, 33 blocks. Because blocks are
 allocated in runs of two, it can take 17 runs, 34 blocks, and admission
@@ -560,6 +566,10 @@ the free list empty, no TLP would be complete, no ACK could come, and the
 group would hang. The link manager therefore adds up the requests of the
 cycle in port order and grants the longest prefix that fits, in whole runs.
 In the example, ports 0 to 6 are granted 238 blocks and port 7 waits.
+
+A start taken one or two cycles after another port's start is not yet seen
+when the flag for its own ready is computed, so two such starts can also
+need the same blocks, and the later one then waits as well.
 
 A first beat that is not granted stays in S1. Its ready was already high for
 the next cycle, so one more beat of the TLP goes into the skid entry, and

@@ -160,8 +160,7 @@ module rpb_link_manager
   logic [2:0] last_run_port;
   logic last_run_valid;
 
-  // Pool reservation, in blocks: free blocks less the runs owed to ports. Admit follows
-  // it a cycle late, which is safe because every grant is checked against the pool.
+  // Pool reservation, in blocks: free blocks less the runs owed to ports.
   logic [8:0] unpromised;
   logic [8:0] available;
   logic [8:0] freed;
@@ -244,10 +243,16 @@ module rpb_link_manager
     start_grant = request & (slow_turn ? slow_candidates : {8{fast_fits}});
   end
 
+  // Admit takes off the starts of this cycle at their coarse count, granted now or
+  // held, since in_flight shows the grants only a cycle later. A port whose ready
+  // is high then finds room for its start behind every start still waiting, unless
+  // another port starts in the same cycle or in the two cycles before.
   logic [8:0] unpromised_next;
+  logic [9:0] spare_runs;
 
   assign available = unpromised - {in_flight, 1'b0};
   assign unpromised_next = available + freed;
+  assign spare_runs = {room[8], room} - {2'b0, coarse_runs};
 
   always_ff @(posedge clk) begin
     if (clear || sweeping) begin
@@ -273,7 +278,7 @@ module rpb_link_manager
       admit <= '0;
     end else begin
       unpromised <= unpromised_next;
-      admit <= port_active & {8{available >= LARGEST_BLOCKS}};
+      admit <= port_active & {8{!spare_runs[9] && spare_runs[8:0] >= {1'b0, LARGEST_BLOCKS[8:1]}}};
     end
   end
 
