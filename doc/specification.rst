@@ -590,11 +590,27 @@ keeps its last four blocks, and a descriptor that waits for the descriptor
 output counts the blocks its port has opened since the TLP ended, so a beat
 is held only at a third opening. That needs TLPs of more than eight words on
 ports whose descriptors wait, which no run has shown, and it is not proved
-either, so it stays among the open items. The ingress also holds new TLP starts while
-two or more staging slots are in use (the count is a cycle old). With an odd
+either, so it stays among the open items.
+
+The ingress also holds new TLP starts while the staging slots fill up. Slots
+go to losing words in source order, so the port with the highest source is
+the first to find none, and each port has its own hold level: port ``p`` is
+held while ``8 - s`` or more of the eight slots are in use, with ``s`` the
+highest source of the port (``s = p`` in 4x4 and 8x2, ``2p + 1`` in 2x8 and 3
+in 1x16). That count is a cycle old when the ready uses it. With an odd
 count of x2 beats the padded last word follows the word before it, and eight
 ports in step can then lose every word of one cycle to the staged words of
-the cycle before, which needs six free slots. In a cycle without a new beat, S2 loads S1 instead,
+the cycle before. The old count stops the starts that would meet that
+cycle. The writer also
+registers the count that the slots will have after the cycle's writes and
+losing words, which stops a start in the cycle the slots fill, at two slots
+for x2 ports 4 to 7 and at five for every other port. Ports 4 to 7 of 8x2
+repeat the rotations of ports 0 to 3, so in step they lose their banks to
+them as well. They are held first, fall a cycle behind ports 0 to 3 and no
+longer meet them on a bank. Eight ports in step thus run at line rate with
+TLPs of any one length of 16 DW or more.
+
+In a cycle without a new beat, S2 loads S1 instead,
 because the writer takes the words of a beat that leaves S1 from S2 one
 cycle later. A beat that went into the skid entry alone has S1 occupied by
 an older beat, so in the cycle after it was taken S1 does not move on, even

@@ -41,7 +41,7 @@ module rpb_ingress
 
   // beats in S1 and leaving it
   input  logic [7:0]           writer_ready,
-  input  logic                 staging_crowded,
+  input  logic [7:0]           staging_crowded,
   output logic [7:0]           beat_valid,
   output logic [7:0]           beat_advance,
   output logic [511:0]         beat_data,
@@ -289,7 +289,7 @@ module rpb_ingress
       // Between TLPs ready needs room for one more TLP, or for two when a
       // first beat is taken in this same cycle.
       boundary_next[p] = accept[p] ? offered_last[p] : expect_first[p];
-      allow[p] = !hold && !staging_crowded && port_active[p] && port_enable[p] && !replay_busy[p] && admit[p]
+      allow[p] = !hold && !staging_crowded[p] && port_active[p] && port_enable[p] && !replay_busy[p] && admit[p]
               && (accept_first[p] ? room_two[p] : room_one[p]);
       ready_next[p] = !skid_full_next[p] && (!boundary_next[p] || allow[p]);
 

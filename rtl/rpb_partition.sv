@@ -212,7 +212,7 @@ module rpb_partition
   logic [7:0]       start_grant;
   logic [7:0]       descriptor_pop;
   logic [7:0]       writer_ready;
-  logic             staging_crowded;
+  logic [7:0]       staging_crowded;
   logic [7:0]       beat_valid;
   logic [7:0]       beat_advance;
   logic [7:0]       beat_valid_next;

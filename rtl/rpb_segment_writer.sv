@@ -21,7 +21,7 @@ module rpb_segment_writer
   input  logic [7:0]            beat_last,
   input  logic [7:0][3:0]       beat_end,
   output logic [7:0]            writer_ready,
-  output logic                  staging_crowded,
+  output logic [7:0]            staging_crowded,
 
   // S1 in the next cycle; last is high whenever that beat may be a last beat
   input  logic [7:0]            beat_valid_next,
@@ -221,22 +221,6 @@ module rpb_segment_writer
     end
   end
 
-  // The ingress stops new TLPs while the slots fill up, so that a taken beat
-  // seldom has to wait for a slot. The count is a cycle old, and six slots
-  // stay in reserve for the words of TLPs already under way. With an odd count
-  // of x2 beats the padded last word follows the word before it, so eight
-  // ports in step can lose every word of one cycle to the staged words of the
-  // cycle before, and a reserve of four held a TLP's ready low.
-  localparam int CROWDED = SLOTS - 6;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      staging_crowded <= 1'b0;
-    end else begin
-      staging_crowded <= $countones(slot_valid) >= CROWDED;
-    end
-  end
-
   // losers ask for a slot
   logic [7:0] loser;
   logic [7:0] slot_grant;
@@ -252,6 +236,44 @@ module rpb_segment_writer
     for (int i = 0; i < SLOTS; i++) begin
       slot_retire[i] = win[i];
       slot_drop[i] = clear_port[slot_port[i]];
+    end
+  end
+
+  // The ingress holds new TLP starts while the slots fill up, so that a taken
+  // beat seldom waits for a slot. Slots go to losing words in source order, so
+  // the higher a port's last source s, the sooner it finds none: port p is held
+  // while SLOTS - s slots are in use. The count is a cycle old when the ready
+  // uses it, which stops the starts that would meet a padded last word right
+  // behind the word before it. The count after this cycle's writes and losing
+  // words stops a start in the cycle the slots fill, at two slots for x2 ports
+  // 4 to 7, whose words also lose their banks to ports 0 to 3 in step, and at
+  // five for the others. Eight x2 ports in step thus hold ports 4 to 7 first,
+  // which fall a cycle behind ports 0 to 3 and stop meeting them on a bank.
+  logic [7:0][3:0] hold_level;
+  logic [7:0][3:0] fill_level;
+  logic [3:0]      slots_used;
+  logic [4:0]      slots_after;
+
+  always_comb begin
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      case (mode)
+        CONFIG_1X16: hold_level[p] = 4'(SLOTS - 3);
+        CONFIG_2X8: hold_level[p] = p < 2 ? 4'(SLOTS - 2 * p - 1) : 4'(SLOTS);
+        default: hold_level[p] = p < 4 || narrow ? 4'(SLOTS - p) : 4'(SLOTS);
+      endcase
+      fill_level[p] = narrow && p >= 4 ? 4'd2 : 4'd5;
+    end
+    slots_used = 4'($countones(slot_valid));
+    slots_after = 5'($countones(slot_valid & ~slot_retire & ~slot_drop)) + 5'($countones(loser));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      staging_crowded <= '0;
+    end else begin
+      for (int p = 0; p < MAX_PORTS; p++) begin
+        staging_crowded[p] <= slots_used >= hold_level[p] || slots_after >= {1'b0, fill_level[p]};
+      end
     end
   end
 
