@@ -281,7 +281,7 @@ more cases. They are kept here in the same form.
        back from an eight-block prefetch, a waiting descriptor counts two
        block openings, and new TLP starts keep six staging slots in reserve.
        A third opening while a descriptor waits can still hold a beat, which
-       no run reaches and nothing proves unreachable.
+       no bench run reaches and random 8x2 traffic of 2 to 24 DW does.
      - replay_order run, with the 8x2 TLPs of the replay with ACKs held
        swept from 9 to 20 DW
    * - C2

@@ -388,15 +388,13 @@ Power
 -----
 
 The block takes VDD and VSS from bumps over its whole area. Its supply pins
-are the M9 straps of its grid, and it has no supply pin at its edges. Each
-rail has a bump every 50 um in both directions, 78 per rail over the block,
-and the VSS rows lie halfway between the VDD rows. Sign-off draws each
-partition's current on the partitions' vertical centre line, so a VDD column
-stands 6.25 um west of that line and a VSS column 6.25 um east of it, and the
-16 um pads of both rails cover it. Sign-off feeds each rail at the M9 straps
-under these pads, as listed in ``signoff/rpb_top_bumps.toml``. The chip's bump
-plan over the block must be at least as dense, and its columns must keep this
-position, or the IR figures below do not hold.
+are the M9 straps of its grid, and it has no supply pin at its edges. The IR
+figures below assume one bump array at a 50 um pitch that both rails share,
+with 16 um pads, VDD and VSS in a checkerboard: 6 columns by 14 rows centred
+on the block, 42 bumps per rail. Sign-off feeds each rail at the M9 straps of
+its net under these pads, as listed in ``signoff/rpb_top_bumps.toml``. The
+grid does not depend on where the chip's array falls, but the figures hold
+for this one.
 
 Grid
 ~~~~
@@ -409,7 +407,7 @@ with M6 straps that join them to M7. M9, M8 and M7 carry the current from the
 bumps down to these and to each partition's M6 pins. Every via joins two
 neighbouring layers, so no stack lands on a wide M6 or M7 shape.
 
-.. list-table:: Top grid straps in ``top-final-17``
+.. list-table:: Top grid straps in ``make-signoff-5``
    :header-rows: 1
 
    * - layer
@@ -426,18 +424,20 @@ neighbouring layers, so no stack lands on a wide M6 or M7 shape.
      - 10.8 um
    * - M8
      - east-west
-     - 1.7 um
-     - 5.416 um
+     - 0.44 um
+     - 1.040 um
    * - M9
      - north-south
-     - 2.0 um
-     - 6.0 um
+     - 0.44 um
+     - 1.04 um
 
 The M6 and M7 straps come in VDD and VSS pairs and stay within the kit's
 640 nm width limit. One M7 pair straddles the partitions' centre line, VDD to
 the west, and each partition's M6 pins reach M7 wherever an M7 strap crosses
-them. The M8 pitch is the partitions' spacing over 29 straps, so every
-partition sees the same pattern.
+them. M8 and M9 alternate VDD and VSS straps under 0.5 um wide, which need
+only the minimum spacing, so the two layers are 85% metal. The M8 pitch is
+the partitions' spacing over 151 straps of each rail, so every partition sees
+the same pattern.
 
 IR budget
 ~~~~~~~~~
@@ -692,9 +692,9 @@ Open items
      - -2.0 ps on 8 of 18,419 endpoints, -10 ps in all
      - ``signoff-partition-7``
    * - ingress ready inside a TLP
-     - no run shows it since the fix. A beat can still be held at a third
-       block opening while the port's descriptor waits, and that this is
-       unreachable is not proved.
+     - no bench run shows it. A beat can still be held at a third block
+       opening while the port's descriptor waits, which random 8x2 traffic
+       of 2 to 24 DW with delayed ACKs reaches 166 times in 20,000 cycles.
      - ``signoff-top-5`` (bench)
 
 Until these are closed the block is not signed off. The layouts of the RTL

@@ -589,8 +589,10 @@ writer keeps enough in reserve to take every beat as it comes. Each port
 keeps its last four blocks, and a descriptor that waits for the descriptor
 output counts the blocks its port has opened since the TLP ended, so a beat
 is held only at a third opening. That needs TLPs of more than eight words on
-ports whose descriptors wait, which no run has shown, and it is not proved
-either, so it stays among the open items.
+ports whose descriptors wait. No bench run shows it, but random 8x2 traffic
+of 2 to 24 DW with delayed ACKs, run outside the bench, does: 166 ready
+falls inside TLPs in two groups over 20,000 cycles (46 on the RTL of commit
+e66e2be), so it stays among the open items.
 
 The ingress also holds new TLP starts while the staging slots fill up. Slots
 go to losing words in source order, so the port with the highest source is
@@ -1193,10 +1195,9 @@ Power grid and IR drop
 Inside a partition the grid has M1 and M2 rails and M5 and M6 straps. The M5
 straps cross the macros' M4 power stripes and connect to them, and the M6
 straps are the partition's supply pins. At the top, each rail is fed from
-bumps at a 50 um pitch over the whole die, 6 x 13 bumps per rail with 16 um
-pads. The VSS rows lie halfway between the VDD rows, and the columns of the
-two rails stand 12.5 um apart, on either side of the partitions' vertical
-centre line (see "Top grid" below). M9 straps under the pads take the current
+one array of bumps at a 50 um pitch over the whole die, 6 x 14 bumps with
+16 um pads centred on the die, which VDD and VSS share in a checkerboard
+(see "Top grid" below). M9 straps under the pads take the current
 to M8, M8 to M7, and M7 down to the partitions' M6 pins and to the M6 and M5
 straps of the south region and the port strips. Every via joins two
 neighbouring layers, so no stack lands on a wide M6 or M7 shape. The kit
@@ -1264,39 +1265,35 @@ The top carries 401 mW in the workload run, 92.0 mW for each partition and
 that is 0.64 A per rail (0.80 A at 1.25 times), against a limit of 1.8% or
 11.3 mV. The sign-off analysis runs at the typical corner's 0.7 V, where the
 same power is 0.57 A against 12.6 mV, so a budget made at 0.63 V keeps about
-20% in hand there. Each rail has 78 bumps, 8.2 mA each on average, and about
-17 of them lie over each partition, which draws 146 mA.
+20% in hand there. Each rail has 42 bumps, 14 mA each on average, and about
+9 of them lie over each partition, which draws 146 mA.
 
 Spread over a partition that current is 2.1 W/mm2, and 4 W/mm2 in the macro
 row. The sign-off analysis does not spread it, though. It draws the whole
 partition's current where its supply pins cross the partition's vertical
 centre line, 5.4 mA on each of the 27 pins of a rail, or 1.0 mA for each um
 of the line. From there the only way to a bump runs east or west on M8 to an
-M9 strap under a pad of the same rail, then north or south on M9 to the
-pad. In ``top-ir-3`` the VSS pads at x = 150 um covered that line and the
-nearest VDD pads lay 11 um beside it, which is why VDD read 6.24% and VSS
-3.32% on one grid. So the columns of both rails now straddle the line, VDD
-6.25 um to the west and VSS 6.25 um to the east, and both rails' 16 um pads
-cover it. Each rail keeps its 50 um pitch, and the two rails' pads stay
-28 um apart. The last VDD column then stands 49 um from the die's west edge
-and the last VSS column 49 um from its east edge, where only the port strips
-and the corners of the south region draw current.
+M9 strap under a pad of the same rail, then north or south on M9 to the pad.
+The centre line lies 25 um from the nearest column of the array on either
+side, and the checkerboard puts a bump of each rail on one side or the other
+every 50 um along it, so the current crosses 17 to 25 um of M8 before it
+reaches a pad.
 
-M8 is the only layer that carries current from west to east, so it gets the
-largest share: 1.7 um straps with the 1.0 um gap that wide metal needs, one of
-each rail every 5.416 um. That pitch is the partitions' spacing of 157.056 um
-over 29 straps, so every partition sees the same pattern. The gap between the
-two rails lies between the VDD and VSS pins of a pair, so each pin is at most
-0.4 um of M7 away from an M8 strap of its own net. M9 carries current north
-and south to the bump rows. Its straps are 2.0 um at 6.0 um per rail, so every
-pad covers two or three straps of its rail. M7 may be at most 640 nm wide and
-also carries the top's signals over the partitions, so it has 0.544 um straps
-in pairs every 10.8 um, which leaves about 90% of its tracks. One pair
-straddles the partitions' centre line, VDD to the west, so that the pins
-reach M7 where the analysis draws their current. In the south region and the
-port strips, M6 straps of the partition's size join the M5 straps to M7. They
-are placed 2.4 um below partition 0 and at least 1.0 um from the other
-partitions' edges, so that the top's wires can reach the pins there.
+M8 is the only layer that carries current from west to east, so it gets as
+much metal as its rules allow. A strap under 0.5 um wide needs only the
+minimum spacing, against 1.0 um beside a strap of 1.0 um or more, so M8 has
+0.44 um straps at 0.08 um spacing, VDD and VSS in turn, 85% of the layer. The
+pitch is the partitions' spacing of 157.056 um over 151 straps of each rail,
+so every partition sees the same pattern. M9 carries current north and south
+to the pads and has the same straps, so every pad covers about 15 straps of
+its rail. M7 may be at most 640 nm wide and also carries the top's signals
+over the partitions, so it has 0.544 um straps in pairs every 10.8 um, which
+leaves about 90% of its tracks. One pair straddles the partitions' centre
+line, VDD to the west, so that the pins reach M7 where the analysis draws
+their current. In the south region and the port strips, M6 straps of the
+partition's size join the M5 straps to M7. They are placed 2.4 um below
+partition 0 and at least 1.0 um from the other partitions' edges, so that the
+top's wires can reach the pins there.
 
 .. list-table:: Top grid straps
    :header-rows: 1
@@ -1309,16 +1306,16 @@ partitions' edges, so that the top's wires can reach the pins there.
      - resistance
    * - M9
      - north-south
-     - 2.0 um
-     - 6.0 um
-     - 33%
-     - 0.20 ohm/um
+     - 0.44 um
+     - 1.04 um
+     - 42%
+     - 0.91 ohm/um
    * - M8
      - east-west
-     - 1.7 um
-     - 5.416 um
-     - 31%
-     - 0.24 ohm/um
+     - 0.44 um
+     - 1.040 um
+     - 42%
+     - 0.91 ohm/um
    * - M7
      - north-south
      - 0.544 um
@@ -1334,106 +1331,29 @@ partitions' edges, so that the top's wires can reach the pins there.
 
 The resistances are those of the sign-off analysis, 0.38 ohm a square on M6
 and 0.40 on M7, M8 and M9. Note that M8 and M9 are no better than M7 a
-square there, so only width and pitch lower their drop.
+square there, so only their share of the layer lowers their drop. The cut
+pitches keep V6 and V7 at least 45 nm apart and V8 57 nm, as the kit's rules
+require.
 
-.. list-table:: Vias at each crossing
+The expected drop adds up along the path from a pad to the centre line. M8
+at 42% per rail is a sheet of 0.95 ohm a square for each rail. Half of the
+line's 1.0 mA per um flows each way across about 17 um of it to the straps
+under the nearest pads, which is 0.5 x 0.95 x 17 = 8 mV. The pins' V6
+arrays, M7 and the V7 arrays at the line add about 3.5 mV, and M9 from the
+M8 crossings to the pads' feed points about 2.5 mV. That is some 14 mV, or
+2.0% at 0.7 V, against the limit of 1.8% (12.6 mV). With the array's columns
+25 um from the line, only less current meets the limit with this grid: the
+partition's clock gates lower it, and the figure below is the one that
+sign-off reads.
+
+.. list-table:: Static drop in the sign-off analysis
    :header-rows: 1
 
-   * - crossing
-     - cuts
-     - cut pitch
-     - resistance
-   * - partition pin and M7
-     - 4 x 7
-     - 78 nm
-     - 0.29 ohm
-   * - M7 and M8
-     - 7 x 22
-     - 78 nm
-     - 0.053 ohm
-   * - M8 and M9
-     - 18 x 15
-     - 114 nm
-     - 0.023 ohm
-
-A cut is 8.2 ohm on V6 and V7 and 6.3 ohm on V8. The cut pitches keep V6
-and V7 at least 45 nm apart and V8 57 nm, as the kit's rules require.
-
-The expected drop adds up along the path from a bump to a cell. Where the
-current is spread, a bump takes the current of the 50 um square around it,
-and M8 and M9 together act as a sheet of about 1.25 ohm a square per rail.
-From the square's edge to a 16 um pad that is 1.25 / 2 pi x ln(28 / 7) =
-0.28 ohm, or 2.4 mV at 8.6 mA. On the centre line, each pin passes its 5.4 mA
-through one V6 array, up to 0.4 um of M7, one V7 array and about 0.7 um of
-M8 to the nearest strap under a pad. M9 then carries 1.0 mA for each um of
-line for up to 19 um north or south, from halfway between two rows to the
-nearest feed point. On its way the current spreads over about 50 um of M9,
-eight straps of the rail or 0.025 ohm/um, which gives 1.0 x 19 x 19 / 2 x
-0.025 = 4.5 mV.
-
-.. list-table:: Expected drop at 0.64 A and 0.63 V
-   :header-rows: 1
-
-   * - segment
-     - south region
-     - partition, spread
-     - partition, at its centre line
-   * - bump to M9
-     - none, the pads' feed points are ideal
-     - none
-     - none
-   * - M9 and M8 to the pad
-     - 2.4 mV
-     - 2.4 mV
-     - 4.5 mV on M9, 0.9 mV on M8
-   * - M8 to M9 vias
-     - under 0.1 mV
-     - under 0.1 mV
-     - 0.1 mV
-   * - M7 to M8, vias and M7
-     - 0.1 mV
-     - 0.1 mV
-     - 1.9 mV
-   * - partition pins to M7, V6 and M6
-     - none
-     - 0.4 mV
-     - 1.6 mV
-   * - M7 down to the M1 rails
-     - 0.7 mV
-     - none
-     - none
-   * - total
-     - 3.2 mV (0.51%)
-     - 2.9 mV (0.46%)
-     - 9.0 mV (1.43%)
-
-The worst case is the centre line, with 20% of the 11.3 mV left. At
-sign-off's 0.7 V the same grid should read about 8.1 mV, or 1.16%.
-
-.. list-table:: Static drop in the sign-off analysis at 401 mW and 0.7 V (``top-grid-ir-2``)
-   :header-rows: 1
-
-   * - rail
-     - worst
-     - partitions
-     - south region
-     - port strips
-   * - VDD
-     - 1.00%, 7.0 mV at partition 3
-     - 5.0 to 7.0 mV
-     - 5.6 mV
-     - 3.1 mV west, 0.7 mV east
-   * - VSS
-     - 1.00%, 7.0 mV at partition 0
-     - 6.4 to 7.0 mV
-     - 6.1 mV
-     - 3.1 mV west, 0.9 mV east
-
-These figures rest on the partitions' 92.0 mW and on the SRAM abstracts, so
-they are estimates. With this grid the router keeps 90% of its M7 and 89% of
-its M6 resources, and a route of the top ended with 2 gcell edges over
-capacity in the west port strip and no violation after detailed routing
-(``top-grid-route-2``).
+   * - layout
+     - partition power
+     - VDD
+     - VSS
+   * - IR_TABLE_ROWS
 
 Sizes and margins
 -----------------
@@ -1854,8 +1774,9 @@ Open items
 * Whether a port that waits for its reservation can be passed over for long
   by lower ports is not settled. The link manager model is to bound it.
 * A beat is still held inside a TLP at a third block opening while the
-  port's descriptor waits for the descriptor output. No run has shown it,
-  and it is not proved that no input sequence reaches it.
+  port's descriptor waits for the descriptor output. No bench run shows it,
+  but random 8x2 traffic of 2 to 24 DW with delayed ACKs does (see
+  "Admission").
 * A core reset released before the ring's reset has acted can take a
   configuration from the ring's power-up state through the configuration
   request synchronizer. The four-state simulation of the netlists shows every
