@@ -309,7 +309,10 @@ ROUTE_ITERATIONS ?= 64
 # EXTRACT_WITH_FAULTS=1 keeps the parasitics of a layout that still has router violations, so a
 # first pass can be signed off however dirty; by default such a layout stops at extraction.
 EXTRACT_WITH_FAULTS ?= 0
-ROUTE_LIMITS = ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) \
+# The partition's global-route setup reads 35 to 60 ps worse than its extracted routes
+# (partition-south-budget-1: -23.3 ps to +11.2 ps; with the ingress repair -47.6 ps to +13.6 ps).
+PARTITION_ROUTE_SETUP_LIMIT ?= 60
+ROUTE_LIMITS = ROUTE_SETUP_LIMIT=$(PARTITION_ROUTE_SETUP_LIMIT) ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) \
   ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 # The top's global route ends 3 gcell edges over, at the west strip, and the router clears them
 # (top-route-5).
