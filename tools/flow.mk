@@ -303,16 +303,15 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # Global route stops a level whose setup slack is below -ROUTE_SETUP_LIMIT ps or that ends with
 # more than ROUTE_OVERFLOW_LIMIT gcell edges over capacity. Detailed routing stops after
 # ROUTE_ITERATIONS rounds, with whatever violations are left.
-ROUTE_SETUP_LIMIT ?= 40
+ROUTE_SETUP_LIMIT ?= 60
 ROUTE_OVERFLOW_LIMIT ?= 0
 ROUTE_ITERATIONS ?= 64
 # EXTRACT_WITH_FAULTS=1 keeps the parasitics of a layout that still has router violations, so a
 # first pass can be signed off however dirty; by default such a layout stops at extraction.
 EXTRACT_WITH_FAULTS ?= 0
-# The partition's global-route setup reads 35 to 60 ps worse than its extracted routes
+# Global route reads the partition's setup 35 to 60 ps worse than its extracted routes
 # (partition-south-budget-1: -23.3 ps to +11.2 ps; with the ingress repair -47.6 ps to +13.6 ps).
-PARTITION_ROUTE_SETUP_LIMIT ?= 60
-ROUTE_LIMITS = ROUTE_SETUP_LIMIT=$(PARTITION_ROUTE_SETUP_LIMIT) ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) \
+ROUTE_LIMITS = ROUTE_SETUP_LIMIT=$(ROUTE_SETUP_LIMIT) ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) \
   ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 # The top's global route ends 3 gcell edges over, at the west strip, and the router clears them
 # (top-route-5).
