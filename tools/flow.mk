@@ -351,8 +351,11 @@ PARTITION_LAYOUT_ENV = $(PARTITION_ENV) CORNERS='slow fast' CTS_MAX_SKEW=40 $(LA
 # clock wires 14 ps slower in its own extraction (top-only-9: -13.6 ps behind a 31 ps hold
 # buffer), so the top's ECO stage spares hold buffers on paths with less than 25 ps of setup.
 # Each SRAM clock pin of the top gets its own buffer on the register tree (top-clock-3).
+# The ECO stage's hold repair at the top put 149 buffers into the west port strip beside
+# partitions 0 and 1, and its router then left 8,161 violations there (make-signoff-6), so at the
+# top it repairs only hold missed by more than 20 ps.
 TOP_LAYOUT_ENV = $(TOP_ENV) CORNERS='slow fast' CTS_MAX_SKEW=60 $(LAYOUT_MARGINS) ECO_SLEW_MARGIN=25 \
-  PARTITION_CLOCK_PINS='u_partition*/clk' PARTITION_LATENCY=286 ECO_HOLD_MARGIN=10 \
+  PARTITION_CLOCK_PINS='u_partition*/clk' PARTITION_LATENCY=286 ECO_HOLD_MARGIN=-20 \
   CLOCK_SRAM_BUFFER=BUFx12_ASAP7_75t_L \
   ECO_SLOW_PORTS='tms tdi' ECO_SLOW_PORT_HOLD=25 ECO_SPARE_SETUP=25 $(TOP_ROUTE_LIMITS)
 
