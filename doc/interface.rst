@@ -323,16 +323,14 @@ at edge ``t+4`` or later, while the TLP that the port is taking goes on to
 its end.
 
 Within a TLP, ready stays high, except when several ports start TLPs in the
-same cycle, or within two cycles of one another, and the pool cannot reserve
-all of them at once. A port not granted then holds its first beat, takes one
-more beat into its skid, and keeps ready low until the pool can reserve its
-TLP. The beats already taken leave the egress at the usual latency, so the
-TLP pauses there as well. A beat is never lost and never taken twice. Every
-TLP that starts is taken to its end. A port that starts while no other port
-starts in the same cycle or has started in the two cycles before is granted
-at once. Ready is low from the cycle before the core logic enters reset, and
-rises no earlier than 256 cycles after the reset ends, once the free list is
-rebuilt.
+same cycle and the pool cannot reserve all of them at once. A port not
+granted then holds its first beat, takes one more beat into its skid, and
+keeps ready low until the pool can reserve its TLP. The beats already taken
+leave the egress at the usual latency, so the TLP pauses there as well. A
+beat is never lost and never taken twice. Every TLP that starts
+is taken to its end. Ready is low from the cycle before the core logic enters
+reset, and rises no earlier than 256 cycles after the reset ends, once the
+free list is rebuilt.
 
 With TLPs of 64 bytes or more, every port of a partition can run at line
 rate at once (a beat every cycle), with ACKs returning.
