@@ -139,10 +139,10 @@ gds = "$build/rpb_partition/final.gds"
 report = "$build/signoff/rpb_partition/report.json"
 lib = { slow = "$partition_views/rpb_partition_slow.lib", typical = "$partition_views/rpb_partition_typical.lib", fast = "$partition_views/rpb_partition_fast.lib" }
 
-# Each partition draws its own run's power (partition-left-hold-5: 92.10 mW in the workload). Left to
+# Each partition draws its own run's power (make-signoff-6: 91.36 mW in the workload). Left to
 # the default, the top's power and IR counted the partitions at nothing (top-ir-1, top-ir-2).
 [power.macro_mw]
-rpb_partition = 92.10
+rpb_partition = 91.36
 
 # SRAM macros, with models that replace the word on a write
 [[macro]]
