@@ -1353,7 +1353,14 @@ sign-off reads.
      - partition power
      - VDD
      - VSS
-   * - IR_TABLE_ROWS
+   * - top of b626d08 (``top-ir-array-3``), straps of 1.7 and 2.0 um
+     - 92.10 mW
+     - 2.17%
+     - 2.34%
+   * - top of b626d08 (``top-ir-array-4``), the present straps
+     - 92.10 mW
+     - 1.97%
+     - 2.01%
 
 Sizes and margins
 -----------------

@@ -204,3 +204,12 @@ partition-record-2,rpb_partition,sign-off,,,,,,,,closure_second_pass.rst,"--reco
 handoff-3,both,hand-off,,,,,,,,closure_second_pass.rst,"make handoff and make check-handoff on make-signoff-4's layouts: every view of both levels present, LEF, netlist, GDS labels and Liberty agree; the partition's views rebuilt identical"
 top-record-2,rpb_top,sign-off,,,,,,,,closure_second_pass.rst,"--record --only placement,routing,power on top-final-20: cell area 3,652 um2, wire length 4.746e5 um and 403.5 mW recorded"
 verify-1,both,rebuild,,,,,,,,closure_second_pass.rst,"make gds-partition views-partition gds-top THREADS=8 on a clean clone of 59b8a2c: final netlists and DEFs of both levels identical to make-signoff-4's; the GDS files differ only in the date stamps of their library and structure headers"
+partition-gates-1,rpb_partition,final,-0.0068,-0.0829,-0.0067,,,23710,,repairs_after_e66e2be.rst,"the flow's final timing of the partition with 36 clock gates, old south budget, RTL of e66e2be with the ring-side repairs"
+partition-south-budget-1,rpb_partition,final,0.0112,0,0.0070,,,,,repairs_after_e66e2be.rst,"as partition-gates-1 with the south inputs at 760 ps outside and at least 20 ps after the mean; global route -23.3 ps"
+partition-repair-trial-1,rpb_partition,final,0.0136,0,0.0063,,,23383,,repairs_after_e66e2be.rst,"trial of an unfinished ingress and staging repair, one constant of the staging hold before the kept one; global route -47.6 ps"
+top-south-slack-1,rpb_top,timing,,,,,,,,repairs_after_e66e2be.rst,"one-corner sessions of the top of b626d08: south inputs into the partitions +124.2 ps setup at SS, +46.8 ps hold at FF"
+top-ir-array-3,rpb_top,sign-off,,,,,,,,repairs_after_e66e2be.rst,"--only ir on the top of b626d08 with one shared 50 um bump array and the old straps: 2.17% VDD, 2.34% VSS"
+top-ir-array-4,rpb_top,sign-off,,,,,,,,repairs_after_e66e2be.rst,"--only ir with 0.44 um M8 and M9 straps at 0.08 um spacing: 1.97% VDD, 2.01% VSS"
+top-ir-array-5,rpb_top,sign-off,,,,,,,,repairs_after_e66e2be.rst,"feed points every 2 um along each pad's straps; stopped unfinished, no figure"
+make-signoff-6,rpb_partition,sign-off,-0.0287,-4.741,,,,23701,69386,repairs_after_e66e2be.rst,"layout of b507ec1; groups bench, crossings, slack, electrical, power, IR only; bench 14 of 16, clock slew 0.337 ns, 91.36 mW, IR 0.56%"
+make-signoff-6,rpb_top,sign-off,-0.0204,-0.615,-0.0419,,7941,178597,,repairs_after_e66e2be.rst,"layout of b507ec1 with EXTRACT_WITH_FAULTS=1; groups slack and electrical only; ECO stage left 7,941 router violations; flat timing func: -74.5 ps setup, -15.2 ps hold"
