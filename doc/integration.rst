@@ -457,15 +457,17 @@ the package and the bumps is the chip's.
      - limit
      - run
    * - one partition
-     - 92.10 mW, 53.95 mW of it in its ten SRAM macros
-     - 0.50% on VDD and 0.46% on VSS
+     - 91.36 mW, with its 36 clock gates
+     - 0.56%
      - 0.6%
-     - ``signoff-partition-7``
-   * - the whole block
-     - 403.5 mW, with each partition at 92.10 mW
-     - 1.00% on VDD and 1.00% on VSS
+     - ``make-signoff-6``
+   * - the whole block, one shared 50 um bump array
+     - each partition at 92.10 mW (layout of b626d08)
+     - 1.97% on VDD and 2.01% on VSS, a miss
      - 1.8%
-     - ``signoff-top-5``
+     - ``top-ir-array-4``
+
+The whole block's drop was not run on the repaired layout.
 
 The requirement names the heaviest workload as every group writing at line
 rate, purging every cycle and replaying from the other bank group. A port
@@ -674,34 +676,48 @@ Open items
    * - item
      - figure
      - run
-   * - setup at the slow corner from ``ingress2_data[257]`` into partition
-       2's ingress pins, in the functional, capture and memory test modes
-     - -15.8 ps on 84 of 8,957 endpoints, -398 ps in all; flat timing
-       -27.8 ps into partition 3's ingress ready registers
-     - ``signoff-top-5``, ``checks-10``
-   * - hold at the fast corner from ``ingress1_data[322]`` into partition
-       1's ingress pins
-     - -13.7 ps on 63 endpoints, -187 ps in all; flat timing -4.7 ps, and
-       -1.6 ps in shift mode on partition 2's ring-to-core synchronizer
-     - ``signoff-top-5``, ``checks-10``
-   * - slew at two descriptor registers of the top, fed from a partition's
-       output pins
-     - 0.331 ns and 0.330 ns against 0.32 ns
-     - ``signoff-top-5``
-   * - the partition's setup at the slow corner on its south purge paths
-     - -2.0 ps on 8 of 18,419 endpoints, -10 ps in all
-     - ``signoff-partition-7``
+   * - setup at the slow corner into the partitions' ingress pins
+     - -20.4 ps from ``ingress3_data[2]`` on 63 of 9,087 endpoints; flat
+       timing in func mode -74.5 ps into partition 3's ingress ready
+       registers
+     - ``make-signoff-6``
+   * - hold into the partitions' ingress pins
+     - -41.9 ps at the slow corner and -24.8 ps at the fast one from
+       ``ingress2_data[72]``; flat timing in func mode -15.2 ps
+     - ``make-signoff-6``
+   * - slew at the top
+     - up to 0.488 ns against 0.32 ns, five pins at the slow corner
+     - ``make-signoff-6``
+   * - the top's router violations
+     - 7,941 in the west port strip beside partition 0, left by the ECO stage
+     - ``make-signoff-6``
+   * - the partition's setup at the slow corner, S1 and skid load enables
+     - -28.7 ps on 501 of 18,485 endpoints, -4.74 ns in all
+     - ``make-signoff-6``
+   * - the partition's clock slew at the slow corner
+     - 0.337 ns against 0.32 ns on four pins of one tree net
+     - ``make-signoff-6``
+   * - static IR drop at the top with one shared 50 um bump array
+     - 1.97% and 2.01% against 1.8% (on the layout of b626d08)
+     - ``top-ir-array-4``
    * - ingress ready inside a TLP
-     - no bench run shows it. A beat can still be held at a third block
-       opening while the port's descriptor waits, which random 8x2 traffic
-       of 2 to 24 DW with delayed ACKs reaches 166 times in 20,000 cycles.
-     - ``signoff-top-5`` (bench)
+     - the bench's ``replay_order`` and ``pool_limits`` show it (listed
+       misses); a beat can also be held at a third block opening while the
+       port's descriptor waits, which random 8x2 traffic of 2 to 24 DW with
+       delayed ACKs reaches 166 times in 20,000 cycles
+     - ``make-signoff-6`` (partition's bench)
+   * - clock gating
+     - the staging slots, the writer's collection words and the ingress
+       words are not gated
+     - RTL
 
-Until these are closed the block is not signed off. The layouts of the RTL
-of commit e66e2be (``partition-left-hold-5`` and ``top-final-20``, built by
-``make-signoff-4``) are the best routed databases; ``make handoff`` builds
-their views. The hand-off of release 1.0 (``partition-final-15`` and
-``top-final-19``, ``handoff-2``) holds the RTL before that commit.
+Until these are closed the block is not signed off. The repaired layouts
+(``make-signoff-6``) have the partition's setup miss and the top's router
+violations; the layouts of the RTL of commit e66e2be (``make-signoff-4``)
+are the last that routed clean and were signed off whole, and ``make
+handoff`` builds the views of whichever layouts are in ``build/``. The
+hand-off of release 1.0 (``partition-final-15`` and ``top-final-19``,
+``handoff-2``) holds the RTL before that commit.
 
 Three cases that release 1.0 left open are fixed in the RTL frozen at commit
 e66e2be, and the testbench checks them in its ordinary runs:
