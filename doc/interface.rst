@@ -675,8 +675,9 @@ Resets of one domain
   runs on, but until the first sample after the reset a partition's
   ``STATUS``, ``MALFORMED`` and ``FREE_BLOCKS`` read either their values
   from before the reset or 0. The core times replays with 3000 cycles until
-  it has copied ``REPLAY_TIMEOUT`` from the ring, a few ``ring_clk`` cycles
-  after it leaves reset. The TAP is not affected, and a memory test that it
+  it has copied ``REPLAY_TIMEOUT`` from the ring, at most five ``ring_clk``
+  cycles after it leaves its last reset with the ring running, whatever
+  resets came before. The TAP is not affected, and a memory test that it
   starts while the core is in reset, or in the last few ``tck`` cycles
   before, runs once the core has left reset, because the TAP holds its
   request until the core answers it. The partitions start that test after

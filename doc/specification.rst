@@ -758,16 +758,27 @@ The three clocks are asynchronous to one another. Every crossing goes through
 registers are held values of this kind. A write sends a strobe through
 ``rpb_sync`` into the core, and the core copies the value on the strobe. The
 copy follows the write and not the value, so a ring reset does not change
-the configuration in force. After its own reset a partition's core asks the
-ring for ``CONFIGURATION``, and its ring node starts a transfer for that
-request only when no transfer is in its handshake. A write made while the
-core is in reset leaves its transfer waiting, which the core takes in its
-first cycle, so the group initializes once with the written value. The
-top's core also asks for a copy of ``REPLAY_TIMEOUT``, and raises that
-request only once it has left reset, because the ring's answer to a request
-raised during the reset would be lost with it. Until the copy arrives, a few
-``ring_clk`` cycles later, replays are timed with the register's reset
-value.
+the configuration in force.
+
+After its own reset a core asks the ring for a copy, and these requests are
+levels that stay high until the core has taken its answer. The ring answers
+a request for as long as it sees it high, not once per rising edge. We chose
+this over a full four-phase handshake because a core reset can lose an
+answer and then raise the request again after a low of only four cycles,
+which the ring, sampling at 10 ns, can miss. A request that is answered by
+level is answered again after every reset whatever came before it, and it
+needs no new crossing. A partition's core holds its request until a
+``CONFIGURATION`` transfer arrives and drops it one cycle later. Its ring
+node starts a transfer for the request whenever no transfer is in its
+handshake, and the drop reaches the node before the acknowledge of that
+transfer falls, so the core gets one transfer per reset. A transfer that
+waited through the core's reset is taken in the core's first cycle, so a
+write made while the core is in reset initializes the group once with the
+written value. The top's core raises its request for ``REPLAY_TIMEOUT`` once
+it has left reset and holds it until it sees the ring's toggle flip. The
+ring flips the toggle every fourth ``ring_clk`` cycle while the request is
+high, and the value is stable from each flip on, so any flip will do. Until
+the copy arrives, replays are timed with the register's reset value.
 
 Each level has its own ``rpb_reset_sync`` for ``rst_n`` and ``ring_rst_n``.
 ASAP7 has no scan flop with an asynchronous reset, so the synchronizer is

@@ -1,7 +1,7 @@
 // Ring registers of a partition and their crossings into and out of the core.
 // CONFIGURATION travels to the core as a held value with a request and
 // acknowledge pair, both through synchronizers, after every ring write and
-// when the core asks for it after a reset with no transfer under way. The
+// whenever the core asks for it with no transfer under way. The
 // read-only values are copied into a held snapshot every 64 core cycles with
 // a toggle, which the ring side synchronizes before it samples the snapshot.
 module rpb_partition_registers (
@@ -65,7 +65,9 @@ module rpb_partition_registers (
   logic       transfer_acknowledge;
   logic       acknowledge_seen;
   logic       wanted;
-  logic       wanted_served;
+  logic       configuration_write;
+
+  assign configuration_write = write_valid && write_register == REGISTER_CONFIGURATION;
 
   rpb_sync u_wanted_sync (
     .clk      (ring_clk),
@@ -79,29 +81,21 @@ module rpb_partition_registers (
       configuration_transfer <= '0;
       transfer_pending <= 1'b0;
       transfer_request <= 1'b0;
-      wanted_served <= 1'b0;
     end else begin
-      // one transfer for each request of the core
-      if (!wanted) begin
-        wanted_served <= 1'b0;
-      end else if (!wanted_served) begin
-        wanted_served <= 1'b1;
-      end
-      if (write_valid && write_register == REGISTER_CONFIGURATION) begin
+      if (configuration_write) begin
         configuration_register <= write_data[1:0];
         transfer_pending <= 1'b1;
-      end else if (wanted && !wanted_served && !transfer_request && !acknowledge_seen) begin
-        // A transfer still in its handshake serves the core's request too,
-        // acknowledged or not. The core asks only until it takes a transfer,
-        // and one that waited through its reset is taken in its first cycle,
-        // so the request can reach us after that transfer is acknowledged.
-        transfer_pending <= 1'b1;
-      end else if (!transfer_request && !acknowledge_seen && transfer_pending) begin
+      end else if (!transfer_request && !acknowledge_seen) begin
         transfer_pending <= 1'b0;
       end
 
-      // The transfer value only changes while no request is out.
-      if (!transfer_request && !acknowledge_seen && transfer_pending) begin
+      // The core asks by level and drops it one cycle after it takes a
+      // transfer, so the drop reaches us before the acknowledge falls and
+      // no second transfer starts. A transfer still in its handshake serves
+      // the request too, since one that waited through the core's reset is
+      // taken in its first cycle. The transfer value only changes while no
+      // request is out, and a write in the same cycle goes out on its own.
+      if (!transfer_request && !acknowledge_seen && (transfer_pending || (wanted && !configuration_write))) begin
         configuration_transfer <= configuration_register;
         transfer_request <= 1'b1;
       end else if (transfer_request && acknowledge_seen) begin
@@ -195,7 +189,7 @@ module rpb_partition_registers (
 
       // A CONFIGURATION write reads as initializing until the second snapshot
       // after the core took it, because a snapshot can be older than the write.
-      if (write_valid && write_register == REGISTER_CONFIGURATION) begin
+      if (configuration_write) begin
         written <= 1'b1;
         written_taken <= 1'b0;
         written_snapshots <= '0;

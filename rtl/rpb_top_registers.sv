@@ -1,9 +1,11 @@
 // The top's ring node and its registers, with their crossings into the core.
 // Each write of REPLAY_TIMEOUT flips a toggle that the core synchronizes
-// before it copies the held value. The core asks for a fresh copy once it
-// has left its own reset and ignores the toggle while the ring is in reset,
-// so a ring reset alone leaves the timeout in force. DLLP_DROPPED comes the
-// other way through a request and acknowledge loop of toggles.
+// before it copies the held value. After its own reset the core holds a
+// request high until it has seen a flip, and the ring flips the toggle every
+// fourth ring cycle while it sees the request. The core ignores the toggle
+// while the ring is in reset, so a ring reset alone leaves the timeout in
+// force. DLLP_DROPPED comes the other way through a request and acknowledge
+// loop of toggles.
 module rpb_top_registers (
   // ring side
   input  logic             ring_clk,
@@ -37,7 +39,7 @@ module rpb_top_registers (
   logic [15:0]      timeout_held;
   logic             timeout_toggle;
   logic             refresh_sync;
-  logic             refresh_seen;
+  logic [1:0]       refresh_wait;
   logic             sample_sync;
   logic             sample_acknowledge;
   logic [3:0][15:0] dropped_copy;
@@ -103,18 +105,24 @@ module rpb_top_registers (
     .data_out (refresh_sync)
   );
 
+  // A request is answered again for as long as it stays high, not once per
+  // rising edge. A core reset can swallow an answer and raise the request
+  // again before we have seen it fall, so an edge would never come.
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
       timeout_held <= TIMEOUT_RESET;
       timeout_toggle <= 1'b0;
-      refresh_seen <= 1'b0;
+      refresh_wait <= 2'd0;
     end else begin
-      refresh_seen <= refresh_sync;
+      if (refresh_wait != 2'd0) begin
+        refresh_wait <= refresh_wait - 2'd1;
+      end
       if (write_valid && write_register == 4'd0) begin
         timeout_held <= write_data;
         timeout_toggle <= !timeout_toggle;
-      end else if (refresh_sync && !refresh_seen) begin
+      end else if (refresh_sync && refresh_wait == 2'd0) begin
         timeout_toggle <= !timeout_toggle;
+        refresh_wait <= 2'd3;
       end
     end
   end
@@ -128,9 +136,9 @@ module rpb_top_registers (
     .data_out ({ring_running, toggle_sync})
   );
 
-  // The request rises only once the core is out of reset. A flip answered
-  // while the core is still in reset would be swallowed with the other
-  // toggles, and no second edge would come.
+  // The request rises only once the core is out of reset and stays high
+  // until a flip arrives, since flips seen in reset are dropped. Any flip
+  // will do, because the ring's value is stable from its flip on.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       replay_timeout <= TIMEOUT_RESET;
