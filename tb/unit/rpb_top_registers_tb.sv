@@ -121,6 +121,55 @@ module rpb_top_registers_tb;
     end
   end
 
+  // Two core resets close together, pins moved on the falling edge of clk.
+  // The core must end up with the ring's value, whatever the gap and the
+  // phase of ring_clk.
+  int worst_latency = 0;
+
+  task automatic double_reset(input int first_low, input int gap, input int second_low, input logic [15:0] value);
+    time released;
+    send(frame_of(0, 0, 0, value));
+    repeat (4) @(posedge ring_clk);
+    #((gap * 7 + first_low) % 11);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (first_low) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (gap) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (second_low) @(negedge clk);
+    rst_n = 1'b1;
+    wait (reset_n);
+    released = $time;
+    for (int waited = 0; waited < 300 && replay_timeout != value; waited++) begin
+      @(posedge clk);
+    end
+    check(replay_timeout == value, $sformatf("REPLAY_TIMEOUT %0d after resets of %0d, %0d and %0d cycles (core has %0d)",
+                                             value, first_low, gap, second_low, replay_timeout));
+    check($time - released <= 53, $sformatf("copy within five ring cycles of the release (%0t)", $time - released));
+    if (int'(($time - released) / 1ns) > worst_latency) begin
+      worst_latency = int'(($time - released) / 1ns);
+    end
+    #50;
+    check(replay_timeout == value, "REPLAY_TIMEOUT stays after the copy");
+  endtask
+
+  // A write that lands while the core is in reset, released at a sweep of times after it
+  task automatic write_in_reset(input int release_after, input logic [15:0] value);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (6) @(negedge clk);
+    send(frame_of(0, 0, 0, value));
+    repeat (release_after) @(negedge clk);
+    rst_n = 1'b1;
+    wait (reset_n);
+    for (int waited = 0; waited < 300 && replay_timeout != value; waited++) begin
+      @(posedge clk);
+    end
+    check(replay_timeout == value, $sformatf("REPLAY_TIMEOUT %0d written in reset, released %0d cycles later (core has %0d)",
+                                             value, release_after, replay_timeout));
+  endtask
+
   initial begin
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -209,6 +258,27 @@ module rpb_top_registers_tb;
     repeat (4) @(posedge ring_clk);
     check(answers.size() == 1 && answers[0] == frame_of(1, 0, 1, 16'h5250), "first frame after a ring reset is answered");
 
+    // core resets in quick succession
+    answers.delete();
+    begin
+      int trials;
+      trials = 0;
+      for (int gap = 2; gap <= 170; gap++) begin
+        for (int first_low = 4; first_low <= 8; first_low++) begin
+          for (int second_low = 4; second_low <= 8; second_low += 2) begin
+            double_reset(first_low, gap, second_low, 16'(100 + trials % 900));
+            trials++;
+          end
+        end
+      end
+      $display("double core reset: %0d trials, slowest copy %0d ns after the core left its second reset", trials, worst_latency);
+    end
+
+    // REPLAY_TIMEOUT written during one core reset
+    for (int release_after = 0; release_after <= 40; release_after++) begin
+      write_in_reset(release_after, 16'(2000 + release_after));
+    end
+
     if (errors == 0) begin
       $display("rpb_top_registers_tb PASS");
     end else begin
@@ -218,7 +288,7 @@ module rpb_top_registers_tb;
   end
 
   initial begin
-    #100000;
+    #5000000;
     $display("rpb_top_registers_tb FAIL (watchdog)");
     $finish;
   end
