@@ -66,6 +66,12 @@ set ring [at_mean_arrival ring_clk]
 set ingress_inputs [get_ports {ingress_valid* ingress_data* ingress_port* ingress_first* ingress_last*}]
 set_input_delay {*}$core -max 500 $ingress_inputs
 set_input_delay {*}$core -min 0 $ingress_inputs
+if {$sdc_mode eq "flow"} {
+  # The top's derate over its own deep clock branch and the partition pin's costs the ingress
+  # paths about 45 ps of hold at the partition's pins, so the flow puts the hold delay of these
+  # inputs inside the partition, next to its registers, and keeps the port strip free of buffers.
+  set_input_delay {*}$core -min -50 $ingress_inputs
+}
 set_output_delay {*}$core -max 500 [get_ports ingress_ready*]
 set_output_delay {*}$core -min 0 [get_ports ingress_ready*]
 
