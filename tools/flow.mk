@@ -339,9 +339,13 @@ LAYOUT_MARGINS = HOLD_MARGIN=8 ROUTE_HOLD_MARGIN=8 ROUTE_SETUP_MARGIN=10 SLEW_MA
 # setup slack is at least 10 ps, and keeps the buffer while 1 ps of setup is left there. The
 # stage read those pins' setup 3 to 5 ps worse than the final extraction did, so a bound of
 # 5 ps or 2 ps left more of them short (partition-left-hold-3, partition-left-hold-4).
+# Three bank macros' clock pins, 16 to 57 um from the leaf they joined, left that branch's buffer
+# 75 fF and 354 ps of slew at the leaves beside it (hold-inside-1), so each SRAM
+# clock pin gets its own buffer there too.
 PARTITION_LAYOUT_ENV = $(PARTITION_ENV) CORNERS='slow fast' CTS_MAX_SKEW=40 $(LAYOUT_MARGINS) ECO_SLEW_MARGIN=5 \
   ECO_SPARE_SETUP=12 ECO_LEFT_HOLD_MARGIN=6 ECO_LEFT_HOLD_SETUP=10 ECO_LEFT_HOLD_KEEP=1 ROUTE_KEEP_BUFFERS=1 \
-  PORT_SKEW_REGISTERS='u_ingress.ingress_ready*' PORT_SKEW=30 $(ROUTE_LIMITS)
+  PORT_SKEW_REGISTERS='u_ingress.ingress_ready*' PORT_SKEW=30 CLOCK_SRAM_BUFFER=BUFx12_ASAP7_75t_L \
+  $(ROUTE_LIMITS)
 # A partition's registers sit 286 ps after its clock pin on the mean at the slow corner
 # (partition-final-7), and the top aligns that mean with its own. The ECO stage read some of
 # the top's input hold paths 9 ps better than the final extraction did (top-final-5), so the
