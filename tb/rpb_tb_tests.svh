@@ -668,6 +668,7 @@
     int release_cycle;
     int index;
     logic [48:0] status;
+    watchdog_cycles = 60000;
     bring_up_mixed();
     ring_write(0, 0, 2500);
     for (int g = 0; g < GROUPS; g++) begin
@@ -724,6 +725,7 @@
       stop_sources(g);
     configuration_in_reset();
     timeout_in_reset();
+    double_reset_sweep();
     finish_run();
   endtask
 
@@ -774,15 +776,21 @@
   // order. From the first TLP on, a TLP left without an ACK must be replayed
   // at the written timeout and not at the reset value of 3000.
   task automatic timeout_in_reset();
-    int key;
-    int last_beat [GROUPS];
-    int restarts [GROUPS];
     rst_n_want = 1'b0;
     wait_cycles(30);
     ring_write(0, 0, 501);
     rst_n_want = 1'b1;
     for (int g = 0; g < GROUPS; g++)
       wait_ready(g, 800, "after REPLAY_TIMEOUT was written in core reset");
+    first_replay("with REPLAY_TIMEOUT written in core reset");
+  endtask
+
+  // One TLP on port 0 of every group, left without an ACK, must be replayed
+  // within 64 cycles of REPLAY_TIMEOUT after its last beat.
+  task automatic first_replay(input string what);
+    int key;
+    int last_beat [GROUPS];
+    int restarts [GROUPS];
     for (int g = 0; g < GROUPS; g++) begin
       key = 8 * g;
       ack_hold[key] = 1'b1;
@@ -800,16 +808,52 @@
       while (restart_count[key] == restarts[g] && cycle - last_beat[g] <= replay_timeout + 64)
         @(posedge clk);
       if (restart_count[key] == restarts[g])
-        report_error($sformatf("group %0d port 0: no replay within %0d cycles of the first TLP, with REPLAY_TIMEOUT %0d written in core reset (Resets of one domain)",
-                               g, replay_timeout + 64, replay_timeout));
+        report_error($sformatf("group %0d port 0: no replay within %0d cycles of the first TLP, %s, REPLAY_TIMEOUT %0d (Resets of one domain)",
+                               g, replay_timeout + 64, what, replay_timeout));
       else if (last_restart[key] - last_beat[g] < replay_timeout - 64)
-        report_error($sformatf("group %0d port 0: replay %0d cycles after the first TLP, with REPLAY_TIMEOUT %0d written in core reset (Resets of one domain)",
-                               g, last_restart[key] - last_beat[g], replay_timeout));
+        report_error($sformatf("group %0d port 0: replay %0d cycles after the first TLP, %s, REPLAY_TIMEOUT %0d (Resets of one domain)",
+                               g, last_restart[key] - last_beat[g], what, replay_timeout));
       else
-        $display("group %0d port 0: first replay %0d cycles after the TLP, REPLAY_TIMEOUT %0d", g,
-                 last_restart[key] - last_beat[g], replay_timeout);
+        $display("group %0d port 0: first replay %0d cycles after the TLP, %s, REPLAY_TIMEOUT %0d", g,
+                 last_restart[key] - last_beat[g], what, replay_timeout);
       ack_hold[key] = 1'b0;
     end
+    for (int g = 0; g < GROUPS; g++)
+      wait_settled(g, 1, 1'b1, 1000, "acknowledgement of the first TLP");
+  endtask
+
+  // Two core resets of 4 to 8 cycles with the core out of reset for `gap`
+  // cycles between them, REPLAY_TIMEOUT written and read back before. The
+  // steps of three cycles in the gap meet every phase of ring_clk.
+  task automatic double_reset(input int gap, input int first_length, input int second_length, input int phase);
+    ring_write(0, 0, 541);
+    ring_expect(0, 0, 541, "REPLAY_TIMEOUT before two core resets");
+    wait_cycles(phase);
+    rst_n_want = 1'b0;
+    wait_cycles(first_length);
+    rst_n_want = 1'b1;
+    wait_cycles(gap);
+    rst_n_want = 1'b0;
+    wait_cycles(second_length);
+    rst_n_want = 1'b1;
+    for (int g = 0; g < GROUPS; g++)
+      wait_ready(g, 800, "after two core resets");
+    first_replay($sformatf("after core resets of %0d and %0d cycles %0d cycles apart, %0d cycles after a ring_clk edge",
+                           first_length, second_length, gap, phase));
+  endtask
+
+  // 19 cycles between two resets of four at five phases of ring_clk, then
+  // the gap swept at one phase
+  task automatic double_reset_sweep();
+    int step;
+    for (int phase = 0; phase < 10; phase += 2)
+      double_reset(19, 4, 4, phase);
+    step = 0;
+    for (int gap = 2; gap <= 30; gap += 3) begin
+      double_reset(gap, 4 + step % 5, 4 + (step + 2) % 5, 0);
+      step++;
+    end
+    double_reset(30, 6, 6, 0);
   endtask
 
   task automatic run_ring_reset();
