@@ -269,6 +269,107 @@
     stop_sources(group);
   endtask
 
+  // Every group in 8x2 again, each port offering TLPs back to back with a new
+  // random length for every TLP, and each TLP acknowledged 20 to 120 cycles
+  // after it left. Two groups draw 16 to 64 DW and two 16 to 255 DW. Line rate
+  // is judged per group and per port, and so is the time a start waits.
+  localparam int MIXED_WARM_UP = 1000;
+  localparam int MIXED_CYCLES = 10000;
+  localparam int MIXED_SPAN = 1000;
+  // A start may wait this long for words in the staging, for another port's
+  // reservation or for descriptors on their way to the top.
+  localparam int START_WAIT_LIMIT = 16;
+
+  // TLPs not acknowledged hold at most half of the pool, which leaves far more
+  // than the 34 free blocks that a start needs beside each port's run of two.
+  function automatic bit pool_has_room(input int group);
+    int words;
+    int key;
+    words = 0;
+    for (int port = 0; port < ports_of(group); port++) begin
+      key = 8 * group + port;
+      for (int index = acked[key] + 1; index < started[key]; index++)
+        words += words_in(group, record_length[record_at(key, index)]);
+    end
+    return words <= 4 * 128;
+  endfunction
+
+  task automatic mixed_lengths(input int group, input int longest);
+    int key;
+    int longest_wait [8];
+    int span_start;
+    real span_low;
+    real span_high;
+    real span_sum;
+    real span_squares;
+    real deviation;
+    real value;
+    real ingress;
+    real egress;
+    wait_settled(group, all_ports(group), 1'b1, 2000, "the last length of the sweep");
+    ack_mode[group] = ACK_LATE;
+    late_low[group] = 20;
+    late_high[group] = 120;
+    start_traffic(group, 16, longest, 1'b0);
+    wait_cycles(MIXED_WARM_UP);
+    measure_start(group);
+    for (int port = 0; port < 8; port++)
+      longest_wait[port] = 0;
+    span_low = 1.0e9;
+    span_high = 0.0;
+    span_sum = 0.0;
+    span_squares = 0.0;
+    span_start = 0;
+    for (int i = 1; i <= MIXED_CYCLES; i++) begin
+      @(negedge clk);
+      for (int port = 0; port < 8; port++) begin
+        key = 8 * group + port;
+        if (start_wait[key] > longest_wait[port])
+          longest_wait[port] = start_wait[key];
+        if (start_wait[key] == START_WAIT_LIMIT + 1 && pool_has_room(group))
+          report_error($sformatf("group %0d port %0d: TLP start held for more than %0d cycles while the pool has room, 8x2 at 16 to %0d DW (Ingress ready and admission)",
+                                 group, port, START_WAIT_LIMIT, longest));
+      end
+      // the spread of the group figure over spans of 1,000 cycles
+      if (i % MIXED_SPAN == 0) begin
+        value = real'(ingress_eighths[group] - span_start) / 8.0 * 1000.0 / real'(MIXED_SPAN);
+        span_start = ingress_eighths[group];
+        span_sum += value;
+        span_squares += value * value;
+        if (value < span_low)
+          span_low = value;
+        if (value > span_high)
+          span_high = value;
+      end
+    end
+    measure_stop(group);
+
+    ingress = per_kcycle(ingress_eighths[group], group);
+    egress = per_kcycle(egress_eighths[group], group);
+    // standard error of the whole window, from the spread of its spans
+    value = real'(MIXED_CYCLES / MIXED_SPAN);
+    deviation = (span_squares - span_sum * span_sum / value) / (value - 1.0);
+    deviation = (deviation > 0.0) ? $sqrt(deviation / value) : 0.0;
+    $display("group %0d, 8x2 at 16 to %0d DW: ingress %0.1f, egress %0.1f per 1000 cycles over %0d cycles, spans of %0d from %0.1f to %0.1f, standard error %0.1f",
+             group, longest, ingress, egress, measure_cycles[group], MIXED_SPAN, span_low, span_high, deviation);
+    if (ingress < 990.0 || egress < 990.0)
+      report_error($sformatf("group %0d, 8x2 at 16 to %0d DW: ingress %0.1f, egress %0.1f beats per 1000 cycles, below 990 (Throughput figures)",
+                             group, longest, ingress, egress));
+    for (int port = 0; port < 8; port++) begin
+      key = 8 * group + port;
+      ingress = real'(port_beats_in[key]) * 1000.0 / real'(measure_cycles[group]);
+      egress = real'(port_beats_out[key]) * 1000.0 / real'(measure_cycles[group]);
+      $display("group %0d port %0d, 8x2 at 16 to %0d DW: ingress %0.1f, egress %0.1f per 1000 cycles, longest start wait %0d cycles",
+               group, port, longest, ingress, egress, longest_wait[port]);
+      if (ingress < 990.0 || egress < 990.0)
+        report_error($sformatf("group %0d port %0d, 8x2 at 16 to %0d DW: ingress %0.1f, egress %0.1f of its beats per 1000 cycles, below 990 (Ingress ready and admission)",
+                               group, port, longest, ingress, egress));
+    end
+    stop_sources(group);
+    ack_mode[group] = ACK_NEWEST;
+    wait_settled(group, all_ports(group), 1'b1, 3000, "TLPs of mixed lengths");
+  endtask
+
   task automatic run_workload();
     real ingress_low;
     real egress_low;
@@ -352,10 +453,22 @@
       for (int length = 100; length <= 103; length++)
         sweep_lengths.push_back(length);
       fork
-        length_sweep(0);
-        length_sweep(1);
-        length_sweep(2);
-        length_sweep(3);
+        begin
+          length_sweep(0);
+          mixed_lengths(0, 64);
+        end
+        begin
+          length_sweep(1);
+          mixed_lengths(1, 64);
+        end
+        begin
+          length_sweep(2);
+          mixed_lengths(2, 255);
+        end
+        begin
+          length_sweep(3);
+          mixed_lengths(3, 255);
+        end
       join
       for (int g = 0; g < GROUPS; g++) begin
         if (sweep_ingress_low[g] < ingress_low)

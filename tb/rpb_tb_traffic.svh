@@ -165,6 +165,9 @@
   int measure_cycles [GROUPS];
   int ingress_eighths [GROUPS];
   int egress_eighths [GROUPS];
+  int port_beats_in [KEYS];
+  int port_beats_out [KEYS];
+  int start_wait [KEYS];
   int purge_count [GROUPS];
   int replay_eighths [GROUPS];
   int latency_max = 0;
@@ -256,6 +259,7 @@
       egress_replay_end[k] = 0;
       gap_after_replay[k] = -1;
       port_ready_rise[k] = -1;
+      start_wait[k] = 0;
       port_discard(k);
     end
   end
@@ -377,6 +381,11 @@
         source_stall[key]++;
       else
         source_stall[key] = 0;
+      if (source_busy[key] && source_dw[key] == 0 && in_valid[group][first_slice] === 1'b1
+          && in_ready[group][first_slice] !== 1'b1)
+        start_wait[key]++;
+      else
+        start_wait[key] = 0;
       // a port not granted holds its first beat and one more in its skid
       if (source_stall[key] == 3 && !source_stall_allowed[key] && !in_core_block() && checks_on
           && !(source_dw[key] <= 2 * step && started_together(group, key)))
@@ -410,8 +419,10 @@
         end
         beat_take_cycle[key * BEAT_SLOTS + (beats_in[key] & (BEAT_SLOTS - 1))] = cycle;
         beats_in[key]++;
-        if (measuring[group])
+        if (measuring[group]) begin
           ingress_eighths[group] += width;
+          port_beats_in[key]++;
+        end
         source_dw[key] += step;
         if (source_dw[key] >= source_length[key]) begin
           taken[key] = source_index[key] + 1;
@@ -740,8 +751,10 @@
           latency_beats++;
         end
       end
-      if (measuring[group])
+      if (measuring[group]) begin
         egress_eighths[group] += width;
+        port_beats_out[key]++;
+      end
       egress_last_cycle[key] = cycle;
 
       egress_dw[key] += step;
@@ -1084,6 +1097,10 @@
     egress_eighths[group] = 0;
     purge_count[group] = 0;
     replay_eighths[group] = 0;
+    for (int port = 0; port < 8; port++) begin
+      port_beats_in[8 * group + port] = 0;
+      port_beats_out[8 * group + port] = 0;
+    end
   endfunction
 
   function automatic void measure_stop(input int group);
