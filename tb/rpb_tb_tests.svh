@@ -1776,6 +1776,65 @@
     wait_settled(group, 3, 1'b1, 1000, "acknowledgement after the held start");
   endtask
 
+  // The same cycle of lengths from a re-initialization of the 8x2 group, with
+  // every port's first start offered during the sweep, so that the eight
+  // ports take their first TLPs of 5 DW in the first cycle of ready.
+  task automatic cycle_from_initialization(input int group);
+    int lengths [10] = '{5, 3, 2, 2, 34, 7, 3, 2, 2, 33};
+    int waited;
+    int rise;
+    int key;
+    stop_sources(group);
+    wait_settled(group, all_ports(group), 1'b1, 2000, "traffic before the re-initialization");
+    ack_mode[group] = ACK_OFF;
+    while (dllp_offered[group])
+      @(posedge clk);
+    reconfiguring[group] = 1'b1;
+    ring_write(group + 1, 0, configuration[group]);
+    waited = 0;
+    while (in_ready[group] !== 8'h00 && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    if (in_ready[group] !== 8'h00)
+      report_error($sformatf("group %0d: readies %b during the re-initialization (Register ring)", group, in_ready[group]));
+
+    for (int port = 0; port < 8; port++) begin
+      key = 8 * group + port;
+      port_discard(key);
+      source_cycle[key].delete();
+      foreach (lengths[i])
+        source_cycle[key].push_back(lengths[i]);
+      source_turn[key] = 0;
+    end
+    ack_mode[group] = ACK_NEWEST;
+    start_traffic(group, 2, 34, 1'b0);
+    waited = 0;
+    while (in_ready[group] === 8'h00 && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    rise = cycle;
+    reconfiguring[group] = 1'b0;
+    repeat (200) begin
+      @(negedge clk);
+      for (int port = 0; port < 8; port++) begin
+        key = 8 * group + port;
+        if (source_stall[key] == 1)
+          report_error($sformatf("group %0d port %0d: ready low at DW %0d inside TLP %0d of %0d DW, %0d cycles after ready rose at the end of the initialization (Ingress ready and admission)",
+                                 group, port, source_dw[key], sequence_of(key, source_index[key]), source_length[key],
+                                 cycle - rise));
+      end
+    end
+    $display("group %0d: length cycle from the end of the initialization, first TLP of port 0 taken at cycle %0d, ready rose at cycle %0d",
+             group, record_take_cycle[record_at(8 * group, base[8 * group])], rise);
+    stop_sources(group);
+    for (int port = 0; port < 8; port++)
+      source_cycle[8 * group + port].delete();
+    wait_settled(group, all_ports(group), 1'b1, 1000, "TLPs of the length cycle after the re-initialization");
+  endtask
+
   task automatic run_replay_order();
     bring_up_mixed();
     fork
@@ -1789,6 +1848,7 @@
     fork
       replay_beside_held(1);
       replay_beside_held(2);
+      cycle_from_initialization(3);
     join
     // a group that cannot go on never drains, so the final checks are left out
     if (held_group_stuck)
@@ -1878,6 +1938,71 @@
     wait_settled(group, 8'hff, 1'b1, 3000, "TLPs with late ACKs");
   endtask
 
+  // Ports 1, 2, 3, 5 and 6 store a TLP of 1,031 DW each with ACKs held, which
+  // leaves 70 blocks that no port has promised. Ports 0 and 4 then start TLPs
+  // of 1,031 DW in one cycle and take 68 of them, and port 7 starts one alone
+  // `delay` cycles later. Port 7 may wait before its first beat, but once
+  // that beat is taken its ready must stay high to the end of the TLP.
+  task automatic start_after_starts(input int group, input int delay);
+    int key;
+    int last;
+    int first_cycle;
+    int low_cycle;
+    int low_dw;
+    int fillers [5] = '{1, 2, 3, 5, 6};
+    key = 8 * group + 7;
+    for (int port = 0; port < 8; port++)
+      ack_hold[8 * group + port] = 1'b1;
+    foreach (fillers[i])
+      send(8 * group + fillers[i], 1, 1031);
+    foreach (fillers[i])
+      wait_source_done(8 * group + fillers[i], 2000);
+    wait_cycles(20);
+
+    send(8 * group, 1, 1031);
+    send(8 * group + 4, 1, 1031);
+    send(key, 1, 1031);
+    source_not_before[8 * group] = cycle + 2;
+    source_not_before[8 * group + 4] = cycle + 2;
+    source_not_before[key] = cycle + 2 + delay;
+    last = started[key];
+    low_cycle = -1;
+    low_dw = 0;
+    while (source_left[8 * group] != 0 || source_left[8 * group + 4] != 0) begin
+      @(negedge clk);
+      if (low_cycle < 0 && source_busy[key] && source_dw[key] > 0 && source_stall[key] == 1) begin
+        low_cycle = cycle;
+        low_dw = source_dw[key];
+      end
+    end
+    first_cycle = record_take_cycle[record_at(8 * group, started[8 * group] - 1)];
+    if (record_take_cycle[record_at(8 * group + 4, started[8 * group + 4] - 1)] != first_cycle)
+      report_error($sformatf("group %0d: ports 0 and 4 did not start their TLPs of 1031 DW in one cycle, so the case was not made",
+                             group));
+    wait_cycles(100);
+    if (started[key] > last)
+      $display("group %0d port 7: TLP of 1031 DW offered %0d cycles after the starts of ports 0 and 4 at cycle %0d, first beat taken at cycle %0d",
+               group, delay, first_cycle, record_take_cycle[record_at(key, last)]);
+    else
+      $display("group %0d port 7: TLP of 1031 DW offered %0d cycles after the starts of ports 0 and 4 at cycle %0d, held before its first beat",
+               group, delay, first_cycle);
+
+    // the ACKs give port 7 its room
+    for (int port = 0; port < 8; port++)
+      ack_hold[8 * group + port] = 1'b0;
+    while (source_left[key] != 0 && cycle < watchdog_cycles - 100) begin
+      @(negedge clk);
+      if (low_cycle < 0 && source_busy[key] && source_dw[key] > 0 && source_stall[key] == 1) begin
+        low_cycle = cycle;
+        low_dw = source_dw[key];
+      end
+    end
+    if (low_cycle >= 0)
+      report_error($sformatf("group %0d port 7: ready low at cycle %0d, DW %0d inside a TLP of 1031 DW started alone %0d cycles after ports 0 and 4 started theirs with the pool short (Ingress ready and admission)",
+                             group, low_cycle, low_dw, delay));
+    wait_settled(group, 8'hff, 1'b1, 3000, "the TLPs beside a start of port 7");
+  endtask
+
   task automatic run_pool_limits();
     bring_up(3, 3, 3, 3);
     fork
@@ -1885,6 +2010,16 @@
       pool_group(1);
       pool_group(2);
       pool_group(3);
+    join
+    for (int g = 0; g < GROUPS; g++)
+      stop_sources(g);
+    for (int g = 0; g < GROUPS; g++)
+      wait_settled(g, 8'hff, 1'b1, 3000, "eight ports in step");
+    fork
+      start_after_starts(0, 1);
+      start_after_starts(1, 1);
+      start_after_starts(2, 2);
+      start_after_starts(3, 2);
     join
     fork
       pool_short(0, 4000);
