@@ -1449,6 +1449,113 @@
     wait_cycles(300);
   endtask
 
+  // The port sits between TLPs with one TLP not acknowledged. link_up is low
+  // at edges f to f+3 and link_reset high from f+1 for `width` cycles, and the
+  // port's next TLP, sequence number 0, is offered from the first edge at
+  // which link_reset is low again. Whether the port takes it at once or only
+  // after its flush, the TLP must leave the egress after link_up rises, be
+  // replayed on a NAK of 4095 sent 100 cycles after the rise, and be freed by
+  // an ACK of 0.
+  task automatic link_reset_short(input int group, input int port, input int width, input int offset);
+    int key;
+    int waited;
+    int restarts;
+    int dropped_before;
+    int dropped_after;
+    int free_after;
+    int counted_before;
+    int malformed_before;
+    int malformed_after;
+    int fall;
+    bit lost;
+    key = 8 * group + port;
+    repeat (18) @(posedge ring_clk);
+    ring_read(group + 1, 2, malformed_before);
+    ack_hold[key] = 1'b1;
+    send(key, 1, 20);
+    wait_source_done(key, 1000);
+    wait_cycles(offset);
+
+    link_up_want[key] = 1'b0;
+    wait_cycles(1);
+    fall = link_fall[key];
+    link_reset_want[key] = 1'b1;
+    wait_cycles(width);
+    link_reset_want[key] = 1'b0;
+    send(key, 1, 20);
+    wait_cycles(3 - width);
+    link_up_want[key] = 1'b1;
+    // The rise asks for a replay of what is not acknowledged, which may
+    // already hold the new TLP, so it may leave as that replay or ahead of it.
+    wait_cycles(2);
+    last_restart[key] = cycle;
+    if (replay_cause[key])
+      cause_limit[key] = base[key] - 1;
+
+    // sent after the rise
+    wait_cycles(100);
+    waited = 0;
+    while (receive_next[key] <= base[key] && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    lost = (receive_next[key] <= base[key]);
+    if (lost)
+      report_error($sformatf("group %0d port %0d: TLP 0 offered as a link_reset of %0d cycles fell, %0d cycles after the last TLP, %s and did not leave the egress within 500 cycles of the rise of link_up (Egress)",
+                             group, port, width, offset, (started[key] > base[key]) ? "was taken" : "was not taken"));
+
+    // replayed on a NAK of 4095
+    repeat (18) @(posedge ring_clk);
+    ring_read(0, 4 + group, dropped_before);
+    counted_before = dropped_expected[group];
+    restarts = restart_count[key];
+    expect_restart[key] = base[key];
+    inject_dllp(group, 1'b1, port, 4095);
+    wait_replay(key, restarts, 400, $sformatf("NAK 4095 after a link_reset of %0d cycles, %0d cycles after the last TLP", width, offset));
+
+    // freed by an ACK of 0
+    inject_dllp(group, 1'b0, port, 0);
+    while (forced_dllp[group].size() > 0 || dllp_offered[group])
+      @(posedge clk);
+    ack_hold[key] = 1'b0;
+    repeat (18) @(posedge ring_clk);
+    ring_read(0, 4 + group, dropped_after);
+    ring_read(group + 1, 2, malformed_after);
+    read_free(group, free_after);
+    $display("group %0d port %0d: link_reset of %0d cycles %0d cycles after the last TLP, link_up low from cycle %0d, TLP 0 taken at cycle %0d, FREE_BLOCKS %0d, DLLP_DROPPED from %0d to %0d, MALFORMED from %0d to %0d",
+             group, port, width, offset, fall, (started[key] > base[key]) ? record_take_cycle[record_at(key, base[key])] : -1,
+             free_after, dropped_before, dropped_after, malformed_before, malformed_after);
+    if (dropped_after - dropped_before != dropped_expected[group] - counted_before)
+      report_error($sformatf("group %0d port %0d: NAK 4095 and ACK 0 after a link_reset of %0d cycles moved DLLP_DROPPED from %0d to %0d, where TLP 0 is stored (ACK and NAK DLLPs)",
+                             group, port, width, dropped_before, dropped_after));
+    if (malformed_after != malformed_before)
+      report_error($sformatf("group %0d port %0d: MALFORMED moved from %0d to %0d, so TLP 0 offered as a link_reset of %0d cycles fell was taken as malformed (Malformed TLPs)",
+                             group, port, malformed_before, malformed_after, width));
+    if (free_after < 256 - 3 * ports_of(group) || free_after > 256 - 2 * ports_of(group))
+      report_error($sformatf("FREE_BLOCKS of group %0d reads %0d after an ACK of 0 freed the TLP taken at a link_reset of %0d cycles, expected %0d to %0d (Register ring)",
+                             group, free_after, width, 256 - 3 * ports_of(group), 256 - 2 * ports_of(group)));
+
+    // A group whose top and partition disagree about the port is rebuilt
+    // before the next case, and the count taken as read.
+    if (lost || dropped_after - dropped_before != dropped_expected[group] - counted_before
+        || malformed_after != malformed_before) begin
+      dropped_expected[group] = counted_before + dropped_after - dropped_before;
+      malformed_expected[group] += malformed_after - malformed_before;
+      reconfigure(group, configuration[group]);
+    end
+    else
+      wait_settled(group, 1 << port, 1'b1, 1000, "acknowledgement of TLP 0 after link_reset");
+  endtask
+
+  task automatic link_reset_short_sweep(input int group, input int port);
+    int offsets [2] = '{1, 16};
+    stop_sources(group);
+    wait_settled(group, all_ports(group), 1'b1, 4000, "traffic before the short link_reset cases");
+    for (int width = 1; width <= 3; width++)
+      foreach (offsets[i])
+        link_reset_short(group, port, width, offsets[i]);
+  endtask
+
   task automatic run_link_down();
     bring_up_mixed();
     ring_write(0, 0, 300);
@@ -1468,12 +1575,14 @@
       begin
         link_replay_cut(0);
         link_reset_sweep(0, 0, 50);
+        link_reset_short_sweep(0, 0);
       end
       link_replay_cut(1);
       link_replay_cut(2);
       begin
         link_replay_cut(3);
         link_reset_sweep(3, 6, 9);
+        link_reset_short_sweep(3, 3);
         link_reset_open(3, 1);
       end
     join

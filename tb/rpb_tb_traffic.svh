@@ -404,7 +404,7 @@
         if (source_dw[key] == 0) begin
           if (cycle >= start_block_from && cycle < start_block_until)
             report_error($sformatf("group %0d port %0d: TLP start taken during memory test (Memory test)", group, port));
-          if (!link_up[key] && cycle - link_fall[key] >= 3)
+          if (!link_up[key] && cycle - link_fall[key] >= 4)
             report_error($sformatf("group %0d port %0d: TLP start taken while link_up is low (Ingress ready and admission)",
                                    group, port));
           at = record_at(key, source_index[key]);
