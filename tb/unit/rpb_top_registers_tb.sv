@@ -256,10 +256,11 @@ module rpb_top_registers_tb;
     wait (accepted == 1);
     #1 ring_in_valid = 1'b0;
     repeat (4) @(posedge ring_clk);
+    #1;
     check(answers.size() == 1 && answers[0] == frame_of(1, 0, 1, 16'h5250), "first frame after a ring reset is answered");
+    answers.delete();
 
     // core resets in quick succession
-    answers.delete();
     begin
       int trials;
       trials = 0;
