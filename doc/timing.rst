@@ -170,6 +170,16 @@ ingress delays are therefore the top's plus 50 ps. The partition then keeps
 470 ps (after uncertainty) from its west pin to the ingress register, and
 370 ps from the egress register to its east pin.
 
+The ingress hold checks are the exception to that split. At the top, an
+ingress path starts from a port timed against the top's own registers, whose
+clock arrives through about 700 ps of the top's tree, and ends at a partition
+pin fed from another branch. The 5% derate on the parts of the two branches
+that they do not share costs about 45 ps of hold at the partition pin, and a
+hold buffer there would sit among the 2,000 port wires of the west strip. So
+the flow constrains the partition's ingress inputs with a min delay of
+-50 ps, and puts that delay inside the partition next to its ingress
+registers. Sign-off keeps the budget of 0.
+
 On the south edge a path runs from a register in the partition, across up to
 about 500 um of the top (partition 3 to the shared logic), to a register at
 the top, or back. Of the 1,000 ps period we give 600 ps to the wire and
