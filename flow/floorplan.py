@@ -181,6 +181,12 @@ def write_top(plan, out):
     for (_, x0, y0), (_, x1, y1) in zip(plan["blocks"], plan["blocks"][1:]):
         lines.append(f"channel_blockage {{{margin:.3f} {y0 + block_height:.3f} {width + margin:.3f} {y1:.3f}}}")
     lines.append("")
+    lines.append("# The port strips beside the partitions carry about 2,000 port wires each, so global")
+    lines.append("# placement keeps logic out of them and only the port buffers are legalized there.")
+    for _, x, y in plan["blocks"]:
+        lines.append(f"strip_blockage {{{margin:.3f} {y:.3f} {x:.3f} {y + block_height:.3f}}}")
+        lines.append(f"strip_blockage {{{x + block_width:.3f} {y:.3f} {width + margin:.3f} {y + block_height:.3f}}}")
+    lines.append("")
     lines.append("# port pin windows beside each partition")
     for index, x, y in plan["blocks"]:
         lines.append(f"set partition_span({index}) {{{y:.3f} {y + block_height:.3f}}}")

@@ -66,6 +66,17 @@ proc channel_blockage {box} {
   odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] $low [expr {round($x1 * $dbu)}] $high
 }
 
+# A strip keeps its rows, so that port buffers can be legalized there, but global placement
+# puts no cell in it.
+proc strip_blockage {box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+}
+
 if {[info exists ::env(INGRESS_REGISTERS)]} {
   set ingress_registers [registers_matching $::env(INGRESS_REGISTERS)]
   set egress_registers [registers_matching $::env(EGRESS_REGISTERS)]
