@@ -445,11 +445,19 @@ if {[info exists ::env(ECO_SLOW_PORTS)] && $::env(ECO_SLOW_PORTS) ne ""} {
 }
 puts "eco: $slow_port_buffers hold buffers on the JTAG ports"
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_after_repair.rpt
+# A swap to another threshold voltage keeps the cell's layout and pins, so such a cell stays
+# where it is and keeps its wires: at the top, 117 of them among the stage's changes sent their
+# nets through the full west port strip again (hold-inside-4).
+proc same_layout {first second} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $first {} first
+  regsub {_ASAP7_75t_(R|L|SL)$} $second {} second
+  return [expr {$first eq $second}]
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $routed $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
+      && [same_layout [lindex [dict get $routed $name] 0] [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -466,7 +474,7 @@ foreach inst [$block getInsts] {
   set same 0
   if {[dict exists $routed $name]} {
     lassign [dict get $routed $name] master location
-    set same [expr {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]}]
+    set same [expr {[same_layout $master [[$inst getMaster] getName]] && $location eq [$inst getLocation]}]
     dict unset routed $name
   }
   if {$same} { continue }
