@@ -82,7 +82,7 @@ set_output_delay {*}$core -min 0 $egress_outputs
 
 # descriptors, purges, replays, link state and memory test, south
 set south_inputs [get_ports {purge_valid purge_port* purge_sequence* purge_descriptor* purge_flush
-  replay_valid replay_port* port_enable* mbist_start}]
+  replay_valid replay_port* port_enable* link_reset* mbist_start}]
 set south_outputs [get_ports {descriptor_valid descriptor_port* descriptor_sequence* descriptor_data*
   tlp_stored* replay_active* configuration* initializing mbist_done mbist_fail*}]
 # The south input registers take their clock from wire-heavy branches, about 40 ps before the

@@ -212,7 +212,7 @@ core does, 2 ns at each end.
      - 600
      - top's 550 plus 50 of top wire
    * - ``purge_*``, ``replay_valid``, ``replay_port``, ``port_enable``,
-       ``mbist_start``
+       ``link_reset``, ``mbist_start``
      - ``clk``
      - 760 (at least 20)
      -

@@ -4,9 +4,9 @@
 // been written, the purge is taken into a held lookup that keeps its sequence
 // number until its macro has no write, and the descriptor read a cycle later
 // leaves as the purge command. A replay leaves only when no purge of its port
-// is pending or in flight. After a link_reset the port ignores tlp_stored
-// until the partition shows the replay that follows its flush as ended, since
-// every TLP stored before the flush is discarded with it.
+// is pending or in flight. After a link_reset the partition drops the
+// tlp_stored of every TLP that it discards and ends later than the link_reset,
+// and we drop the ones still on their way.
 module rpb_ack_engine (
   input  logic             clk,
   input  logic             reset_n,
@@ -27,8 +27,8 @@ module rpb_ack_engine (
   input  logic [7:0]       tlp_stored,
   input  logic             descriptor_valid,
   input  logic [2:0]       descriptor_port,
+  input  logic [11:0]      descriptor_sequence,
   input  logic [7:0]       link_reset,
-  input  logic [7:0]       replay_active,
   output logic [7:0]       flush_pending,
 
   // replay timer
@@ -59,8 +59,9 @@ module rpb_ack_engine (
   logic [7:0][3:0]  unwritten;
   logic [7:0]       purge_pending;
   logic [7:0]       replay_pending;
-  logic [7:0]       discarding;
+  logic [7:0][1:0]  link_reset_after;
   logic [7:0]       stored;
+  logic [7:0]       arrived;
 
   logic [7:0]       advance_port;
   logic [7:0]       written;
@@ -85,9 +86,6 @@ module rpb_ack_engine (
   logic             flush_go;
   logic [2:0]       flush_port;
   logic [7:0]       flush_chosen;
-  logic [1:0]       flush_sent_valid;
-  logic [1:0][2:0]  flush_sent_port;
-  logic [7:0]       flush_travelling;
 
   logic [7:0]       purge_busy;
   logic [7:0]       replay_candidate;
@@ -104,7 +102,24 @@ module rpb_ack_engine (
   end
 
   // TLPs taken, less those that a flush discards
-  assign stored = tlp_stored & ~discarding;
+  // An old TLP that ends by the last edge with link_reset high shows its
+  // tlp_stored here up to three cycles after that edge, and the partition
+  // drops the tlp_stored of the ones that end later. Old descriptors arrive up
+  // to a cycle later still or carry a number below 0, so only a descriptor
+  // with the number expected next counts as written.
+  logic [2:0]  expected_port;
+  logic [11:0] expected_sequence;
+
+  assign expected_port = descriptor_port;
+  assign expected_sequence = last_transmit[expected_port] - 12'(unwritten[expected_port]) + 12'd1;
+
+  always_comb begin
+    for (int port = 0; port < 8; port++) begin
+      stored[port] = tlp_stored[port] && !link_reset_seen[port] && link_reset_after[port][0] == 1'b0;
+      arrived[port] = descriptor_valid && descriptor_port == 3'(port) && descriptor_sequence == expected_sequence
+                      && !link_reset_seen[port] && link_reset_after[port] == 2'b00;
+    end
+  end
 
   // sequence numbers, with NEXT_TRANSMIT_SEQ kept as the last one taken
   always_ff @(posedge clk) begin
@@ -129,13 +144,11 @@ module rpb_ack_engine (
   // last_transmit less this count, so we keep no copy of it.
   always_ff @(posedge clk) begin
     for (int port = 0; port < 8; port++) begin
-      logic arrived;
-      arrived = descriptor_valid && descriptor_port == 3'(port);
       if (!reset_n || clear[port]) begin
         unwritten[port] <= 4'd0;
-      end else if (stored[port] && !arrived) begin
+      end else if (stored[port] && !arrived[port]) begin
         unwritten[port] <= unwritten[port] + 4'd1;
-      end else if (!stored[port] && arrived && unwritten[port] != 4'd0) begin
+      end else if (!stored[port] && arrived[port] && unwritten[port] != 4'd0) begin
         unwritten[port] <= unwritten[port] - 4'd1;
       end
     end
@@ -259,9 +272,11 @@ module rpb_ack_engine (
     for (int port = 0; port < 8; port++) begin
       if (!reset_n || initializing) begin
         link_reset_seen[port] <= 1'b0;
+        link_reset_after[port] <= 2'b00;
         flush_pending[port] <= 1'b0;
       end else begin
         link_reset_seen[port] <= link_reset[port];
+        link_reset_after[port] <= {link_reset_after[port][0], link_reset_seen[port]};
         if (link_reset[port] && !link_reset_seen[port]) begin
           flush_pending[port] <= 1'b1;
         end else if (flush_go && flush_chosen[port]) begin
@@ -283,46 +298,6 @@ module rpb_ack_engine (
   end
 
   assign flush_go = flush_waiting && !read_valid && !hold;
-
-  // flushes on their way to the partition
-  always_ff @(posedge clk) begin
-    if (!reset_n || initializing) begin
-      flush_sent_valid <= 2'b00;
-    end else begin
-      flush_sent_valid <= {flush_sent_valid[0], purge_valid && purge_flush};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    flush_sent_port <= {flush_sent_port[0], purge_port};
-  end
-
-  always_comb begin
-    for (int port = 0; port < 8; port++) begin
-      flush_travelling[port] = purge_valid && purge_flush && purge_port == 3'(port)
-                            || flush_sent_valid[0] && flush_sent_port[0] == 3'(port)
-                            || flush_sent_valid[1] && flush_sent_port[1] == 3'(port);
-    end
-  end
-
-  // discarded TLPs
-  // The top keeps port_enable low until flush_go, so from three cycles after
-  // the rise of link_reset the partition holds the port's replay pending, and
-  // that replay can start only after the flush, which reaches the link manager
-  // three cycles after flush_go. New TLPs wait for the replay to end. Our
-  // replay_active is two cycles late, so we judge it only once the flush has
-  // left the three stages above, when it already shows that pending replay.
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < 8; port++) begin
-      if (!reset_n || initializing) begin
-        discarding[port] <= 1'b0;
-      end else if (link_reset[port] && !link_reset_seen[port]) begin
-        discarding[port] <= 1'b1;
-      end else if (!flush_pending[port] && !flush_travelling[port] && !replay_active[port]) begin
-        discarding[port] <= 1'b0;
-      end
-    end
-  end
 
   // purge command
   always_ff @(posedge clk) begin

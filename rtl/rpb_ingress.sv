@@ -4,7 +4,9 @@
 // pool grant or a beat waiting for a staging slot delays nothing on the egress.
 // Ready falls once the skid is full. We track each port's TLP length from its
 // framing DW, so ready can fall exactly at a TLP boundary, and keep the
-// sequence numbers, the descriptor window and the malformed checks here.
+// sequence numbers, the descriptor window and the malformed checks here. A
+// link_reset restarts a port's numbering at the first TLP that starts after
+// it, and the TLPs before it are marked for the link manager's discard.
 module rpb_ingress
   import rpb_pkg::*;
 (
@@ -36,8 +38,13 @@ module rpb_ingress
   input  logic [2:0]           purge_port,
   input  logic [11:0]          purge_sequence,
   input  logic                 purge_flush,
-  input  logic [7:0]           flush_done,
   input  logic [7:0]           descriptor_pop,
+
+  // link_reset, one cycle after the pin
+  input  logic [7:0]           link_reset,
+  output logic [7:0]           descriptor_old,
+  output logic [7:0]           discard_ready,
+  output logic [7:0]           numbering_fresh,
 
   // beats in S1 and leaving it
   input  logic [7:0]           writer_ready,
@@ -164,14 +171,12 @@ module rpb_ingress
   logic [7:0]       port_ready;
   logic [7:0]       offered;
   logic [7:0][10:0] offered_length;
-  logic [7:0][11:0] offered_sequence;
 
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
       port_ready[p] = ingress_ready[first_slice[p]];
       offered[p] = ingress_valid[first_slice[p]];
       offered_length[p] = ingress_data[64 * first_slice[p] +: 11];
-      offered_sequence[p] = ingress_data[64 * first_slice[p] + 16 +: 12];
     end
   end
 
@@ -271,8 +276,7 @@ module rpb_ingress
         offered_last[p] = (offered_length[p] & above_beat) == 11'd0 || offered_length[p] == 11'(beat_dw);
         offered_end[p] = end_of(offered_length[p], configuration);
         offered_bad[p] = offered_length[p] < 11'd2
-                      || offered_length[p] > 11'd1031
-                      || offered_sequence[p] != sequence_now[p];
+                      || offered_length[p] > 11'd1031;
       end else begin
         offered_last[p] = next_last[p];
         offered_end[p] = tlp_end[p];
@@ -478,8 +482,8 @@ module rpb_ingress
 
   // A first beat is counted in the cycle after it is taken (first_taken, from
   // the skid's copy), so no adder hangs on the valid pins. The counts in
-  // force include it. A flush or a clear comes only after the port's ready
-  // has been low for a cycle, so it never meets a first beat counted late.
+  // force include it. A clear comes only after the port's ready has been low
+  // for a cycle, so it never meets a first beat counted late.
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
       first_taken[p] = taken[p] && skid_first[p];
@@ -514,11 +518,17 @@ module rpb_ingress
           room_two[p] <= window_two[p] && credit_two[p];
         end
 
-        // A flush takes effect at a TLP boundary, when the link side reports it.
-        if (clear || flush_done[p]) begin
+        // With link_reset high at edge t (seen here a cycle later), a start
+        // taken at t + 1 is the first TLP of the new numbering. The TLPs
+        // before it keep their descriptor credit and are numbered below 0.
+        if (clear) begin
           next_sequence[p] <= '0;
           acknowledged[p] <= '1;
           descriptor_count[p] <= '0;
+        end else if (link_reset[p]) begin
+          next_sequence[p] <= 12'(first_taken[p]);
+          acknowledged[p] <= '1;
+          descriptor_count[p] <= count_now[p] - 3'(descriptor_pop[p]);
         end else begin
           next_sequence[p] <= sequence_now[p];
           if (purge_valid && !purge_flush && purge_port == 3'(p)) begin
@@ -530,15 +540,110 @@ module rpb_ingress
     end
   end
 
+  // TLPs before a link_reset
+  // A TLP that started at or before an edge with link_reset high is
+  // discarded, so its tlp_stored is dropped when it ends later than that
+  // edge. The top drops the ones that end sooner. old_left counts the
+  // descriptors of such TLPs not yet sent, and the link manager may discard
+  // up to the last of them once the count is zero and no further start can
+  // be old. That holds once link_reset is low, or once port_enable has been
+  // low for four cycles, after which no start is taken and the last one has
+  // been counted.
+  logic [7:0]      open_old;
+  logic [7:0]      ends_old;
+  logic [7:0][2:0] old_left;
+  logic [7:0][2:0] enable_history;
+
+  always_comb begin
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      ends_old[p] = open_old[p] || link_reset[p] && !first_taken[p];
+      descriptor_old[p] = link_reset[p] || old_left[p] != 3'd0;
+      discard_ready[p] = old_left[p] == 3'd0
+                      && (!link_reset[p] || !port_enable[p] && enable_history[p] == 3'd0);
+      numbering_fresh[p] = next_sequence[p] == 12'd0 && !first_taken[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear) begin
+      open_old <= '0;
+      old_left <= '0;
+      enable_history <= '0;
+    end else begin
+      for (int p = 0; p < MAX_PORTS; p++) begin
+        enable_history[p] <= {enable_history[p][1:0], port_enable[p]};
+        open_old[p] <= !expect_first[p] && ends_old[p];
+        if (link_reset[p]) begin
+          old_left[p] <= descriptor_count[p] - 3'(descriptor_pop[p]);
+        end else if (descriptor_pop[p] && old_left[p] != 3'd0) begin
+          old_left[p] <= old_left[p] - 3'd1;
+        end
+      end
+    end
+  end
+
   // A TLP counts as taken in the cycle after its last beat, well before that
   // beat reaches the egress.
-  assign tlp_stored = taken & skid_last;
+  assign tlp_stored = taken & skid_last & ~ends_old;
+
+  // Sequence numbers, judged a cycle after the ingress sees link_reset of the
+  // edge that took the first beat, since a start taken while link_reset is
+  // high still carries the old numbering and the first one after it carries
+  // 0. The verdicts wait in a short queue for their beats, which the checks
+  // below take two cycles after they leave S1, so a verdict is always ready.
+  logic [7:0]       start_seen;
+  logic [7:0][11:0] start_number;
+  logic [7:0][11:0] source_next;
+  logic [7:0]       reset_seen;
+  logic [7:0][11:0] number_expected;
+  logic [7:0]       number_bad;
+
+  always_comb begin
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      number_expected[p] = reset_seen[p] && !link_reset[p] ? 12'd0 : source_next[p];
+      number_bad[p] = start_number[p] != number_expected[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      if (first_taken[p]) begin
+        start_number[p] <= skid_data[64 * first_slice[p] + 16 +: 12];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear) begin
+      start_seen <= '0;
+      source_next <= '0;
+      reset_seen <= '0;
+    end else begin
+      start_seen <= first_taken;
+      for (int p = 0; p < MAX_PORTS; p++) begin
+        if (start_seen[p]) begin
+          source_next[p] <= number_expected[p] + 12'd1;
+          reset_seen[p] <= link_reset[p];
+        end else if (link_reset[p]) begin
+          reset_seen[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  logic [7:0][3:0] verdict;
+  logic [7:0][1:0] verdict_head;
+  logic [7:0][2:0] verdict_count;
 
   // malformed checks on the beat leaving S1
   logic [7:0] beat_error;
   logic [7:0] tlp_error;
   logic [7:0] malformed_end;
   logic [3:0] malformed_new;
+  logic [1:0][7:0] left_first;
+  logic [1:0][7:0] left_last;
+  logic [1:0][7:0] left_error;
+  logic [7:0] late_error;
 
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
@@ -561,6 +666,30 @@ module rpb_ingress
         beat_error[owner] = 1'b1;
       end
     end
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      late_error[p] = left_error[1][p] || left_first[1][p] && verdict[p][verdict_head[p]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear) begin
+      left_first <= '0;
+      left_last <= '0;
+      left_error <= '0;
+      verdict_head <= '0;
+      verdict_count <= '0;
+    end else begin
+      left_first <= {left_first[0], beat_advance & s1_first};
+      left_last <= {left_last[0], beat_advance & s1_last};
+      left_error <= {left_error[0], beat_error & beat_advance};
+      for (int p = 0; p < MAX_PORTS; p++) begin
+        if (start_seen[p]) begin
+          verdict[p][2'(verdict_head[p] + verdict_count[p][1:0])] <= number_bad[p];
+        end
+        verdict_head[p] <= verdict_head[p] + 2'(left_first[1][p]);
+        verdict_count[p] <= verdict_count[p] + 3'(start_seen[p]) - 3'(left_first[1][p]);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -569,9 +698,9 @@ module rpb_ingress
       malformed_end <= '0;
     end else begin
       for (int p = 0; p < MAX_PORTS; p++) begin
-        malformed_end[p] <= beat_advance[p] && s1_last[p] && (tlp_error[p] || beat_error[p]);
-        if (beat_advance[p]) begin
-          tlp_error[p] <= !s1_last[p] && (tlp_error[p] || beat_error[p]);
+        malformed_end[p] <= left_last[1][p] && (tlp_error[p] || late_error[p]);
+        if (left_first[1][p] || left_last[1][p] || left_error[1][p]) begin
+          tlp_error[p] <= !left_last[1][p] && (tlp_error[p] || late_error[p]);
         end
       end
     end

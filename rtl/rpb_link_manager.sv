@@ -5,7 +5,9 @@
 // onto the free list tail in one write. Each start reserves what its TLP needs, in whole
 // runs, and we also keep each port's replay start point and stored word count here.
 // A port's next run is delivered while its last queued block still waits, so a port
-// at line rate never waits for a block.
+// at line rate never waits for a block. A flush after link_reset frees the port's whole
+// chain when it took no TLP after the link_reset, and otherwise acts as a purge up to
+// the last TLP before it, whose descriptor we keep as it passes.
 module rpb_link_manager
   import rpb_pkg::*;
 (
@@ -39,8 +41,20 @@ module rpb_link_manager
   input  logic [28:0]           purge_descriptor,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                  purge_flush,
-  input  logic [7:0]            port_quiet,
   output logic [7:0]            flush_done,
+
+  // descriptors in the partition's output flops, and the TLPs that a flush discards
+  input  logic                  descriptor_valid,
+  input  logic [2:0]            descriptor_port,
+  // the DW offset is used only to the word, as in a purge
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [28:0]           descriptor_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [7:0]            descriptor_old,
+  input  logic [7:0]            discard_ready,
+  input  logic [7:0]            numbering_fresh,
+  input  logic [7:0]            link_reset,
+  input  logic [7:0]            staging_empty,
 
   // replay reader
   input  logic [7:0]            replaying,
@@ -293,16 +307,40 @@ module rpb_link_manager
 
   // A port with one block left gets its next run as soon as its granted data reaches into
   // that block. An idle port keeps only one run ahead, as FREE_BLOCKS expects. A pending
-  // flush stops the runs only once the port is quiet, because the TLP that the port is
-  // taking must still get its blocks, and the flush waits for it.
+  // flush of the whole chain stops the runs only once the port's TLPs before link_reset
+  // have all been taken and written, and the flush waits for them.
   logic [7:0] data_ahead;
+  logic [7:0] flush_whole;
+  logic [7:0] flush_cut;
+  logic [7:0] whole_ready;
+  logic [7:0] cut_ready;
+
+  // A flush waits for every old descriptor and for the writer's staging, so that no word
+  // of an old TLP lands in a freed block. While it waits the port takes no start, so once
+  // these hold they hold until the flush has acted, and they can come from flops.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      whole_ready <= '0;
+      cut_ready <= '0;
+    end else begin
+      whole_ready <= discard_ready & staging_empty & numbering_fresh;
+      cut_ready <= discard_ready & staging_empty & ~numbering_fresh;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      flush_whole[p] = flush_pending[p] && whole_ready[p];
+      flush_cut[p] = flush_pending[p] && cut_ready[p] && !replaying[p];
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       logic [10:0] past_last;
       past_last = end_position[p] - {next_ordinal[p], 3'b0} + 11'd8;
       data_ahead[p] = !past_last[10] && past_last != 11'd0;
-      deliver_wanted[p] = port_active[p] && owed_runs[p] != 8'd0 && !(flush_pending[p] && port_quiet[p])
+      deliver_wanted[p] = port_active[p] && owed_runs[p] != 8'd0 && !flush_whole[p]
                           && (queue_count[p] == 2'd0 || queue_count[p] == 2'd1 && data_ahead[p]);
     end
     deliver_choice = pick_from(deliver_wanted, deliver_pointer);
@@ -334,7 +372,7 @@ module rpb_link_manager
 
   always_comb begin
     for (int p = 0; p < 8; p++)
-      splice_wanted[p] = (splice_pending[p] || flush_pending[p] && port_quiet[p] && !granted[p]) && !replaying[p]
+      splice_wanted[p] = (splice_pending[p] || flush_whole[p] && !granted[p]) && !replaying[p]
                          && !(append_valid != 2'b00 && append_port == 3'(p));
     splice_ready = splice_picked && splice_wanted[splice_port];
     splice_flush = flush_pending[splice_port];
@@ -543,12 +581,51 @@ module rpb_link_manager
   assign purge_ordinal = purge_descriptor[12:5];
   assign purge_end_word = purge_descriptor[4:2];
 
-  always_comb begin
-    case (mode)
-      CONFIG_1X16: purge_start_word = purge_end_word[2] ? 4'd8 : 4'd4;
-      CONFIG_2X8: purge_start_word = {1'b0, purge_end_word[2:1], 1'b0} + 4'd2;
-      default: purge_start_word = {1'b0, purge_end_word} + 4'd1;
+  function automatic logic [3:0] start_word_after(input logic [2:0] end_word, input logic [1:0] config_value);
+    case (config_value)
+      CONFIG_1X16: return end_word[2] ? 4'd8 : 4'd4;
+      CONFIG_2X8: return {1'b0, end_word[2:1], 1'b0} + 4'd2;
+      default: return {1'b0, end_word} + 4'd1;
     endcase
+  endfunction
+
+  assign purge_start_word = start_word_after(purge_end_word, mode);
+
+  // Discard point of each port. latest is the last descriptor sent, and kept the last one
+  // of a TLP that started before the port's latest link_reset edge. Both come from the
+  // output flops, a cycle after the ingress marks a descriptor old, so one that arrives
+  // while link_reset is high is old as well.
+  logic [7:0][26:0] latest;
+  logic [7:0]       latest_valid;
+  logic [7:0][26:0] kept;
+  logic [7:0]       kept_valid;
+  logic [7:0]       sent_old;
+
+  always_ff @(posedge clk) begin
+    sent_old <= descriptor_old;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      logic sent;
+      sent = descriptor_valid && descriptor_port == 3'(p);
+      if (clear || sweeping || flush_done[p]) begin
+        latest_valid[p] <= 1'b0;
+        kept_valid[p] <= 1'b0;
+      end else begin
+        if (sent) begin
+          latest[p] <= descriptor_data[28:2];
+          latest_valid[p] <= 1'b1;
+        end
+        if (sent && (sent_old[p] || link_reset[p])) begin
+          kept[p] <= descriptor_data[28:2];
+          kept_valid[p] <= 1'b1;
+        end else if (link_reset[p]) begin
+          kept[p] <= latest[p];
+          kept_valid[p] <= latest_valid[p];
+        end
+      end
+    end
   end
 
   // per-port bookkeeping
@@ -559,7 +636,7 @@ module rpb_link_manager
       logic flush_now;
       logic splice_now;
       logic purge_here;
-      logic [1:0] kept;
+      logic [1:0] left;
 
       take = block_take[p] && queue_count[p] != 2'd0;
       push = deliver && deliver_port == 3'(p);
@@ -597,7 +674,13 @@ module rpb_link_manager
         end
 
         // purge arrival moves the start point at once; the splice waits
-        if (purge_here) begin
+        if (flush_cut[p] && kept_valid[p]) begin
+          start_block[p] <= kept[p][26:19];
+          start_word[p] <= start_word_after(kept[p][2:0], mode);
+          start_ordinal[p] <= kept[p][10:3];
+          splice_pending[p] <= 1'b1;
+          splice_before[p] <= kept[p][18:11];
+        end else if (purge_here) begin
           start_block[p] <= purge_last;
           start_word[p] <= purge_start_word;
           start_ordinal[p] <= purge_ordinal;
@@ -610,6 +693,8 @@ module rpb_link_manager
         if (purge_valid && purge_flush && purge_port == 3'(p)) begin
           flush_pending[p] <= 1'b1;
           splice_pending[p] <= 1'b0;
+        end else if (flush_cut[p]) begin
+          flush_pending[p] <= 1'b0;
         end
 
         // blocks leave by splices
@@ -624,7 +709,7 @@ module rpb_link_manager
           owed_runs[p] <= owed_runs[p] - (push ? 8'd1 : 8'd0);
 
         // the writer's queue: an older block, the run's first block, then the chain tail
-        kept = queue_count[p] - (take ? 2'd1 : 2'd0);
+        left = queue_count[p] - (take ? 2'd1 : 2'd0);
         if (push) begin
           queue_oldest[p] <= chain_tail[p];
           queue_head[p] <= prefetch_block[0];
@@ -636,7 +721,7 @@ module rpb_link_manager
             start_block[p] <= prefetch_block[0];
           end
         end
-        queue_count[p] <= kept + (push ? 2'd2 : 2'd0);
+        queue_count[p] <= left + (push ? 2'd2 : 2'd0);
       end
     end
   end

@@ -42,6 +42,7 @@ module rpb_partition
   input  logic [2:0]   replay_port,
   output logic [7:0]   replay_active,
   input  logic [7:0]   port_enable,
+  input  logic [7:0]   link_reset,
   output logic [1:0]   configuration,
   output logic         initializing,
 
@@ -92,6 +93,7 @@ module rpb_partition
   logic         purge_flush_q;
   logic [7:0]   replay_request;
   logic [7:0]   port_enable_q;
+  logic [7:0]   link_reset_q;
   logic         mbist_start_q;
 
   always_ff @(posedge clk) begin
@@ -99,6 +101,7 @@ module rpb_partition
       purge_valid_q <= 1'b0;
       replay_request <= '0;
       port_enable_q <= '0;
+      link_reset_q <= '0;
       mbist_start_q <= 1'b0;
     end else begin
       purge_valid_q <= purge_valid;
@@ -106,6 +109,7 @@ module rpb_partition
         replay_request[p] <= replay_valid && replay_port == 3'(p);
       end
       port_enable_q <= port_enable;
+      link_reset_q <= link_reset;
       mbist_start_q <= mbist_start;
     end
   end
@@ -218,6 +222,9 @@ module rpb_partition
   logic [7:0]       beat_valid_next;
   logic [7:0]       beat_last_next;
   logic [7:0][11:0] descriptor_base;
+  logic [7:0]       descriptor_old;
+  logic [7:0]       discard_ready;
+  logic [7:0]       numbering_fresh;
   logic [7:0]       flush_done;
   logic [511:0]     beat_data;
   logic [7:0]       beat_last;
@@ -257,8 +264,11 @@ module rpb_partition
     .purge_port       (purge_port_q),
     .purge_sequence   (purge_sequence_q),
     .purge_flush      (purge_flush_q),
-    .flush_done       (flush_done),
     .descriptor_pop   (descriptor_pop),
+    .link_reset       (link_reset_q),
+    .descriptor_old   (descriptor_old),
+    .discard_ready    (discard_ready),
+    .numbering_fresh  (numbering_fresh),
     .writer_ready     (writer_ready),
     .staging_crowded  (staging_crowded),
     .beat_valid       (beat_valid),
@@ -422,8 +432,15 @@ module rpb_partition
     .purge_sequence   (purge_sequence_q),
     .purge_descriptor (purge_descriptor_q),
     .purge_flush      (purge_flush_q),
-    .port_quiet       (port_quiet),
     .flush_done       (flush_done),
+    .descriptor_valid (descriptor_valid),
+    .descriptor_port  (descriptor_port),
+    .descriptor_data  (descriptor_data),
+    .descriptor_old   (descriptor_old),
+    .discard_ready    (discard_ready),
+    .numbering_fresh  (numbering_fresh),
+    .link_reset       (link_reset_q),
+    .staging_empty    (staging_empty),
     .replaying        (replaying),
     .chain_ready      (chain_ready),
     .stored_words     (stored_words),

@@ -148,7 +148,8 @@ module rpb_top (
 
   // A port stays disabled until its flush has been sent, so that the
   // partition starts no replay and no TLP of the port before the flush
-  // arrives.
+  // arrives. The partitions also take link_reset_held itself, a cycle ahead
+  // of port_enable, to find the first TLP after a link_reset.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       link_up_held <= 32'd0;
@@ -175,11 +176,10 @@ module rpb_top (
 
   // The same, registered at the top. The memory test's fail flags are not
   // registered here, because they settle before done rises and the TAP reads
-  // them only once it sees done. Only the address bits of a descriptor's
-  // sequence number are kept.
+  // them only once it sees done.
   logic [3:0]            descriptor_valid;
   logic [3:0][2:0]       descriptor_port;
-  logic [3:0][8:0]       descriptor_sequence;
+  logic [3:0][11:0]      descriptor_sequence;
   logic [3:0][28:0]      descriptor_data;
   logic [3:0][7:0]       tlp_stored;
   logic [31:0]           replay_active;
@@ -207,9 +207,7 @@ module rpb_top (
 
   always_ff @(posedge clk) begin
     descriptor_port <= descriptor_port_out;
-    for (int group = 0; group < 4; group++) begin
-      descriptor_sequence[group] <= descriptor_sequence_out[group][8:0];
-    end
+    descriptor_sequence <= descriptor_sequence_out;
     descriptor_data <= descriptor_data_out;
   end
 
@@ -313,8 +311,8 @@ module rpb_top (
       .tlp_stored          (tlp_stored[group]),
       .descriptor_valid    (descriptor_valid[group]),
       .descriptor_port     (descriptor_port[group]),
+      .descriptor_sequence (descriptor_sequence[group]),
       .link_reset          (link_reset_held[8 * group +: 8]),
-      .replay_active       (replay_active[8 * group +: 8]),
       .flush_pending       (flush_pending[8 * group +: 8]),
       .outstanding         (outstanding[8 * group +: 8]),
       .acknowledge_event   (acknowledge_event[8 * group +: 8]),
@@ -339,7 +337,7 @@ module rpb_top (
       .configuration  (configuration[group]),
       .write_valid    (descriptor_valid[group]),
       .write_port     (descriptor_port[group]),
-      .write_sequence (descriptor_sequence[group]),
+      .write_sequence (descriptor_sequence[group][8:0]),
       .write_data     (descriptor_data[group]),
       .read_valid     (lookup_valid),
       .read_port      (lookup_port),
@@ -501,6 +499,7 @@ module rpb_top (
     .replay_port         (replay_port[0]),
     .replay_active       (replay_active_out[0]),
     .port_enable         (port_enable[7:0]),
+    .link_reset          (link_reset_held[7:0]),
     .configuration       (configuration_out[0]),
     .initializing        (initializing_out[0]),
     .mbist_start         (partition_mbist_start),
@@ -548,6 +547,7 @@ module rpb_top (
     .replay_port         (replay_port[1]),
     .replay_active       (replay_active_out[1]),
     .port_enable         (port_enable[15:8]),
+    .link_reset          (link_reset_held[15:8]),
     .configuration       (configuration_out[1]),
     .initializing        (initializing_out[1]),
     .mbist_start         (partition_mbist_start),
@@ -595,6 +595,7 @@ module rpb_top (
     .replay_port         (replay_port[2]),
     .replay_active       (replay_active_out[2]),
     .port_enable         (port_enable[23:16]),
+    .link_reset          (link_reset_held[23:16]),
     .configuration       (configuration_out[2]),
     .initializing        (initializing_out[2]),
     .mbist_start         (partition_mbist_start),
@@ -642,6 +643,7 @@ module rpb_top (
     .replay_port         (replay_port[3]),
     .replay_active       (replay_active_out[3]),
     .port_enable         (port_enable[31:24]),
+    .link_reset          (link_reset_held[31:24]),
     .configuration       (configuration_out[3]),
     .initializing        (initializing_out[3]),
     .mbist_start         (partition_mbist_start),

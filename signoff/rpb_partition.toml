@@ -84,6 +84,12 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
+name = "link_reset*"
+input_ns = [0.020, 0.760]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
 name = "configuration*"
 output_ns = [0.0, 0.800]
 driver = "BUFx2_ASAP7_75t_L"

@@ -99,8 +99,8 @@ module rpb_ack_engine_tb;
     .tlp_stored          (tlp_stored),
     .descriptor_valid    (descriptor_valid),
     .descriptor_port     (descriptor_port),
+    .descriptor_sequence (descriptor_sequence),
     .link_reset          (link_reset),
-    .replay_active       (replay_active),
     .flush_pending       (flush_pending),
     .outstanding         (outstanding),
     .acknowledge_event   (acknowledge_event),
@@ -409,24 +409,43 @@ module rpb_ack_engine_tb;
     link_reset[0] = 1'b0;
     tick(4);
 
-    // a TLP open across a short link reset ends after it and is not counted
+    // TLPs that end up to the last cycle of a short link reset are still on
+    // their way for two cycles after it and are not counted. Later ones are
+    // the partition's new TLPs.
     link_up[0] = 1'b0;
     tick(4);
     link_reset[0] = 1'b1;
     tick();
     link_reset[0] = 1'b0;
-    tick(6);
     store_tlp(0, 13, 1'b0);
+    store_tlp(0, 14, 1'b0);
     tick(2);
     check(flushes == 2, "a link reset of one cycle sends one flush purge");
-    check(last_transmit[0] == 12'hFFF, "a TLP that ends after a short link reset is not counted");
-    link_up[0] = 1'b1;
-    tick(12);
-    store_tlp(0, 0);
+    check(last_transmit[0] == 12'hFFF, "tlp_stored in the two cycles after a short link reset is not counted");
+    store_tlp(0, 0, 1'b0);
     tick(2);
-    check(last_transmit[0] == 12'd0, "the first TLP after the flush is counted");
-    send_dllp(0, 1, 1'b0);
+    check(last_transmit[0] == 12'd0, "tlp_stored three cycles after a short link reset is counted");
+
+    // Descriptors of discarded TLPs, numbered below 0 or sent in the cycles
+    // after link_reset, are not taken for the new TLP's.
+    descriptor_valid = 1'b1;
+    descriptor_port = 3'd0;
+    descriptor_sequence = 12'hFFF;
+    descriptor_data = pattern(0, 4095);
+    tick();
+    descriptor_valid = 1'b0;
+    link_up[0] = 1'b1;
     send_dllp(0, 0, 1'b0);
+    tick(10);
+    check(last_purge_sequence == 11, "ACK 0 waits for the descriptor of the new TLP 0");
+    descriptor_valid = 1'b1;
+    descriptor_sequence = 12'd0;
+    descriptor_data = pattern(0, 0);
+    tick();
+    descriptor_valid = 1'b0;
+    tick(6);
+    check(last_purge_sequence == 0, "ACK 0 purges with the new TLP 0's descriptor");
+    send_dllp(0, 1, 1'b0);
     tick(6);
     check(dropped == 16'd5 && acknowledged[0] == 12'd0, "the window after the flush holds TLP 0 alone");
 

@@ -57,6 +57,13 @@ module rpb_link_replay_tb;
   logic walk_grant;
   logic [7:0] walk_next;
   logic [1:0] bist_fail;
+  logic descriptor_valid;
+  logic [2:0] descriptor_port;
+  logic [28:0] descriptor_data;
+  logic [7:0] descriptor_old;
+  logic [7:0] discard_ready;
+  logic [7:0] link_reset;
+  logic [7:0] numbering_fresh;
   logic [7:0] flush_done;
   int flushes_done;
 
@@ -64,7 +71,9 @@ module rpb_link_replay_tb;
     .clk, .reset_n, .configuration, .reinitialize, .initializing, .free_blocks,
     .admit, .start_request, .start_words, .start_grant,
     .block_valid, .block_number, .block_ordinal, .block_take,
-    .purge_valid, .purge_port, .purge_sequence, .purge_descriptor, .purge_flush, .port_quiet, .flush_done,
+    .purge_valid, .purge_port, .purge_sequence, .purge_descriptor, .purge_flush, .flush_done,
+    .descriptor_valid, .descriptor_port, .descriptor_data, .descriptor_old, .discard_ready,
+    .numbering_fresh, .link_reset, .staging_empty,
     .replaying, .chain_ready, .stored_words, .start_block, .start_word,
     .walk_request, .walk_block, .walk_grant, .walk_next,
     .bist_active(1'b0), .bist_enable(1'b0), .bist_write(1'b0), .bist_address(8'd0),
@@ -139,6 +148,18 @@ module rpb_link_replay_tb;
   int errors;
   longint cycle;
 
+  // The ingress's view of link_reset. The bench raises it only on an idle
+  // port, whose descriptors have all been sent.
+  assign descriptor_old = link_reset;
+  assign discard_ready = ~link_reset;
+  always_comb
+    for (int p = 0; p < 8; p++)
+      numbering_fresh[p] = granted_count[p] == flush_before[p];
+
+  // descriptors as the writer sends them, one a cycle
+  int feed_port [$];
+  logic [28:0] feed_data [$];
+
   // replay expectations
   logic expect_active [8];
   int expect_tlp [8];
@@ -173,6 +194,7 @@ module rpb_link_replay_tb;
   logic command_purge;
   int command_port;
   logic command_flush;
+  int flush_before [8];
   logic [7:0] command_replay;
 
   task automatic fail(input string text);
@@ -229,6 +251,8 @@ module rpb_link_replay_tb;
       sched_valid[b] = 1'b0;
       write_valid[b] = 1'b0;
     end
+    feed_port.delete();
+    feed_data.delete();
   endtask
 
   // free the model's blocks of a port below an ordinal
@@ -275,7 +299,7 @@ module rpb_link_replay_tb;
       end
 
       for (int p = 0; p < 8; p++)
-        flushes_done += int'(flush_done[p]);
+        flushes_done += int'(flush_done[p] || u_link.flush_cut[p]);
 
       // link RAM mirror
       if (u_link.link_enable[0] && u_link.link_write[0])
@@ -294,6 +318,8 @@ module rpb_link_replay_tb;
           ordinal = last_dw / 32;
           tlp_descriptor[p].push_back({8'(chain[p][ordinal]), 8'(chain[p][ordinal > 0 ? ordinal - 1 : 0]),
                                        8'(ordinal), 5'(last_dw % 32)});
+          feed_port.push_back(p);
+          feed_data.push_back(tlp_descriptor[p][n]);
           stored_count[p]++;
         end
 
@@ -491,8 +517,28 @@ module rpb_link_replay_tb;
         purge_flush <= command_flush;
         purge_descriptor <= '0;
         purge_sequence <= '0;
-        if (command_flush) begin
+        if (command_flush && granted_count[p] == flush_before[p]) begin
           release_to(p, chain[p].size());
+          chain[p].delete();
+          tlp_length[p].delete();
+          tlp_position[p].delete();
+          tlp_descriptor[p].delete();
+          granted_count[p] = 0;
+          stored_count[p] = 0;
+          acked[p] = 0;
+          acked_before[p] = 0;
+          released[p] = 0;
+          staged[p] = 0;
+          scheduled[p] = 0;
+          written[p] = 0;
+          flush_before[p] = 0;
+        end else if (command_flush) begin
+          if (flush_before[p] > acked[p]) begin
+            int n;
+            n = flush_before[p] - 1;
+            acked[p] = flush_before[p];
+            release_to(p, (tlp_position[p][n] * 4 + tlp_length[p][n] - 1) / 32);
+          end
         end else begin
           int n;
           n = acked[p];
@@ -524,6 +570,13 @@ module rpb_link_replay_tb;
         port_enable <= '1;
       else if (random_on && $urandom_range(9999) < link_percent)
         port_enable[$urandom_range(ports - 1)] <= $urandom_range(3) != 0;
+    end
+
+    descriptor_valid <= 1'b0;
+    if (feed_port.size() > 0 && reset_n && !reinitialize) begin
+      descriptor_valid <= 1'b1;
+      descriptor_port <= 3'(feed_port.pop_front());
+      descriptor_data <= feed_data.pop_front();
     end
 
     for (int p = 0; p < 8; p++) begin
@@ -585,7 +638,7 @@ module rpb_link_replay_tb;
       @(negedge clk);
       if (replay_busy == '0 && u_link.splice_pending == '0 && u_link.flush_pending == '0
           && u_link.append_valid == '0 && start_request == '0 && port_quiet == '1
-          && staging_empty == '1)
+          && staging_empty == '1 && feed_port.size() == 0)
         quiet++;
       else
         quiet = 0;
@@ -754,6 +807,9 @@ module rpb_link_replay_tb;
     cycle = 0;
     replay_beats = 0;
     flushes_done = 0;
+    link_reset = '0;
+    for (int p = 0; p < 8; p++)
+      flush_before[p] = 0;
     sched_rotation = 0;
     command_purge = 1'b0;
     command_replay = '0;
@@ -845,27 +901,64 @@ module rpb_link_replay_tb;
     acknowledge_all();
     wait_idle(2000);
 
-    // flush every port
-    for (int p = 0; p < ports; p++)
-      purge_port_now(p, 1'b1);
-    for (int p = 0; p < ports; p++) begin
-      chain[p].delete();
-      tlp_length[p].delete();
-      tlp_position[p].delete();
-      tlp_descriptor[p].delete();
-      granted_count[p] = 0;
-      stored_count[p] = 0;
-      acked[p] = 0;
-      acked_before[p] = 0;
-      released[p] = 0;
-      staged[p] = 0;
-      scheduled[p] = 0;
-      written[p] = 0;
+    // A flush after a one-cycle link_reset frees the whole chain of a port
+    // that took no TLP after it. Otherwise it frees the TLPs taken before
+    // the link_reset and keeps those taken after it, which a replay then
+    // sends. Port 0 takes TLPs after its link_reset, and in 1x16 it takes
+    // them in one run and in the next flushes whole.
+    length_low = 2;
+    length_high = 120;
+    traffic_percent = 100;
+    for (int round = 0; round < (ports == 1 ? 2 : 1); round++) begin
+      for (int p = 0; p < ports; p++) begin
+        traffic_on[p] = 1'b1;
+        repeat (30) @(negedge clk);
+        traffic_on[p] = 1'b0;
+        wait_idle(4000);
+        link_reset[p] = 1'b1;
+        flush_before[p] = granted_count[p];
+        @(negedge clk);
+        link_reset[p] = 1'b0;
+        if ((p + round) % 2 == 0) begin
+          traffic_on[p] = 1'b1;
+          repeat (12) @(negedge clk);
+          traffic_on[p] = 1'b0;
+          wait_idle(4000);
+          if (granted_count[p] == flush_before[p])
+            fail($sformatf("port %0d took no TLP after its link_reset", p));
+        end
+      end
+      for (int p = 0; p < ports; p++)
+        purge_port_now(p, 1'b1);
+      wait_idle(2000);
+      check_pool("after flush");
+      for (int p = 0; p < ports; p++)
+        if (granted_count[p] != 0)
+          replay_port(p);
+      acknowledge_all();
+      wait_idle(2000);
     end
+    if (flushes_done != (ports == 1 ? 2 : ports))
+      fail($sformatf("%0d flushes done after flushing every port", flushes_done));
+    acknowledge_all();
     wait_idle(2000);
-    if (free_blocks != 9'(256 - 2 * ports) || flushes_done != ports)
-      fail($sformatf("free_blocks %0d and %0d flushes done after flushing every port", free_blocks, flushes_done));
-    check_pool("after flush");
+    check_pool("after the TLPs kept by the flush");
+    check_bound("after the TLPs kept by the flush");
+
+    // back to the pool of the sweep
+    @(negedge clk);
+    reinitialize = 1'b1;
+    model_clear();
+    @(negedge clk);
+    reinitialize = 1'b0;
+    @(negedge clk);
+    while (initializing)
+      @(negedge clk);
+    for (int b = 0; b < 256; b++)
+      link_mirror[b] = 8'(b + 1);
+    repeat (40) @(negedge clk);
+    if (free_blocks != 9'(256 - 2 * ports))
+      fail($sformatf("free_blocks %0d after reinitialize", free_blocks));
 
     // every port starts a TLP of the largest size in the same cycle
     @(negedge clk);

@@ -48,6 +48,7 @@ module rpb_partition_tb;
   logic [2:0]   replay_port;
   logic [7:0]   replay_active;
   logic [7:0]   port_enable;
+  logic [7:0]   link_reset = '0;
   logic [1:0]   configuration;
   logic         initializing;
   logic         mbist_start;
@@ -92,6 +93,7 @@ module rpb_partition_tb;
     .replay_port         (replay_port),
     .replay_active       (replay_active),
     .port_enable         (port_enable),
+    .link_reset          (link_reset),
     .configuration       (configuration),
     .initializing        (initializing),
     .mbist_start         (mbist_start),
@@ -376,7 +378,7 @@ module rpb_partition_tb;
       end
     end
     if (verbose && cycle >= trace_from && cycle < trace_to) begin
-      $display("c%0d flush_done %b purge %b %b %0d quiet %b", cycle, dut.flush_done, dut.purge_valid_q, dut.purge_flush_q, dut.purge_port_q, dut.port_quiet);
+      $display("c%0d flush_done %b purge %b %b %0d quiet %b", cycle, dut.discard_ready, dut.purge_valid_q, dut.purge_flush_q, dut.purge_port_q, dut.port_quiet);
       $display("c%0d pe %b peq %b muted %b open %b s2v %b s2f %b s2l %b eg %b egf %b egl %b pool %b ps %b busy %b quiet %b rdw %0d ri %0d",
         cycle, port_enable, dut.port_enable_q, dut.u_egress.muted, dut.u_egress.open, dut.centre_valid, dut.centre_first, dut.centre_last,
         egress_valid, egress_first, egress_last, dut.pool_valid, dut.pool_sending, dut.replay_busy, dut.port_quiet, receive_dw[2], receive_index[2]);
@@ -1002,7 +1004,11 @@ module rpb_partition_tb;
     if (test == "all" || test == "flush") begin
       run_traffic("before_flush", 2000);
       port_enable <= '0;
-      wait_cycles(20);
+      wait_cycles(2);
+      link_reset <= '1;
+      wait_cycles(1);
+      link_reset <= '0;
+      wait_cycles(17);
       for (int p = 0; p < ports; p++) begin
         flush_wanted[p] = 1'b1;
       end
