@@ -425,22 +425,36 @@ cycles before the port or its group is cleared may give no pulse.
 
 ``link_reset`` is raised only while the port's ``link_up`` is low, as the
 data link layer leaves DL_Active only from a link that has left L0.
-``link_reset`` of a port discards its retry buffer. While it is high the
-port's ready is low at TLP boundaries, its stored TLPs are freed,
+``link_reset`` of a port discards its retry buffer. While it is high
 ``ACKD_SEQ`` returns to 4095, ``NEXT_TRANSMIT_SEQ`` to 0, REPLAY_NUM and the
 timer to 0, and DLLPs for the port are dropped and counted. A DLLP is
 dropped when ``link_reset`` of its port is high at the rising edge that
 takes it, and otherwise judged against the window. The next TLP after it
 falls must carry sequence number 0.
 
-A TLP that the port has started when ``link_reset`` rises is taken to its
-end, with ready as within any other TLP, and the discard runs after it
-(Hassan-RPB specification, "Purges and the link RAMs"). The TLP does not
-leave the egress, since ``link_up`` is low, and it is discarded with the
-other stored TLPs once it has ended. The port then keeps one run of two
-blocks like every other idle port, and later drains of its group for a
-configuration change or a memory test end as usual. The ``link_down`` run
-raises ``link_reset`` while a port is taking a long TLP.
+Let ``b`` be the last rising edge at which ``link_reset`` of a port is
+high. Every TLP of the port whose first beat is taken at ``b`` or earlier
+and that is not yet acknowledged is discarded, and every TLP whose first
+beat is taken after ``b`` is kept and counted from 0. A TLP that starts
+while ``link_reset`` is high continues the old numbering, so the first one
+after ``b`` carries 0 and the sequence check of "Malformed TLPs" follows
+the same split. Because ready reacts to ``link_up`` only four edges late,
+a port can take starts after ``b`` while its ``link_up`` is still low, for
+example at ``b+1`` to ``b+3`` when ``link_up`` falls at ``b``. Such a TLP
+is stored and not sent, because the egress has already stopped. When
+``link_up`` rises, the port replays everything that it kept, so these TLPs
+leave in the replay, a NAK of 4095 sends them again, and an ACK frees them
+as usual. A start offered after ``link_up`` has risen is taken only once
+that replay has ended.
+
+A TLP that the port has started before ``b`` is taken to its end, with
+ready as within any other TLP, and discarded once it has ended (Hassan-RPB
+specification, "Purges and the link RAMs"). It does not leave the egress,
+since ``link_up`` is low. A port that has taken no TLP after ``b`` then
+keeps one run of two blocks like every other idle port, and one that has
+holds what a port with every TLP acknowledged holds. Later drains of its
+group for a configuration change or a memory test end as usual. The
+``link_down`` run raises ``link_reset`` while a port is taking a long TLP.
 
 Register ring
 -------------
@@ -843,6 +857,17 @@ where no run aims at it.
        then holds one run like any idle port, and later drains of its group
        end as usual (as in "Replay timer, REPLAY_NUM and retraining")
      - ``link_down``
+   * - a TLP start in the cycles after ``link_reset`` falls, with
+       ``link_up`` still low
+     - The TLP is taken, stored and kept as the first of the new numbering,
+       and the discard frees only the TLPs before it. It leaves in the
+       replay on the rise of ``link_up``
+     - ``rpb_link_replay_tb``, ``rpb_ack_engine_tb``
+   * - ``link_reset`` while the port replays
+     - The egress sends nothing more of that replay, which runs out unseen,
+       and the discard waits for its end. The port then replays what it
+       kept once ``link_up`` has risen
+     - none
    * - a DLLP for a port in ``link_reset``
      - dropped and counted
      - ``link_down``, ``rpb_ack_engine_tb``
@@ -925,8 +950,9 @@ flop. Commands from the top are one-cycle pulses.
      - in
      - 1, 3, 12, 29, 1
      - free the port's TLPs up to the sequence number, with that TLP's
-       descriptor. With flush, free every block of the port and restart
-       its numbering at 0
+       descriptor. With flush, free the port's TLPs that started no later
+       than its last edge with ``link_reset`` high, and every block of the
+       port when it has taken no TLP since
      - --
    * - ``replay_valid``, ``replay_port``
      - in
@@ -944,6 +970,11 @@ flop. Commands from the top are one-cycle pulses.
      - the group's ``link_up`` and not ``link_reset``, from top flops. After
        a rise of ``link_reset`` it stays low until the port's flush purge
        has been sent
+     - --
+   * - ``link_reset``
+     - in
+     - 8
+     - the group's ``link_reset`` pins, one top flop after the pins
      - --
    * - ``configuration``, ``initializing``
      - out
@@ -989,8 +1020,14 @@ a replay of different ports may come in the same cycle. ``replay_active``
 rises within three cycles of a replay command or a fall of
 ``port_enable``. With ``port_enable`` low at rising edge ``t``, the port's
 slices are idle from edge ``t+1``, and a TLP start is not taken at edge
-``t+2`` or later. ``mbist_done`` falls within three cycles of
-``mbist_start`` and rises when the test has ended.
+``t+2`` or later. ``link_reset`` high at rising edge ``t`` stands for the
+pins at edge ``t-1``, so a first beat taken at edge ``t-1`` or earlier
+belongs to the old numbering, and the first one taken after the last such
+edge starts the new numbering at 0. The partition numbers the old TLPs
+below 0, sends no ``tlp_stored`` for an old TLP that ends at edge ``t`` or
+later, and lets a flush purge free the old TLPs only once their descriptors
+have all come out. ``mbist_done`` falls within three
+cycles of ``mbist_start`` and rises when the test has ended.
 
 The descriptor of a TLP is its last block (bits 28:21), the block before it
 (bits 20:13), the last block's ordinal in the port's chain (bits 12:5) and

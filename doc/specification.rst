@@ -125,7 +125,7 @@ the constraints and the layout scripts.
      - 1
      - the link table in two ``rpb_sram_link``, the free list, the
        initialization sweep, block allocation in runs, appends, splices,
-       reservations, purge and flush handling
+       reservations, purges, and the discard point of each port for a flush
    * - ``rpb_replay_reader``
      - 1
      - per-port replay state, read contexts, reads into the free bank slots,
@@ -491,17 +491,31 @@ reading for the port. We get that by holding every purge of a port while it
 replays and applying the newest when the replay ends (Hassan-RPB interface,
 "Where requests meet").
 
-A flush purge (``purge_flush``, from ``link_reset`` or a configuration
-change) frees every block of the port in one splice, from its release head
-to its chain tail, and drops what is still reserved for the port. It runs
-once no TLP of the port is open at the ingress, because a TLP that has
-started is always taken to its end. A pending flush therefore does not stop
-the port's runs. The link manager goes on granting and delivering runs to
-the port until the flush is pending and the port is quiet, so the open TLP
-gets its blocks, ends, and the flush runs after it. Before this, a pending
-flush stopped the delivery at once, and a TLP open when ``link_reset`` rose
-stalled with its ready low as soon as it needed another block, until a core
-reset (``link_down`` run).
+A flush purge (``purge_flush``, sent by the top after a rise of
+``link_reset``) discards the port's TLPs that started before the link reset
+and keeps the ones that started after it ("Link state" below). It waits
+until the descriptors of every old TLP have been sent and the port's write
+staging is empty, so a TLP open at the link reset is taken to its end first
+and no word of an old TLP is written into a block after it is freed. It
+also waits until no later start can be old, that is until ``link_reset`` is
+low or ``port_enable`` has been low for four cycles. The port's runs go on
+meanwhile.
+
+When the port has taken no TLP since the link reset, which is the usual
+case, the flush frees every block of the port in one splice, from its
+release head to its chain tail, drops what is still reserved for it, and
+clears the writer's state of the port. The port then starts again with one
+run, as after the initialization sweep.
+
+When the port has taken new TLPs, the flush must keep them, and their words
+may share a block with the end of the last old TLP. The link manager keeps
+two copies of a descriptor for each port as the writer sends them: the
+latest, and the latest of a TLP that started before the port's last link
+reset edge. The flush then acts as an ACK of that TLP, once the port is not
+replaying. It moves the port's start point to the block that holds the TLP's
+end and leaves a splice pending, which frees the blocks before it in one
+link write. Afterwards the port holds what a port whose TLPs are all
+acknowledged holds, and its replay starts at the first new TLP.
 
 The top clears a group's ACK state only once it sees ``initializing``, so
 the purge of an ACK taken during a configuration drain can still reach the
@@ -710,25 +724,50 @@ replays until the next rise of ``link_up``, so the block never replays into a
 link in Recovery.
 
 ``link_reset`` means that the port's data link is down, and PCIe then
-discards the retry buffer. The ack engine sends a flush purge, which frees
-every block of the port, and resets ``ACKD_SEQ``, ``NEXT_TRANSMIT_SEQ``, the
-timer and REPLAY_NUM. DLLPs for the port are dropped while it is high. The
+discards the retry buffer. While it is high the ack engine holds the port's
+``ACKD_SEQ`` at 4095, ``NEXT_TRANSMIT_SEQ`` at 0 and the timer and REPLAY_NUM
+at 0, and drops DLLPs for the port. On its rise it sends a flush purge. The
 other ports of the group go on.
 
-The flush also discards the TLP that is open when ``link_reset`` rises, but
-that TLP's ``tlp_stored`` reaches the top only when it ends, which can be long
-after a short ``link_reset`` has fallen. The top therefore keeps the port's
-``port_enable`` low until the flush has been sent. The partition then holds
-the port's replay pending until the flush has run, and takes no new TLP
-before that replay ends. The ack engine ignores the port's ``tlp_stored``
-from the rise of ``link_reset`` until it sees ``replay_active`` low, which it
-judges only from the fourth cycle after sending the flush, when
-``replay_active`` already shows that pending replay. Every TLP
-ignored is one that the flush discards, and the first one counted is the
-port's TLP 0. Before this, the top counted a TLP open across a
-``link_reset`` of 1 to 20 cycles, so ``NEXT_TRANSMIT_SEQ`` stayed one above
-the partition's numbering and an ACK one past the last TLP sent was accepted
-(``link_down`` run).
+Ready reacts to ``link_up`` four edges late, so a source that offers TLP 0 as
+soon as ``link_reset`` falls can have it taken while ``link_up`` is still
+low. With ``link_up`` low at edges ``f`` to ``f+3`` and ``link_reset`` high at
+``f+1`` only, for example, a start offered at ``f+3`` is taken. We keep that
+TLP. A TLP is old when its first beat is taken at or before the last edge
+with ``link_reset`` high, and new otherwise, and each part of the design acts
+on the split where it can see it:
+
+* The partition takes ``link_reset`` from the top's first flop on the pins,
+  a cycle ahead of ``port_enable``. In every cycle in which the ingress sees
+  it high, it numbers the port's TLPs from the first start after that edge,
+  so old TLPs fall below 0 before any new TLP can send its descriptor.
+* The ingress sends no ``tlp_stored`` for an old TLP that ends after the
+  edge, and the ack engine drops the ``tlp_stored`` that reach it in the two
+  cycles after ``link_reset`` falls, which belong to old TLPs that ended
+  sooner. The first one counted is TLP 0's.
+* The ack engine counts a descriptor as written only when it carries the
+  sequence number that it expects next and arrives from the fourth cycle
+  after ``link_reset`` falls, so the descriptor of an old TLP never stands in
+  for a new one. Old descriptors are still written into the store, where the
+  new TLPs' own descriptors replace them before any lookup needs them.
+* The flush frees only the old TLPs ("Purges and the link RAMs"). It waits
+  for the descriptors of every old TLP, whose count the ingress keeps from
+  the last cycle in which it sees ``link_reset`` high.
+
+The top keeps ``port_enable`` low until the flush has been sent, so the
+partition holds the port's replay pending until the flush has run, and takes
+no new start before that replay ends. The new TLPs taken while ``link_up``
+was low leave in that replay. A link reset during a replay waits for the cut
+replay to run out before the flush acts, and the replay after it starts from
+the new start point.
+
+The sequence check of the ingress follows the same split. A start taken
+while ``link_reset`` is high continues the old numbering, and the first one
+after it carries 0, so the ingress judges each start's number a cycle after
+it sees ``link_reset`` of that start's edge. The verdicts wait in a queue of
+four for each port, and the other checks of a beat are delayed by two cycles
+to meet them, so ``MALFORMED`` counts two cycles later than the beat leaves
+S1.
 
 Clocks and resets
 -----------------
