@@ -598,15 +598,11 @@ block would be freed and the waiting start would never be granted.
 
 The beats held in S1 and the skid entry have already gone on to the
 pass-through, so the egress of the port pauses inside the TLP until its
-ready rises again. Once granted, a TLP is never held up again, because the
-writer keeps enough in reserve to take every beat as it comes. Each port
-keeps its last four blocks, and a descriptor that waits for the descriptor
-output counts the blocks its port has opened since the TLP ended, so a beat
-is held only at a third opening. That needs TLPs of more than eight words on
-ports whose descriptors wait. No bench run shows it, but random 8x2 traffic
-of 2 to 24 DW with delayed ACKs, run outside the bench, does: 166 ready
-falls inside TLPs in two groups over 20,000 cycles (46 on the RTL of commit
-e66e2be), so it stays among the open items.
+ready rises again. Once granted, a TLP never waits for blocks, because the
+writer keeps enough in reserve to take every beat as it comes. Each queued
+descriptor carries the block with the TLP's end, the block before it and
+that block's ordinal from the moment it is queued, so a descriptor that
+waits for the descriptor output holds nothing up.
 
 The ingress also holds new TLP starts while the staging slots fill up. Slots
 go to losing words in source order, so the port with the highest source is
@@ -1830,10 +1826,6 @@ Open items
   with its own run's power, including the 3.2 mW added per bank.
 * Whether a port that waits for its reservation can be passed over for long
   by lower ports is not settled. The link manager model is to bound it.
-* A beat is still held inside a TLP at a third block opening while the
-  port's descriptor waits for the descriptor output. No bench run shows it,
-  but random 8x2 traffic of 2 to 24 DW with delayed ACKs does (see
-  "Admission").
 * A core reset released before the ring's reset has acted can take a
   configuration from the ring's power-up state through the configuration
   request synchronizer. The four-state simulation of the netlists shows every

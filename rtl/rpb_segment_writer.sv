@@ -109,8 +109,6 @@ module rpb_segment_writer
   logic [7:0]       block_open;
   logic [7:0][7:0]  current_block;
   logic [7:0][7:0]  previous_block;
-  logic [7:0][7:0]  older_block;
-  logic [7:0][7:0]  oldest_block;
   logic [7:0]       partial;
   logic [7:0][63:0] collection;
 
@@ -300,42 +298,26 @@ module rpb_segment_writer
   );
 
   // Descriptors waiting to be sent, as many a port as the ingress credit
-  // allows. An entry keeps the DW offset and how many blocks the port has
-  // opened since the TLP ended, up to two; the blocks themselves come from the
-  // port's last four. Port 0 has a deeper ring, because 1x16 can end a TLP
-  // every cycle.
-  logic [7:0][2:0] entry_count;
-  logic [7:0][4:0] head_offset;
-  logic [7:0][1:0] head_moved;
-  logic [7:0]      moved_waiting;
-  logic [7:0]      entry_push;
-  logic [7:0][4:0] entry_new;
+  // allows. An entry is complete when it is pushed: the block holding the
+  // TLP's end, the block before it, that block's ordinal and the DW offset.
+  // A waiting descriptor thus never holds up the port's next beats. Port 0
+  // has a deeper ring, because 1x16 can end a TLP every cycle.
+  logic [7:0][2:0]  entry_count;
+  logic [7:0][28:0] head_entry;
+  logic [7:0]       entry_push;
+  logic [7:0][4:0]  entry_new;
+  logic [7:0][28:0] entry_value;
 
   for (genvar p = 0; p < MAX_PORTS; p++) begin : g_descriptor
     localparam int ENTRIES = p == 0 ? 8 : 4;
     localparam int INDEX_BITS = $clog2(ENTRIES);
 
-    logic [INDEX_BITS-1:0]   head;
-    logic [INDEX_BITS-1:0]   tail;
-    logic [ENTRIES-1:0][4:0] offset;
-    logic [ENTRIES-1:0][1:0] moved;
-    logic                    waiting;
+    logic [INDEX_BITS-1:0]    head;
+    logic [INDEX_BITS-1:0]    tail;
+    logic [ENTRIES-1:0][28:0] entry;
 
     assign tail = head + INDEX_BITS'(entry_count[p]);
-    assign head_offset[p] = offset[head];
-    assign head_moved[p] = moved[head];
-    assign moved_waiting[p] = waiting;
-
-    always_comb begin
-      waiting = 1'b0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        logic [INDEX_BITS-1:0] place;
-        place = INDEX_BITS'(e) - head;
-        if (3'(place) < entry_count[p] && moved[e][1] && !(place == '0 && descriptor_pop[p])) begin
-          waiting = 1'b1;
-        end
-      end
-    end
+    assign head_entry[p] = entry[head];
 
     always_ff @(posedge clk) begin
       if (!reset_n || clear_port[p]) begin
@@ -345,22 +327,17 @@ module rpb_segment_writer
       end
     end
 
-    // The entry pushed with a beat that opens a block refers to the new block.
     always_ff @(posedge clk) begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (entry_push[p] && tail == INDEX_BITS'(e)) begin
-          offset[e] <= entry_new[p];
-          moved[e] <= 2'd0;
-        end else if (block_take[p] && !moved[e][1]) begin
-          moved[e] <= moved[e] + 2'd1;
+          entry[e] <= entry_value[p];
         end
       end
     end
   end
 
   // A beat moves on when every word that lost got a slot and its block is
-  // known. It may not open a block while a waiting descriptor would lose its
-  // blocks from the history, which is after two openings.
+  // known.
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
       logic placed;
@@ -370,7 +347,7 @@ module rpb_segment_writer
           placed = 1'b0;
         end
       end
-      writer_ready[p] = placed && block_ready[p] && !(need_block[p] && moved_waiting[p]);
+      writer_ready[p] = placed && block_ready[p];
     end
   end
 
@@ -499,12 +476,8 @@ module rpb_segment_writer
       current_block[p] <= current_block_next[p];
       if (clear_port[p]) begin
         previous_block[p] <= '0;
-        older_block[p] <= '0;
-        oldest_block[p] <= '0;
       end else if (block_take[p]) begin
         previous_block[p] <= current_block[p];
-        older_block[p] <= previous_block[p];
-        oldest_block[p] <= older_block[p];
       end
       // A first chunk is copied in every cycle it is offered, since it may stay in S1.
       if (beat_valid[p] && narrow && !partial[p]) begin
@@ -587,19 +560,16 @@ module rpb_segment_writer
     end
   end
 
-  // Each port's descriptor is put together before the port turn picks one,
-  // to keep the turn's select the only logic in front of the output register.
+  // The entry pushed with a beat that opens a block refers to the new block.
   // Ordinals run on in chain order, so the current block is one before the
   // queue head.
-  logic [7:0][28:0] port_descriptor;
-
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
-      case (head_moved[p])
-        2'd0: port_descriptor[p] = {current_block[p], previous_block[p], block_ordinal[p] - 8'd1, head_offset[p]};
-        2'd1: port_descriptor[p] = {previous_block[p], older_block[p], block_ordinal[p] - 8'd2, head_offset[p]};
-        default: port_descriptor[p] = {older_block[p], oldest_block[p], block_ordinal[p] - 8'd3, head_offset[p]};
-      endcase
+      if (need_block[p]) begin
+        entry_value[p] = {block_number[p], current_block[p], block_ordinal[p], entry_new[p]};
+      end else begin
+        entry_value[p] = {current_block[p], previous_block[p], block_ordinal[p] - 8'd1, entry_new[p]};
+      end
     end
   end
 
@@ -621,7 +591,7 @@ module rpb_segment_writer
       descriptor_pop[p] = descriptor_valid && descriptor_port == 3'(p);
     end
     descriptor_sequence = descriptor_base[descriptor_port];
-    descriptor_data = port_descriptor[descriptor_port];
+    descriptor_data = head_entry[descriptor_port];
   end
 
   // entry counts and the port turn
