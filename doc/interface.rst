@@ -305,9 +305,11 @@ port's ready is high only while all of these hold:
   purge reaches the partition, a few cycles after the DLLP is taken,
 * the pool can reserve a TLP of the largest size for the port, that is 34
   free blocks not yet promised, where each port's next run of two blocks
-  counts as promised. A port can therefore be refused while the free list
-  holds up to ``33 + 2 * ports`` blocks (49 in 8x2) and no TLP is in
-  progress.
+  counts as promised, and so does every TLP start of the group taken in the
+  same cycle or still on its way into the partition (2 blocks up to 64 DW,
+  18 up to 496 DW and 34 beyond). A port can therefore be refused while the
+  free list holds up to ``33 + 2 * ports`` blocks (49 in 8x2) and no TLP is
+  in progress.
 
 Ready can also stay low between TLPs for a few cycles while words of the
 partition wait in its write staging for their banks (from one word for port 7

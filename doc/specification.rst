@@ -553,50 +553,61 @@ Admission
 
 Admission is decided between TLPs. A port's ready can be high at a TLP
 boundary only while the conditions of Hassan-RPB interface, "Ingress ready
-and admission", hold. The pool part of them is ``admit[p]`` from the link
-manager, a registered flag that says the free blocks not yet promised cover a
-TLP of the largest size after every start that asks for its reservation in
-the cycle the flag is computed. Those starts are counted whether they are
-granted in that cycle or wait, at a rounded-up need (one run up to 16 words,
-nine up to 127 and 17 beyond), because a grant shows in the promised blocks
-only a cycle later. A port that starts alone while its ready is high thus
-finds room for its TLP behind every start still waiting, and is granted at
-once.
+and admission", hold. The pool part of them is a budget of runs that the link
+manager gives the ingress every cycle, set against the starts that the
+ingress takes in that same cycle.
 
-The largest TLP is 1,031 DW, 258 words, 33 blocks. Because blocks are
-allocated in runs of two, it can take 17 runs, 34 blocks, and admission
-checks for 34. When the first beat reaches S1, its length gives the words the
-TLP really needs, padded to the port's storage unit, and the link manager
-reserves that need, rounded up to whole runs beyond what the port's current
-run still has free. The reservation is released run by run as the writer
-takes blocks.
+Every start is counted at a coarse need that is never below its real one:
+one run up to 64 DW, 9 runs up to 496 DW and 17 runs beyond. The largest TLP
+is 1,031 DW, 258 words, 33 blocks, and because blocks are allocated in runs
+of two it can take 17 runs. When the first beat reaches S1, its length gives
+the words the TLP really needs, padded to the port's storage unit, and the
+link manager reserves that need, rounded up to whole runs beyond what the
+port's current run still has free. The reservation is released run by run
+as the writer takes blocks.
 
-Every start of a cycle is reserved together. ``admit`` was computed a cycle
-earlier for each port alone, so two ports could each see room for one
-largest TLP and both rely on the same blocks. In 8x2 right after reset, all
-eight ports can start 4,124-byte TLPs in the same cycle, and eight times 34
-blocks is 272, more than the pool holds. Each TLP would stop part-way with
-the free list empty, no TLP would be complete, no ACK could come, and the
-group would hang. The link manager therefore adds up the requests of the
-cycle in port order and grants the longest prefix that fits, in whole runs.
-In the example, ports 0 to 6 are granted 238 blocks and port 7 waits.
+The link manager registers in every cycle the runs that are spare after the
+cycle's requests: free blocks not yet promised, less the grants of the cycle
+before at their real need, less every request of the cycle at its coarse
+need. The budget of the next cycle is that figure less the starts that are
+still on their way, which are the first beats that have just entered S1 and
+those waiting in a skid entry. The ingress bounds the coarse needs of the
+first beats taken in the current cycle by their number times the largest
+class among them, which it reads from their length fields, and looks the
+bound up in a table of the budget that is ready from flops before the pins
+settle.
 
-A start taken one or two cycles after another port's start is not yet seen
-when the flag for its own ready is computed, so two such starts can also
-need the same blocks, and the later one then waits as well.
+* When the bound fits in the budget, every start of the cycle is assured.
+  An assured start is granted in its first cycle in S1 without a check, and
+  its first beat moves on at once.
+* Ready is high at a boundary in the next cycle only while the bound plus 17
+  runs fits, so one more TLP of the largest size fits behind them.
 
-A first beat that is not granted stays in S1. Its ready was already high for
-the next cycle, so one more beat of the TLP goes into the skid entry, and
-then the port's ready falls. The port asks again every cycle and resumes when
-it is granted. Other ports are not held up. A TLP that starts is always
-taken to its end. While the beat waits it is no write candidate and claims no
-bank, and it moves on in the cycle after its grant. Otherwise it would keep
-its banks from the replay reader in every cycle that it waits. The reader
-issues a port's words in order, so a replay that reaches one of those banks
-would stop, the replaying port's purges would wait for the replay's end, no
-block would be freed and the waiting start would never be granted.
+A port that starts alone while its ready is high is therefore always
+assured, however close behind other starts it comes. The budget of a cycle
+is at least the budget of the cycle before less the starts of that cycle,
+because each of those starts is then on its way or a request, and each
+request of that cycle was either granted at no more than its coarse need or
+still waits and is counted again. The port's ready was high because 17 runs
+fitted behind the starts of that cycle, so at least 17 runs are left for its
+own start. Starts of one cycle that do not fit together are not assured.
+They wait in S1 and claim no bank while they wait, so they keep no bank from
+the replay reader. Each is granted as soon as the budget is not negative,
+which means that every request fits, or otherwise in port order while the
+waiting starts fit in the room that the starts on their way leave. It moves
+on in the cycle after its grant. The assurance and the grant of a waiting
+start are both in flops, so the wide load enables of S1 and the skid wait
+for neither the reservation nor the grant of their own cycle.
 
-The beats held in S1 and the skid entry have already gone on to the
+For example, in 8x2 right after reset all eight ports can start 4,124-byte
+TLPs in the same cycle. Their coarse needs add up to 136 runs against the
+120 that the pool has after the sweep, so none is assured. In the next cycle
+the budget is negative, and the link manager grants ports 0 to 6 at their
+real need of 17 runs each, 238 blocks, while port 7 waits.
+
+A first beat that waits keeps its port's ready high for one more cycle, so
+one more beat of the TLP goes into the skid entry, and then the port's ready
+falls. The beats held in S1 and the skid entry have already gone on to the
 pass-through, so the egress of the port pauses inside the TLP until its
 ready rises again. Once granted, a TLP never waits for blocks, because the
 writer keeps enough in reserve to take every beat as it comes. Each queued

@@ -28,8 +28,11 @@ module rpb_ingress
   input  logic                 hold,
   input  logic [7:0]           port_enable,
   input  logic [7:0]           replay_busy,
-  input  logic [7:0]           admit,
+  input  logic signed [9:0]    start_budget,
+  output logic [8:0]           pipeline_runs,
+  output logic [8:0]           request_runs,
   output logic [7:0]           start_request,
+  output logic [7:0]           start_assured,
   output logic [7:0][8:0]      start_words,
   input  logic [7:0]           start_grant,
 
@@ -194,6 +197,10 @@ module rpb_ingress
   logic [7:0]       s1_last;
   logic [7:0][3:0]  s1_end;
   logic [7:0]       s1_bad;
+  logic [7:0]       s1_assured;
+  logic [7:0]       s1_long;
+  logic [7:0]       s1_longest;
+  logic [7:0]       s1_fresh;
   logic [511:0]     s1_data;
   logic [7:0]       s1_slice_valid;
   logic [7:0]       s1_tag_bad;
@@ -205,6 +212,9 @@ module rpb_ingress
   logic [7:0]       skid_last;
   logic [7:0][3:0]  skid_end;
   logic [7:0]       skid_bad;
+  logic [7:0]       skid_assured;
+  logic [7:0]       skid_long;
+  logic [7:0]       skid_longest;
   logic [511:0]     skid_data;
   logic [7:0]       skid_slice_valid;
   logic [7:0]       skid_tag_bad;
@@ -227,6 +237,8 @@ module rpb_ingress
   logic [7:0]       offered_last;
   logic [7:0][3:0]  offered_end;
   logic [7:0]       offered_bad;
+  logic [7:0]       offered_long;
+  logic [7:0]       offered_longest;
   logic [7:0][9:0]  left_now;
   logic [7:0]       s1_free;
   logic [7:0]       skid_full_next;
@@ -235,11 +247,23 @@ module rpb_ingress
   logic [7:0]       port_empty;
 
   // A grant is kept until its first beat leaves S1, so the pool's answer
-  // does not wait for the writer. A first beat that was refused is no write
-  // candidate until the cycle after its grant, so that it keeps no bank from
-  // the replay reader while it waits.
+  // does not wait for the writer.
   logic [7:0] granted;
-  logic [7:0] refused;
+
+  // Starts are counted at a coarse need that is never below the real one:
+  // one run up to 64 DW, 9 up to 496 DW and 17 beyond. The first beats taken
+  // in a cycle are assured of their reservation when their runs fit in the
+  // budget, which already leaves out every start before them. Ready may stay
+  // high at a TLP boundary only while one more TLP of the largest size fits
+  // behind them. To keep the pins' path short, the sum is bounded by the
+  // count of starts times the largest class among them, checked against a
+  // table of the budget that is ready before the pins settle.
+  logic             long_now;
+  logic             longest_now;
+  logic [8:0][2:0]  budget_covers;
+  logic [8:0][2:0]  budget_covers_more;
+  logic             assure_now;
+  logic             budget_fits_next;
 
   // Ready is low while the skid is full, and the skid loads the pins
   // whenever it is empty, so in the cycle after a beat is taken the skid
@@ -266,6 +290,82 @@ module rpb_ingress
     end
   end
 
+  assign start_assured = s1_assured;
+
+  // starts still in the pipeline: new in S1 this cycle, or waiting in the skid
+  always_comb begin
+    logic [4:0] starts;
+    logic [5:0] over;
+    logic       s1_start;
+    logic       skid_start;
+    starts = '0;
+    over = '0;
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      s1_start = s1_valid[p] && s1_first[p] && s1_fresh[p];
+      skid_start = skid_valid[p] && skid_first[p];
+      starts = starts + 5'(s1_start) + 5'(skid_start);
+      over = over + 6'(s1_start && s1_long[p]) + 6'(s1_start && s1_longest[p])
+                  + 6'(skid_start && skid_long[p]) + 6'(skid_start && skid_longest[p]);
+    end
+    pipeline_runs = {over, 3'b0} + {4'b0, starts};
+  end
+
+  // requests counted by the link manager: every first beat in S1 not granted
+  always_comb begin
+    logic [3:0] starts;
+    logic [4:0] over;
+    starts = '0;
+    over = '0;
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      if (start_request[p] && port_active[p]) begin
+        starts = starts + 4'd1;
+        over = over + 5'(s1_long[p]) + 5'(s1_longest[p]);
+      end
+    end
+    request_runs = {1'b0, over, 3'b0} + {5'b0, starts};
+  end
+
+  // For n starts of at most one, 9 or 17 runs, and for one more of 17 behind
+  // them.
+  always_comb begin
+    for (int n = 0; n <= 8; n++) begin
+      budget_covers[n][0] = start_budget >= $signed(10'(n));
+      budget_covers[n][1] = start_budget >= $signed(10'(9 * n));
+      budget_covers[n][2] = start_budget >= $signed(10'(17 * n));
+      budget_covers_more[n][0] = start_budget >= $signed(10'(n + 17));
+      budget_covers_more[n][1] = start_budget >= $signed(10'(9 * n + 17));
+      budget_covers_more[n][2] = start_budget >= $signed(10'(17 * n + 17));
+    end
+  end
+
+  // The starts of each half of the ports are decoded apart and the budget
+  // table is looked up by both halves at once, which is shallower than a count
+  // of all eight followed by a select.
+  always_comb begin
+    logic [4:0] lower_is;
+    logic [4:0] upper_is;
+    logic [2:0] covers;
+    logic [2:0] covers_more;
+    lower_is = '0;
+    upper_is = '0;
+    lower_is[$countones(accept_first[3:0])] = 1'b1;
+    upper_is[$countones(accept_first[7:4])] = 1'b1;
+    long_now = |(accept_first & offered_long);
+    longest_now = |(accept_first & offered_longest);
+    covers = '0;
+    covers_more = '0;
+    for (int lower = 0; lower <= 4; lower++) begin
+      for (int upper = 0; upper <= 4; upper++) begin
+        if (lower_is[lower] && upper_is[upper]) begin
+          covers = covers | budget_covers[lower + upper];
+          covers_more = covers_more | budget_covers_more[lower + upper];
+        end
+      end
+    end
+    assure_now = covers[2] || covers[1] && !longest_now || covers[0] && !long_now;
+    budget_fits_next = covers_more[2] || covers_more[1] && !longest_now || covers_more[0] && !long_now;
+  end
+
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
       accept[p] = offered[p] && port_ready[p] && port_active[p];
@@ -277,23 +377,31 @@ module rpb_ingress
         offered_end[p] = end_of(offered_length[p], configuration);
         offered_bad[p] = offered_length[p] < 11'd2
                       || offered_length[p] > 11'd1031;
+        offered_long[p] = offered_length[p] > 11'd64;
+        offered_longest[p] = offered_length[p] > 11'd496;
       end else begin
         offered_last[p] = next_last[p];
         offered_end[p] = tlp_end[p];
         offered_bad[p] = 1'b0;
+        offered_long[p] = 1'b0;
+        offered_longest[p] = 1'b0;
       end
       left_now[p] = fresh[p] ? beats_after_second(length[p], configuration) : length[p][9:0];
+    end
+  end
 
+  always_comb begin
+    for (int p = 0; p < MAX_PORTS; p++) begin
       // S1 moves on
-      beat_advance[p] = s1_valid[p] && writer_ready[p] && !skid_passing[p] && !refused[p]
-                     && (!s1_first[p] || start_grant[p] || granted[p]);
+      beat_advance[p] = s1_valid[p] && writer_ready[p] && !skid_passing[p]
+                     && (!s1_first[p] || s1_assured[p] || granted[p]);
       s1_free[p] = !s1_valid[p] || beat_advance[p];
       skid_full_next[p] = s1_free[p] ? skid_valid[p] && accept[p] : skid_valid[p] || accept[p];
 
       // Between TLPs ready needs room for one more TLP, or for two when a
       // first beat is taken in this same cycle.
       boundary_next[p] = accept[p] ? offered_last[p] : expect_first[p];
-      allow[p] = !hold && !staging_crowded[p] && port_active[p] && port_enable[p] && !replay_busy[p] && admit[p]
+      allow[p] = !hold && !staging_crowded[p] && port_active[p] && port_enable[p] && !replay_busy[p] && budget_fits_next
               && (accept_first[p] ? room_two[p] : room_one[p]);
       ready_next[p] = !skid_full_next[p] && (!boundary_next[p] || allow[p]);
 
@@ -305,22 +413,22 @@ module rpb_ingress
   always_ff @(posedge clk) begin
     if (!reset_n || clear) begin
       granted <= '0;
-      refused <= '0;
     end else begin
       granted <= (granted | start_grant) & ~beat_advance;
-      refused <= start_request & ~start_grant;
     end
   end
 
   // S1 in the next cycle, for the writer's bank slots. A beat from the pins
-  // may be a whole TLP, so it counts as a possible last beat.
+  // may be a whole TLP, so it counts as a possible last beat, and it may be a
+  // start that waits for its grant, which then claims its banks for that
+  // cycle alone.
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
       if (!s1_free[p]) begin
-        beat_valid_next[p] = !(start_request[p] && !start_grant[p]);
+        beat_valid_next[p] = !s1_first[p] || s1_assured[p] || granted[p] || start_grant[p];
         beat_last_next[p] = s1_last[p];
       end else if (skid_valid[p]) begin
-        beat_valid_next[p] = 1'b1;
+        beat_valid_next[p] = !skid_first[p] || skid_assured[p];
         beat_last_next[p] = skid_last[p];
       end else begin
         beat_valid_next[p] = accept[p];
@@ -372,9 +480,11 @@ module rpb_ingress
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       s1_valid <= '0;
+      s1_fresh <= '0;
       skid_valid <= '0;
     end else begin
       for (int p = 0; p < MAX_PORTS; p++) begin
+        s1_fresh[p] <= s1_free[p] && (skid_valid[p] || accept[p]);
         if (s1_free[p]) begin
           s1_valid[p] <= skid_valid[p] || accept[p];
           skid_valid[p] <= skid_valid[p] && accept[p];
@@ -402,6 +512,9 @@ module rpb_ingress
         skid_last[p] <= offered_last[p];
         skid_end[p] <= offered_end[p];
         skid_bad[p] <= offered_bad[p];
+        skid_assured[p] <= assure_now;
+        skid_long[p] <= offered_long[p];
+        skid_longest[p] <= offered_longest[p];
       end
       if (s1_free[p]) begin
         if (skid_valid[p]) begin
@@ -409,11 +522,17 @@ module rpb_ingress
           s1_last[p] <= skid_last[p];
           s1_end[p] <= skid_end[p];
           s1_bad[p] <= skid_bad[p];
+          s1_assured[p] <= skid_assured[p];
+          s1_long[p] <= skid_long[p];
+          s1_longest[p] <= skid_longest[p];
         end else begin
           s1_first[p] <= expect_first[p];
           s1_last[p] <= offered_last[p];
           s1_end[p] <= offered_end[p];
           s1_bad[p] <= offered_bad[p];
+          s1_assured[p] <= assure_now;
+          s1_long[p] <= offered_long[p];
+          s1_longest[p] <= offered_longest[p];
         end
       end
     end
@@ -447,7 +566,7 @@ module rpb_ingress
     end
   end
 
-  assign beat_valid = s1_valid & ~refused;
+  assign beat_valid = s1_valid & (~s1_first | s1_assured | granted);
   assign beat_data = s1_data;
   assign beat_last = s1_last;
   assign beat_end = s1_end;

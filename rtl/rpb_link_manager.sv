@@ -21,8 +21,11 @@ module rpb_link_manager
   output logic [8:0]            free_blocks,
 
   // admission
-  output logic [7:0]            admit,
+  output logic signed [9:0]     start_budget,
+  input  logic [8:0]            pipeline_runs,
+  input  logic [8:0]            request_runs,
   input  logic [7:0]            start_request,
+  input  logic [7:0]            start_assured,
   input  logic [7:0][8:0]       start_words,
   output logic [7:0]            start_grant,
 
@@ -80,7 +83,6 @@ module rpb_link_manager
 
   localparam int PREFETCH_DEPTH = 8;
   localparam int PREFETCH_BITS = $clog2(PREFETCH_DEPTH);
-  localparam logic [8:0] LARGEST_BLOCKS = 9'd34;
 
   // round robin pick: lowest index at or after start
   function automatic logic [3:0] pick_from(input logic [7:0] mask, input logic [2:0] start);
@@ -201,8 +203,6 @@ module rpb_link_manager
   logic [7:0] request;
   logic [7:0][5:0] need_runs;
   logic [7:0][3:0] fill_after;
-  logic [7:0] over_run;
-  logic [7:0] over_eight;
 
   always_comb begin
     request = start_request & port_active & {8{!sweeping}};
@@ -211,25 +211,24 @@ module rpb_link_manager
       low = {1'b0, start_words[p][3:0]} + {1'b0, fill[p]};
       need_runs[p] = {1'b0, start_words[p][8:4]} + {5'b0, low[4]};
       fill_after[p] = low[3:0];
-      over_run[p] = request[p] && start_words[p] > 9'd16;
-      over_eight[p] = request[p] && start_words[p][8:7] != 2'b00;
     end
   end
 
-  // Fast path: every start of the cycle is granted at once when a coarse count fits the
-  // runs not yet promised. A start counts 1 run up to 16 words, 9 up to 127 and 17 beyond,
-  // never less than its real need. The runs granted last cycle are taken off at their
+  // The ingress counts every start at a coarse need, never less than its real one, and
+  // lets a start through at once (assured) only when the runs left after every start
+  // already known cover it, so an assured request is granted without a check. The
+  // others wait in S1 for a grant. The runs granted last cycle are taken off at their
   // real need, which is in flops by now.
   logic [7:0] granted;
   logic [7:0][4:0] held_need;
   logic [7:0] in_flight;
   logic [8:0] room;
-  logic [7:0] coarse_runs;
-  logic fast_fits;
-  logic slow_turn;
-  logic [7:0] slow_request;
-  logic [7:0] slow_candidates;
-  logic [7:0] slow_fits;
+  logic signed [9:0] spare;
+  logic signed [9:0] spare_next;
+  logic [7:0] waiting_request;
+  logic [7:0] waiting_before;
+  logic [7:0] waiting_fits;
+  logic [9:0] waiting_room;
 
   always_comb begin
     in_flight = '0;
@@ -237,62 +236,57 @@ module rpb_link_manager
       if (granted[p])
         in_flight = in_flight + {3'b0, held_need[p]};
     room = {1'b0, unpromised[8:1]} - {1'b0, in_flight};
-    coarse_runs = {4'b0, 4'($countones(request))} + {5'($countones({over_run, over_eight})), 3'b0};
-    fast_fits = !room[8] && coarse_runs <= room[7:0];
+    spare_next = $signed({room[8], room}) - $signed({1'b0, request_runs});
   end
 
-  // Slow path, only when the coarse count fails: a cycle later the exact needs, taken from
-  // flops, are granted in port order while they fit. Ports not granted hold their start,
-  // so the registered requests are still there, and the live ones only gate the grants.
+  // The budget for new starts is what was spare after last cycle's requests, less the
+  // starts still in the ingress pipeline. While it is not negative, every request fits
+  // and is granted. Otherwise the requests that waited last cycle are granted in port
+  // order while they fit in the room that the pipeline leaves.
   always_comb begin
-    logic [8:0] total;
+    logic [9:0] total;
+    start_budget = spare - $signed({1'b0, pipeline_runs});
+    waiting_room = {room[8], room} - {1'b0, pipeline_runs};
     total = '0;
     for (int p = 0; p < 8; p++) begin
-      if (slow_request[p])
-        total = total + {4'b0, held_need[p]};
-      slow_fits[p] = !room[8] && total <= room;
+      if (waiting_before[p])
+        total = total + {5'b0, held_need[p]};
+      waiting_fits[p] = !waiting_room[9] && total <= waiting_room;
     end
-    slow_candidates = slow_request & slow_fits & {8{slow_turn}};
+    waiting_request = request & ~start_assured;
 
-    start_grant = request & (slow_turn ? slow_candidates : {8{fast_fits}});
+    start_grant = request & (start_assured | {8{!start_budget[9]}} | waiting_before & waiting_fits);
   end
-
-  // Admit takes off the starts of this cycle at their coarse count, granted now or
-  // held, since in_flight shows the grants only a cycle later. A port whose ready
-  // is high then finds room for its start behind every start still waiting, unless
-  // another port starts in the same cycle or in the two cycles before.
-  logic [8:0] unpromised_next;
-  logic [9:0] spare_runs;
-
-  assign available = unpromised - {in_flight, 1'b0};
-  assign unpromised_next = available + freed;
-  assign spare_runs = {room[8], room} - {2'b0, coarse_runs};
 
   always_ff @(posedge clk) begin
     if (clear || sweeping) begin
       granted <= '0;
-      slow_turn <= 1'b0;
-      slow_request <= '0;
+      waiting_before <= '0;
     end else begin
       granted <= start_grant;
-      slow_turn <= !slow_turn && !fast_fits && request != 8'b0;
-      slow_request <= request;
+      waiting_before <= waiting_request & ~start_grant;
     end
     // a TLP needs at most 17 runs
     for (int p = 0; p < 8; p++)
       held_need[p] <= need_runs[p][4:0];
   end
 
+  // pool reservation
+  logic [8:0] unpromised_next;
+
+  assign available = unpromised - {in_flight, 1'b0};
+  assign unpromised_next = available + freed;
+
   always_ff @(posedge clk) begin
     if (clear) begin
       unpromised <= 9'd256;
-      admit <= '0;
+      spare <= '0;
     end else if (sweeping) begin
       unpromised <= 9'd256 - {4'b0, port_count, 1'b0};
-      admit <= '0;
+      spare <= '0;
     end else begin
       unpromised <= unpromised_next;
-      admit <= port_active & {8{!spare_runs[9] && spare_runs[8:0] >= {1'b0, LARGEST_BLOCKS[8:1]}}};
+      spare <= spare_next;
     end
   end
 

@@ -209,9 +209,12 @@ module rpb_partition
   /* verilator lint_on PINCONNECTEMPTY */
 
   // ingress (S1)
-  logic [7:0]       admit;
+  logic signed [9:0] start_budget;
+  logic [8:0]       pipeline_runs;
+  logic [8:0]       request_runs;
   logic [7:0]       replay_busy;
   logic [7:0]       start_request;
+  logic [7:0]       start_assured;
   logic [7:0][8:0]  start_words;
   logic [7:0]       start_grant;
   logic [7:0]       descriptor_pop;
@@ -256,8 +259,11 @@ module rpb_partition
     .hold             (stop || link_initializing),
     .port_enable      (port_enable_q),
     .replay_busy      (replay_busy),
-    .admit            (admit),
+    .start_budget     (start_budget),
+    .pipeline_runs    (pipeline_runs),
+    .request_runs     (request_runs),
     .start_request    (start_request),
+    .start_assured    (start_assured),
     .start_words      (start_words),
     .start_grant      (start_grant),
     .purge_valid      (purge_valid_q && !link_initializing),
@@ -419,8 +425,11 @@ module rpb_partition
     .reinitialize     (reinitialize),
     .initializing     (link_initializing),
     .free_blocks      (free_blocks),
-    .admit            (admit),
+    .start_budget     (start_budget),
+    .pipeline_runs    (pipeline_runs),
+    .request_runs     (request_runs),
     .start_request    (start_request),
+    .start_assured    (start_assured),
     .start_words      (start_words),
     .start_grant      (start_grant),
     .block_valid      (block_valid),
