@@ -51,6 +51,7 @@ module rpb_partition_mbist_tb;
     .replay_port         ('0),
     .replay_active       (),
     .port_enable         ('1),
+    .link_reset          ('0),
     .configuration       (),
     .initializing        (initializing),
     .mbist_start         (mbist_start),
