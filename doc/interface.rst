@@ -312,8 +312,8 @@ port's ready is high only while all of these hold:
   in progress.
 
 Ready can also stay low between TLPs for a few cycles while words of the
-partition wait in its write staging for their banks (from one word for port 7
-of 8x2 to five for the ports whose words are placed first), while
+partition wait in its write staging for their banks (five or more words, or
+fewer when the port's last beat may find no place behind them), while
 another port's TLP start waits for its reservation, or while a port has four
 descriptors (six on port 0) not yet sent to the top. The
 source needs to do nothing about these, and the throughput figures below

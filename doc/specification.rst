@@ -404,13 +404,14 @@ it, and the only write is the append that joins the run to the port's chain.
 With a single port the runs continue each other in the free list, and no
 append is needed at all.
 
-The prefetch queue holds eight blocks, and a run can go out in the cycle that
-writes the append of the run before it, which is always another port's. Eight
-x2 ports in step ask for their next run within a cycle or two of each other,
-each with one block left (14 cycles of data at 14 DW), so the runs must go
-out back to back. With four blocks and one run every three cycles (pop,
-append, pop), the last of the eight waited about 24 cycles and its ready fell
-inside a TLP.
+The prefetch queue holds 16 blocks, one run for each port of 8x2, and a run
+can go out in the cycle that writes the append of the run before it, which
+is always another port's. Eight x2 ports in step ask for their next run
+within a cycle or two of each other, each with one block left (16 cycles of
+data at 16 DW), so the runs must go out back to back. Refilled one block per
+free link RAM cycle, the queue yields one run in three cycles (pop, append,
+pop) once it is empty, so a queue of eight blocks served only four of the
+eight at once, and the last of them ran out of blocks inside a TLP.
 
 For example, in 2x8 right after the sweep, port 0 takes run (0, 1) and port 1
 takes run (2, 3). When port 0 needs more, it takes run (4, 5), and the append
@@ -615,23 +616,23 @@ descriptor carries the block with the TLP's end, the block before it and
 that block's ordinal from the moment it is queued, so a descriptor that
 waits for the descriptor output holds nothing up.
 
-The ingress also holds new TLP starts while the staging slots fill up. Slots
-go to losing words in source order, so the port with the highest source is
-the first to find none, and each port has its own hold level: port ``p`` is
-held while ``8 - s`` or more of the eight slots are in use, with ``s`` the
-highest source of the port (``s = p`` in 4x4 and 8x2, ``2p + 1`` in 2x8 and 3
-in 1x16). That count is a cycle old when the ready uses it. With an odd
-count of x2 beats the padded last word follows the word before it, and eight
-ports in step can then lose every word of one cycle to the staged words of
-the cycle before. The old count stops the starts that would meet that
-cycle. The writer also
-registers the count that the slots will have after the cycle's writes and
-losing words, which stops a start in the cycle the slots fill, at two slots
-for x2 ports 4 to 7 and at five for every other port. Ports 4 to 7 of 8x2
-repeat the rotations of ports 0 to 3, so in step they lose their banks to
-them as well. They are held first, fall a cycle behind ports 0 to 3 and no
-longer meet them on a bank. Eight ports in step thus run at line rate with
-TLPs of any one length of 16 DW or more.
+The ingress also holds new TLP starts for the write staging. A port whose
+S1 beat of the next cycle holds a word, which at a boundary is the last beat
+of its TLP, may take a new start only while every word that S1 may hold in
+the next cycle fits in the slots left after the current cycle's writes and
+losing words, because that beat must move on for the start to go on behind
+it. Every start is also held while five or more slots will be in use after
+the cycle, which keeps room for the words of TLPs under way. Slots go first
+to the words of ports whose ready is high, since a beat of such a port that
+cannot move on drops ready inside its TLP, and then in source order. The
+holds last a few cycles at most and treat every port alike, and eight ports
+in step run at line rate with TLPs of any one length of 16 DW or more.
+
+Note that no hold at TLP starts can bound the staging for TLPs already under
+way. Their banks follow from where each port stands in its blocks, and in
+8x2 eight ports at line rate can stand so that up to 12 words wait at once,
+against eight slots. A beat inside a TLP can then still wait for a slot (see
+"Open items").
 
 In a cycle without a new beat, S2 loads S1 instead,
 because the writer takes the words of a beat that leaves S1 from S2 one
@@ -1835,6 +1836,12 @@ Open items
   (``checks-4``).
 * The top's sign-off power report must confirm that each partition counts
   with its own run's power, including the 3.2 mW added per bank.
+* In 8x2 a beat inside a TLP can still wait for a staging slot when the
+  ports stand so that more words lose their banks than the eight slots hold
+  (see "Admission"). 8x2 partition runs with random TLPs of 16 to 64 DW and
+  ACKs 20 to 120 cycles late show ready low inside a TLP for one or two
+  cycles in 10,000 per group, and four bank groups show it more than ten
+  times as often.
 * Whether a port that waits for its reservation can be passed over for long
   by lower ports is not settled. The link manager model is to bound it.
 * A core reset released before the ring's reset has acted can take a

@@ -52,12 +52,15 @@ module rpb_ingress
   // beats in S1 and leaving it
   input  logic [7:0]           writer_ready,
   input  logic [7:0]           staging_crowded,
+  input  logic [7:0]           staging_room,
   output logic [7:0]           beat_valid,
   output logic [7:0]           beat_advance,
   output logic [511:0]         beat_data,
   output logic [7:0]           beat_last,
   output logic [7:0][3:0]      beat_end,
   output logic [7:0]           beat_valid_next,
+  output logic [7:0]           beat_present_next,
+  output logic [7:0]           port_taking,
   output logic [7:0]           beat_last_next,
   output logic [7:0][11:0]     descriptor_base,
 
@@ -172,6 +175,8 @@ module rpb_ingress
 
   // per-port views of the pins
   logic [7:0]       port_ready;
+
+  assign port_taking = port_ready;
   logic [7:0]       offered;
   logic [7:0][10:0] offered_length;
 
@@ -401,7 +406,7 @@ module rpb_ingress
       // Between TLPs ready needs room for one more TLP, or for two when a
       // first beat is taken in this same cycle.
       boundary_next[p] = accept[p] ? offered_last[p] : expect_first[p];
-      allow[p] = !hold && !staging_crowded[p] && port_active[p] && port_enable[p] && !replay_busy[p] && budget_fits_next
+      allow[p] = !hold && !staging_crowded[p] && staging_room[p] && port_active[p] && port_enable[p] && !replay_busy[p] && budget_fits_next
               && (accept_first[p] ? room_two[p] : room_one[p]);
       ready_next[p] = !skid_full_next[p] && (!boundary_next[p] || allow[p]);
 
@@ -421,9 +426,11 @@ module rpb_ingress
   // S1 in the next cycle, for the writer's bank slots. A beat from the pins
   // may be a whole TLP, so it counts as a possible last beat, and it may be a
   // start that waits for its grant, which then claims its banks for that
-  // cycle alone.
+  // cycle alone. The staging hold counts a beat as present whenever one may
+  // be there, which keeps the pins and the grant off its path to ready.
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
+      beat_present_next[p] = !s1_free[p] || skid_valid[p] || port_ready[p];
       if (!s1_free[p]) begin
         beat_valid_next[p] = !s1_first[p] || s1_assured[p] || granted[p] || start_grant[p];
         beat_last_next[p] = s1_last[p];

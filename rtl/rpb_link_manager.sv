@@ -81,7 +81,7 @@ module rpb_link_manager
   output logic [1:0]            bist_fail
 );
 
-  localparam int PREFETCH_DEPTH = 8;
+  localparam int PREFETCH_DEPTH = 16;
   localparam int PREFETCH_BITS = $clog2(PREFETCH_DEPTH);
 
   // round robin pick: lowest index at or after start
@@ -341,8 +341,8 @@ module rpb_link_manager
     // A run may go out in the cycle that writes the last append of the run
     // before, which always belongs to another port. Eight x2 ports in step ask
     // within a cycle or two of each other and have one block left each (14
-    // cycles with 14-DW TLPs), so the prefetch holds eight blocks to serve them
-    // back to back instead of one run in three cycles.
+    // cycles with 14-DW TLPs), so the prefetch holds a run for each of them,
+    // 16 blocks, to serve them back to back instead of one run in three cycles.
     deliver = !sweeping && deliver_choice[3] && prefetch_count >= 2 && append_valid != 2'b11;
     deliver_port = deliver_choice[2:0];
     join_write = !chain_empty[deliver_port]

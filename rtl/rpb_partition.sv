@@ -220,9 +220,12 @@ module rpb_partition
   logic [7:0]       descriptor_pop;
   logic [7:0]       writer_ready;
   logic [7:0]       staging_crowded;
+  logic [7:0]       staging_room;
   logic [7:0]       beat_valid;
   logic [7:0]       beat_advance;
   logic [7:0]       beat_valid_next;
+  logic [7:0]       beat_present_next;
+  logic [7:0]       port_taking;
   logic [7:0]       beat_last_next;
   logic [7:0][11:0] descriptor_base;
   logic [7:0]       descriptor_old;
@@ -277,12 +280,15 @@ module rpb_partition
     .numbering_fresh  (numbering_fresh),
     .writer_ready     (writer_ready),
     .staging_crowded  (staging_crowded),
+    .staging_room     (staging_room),
     .beat_valid       (beat_valid),
     .beat_advance     (beat_advance),
     .beat_data        (beat_data),
     .beat_last        (beat_last),
     .beat_end         (beat_end),
     .beat_valid_next  (beat_valid_next),
+    .beat_present_next (beat_present_next),
+    .port_taking      (port_taking),
     .beat_last_next   (beat_last_next),
     .descriptor_base  (descriptor_base),
     .pass_valid       (pass_valid),
@@ -381,7 +387,10 @@ module rpb_partition
     .beat_end            (beat_end),
     .writer_ready        (writer_ready),
     .staging_crowded     (staging_crowded),
+    .staging_room        (staging_room),
     .beat_valid_next     (beat_valid_next),
+    .beat_present_next   (beat_present_next),
+    .port_taking         (port_taking),
     .beat_last_next      (beat_last_next),
     .centre_data         (centre_data),
     .flush_done          (flush_done),

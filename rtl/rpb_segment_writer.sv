@@ -22,9 +22,12 @@ module rpb_segment_writer
   input  logic [7:0][3:0]       beat_end,
   output logic [7:0]            writer_ready,
   output logic [7:0]            staging_crowded,
+  output logic [7:0]            staging_room,
 
   // S1 in the next cycle; last is high whenever that beat may be a last beat
   input  logic [7:0]            beat_valid_next,
+  input  logic [7:0]            beat_present_next,
+  input  logic [7:0]            port_taking,
   input  logic [7:0]            beat_last_next,
 
   // the beats one cycle later, on the bus behind the centre
@@ -101,6 +104,16 @@ module rpb_segment_writer
   end
 
   logic [7:0] clear_port;
+
+  // Slots go first to the words of ports whose ready is high, since a beat of
+  // such a port that cannot move on would drop ready inside its TLP.
+  logic [7:0] source_urgent;
+
+  always_comb begin
+    for (int k = 0; k < SOURCES; k++) begin
+      source_urgent[k] = port_taking[source_port[k]];
+    end
+  end
 
   assign clear_port = {8{clear}} | flush_done;
 
@@ -237,41 +250,20 @@ module rpb_segment_writer
     end
   end
 
-  // The ingress holds new TLP starts while the slots fill up, so that a taken
-  // beat seldom waits for a slot. Slots go to losing words in source order, so
-  // the higher a port's last source s, the sooner it finds none: port p is held
-  // while SLOTS - s slots are in use. The count is a cycle old when the ready
-  // uses it, which stops the starts that would meet a padded last word right
-  // behind the word before it. The count after this cycle's writes and losing
-  // words stops a start in the cycle the slots fill, at two slots for x2 ports
-  // 4 to 7, whose words also lose their banks to ports 0 to 3 in step, and at
-  // five for the others. Eight x2 ports in step thus hold ports 4 to 7 first,
-  // which fall a cycle behind ports 0 to 3 and stop meeting them on a bank.
-  logic [7:0][3:0] hold_level;
-  logic [7:0][3:0] fill_level;
-  logic [3:0]      slots_used;
-  logic [4:0]      slots_after;
+  // The ingress also holds every new TLP start while five slots or more will
+  // be in use after this cycle's writes and losing words. That keeps room for
+  // the words of TLPs under way, whose banks the hold cannot change.
+  localparam int FILL_LIMIT = 5;
 
-  always_comb begin
-    for (int p = 0; p < MAX_PORTS; p++) begin
-      case (mode)
-        CONFIG_1X16: hold_level[p] = 4'(SLOTS - 3);
-        CONFIG_2X8: hold_level[p] = p < 2 ? 4'(SLOTS - 2 * p - 1) : 4'(SLOTS);
-        default: hold_level[p] = p < 4 || narrow ? 4'(SLOTS - p) : 4'(SLOTS);
-      endcase
-      fill_level[p] = narrow && p >= 4 ? 4'd2 : 4'd5;
-    end
-    slots_used = 4'($countones(slot_valid));
-    slots_after = 5'($countones(slot_valid & ~slot_retire & ~slot_drop)) + 5'($countones(loser));
-  end
+  logic [4:0] slots_after;
+
+  assign slots_after = 5'($countones(slot_valid & ~slot_retire & ~slot_drop)) + 5'($countones(loser));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       staging_crowded <= '0;
     end else begin
-      for (int p = 0; p < MAX_PORTS; p++) begin
-        staging_crowded[p] <= slots_used >= hold_level[p] || slots_after >= {1'b0, fill_level[p]};
-      end
+      staging_crowded <= {8{slots_after >= 5'(FILL_LIMIT)}};
     end
   end
 
@@ -284,6 +276,7 @@ module rpb_segment_writer
     .retire      (slot_retire),
     .drop        (slot_drop),
     .request     (loser),
+    .urgent      (source_urgent),
     .push        (slot_push),
     .push_row    (fresh_row),
     .push_bank   (fresh_bank),
@@ -533,6 +526,33 @@ module rpb_segment_writer
       bank_write_next <= slot_claim_next | fresh_claim_next;
     end
     fresh_bank_early <= fresh_bank_next;
+  end
+
+  // Every word that S1 may hold in the next cycle finds a slot there, even if
+  // all of them lose their banks, while they fit in the slots left after this
+  // cycle. A port whose S1 beat of the next cycle holds a word may take a new
+  // TLP start only then, because that beat, the last of the TLP before, must
+  // move on for the start to go on behind it.
+  logic [7:0] word_next;
+  logic [3:0] words_next;
+  logic       words_fit;
+
+  always_comb begin
+    for (int k = 0; k < SOURCES; k++) begin
+      word_next[k] = source_used[k] && beat_present_next[source_port[k]] && (!narrow || partial_next[k] || beat_last_next[k]);
+    end
+    words_next = 4'($countones(word_next));
+    words_fit = slots_after + 5'(words_next) <= 5'(SLOTS);
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      logic own;
+      own = 1'b0;
+      for (int k = 0; k < SOURCES; k++) begin
+        if (word_next[k] && source_port[k] == 3'(p)) begin
+          own = 1'b1;
+        end
+      end
+      staging_room[p] = !own || words_fit;
+    end
   end
 
   // Every word before the write point is in a bank request once the port has

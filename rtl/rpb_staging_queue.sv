@@ -1,9 +1,9 @@
 // Staging slots for words that lost their bank, shared by all word sources.
-// A source that asks for a slot gets the next free one, in source order. The
-// word is copied into that slot at the next edge in any case, and the slot
-// holds it only if the source pushes. A slot whose word wins its bank is
-// retired at that edge and is free from the next cycle, because the bank reads
-// the word during the write cycle.
+// A source that asks for a slot gets the next free one, urgent sources first
+// and each group in source order. The word is copied into that slot at the
+// next edge in any case, and the slot holds it only if the source pushes. A
+// slot whose word wins its bank is retired at that edge and is free from the
+// next cycle, because the bank reads the word during the write cycle.
 module rpb_staging_queue #(
   parameter int SLOTS = 4,
   parameter int SOURCES = 8
@@ -17,6 +17,7 @@ module rpb_staging_queue #(
 
   // requests and pushes from the word sources
   input  logic [SOURCES-1:0]            request,
+  input  logic [SOURCES-1:0]            urgent,
   input  logic [SOURCES-1:0]            push,
   input  logic [SOURCES-1:0][7:0]       push_row,
   input  logic [SOURCES-1:0][2:0]       push_bank,
@@ -48,8 +49,10 @@ module rpb_staging_queue #(
     end
     for (int k = 0; k < SOURCES; k++) begin
       request_rank[k] = '0;
-      for (int j = 0; j < k; j++) begin
-        request_rank[k] = request_rank[k] + 4'(request[j]);
+      for (int j = 0; j < SOURCES; j++) begin
+        if (j != k && request[j] && (urgent[j] && !urgent[k] || urgent[j] == urgent[k] && j < k)) begin
+          request_rank[k] = request_rank[k] + 4'd1;
+        end
       end
       for (int i = 0; i < SLOTS; i++) begin
         assigned[k][i] = request[k] && free[i] && request_rank[k] == free_rank[i];
