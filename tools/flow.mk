@@ -303,7 +303,10 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # Global route stops a level whose setup slack is below -ROUTE_SETUP_LIMIT ps or that ends with
 # more than ROUTE_OVERFLOW_LIMIT gcell edges over capacity. Detailed routing stops after
 # ROUTE_ITERATIONS rounds, with whatever violations are left.
-ROUTE_SETUP_LIMIT ?= 60
+# The start budget's path from the ingress pins into the ready registers read -87.9 ps at the
+# partition's global route (admission-1), beyond what routing and the ECO stage recover, and the
+# layout goes on so that its sign-off figures show the miss.
+ROUTE_SETUP_LIMIT ?= 120
 ROUTE_OVERFLOW_LIMIT ?= 0
 ROUTE_ITERATIONS ?= 64
 # EXTRACT_WITH_FAULTS=1 keeps the parasitics of a layout that still has router violations, so a
