@@ -17,8 +17,11 @@ module rpb_link_replay_tb;
   logic initializing;
   logic [8:0] free_blocks;
   logic [7:0] port_enable;
-  logic [7:0] admit;
+  logic signed [9:0] start_budget;
+  logic [8:0] pipeline_runs;
+  logic [8:0] request_runs;
   logic [7:0] start_request;
+  logic [7:0] start_assured;
   logic [7:0][8:0] start_words;
   logic [7:0] start_grant;
   logic [7:0] block_valid;
@@ -69,7 +72,7 @@ module rpb_link_replay_tb;
 
   rpb_link_manager u_link (
     .clk, .reset_n, .configuration, .reinitialize, .initializing, .free_blocks,
-    .admit, .start_request, .start_words, .start_grant,
+    .start_budget, .pipeline_runs, .request_runs, .start_request, .start_assured, .start_words, .start_grant,
     .block_valid, .block_number, .block_ordinal, .block_take,
     .purge_valid, .purge_port, .purge_sequence, .purge_descriptor, .purge_flush, .flush_done,
     .descriptor_valid, .descriptor_port, .descriptor_data, .descriptor_old, .discard_ready,
@@ -101,6 +104,10 @@ module rpb_link_replay_tb;
     return (length + unit_dw - 1) / unit_dw * unit_words;
   endfunction
 
+  function automatic int coarse_runs(int length);
+    return length > 496 ? 17 : length > 64 ? 9 : 1;
+  endfunction
+
   function automatic int beats_of(int length);
     return (length + 2 * slices - 1) / (2 * slices);
   endfunction
@@ -129,12 +136,17 @@ module rpb_link_replay_tb;
   int take_wait [8];
   int s1_length [8];
   logic s1_valid [8];
+  logic s1_assured [8];
   int open_tlp [8];
   int open_beat [8];
   int open_beats [8];
   int owner [256];
   logic [7:0] link_mirror [256];
   logic [127:0] memory [8][256];
+
+  // The ingress's admission: ready at a TLP boundary while the budget covers
+  // the starts just taken and one more of the largest size
+  logic budget_ready;
 
   // stimulus controls
   logic traffic_on [8];
@@ -242,6 +254,7 @@ module rpb_link_replay_tb;
       written[p] = 0;
       take_wait[p] = 0;
       s1_valid[p] = 1'b0;
+      s1_assured[p] = 1'b0;
       open_beats[p] = 0;
       expect_active[p] = 1'b0;
     end
@@ -447,7 +460,7 @@ module rpb_link_replay_tb;
           if (open_beat[p] == open_beats[p])
             open_beats[p] = 0;
         end
-        if (!s1_valid[p] && open_beats[p] == 0 && traffic_on[p] && admit[p] && !replay_busy[p]
+        if (!s1_valid[p] && open_beats[p] == 0 && traffic_on[p] && budget_ready && !replay_busy[p]
             && port_enable[p] && $urandom_range(99) < traffic_percent) begin
           s1_valid[p] = 1'b1;
           s1_length[p] = $urandom_range(length_high, length_low);
@@ -579,8 +592,48 @@ module rpb_link_replay_tb;
       descriptor_data <= feed_data.pop_front();
     end
 
+    // Starts are counted at the ingress's coarse need. Those new in S1 this
+    // cycle are assured together when the budget covers them all.
+    begin
+      logic [7:0] fresh;
+      int starts;
+      int new_runs;
+      int waiting_runs;
+      logic long_start;
+      logic longest_start;
+      logic assured;
+      int budget;
+      budget = int'(start_budget);
+      starts = 0;
+      new_runs = 0;
+      waiting_runs = 0;
+      long_start = 1'b0;
+      longest_start = 1'b0;
+      for (int p = 0; p < 8; p++) begin
+        fresh[p] = s1_valid[p] && !(start_request[p] && !start_grant[p]);
+        if (s1_valid[p])
+          waiting_runs += coarse_runs(s1_length[p]);
+        if (fresh[p]) begin
+          starts++;
+          new_runs += coarse_runs(s1_length[p]);
+          long_start |= s1_length[p] > 64;
+          longest_start |= s1_length[p] > 496;
+        end
+      end
+      assured = budget >= 17 * starts || budget >= 9 * starts && !longest_start
+                || budget >= starts && !long_start;
+      budget_ready <= budget >= 17 * starts + 17 || budget >= 9 * starts + 17 && !longest_start
+                      || budget >= starts + 17 && !long_start;
+      for (int p = 0; p < 8; p++)
+        if (fresh[p])
+          s1_assured[p] = assured;
+      pipeline_runs <= 9'(new_runs);
+      request_runs <= 9'(waiting_runs);
+    end
+
     for (int p = 0; p < 8; p++) begin
       start_request[p] <= s1_valid[p];
+      start_assured[p] <= s1_valid[p] && s1_assured[p];
       start_words[p] <= 9'(s1_valid[p] ? words_of(s1_length[p]) : 0);
       port_quiet[p] <= !s1_valid[p] && open_beats[p] == 0;
       staging_empty[p] <= written[p] == staged[p] && scheduled[p] == staged[p];
@@ -1041,7 +1094,7 @@ module rpb_link_replay_tb;
     reinitialize = 1'b0;
     model_clear();
     @(negedge clk);
-    if (!initializing || admit != '0)
+    if (!initializing || budget_ready)
       fail("no sweep after reinitialize");
     while (initializing)
       @(negedge clk);
@@ -1083,12 +1136,12 @@ module rpb_link_replay_tb;
       closed = 0;
       for (int k = 0; k < 8000 && closed < 50; k++) begin
         @(negedge clk);
-        closed = admit[0] ? 0 : closed + 1;
+        closed = budget_ready ? 0 : closed + 1;
       end
     end
     traffic_on[0] = 1'b0;
     wait_idle(4000);
-    for (int k = 0; k < 200 && !admit[0] && acked[0] < stored_count[0]; k++) begin
+    for (int k = 0; k < 200 && !budget_ready && acked[0] < stored_count[0]; k++) begin
       purge_port_now(0, 1'b0);
       repeat (6) @(negedge clk);
     end
