@@ -140,7 +140,7 @@ module rpb_partition_tb;
   int          grant_stalls;
   int          writer_stalls;
   int          span_stalls;
-  int          descriptor_stalls;
+  int          slot_stalls;
 
   // TLPs taken per port, since the last re-initialization
   int          taken_length[8][$];
@@ -372,8 +372,9 @@ module rpb_partition_tb;
         if (!dut.u_writer.block_ready[p]) begin
           span_stalls++;
         end
-        if (dut.u_writer.need_block[p] && dut.u_writer.moved_waiting[p]) begin
-          descriptor_stalls++;
+        // a word that lost its bank found no staging slot
+        if (dut.u_writer.block_ready[p]) begin
+          slot_stalls++;
         end
       end
     end
@@ -419,10 +420,10 @@ module rpb_partition_tb;
       end
     end
     if (verbose && cycle % 500 == 0) begin
-      $display("cycle %0d ready %b valid %b egress %b offering %0d%0d%0d%0d taken %0d delivered %0d s1 %b grant %b wready %b admit %b busy %b",
+      $display("cycle %0d ready %b valid %b egress %b offering %0d%0d%0d%0d taken %0d delivered %0d s1 %b grant %b wready %b budget %0d assured %b busy %b",
                cycle, ingress_ready, ingress_valid, egress_valid, offering[0], offering[1], offering[2], offering[3],
                taken_length[0].size(), delivered[0], dut.u_ingress.s1_valid, dut.start_grant, dut.writer_ready,
-               dut.admit, dut.replay_busy);
+               dut.start_budget, dut.start_assured, dut.replay_busy);
     end
 
     // every replay command shows on replay_active
@@ -768,11 +769,11 @@ module rpb_partition_tb;
     for (int p = 0; p < ports; p++) begin
       total += taken_length[p].size();
     end
-    $display("%s: configuration %0d, %0d TLPs, worst fresh latency %0d, %0d late of %0d, stalls: grant %0d, writer %0d, block %0d, descriptor %0d",
+    $display("%s: configuration %0d, %0d TLPs, worst fresh latency %0d, %0d late of %0d, stalls: grant %0d, writer %0d, block %0d, slot %0d",
              name, bench_configuration, total, latency_worst, latency_late, latency_count, grant_stalls, writer_stalls,
-             span_stalls, descriptor_stalls);
+             span_stalls, slot_stalls);
     span_stalls = 0;
-    descriptor_stalls = 0;
+    slot_stalls = 0;
     grant_stalls = 0;
     writer_stalls = 0;
     if (total == 0) begin
