@@ -275,7 +275,7 @@ module rpb_top_tb;
     check(value == 16'h5250, "IDENTITY");
     check(latency == 6, $sformatf("ring frame leaves six cycles after it was taken (%0d)", latency));
     ring_read(3, 3, value, latency);
-    check(value == 16'd256, $sformatf("FREE_BLOCKS of partition 2 (%0d)", value));
+    check(value == 16'd254, $sformatf("FREE_BLOCKS of partition 2 (%0d)", value));
 
     // one TLP of 16 DW through partition 0 in 1x16, then its ACK
     @(posedge clk);
