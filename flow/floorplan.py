@@ -48,12 +48,14 @@ def count_cells(netlist, sizes):
     return cells
 
 
-def partition_plan(cell_area, macro_area, utilization, margin, ingress_weight, ingress_region):
+def partition_plan(cell_area, macro_area, utilization, margin, ingress_weight, ingress_region, outline=None):
     """Macro places are absolute, so they stay on rows and tracks whatever the margin."""
     # outline twice as wide as tall at the starting utilization
     core_area = (cell_area + macro_area) / utilization
     height = math.ceil(math.sqrt(core_area / 2.0) / MACRO_STEP_Y) * MACRO_STEP_Y
     width = math.ceil(2.0 * height / MACRO_STEP_X) * MACRO_STEP_X
+    if outline:
+        width, height = outline
 
     # spare width by weight: egress column 1, bank channels 1.5, centre channel 2, and the
     # ingress column as given, since its fan-out must turn round bank 0 to reach the east
@@ -243,6 +245,8 @@ def main():
     parser.add_argument("--ingress-weight", type=float, default=1.0)
     parser.add_argument("--ingress-region", type=float, default=0.0,
                         help="width of the ingress registers' region in um; 0 for the whole column")
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="the partition's outline as frozen, in place of the one derived")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--derivation", required=True)
     args = parser.parse_args()
@@ -262,7 +266,7 @@ def main():
         write_top_derivation(plan, cells, cell_area, macro_area, args.derivation)
         return
     plan = partition_plan(cell_area, macro_area, args.utilization, args.margin, args.ingress_weight,
-                          args.ingress_region)
+                          args.ingress_region, args.outline)
     write_partition(plan, args.tcl)
     write_derivation(plan, cells, sizes, cell_area, macro_area, args.utilization, args.derivation)
 
