@@ -48,7 +48,11 @@ TOP_STAGE_INPUTS = $(TOP_SDC_FILES) $(foreach corner,slow typical fast,$(PARTITI
 # (0 for the whole column)
 INGRESS_WEIGHT ?= 2.0
 INGRESS_REGION ?= 0
-PARTITION_PLAN_ARGS = --ingress-weight $(INGRESS_WEIGHT) --ingress-region $(INGRESS_REGION)
+# The outline was frozen with the RTL, so the floorplan no longer grows with the netlist: the
+# repaired RTL's 75,500 cells asked for a 293.76 um wide die, over the outline target.
+PARTITION_OUTLINE ?= 291.60 146.88
+PARTITION_PLAN_ARGS = --ingress-weight $(INGRESS_WEIGHT) --ingress-region $(INGRESS_REGION) \
+  --outline $(PARTITION_OUTLINE)
 
 # Registers held in the partition's edge columns, by module path. The ingress registers go
 # unfenced: held in the column they crowded its east edge against bank 0 (partition-route-1).
