@@ -49,8 +49,9 @@ TOP_STAGE_INPUTS = $(TOP_SDC_FILES) $(foreach corner,slow typical fast,$(PARTITI
 INGRESS_WEIGHT ?= 2.0
 INGRESS_REGION ?= 0
 # The outline was frozen with the RTL, so the floorplan no longer grows with the netlist: the
-# repaired RTL's 75,500 cells asked for a 293.76 um wide die, over the outline target.
-PARTITION_OUTLINE ?= 291.60 146.88
+# repaired RTL's 75,500 cells asked for a 295.92 x 149.04 um die, over the outline target. The
+# core inside the frozen die of 291.60 x 146.88 um is 289.44 x 144.72 um.
+PARTITION_OUTLINE ?= 289.44 144.72
 PARTITION_PLAN_ARGS = --ingress-weight $(INGRESS_WEIGHT) --ingress-region $(INGRESS_REGION) \
   --outline $(PARTITION_OUTLINE)
 
