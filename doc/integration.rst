@@ -373,7 +373,10 @@ Link and DLLP signals
 ---------------------
 
 ``link_up`` is high while the port is in L0. ``link_reset`` is high while the
-port's data link is down, and it discards the port's retry buffer. Every
+port's data link is down, and it discards the TLPs of the port's retry buffer
+that started up to its last high edge. A TLP that the transaction layer
+starts after that edge must carry sequence number 0, is kept, and leaves in
+the replay when ``link_up`` rises. Every
 ``retrain_request`` pulse must send the port's LTSSM to Recovery, and the
 block does not replay that port again until the next rise of ``link_up``.
 The receive link layers offer one ACK or NAK DLLP per group and cycle and must
