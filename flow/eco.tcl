@@ -11,8 +11,14 @@ file mkdir $reports
 set block [ord::get_db_block]
 
 # extracted wires
-# ASAP7 has one set of extraction rules, so one extraction serves every corner.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# ASAP7 has one set of extraction rules, so one extraction serves every corner. A routed level
+# with router violations left is extracted by the hook, if one is given, so that the stage's own
+# reroute can clear them.
+if {[info exists ::env(EXTRACTION_HOOK)] && $::env(EXTRACTION_HOOK) ne ""} {
+  source $::env(EXTRACTION_HOOK)
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
 write_spef $::env(OUT_DIR)/eco_before.spef
 foreach corner_name $corners {
   read_spef -corner $corner_name $::env(OUT_DIR)/eco_before.spef
