@@ -263,10 +263,11 @@ $(1)/route.odb: $(1)/stamps/route
 	cat $(1)/reports/global_route_summary.rpt
 
 $(1)/stamps/eco: FORCE | $(1)/route.odb
-	@$$(STAMP) $$@ $(1)/route.odb flow/eco.tcl $$(STAGE_SCRIPTS) $(5) -- "$(2)" $$(THREADS)
+	@$$(STAMP) $$@ $(1)/route.odb flow/eco.tcl $$(STAGE_SCRIPTS) $(5) tools/hooks/extraction_with_faults.tcl \
+	  -- "$(2)" "$$(EXTRACTION_ENV)" $$(THREADS)
 
 $(1)/eco.odb: $(1)/stamps/eco
-	$(2) $$(LAYPNR) -threads $$(THREADS) -exit flow/eco.tcl > $(1)/eco.log 2>&1 \
+	$(2) $$(EXTRACTION_ENV) $$(LAYPNR) -threads $$(THREADS) -exit flow/eco.tcl > $(1)/eco.log 2>&1 \
 	  || (tail -30 $(1)/eco.log; exit 1)
 	cat $(1)/reports/eco_before.rpt $(1)/reports/eco_summary.rpt
 
