@@ -605,7 +605,7 @@ flops of each chain are ordered by placement.
      - lockup latches
    * - ``rpb_partition``
      - 16
-     - 539 to 540
+     - 642 to 643 (over the 600 of the target)
      - 17: one at the end of every chain, and one where chain 9 passes from
        ``clk`` to ``ring_clk``
    * - ``rpb_top``

@@ -1573,22 +1573,25 @@ Latency, test and size
      - 10,000 cycles
      - ``bench-2``
    * - cells
-     - 71,690 per partition and 16,262 at the top after synthesis, 90,821
-       and 31,708 as routed (taps, fill and macros left out)
+     - 75,502 per partition and 17,386 at the top after synthesis; the
+       partition is over its bound (a miss)
      - after synthesis, 1.5 times the ceilings of 48,000 and 32,000
-     - ``partition-left-hold-5``, ``top-final-20``
+     - ``release-4``
    * - flops
-     - 8,627 per partition, 2,995 at the top
+     - 10,283 per partition, 3,073 at the top; the partition is over its
+       bound (a miss)
      - 9,600 a partition (16 chains of 600) and 3,000 at the top
-     - as above
+     - ``release-4``
    * - scan chains
-     - 16 per partition of 539 to 540 flops, 64 at the top of 585 to 587
+     - 16 per partition of 642 to 643 flops (a miss), 64 at the top, each a
+       partition's chain and 48 or 49 of the top's flops
      - 64 chains, 600 flops, 2%
-     - ``scan-sim-6`` on ``partition-final-14`` and ``top-final-17``
+     - ``release-4``
    * - partition die
-     - 291.60 x 146.88 um (42,830 um2), 51.9% at the floorplan
+     - 291.60 x 146.88 um (42,830 um2), kept as frozen, 54.4% at the
+       floorplan
      - twice as wide as tall, 53%
-     - ``partition-place-8``
+     - ``release-4``
    * - top die
      - 311.148 x 680.940 um (211,873 um2)
      - channels of at most 12 um
