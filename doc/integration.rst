@@ -460,10 +460,10 @@ the package and the bumps is the chip's.
      - limit
      - run
    * - one partition
-     - 91.36 mW, with its 36 clock gates
-     - 0.56%
+     - 73.0 mW in the power group's instance table, with its 36 clock gates
+     - 0.684% on VDD, a miss
      - 0.6%
-     - ``make-signoff-6``
+     - ``make-signoff-7``
    * - the whole block, one shared 50 um bump array
      - each partition at 92.10 mW (layout of b626d08)
      - 1.97% on VDD and 2.01% on VSS, a miss
@@ -679,48 +679,49 @@ Open items
    * - item
      - figure
      - run
+   * - the partition's setup at the slow corner, from the ingress pins
+       through the start budget into the ready registers
+     - -73.4 ps on 633 of 21,767 endpoints, -12.22 ns in all
+     - ``make-signoff-7``
    * - setup at the slow corner into the partitions' ingress pins
-     - -20.4 ps from ``ingress3_data[2]`` on 63 of 9,087 endpoints; flat
-       timing in func mode -74.5 ps into partition 3's ingress ready
-       registers
-     - ``make-signoff-6``
-   * - hold into the partitions' ingress pins
-     - -41.9 ps at the slow corner and -24.8 ps at the fast one from
-       ``ingress2_data[72]``; flat timing in func mode -15.2 ps
-     - ``make-signoff-6``
+     - -143.9 ps from ``ingress0_data[471]`` on 178 of 9,145 endpoints; flat
+       timing -176.8 ps into partition 0's S1 registers
+     - ``make-signoff-7``
+   * - hold into the partitions' ingress pins and at the DLLP readies
+     - -12.0 ps at the slow corner and -14.6 ps at the fast one into
+       partition 3's ingress pins; flat timing -28.2 ps at the
+       ``dllp<n>_ready`` outputs
+     - ``make-signoff-7``
    * - slew at the top
-     - up to 0.488 ns against 0.32 ns, five pins at the slow corner
-     - ``make-signoff-6``
+     - up to 0.590 ns against 0.32 ns, 19 pins at the slow corner
+     - ``make-signoff-7``
    * - the top's router violations
-     - 7,941 in the west port strip beside partition 0, left by the ECO stage
-     - ``make-signoff-6``
-   * - the partition's setup at the slow corner, S1 and skid load enables
-     - -28.7 ps on 501 of 18,485 endpoints, -4.74 ns in all
-     - ``make-signoff-6``
-   * - the partition's clock slew at the slow corner
-     - 0.337 ns against 0.32 ns on four pins of one tree net
-     - ``make-signoff-6``
-   * - static IR drop at the top with one shared 50 um bump array
-     - 1.97% and 2.01% against 1.8% (on the layout of b626d08)
-     - ``top-ir-array-4``
+     - 27 in the east port strip beside partition 0, left by the ECO stage;
+       the top's DRC and LVS were not run
+     - ``release-4``
+   * - static IR drop
+     - the partition 0.684% on VDD against 0.6%; the top 1.97% and 2.01%
+       against 1.8% on the layout of b626d08, not run on this layout
+     - ``make-signoff-7``, ``top-ir-array-4``
+   * - cells, flops and scan chains of the partition
+     - 74,869 cells against 72,000; 16 chains of 642 to 643 flops against
+       600
+     - ``make-signoff-7``, ``release-4``
    * - ingress ready inside a TLP
-     - the bench's ``replay_order`` and ``pool_limits`` show it (listed
-       misses); a beat can also be held at a third block opening while the
-       port's descriptor waits, which random 8x2 traffic of 2 to 24 DW with
-       delayed ACKs reaches 166 times in 20,000 cycles
-     - ``make-signoff-6`` (partition's bench)
+     - in 8x2, words of TLPs under way can outrun the eight staging slots;
+       the bench's ``mbist`` shows it once (listed miss)
+     - ``make-signoff-7`` (partition's bench)
    * - clock gating
      - the staging slots, the writer's collection words and the ingress
        words are not gated
      - RTL
 
-Until these are closed the block is not signed off. The repaired layouts
-(``make-signoff-6``) have the partition's setup miss and the top's router
-violations; the layouts of the RTL of commit e66e2be (``make-signoff-4``)
-are the last that routed clean and were signed off whole, and ``make
-handoff`` builds the views of whichever layouts are in ``build/``. The
-hand-off of release 1.0 (``partition-final-15`` and ``top-final-19``,
-``handoff-2``) holds the RTL before that commit.
+Until these are closed the block is not signed off. The layouts of the RTL
+of commit e66e2be (``make-signoff-4``) are the last that routed clean and
+were signed off whole, and ``make handoff`` builds the views of whichever
+layouts are in ``build/``. The hand-off of release 1.0
+(``partition-final-15`` and ``top-final-19``, ``handoff-2``) holds the RTL
+before that commit.
 
 Three cases that release 1.0 left open are fixed in the RTL frozen at commit
 e66e2be, and the testbench checks them in its ordinary runs:
