@@ -162,5 +162,68 @@ Sign-off
 --------
 
 The whole sign-off of ``release-4`` (``make -j 2 signoff THREADS=8
-SIGNOFF_JOBS=11 EXTRACT_WITH_FAULTS=1``, ``make-signoff-7``) had not ended
-when this record was written.
+SIGNOFF_JOBS=11 EXTRACT_WITH_FAULTS=1``, ``make-signoff-7``) did not fit in
+the session. Its first start was killed ten minutes in when a CI run beside it
+took the machine's memory (the kernel stopped the partition's run), and the
+second one ran the partition's groups to the end but for the clocks and
+electrical audit, which was still running after 40 minutes and was stopped.
+The top then ran with ``--only`` and without DRC, LVS, power, IR drop,
+coverage and mutants; its layout has the router's shorts, so DRC and LVS
+could not pass. The netlist simulations did not run.
+
+.. code-block:: text
+
+   rpb_partition
+   FAIL  size         fail cells: 74869 cells (at most 72000), buffers and ties aside; 48000 planned
+   PASS  crossings    15 of 15 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   OPEN  slack        setup/func/SS: -0.073373 ns, ingress_valid[7] to u_ingress.ingress_ready[3]$_DFF_P_/D;
+                      633 of 21767 endpoints miss, by 12.22 ns in all
+   OPEN  bench        15 of 16 items passed (mbist)
+   FAIL  gatesim      synth/test=mbist and final/test=mbist, as on the RTL
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  power        4 of 4 items passed
+   FAIL  ir           drop/VDD: 0.68429 % (at most 0.6), 4.79 mV at clock_sram_634927 (245.16, 116.37)
+   rpb_top (--only, no DRC, LVS, power, IR, coverage, mutants)
+   OPEN  slack        setup/func/SS: -0.1439 ns, ingress0_data[471] to u_partition0/ingress_data[471]
+                      hold/func/FF: -0.014564 ns, ingress3_data[449] to u_partition3/ingress_data[449]
+                      min_period/func/SS: -0.061769 ns, u_partition0/clk
+   OPEN  electrical   slew/func/SS: 19 pins over; worst load_slew14282/A 0.5901 ns (at most 0.32)
+
+Flat timing ran in every mode at both corners:
+
+.. code-block:: text
+
+   FAIL func     slow  setup WNS   -0.177 ns TNS   -96.353 ns, hold WNS   -0.028 ns TNS    -0.069 ns
+   FAIL func     fast  setup WNS    0.089 ns TNS     0.000 ns, hold WNS   -0.026 ns TNS    -0.248 ns
+   FAIL shift    slow  setup WNS    0.561 ns TNS     0.000 ns, hold WNS   -0.028 ns TNS    -0.069 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``make-signoff-6`` (RTL of b507ec1)
+     - ``make-signoff-7``
+   * - partition setup, slow corner
+     - -28.7 ps, 501 endpoints
+     - -73.4 ps, 633 endpoints
+   * - partition cells after synthesis
+     - 69,386
+     - 75,502
+   * - top setup, slow corner
+     - -20.4 ps
+     - -143.9 ps
+   * - top hold, fast corner
+     - -24.8 ps
+     - -14.6 ps
+   * - top router violations
+     - 7,941
+     - 27
+   * - flat timing, setup and hold
+     - -74.5 ps, -15.2 ps (func only)
+     - -176.8 ps, -28.2 ps
+   * - bench
+     - 10 of 12 runs
+     - 11 of 12 runs
