@@ -168,8 +168,10 @@ took the machine's memory (the kernel stopped the partition's run), and the
 second one ran the partition's groups to the end but for the clocks and
 electrical audit, which was still running after 40 minutes and was stopped.
 The top then ran with ``--only`` and without DRC, LVS, power, IR drop,
-coverage and mutants; its layout has the router's shorts, so DRC and LVS
-could not pass. The netlist simulations did not run.
+coverage and mutants (its layout has the router's shorts, so DRC and LVS
+could not pass), and its bench, gate-level simulation, clocks, routing,
+levels, goals and SDC checks were stopped unfinished when the session's time
+ran short. The netlist simulations did not run.
 
 .. code-block:: text
 
