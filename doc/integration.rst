@@ -708,7 +708,9 @@ Open items
        600
      - ``make-signoff-7``, ``release-4``
    * - ingress ready inside a TLP
-     - in 8x2, words of TLPs under way can outrun the eight staging slots;
+     - in 8x2, five words can lose their banks in one cycle while slots
+       being written out are not reused in that cycle, and eight slots
+       cannot hold the 12 words that eight ports at line rate can stage;
        the bench's ``mbist`` shows it once (listed miss)
      - ``make-signoff-7`` (partition's bench)
    * - clock gating

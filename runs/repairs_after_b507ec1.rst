@@ -66,12 +66,20 @@ The start budget makes ready at a TLP boundary count every start on its way
 (first beats in S1 or in a skid entry) at a coarse need of 1, 9 or 17 runs,
 so a port that starts alone under a high ready is always granted at once.
 The staging hold now acts alike on every port and counts the next cycle's
-words ahead, and each x2 port keeps 16 blocks in hand. One case is left: in
-8x2, words of TLPs already under way can lose their banks faster than the
-eight staging slots drain, and ``mbist`` then drops ready for three cycles
-inside a TLP of port 7 of group 3 under random 2 to 80 DW traffic (cycle
-20,943). A hold at TLP starts cannot prevent it. ``mbist`` is the bench's
-listed miss.
+words ahead, and each x2 port keeps 16 blocks in hand. One case is left:
+``mbist`` drops ready for three cycles inside a TLP of port 7 of group 3
+under random 2 to 80 DW traffic (cycle 20,943) and is the bench's listed
+miss. Traced through the writer, five words lose banks 6 and 7 in cycle
+20,940 while four slots are free and two more are being written to their
+banks, and a slot being written cannot take a word in the same cycle; at
+most six slots were in use in that run. The number of words staged after a
+cycle does not depend on which word wins a bank, and a model of eight x2
+ports at line rate with fixed phases peaks at 12 staged words, so no
+arbitration or start hold makes eight slots hold in every case. A trial in
+which a slot being written takes a new word in the same cycle (its data
+filled a cycle later from the words the banks read) passed ``mbist`` but
+kept the 8x2 ports in step under the start holds, and the ``workload``
+sweep fell to 875.8 beats per 1,000 cycles at 17 DW; it was not kept.
 
 The cost in timing and area
 ---------------------------
