@@ -314,8 +314,10 @@ port's ready is high only while all of these hold:
 Ready can also stay low between TLPs for a few cycles while words of the
 partition wait in its write staging for their banks (five or more words, or
 fewer when the port's last beat may find no place behind them), while
-another port's TLP start waits for its reservation, or while a port has four
-descriptors (six on port 0) not yet sent to the top. The
+another port's TLP start waits for its reservation, while other ports of the
+group are ready between TLPs and a start on each of them would leave too
+little of the pool (each is counted as a possible start in that cycle), or
+while a port has four descriptors (six on port 0) not yet sent to the top. The
 source needs to do nothing about these, and the throughput figures below
 include them.
 

@@ -572,26 +572,38 @@ cycle's requests: free blocks not yet promised, less the grants of the cycle
 before at their real need, less every request of the cycle at its coarse
 need. The budget of the next cycle is that figure less the starts that are
 still on their way, which are the first beats that have just entered S1 and
-those waiting in a skid entry. The ingress bounds the coarse needs of the
-first beats taken in the current cycle by their number times the largest
-class among them, which it reads from their length fields, and looks the
-bound up in a table of the budget that is ready from flops before the pins
-settle.
+those waiting in a skid entry.
 
-* When the bound fits in the budget, every start of the cycle is assured.
+The ingress bounds the coarse needs of the first beats taken in the current
+cycle without counting them. A start can only come from a port whose ready
+is high between TLPs, and those ports are known from flops. Their number
+times each class is looked up in a table of the budget, all before the pins
+settle. The pins then give only two things: the largest class among the
+cycle's first beats, read from their length fields, and whether more than
+one port starts. Both are a few gates deep, with no adder or count on the
+way to the ready and assurance flops.
+
+* When the number of ports that may start, times the largest class among
+  the starts, fits in the budget, every start of the cycle is assured. A
+  start that is alone in its cycle is assured when its class alone fits.
   An assured start is granted in its first cycle in S1 without a check, and
   its first beat moves on at once.
-* Ready is high at a boundary in the next cycle only while the bound plus 17
-  runs fits, so one more TLP of the largest size fits behind them.
+* Ready is high at a boundary in the next cycle only while the same bound
+  plus 17 runs fits, so one more TLP of the largest size fits behind them.
 
-A port that starts alone while its ready is high is therefore always
-assured, however close behind other starts it comes. The budget of a cycle
+Both bounds are at least the coarse needs of the cycle's starts, since the
+starts are among the ports that may start and none is above the largest
+class, so an assured start never takes more than the budget. A port that
+starts alone while its ready is high is always assured, however close
+behind other starts it comes. The budget of a cycle
 is at least the budget of the cycle before less the starts of that cycle,
 because each of those starts is then on its way or a request, and each
 request of that cycle was either granted at no more than its coarse need or
 still waits and is counted again. The port's ready was high because 17 runs
 fitted behind the starts of that cycle, so at least 17 runs are left for its
-own start. Starts of one cycle that do not fit together are not assured.
+own start. Starts of one cycle that do not fit together are not assured,
+and neither are starts of one cycle whose ports, together with the ports
+that could have started beside them, do not fit.
 They wait in S1 and claim no bank while they wait, so they keep no bank from
 the replay reader. Each is granted as soon as the budget is not negative,
 which means that every request fits, or otherwise in port order while the

@@ -81,17 +81,13 @@ module rpb_ingress
   // Configuration decoded into flops next to its loads. It changes only while
   // the partition is re-initialized, with every ready low.
   logic [1:0]      configuration;
-  logic [4:0]      beat_dw;
-  logic [10:0]     above_beat;
-  logic [10:0]     above_two_beats;
+  logic [3:0]      width_is;
   logic [7:0][2:0] slice_owner;
   logic [7:0][2:0] first_slice;
 
   always_ff @(posedge clk) begin
     configuration <= configuration_in;
-    beat_dw <= 5'd16 >> configuration_in;
-    above_beat <= ~((11'd16 >> configuration_in) - 11'd1);
-    above_two_beats <= ~((11'd32 >> configuration_in) - 11'd1);
+    width_is <= 4'd1 << configuration_in;
     for (int s = 0; s < SLICES; s++) begin
       slice_owner[s] <= 3'(s) >> (2'd3 - configuration_in);
     end
@@ -173,18 +169,37 @@ module rpb_ingress
     endcase
   endfunction
 
-  // per-port views of the pins
+  // Per-port views of the pins. Each width has its own constant slice for a
+  // port, so the length compares sit right on the pins and the width only
+  // picks among their results.
   logic [7:0]       port_ready;
+  logic [7:0]       first_one_beat;
+  logic [7:0]       first_two_beats;
+  logic [7:0][3:0]  first_end;
 
   assign port_taking = port_ready;
   logic [7:0]       offered;
   logic [7:0][10:0] offered_length;
 
   always_comb begin
+    logic [10:0] length_in;
     for (int p = 0; p < MAX_PORTS; p++) begin
       port_ready[p] = ingress_ready[first_slice[p]];
-      offered[p] = ingress_valid[first_slice[p]];
-      offered_length[p] = ingress_data[64 * first_slice[p] +: 11];
+      offered[p] = 1'b0;
+      offered_length[p] = '0;
+      first_one_beat[p] = 1'b0;
+      first_two_beats[p] = 1'b0;
+      first_end[p] = '0;
+      for (int c = 0; c < 4; c++) begin
+        if (p < (1 << c)) begin
+          length_in = ingress_data[64 * (p << (3 - c)) +: 11];
+          offered[p] = offered[p] || width_is[c] && ingress_valid[p << (3 - c)];
+          offered_length[p] = offered_length[p] | {11{width_is[c]}} & length_in;
+          first_one_beat[p] = first_one_beat[p] || width_is[c] && length_in <= 11'(16 >> c);
+          first_two_beats[p] = first_two_beats[p] || width_is[c] && length_in <= 11'(32 >> c);
+          first_end[p] = first_end[p] | {4{width_is[c]}} & end_of(length_in, 2'(c));
+        end
+      end
     end
   end
 
@@ -249,6 +264,8 @@ module rpb_ingress
   logic [7:0]       skid_full_next;
   logic [7:0]       boundary_next;
   logic [7:0]       allow;
+  logic [7:0]       ready_inside;
+  logic [7:0]       ready_between;
   logic [7:0]       port_empty;
 
   // A grant is kept until its first beat leaves S1, so the pool's answer
@@ -256,17 +273,23 @@ module rpb_ingress
   logic [7:0] granted;
 
   // Starts are counted at a coarse need that is never below the real one:
-  // one run up to 64 DW, 9 up to 496 DW and 17 beyond. The first beats taken
-  // in a cycle are assured of their reservation when their runs fit in the
-  // budget, which already leaves out every start before them. Ready may stay
-  // high at a TLP boundary only while one more TLP of the largest size fits
-  // behind them. To keep the pins' path short, the sum is bounded by the
-  // count of starts times the largest class among them, checked against a
-  // table of the budget that is ready before the pins settle.
+  // one run up to 64 DW, 9 up to 496 DW and 17 beyond. The count of the
+  // cycle's first beats is bounded from flops, by the ports that may start
+  // (ready high between TLPs), so the pins only pick the largest class among
+  // the starts and whether at most one port starts. A lone start is then
+  // checked against the budget on its own, which keeps it assured whenever
+  // ready was high for it. Ready may stay high at a TLP boundary only while
+  // one more TLP of the largest size fits behind the bound.
+  logic [7:0]       may_start;
+  logic [7:0]       start_slice;
+  logic [7:0]       start_at;
   logic             long_now;
   logic             longest_now;
+  logic             single_now;
   logic [8:0][2:0]  budget_covers;
   logic [8:0][2:0]  budget_covers_more;
+  logic [2:0]       covers_all;
+  logic [2:0]       covers_all_more;
   logic             assure_now;
   logic             budget_fits_next;
 
@@ -343,32 +366,65 @@ module rpb_ingress
     end
   end
 
-  // The starts of each half of the ports are decoded apart and the budget
-  // table is looked up by both halves at once, which is shallower than a count
-  // of all eight followed by a select.
+  // The ports that may start are counted by halves, and both halves look up
+  // the budget table at once. All of it comes from flops.
   always_comb begin
     logic [4:0] lower_is;
     logic [4:0] upper_is;
-    logic [2:0] covers;
-    logic [2:0] covers_more;
+    for (int p = 0; p < MAX_PORTS; p++) begin
+      may_start[p] = port_ready[p] && expect_first[p] && port_active[p];
+    end
     lower_is = '0;
     upper_is = '0;
-    lower_is[$countones(accept_first[3:0])] = 1'b1;
-    upper_is[$countones(accept_first[7:4])] = 1'b1;
-    long_now = |(accept_first & offered_long);
-    longest_now = |(accept_first & offered_longest);
-    covers = '0;
-    covers_more = '0;
+    lower_is[$countones(may_start[3:0])] = 1'b1;
+    upper_is[$countones(may_start[7:4])] = 1'b1;
+    covers_all = '0;
+    covers_all_more = '0;
     for (int lower = 0; lower <= 4; lower++) begin
       for (int upper = 0; upper <= 4; upper++) begin
         if (lower_is[lower] && upper_is[upper]) begin
-          covers = covers | budget_covers[lower + upper];
-          covers_more = covers_more | budget_covers_more[lower + upper];
+          covers_all = covers_all | budget_covers[lower + upper];
+          covers_all_more = covers_all_more | budget_covers_more[lower + upper];
         end
       end
     end
-    assure_now = covers[2] || covers[1] && !longest_now || covers[0] && !long_now;
-    budget_fits_next = covers_more[2] || covers_more[1] && !longest_now || covers_more[0] && !long_now;
+  end
+
+  // first slice of each port that may start
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      start_slice[s] = slice_offset[s] == 3'd0 && may_start[slice_owner[s]];
+    end
+  end
+
+  // Pins of the first slices only, and no per-port select on their path
+  always_comb begin
+    logic [7:0] slice_long;
+    logic [7:0] slice_longest;
+    logic       pair;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_long[s] = ingress_data[64 * s +: 11] > 11'd64;
+      slice_longest[s] = ingress_data[64 * s +: 11] > 11'd496;
+      start_at[s] = ingress_valid[s] && start_slice[s];
+    end
+    long_now = |(start_at & slice_long);
+    longest_now = |(start_at & slice_longest);
+    pair = 1'b0;
+    for (int i = 0; i < SLICES; i++) begin
+      for (int j = i + 1; j < SLICES; j++) begin
+        pair = pair || start_at[i] && start_at[j];
+      end
+    end
+    single_now = !pair;
+  end
+
+  always_comb begin
+    assure_now = covers_all[2] || single_now && budget_covers[1][2]
+              || (covers_all[1] || single_now && budget_covers[1][1]) && !longest_now
+              || (covers_all[0] || single_now && budget_covers[1][0]) && !long_now;
+    budget_fits_next = covers_all_more[2] || single_now && budget_covers_more[1][2]
+                    || (covers_all_more[1] || single_now && budget_covers_more[1][1]) && !longest_now
+                    || (covers_all_more[0] || single_now && budget_covers_more[1][0]) && !long_now;
   end
 
   always_comb begin
@@ -377,9 +433,8 @@ module rpb_ingress
       accept_first[p] = accept[p] && expect_first[p];
 
       if (expect_first[p]) begin
-        // beat_dw is a power of two, so the compare is a mask and an equality
-        offered_last[p] = (offered_length[p] & above_beat) == 11'd0 || offered_length[p] == 11'(beat_dw);
-        offered_end[p] = end_of(offered_length[p], configuration);
+        offered_last[p] = first_one_beat[p];
+        offered_end[p] = first_end[p];
         offered_bad[p] = offered_length[p] < 11'd2
                       || offered_length[p] > 11'd1031;
         offered_long[p] = offered_length[p] > 11'd64;
@@ -406,9 +461,11 @@ module rpb_ingress
       // Between TLPs ready needs room for one more TLP, or for two when a
       // first beat is taken in this same cycle.
       boundary_next[p] = accept[p] ? offered_last[p] : expect_first[p];
-      allow[p] = !hold && !staging_crowded[p] && staging_room[p] && port_active[p] && port_enable[p] && !replay_busy[p] && budget_fits_next
+      allow[p] = !hold && !staging_crowded[p] && staging_room[p] && port_active[p] && port_enable[p] && !replay_busy[p]
               && (accept_first[p] ? room_two[p] : room_one[p]);
-      ready_next[p] = !skid_full_next[p] && (!boundary_next[p] || allow[p]);
+      ready_inside[p] = !skid_full_next[p] && !boundary_next[p];
+      ready_between[p] = !skid_full_next[p] && allow[p];
+      ready_next[p] = ready_inside[p] || ready_between[p] && budget_fits_next;
 
       port_empty[p] = expect_first[p] && !s1_valid[p] && !skid_valid[p];
       port_idle[p] = port_empty[p] && !port_ready[p];
@@ -444,14 +501,27 @@ module rpb_ingress
     end
   end
 
-  // ready, the same on every slice of a port
+  // Ready, the same on every slice of a port. The budget check settles last,
+  // so it meets each slice's select at its final gate.
+  logic [7:0] slice_inside;
+  logic [7:0] slice_between;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      slice_inside[s] = 1'b0;
+      slice_between[s] = 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        slice_inside[s] = slice_inside[s] || width_is[c] && ready_inside[s >> (3 - c)];
+        slice_between[s] = slice_between[s] || width_is[c] && ready_between[s >> (3 - c)];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_early_n) begin
       ingress_ready <= '0;
     end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        ingress_ready[s] <= ready_next[slice_owner[s]];
-      end
+      ingress_ready <= slice_inside | slice_between & {8{budget_fits_next}};
     end
   end
 
@@ -471,8 +541,7 @@ module rpb_ingress
             fresh[p] <= 1'b1;
             length[p] <= offered_length[p];
             tlp_end[p] <= offered_end[p];
-            next_last[p] <= (offered_length[p] & above_two_beats) == 11'd0
-                         || offered_length[p] == 11'({beat_dw, 1'b0});
+            next_last[p] <= first_two_beats[p];
           end else begin
             fresh[p] <= 1'b0;
             next_last[p] <= left_now[p] == 10'd1;
