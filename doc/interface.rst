@@ -525,7 +525,8 @@ value.
      - 0
      - DLLPs of group 0 to 3 that were dropped, outside the window or for a
        port in ``link_reset``. A DLLP taken at the last rising edge at which
-       ``dllp<n>_ready`` is high before a re-initialization is judged after
+       ``dllp<n>_ready`` is high before the re-initialization for a
+       CONFIGURATION write is judged after
        the group is cleared, so it counts unless it names 4095. Saturates at
        0xFFFF and is cleared by a core reset only, so a re-initialization
        keeps it
@@ -672,8 +673,9 @@ Scan
 chain ``c`` of partition ``n`` and then through some of the top's own flops.
 A chain can hold flops of all three clocks, so in shift the three clocks run
 at 10 ns in phase. ``test_mode`` holds the TAP's asynchronous reset off,
-bypasses the clock gates' enables and takes TDO on the rising edge. In
-functional use both are low, and the chain outputs are low in the RTL, where
+bypasses the clock gates' enables and takes TDO on the rising edge. The
+core is not functional with ``test_mode`` high, so traffic needs
+``test_mode`` low. In functional use both are low, and the chain outputs are low in the RTL, where
 scan is not yet inserted.
 
 Resets of one domain
@@ -918,9 +920,7 @@ Partition ports
 ---------------
 
 ``rpb_partition`` has one parameter, ``BANK_GROUPS`` (2, or 4 at the same
-capacity). Only 2 keeps line rate. With 4 the four words of a 1x16 beat lie
-in two banks, so 1x16 runs at half rate, and 2x8, 4x4 and 8x2 miss line rate
-with ports in step. Its ingress and egress ports are those of the top
+capacity). Only 2 is guaranteed to keep line rate. Its ingress and egress ports are those of the top
 without the index, with the same timing, and the egress is two cycles behind
 the ingress at the partition's own ports. Its other ports are below. Every
 output comes from a flop, and no input reaches an output without passing a

@@ -956,7 +956,9 @@ constraints treat them as one clock so that hold across the lockup latches is
 checked. In ``capture`` the core clock captures at speed and the crossings
 are asynchronous as in ``func``. With ``test_mode`` at 1, the clock gates
 pass the clock, ``trst_n`` is blocked and TDO leaves on the rising edge of
-``tck``. In shift a falling-edge TDO would launch at 5 ns of the 10 ns
+``tck``. The core is not functional with ``test_mode`` high, because the
+read buffers' clock gates are their load enables, so traffic needs
+``test_mode`` low. In shift a falling-edge TDO would launch at 5 ns of the 10 ns
 period, while the 8 ns output budget needs it valid 2 ns after the rising
 edge, so shift uses the rising edge.
 
@@ -1865,7 +1867,5 @@ Open items
   ready unknown from 27 ns when the core is released after 20 cycles, so it
   holds the first core reset for 60 cycles. The ring must be reset no later
   than the core until the design orders the two itself.
-* ``BANK_GROUPS`` of 4 does not keep line rate in any configuration. The
-  four words of a 1x16 beat lie in two banks, so 1x16 runs at half rate,
-  and 2x8, 4x4 and 8x2 fall short with ports in step, as shown under
-  "Word-to-bank mapping". The value is not tested.
+* ``BANK_GROUPS``: only 2 is guaranteed to keep line rate. The value 4 is
+  not tested.
