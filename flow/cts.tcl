@@ -93,12 +93,17 @@ foreach {pin root} $sram_pins {
 # six of them gave that net 150 fF and 260 ps of slew, and put the 127 ps spread into the top's
 # own registers behind it. Where CLOCK_SRAM_BUFFER is set, each SRAM clock pin therefore gets a
 # buffer of its own on that net.
+# The buffer stands 4 um out from the macro's edge. At the edge the rows' rails meet an M5 strap
+# that has no via to M6 over the macro's halo, and a BUFx12 there gave the partition's worst IR
+# drop (0.68%, release-4).
 if {[info exists ::env(CLOCK_SRAM_BUFFER)]} {
   set index 0
   foreach {pin root} $sram_pins {
     set box [$pin getBBox]
+    set macro_box [[$pin getInst] getBBox]
+    set outward [expr {[$box xMin] > ([$macro_box xMin] + [$macro_box xMax]) / 2 ? 4.0 : -4.0}]
     insert_buffer -buffer_cell $::env(CLOCK_SRAM_BUFFER) -load_pins [list [[$pin getInst] getName]/clk] \
-      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -location [list [expr {[$box xMin] / 1000.0 + $outward}] [expr {[$box yMin] / 1000.0}]] \
       -buffer_name clock_sram_$index -net_name clock_sram_net_$index
     incr index
   }
