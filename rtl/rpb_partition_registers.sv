@@ -1,9 +1,11 @@
 // Ring registers of a partition and their crossings into and out of the core.
 // CONFIGURATION travels to the core as a held value with a request and
 // acknowledge pair, both through synchronizers, after every ring write and
-// whenever the core asks for it with no transfer under way. The
-// read-only values are copied into a held snapshot every 64 core cycles with
-// a toggle, which the ring side synchronizes before it samples the snapshot.
+// whenever the core asks for it with no transfer under way. The core
+// acknowledges transfers in reset too, but takes only one whose request rises
+// after its release. The read-only values are copied into a held snapshot
+// every 64 core cycles with a toggle, which the ring side synchronizes before
+// it samples the snapshot.
 module rpb_partition_registers (
   // ring side
   input  logic        ring_clk,
@@ -91,11 +93,10 @@ module rpb_partition_registers (
 
       // The core asks by level and drops it one cycle after it takes a
       // transfer, so the drop reaches us before the acknowledge falls and
-      // no second transfer starts. A transfer still in its handshake serves
-      // the request too, since one that waited through the core's reset is
-      // taken in its first cycle. The transfer value only changes while no
-      // request is out, and a write in the same cycle goes out on its own.
-      if (!transfer_request && !acknowledge_seen && (transfer_pending || (wanted && !configuration_write))) begin
+      // no second transfer starts. No transfer starts in the cycle of a
+      // write, so every transfer carries each write before it. The transfer
+      // value only changes while no request is out.
+      if (!transfer_request && !acknowledge_seen && !configuration_write && (transfer_pending || wanted)) begin
         configuration_transfer <= configuration_register;
         transfer_request <= 1'b1;
       end else if (transfer_request && acknowledge_seen) begin
@@ -119,13 +120,18 @@ module rpb_partition_registers (
     .data_out (request_seen)
   );
 
+  // The acknowledge follows the request in reset as well, so a transfer
+  // requested before the release is never taken as new after it. The core
+  // then asks again, and the answer carries every write made in its reset.
+  always_ff @(posedge clk) begin
+    request_taken <= request_seen;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      request_taken <= 1'b0;
       configuration_update <= 1'b0;
       configuration_request <= '0;
     end else begin
-      request_taken <= request_seen;
       configuration_update <= request_seen && !request_taken;
       if (request_seen && !request_taken) begin
         configuration_request <= configuration_transfer;
