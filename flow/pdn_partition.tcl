@@ -18,5 +18,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid macros -layers {M4 M5}
+# Without this the M5 straps over a macro and its halo had no via to M6, and rows ending beside
+# a macro drew from straps fed from far away (0.62% VDD and 0.66% VSS drop at bank 3's edge).
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
