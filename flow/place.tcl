@@ -12,6 +12,17 @@ file mkdir $reports
 # A write word ran 76 fF of wire into a far bank with a 560 ps slew (partition-final-3), which
 # the macro's view does not limit, so the partition's wires are cut at 100 um. The top's long
 # wires run over the partitions, where no buffer can stand.
+# The soft blockages over the top's port strips have kept the logic out during global placement.
+# Left in place they push each port buffer to the strip's ends (25 um off its port on ingress0,
+# with 4,052 router shorts and 0.43 ns of slew there), so they go before the buffers come.
+set soft_blockages 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+    incr soft_blockages
+  }
+}
+puts "place: $soft_blockages soft blockages removed"
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
