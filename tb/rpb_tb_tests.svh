@@ -370,6 +370,125 @@
     wait_settled(group, all_ports(group), 1'b1, 3000, "TLPs of mixed lengths");
   endtask
 
+  // Line rate of an 8x2 group and of each of its ports over the last
+  // measurement
+  function automatic void judge_line_rate(input int group, input string what);
+    int key;
+    real ingress;
+    real egress;
+    ingress = per_kcycle(ingress_eighths[group], group);
+    egress = per_kcycle(egress_eighths[group], group);
+    $display("group %0d, 8x2 %s: ingress %0.1f, egress %0.1f per 1000 cycles over %0d cycles", group, what, ingress,
+             egress, measure_cycles[group]);
+    if (ingress < 990.0 || egress < 990.0)
+      report_error($sformatf("group %0d, 8x2 %s: ingress %0.1f, egress %0.1f beats per 1000 cycles, below 990 (Throughput figures)",
+                             group, what, ingress, egress));
+    for (int port = 0; port < 8; port++) begin
+      key = 8 * group + port;
+      ingress = real'(port_beats_in[key]) * 1000.0 / real'(measure_cycles[group]);
+      egress = real'(port_beats_out[key]) * 1000.0 / real'(measure_cycles[group]);
+      $display("group %0d port %0d, 8x2 %s: ingress %0.1f, egress %0.1f per 1000 cycles", group, port, what, ingress,
+               egress);
+      if (ingress < 990.0 || egress < 990.0)
+        report_error($sformatf("group %0d port %0d, 8x2 %s: ingress %0.1f, egress %0.1f of its beats per 1000 cycles, below 990 (Ingress ready and admission)",
+                               group, port, what, ingress, egress));
+    end
+  endfunction
+
+  // Every group in 8x2 with the eight ports in step at one length, 16, 17,
+  // 18 or 20 DW by group, and ACKs 20 to 120 cycles late. Then every port
+  // sends one TLP longer by twice its shift in DW, which puts port p shift
+  // cycles out of step, and goes on at the first length. The first shift
+  // vector is 5, 0, 6, 7, 1, 6, 0, 4 in every group, the others are drawn.
+  localparam int STEP_LEAD = 1000;
+  localparam int STEP_SETTLE = 600;
+  localparam int STEP_CYCLES = 3000;
+  localparam int STEP_VECTORS = 3;
+  int step_length [GROUPS] = '{16, 17, 18, 20};
+  int step_shift [GROUPS][STEP_VECTORS][8];
+
+  task automatic shift_port(input int key, input int length, input int shift);
+    source_min_length[key] = length + 2 * shift;
+    source_max_length[key] = length + 2 * shift;
+    while (!(source_busy[key] && source_length[key] == length + 2 * shift))
+      @(posedge clk);
+    source_min_length[key] = length;
+    source_max_length[key] = length;
+  endtask
+
+  function automatic void late_acks(input int group);
+    ack_mode[group] = ACK_LATE;
+    late_low[group] = 20;
+    late_high[group] = 120;
+  endfunction
+
+  task automatic out_of_step(input int group, input int vector);
+    int length;
+    string shifts;
+    length = step_length[group];
+    shifts = $sformatf("%0d", step_shift[group][vector][0]);
+    for (int port = 1; port < 8; port++)
+      shifts = {shifts, $sformatf(",%0d", step_shift[group][vector][port])};
+    late_acks(group);
+    start_traffic(group, length, length, 1'b0);
+    wait_cycles(STEP_LEAD);
+    for (int port = 0; port < 8; port++)
+      fork
+        automatic int key = 8 * group + port;
+        automatic int shift = step_shift[group][vector][port];
+        shift_port(key, length, shift);
+      join_none
+    wait fork;
+    wait_cycles(STEP_SETTLE);
+    measure_start(group);
+    wait_cycles(STEP_CYCLES);
+    measure_stop(group);
+    judge_line_rate(group, $sformatf("at %0d DW, ports out of step by %s cycles", length, shifts));
+    stop_sources(group);
+    ack_mode[group] = ACK_NEWEST;
+    wait_settled(group, all_ports(group), 1'b1, 3000, "TLPs out of step");
+  endtask
+
+  // The ports of every 8x2 group in step at 16 DW with ACKs 20 to 120 cycles
+  // late, then a NAK of ACKD_SEQ to each port, two cycles apart. The replays
+  // end at different times and leave the ports out of step.
+  task automatic naks_out_of_step(input int group, input int round);
+    int key;
+    int restarts [8];
+    late_acks(group);
+    start_traffic(group, 16, 16, 1'b0);
+    wait_cycles(STEP_LEAD);
+
+    // ACKs held, so each NAK names ACKD_SEQ when it is taken
+    for (int port = 0; port < 8; port++)
+      ack_hold[8 * group + port] = 1'b1;
+    wait_cycles(4);
+    for (int port = 0; port < 8; port++) begin
+      key = 8 * group + port;
+      restarts[port] = restart_count[key];
+      inject_dllp(group, 1'b1, port, sequence_of(key, acked[key]));
+      wait_cycles(2);
+    end
+    for (int port = 0; port < 8; port++)
+      ack_hold[8 * group + port] = 1'b0;
+    for (int port = 0; port < 8; port++)
+      wait_restart(8 * group + port, restarts[port], 1000, "NAK of ACKD_SEQ at 16 DW");
+
+    wait_cycles(STEP_SETTLE);
+    measure_start(group);
+    wait_cycles(STEP_CYCLES);
+    measure_stop(group);
+    judge_line_rate(group, $sformatf("at 16 DW after a NAK to every port, round %0d", round));
+    stop_sources(group);
+    ack_mode[group] = ACK_NEWEST;
+    wait_settled(group, all_ports(group), 1'b1, 3000, "TLPs after the NAKs");
+  endtask
+
+  task automatic out_of_step_group(input int group);
+    for (int vector = 0; vector < STEP_VECTORS; vector++)
+      out_of_step(group, vector);
+  endtask
+
   task automatic run_workload();
     real ingress_low;
     real egress_low;
@@ -379,6 +498,7 @@
     bit heavy;
     int spacing;
     int restarts_before [KEYS];
+    watchdog_cycles = 80000;
     heavy = $test$plusargs("heavy");
     spacing = 1;
     void'($value$plusargs("heavy=%d", spacing));
@@ -476,6 +596,27 @@
         if (sweep_egress_low[g] < egress_low)
           egress_low = sweep_egress_low[g];
       end
+
+      // ports out of step, by longer TLPs and by replays
+      for (int g = 0; g < GROUPS; g++) begin
+        step_shift[g][0] = '{5, 0, 6, 7, 1, 6, 0, 4};
+        for (int vector = 1; vector < STEP_VECTORS; vector++)
+          for (int port = 0; port < 8; port++)
+            step_shift[g][vector][port] = random_range(0, 7);
+      end
+      fork
+        out_of_step_group(0);
+        out_of_step_group(1);
+        out_of_step_group(2);
+        out_of_step_group(3);
+      join
+      for (int round = 0; round < 2; round++)
+        fork
+          naks_out_of_step(0, round);
+          naks_out_of_step(1, round);
+          naks_out_of_step(2, round);
+          naks_out_of_step(3, round);
+        join
     end
     $display("FIGURE ingress_beats_per_kcycle %0.1f", ingress_low);
     $display("FIGURE egress_beats_per_kcycle %0.1f", egress_low);
@@ -781,7 +922,7 @@
     int release_cycle;
     int index;
     logic [48:0] status;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 150000;
     bring_up_mixed();
     ring_write(0, 0, 2500);
     for (int g = 0; g < GROUPS; g++) begin
@@ -839,6 +980,7 @@
     configuration_in_reset();
     timeout_in_reset();
     double_reset_sweep();
+    configuration_second_reset_sweep();
     finish_run();
   endtask
 
@@ -967,6 +1109,82 @@
       step++;
     end
     double_reset(30, 6, 6, 0);
+  endtask
+
+  // Two core resets with the core out of reset for `gap` cycles between
+  // them. Four cycles into the second, group 3's CONFIGURATION is written
+  // with a new value, whose frame is back before the release `delay` cycles
+  // later. Group 3 must initialize once, in the written width, so its
+  // readies and dllp3_ready rise once and then stay high.
+  localparam int SECOND_RESET_RISE = 800;
+  localparam int SECOND_RESET_WATCH = 600;
+
+  task automatic configuration_in_second_reset(input int gap, input int first_length, input int delay);
+    int width;
+    int release_cycle;
+    int ingress_rises;
+    int dllp_rises;
+    int first_rise;
+    int first_fall;
+    int second_rise;
+    bit ingress_high;
+    bit dllp_high;
+    string what;
+    width = (configuration[3] + 1) % 4;
+    rst_n_want = 1'b0;
+    wait_cycles(first_length);
+    rst_n_want = 1'b1;
+    wait_cycles(gap);
+    rst_n_want = 1'b0;
+    wait_cycles(4);
+    ring_write(4, 0, width);
+    configuration[3] = width;
+    wait_cycles(delay);
+    rst_n_want = 1'b1;
+    @(posedge clk);
+    release_cycle = cycle;
+    what = $sformatf("CONFIGURATION written 4 cycles into the second of two core resets %0d cycles apart, released %0d cycles after the frame",
+                     gap, delay);
+
+    // rises of the readies up to the first rise and a watch after it
+    ingress_rises = 0;
+    dllp_rises = 0;
+    first_rise = -1;
+    first_fall = -1;
+    second_rise = -1;
+    ingress_high = 1'b0;
+    dllp_high = 1'b0;
+    while (first_rise < 0 ? cycle - release_cycle < SECOND_RESET_RISE : cycle - first_rise < SECOND_RESET_WATCH) begin
+      @(negedge clk);
+      if (!ingress_high && pin_in_ready[3] === 8'hff) begin
+        ingress_rises++;
+        if (first_rise < 0)
+          first_rise = cycle;
+        else if (second_rise < 0)
+          second_rise = cycle;
+      end
+      if (ingress_high && pin_in_ready[3] !== 8'hff && first_fall < 0)
+        first_fall = cycle;
+      if (!dllp_high && pin_dllp_ready[3] === 1'b1)
+        dllp_rises++;
+      ingress_high = (pin_in_ready[3] === 8'hff);
+      dllp_high = (pin_dllp_ready[3] === 1'b1);
+    end
+    if (first_rise < 0)
+      report_error($sformatf("group 3: readies not all high within %0d cycles of the release, %s (Resets of one domain)",
+                             SECOND_RESET_RISE, what));
+    else if (ingress_rises > 1 || dllp_rises > 1)
+      report_error($sformatf("group 3: readies rose %0d times and dllp3_ready %0d times after the release at cycle %0d, first at %0d, fell at %0d, rose again at %0d, %s, so the group initialized more than once (Where requests meet)",
+                             ingress_rises, dllp_rises, release_cycle, first_rise, first_fall, second_rise, what));
+    else if (!ingress_high || !dllp_high)
+      report_error($sformatf("group 3: readies %b and dllp3_ready %b low again after they rose at cycle %0d, %s (Where requests meet)",
+                             pin_in_ready[3], pin_dllp_ready[3], first_rise, what));
+    ring_expect_settled(4, 1, width << 4, $sformatf("STATUS of group 3, %s", what));
+  endtask
+
+  task automatic configuration_second_reset_sweep();
+    for (int gap = 2; gap <= 61; gap++)
+      configuration_in_second_reset(gap, 4 + gap % 5, (8 * gap) % 21);
   endtask
 
   task automatic run_ring_reset();
@@ -2025,23 +2243,37 @@
   // their reservation. Only a start made in the same cycle as another start
   // of the group may be held, so a port whose TLP started alone must keep
   // ready high inside it.
-  task automatic pool_short(input int group, input int cycles);
+  int held_falls [GROUPS];
+  string held_fall_list [GROUPS];
+
+  // Ready may fall inside a TLP only after the first beat and the skid beat
+  // of a start made in the same cycle as another start of the group.
+  task automatic watch_start_holds(input int group, input int cycles, input string what);
     int key;
     int step;
     step = dw_per_beat(group);
+    held_falls[group] = 0;
+    held_fall_list[group] = "";
+    repeat (cycles) begin
+      @(negedge clk);
+      for (int port = 0; port < ports_of(group); port++) begin
+        key = 8 * group + port;
+        if (source_stall[key] == 1 && !(source_dw[key] <= 2 * step && started_together(group, key))) begin
+          held_falls[group]++;
+          held_fall_list[group] = {held_fall_list[group], $sformatf(" %0d (port %0d, DW %0d)", cycle, port, source_dw[key])};
+          report_error($sformatf("group %0d port %0d: ready low at DW %0d inside TLP %0d%s, which is no start held beside another start of its cycle (Ingress ready and admission)",
+                                 group, port, source_dw[key], sequence_of(key, source_index[key]), what));
+        end
+      end
+    end
+  endtask
+
+  task automatic pool_short(input int group, input int cycles);
     ack_mode[group] = ACK_LATE;
     late_low[group] = 10;
     late_high[group] = 40;
     start_traffic(group, 1024, 1031, 1'b1);
-    repeat (cycles) begin
-      @(negedge clk);
-      for (int port = 0; port < 8; port++) begin
-        key = 8 * group + port;
-        if (source_stall[key] == 1 && !(source_dw[key] <= 2 * step && started_together(group, key)))
-          report_error($sformatf("group %0d port %0d: ready low at DW %0d inside TLP %0d, which is no start held beside another start of its cycle (Ingress ready and admission)",
-                                 group, port, source_dw[key], sequence_of(key, source_index[key])));
-      end
-    end
+    watch_start_holds(group, cycles, "");
     stop_sources(group);
     ack_mode[group] = ACK_NEWEST;
     wait_settled(group, 8'hff, 1'b1, 3000, "TLPs with late ACKs");
@@ -2112,7 +2344,34 @@
     wait_settled(group, 8'hff, 1'b1, 3000, "the TLPs beside a start of port 7");
   endtask
 
+  // TLPs of 2 to 80 DW on every port, a pause of 1 to 8 cycles before one
+  // start in ten and before one beat in fifty, and each TLP acknowledged 20
+  // to 120 cycles after it left. The starts fall in every phase and the words
+  // of TLPs under way meet in the staging, and still only a start held beside
+  // another start of its cycle may see ready low.
+  localparam int RANDOM_GAP_CYCLES = 40000;
+
+  task automatic random_gaps(input int group);
+    late_acks(group);
+    start_traffic(group, 2, 80, 1'b0);
+    for (int port = 0; port < 8; port++) begin
+      source_start_pause[8 * group + port] = 10;
+      source_pause[8 * group + port] = 2;
+    end
+    watch_start_holds(group, RANDOM_GAP_CYCLES, " of random length with random gaps");
+    $display("group %0d: %0d falls of ready inside a TLP over %0d cycles of TLPs of 2 to 80 DW with random gaps and late ACKs%s%s",
+             group, held_falls[group], RANDOM_GAP_CYCLES, (held_falls[group] > 0) ? ", at cycles" : "", held_fall_list[group]);
+    stop_sources(group);
+    for (int port = 0; port < 8; port++) begin
+      source_start_pause[8 * group + port] = 0;
+      source_pause[8 * group + port] = 0;
+    end
+    ack_mode[group] = ACK_NEWEST;
+    wait_settled(group, all_ports(group), 1'b1, 3000, "TLPs with random gaps");
+  endtask
+
   task automatic run_pool_limits();
+    watchdog_cycles = 70000;
     bring_up(3, 3, 3, 3);
     fork
       pool_group(0);
@@ -2135,6 +2394,12 @@
       pool_short(1, 4000);
       pool_short(2, 4000);
       pool_short(3, 4000);
+    join
+    fork
+      random_gaps(0);
+      random_gaps(1);
+      random_gaps(2);
+      random_gaps(3);
     join
     finish_run();
   endtask

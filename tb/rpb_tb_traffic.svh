@@ -80,6 +80,7 @@
   bit source_stall_allowed [KEYS];
   bit source_withdraw [KEYS];
   int source_pause [KEYS];
+  int source_start_pause [KEYS];
   bit source_hold [KEYS];
   int source_cycle [KEYS][$];
   int source_turn [KEYS];
@@ -244,6 +245,7 @@
       source_stall_allowed[k] = 1'b0;
       source_withdraw[k] = 1'b0;
       source_pause[k] = 0;
+      source_start_pause[k] = 0;
       source_hold[k] = 1'b0;
       source_turn[k] = 0;
       started[k] = 0;
@@ -430,6 +432,8 @@
           if (source_left[key] > 0)
             source_left[key]--;
           source_not_before[key] = cycle + source_gap[key];
+          if (source_start_pause[key] > 0 && random_range(0, 99) < source_start_pause[key])
+            source_not_before[key] += random_range(1, 8);
           if (discard_at_end[key])
             port_discard(key);
         end
