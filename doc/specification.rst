@@ -829,11 +829,13 @@ level is answered again after every reset whatever came before it, and it
 needs no new crossing. A partition's core holds its request until a
 ``CONFIGURATION`` transfer arrives and drops it one cycle later. Its ring
 node starts a transfer for the request whenever no transfer is in its
-handshake, and the drop reaches the node before the acknowledge of that
-transfer falls, so the core gets one transfer per reset. A transfer that
-waited through the core's reset is taken in the core's first cycle, so a
-write made while the core is in reset initializes the group once with the
-written value. The top's core raises its request for ``REPLAY_TIMEOUT`` once
+handshake and no write comes in that ring cycle, and the drop reaches the
+node before the acknowledge of that transfer falls, so the core gets one
+transfer per reset. The core acknowledges transfers while it is in reset
+but takes only one whose request rises after its release, so a transfer
+started before a reset is never taken as new after it, and a write made
+while the core is in reset initializes the group once with the written
+value. The top's core raises its request for ``REPLAY_TIMEOUT`` once
 it has left reset and holds it until it sees the ring's toggle flip. The
 ring flips the toggle every fourth ``ring_clk`` cycle while the request is
 high, and the value is stable from each flip on, so any flip will do. Until
