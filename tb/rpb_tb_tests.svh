@@ -400,10 +400,12 @@
   // sends one TLP longer by twice its shift in DW, which puts port p shift
   // cycles out of step, and goes on at the first length. The first shift
   // vector is 5, 0, 6, 7, 1, 6, 0, 4 in every group, the others are drawn.
+  // Each case starts from a re-initialization, so that the words of every
+  // port fall on the same banks whatever ran before.
   localparam int STEP_LEAD = 1000;
   localparam int STEP_SETTLE = 600;
   localparam int STEP_CYCLES = 3000;
-  localparam int STEP_VECTORS = 3;
+  localparam int STEP_VECTORS = 4;
   int step_length [GROUPS] = '{16, 17, 18, 20};
   int step_shift [GROUPS][STEP_VECTORS][8];
 
@@ -429,6 +431,8 @@
     shifts = $sformatf("%0d", step_shift[group][vector][0]);
     for (int port = 1; port < 8; port++)
       shifts = {shifts, $sformatf(",%0d", step_shift[group][vector][port])};
+    wait_cycles(4);
+    reconfigure(group, 3);
     late_acks(group);
     start_traffic(group, length, length, 1'b0);
     wait_cycles(STEP_LEAD);
@@ -455,6 +459,8 @@
   task automatic naks_out_of_step(input int group, input int round);
     int key;
     int restarts [8];
+    wait_cycles(4);
+    reconfigure(group, 3);
     late_acks(group);
     start_traffic(group, 16, 16, 1'b0);
     wait_cycles(STEP_LEAD);
@@ -469,8 +475,17 @@
       inject_dllp(group, 1'b1, port, sequence_of(key, acked[key]));
       wait_cycles(2);
     end
-    for (int port = 0; port < 8; port++)
-      ack_hold[8 * group + port] = 1'b0;
+    while (forced_dllp[group].size() > 0 || dllp_offered[group])
+      @(posedge clk);
+
+    // The partner takes the replayed TLPs again, so ACKs drawn before the
+    // NAKs would free TLPs that it has not yet taken back.
+    for (int port = 0; port < 8; port++) begin
+      key = 8 * group + port;
+      late_index[key].delete();
+      late_due[key].delete();
+      ack_hold[key] = 1'b0;
+    end
     for (int port = 0; port < 8; port++)
       wait_restart(8 * group + port, restarts[port], 1000, "NAK of ACKD_SEQ at 16 DW");
 
@@ -1118,6 +1133,8 @@
   // readies and dllp3_ready rise once and then stay high.
   localparam int SECOND_RESET_RISE = 800;
   localparam int SECOND_RESET_WATCH = 600;
+  int second_reset_misses;
+  string second_reset_list;
 
   task automatic configuration_in_second_reset(input int gap, input int first_length, input int delay);
     int width;
@@ -1170,6 +1187,10 @@
       ingress_high = (pin_in_ready[3] === 8'hff);
       dllp_high = (pin_dllp_ready[3] === 1'b1);
     end
+    if (first_rise < 0 || ingress_rises > 1 || dllp_rises > 1 || !ingress_high || !dllp_high) begin
+      second_reset_misses++;
+      second_reset_list = {second_reset_list, $sformatf(" %0d/%0d", gap, delay)};
+    end
     if (first_rise < 0)
       report_error($sformatf("group 3: readies not all high within %0d cycles of the release, %s (Resets of one domain)",
                              SECOND_RESET_RISE, what));
@@ -1183,8 +1204,12 @@
   endtask
 
   task automatic configuration_second_reset_sweep();
+    second_reset_misses = 0;
+    second_reset_list = "";
     for (int gap = 2; gap <= 61; gap++)
       configuration_in_second_reset(gap, 4 + gap % 5, (8 * gap) % 21);
+    $display("CONFIGURATION in the second of two core resets: group 3 did not initialize once in %0d of 60 rounds%s%s",
+             second_reset_misses, (second_reset_misses > 0) ? ", at gap/delay" : "", second_reset_list);
   endtask
 
   task automatic run_ring_reset();
