@@ -142,7 +142,7 @@ lib = { slow = "$partition_views/rpb_partition_slow.lib", typical = "$partition_
 # Each partition draws its own run's power (make-signoff-6: 91.36 mW in the workload). Left to
 # the default, the top's power and IR counted the partitions at nothing (top-ir-1, top-ir-2).
 [power.macro_mw]
-rpb_partition = 91.36
+rpb_partition = 97.3
 
 # SRAM macros, with models that replace the word on a write
 [[macro]]
