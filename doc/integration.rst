@@ -460,10 +460,10 @@ the package and the bumps is the chip's.
      - limit
      - run
    * - one partition
-     - 73.0 mW in the power group's instance table, with its 36 clock gates
-     - 0.684% on VDD, a miss
+     - 97.3 mW with its macros and 36 clock gates
+     - 0.6026% on VDD, a miss, and under 0.6% on VSS
      - 0.6%
-     - ``make-signoff-7``
+     - ``make-signoff-8``
    * - the whole block, one shared 50 um bump array
      - each partition at 92.10 mW (layout of b626d08)
      - 1.97% on VDD and 2.01% on VSS, a miss
@@ -596,7 +596,7 @@ The block has 64 chains from ``scan_in[i]`` to ``scan_out[i]``. Top chain
 runs through a segment of the top's own flops to ``scan_out[16n + c]``. The
 flops of each chain are ordered by placement.
 
-.. list-table:: Scan chains of ``partition-final-14`` and ``top-final-17``
+.. list-table:: Scan chains of ``release-5``
    :header-rows: 1
 
    * - level
@@ -605,19 +605,20 @@ flops of each chain are ordered by placement.
      - lockup latches
    * - ``rpb_partition``
      - 16
-     - 642 to 643 (over the 600 of the target)
+     - 641 to 642
      - 17: one at the end of every chain, and one where chain 9 passes from
        ``clk`` to ``ring_clk``
    * - ``rpb_top``
      - 64
-     - 585 to 587 (584 to 587 shift cycles)
+     - 689 to 691, over the 600 of the target
      - the 68 of the partitions, and two where chains 33 and 36 change
        domain
 
-The chains were traced from the final layouts by the script that writes the
-hand-off's chain definitions. Each lockup latch is transparent while the clock
-of the flop before it is low. The shift simulation passes on every chain of
-both levels on these netlists (``scan-sim-6``). The tester drives
+The lengths are those that the placement stage's stitching reports on
+``release-5``. Each lockup latch is transparent while the clock of the flop
+before it is low. The shift simulation last passed on every chain of both
+levels on the netlists of ``make-signoff-4`` (``scan-sim-6``) and was not
+run on ``release-5``. The tester drives
 ``scan_in`` 5 ns before the rising edge. Chain 52 ends on the TAP's
 falling-edge TDO flop, so ``scan_out`` is timed to be valid 4 ns before the
 next rising edge, and the tester should strobe it at the end of each shift
@@ -679,40 +680,33 @@ Open items
    * - item
      - figure
      - run
-   * - the partition's setup at the slow corner, from the ingress pins
-       through the start budget into the ready registers
-     - -73.4 ps on 633 of 21,767 endpoints, -12.22 ns in all
-     - ``make-signoff-7``
-   * - setup at the slow corner into the partitions' ingress pins
-     - -143.9 ps from ``ingress0_data[471]`` on 178 of 9,145 endpoints; flat
-       timing -176.8 ps into partition 0's S1 registers
-     - ``make-signoff-7``
-   * - hold into the partitions' ingress pins and at the DLLP readies
-     - -12.0 ps at the slow corner and -14.6 ps at the fast one into
-       partition 3's ingress pins; flat timing -28.2 ps at the
-       ``dllp<n>_ready`` outputs
-     - ``make-signoff-7``
+   * - setup and hold
+     - the partition passes by 16.6 ps and 3.8 ps, the top on the
+       partition's views by 35.7 ps and 9.4 ps, in every mode; flat timing
+       across the hierarchy was not run on this layout
+     - ``make-signoff-8``
    * - slew at the top
-     - up to 0.590 ns against 0.32 ns, 19 pins at the slow corner
-     - ``make-signoff-7``
-   * - the top's router violations
-     - 27 in the east port strip beside partition 0, left by the ECO stage;
-       the top's DRC and LVS were not run
-     - ``release-4``
+     - up to 0.344 ns against 0.32 ns, 3 pins at the slow corner
+     - ``make-signoff-8``
+   * - the top's DRC
+     - started and stopped unfinished; both levels route with no violation
+       and the top passes LVS
+     - ``make-signoff-8``
    * - static IR drop
-     - the partition 0.684% on VDD against 0.6%; the top 1.97% and 2.01%
+     - the partition 0.6026% on VDD against 0.6%; the top 1.97% and 2.01%
        against 1.8% on the layout of b626d08, not run on this layout
-     - ``make-signoff-7``, ``top-ir-array-4``
+     - ``make-signoff-8``, ``top-ir-array-4``
    * - cells, flops and scan chains of the partition
-     - 74,869 cells against 72,000; 16 chains of 642 to 643 flops against
-       600
-     - ``make-signoff-7``, ``release-4``
-   * - ingress ready inside a TLP
-     - in 8x2, five words can lose their banks in one cycle while slots
-       being written out are not reused in that cycle, and eight slots
-       cannot hold the 12 words that eight ports at line rate can stage;
-       the bench's ``mbist`` shows it once (listed miss)
-     - ``make-signoff-7`` (partition's bench)
+     - 74,191 cells against 72,000; 10,260 flops, so 16 chains of 641 to
+       642 flops and top chains of 689 to 691 against 600
+     - ``make-signoff-8``, ``release-5``
+   * - 8x2 throughput and ingress ready inside a TLP
+     - more words can lose their banks in one cycle than the free staging
+       slots take, so ready falls inside TLPs under random traffic
+       (``mbist``, ``pool_limits``), and with the ports out of step the
+       staging holds at TLP starts cost a cycle a start (888.8 beats per
+       1,000 cycles at 16 DW, ``workload``); all three are listed misses
+     - ``bench-6``
    * - clock gating
      - the staging slots, the writer's collection words and the ingress
        words are not gated

@@ -1589,25 +1589,24 @@ Latency, test and size
      - 10,000 cycles
      - ``bench-2``
    * - cells
-     - 75,502 per partition and 17,386 at the top after synthesis; the
+     - 74,904 per partition and 17,386 at the top after synthesis; the
        partition is over its bound (a miss)
      - after synthesis, 1.5 times the ceilings of 48,000 and 32,000
-     - ``release-4``
+     - ``release-5``
    * - flops
-     - 10,283 per partition, 3,073 at the top; the partition is over its
+     - 10,260 per partition, 3,073 at the top; the partition is over its
        bound (a miss)
-     - 9,600 a partition (16 chains of 600) and 3,000 at the top
-     - ``release-4``
+     - 38,400 in all (64 chains of 600), so about 8,800 a partition
+     - ``release-5``
    * - scan chains
-     - 16 per partition of 642 to 643 flops (a miss), 64 at the top, each a
-       partition's chain and 48 or 49 of the top's flops
+     - 16 per partition of 641 to 642 flops, 64 at the top of 689 to 691,
+       each a partition's chain and 48 or 49 of the top's flops (a miss)
      - 64 chains, 600 flops, 2%
-     - ``release-4``
+     - ``release-5``
    * - partition die
-     - 291.60 x 146.88 um (42,830 um2), kept as frozen, 54.4% at the
-       floorplan
+     - 291.60 x 146.88 um (42,830 um2), kept as frozen, 59% as routed
      - twice as wide as tall, 53%
-     - ``release-4``
+     - ``release-5``
    * - top die
      - 311.148 x 680.940 um (211,873 um2)
      - channels of at most 12 um
