@@ -98,6 +98,12 @@ if {$sdc_mode eq "flow"} {
 }
 set_output_delay {*}$core -max 800 $south_outputs
 set_output_delay {*}$core -min 0 $south_outputs
+# Partition 2's south pins reach the top's south region over two partitions, about 320 um with
+# no row for a repeater, and its descriptor_data drivers (BUFx3 against the 5 fF above) gave
+# 0.344 ns of slew at the top's registers against 0.32 (make-signoff-8). So the south outputs
+# and the scan outputs are sized for the wire of that hop.
+set_load 60 [get_ports {descriptor_valid descriptor_port* descriptor_sequence* descriptor_data*
+  tlp_stored* replay_active* configuration* initializing mbist_done mbist_fail* scan_out*}]
 
 # register ring, south
 set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
