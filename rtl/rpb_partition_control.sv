@@ -40,7 +40,6 @@ module rpb_partition_control (
   state_t     state;
   logic       test_requested;
   logic       update_requested;
-  logic [1:0] pending_configuration;
   logic       initializing_seen;
 
   assign stop = state != RUNNING;
@@ -64,7 +63,6 @@ module rpb_partition_control (
       state <= WAITING;
       test_requested <= 1'b0;
       update_requested <= 1'b0;
-      pending_configuration <= '0;
       configuration <= '0;
       initializing_seen <= 1'b0;
       bist_start <= 1'b0;
@@ -76,7 +74,6 @@ module rpb_partition_control (
 
       if (configuration_update) begin
         update_requested <= 1'b1;
-        pending_configuration <= configuration_request;
       end
       if (mbist_start) begin
         test_requested <= 1'b1;
@@ -104,8 +101,9 @@ module rpb_partition_control (
             bist_start <= 1'b1;
             state <= TESTING;
           end else if (drained && update_requested) begin
+            // the request holds each transfer's value until the next transfer
             update_requested <= configuration_update;
-            configuration <= configuration_update ? configuration_request : pending_configuration;
+            configuration <= configuration_request;
             reinitialize <= 1'b1;
             initializing_seen <= 1'b0;
             state <= RESTARTING;

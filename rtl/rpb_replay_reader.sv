@@ -549,6 +549,14 @@ module rpb_replay_reader
     chase = chase_ready != '0;
   end
 
+  // At most one port has a response, so its index is taken from the flags.
+  always_comb begin
+    response_port = '0;
+    for (int p = 0; p < 8; p++)
+      if (responding[p])
+        response_port = response_port | 3'(p);
+  end
+
   // A port's walk is busy from its request until the cycle of its response.
   always_comb begin
     for (int p = 0; p < 8; p++)
@@ -565,7 +573,6 @@ module rpb_replay_reader
       walk_pointer <= '0;
       responding <= '0;
     end else begin
-      response_port <= walk_port;
       for (int p = 0; p < 8; p++)
         responding[p] <= walk_request && walk_grant && walk_port == 3'(p);
       if (!walk_request || walk_grant) begin
