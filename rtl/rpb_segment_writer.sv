@@ -293,8 +293,11 @@ module rpb_segment_writer
   // Descriptors waiting to be sent, as many a port as the ingress credit
   // allows. An entry is complete when it is pushed: the block holding the
   // TLP's end, the block before it, that block's ordinal and the DW offset.
-  // A waiting descriptor thus never holds up the port's next beats. Port 0
-  // has a deeper ring, because 1x16 can end a TLP every cycle.
+  // A waiting descriptor thus never holds up the port's next beats. The
+  // credit is taken at a TLP's first beat and given back when its descriptor
+  // is sent, so a ring never holds more than the credit: six entries for
+  // port 0 and four for the others, the same depths as descriptor_depth in
+  // the ingress.
   logic [7:0][2:0]  entry_count;
   logic [7:0][28:0] head_entry;
   logic [7:0]       entry_push;
@@ -302,21 +305,25 @@ module rpb_segment_writer
   logic [7:0][28:0] entry_value;
 
   for (genvar p = 0; p < MAX_PORTS; p++) begin : g_descriptor
-    localparam int ENTRIES = p == 0 ? 8 : 4;
+    localparam int ENTRIES = p == 0 ? 6 : 4;
     localparam int INDEX_BITS = $clog2(ENTRIES);
 
     logic [INDEX_BITS-1:0]    head;
+    logic [INDEX_BITS:0]      tail_sum;
     logic [INDEX_BITS-1:0]    tail;
     logic [ENTRIES-1:0][28:0] entry;
 
-    assign tail = head + INDEX_BITS'(entry_count[p]);
+    // indices wrap at the ring depth, which need not be a power of two
+    assign tail_sum = (INDEX_BITS + 1)'(head) + (INDEX_BITS + 1)'(entry_count[p]);
+    assign tail = tail_sum >= (INDEX_BITS + 1)'(ENTRIES) ? INDEX_BITS'(tail_sum - (INDEX_BITS + 1)'(ENTRIES))
+                                                         : INDEX_BITS'(tail_sum);
     assign head_entry[p] = entry[head];
 
     always_ff @(posedge clk) begin
       if (!reset_n || clear_port[p]) begin
         head <= '0;
-      end else begin
-        head <= head + INDEX_BITS'(descriptor_pop[p]);
+      end else if (descriptor_pop[p]) begin
+        head <= head == INDEX_BITS'(ENTRIES - 1) ? '0 : head + INDEX_BITS'(1);
       end
     end
 
