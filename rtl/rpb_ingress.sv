@@ -79,20 +79,51 @@ module rpb_ingress
 );
 
   // Configuration decoded into flops next to its loads. It changes only while
-  // the partition is re-initialized, with every ready low.
+  // the partition is re-initialized, with every ready low. Every bit of the
+  // owner and first-slice tables is true in some set of configurations, and
+  // mode_in holds one flop for each such set, so the tables are wiring.
   logic [1:0]      configuration;
+  logic [15:1]     mode_in;
   logic [3:0]      width_is;
   logic [7:0][2:0] slice_owner;
   logic [7:0][2:0] first_slice;
 
   always_ff @(posedge clk) begin
     configuration <= configuration_in;
-    width_is <= 4'd1 << configuration_in;
+    for (int set = 1; set < 16; set++) begin
+      mode_in[set] <= 1'((set >> configuration_in) & 1);
+    end
+  end
+
+  function automatic logic [3:0] owner_set(input int slice, input int position);
+    logic [3:0] set;
+    for (int c = 0; c < 4; c++) begin
+      set[c] = 1'((slice >> (3 - c) >> position) & 1);
+    end
+    return set;
+  endfunction
+
+  function automatic logic [3:0] first_set(input int port, input int position);
+    logic [3:0] set;
+    for (int c = 0; c < 4; c++) begin
+      set[c] = 1'((port << (3 - c) >> position) & 1);
+    end
+    return set;
+  endfunction
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      width_is[c] = mode_in[1 << c];
+    end
     for (int s = 0; s < SLICES; s++) begin
-      slice_owner[s] <= 3'(s) >> (2'd3 - configuration_in);
+      for (int b = 0; b < 3; b++) begin
+        slice_owner[s][b] = owner_set(s, b) != 4'd0 && mode_in[owner_set(s, b)];
+      end
     end
     for (int p = 0; p < MAX_PORTS; p++) begin
-      first_slice[p] <= 3'(p << (2'd3 - configuration_in));
+      for (int b = 0; b < 3; b++) begin
+        first_slice[p][b] = first_set(p, b) != 4'd0 && mode_in[first_set(p, b)];
+      end
     end
   end
 
@@ -787,8 +818,10 @@ module rpb_ingress
   // 0. The verdicts wait in a short queue for their beats, which the checks
   // below take two cycles after they leave S1, so a verdict is always ready.
   logic [7:0]       start_seen;
-  logic [7:0][11:0] start_number;
+  logic [7:0]       start_zero;
+  logic [7:0]       start_follows;
   logic [7:0][11:0] source_next;
+  logic [7:0][11:0] source_after;
   logic [7:0]       reset_seen;
   logic [7:0][11:0] number_expected;
   logic [7:0]       number_bad;
@@ -796,14 +829,18 @@ module rpb_ingress
   always_comb begin
     for (int p = 0; p < MAX_PORTS; p++) begin
       number_expected[p] = reset_seen[p] && !link_reset[p] ? 12'd0 : source_next[p];
-      number_bad[p] = start_number[p] != number_expected[p];
+      number_bad[p] = reset_seen[p] && !link_reset[p] ? !start_zero[p] : !start_follows[p];
+      source_after[p] = start_seen[p] ? number_expected[p] + 12'd1 : source_next[p];
     end
   end
 
+  // The number is compared while it is in the skid, against both values that
+  // can be expected of it a cycle later: 0, and source_next as it will be then.
   always_ff @(posedge clk) begin
     for (int p = 0; p < MAX_PORTS; p++) begin
       if (first_taken[p]) begin
-        start_number[p] <= skid_data[64 * first_slice[p] + 16 +: 12];
+        start_zero[p] <= skid_data[64 * first_slice[p] + 16 +: 12] == 12'd0;
+        start_follows[p] <= skid_data[64 * first_slice[p] + 16 +: 12] == source_after[p];
       end
     end
   end
