@@ -923,9 +923,7 @@ Partition ports
 capacity). Only 2 is guaranteed to keep line rate. Its ingress and egress ports are those of the top
 without the index, with the same timing, and the egress is two cycles behind
 the ingress at the partition's own ports. Its other ports are below. Every
-output comes from a flop, except the bits of ``egress_port`` that are 0 in
-every configuration (bits 2:0 of slice 0, bits 2:1 of slice 1 and bit 2 of
-slices 2 and 3), which are tied low. No input reaches an output without
+output comes from a flop. No input reaches an output without
 passing a flop. Commands from the top are one-cycle pulses.
 
 .. list-table::

@@ -124,9 +124,12 @@ module rpb_egress
   // of the configuration, so we keep one flop per function and fan it out. Bit
   // j of the owner of slice s is bit j + 3 - configuration of s, and a
   // function's index marks the configurations 2x8, 4x4 and 8x2 that set it.
-  logic [7:1] port_bit;
+  logic [7:0] port_bit;
 
+  // The bits that are zero in every configuration come from a flop too, since
+  // every partition output comes from a register.
   always_ff @(posedge clk) begin
+    port_bit[0] <= 1'b0;
     for (int f = 1; f < 8; f++) begin
       port_bit[f] <= f[0] && configuration == CONFIG_2X8 || f[1] && configuration == CONFIG_4X4
                      || f[2] && configuration == CONFIG_8X2;
@@ -138,11 +141,7 @@ module rpb_egress
       localparam logic [4:0] SLICE_NUMBER = 5'(s);
       localparam logic [2:0] FUNCTION_INDEX = {SLICE_NUMBER[j], SLICE_NUMBER[j + 1], SLICE_NUMBER[j + 2]};
 
-      if (FUNCTION_INDEX == 3'd0) begin : g_zero
-        assign egress_port[3 * s + j] = 1'b0;
-      end else begin : g_flop
-        assign egress_port[3 * s + j] = port_bit[FUNCTION_INDEX];
-      end
+      assign egress_port[3 * s + j] = port_bit[FUNCTION_INDEX];
     end
   end
 
