@@ -51,7 +51,6 @@ module rpb_ingress
 
   // beats in S1 and leaving it
   input  logic [7:0]           writer_ready,
-  input  logic [7:0]           staging_crowded,
   input  logic [7:0]           staging_room,
   output logic [7:0]           beat_valid,
   output logic [7:0]           beat_advance,
@@ -303,6 +302,9 @@ module rpb_ingress
   // does not wait for the writer.
   logic [7:0] granted;
 
+  // Ports whose latest TLP is shorter than 16 DW
+  logic [7:0] short_run;
+
   // Starts are counted at a coarse need that is never below the real one:
   // one run up to 64 DW, 9 up to 496 DW and 17 beyond. The count of the
   // cycle's first beats is bounded from flops, by the ports that may start
@@ -492,7 +494,7 @@ module rpb_ingress
       // Between TLPs ready needs room for one more TLP, or for two when a
       // first beat is taken in this same cycle.
       boundary_next[p] = accept[p] ? offered_last[p] : expect_first[p];
-      allow[p] = !hold && !staging_crowded[p] && staging_room[p] && port_active[p] && port_enable[p] && !replay_busy[p]
+      allow[p] = !hold && (staging_room[p] || !short_run[p]) && port_active[p] && port_enable[p] && !replay_busy[p]
               && (accept_first[p] ? room_two[p] : room_one[p]);
       ready_inside[p] = !skid_full_next[p] && !boundary_next[p];
       ready_between[p] = !skid_full_next[p] && allow[p];
@@ -508,6 +510,22 @@ module rpb_ingress
       granted <= '0;
     end else begin
       granted <= (granted | start_grant) & ~beat_advance;
+    end
+  end
+
+  // The staging hold applies only to ports that run short TLPs. Ports whose
+  // TLPs are 16 DW or more write a word at most every second cycle, and the
+  // slots take every word such ports can bring, so their starts never wait on
+  // the staging.
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear) begin
+      short_run <= '1;
+    end else begin
+      for (int p = 0; p < MAX_PORTS; p++) begin
+        if (accept_first[p]) begin
+          short_run[p] <= offered_length[p] < 11'd16;
+        end
+      end
     end
   end
 

@@ -219,7 +219,6 @@ module rpb_partition
   logic [7:0]       start_grant;
   logic [7:0]       descriptor_pop;
   logic [7:0]       writer_ready;
-  logic [7:0]       staging_crowded;
   logic [7:0]       staging_room;
   logic [7:0]       beat_valid;
   logic [7:0]       beat_advance;
@@ -279,7 +278,6 @@ module rpb_partition
     .discard_ready    (discard_ready),
     .numbering_fresh  (numbering_fresh),
     .writer_ready     (writer_ready),
-    .staging_crowded  (staging_crowded),
     .staging_room     (staging_room),
     .beat_valid       (beat_valid),
     .beat_advance     (beat_advance),
@@ -386,7 +384,6 @@ module rpb_partition
     .beat_last           (beat_last),
     .beat_end            (beat_end),
     .writer_ready        (writer_ready),
-    .staging_crowded     (staging_crowded),
     .staging_room        (staging_room),
     .beat_valid_next     (beat_valid_next),
     .beat_present_next   (beat_present_next),

@@ -49,26 +49,31 @@ package rpb_pkg;
   // segment is one row across the four banks of a group; with four groups it
   // is two rows across the two banks of a group. Ports rotate the order of
   // their words across a group's banks, so ports in step meet at a bank at
-  // most in pairs.
-  function automatic logic [1:0] rotation_of(input int bank_groups, input logic [1:0] configuration,
+  // most in pairs. In 8x2, ports 4 to 7 walk the banks of a group in reverse,
+  // so that ports which meet at one bank go on to different banks.
+  function automatic logic [2:0] rotation_of(input int bank_groups, input logic [1:0] configuration,
                                              input logic [2:0] port);
     if (bank_groups == 4)
-      return {1'b0, port[0]};
+      return {2'b00, port[0]};
     case (configuration)
-      CONFIG_1X16: return 2'd0;
-      CONFIG_2X8: return {port[0], 1'b0};
-      default: return port[1:0];
+      CONFIG_1X16: return 3'd0;
+      CONFIG_2X8: return {1'b0, port[0], 1'b0};
+      CONFIG_4X4: return {1'b0, port[1:0]};
+      default: return port;
     endcase
   endfunction
 
   function automatic logic [2:0] bank_of(input int bank_groups, input logic [7:0] block,
-                                         input logic [2:0] word, input logic [1:0] rotation);
+                                         input logic [2:0] word, input logic [2:0] rotation);
     logic [1:0] lane;
     if (bank_groups == 4) begin
       lane = {1'b0, word[0] ^ rotation[0]};
       return {block[0], word[2], lane[0]};
     end
-    lane = word[1:0] + rotation;
+    if (rotation[2])
+      lane = rotation[1:0] - word[1:0];
+    else
+      lane = word[1:0] + rotation[1:0];
     return {word[2], lane};
   endfunction
 

@@ -617,7 +617,7 @@ module rpb_replay_reader
     for (int c = 0; c < 8; c++) begin
       logic [2:0] port;
       logic [3:0] index;
-      logic [1:0] rotation;
+      logic [2:0] rotation;
       logic [3:0] base;
       logic [1:0] first;
       logic [3:0] next;
@@ -691,7 +691,7 @@ module rpb_replay_reader
         if (at_least[p][k])
           left_after = words_left[p] - 11'(k + 1);
       completes = half_done[p];
-      west = !bank_of(BANK_GROUPS, block[p], word[p][2:0], 2'd0)[2];
+      west = !bank_of(BANK_GROUPS, block[p], word[p][2:0], 3'd0)[2];
       out_time = last_out[p] > {2'b01, west} ? last_out[p] : {2'b01, west};
       if (narrow)
         out_time = out_time + 3'd1;

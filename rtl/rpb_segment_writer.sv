@@ -21,7 +21,6 @@ module rpb_segment_writer
   input  logic [7:0]            beat_last,
   input  logic [7:0][3:0]       beat_end,
   output logic [7:0]            writer_ready,
-  output logic [7:0]            staging_crowded,
   output logic [7:0]            staging_room,
 
   // S1 in the next cycle; last is high whenever that beat may be a last beat
@@ -61,7 +60,8 @@ module rpb_segment_writer
 );
 
   localparam int SOURCES = 8;
-  localparam int SLOTS = 8;
+  localparam int SLOTS = 9;
+  localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int CANDIDATES = SLOTS + SOURCES;
 
   // A local copy of the configuration, decoded where it is used. It changes
@@ -74,7 +74,7 @@ module rpb_segment_writer
   logic [7:0]           source_used;
   logic [7:0][2:0]      source_port;
   logic [7:0][1:0]      source_offset;
-  logic [7:0][1:0]      source_rotation;
+  logic [7:0][2:0]      source_rotation;
 
   always_ff @(posedge clk) begin
     mode <= configuration_in;
@@ -147,7 +147,6 @@ module rpb_segment_writer
   logic [7:0][2:0]        fresh_bank;
   logic [7:0][2:0]        fresh_bank_early;
   logic [7:0][2:0]        fresh_bank_next;
-  logic [7:0][127:0]      fresh_data;
   logic [7:0]             fresh_advance;
 
   always_comb begin
@@ -167,11 +166,6 @@ module rpb_segment_writer
       if (BANK_GROUPS == 4 && need_block[port]) begin
         fresh_bank[k][2] = block_number[port][0];
       end
-      if (narrow) begin
-        fresh_data[k] = {beat_data[64 * k +: 64], partial[k] ? collection[k] : beat_data[64 * k +: 64]};
-      end else begin
-        fresh_data[k] = beat_data[128 * (k % 4) +: 128];
-      end
     end
   end
 
@@ -181,7 +175,8 @@ module rpb_segment_writer
     end
   end
 
-  // staging slots
+  // staging slots, filled from the source words of the beat in S2
+  logic [7:0][127:0]           source_word;
   logic [SLOTS-1:0]            slot_valid;
   logic [SLOTS-1:0][2:0]       slot_source;
   logic [SLOTS-1:0][7:0]       slot_row;
@@ -250,22 +245,9 @@ module rpb_segment_writer
     end
   end
 
-  // The ingress also holds every new TLP start while five slots or more will
-  // be in use after this cycle's writes and losing words. That keeps room for
-  // the words of TLPs under way, whose banks the hold cannot change.
-  localparam int FILL_LIMIT = 5;
-
   logic [4:0] slots_after;
 
   assign slots_after = 5'($countones(slot_valid & ~slot_retire & ~slot_drop)) + 5'($countones(loser));
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      staging_crowded <= '0;
-    end else begin
-      staging_crowded <= {8{slots_after >= 5'(FILL_LIMIT)}};
-    end
-  end
 
   rpb_staging_queue #(
     .SLOTS   (SLOTS),
@@ -280,7 +262,7 @@ module rpb_segment_writer
     .push        (slot_push),
     .push_row    (fresh_row),
     .push_bank   (fresh_bank),
-    .push_data   (fresh_data),
+    .fill_data   (source_word),
     .grant       (slot_grant),
     .slot_valid  (slot_valid),
     .slot_source (slot_source),
@@ -356,7 +338,7 @@ module rpb_segment_writer
   // to move on.
   logic [7:0]      bank_claim;
   logic [7:0][7:0] claim_row;
-  logic [7:0][3:0] claim_source;
+  logic [7:0][SLOT_BITS:0] claim_source;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -367,20 +349,20 @@ module rpb_segment_writer
         if (win[i] && slot_bank[i] == 3'(b)) begin
           bank_claim[b] = !slot_drop[i];
           claim_row[b] = slot_row[i];
-          claim_source[b] = {1'b1, 3'(i)};
+          claim_source[b] = {1'b1, SLOT_BITS'(i)};
         end
       end
       for (int k = 0; k < SOURCES; k++) begin
         if (win[SLOTS + k] && fresh_bank[k] == 3'(b)) begin
           bank_claim[b] = fresh_advance[k];
           claim_row[b] = fresh_row[k];
-          claim_source[b] = {1'b0, 3'(k)};
+          claim_source[b] = (SLOT_BITS + 1)'(k);
         end
       end
     end
   end
 
-  logic [7:0][3:0] write_source;
+  logic [7:0][SLOT_BITS:0] write_source;
   logic [7:0]      source_collected;
 
   always_ff @(posedge clk) begin
@@ -401,8 +383,6 @@ module rpb_segment_writer
 
   // Each source's word is put together once from the beat, now in S2, and
   // every bank picks a source word or a slot.
-  logic [7:0][127:0] source_word;
-
   always_comb begin
     for (int k = 0; k < SOURCES; k++) begin
       logic [63:0] chunk;
@@ -413,9 +393,9 @@ module rpb_segment_writer
       end
     end
     for (int b = 0; b < BANKS; b++) begin
-      logic [2:0] source;
-      source = write_source[b][2:0];
-      write_data[b] = write_source[b][3] ? slot_data[source] : source_word[source];
+      logic [SLOT_BITS-1:0] source;
+      source = write_source[b][SLOT_BITS-1:0];
+      write_data[b] = write_source[b][SLOT_BITS] ? slot_data[source] : source_word[source[2:0]];
     end
   end
 
@@ -536,12 +516,16 @@ module rpb_segment_writer
   end
 
   // Every word that S1 may hold in the next cycle finds a slot there, even if
-  // all of them lose their banks, while they fit in the slots left after this
-  // cycle. A port whose S1 beat of the next cycle holds a word may take a new
-  // TLP start only then, because that beat, the last of the TLP before, must
-  // move on for the start to go on behind it.
+  // all of them lose their banks. Each bank that a staged or a new word claims
+  // in the next cycle writes one of them, so only the rest need slots. A port
+  // whose S1 beat of the next cycle holds a word may take a new TLP start only
+  // then, because that beat, the last of the TLP before, must move on for the
+  // start to go on behind it. With four groups the bank of a word that opens a
+  // block is not known yet, and no bank is counted.
   logic [7:0] word_next;
   logic [3:0] words_next;
+  logic [7:0] banks_next;
+  logic [3:0] banks_writing;
   logic       words_fit;
 
   always_comb begin
@@ -549,7 +533,16 @@ module rpb_segment_writer
       word_next[k] = source_used[k] && beat_present_next[source_port[k]] && (!narrow || partial_next[k] || beat_last_next[k]);
     end
     words_next = 4'($countones(word_next));
-    words_fit = slots_after + 5'(words_next) <= 5'(SLOTS);
+
+    banks_next = slot_claim_next;
+    for (int k = 0; k < SOURCES; k++) begin
+      if (word_next[k]) begin
+        banks_next[fresh_bank_next[k]] = 1'b1;
+      end
+    end
+    banks_writing = BANK_GROUPS == 2 ? 4'($countones(banks_next)) : 4'd0;
+    words_fit = slots_after + 5'(words_next) <= 5'(SLOTS) + 5'(banks_writing);
+
     for (int p = 0; p < MAX_PORTS; p++) begin
       logic own;
       own = 1'b0;

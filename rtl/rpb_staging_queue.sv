@@ -1,9 +1,11 @@
 // Staging slots for words that lost their bank, shared by all word sources.
 // A source that asks for a slot gets the next free one, urgent sources first
-// and each group in source order. The word is copied into that slot at the
-// next edge in any case, and the slot holds it only if the source pushes. A
-// slot whose word wins its bank is retired at that edge and is free from the
-// next cycle, because the bank reads the word during the write cycle.
+// and each group in source order. The word's row and bank are copied into
+// that slot at the next edge in any case, and the slot holds them only if the
+// source pushes. A slot whose word wins its bank can take a new word in the
+// same cycle. The bank reads the old word during the write cycle, so the new
+// word's data is filled one edge later, from the beat on the bus behind the
+// centre.
 module rpb_staging_queue #(
   parameter int SLOTS = 4,
   parameter int SOURCES = 8
@@ -21,7 +23,7 @@ module rpb_staging_queue #(
   input  logic [SOURCES-1:0]            push,
   input  logic [SOURCES-1:0][7:0]       push_row,
   input  logic [SOURCES-1:0][2:0]       push_bank,
-  input  logic [SOURCES-1:0][127:0]     push_data,
+  input  logic [SOURCES-1:0][127:0]     fill_data,
   output logic [SOURCES-1:0]            grant,
 
   // slot contents
@@ -41,7 +43,7 @@ module rpb_staging_queue #(
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      free[i] = !slot_valid[i];
+      free[i] = !slot_valid[i] || retire[i];
       free_rank[i] = '0;
       for (int j = 0; j < i; j++) begin
         free_rank[i] = free_rank[i] + 4'(free[j]);
@@ -100,10 +102,18 @@ module rpb_staging_queue #(
         slot_source[i] <= load_source[i];
         slot_row[i] <= push_row[load_source[i]];
         slot_bank[i] <= push_bank[load_source[i]];
-        slot_data[i] <= push_data[load_source[i]];
         slot_age[i] <= 2'd1;
       end else if (slot_age[i] != 2'd3) begin
         slot_age[i] <= slot_age[i] + 2'd1;
+      end
+    end
+  end
+
+  // A slot is one cycle old exactly in the cycle after it was assigned.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_age[i] == 2'd1) begin
+        slot_data[i] <= fill_data[slot_source[i]];
       end
     end
   end

@@ -233,7 +233,7 @@ module rpb_link_replay_tb;
     return value;
   endfunction
 
-  function automatic logic [1:0] rotation(logic [2:0] port);
+  function automatic logic [2:0] rotation(logic [2:0] port);
     return rotation_of(BANK_GROUPS, configuration, port);
   endfunction
 
