@@ -61,7 +61,6 @@ module rpb_segment_writer
 
   localparam int SOURCES = 8;
   localparam int SLOTS = 9;
-  localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int CANDIDATES = SLOTS + SOURCES;
 
   // A local copy of the configuration, decoded where it is used. It changes
@@ -335,35 +334,45 @@ module rpb_segment_writer
 
   // Write requests, registered at the arbiters. Row, source and data follow
   // the bank's winner in every cycle; only the valid flag waits for the beat
-  // to move on.
-  logic [7:0]      bank_claim;
-  logic [7:0][7:0] claim_row;
-  logic [7:0][SLOT_BITS:0] claim_source;
+  // to move on. The slot select is kept one-hot, so that the data select in
+  // the write cycle needs no decode ahead of the macros' data pins.
+  logic [7:0]                 bank_claim;
+  logic [7:0][7:0]            claim_row;
+  logic [7:0]                 claim_from_slot;
+  logic [7:0][SLOTS-1:0]      claim_slot;
+  logic [7:0][2:0]            claim_source;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_claim[b] = 1'b0;
       claim_row[b] = '0;
+      claim_from_slot[b] = 1'b0;
+      claim_slot[b] = '0;
       claim_source[b] = '0;
       for (int i = 0; i < SLOTS; i++) begin
         if (win[i] && slot_bank[i] == 3'(b)) begin
           bank_claim[b] = !slot_drop[i];
           claim_row[b] = slot_row[i];
-          claim_source[b] = {1'b1, SLOT_BITS'(i)};
+          claim_from_slot[b] = 1'b1;
+          claim_slot[b][i] = 1'b1;
         end
       end
       for (int k = 0; k < SOURCES; k++) begin
         if (win[SLOTS + k] && fresh_bank[k] == 3'(b)) begin
           bank_claim[b] = fresh_advance[k];
           claim_row[b] = fresh_row[k];
-          claim_source[b] = (SLOT_BITS + 1)'(k);
+          claim_from_slot[b] = 1'b0;
+          claim_source[b] = 3'(k);
         end
       end
     end
   end
 
-  logic [7:0][SLOT_BITS:0] write_source;
-  logic [7:0]      source_collected;
+  logic [7:0]                 write_from_slot;
+  logic [7:0][SLOTS-1:0]      write_slot;
+  logic [7:0][2:0]            write_source;
+  logic [7:0]                 source_collected;
+  logic [3:0]                 source_wide;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -374,11 +383,16 @@ module rpb_segment_writer
   end
 
   // A source whose word completes an x2 collection takes its low half from
-  // there, so the flag follows the word into the write cycle.
+  // there, so the flag follows the word into the write cycle. The four
+  // sources that take whole words outside 8x2 keep their own copy of the
+  // mode, loaded like the mode register, to spare the data selects its fanout.
   always_ff @(posedge clk) begin
     write_row <= claim_row;
+    write_from_slot <= claim_from_slot;
+    write_slot <= claim_slot;
     write_source <= claim_source;
     source_collected <= partial;
+    source_wide <= {4{configuration_in != CONFIG_8X2}};
   end
 
   // Each source's word is put together once from the beat, now in S2, and
@@ -388,14 +402,17 @@ module rpb_segment_writer
       logic [63:0] chunk;
       chunk = centre_data[64 * k +: 64];
       source_word[k] = {chunk, source_collected[k] ? collection[k] : chunk};
-      if (k < 4 && !narrow) begin
+      if (k < 4 && source_wide[k % 4]) begin
         source_word[k] = centre_data[128 * k +: 128];
       end
     end
     for (int b = 0; b < BANKS; b++) begin
-      logic [SLOT_BITS-1:0] source;
-      source = write_source[b][SLOT_BITS-1:0];
-      write_data[b] = write_source[b][SLOT_BITS] ? slot_data[source] : source_word[source[2:0]];
+      logic [127:0] staged;
+      staged = '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        staged = staged | ({128{write_slot[b][i]}} & slot_data[i]);
+      end
+      write_data[b] = write_from_slot[b] ? staged : source_word[write_source[b]];
     end
   end
 
