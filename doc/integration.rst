@@ -700,13 +700,6 @@ Open items
      - 74,191 cells against 72,000; 10,260 flops, so 16 chains of 641 to
        642 flops and top chains of 689 to 691 against 600
      - ``make-signoff-8``, ``release-5``
-   * - 8x2 throughput and ingress ready inside a TLP
-     - more words can lose their banks in one cycle than the free staging
-       slots take, so ready falls inside TLPs under random traffic
-       (``mbist``, ``pool_limits``), and with the ports out of step the
-       staging holds at TLP starts cost a cycle a start (888.8 beats per
-       1,000 cycles at 16 DW, ``workload``); all three are listed misses
-     - ``bench-6``
    * - clock gating
      - the staging slots, the writer's collection words and the ingress
        words are not gated

@@ -311,15 +311,17 @@ port's ready is high only while all of these hold:
   free list holds up to ``33 + 2 * ports`` blocks (49 in 8x2) and no TLP is
   in progress.
 
-Ready can also stay low between TLPs for a few cycles while words of the
-partition wait in its write staging for their banks (five or more words, or
-fewer when the port's last beat may find no place behind them), while
-another port's TLP start waits for its reservation, while other ports of the
-group are ready between TLPs and a start on each of them would leave too
-little of the pool (each is counted as a possible start in that cycle), or
-while a port has four descriptors (six on port 0) not yet sent to the top. The
-source needs to do nothing about these, and the throughput figures below
-include them.
+Ready can also stay low between TLPs for a few cycles while another port's
+TLP start waits for its reservation, while other ports of the group are
+ready between TLPs and a start on each of them would leave too little of the
+pool (each is counted as a possible start in that cycle), or while a port
+has four descriptors (six on port 0) not yet sent to the top. A port whose
+latest TLP was shorter than 16 DW, or that has taken no TLP since reset or
+re-initialization, is also held between TLPs while its last beat has yet to
+move on and the partition's write staging might not take every word that
+the beats of the next cycle bring. Ports whose latest TLP was 16 DW or more
+are never held for the staging. The source needs to do nothing about these
+holds, and the throughput figures below include them.
 
 ``link_up`` and ``link_reset`` act at TLP boundaries only. When ``link_up``
 of a port is low at rising edge ``t``, a TLP start of that port is not taken
@@ -337,7 +339,7 @@ reset, and rises no earlier than 256 cycles after the reset ends, once the
 free list is rebuilt.
 
 With TLPs of 64 bytes or more, every port of a partition can run at line
-rate at once (a beat every cycle), with ACKs returning.
+rate at once (a beat every cycle), in step or not, with ACKs returning.
 
 Egress
 ------
@@ -748,9 +750,10 @@ where no run aims at it.
      - A word that already waits in staging goes before a word of the beat
        now arriving, an older staged word before a newer one, and then the
        lower port (within a port, the lower word). The other word waits in
-       one of eight staging slots that the partition shares, and is written
+       one of nine staging slots that the partition shares, and is written
        in a later cycle
-     - ``replay_order`` (8x2 ports in step), ``pool_limits``
+     - ``replay_order`` (8x2 ports in step), ``workload`` (8x2 ports out of
+       step), ``pool_limits``
    * - a purge and a replay on one port
      - Purges of a port are applied in order of arrival. A replay starts from
        the first TLP that no purge before its start has freed, and a purge
@@ -1047,7 +1050,10 @@ The testbench's workload run prints the figures below, each the lowest over
 the four groups. The ingress and egress figures are also the lowest over an
 8x2 sweep of TLP lengths (16 to 35, 60 to 63 and 100 to 103 DW), in which
 the eight ports of a group run in step at line rate with one length at a
-time, each length measured over 1,000 cycles:
+time, each length measured over 1,000 cycles. The run also fails when an
+8x2 group, or one of its ports, takes or sends fewer than 990 beats per
+1,000 cycles with the ports out of step, with a new length for every TLP or
+after a NAK to every port.
 
 .. list-table::
    :header-rows: 1

@@ -289,10 +289,14 @@ reader use them. Word ``w`` (0 to 7) of block ``b`` lies in bank
 w)``, with ``rotation = rotation_of(BANK_GROUPS, configuration, p)`` for the
 owning port ``p``.
 
-With two groups the bank is ``{w[2], w[1:0] + rotation}`` and the row is the
-block number. Group 0 is banks 0 to 3 and holds segment 0 of every block,
-group 1 is banks 4 to 7 and holds segment 1. The rotation is 0 in 1x16, 0 or
-2 in 2x8 (by ``p[0]``) and ``p[1:0]`` in 4x4 and 8x2.
+With two groups the bank is ``{w[2], lane}`` and the row is the block
+number. Group 0 is banks 0 to 3 and holds segment 0 of every block, group 1
+is banks 4 to 7 and holds segment 1. The rotation has three bits. The lane is
+``rotation[1:0] + w[1:0]`` when ``rotation[2]`` is 0 and
+``rotation[1:0] - w[1:0]`` when it is 1, both modulo 4, so bit 2 reverses the
+walk across the lanes. The rotation is 0 in 1x16, 0 or 2 in 2x8 (by
+``p[0]``), ``p[1:0]`` in 4x4 and ``p`` in 8x2, where ports 4 to 7 therefore
+walk the lanes in reverse.
 
 The rotation exists because ports tend to run in step. Right after a reset
 every port starts a TLP in the same cycle, and without rotation the eight x2
@@ -353,10 +357,16 @@ block. Word 5 lies in group 1, and the lane is ``(1 + p) mod 4``:
      - 6
 
 The four ports write banks 5, 6, 7 and 4 in that cycle, each at the row of
-its own block. In 8x2, ports 4 to 7 repeat the rotations of ports 0 to 3, so
-they pair up on a bank. Since an x2 port writes a word only every second
-cycle, the second write of each pair goes a cycle later and staging holds one
-word per port.
+its own block. In 8x2, ports 0 to 3 do the same and ports 4 to 7 take lanes
+3, 0, 1 and 2 for word 5, so they write banks 7, 4, 5 and 6. Each bank of
+group 1 then receives two words, and the four that lose wait in staging for
+the next cycle, in which x2 ports in step bring no word.
+
+The reversed walk is for ports out of step. A port of 0 to 3 moves one lane
+up with each word and a port of 4 to 7 one lane down, so two such ports that
+meet at a bank write different banks with their next words. Had ports ``p``
+and ``p+4`` the same rotation, two of them that met once would meet again at
+every word while both ran at line rate.
 
 With four groups the bank is ``{b[0], w[2], w[0] ^ rotation[0]}`` and the
 row is ``{b[7:1], w[1]}``, with a rotation of ``p[0]``. A segment then lies
@@ -628,23 +638,55 @@ descriptor carries the block with the TLP's end, the block before it and
 that block's ordinal from the moment it is queued, so a descriptor that
 waits for the descriptor output holds nothing up.
 
-The ingress also holds new TLP starts for the write staging. A port whose
-S1 beat of the next cycle holds a word, which at a boundary is the last beat
-of its TLP, may take a new start only while every word that S1 may hold in
-the next cycle fits in the slots left after the current cycle's writes and
-losing words, because that beat must move on for the start to go on behind
-it. Every start is also held while five or more slots will be in use after
-the cycle, which keeps room for the words of TLPs under way. Slots go first
-to the words of ports whose ready is high, since a beat of such a port that
-cannot move on drops ready inside its TLP, and then in source order. The
-holds last a few cycles at most and treat every port alike, and eight ports
-in step run at line rate with TLPs of any one length of 16 DW or more.
+Words that lose their banks wait in the writer's nine staging slots, which
+all ports of the partition share. Slots go first to the words of ports whose
+ready is high, since a beat of such a port that cannot move on drops ready
+inside its TLP, and then in source order. A slot whose word wins its bank
+takes a new word in the same cycle. The new word's row and bank are loaded at
+the next edge, and its data one edge later from the bus behind the centre,
+because the bank still reads the old word during the write cycle.
 
-Note that no hold at TLP starts can bound the staging for TLPs already under
-way. Their banks follow from where each port stands in its blocks, and in
-8x2 eight ports at line rate can stand so that up to 12 words wait at once,
-against eight slots. A beat inside a TLP can then still wait for a slot (see
-"Open items").
+Nine slots are enough for ports whose TLPs are 16 DW or more. We searched a
+cycle model of eight x2 ports at line rate, in step and out of step, with
+TLPs of 16 to 80 DW, and found at most nine staged words. This is a search
+and not a proof. When a port's words may also come one cycle apart at any
+point, as they can with TLPs under 16 DW, the search reached ten.
+
+Ports with shorter TLPs are therefore held at TLP starts. A port whose
+latest TLP was shorter than 16 DW, and every port after reset or
+re-initialization until it takes its first TLP, may take a new start only
+while the staging has room. The hold applies when the port's S1 beat of the
+next cycle holds a word, which at a boundary is the last beat of its TLP,
+because that beat must move on for the start to go on behind it. The
+staging has room while every word that S1 may hold in the next cycle fits in
+the slots left after the current cycle's writes and losing words, counting
+that every bank claimed by a staged or a new word in the next cycle writes
+one of them. With four groups no writing bank is counted, because the bank
+of a word that opens a block is not known a cycle ahead. A port whose latest
+TLP was 16 DW or more is never held for the staging.
+
+The testbench's workload run measures 8x2 at line rate in every group. Each
+case below gave 1000.0 beats in and 1000.0 out per 1,000 cycles in every
+group, and in every port of the cases that report ports one by one (all but
+the first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - lengths
+   * - ports in step, one length at a time
+     - 16 to 35, 60 to 63 and 100 to 103 DW
+   * - ports out of step by 5, 0, 6, 7, 1, 6, 0 and 4 cycles, and by three
+       drawn sets of shifts
+     - 16, 17, 18 or 20 DW by group
+   * - a new length drawn for every TLP, ACKs 20 to 120 cycles late
+     - 16 to 64 DW or 16 to 255 DW by group
+   * - ports in step, then a NAK to every port, two rounds
+     - 16 DW
+
+The ``pool_limits`` and ``mbist`` runs, with TLPs of 2 to 80 DW and random
+gaps, see no fall of ready inside a TLP.
 
 In a cycle without a new beat, S2 loads S1 instead,
 because the writer takes the words of a beat that leaves S1 from S2 one
@@ -1617,7 +1659,7 @@ Latency, test and size
      - --
 
 The large registers are S1 with its skid, S2, S3, the bank write words, the
-held high chunks of west read words and the read buffers. The eight shared
+held high chunks of west read words and the read buffers. The nine shared
 staging slots, the per-port read contexts and the link manager's runs and
 prefetch make up most of the rest.
 
@@ -1854,12 +1896,6 @@ Open items
   (``checks-4``).
 * The top's sign-off power report must confirm that each partition counts
   with its own run's power, including the 3.2 mW added per bank.
-* In 8x2 a beat inside a TLP can still wait for a staging slot when the
-  ports stand so that more words lose their banks than the eight slots hold
-  (see "Admission"). 8x2 partition runs with random TLPs of 16 to 64 DW and
-  ACKs 20 to 120 cycles late show ready low inside a TLP for one or two
-  cycles in 10,000 per group, and four bank groups show it more than ten
-  times as often.
 * Whether a port that waits for its reservation can be passed over for long
   by lower ports is not settled. The link manager model is to bound it.
 * A core reset released before the ring's reset has acted can take a
