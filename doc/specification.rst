@@ -651,6 +651,7 @@ cycle model of eight x2 ports at line rate, in step and out of step, with
 TLPs of 16 to 80 DW, and found at most nine staged words. This is a search
 and not a proof. When a port's words may also come one cycle apart at any
 point, as they can with TLPs under 16 DW, the search reached ten.
+model/write_staging.py reproduces these figures.
 
 Ports with shorter TLPs are therefore held at TLP starts. A port whose
 latest TLP was shorter than 16 DW, and every port after reset or
