@@ -23,7 +23,7 @@ ci: $(CI_STEPS)
 
 # reference model of a port group, driven through the kept cases
 ci-model:
-	$(PYTHON) -m pytest -q tests/test_model.py
+	$(PYTHON) -m pytest -q tests/test_model.py tests/test_write_staging.py
 
 ci-function-partition:
 	$(SIGNOFF) run signoff/rpb_partition.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/rpb_partition
