@@ -460,17 +460,15 @@ the package and the bumps is the chip's.
      - limit
      - run
    * - one partition
-     - 97.3 mW with its macros and 36 clock gates
-     - 0.6026% on VDD, a miss, and under 0.6% on VSS
+     - 95.0 mW with its macros and clock gates
+     - 0.752% on VDD and 0.764% on VSS, a miss
      - 0.6%
-     - ``make-signoff-8``
+     - ``make-signoff-9``
    * - the whole block, one shared 50 um bump array
-     - each partition at 92.10 mW (layout of b626d08)
-     - 1.97% on VDD and 2.01% on VSS, a miss
+     - 422.8 mW, each partition at 97.3 mW
+     - 2.085% on VDD and 2.126% on VSS, a miss
      - 1.8%
-     - ``top-ir-array-4``
-
-The whole block's drop was not run on the repaired layout.
+     - ``make-signoff-9``
 
 The requirement names the heaviest workload as every group writing at line
 rate, purging every cycle and replaying from the other bank group. A port
@@ -596,7 +594,7 @@ The block has 64 chains from ``scan_in[i]`` to ``scan_out[i]``. Top chain
 runs through a segment of the top's own flops to ``scan_out[16n + c]``. The
 flops of each chain are ordered by placement.
 
-.. list-table:: Scan chains of ``release-5``
+.. list-table:: Scan chains of ``release-6``
    :header-rows: 1
 
    * - level
@@ -605,20 +603,19 @@ flops of each chain are ordered by placement.
      - lockup latches
    * - ``rpb_partition``
      - 16
-     - 641 to 642
+     - 642 to 643
      - 17: one at the end of every chain, and one where chain 9 passes from
        ``clk`` to ``ring_clk``
    * - ``rpb_top``
      - 64
-     - 689 to 691, over the 600 of the target
+     - 690 to 692, over the 600 of the target
      - the 68 of the partitions, and two where chains 33 and 36 change
        domain
 
 The lengths are those that the placement stage's stitching reports on
-``release-5``. Each lockup latch is transparent while the clock of the flop
-before it is low. The shift simulation last passed on every chain of both
-levels on the netlists of ``make-signoff-4`` (``scan-sim-6``) and was not
-run on ``release-5``. The tester drives
+``release-6``. Each lockup latch is transparent while the clock of the flop
+before it is low. The shift simulation passes on every chain of both levels
+on the final netlists of ``release-6``. The tester drives
 ``scan_in`` 5 ns before the rising edge. Chain 52 ends on the TAP's
 falling-edge TDO flop, so ``scan_out`` is timed to be valid 4 ns before the
 next rising edge, and the tester should strobe it at the end of each shift
@@ -681,33 +678,27 @@ Open items
      - figure
      - run
    * - setup and hold
-     - the partition passes by 16.6 ps and 3.8 ps, the top on the
-       partition's views by 35.7 ps and 9.4 ps, in every mode; flat timing
-       across the hierarchy was not run on this layout
-     - ``make-signoff-8``
-   * - slew at the top
-     - up to 0.344 ns against 0.32 ns, 3 pins at the slow corner
-     - ``make-signoff-8``
-   * - the top's DRC
-     - started and stopped unfinished; both levels route with no violation
-       and the top passes LVS
-     - ``make-signoff-8``
+     - the partition misses setup by 10.9 ps on seven paths from its
+       ingress pins and passes hold by 6.0 ps; the top on the partition's
+       views passes setup by 13.2 ps and hold by 5.7 ps; flat timing -15.2 ps of setup on the same paths
+       and -6.8 ps of hold at the top's ``dllp0_ready`` output
+     - ``make-signoff-9``, ``checks-11``
    * - static IR drop
-     - the partition 0.6026% on VDD against 0.6%; the top 1.97% and 2.01%
-       against 1.8% on the layout of b626d08, not run on this layout
-     - ``make-signoff-8``, ``top-ir-array-4``
+     - the partition 0.752% on VDD and 0.764% on VSS against 0.6%; the top
+       2.085% on VDD and 2.126% on VSS against 1.8%
+     - ``make-signoff-9``
    * - cells, flops and scan chains of the partition
-     - 74,191 cells against 72,000; 10,260 flops, so 16 chains of 641 to
-       642 flops and top chains of 689 to 691 against 600
-     - ``make-signoff-8``, ``release-5``
+     - 72,791 cells against 72,000; 10,278 flops, so 16 chains of 642 to
+       643 flops and top chains of 690 to 692 against 600
+     - ``make-signoff-9``, ``release-6``
    * - clock gating
      - the staging slots, the writer's collection words and the ingress
        words are not gated
      - RTL
 
 Until these are closed the block is not signed off. The layouts of the RTL
-of commit e66e2be (``make-signoff-4``) are the last that routed clean and
-were signed off whole, and ``make handoff`` builds the views of whichever
+of commit e66e2be (``make-signoff-4``) are the last that were signed off
+whole before ``release-6``, and ``make handoff`` builds the views of whichever
 layouts are in ``build/``. The hand-off of release 1.0
 (``partition-final-15`` and ``top-final-19``, ``handoff-2``) holds the RTL
 before that commit.

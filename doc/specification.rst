@@ -1632,24 +1632,24 @@ Latency, test and size
      - 10,000 cycles
      - ``bench-2``
    * - cells
-     - 74,904 per partition and 17,386 at the top after synthesis; the
+     - 73,332 per partition and 17,374 at the top after synthesis; the
        partition is over its bound (a miss)
      - after synthesis, 1.5 times the ceilings of 48,000 and 32,000
-     - ``release-5``
+     - ``release-6``
    * - flops
-     - 10,260 per partition, 3,073 at the top; the partition is over its
+     - 10,278 per partition, 3,073 at the top; the partition is over its
        bound (a miss)
      - 38,400 in all (64 chains of 600), so about 8,800 a partition
-     - ``release-5``
+     - ``release-6``
    * - scan chains
-     - 16 per partition of 641 to 642 flops, 64 at the top of 689 to 691,
+     - 16 per partition of 642 to 643 flops, 64 at the top of 690 to 692,
        each a partition's chain and 48 or 49 of the top's flops (a miss)
      - 64 chains, 600 flops, 2%
-     - ``release-5``
+     - ``release-6``
    * - partition die
-     - 291.60 x 146.88 um (42,830 um2), kept as frozen, 59% as routed
+     - 291.60 x 146.88 um (42,830 um2), kept as frozen, 58% as routed
      - twice as wide as tall, 53%
-     - ``release-5``
+     - ``release-6``
    * - top die
      - 311.148 x 680.940 um (211,873 um2)
      - channels of at most 12 um

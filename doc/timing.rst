@@ -100,7 +100,10 @@ Port budgets
 Every budget counts from the mean clock arrival at the registers, through the
 sign-off tool's ``at_mean_arrival`` procedure. The minimum input and output
 delay is 0 on every port, so each clocked port keeps its hold check. Inputs
-are driven by ``BUFx2_ASAP7_75t_L`` and every output carries 5 fF.
+are driven by ``BUFx2_ASAP7_75t_L`` and every output carries 5 fF, except
+the partition's south and scan outputs, which carry 60 fF: partition 2's
+south pins reach the top's south region over two partitions, about 320 um
+with no row for a repeater, so their drivers are sized for that wire.
 
 The top's budgets are the specification's.
 
