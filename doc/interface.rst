@@ -649,8 +649,9 @@ sequence numbers restart at 0. Each partition raises its ingress readies
 when its own re-initialization ends. ``dllp<n>_ready`` rises only once every
 partition and the top have ended the test and group ``n`` has
 re-initialized, so it can rise well after the group's ingress readies when
-another partition took longer to drain. The results stay readable until
-the next start or a core reset.
+another partition took longer to drain. Replays and purges that a group
+asks for before its ``dllp<n>_ready`` rises wait until it rises. The results
+stay readable until the next start or a core reset.
 
 The replay timers keep counting through the test. A port with TLPs not
 acknowledged can therefore time out once, raise REPLAY_NUM and, at a
