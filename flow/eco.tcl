@@ -272,10 +272,30 @@ proc hold_buffer_delay {name} {
   return $delay
 }
 
+# With ECO_SPARE_SHARED, a hold buffer anywhere along the path goes too, also one that drives
+# several loads. The ingress pins' hold buffers went in after the tree on nets that fan out to
+# both short and long paths (release-6: one 52 ps buffer ahead of accept[7], -15.5 ps into
+# next_last[7]), so the hold repair below puts back only what the short branches need, at loads
+# with setup to spare.
+set shared_spares [expr {[info exists ::env(ECO_SPARE_SHARED)] && $::env(ECO_SPARE_SHARED)}]
 set spared 0
 set spare_below $::env(ECO_SPARE_SETUP)
+# Removing a shared buffer changes the paths of other ends, so each end's path is found again
+# when its turn comes.
+set spare_ends {}
 foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $spare_below] {
   set endpoint [get_property $end endpoint]
+  lappend spare_ends [get_full_name $endpoint]
+}
+foreach end_name $spare_ends {
+  # an output port's name has no hierarchy separator
+  if {[string first / $end_name] < 0} {
+    set endpoint [get_ports $end_name]
+  } else {
+    set endpoint [get_pins $end_name]
+  }
+  set end [find_timing_paths -to $endpoint -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $end] != 1 || [get_property $end slack] >= $spare_below} { continue }
   set chain {}
   foreach point [get_property $end points] {
     set pin [get_property $point pin]
@@ -286,9 +306,9 @@ foreach end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_p
     }
     set buffer [string match BUF* [get_property $cell ref_name]]
     set single [expr {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]] == 1}]
-    if {$buffer && $single && [string match hold* [get_full_name $cell]]} {
+    if {$buffer && ($single || $shared_spares) && [string match hold* [get_full_name $cell]]} {
       lappend chain [get_full_name $cell]
-    } else {
+    } elseif {!$shared_spares} {
       set chain {}
     }
   }

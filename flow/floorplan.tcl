@@ -84,6 +84,24 @@ if {[info exists ::env(INGRESS_REGISTERS)]} {
 
 # outline, macros and columns from the derived plan
 source $::env(FLOORPLAN_PLAN)
+
+# south output registers
+# Their wires to the top's south region carry 60 fF and keep only 200 ps inside the level, and
+# placement left them up to 150 ps of repeaters away from their pins, so a strip along the south
+# edge, west of the egress column, holds them.
+if {[info exists ::env(SOUTH_REGISTERS)] && $::env(SOUTH_REGISTERS) ne ""} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set east [$core xMax]
+  set egress_region [$block findRegion egress_column]
+  if {$egress_region ne "NULL"} {
+    set east [[lindex [$egress_region getBoundaries] 0] xMin]
+  }
+  set bottom [expr {[$core yMin] / double($dbu)}]
+  register_column south_row [list [expr {[$core xMin] / double($dbu)}] $bottom [expr {$east / double($dbu)}] \
+    [expr {$bottom + $::env(SOUTH_ROW_HEIGHT)}]] [registers_matching $::env(SOUTH_REGISTERS)]
+}
 source $platform/openRoad/make_tracks.tcl
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
