@@ -290,6 +290,9 @@ module rpb_ingress
   logic [7:0]       offered_long;
   logic [7:0]       offered_longest;
   logic [7:0][9:0]  left_now;
+  // Kept as a wire of its own: synthesis folded the ingress enable into this compare's tree,
+  // which put the pins at its far end.
+  (* keep *) logic [7:0] left_one;
   logic [7:0]       s1_free;
   logic [7:0]       skid_full_next;
   logic [7:0]       boundary_next;
@@ -480,6 +483,7 @@ module rpb_ingress
         offered_longest[p] = 1'b0;
       end
       left_now[p] = fresh[p] ? beats_after_second(length[p], configuration) : length[p][9:0];
+      left_one[p] = left_now[p] == 10'd1;
     end
   end
 
@@ -593,7 +597,7 @@ module rpb_ingress
             next_last[p] <= first_two_beats[p];
           end else begin
             fresh[p] <= 1'b0;
-            next_last[p] <= left_now[p] == 10'd1;
+            next_last[p] <= left_one[p];
             length[p] <= {1'b0, left_now[p] - 10'd1};
           end
         end
