@@ -11,7 +11,12 @@ BUILD := build
 PARTITION_DIR := $(BUILD)/rpb_partition
 TOP_DIR := $(BUILD)/rpb_top
 SYNTH_EFFORT ?= medium
+SYNTH_GOAL ?= balanced
 SYNTH_LEAK_PRICE ?= 0.04
+# The partition's netlist at medium effort held 72,791 cells by sign-off's count, over the bound
+# of 72,000 (make-signoff-9). At high effort with area as the goal it comes out about 3% smaller.
+PARTITION_SYNTH_EFFORT ?= high
+PARTITION_SYNTH_GOAL ?= area
 
 # Each stage runs again only when the content of its inputs or settings changes. Its stamp
 # holds their hash and is rewritten only when that differs, so a new date alone reruns nothing.
@@ -59,6 +64,7 @@ PARTITION_PLAN_ARGS = --ingress-weight $(INGRESS_WEIGHT) --ingress-region $(INGR
 # unfenced: held in the column they crowded its east edge against bank 0 (partition-route-1).
 INGRESS_REGISTERS ?=
 EGRESS_REGISTERS ?= u_egress.*
+SOUTH_REGISTERS ?= descriptor_*
 
 # Every laypnr step is a plain script of flow/, with its settings in the environment.
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow \
@@ -67,6 +73,7 @@ PARTITION_ENV = $(LAYOUT_ENV) LEVEL=rpb_partition OUT_DIR=$(CURDIR)/$(PARTITION_
   NETLIST=$(CURDIR)/$(PARTITION_DIR)/synth.v SDC=$(CURDIR)/$(PARTITION_SDC) \
   SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 PLACE_DENSITY=0.55 MAX_WIRE_LENGTH=100 \
   INGRESS_REGISTERS='$(INGRESS_REGISTERS)' EGRESS_REGISTERS='$(EGRESS_REGISTERS)' \
+  SOUTH_REGISTERS='$(SOUTH_REGISTERS)' SOUTH_ROW_HEIGHT=5.4 \
   FLOORPLAN_PLAN=$(CURDIR)/$(PARTITION_DIR)/floorplan_plan.tcl \
   PDN_SCRIPT=$(CURDIR)/flow/pdn_partition.tcl PIN_SCRIPT=$(CURDIR)/flow/pins_partition.tcl
 TOP_ENV = $(LAYOUT_ENV) LEVEL=rpb_top OUT_DIR=$(CURDIR)/$(TOP_DIR) \
@@ -98,7 +105,7 @@ endef
 
 $(PARTITION_DIR)/stamps/synth: FORCE
 	@$(STAMP) $@ $(RTL_SOURCES) $(PARTITION_SDC) constraints/rpb_partition.sdc tools/synthesis.tcl \
-	  -- "$(PARTITION_PARAMETERS)" $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) "$(PARTITION_RTL_LIST)"
+	  -- "$(PARTITION_PARAMETERS)" $(PARTITION_SYNTH_EFFORT) $(PARTITION_SYNTH_GOAL) $(SYNTH_LEAK_PRICE) "$(PARTITION_RTL_LIST)"
 
 $(PARTITION_DIR)/synth.v: $(PARTITION_DIR)/stamps/synth
 	@mkdir -p $(@D)
@@ -107,13 +114,13 @@ $(PARTITION_DIR)/synth.v: $(PARTITION_DIR)/stamps/synth
 	  SYNTH_FILES="$$(cat $(@D)/sources.txt)" SYNTH_SDC=$(PARTITION_SDC) \
 	  SYNTH_MACROS="fakeram_256x128 fakeram7_256x32" SYNTH_EXTRA_LIBS= SYNTH_BLACKBOXES= \
 	  SYNTH_PARAMETERS="$(PARTITION_PARAMETERS)" SYNTH_THREADS=$(THREADS) \
-	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	  SYNTH_EFFORT=$(PARTITION_SYNTH_EFFORT) SYNTH_GOAL=$(PARTITION_SYNTH_GOAL) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	  $(GATESYN) tools/synthesis.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	$(PYTHON) flow/cell_count.py $@ | tee $(@D)/synth_cells.txt
 
 $(TOP_DIR)/stamps/synth: FORCE
 	@$(STAMP) $@ $(RTL_SOURCES) $(TOP_SDC) constraints/rpb_top.sdc tools/synthesis.tcl \
-	  -- $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) "$(TOP_RTL_LIST)"
+	  -- $(SYNTH_EFFORT) $(SYNTH_GOAL) $(SYNTH_LEAK_PRICE) "$(TOP_RTL_LIST)"
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
 	@mkdir -p $(@D)
@@ -122,7 +129,7 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
 	  SYNTH_FILES="$$(cat $(@D)/sources.txt)" SYNTH_SDC=$(TOP_SDC) \
 	  SYNTH_MACROS="fakeram7_256x32" SYNTH_EXTRA_LIBS= SYNTH_BLACKBOXES=rpb_partition \
 	  SYNTH_PARAMETERS= SYNTH_THREADS=$(THREADS) \
-	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_GOAL=$(SYNTH_GOAL) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	  $(GATESYN) tools/synthesis.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	$(PYTHON) flow/cell_count.py $@ | tee $(@D)/synth_cells.txt
 
@@ -354,7 +361,7 @@ LAYOUT_MARGINS = HOLD_MARGIN=8 ROUTE_HOLD_MARGIN=8 ROUTE_SETUP_MARGIN=10 SLEW_MA
 # 75 fF and 354 ps of slew at the leaves beside it (hold-inside-1), so each SRAM
 # clock pin gets its own buffer there too.
 PARTITION_LAYOUT_ENV = $(PARTITION_ENV) CORNERS='slow fast' CTS_MAX_SKEW=40 $(LAYOUT_MARGINS) ECO_SLEW_MARGIN=5 \
-  ECO_SPARE_SETUP=12 ECO_LEFT_HOLD_MARGIN=6 ECO_LEFT_HOLD_SETUP=10 ECO_LEFT_HOLD_KEEP=1 ROUTE_KEEP_BUFFERS=1 \
+  ECO_SPARE_SETUP=12 ECO_SPARE_SHARED=1 ECO_LEFT_HOLD_MARGIN=6 ECO_LEFT_HOLD_SETUP=10 ECO_LEFT_HOLD_KEEP=1 ROUTE_KEEP_BUFFERS=1 \
   PORT_SKEW_REGISTERS='u_ingress.ingress_ready*' PORT_SKEW=30 CLOCK_SRAM_BUFFER=BUFx12_ASAP7_75t_L \
   $(ROUTE_LIMITS)
 # A partition's registers sit 286 ps after its clock pin on the mean at the slow corner

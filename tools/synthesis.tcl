@@ -49,7 +49,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Vt mix: SLVT is priced up so that it stays well under the limit of 28% of cells
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages -removed $out/removed_registers.txt
+synthesize -effort $::env(SYNTH_EFFORT) -goal $::env(SYNTH_GOAL) -stages $out/stages -removed $out/removed_registers.txt
 
 report_results > $out/synth_results.rpt
 report_cell_usage > $out/synth_cells.rpt
