@@ -60,8 +60,10 @@ Hassan-RPB specification, "Verification".
        staging grows to about 4,096 flops.
      - serious
      - The words of a segment are rotated across the group's banks by port,
-       so at most two writes meet at a bank (with two bank groups).
-     - workload run (8x2 with all ports in step)
+       so at most two writes meet at a bank. The rotation is worked out for
+       two bank groups, and ``rpb_partition`` refuses any other count.
+     - workload run (8x2 with all ports in step), ``make ci-bank-groups``
+       (elaboration with four groups must stop)
    * - R6
      - A one-write splice does not know how many blocks it frees, and two
        ACKs that end in one block would splice a live block. A wrong free

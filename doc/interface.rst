@@ -923,11 +923,11 @@ where no run aims at it.
 Partition ports
 ---------------
 
-``rpb_partition`` has one parameter, ``BANK_GROUPS`` (2, or 4 at the same
-capacity). Only 2 is guaranteed to keep line rate. Its ingress and egress ports are those of the top
-without the index, with the same timing, and the egress is two cycles behind
-the ingress at the partition's own ports. Its other ports are below. Every
-output comes from a flop. No input reaches an output without
+``rpb_partition`` has one parameter, ``BANK_GROUPS``. It must be 2, and
+elaboration stops on any other value. The ingress and egress ports are those
+of the top without the index, with the same timing, and the egress is two
+cycles behind the ingress at the partition's own ports. Its other ports are
+below. Every output comes from a flop. No input reaches an output without
 passing a flop. Commands from the top are one-cycle pulses.
 
 .. list-table::

@@ -263,12 +263,13 @@ address, chip enable and write enable and its own arbiter.
      - 256 words
      - 8
 
-The banks form ``BANK_GROUPS`` groups, a parameter of ``rpb_partition``. The
-hardened partition uses 2, and 4 is allowed with the same eight banks. The
-block is the unit of allocation, and its two segments lie in different
-groups, so a port's consecutive segments alternate between groups. With one
-port at line rate the writer fills one group while the reader can read the
-other.
+The eight banks form two bank groups of four. ``rpb_partition`` keeps the
+count in its parameter ``BANK_GROUPS``, which must be 2, and elaboration
+stops on any other value. The word-to-bank mapping, the nine staging slots
+and the start hold below are worked out for two groups only. The block is
+the unit of allocation, and its two segments lie in different groups, so a
+port's consecutive segments alternate between groups. With one port at line
+rate the writer fills one group while the reader can read the other.
 
 A port stores whole beats of its own width back to back, so every TLP starts
 and ends on a 128-bit word. An x2 port collects two beats into a word, and a
@@ -283,16 +284,14 @@ which takes 9 beats and 5 words (20 DW), so eight ports store at most
 Word-to-bank mapping
 ~~~~~~~~~~~~~~~~~~~~
 
-``rpb_pkg`` gives the mapping in three functions, and both the writer and the
+``rpb_pkg`` gives the mapping in two functions, and both the writer and the
 reader use them. Word ``w`` (0 to 7) of block ``b`` lies in bank
-``bank_of(BANK_GROUPS, b, w, rotation)`` at row ``row_of(BANK_GROUPS, b,
-w)``, with ``rotation = rotation_of(BANK_GROUPS, configuration, p)`` for the
-owning port ``p``.
+``bank_of(w, rotation)`` at row ``b``, with ``rotation =
+rotation_of(configuration, p)`` for the owning port ``p``.
 
-With two groups the bank is ``{w[2], lane}`` and the row is the block
-number. Group 0 is banks 0 to 3 and holds segment 0 of every block, group 1
-is banks 4 to 7 and holds segment 1. The rotation has three bits. The lane is
-``rotation[1:0] + w[1:0]`` when ``rotation[2]`` is 0 and
+The bank is ``{w[2], lane}``. Group 0 is banks 0 to 3 and holds segment 0
+of every block, group 1 is banks 4 to 7 and holds segment 1. The rotation
+has three bits. The lane is ``rotation[1:0] + w[1:0]`` when ``rotation[2]`` is 0 and
 ``rotation[1:0] - w[1:0]`` when it is 1, both modulo 4, so bit 2 reverses the
 walk across the lanes. The rotation is 0 in 1x16, 0 or 2 in 2x8 (by
 ``p[0]``), ``p[1:0]`` in 4x4 and ``p`` in 8x2, where ports 4 to 7 therefore
@@ -307,7 +306,7 @@ meet at a bank in 8x2, and none meet in the other configurations.
 For example, take four 4x4 ports in step, each writing word 5 of its own
 block. Word 5 lies in group 1, and the lane is ``(1 + p) mod 4``:
 
-.. list-table:: Bank of each word with two groups in 4x4
+.. list-table:: Bank of each word in 4x4
    :header-rows: 1
 
    * - port (rotation)
@@ -367,23 +366,6 @@ up with each word and a port of 4 to 7 one lane down, so two such ports that
 meet at a bank write different banks with their next words. Had ports ``p``
 and ``p+4`` the same rotation, two of them that met once would meet again at
 every word while both ran at line rate.
-
-With four groups the bank is ``{b[0], w[2], w[0] ^ rotation[0]}`` and the
-row is ``{b[7:1], w[1]}``, with a rotation of ``p[0]``. A segment then lies
-in two consecutive rows of the two banks of one group, and blocks ``2m`` and
-``2m+1`` share rows ``2m`` and ``2m+1``, the even block in banks 0 to 3 and
-the odd one in banks 4 to 7. Word by word, block 42 of port 1 lies in banks
-1, 0, 1, 0, 3, 2, 3, 2 at rows 42, 42, 43, 43, 42, 42, 43, 43, and block 43
-of port 0 in banks 4, 5, 4, 5, 6, 7, 6, 7 at the same rows.
-
-Note that the four-group rotation separates ports only by ``p[0]``. Ports in
-step whose current blocks have the same parity therefore share the two banks
-of a group, and this is what happens after a reset, where port ``p`` of 8x2
-takes blocks ``2p`` and ``2p+1``. In 8x2 four writes then meet at a bank,
-each of banks 0 and 1 receives 32 words in 8 cycles, and staging has to hold
-about 24 words to keep line rate. This is the failing case of the design
-review's R5 again, so the line-rate guarantee holds for ``BANK_GROUPS`` of 2
-only, and the testbench runs the hardened value alone.
 
 Link RAMs and the free list
 ---------------------------
@@ -662,9 +644,8 @@ because that beat must move on for the start to go on behind it. The
 staging has room while every word that S1 may hold in the next cycle fits in
 the slots left after the current cycle's writes and losing words, counting
 that every bank claimed by a staged or a new word in the next cycle writes
-one of them. With four groups no writing bank is counted, because the bank
-of a word that opens a block is not known a cycle ahead. A port whose latest
-TLP was 16 DW or more is never held for the staging.
+one of them. A port whose latest TLP was 16 DW or more is never held for the
+staging.
 
 The testbench's workload run measures 8x2 at line rate in every group. Each
 case below gave 1000.0 beats in and 1000.0 out per 1,000 cycles in every
@@ -1182,10 +1163,9 @@ edges (``partition-column-3``) and the routed one on none. The link RAMs are
 and below them inside the macro row. The macro row is 84 um tall, which
 leaves a cell strip of 18 um above and below it.
 
-Banks 0 to 3 form group 0 with two groups, and groups 0 and 1 with four. The
-read words of these west banks travel up to 200 um east to the read buffers
-after the macro's 218 ps clock-to-output. Only the buffer write sits at the
-end of that wire, because the reader counts a west word as landed a cycle
+Banks 0 to 3 form group 0. The read words of these west banks travel up to
+200 um east to the read buffers after the macro's 218 ps clock-to-output.
+Only the buffer write sits at the end of that wire, because the reader counts a west word as landed a cycle
 later. The SRAM views are typical only, so that figure and every timing figure that
 rests on it are estimates. Each arbiter sits in its pair's channel at its
 bank's pins, because the grant drives the macro's enables in the cycle it is
@@ -1905,5 +1885,3 @@ Open items
   ready unknown from 27 ns when the core is released after 20 cycles, so it
   holds the first core reset for 60 cycles. The ring must be reset no later
   than the core until the design orders the two itself.
-* ``BANK_GROUPS``: only 2 is guaranteed to keep line rate. The value 4 is
-  not tested.

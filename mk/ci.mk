@@ -1,5 +1,6 @@
 # Checks of every landing: sign-off's function checks, the partition through placement,
-# equivalence, early sign-off of each level, the floorplan check and the bench's listed misses
+# equivalence, early sign-off of each level, the floorplan check, the bench's listed misses
+# and the refusal of a bank group count other than 2
 
 SIGNOFF ?= signoff
 CI_DIR := $(BUILD)/ci
@@ -13,13 +14,13 @@ CI_FUNCTION_CHECKS := lock,design,bench
 CI_TOP_CHECKS := $(CI_FUNCTION_CHECKS)$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)$(if $(filter 1,$(CI_COVERAGE)),$(comma)coverage)
 
 CI_STEPS := ci-model ci-function-partition ci-function-top ci-flow ci-early-partition ci-early-top \
-  check-floorplan check-floorplan-fault ci-scan-select bench-misses
+  check-floorplan check-floorplan-fault ci-scan-select bench-misses ci-bank-groups
 
 .PHONY: ci $(CI_STEPS) check-floorplan-top
 
 # The steps may run side by side (make -j); each one's failure fails the whole.
 ci: $(CI_STEPS)
-	@echo "CI PASS: function checks, placement, equivalence, early sign-off, floorplan and listed misses"
+	@echo "CI PASS: function checks, placement, equivalence, early sign-off, floorplan, listed misses and bank groups"
 
 # reference model of a port group, driven through the kept cases
 ci-model:
@@ -68,3 +69,17 @@ check-floorplan-fault:
 	@test $$(grep -c '^FAIL ' $(CI_DIR)/bad_floorplan.txt) -eq 7 \
 	  || (echo "the check missed a planted fault"; exit 1)
 	@echo "the floorplan check failed the bad floorplan on all seven parts, as it must"
+
+# rpb_partition with four bank groups must stop in elaboration, with its own message.
+# Verilator reports an elaboration $fatal as a warning, so -Wno-fatal must stay off here.
+BANK_GROUPS_LOG := $(CI_DIR)/bank_groups_4.log
+
+ci-bank-groups:
+	@mkdir -p $(CI_DIR)
+	@if verilator --lint-only -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module rpb_partition -GBANK_GROUPS=4 \
+	  $(PARTITION_RTL_LIST) sim/fakeram_256x128.v sim/fakeram7_256x32.v \
+	  -v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(BANK_GROUPS_LOG) 2>&1; then \
+	  echo "rpb_partition elaborated with BANK_GROUPS=4"; exit 1; fi
+	@grep "BANK_GROUPS must be 2" $(BANK_GROUPS_LOG) \
+	  || { tail -20 $(BANK_GROUPS_LOG); echo "elaboration stopped, but not on BANK_GROUPS"; exit 1; }
+	@echo "rpb_partition refused BANK_GROUPS=4, as it must"

@@ -64,6 +64,17 @@ module rpb_partition
   output logic [15:0]  scan_out
 );
 
+  // The bank mapping, the nine staging slots and the start hold are worked out
+  // for two bank groups only, so elaboration stops on any other count. Verilator
+  // only warns on it under -Wno-fatal, so a simulation also stops at time 0.
+  if (BANK_GROUPS != 2) begin : g_bank_groups
+    $fatal(1, "rpb_partition: BANK_GROUPS must be 2, not %0d", BANK_GROUPS);
+
+    initial begin
+      $fatal(1, "rpb_partition: BANK_GROUPS must be 2, not %0d", BANK_GROUPS);
+    end
+  end
+
   // resets
   logic reset_early_n;
   logic reset_n;
@@ -371,9 +382,7 @@ module rpb_partition
   logic [11:0]       descriptor_sequence_core;
   logic [28:0]       descriptor_data_core;
 
-  rpb_segment_writer #(
-    .BANK_GROUPS (BANK_GROUPS)
-  ) u_writer (
+  rpb_segment_writer u_writer (
     .clk                 (clk),
     .reset_n             (reset_n),
     .clear               (reinitialize),
@@ -475,9 +484,7 @@ module rpb_partition
     .bist_fail        (link_bist_fail)
   );
 
-  rpb_replay_reader #(
-    .BANK_GROUPS (BANK_GROUPS)
-  ) u_replay_reader (
+  rpb_replay_reader u_replay_reader (
     .clk             (clk),
     .reset_n         (reset_n),
     .test_mode       (test_mode),

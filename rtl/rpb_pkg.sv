@@ -45,16 +45,12 @@ package rpb_pkg;
   localparam int TOP_MACROS = 8;
   localparam int ALL_MACROS = PARTITIONS * PARTITION_MACROS + TOP_MACROS;
 
-  // Bank and row of word `word` (0 to 7) of block `block`. With two groups a
-  // segment is one row across the four banks of a group; with four groups it
-  // is two rows across the two banks of a group. Ports rotate the order of
-  // their words across a group's banks, so ports in step meet at a bank at
-  // most in pairs. In 8x2, ports 4 to 7 walk the banks of a group in reverse,
-  // so that ports which meet at one bank go on to different banks.
-  function automatic logic [2:0] rotation_of(input int bank_groups, input logic [1:0] configuration,
-                                             input logic [2:0] port);
-    if (bank_groups == 4)
-      return {2'b00, port[0]};
+  // Bank of word `word` (0 to 7) of a block. A segment is one row across the
+  // four banks of a group, at the row of its block number. Ports rotate the
+  // order of their words across a group's banks, so ports in step meet at a
+  // bank at most in pairs. In 8x2, ports 4 to 7 walk the banks of a group in
+  // reverse, so that ports which meet at one bank go on to different banks.
+  function automatic logic [2:0] rotation_of(input logic [1:0] configuration, input logic [2:0] port);
     case (configuration)
       CONFIG_1X16: return 3'd0;
       CONFIG_2X8: return {1'b0, port[0], 1'b0};
@@ -63,25 +59,13 @@ package rpb_pkg;
     endcase
   endfunction
 
-  function automatic logic [2:0] bank_of(input int bank_groups, input logic [7:0] block,
-                                         input logic [2:0] word, input logic [2:0] rotation);
+  function automatic logic [2:0] bank_of(input logic [2:0] word, input logic [2:0] rotation);
     logic [1:0] lane;
-    if (bank_groups == 4) begin
-      lane = {1'b0, word[0] ^ rotation[0]};
-      return {block[0], word[2], lane[0]};
-    end
     if (rotation[2])
       lane = rotation[1:0] - word[1:0];
     else
       lane = word[1:0] + rotation[1:0];
     return {word[2], lane};
-  endfunction
-
-  function automatic logic [7:0] row_of(input int bank_groups, input logic [7:0] block,
-                                        input logic [2:0] word);
-    if (bank_groups == 4)
-      return {block[7:1], word[1]};
-    return block;
   endfunction
 
 endpackage

@@ -6,9 +6,7 @@
 // from each TLP's length field.
 module rpb_replay_reader
   import rpb_pkg::*;
-#(
-  parameter int BANK_GROUPS = 2
-) (
+(
   input  logic                  clk,
   input  logic                  reset_n,
   input  logic                  test_mode,
@@ -196,7 +194,7 @@ module rpb_replay_reader
       candidate_index[c] = 2'(c) & 2'((4'd1 << issue_shift) - 4'd1);
       candidate_word[c] = issue_word[c];
       candidate_bank[c] = issue_bank[c];
-      candidate_row[c] = row_of(BANK_GROUPS, block[candidate_port[c]], candidate_word[c][2:0]);
+      candidate_row[c] = block[candidate_port[c]];
       candidate_slot[c] = 3'(candidate_port[c] << slot_shift) | (candidate_word[c][2:0] & slot_mask);
       candidate_key[c] = 3'(c) - first_key;
 
@@ -622,31 +620,29 @@ module rpb_replay_reader
       logic [1:0] first;
       logic [3:0] next;
       logic [2:0] bank;
-      logic [7:0] fresh_block;
       port = 3'(c) >> issue_shift;
       index = 4'(3'(c) & 3'((4'd1 << issue_shift) - 4'd1));
-      rotation = rotation_of(BANK_GROUPS, mode, port);
+      rotation = rotation_of(mode, port);
 
       base = word[port];
       first = base[2:1];
       next = base + index;
-      bank = bank_of(BANK_GROUPS, block[port], next[2:0], rotation);
+      bank = bank_of(next[2:0], rotation);
       for (int k = 0; k < 4; k++)
         if (at_least[port][k]) begin
           first = 2'((base + 4'(k + 1)) >> 1);
           next = base + 4'(k + 1) + index;
-          bank = bank_of(BANK_GROUPS, block[port], 3'(base + 4'(k + 1) + index), rotation);
+          bank = bank_of(3'(base + 4'(k + 1) + index), rotation);
         end
 
-      fresh_block = responding[port] ? walk_next : ahead[port];
       if (state[port] == PENDING) begin
         first = start_word[port][2:1];
         next = start_word[port] + index;
-        bank = bank_of(BANK_GROUPS, start_block[port], 3'(start_word[port] + index), rotation);
+        bank = bank_of(3'(start_word[port] + index), rotation);
       end else if ((block_done[port] || base[3]) && (ahead_valid[port] || responding[port])) begin
         first = '0;
         next = index;
-        bank = bank_of(BANK_GROUPS, fresh_block, index[2:0], rotation);
+        bank = bank_of(index[2:0], rotation);
       end
 
       issue_word[c] <= next;
@@ -691,7 +687,7 @@ module rpb_replay_reader
         if (at_least[p][k])
           left_after = words_left[p] - 11'(k + 1);
       completes = half_done[p];
-      west = !bank_of(BANK_GROUPS, block[p], word[p][2:0], 3'd0)[2];
+      west = !word[p][2];
       out_time = last_out[p] > {2'b01, west} ? last_out[p] : {2'b01, west};
       if (narrow)
         out_time = out_time + 3'd1;

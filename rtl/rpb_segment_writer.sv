@@ -6,9 +6,7 @@
 // from what S1 and the slots will hold, so the reader can keep off those banks.
 module rpb_segment_writer
   import rpb_pkg::*;
-#(
-  parameter int BANK_GROUPS = 2
-) (
+(
   input  logic                  clk,
   input  logic                  reset_n,
   input  logic                  clear,
@@ -98,7 +96,7 @@ module rpb_segment_writer
         CONFIG_2X8: source_offset[k] = 2'(k & 1);
         default: source_offset[k] = 2'd0;
       endcase
-      source_rotation[k] = rotation_of(BANK_GROUPS, mode, source_port[k]);
+      source_rotation[k] = rotation_of(mode, source_port[k]);
     end
   end
 
@@ -138,13 +136,11 @@ module rpb_segment_writer
     end
   end
 
-  // words of the S1 beats, one per source
+  // Words of the S1 beats, one per source. Their banks were worked out a cycle
+  // early, in fresh_bank_next.
   logic [7:0]             fresh_present;
   logic [7:0][7:0]        fresh_block;
-  logic [7:0][2:0]        fresh_word;
-  logic [7:0][7:0]        fresh_row;
   logic [7:0][2:0]        fresh_bank;
-  logic [7:0][2:0]        fresh_bank_early;
   logic [7:0][2:0]        fresh_bank_next;
   logic [7:0]             fresh_advance;
 
@@ -156,15 +152,6 @@ module rpb_segment_writer
       complete = !narrow || partial[k] || beat_last[k];
       fresh_present[k] = source_used[k] && beat_valid[port] && complete && block_ready[port];
       fresh_block[k] = beat_block[port];
-      fresh_word[k] = point_word[port] + 3'(source_offset[k]);
-      fresh_row[k] = row_of(BANK_GROUPS, fresh_block[k], fresh_word[k]);
-
-      // The bank is worked out a cycle early. With four groups its top bit is
-      // the block's lowest bit, taken from the queue head when the beat opens a block.
-      fresh_bank[k] = fresh_bank_early[k];
-      if (BANK_GROUPS == 4 && need_block[port]) begin
-        fresh_bank[k][2] = block_number[port][0];
-      end
     end
   end
 
@@ -259,7 +246,7 @@ module rpb_segment_writer
     .request     (loser),
     .urgent      (source_urgent),
     .push        (slot_push),
-    .push_row    (fresh_row),
+    .push_row    (fresh_block),
     .push_bank   (fresh_bank),
     .fill_data   (source_word),
     .grant       (slot_grant),
@@ -360,7 +347,7 @@ module rpb_segment_writer
       for (int k = 0; k < SOURCES; k++) begin
         if (win[SLOTS + k] && fresh_bank[k] == 3'(b)) begin
           bank_claim[b] = fresh_advance[k];
-          claim_row[b] = fresh_row[k];
+          claim_row[b] = fresh_block[k];
           claim_from_slot[b] = 1'b0;
           claim_source[b] = 3'(k);
         end
@@ -504,21 +491,14 @@ module rpb_segment_writer
     fresh_claim_next = '0;
     for (int k = 0; k < SOURCES; k++) begin
       logic [2:0] port;
-      logic [7:0] block;
       logic [2:0] word;
       logic       complete;
       port = source_port[k];
-      block = block_open_next[port] ? current_block_next[port] : block_number[port];
       word = point_word_next[port] + 3'(source_offset[k]);
       complete = !narrow || partial_next[k] || beat_last_next[k];
-      fresh_bank_next[k] = bank_of(BANK_GROUPS, block, word, source_rotation[k]);
+      fresh_bank_next[k] = bank_of(word, source_rotation[k]);
       if (source_used[k] && beat_valid_next[port] && complete) begin
-        fresh_claim_next[bank_of(BANK_GROUPS, block, word, source_rotation[k])] = 1'b1;
-        // With four groups the bank follows the block, which may still change
-        // when the queue head is taken or arrives in this cycle.
-        if (!block_open_next[port] && (!block_valid[port] || block_take[port])) begin
-          fresh_claim_next[bank_of(BANK_GROUPS, block ^ 8'd1, word, source_rotation[k])] = 1'b1;
-        end
+        fresh_claim_next[fresh_bank_next[k]] = 1'b1;
       end
     end
   end
@@ -529,7 +509,7 @@ module rpb_segment_writer
     end else begin
       bank_write_next <= slot_claim_next | fresh_claim_next;
     end
-    fresh_bank_early <= fresh_bank_next;
+    fresh_bank <= fresh_bank_next;
   end
 
   // Every word that S1 may hold in the next cycle finds a slot there, even if
@@ -537,8 +517,7 @@ module rpb_segment_writer
   // in the next cycle writes one of them, so only the rest need slots. A port
   // whose S1 beat of the next cycle holds a word may take a new TLP start only
   // then, because that beat, the last of the TLP before, must move on for the
-  // start to go on behind it. With four groups the bank of a word that opens a
-  // block is not known yet, and no bank is counted.
+  // start to go on behind it.
   logic [7:0] word_next;
   logic [3:0] words_next;
   logic [7:0] banks_next;
@@ -557,7 +536,7 @@ module rpb_segment_writer
         banks_next[fresh_bank_next[k]] = 1'b1;
       end
     end
-    banks_writing = BANK_GROUPS == 2 ? 4'($countones(banks_next)) : 4'd0;
+    banks_writing = 4'($countones(banks_next));
     words_fit = slots_after + 5'(words_next) <= 5'(SLOTS) + 5'(banks_writing);
 
     for (int p = 0; p < MAX_PORTS; p++) begin

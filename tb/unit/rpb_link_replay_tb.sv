@@ -4,8 +4,6 @@
 module rpb_link_replay_tb;
   import rpb_pkg::*;
 
-  parameter int BANK_GROUPS = 2;
-
   logic clk;
   initial clk = 1'b0;
   always #0.5 clk = !clk;
@@ -83,7 +81,7 @@ module rpb_link_replay_tb;
     .bist_value(1'b0), .bist_check(1'b0), .bist_clear(!reset_n), .bist_fail
   );
 
-  rpb_replay_reader #(.BANK_GROUPS(BANK_GROUPS)) u_reader (
+  rpb_replay_reader u_reader (
     .clk, .reset_n, .test_mode(1'b0), .configuration, .reinitialize, .port_enable,
     .staging_empty,
     .replay_request, .port_quiet, .hold(1'b0), .replay_busy,
@@ -234,7 +232,7 @@ module rpb_link_replay_tb;
   endfunction
 
   function automatic logic [2:0] rotation(logic [2:0] port);
-    return rotation_of(BANK_GROUPS, configuration, port);
+    return rotation_of(configuration, port);
   endfunction
 
   task automatic model_clear();
@@ -500,8 +498,8 @@ module rpb_link_replay_tb;
             take_next[p] = 1'b1;
             take_wait[p] = 2;
           end
-          bank = bank_of(BANK_GROUPS, 8'(chain[p][ordinal]), 3'(position % 8), rotation(3'(p)));
-          row = row_of(BANK_GROUPS, 8'(chain[p][ordinal]), 3'(position % 8));
+          bank = bank_of(3'(position % 8), rotation(3'(p)));
+          row = 8'(chain[p][ordinal]);
           if (taken[bank])
             break;
           taken[bank] = 1'b1;
@@ -832,8 +830,8 @@ module rpb_link_replay_tb;
           lowest_port = p;
         end
       end
-    $display("rate configuration %0d groups %0d ports %b neighbour %0d: port %0d sends %0d beats in %0d cycles, %0d per kcycle",
-             configuration, BANK_GROUPS, chosen, neighbour, lowest_port, rate_beats[lowest_port],
+    $display("rate configuration %0d ports %b neighbour %0d: port %0d sends %0d beats in %0d cycles, %0d per kcycle",
+             configuration, chosen, neighbour, lowest_port, rate_beats[lowest_port],
              rate_last[lowest_port] - rate_first[lowest_port] + 1, lowest);
     stop_traffic();
     purge_only = -1;
@@ -885,7 +883,7 @@ module rpb_link_replay_tb;
     ports = 1 << config_number;
     slices = 8 >> config_number;
     unit_words = config_number == 0 ? 4 : config_number == 1 ? 2 : 1;
-    $display("configuration %0d, %0d bank groups", config_number, BANK_GROUPS);
+    $display("configuration %0d", config_number);
 
     reset_device();
     if (free_blocks != 9'(256 - 2 * ports))

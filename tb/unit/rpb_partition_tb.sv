@@ -11,8 +11,6 @@
 module rpb_partition_tb;
   import rpb_pkg::*;
 
-  parameter int BANK_GROUPS = 2;
-
   // clocks and resets
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -60,9 +58,7 @@ module rpb_partition_tb;
   logic [31:0]  ring_out_data;
   logic [15:0]  scan_out;
 
-  rpb_partition #(
-    .BANK_GROUPS (BANK_GROUPS)
-  ) dut (
+  rpb_partition dut (
     .clk                 (clk),
     .rst_n               (rst_n),
     .ring_clk            (ring_clk),
@@ -875,7 +871,7 @@ module rpb_partition_tb;
         run_traffic("line_rate_64", 5000);
         $display("line_rate_64: configuration %0d, %0d beats in %0d port cycles, ready low %0d inside TLPs, %0d at TLP starts",
                  bench_configuration, rate_beats, rate_cycles * ports, rate_inside, rate_boundary);
-        if (BANK_GROUPS == 2 && rate_inside + rate_boundary != 0) begin
+        if (rate_inside + rate_boundary != 0) begin
           fail($sformatf("line rate missed: ready low %0d times inside TLPs and %0d times at TLP starts",
                          rate_inside, rate_boundary));
         end
