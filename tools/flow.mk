@@ -29,9 +29,8 @@ TOP_RTL_LIST := $(shell $(PYTHON) flow/rtl_files.py rpb_top)
 .PHONY: FORCE
 FORCE:
 
-# BANK_GROUPS is left to the RTL's default unless given (make synth-partition BANK_GROUPS=4)
-BANK_GROUPS ?=
-PARTITION_PARAMETERS := $(if $(BANK_GROUPS),BANK_GROUPS=$(BANK_GROUPS))
+# parameters of the partition's synthesis: none, since BANK_GROUPS has one value
+PARTITION_PARAMETERS :=
 
 # The top is laid out on the routed partition's views.
 PARTITION_VIEWS = $(PARTITION_DIR)/views
