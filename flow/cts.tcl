@@ -45,11 +45,15 @@ proc buffered_from {net} {
 }
 
 # register leaves, each with its driver's place, by the net that they come from
+# A hardened partition's timing view makes its clock pin a register's too, but the tree reaches
+# that pin early by the partition's own latency, so it is no leaf for an SRAM (release-7: three
+# of the top's SRAMs hung on partition 0's branch came 250 ps before the top's registers).
 set leaves [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   set slash [string last / $name]
   set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {[[$inst getMaster] getType] eq "BLOCK"} { continue }
   set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
   if {$net eq "NULL" || [dict exists $leaves [$net getName]]} { continue }
   set driver [$net getFirstOutput]
