@@ -363,20 +363,19 @@ PARTITION_LAYOUT_ENV = $(PARTITION_ENV) CORNERS='slow fast' CTS_MAX_SKEW=40 $(LA
   ECO_SPARE_SETUP=12 ECO_SPARE_SHARED=1 ECO_LEFT_HOLD_MARGIN=6 ECO_LEFT_HOLD_SETUP=10 ECO_LEFT_HOLD_KEEP=1 ROUTE_KEEP_BUFFERS=1 \
   PORT_SKEW_REGISTERS='u_ingress.ingress_ready*' PORT_SKEW=30 CLOCK_SRAM_BUFFER=BUFx12_ASAP7_75t_L \
   $(ROUTE_LIMITS)
-# A partition's registers sit 286 ps after its clock pin on the mean at the slow corner
-# (partition-final-7), and the top aligns that mean with its own. The ECO stage read some of
-# the top's input hold paths 9 ps better than the final extraction did (top-final-5), so the
-# top keeps 10 ps of hold in hand there, and 25 ps on the JTAG inputs, where this two-corner
-# session read 15 ps better than the fast corner alone (top-final-8). Sign-off read the inputs
-# into partition 0 22 ps worse than the flow at SS, from a reference register 35 ps later and
-# clock wires 14 ps slower in its own extraction (top-only-9: -13.6 ps behind a 31 ps hold
-# buffer), so the top's ECO stage spares hold buffers on paths with less than 25 ps of setup.
-# Each SRAM clock pin of the top gets its own buffer on the register tree (top-clock-3).
-# The ECO stage's hold repair at the top put 149 buffers into the west port strip beside
-# partitions 0 and 1, and its router then left 8,161 violations there (make-signoff-6), so at the
-# top it repairs only hold missed by more than 20 ps.
+# A partition's registers sit 318 ps after its clock pin on the mean at the slow corner (release-7;
+# 286 ps in partition-final-7), and the top aligns that mean with its own. The ECO stage read some
+# of the top's input hold paths 9 ps better than the final extraction did (top-final-5), so the top
+# keeps 10 ps of hold in hand there, and 25 ps on the JTAG inputs, where this two-corner session
+# read 15 ps better than the fast corner alone (top-final-8). Sign-off read the inputs into
+# partition 0 22 ps worse than the flow at SS, from a reference register 35 ps later and clock wires
+# 14 ps slower in its own extraction (top-only-9: -13.6 ps behind a 31 ps hold buffer), so the top's
+# ECO stage spares hold buffers on paths with less than 25 ps of setup. Each SRAM clock pin of the
+# top gets its own buffer on the register tree (top-clock-3). The ECO stage's hold repair at the top
+# put 149 buffers into the west port strip beside partitions 0 and 1, and its router then left 8,161
+# violations there (make-signoff-6), so at the top it repairs only hold missed by more than 20 ps.
 TOP_LAYOUT_ENV = $(TOP_ENV) CORNERS='slow fast' CTS_MAX_SKEW=60 $(LAYOUT_MARGINS) ECO_SLEW_MARGIN=25 \
-  PARTITION_CLOCK_PINS='u_partition*/clk' PARTITION_LATENCY=286 ECO_HOLD_MARGIN=-20 \
+  PARTITION_CLOCK_PINS='u_partition*/clk' PARTITION_LATENCY=318 ECO_HOLD_MARGIN=-20 \
   CLOCK_SRAM_BUFFER=BUFx12_ASAP7_75t_L \
   ECO_SLOW_PORTS='tms tdi' ECO_SLOW_PORT_HOLD=25 ECO_SPARE_SETUP=25 $(TOP_ROUTE_LIMITS)
 
