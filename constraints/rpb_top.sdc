@@ -96,9 +96,11 @@ set_output_delay {*}$core -max 400 [get_ports retrain_request*]
 set_output_delay {*}$core -min 0 [get_ports retrain_request*]
 if {$sdc_mode eq "flow"} {
   # Flat timing counts these budgets from the mean register of the whole hierarchy, which sits in
-  # a partition and came later at the fast corner than the top's own (checks-11: -6.8 ps of hold
-  # at dllp0_ready). The flow gives both south outputs 20 ps of hold in hand.
-  set_output_delay {*}$core -min 20 [get_ports {dllp*_ready retrain_request*}]
+  # the partitions. At the fast corner their registers come up to 80 ps after the top's own, and
+  # flat timing read -12.1 ps of hold at dllp0_ready with 40 ps in hand here, where the top's own
+  # timing needed no buffer (checks-13). The flow gives both south outputs 80 ps of hold in hand;
+  # their setup budget leaves over 400 ps.
+  set_output_delay {*}$core -min 80 [get_ports {dllp*_ready retrain_request*}]
 }
 
 # register ring, south
