@@ -97,10 +97,10 @@ set_output_delay {*}$core -min 0 [get_ports retrain_request*]
 if {$sdc_mode eq "flow"} {
   # Flat timing counts these budgets from the mean register of the whole hierarchy, which sits in
   # the partitions. At the fast corner their registers come up to 80 ps after the top's own, and
-  # flat timing read -12.1 ps of hold at dllp0_ready with 40 ps in hand here, where the top's own
-  # timing needed no buffer (checks-13). The flow gives both south outputs 80 ps of hold in hand;
-  # their setup budget leaves over 400 ps.
-  set_output_delay {*}$core -min 80 [get_ports {dllp*_ready retrain_request*}]
+  # flat timing read -12.1 ps of hold at dllp0_ready (checks-13). A negative minimum delay asks
+  # the flow for that much more hold, so both south outputs keep 80 ps in hand; their setup
+  # budget leaves over 400 ps.
+  set_output_delay {*}$core -min -80 [get_ports {dllp*_ready retrain_request*}]
 }
 
 # register ring, south
