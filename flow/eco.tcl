@@ -124,12 +124,14 @@ if {[info exists ::env(PARTITION_CLOCK_PINS)] && $::env(PARTITION_CLOCK_PINS) ne
   # where both run in phase, its ring-to-core configuration crossing keeps only a few ps of
   # hold. The top's ring_clk tree reached partition 3's pin 22 ps before clk at the fast corner
   # (checks-6: -16.9 ps of hold) and 10 ps before at the slow one, so each partition's ring_clk
-  # pin is delayed to its clk pin by their early arrivals, which are the fast corner's. Its
-  # core-to-ring paths start over 100 ps later inside the partition.
+  # pin is delayed to its clk pin by their early arrivals, which are the fast corner's, plus
+  # ECO_RING_LEAD ps. Its core-to-ring paths start over 100 ps later inside the partition. With
+  # 5 ps, flat timing read -3.7 ps of hold in shift mode into partition 3's configuration_request
+  # (checks-14).
   foreach pin [get_pins $::env(PARTITION_CLOCK_PINS)] {
     set ring_pin [get_pins -quiet [file dirname [get_full_name $pin]]/ring_clk]
     if {$ring_pin eq ""} { continue }
-    delay_pin_to $ring_pin [expr {[get_property $pin arrival_min_rise] + 5.0}] arrival_min_rise
+    delay_pin_to $ring_pin [expr {[get_property $pin arrival_min_rise] + $::env(ECO_RING_LEAD)}] arrival_min_rise
   }
 }
 
