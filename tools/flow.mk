@@ -374,7 +374,7 @@ PARTITION_LAYOUT_ENV = $(PARTITION_ENV) CORNERS='slow fast' CTS_MAX_SKEW=40 $(LA
 # top gets its own buffer on the register tree (top-clock-3). The ECO stage's hold repair at the top
 # put 149 buffers into the west port strip beside partitions 0 and 1, and its router then left 8,161
 # violations there (make-signoff-6), so at the top it repairs only hold missed by more than 20 ps.
-TOP_LAYOUT_ENV = $(TOP_ENV) CORNERS='slow fast' CTS_MAX_SKEW=60 $(LAYOUT_MARGINS) ECO_SLEW_MARGIN=25 \
+TOP_LAYOUT_ENV = $(TOP_ENV) CORNERS='slow fast' CTS_MAX_SKEW=40 $(LAYOUT_MARGINS) ECO_SLEW_MARGIN=25 \
   PARTITION_CLOCK_PINS='u_partition*/clk' PARTITION_LATENCY=318 ECO_RING_LEAD=15 ECO_HOLD_MARGIN=-20 \
   CLOCK_SRAM_BUFFER=BUFx12_ASAP7_75t_L \
   ECO_SLOW_PORTS='tms tdi' ECO_SLOW_PORT_HOLD=25 ECO_SPARE_SETUP=25 $(TOP_ROUTE_LIMITS)
