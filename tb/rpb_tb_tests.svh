@@ -1799,6 +1799,67 @@
         link_reset_short(group, port, width, offsets[i]);
   endtask
 
+  // The short case with a link_reset of one cycle on ports 4 to 7 of an 8x2
+  // group, which the other cases of the run never use. TLP 0 is taken while
+  // link_up is low, so each flush has to keep it and free only the old TLP.
+  task automatic link_reset_upper_ports(input int group);
+    stop_sources(group);
+    wait_settled(group, all_ports(group), 1'b1, 4000, "traffic before the change to 8x2");
+    reconfigure(group, 3);
+    for (int port = 4; port < 8; port++)
+      link_reset_short(group, port, 1, 1);
+  endtask
+
+  // The port starts a one-beat TLP in every cycle when link_up falls and
+  // link_reset rises at the same edge. Ready reacts a few edges late, so
+  // three or four starts are taken with link_reset high. They continue the
+  // old numbering, so none of them is malformed, and the flush discards them
+  // with the rest.
+  task automatic link_reset_starts(input int group, input int port);
+    int key;
+    int malformed_before;
+    int malformed_after;
+    int held_starts;
+    int fall;
+    key = 8 * group + port;
+    stop_sources(group);
+    wait_settled(group, all_ports(group), 1'b1, 4000, "traffic before starts inside link_reset");
+    repeat (18) @(posedge ring_clk);
+    ring_read(group + 1, 2, malformed_before);
+    ack_hold[key] = 1'b1;
+    send(key, 400, dw_per_beat(group));
+    wait_cycles(40);
+
+    link_up_want[key] = 1'b0;
+    link_reset_want[key] = 1'b1;
+    wait_cycles(6);
+    fall = link_fall[key];
+    held_starts = 0;
+    for (int index = base[key]; index < started[key]; index++)
+      if (record_take_cycle[record_at(key, index)] >= link_reset_from[key])
+        held_starts++;
+    link_reset_want[key] = 1'b0;
+    stop_sources(group);
+    wait_cycles(8);
+    link_up_want[key] = 1'b1;
+    if (held_starts < 3)
+      report_error($sformatf("group %0d port %0d: %0d TLP starts taken while link_reset was high, so the case was not made",
+                             group, port, held_starts));
+
+    wait_cycles(100);
+    ack_hold[key] = 1'b0;
+    send(key, 4, dw_per_beat(group));
+    wait_source_done(key, 1000);
+    wait_settled(group, 1 << port, 1'b1, 1000, "acknowledgement after starts inside link_reset");
+    repeat (18) @(posedge ring_clk);
+    ring_read(group + 1, 2, malformed_after);
+    $display("group %0d port %0d: link_up low and link_reset high from cycle %0d, %0d TLP starts taken with link_reset high, MALFORMED from %0d to %0d",
+             group, port, fall, held_starts, malformed_before, malformed_after);
+    if (malformed_after != malformed_before)
+      report_error($sformatf("group %0d port %0d: MALFORMED moved from %0d to %0d over %0d TLP starts taken with link_reset high, which continue the old numbering (Replay timer, REPLAY_NUM and retraining)",
+                             group, port, malformed_before, malformed_after, held_starts));
+  endtask
+
   task automatic run_link_down();
     bring_up_mixed();
     ring_write(0, 0, 300);
@@ -1820,7 +1881,11 @@
         link_reset_sweep(0, 0, 50);
         link_reset_short_sweep(0, 0);
       end
-      link_replay_cut(1);
+      begin
+        link_replay_cut(1);
+        link_reset_starts(1, 1);
+        link_reset_upper_ports(1);
+      end
       link_replay_cut(2);
       begin
         link_replay_cut(3);
@@ -1906,8 +1971,28 @@
       report_error($sformatf("group %0d: an ACK equal to ACKD_SEQ changed FREE_BLOCKS from %0d to %0d or replayed (ACK and NAK DLLPs)",
                              group, free_before, free_after));
     ack_hold[key] = 1'b0;
+
+    // one-beat TLPs back to back on port 2, two of them with a wrong sequence
+    // number, so that several verdicts wait at once
+    if (ports_of(group) >= 4)
+      short_burst(8 * group + 2);
     start_traffic(group, 2, 40, 1'b0);
     wait_cycles(300);
+  endtask
+
+  task automatic short_burst(input int key);
+    int group;
+    group = key / 8;
+    stop_sources(group);
+    wait_settled(group, all_ports(group), 1'b1, 2000, "traffic before the one-beat TLPs");
+    send(key, 60, dw_per_beat(group));
+    for (int fault = 0; fault < 2; fault++) begin
+      wait_cycles(17 + 6 * fault);
+      source_fault_next[key] = FAULT_SEQUENCE;
+      while (source_fault_next[key] != FAULT_NONE)
+        @(posedge clk);
+    end
+    wait_source_done(key, 2000);
   endtask
 
   task automatic run_malformed();
@@ -1959,8 +2044,6 @@
   endtask
 
   task automatic replay_crowded(input int group, input int length, input int cycles);
-    int restarts [8];
-    int key;
     for (int port = 0; port < ports_of(group); port++)
       ack_hold[8 * group + port] = 1'b1;
     if (configuration[group] == 3)
@@ -1968,8 +2051,16 @@
     else
       start_traffic(group, length, length, 1'b1);
     watch_ready_inside(group, cycles);
+    replay_everything(group, $sformatf("%0d DW", length));
+  endtask
+
+  // Stop the group's sources, and once everything has left, a NAK equal to
+  // ACKD_SEQ on every port reads all that the held ACKs kept in the pool.
+  task automatic replay_everything(input int group, input string what);
+    int restarts [8];
+    int key;
     stop_sources(group);
-    wait_settled(group, all_ports(group), 1'b0, 1000, $sformatf("traffic of %0d DW under contention", length));
+    wait_settled(group, all_ports(group), 1'b0, 1000, $sformatf("traffic of %s under contention", what));
 
     for (int port = 0; port < ports_of(group); port++) begin
       key = 8 * group + port;
@@ -1978,11 +2069,33 @@
       inject_dllp(group, 1'b1, port, sequence_of(key, acked[key]));
     end
     for (int port = 0; port < ports_of(group); port++)
-      wait_replay(8 * group + port, restarts[port], 2000, $sformatf("replay of %0d DW after contention", length));
+      wait_replay(8 * group + port, restarts[port], 2000, $sformatf("replay of %s after contention", what));
 
     for (int port = 0; port < ports_of(group); port++)
       ack_hold[8 * group + port] = 1'b0;
-    wait_settled(group, all_ports(group), 1'b1, 1000, $sformatf("acknowledgement of %0d DW after contention", length));
+    wait_settled(group, all_ports(group), 1'b1, 1000, $sformatf("acknowledgement of %s after contention", what));
+  endtask
+
+  // The eight 8x2 ports start from a re-initialization, so that their words
+  // fall on known banks, and run at one length with the starts shifted by a
+  // few cycles and ACKs held. Words of many ports then wait in the write
+  // staging at once, up to seven or eight of the nine slots, and everything
+  // is read back.
+  task automatic replay_out_of_step(input int group, input int length, input int shifts [8]);
+    string list;
+    list = $sformatf("%0d", shifts[0]);
+    for (int port = 1; port < 8; port++)
+      list = {list, $sformatf(",%0d", shifts[port])};
+    stop_sources(group);
+    wait_settled(group, all_ports(group), 1'b1, 1000, "traffic before the shifted starts");
+    reconfigure(group, 3);
+    for (int port = 0; port < 8; port++)
+      ack_hold[8 * group + port] = 1'b1;
+    start_traffic(group, length, length, 1'b0);
+    for (int port = 0; port < 8; port++)
+      source_not_before[8 * group + port] = cycle + shifts[port];
+    watch_ready_inside(group, 160);
+    replay_everything(group, $sformatf("%0d DW with starts shifted by %s cycles", length, list));
   endtask
 
   // Eight 8x2 ports in step from the end of the initialization, each with the
@@ -2052,9 +2165,13 @@
       replay_crowded(group, 64, 200);
     else if (crowded_length > 0)
       replay_crowded(group, crowded_length, 200);
-    else
+    else begin
       for (int length = 9; length <= 20; length++)
         replay_crowded(group, length, 60);
+      replay_out_of_step(group, 26, '{3, 5, 3, 5, 7, 6, 4, 2});
+      replay_out_of_step(group, 25, '{5, 1, 3, 5, 4, 2, 0, 5});
+      replay_out_of_step(group, 22, '{4, 2, 4, 3, 6, 3, 2, 1});
+    end
 
     // consecutive ACKs inside one block
     ack_mode[group] = ACK_EACH;
@@ -2369,12 +2486,51 @@
     wait_settled(group, 8'hff, 1'b1, 3000, "the TLPs beside a start of port 7");
   endtask
 
+  // With every TLP acknowledged, all eight ports start TLPs of 481 to 495 DW
+  // in one cycle. They need 128 blocks together at most, so the pool can
+  // reserve them all at once and ready must stay high inside every one.
+  task automatic starts_together(input int group);
+    int first_cycle;
+    for (int port = 0; port < 8; port++) begin
+      send(8 * group + port, 1, 481 + 2 * port);
+      source_not_before[8 * group + port] = cycle + 2;
+    end
+    repeat (270) begin
+      @(negedge clk);
+      for (int port = 0; port < 8; port++)
+        if (source_stall[8 * group + port] == 1)
+          report_error($sformatf("group %0d port %0d: ready low at DW %0d of %0d, with eight starts of one cycle that the pool can take at once (Ingress ready and admission)",
+                                 group, port, source_dw[8 * group + port], source_length[8 * group + port]));
+    end
+    first_cycle = record_take_cycle[record_at(8 * group, started[8 * group] - 1)];
+    for (int port = 1; port < 8; port++)
+      if (record_take_cycle[record_at(8 * group + port, started[8 * group + port] - 1)] != first_cycle)
+        report_error($sformatf("group %0d port %0d: TLP of %0d DW did not start with the others, so the case was not made",
+                               group, port, 481 + 2 * port));
+    wait_settled(group, 8'hff, 1'b1, 2000, "TLPs started together");
+  endtask
+
   // TLPs of 2 to 80 DW on every port, a pause of 1 to 8 cycles before one
   // start in ten and before one beat in fifty, and each TLP acknowledged 20
   // to 120 cycles after it left. The starts fall in every phase and the words
   // of TLPs under way meet in the staging, and still only a start held beside
   // another start of its cycle may see ready low.
   localparam int RANDOM_GAP_CYCLES = 40000;
+
+  // Every 300 to 700 cycles the link partner drops the next TLP of a port
+  // drawn at random, so its NAK reads back from the pool what was written
+  // under these gaps, with the other ports still writing.
+  bit drops_running [GROUPS];
+
+  task automatic partner_drops(input int group);
+    int key;
+    while (drops_running[group]) begin
+      wait_cycles(random_range(300, 700));
+      key = 8 * group + random_range(0, ports_of(group) - 1);
+      if (drops_running[group] && !corrupt_next[key] && !partner_nak_pending[key])
+        corrupt_next[key] = 1'b1;
+    end
+  endtask
 
   task automatic random_gaps(input int group);
     late_acks(group);
@@ -2383,7 +2539,12 @@
       source_start_pause[8 * group + port] = 10;
       source_pause[8 * group + port] = 2;
     end
+    drops_running[group] = 1'b1;
+    fork
+      partner_drops(group);
+    join_none
     watch_start_holds(group, RANDOM_GAP_CYCLES, " of random length with random gaps");
+    drops_running[group] = 1'b0;
     $display("group %0d: %0d falls of ready inside a TLP over %0d cycles of TLPs of 2 to 80 DW with random gaps and late ACKs%s%s",
              group, held_falls[group], RANDOM_GAP_CYCLES, (held_falls[group] > 0) ? ", at cycles" : "", held_fall_list[group]);
     stop_sources(group);
@@ -2413,6 +2574,12 @@
       start_after_starts(1, 1);
       start_after_starts(2, 2);
       start_after_starts(3, 2);
+    join
+    fork
+      starts_together(0);
+      starts_together(1);
+      starts_together(2);
+      starts_together(3);
     join
     fork
       pool_short(0, 4000);

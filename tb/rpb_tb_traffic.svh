@@ -398,9 +398,11 @@
         if (in_core_block())
           report_error($sformatf("group %0d port %0d: beat taken while the core is in reset (Resets of one domain)",
                                  group, port));
-        // the TLP open when link_reset rose is taken to its end
-        if (link_reset[key] && cycle - link_reset_from[key] >= 3
-            && (source_dw[key] == 0 || record_take_cycle[record_at(key, source_index[key])] - link_reset_from[key] >= 3))
+        // The TLP open when link_reset rose is taken to its end. Ready follows
+        // link_reset through the same flops as link_up, so a start three edges
+        // after the rise is still taken.
+        if (link_reset[key] && cycle - link_reset_from[key] >= 4
+            && (source_dw[key] == 0 || record_take_cycle[record_at(key, source_index[key])] - link_reset_from[key] >= 4))
           report_error($sformatf("group %0d port %0d: beat taken during link_reset (Replay timer, REPLAY_NUM and retraining)",
                                  group, port));
         if (source_dw[key] == 0) begin
