@@ -1,23 +1,23 @@
 name,figure,value
-rpb_partition,bench_egress_beats_per_kcycle,997.5
-rpb_partition,bench_ingress_beats_per_kcycle,993.5
+rpb_partition,bench_egress_beats_per_kcycle,997.1
+rpb_partition,bench_ingress_beats_per_kcycle,993.1
 rpb_partition,bench_mbist_cycles,2700
 rpb_partition,bench_pass_through_latency_cycles,3
-rpb_partition,bench_purges_per_kcycle,993.7
+rpb_partition,bench_purges_per_kcycle,993
 rpb_partition,bench_replay_beats_per_kcycle,2
-rpb_partition,cell_area_um2,11302.9
+rpb_partition,cell_area_um2,12089
 rpb_partition,core_area_um2,41887.8
 rpb_partition,die_area_um2,42830.2
-rpb_partition,excepted_endpoints,470
+rpb_partition,excepted_endpoints,494
 rpb_partition,exceptions,17
-rpb_partition,hold_slack_ns,0.007658
+rpb_partition,hold_slack_ns,0.005333
 rpb_partition,max_delays_ns,11
 rpb_partition,period_ns,1
-rpb_partition,power_mw,91.9925
-rpb_partition,setup_slack_ns,-0.005517
-rpb_partition,synth_cells,71690
-rpb_partition,timed_endpoints,75236
-rpb_partition,wire_length_um,1.27722e+06
+rpb_partition,power_mw,95.0575
+rpb_partition,setup_slack_ns,0.011485
+rpb_partition,synth_cells,70768
+rpb_partition,timed_endpoints,89800
+rpb_partition,wire_length_um,1.25972e+06
 rpb_top,bench_egress_beats_per_kcycle,997.5
 rpb_top,bench_ingress_beats_per_kcycle,993.5
 rpb_top,bench_mbist_cycles,2700
