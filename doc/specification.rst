@@ -918,10 +918,14 @@ Each partition's ``clk`` and ``ring_clk`` pins lie on one vertical line, one
 partition pitch (157 um) apart. At the top the tree builder builds one tree
 for each clock over the top's own registers and the four partition pins,
 and each SRAM clock pin gets a buffer of its own on the net that feeds the
-nearest leaf buffer, since side by side up to six of them (25 fF each) loaded
-one net to 260 ps of slew. A partition's registers sit about 286 ps after its
-``clk`` pin at SS on the mean, so the tree stage and again the ECO stage
-delay each partition pin by buffers until that mean meets the top's own.
+nearest leaf buffer of standard-cell registers, since side by side up to six
+of them (25 fF each) loaded one net to 260 ps of slew. A partition's
+registers sit about 318 ps after its ``clk`` pin at SS on the mean
+(``release-7``), so the tree stage and again the ECO stage delay each
+partition pin by buffers until that mean meets the top's own. The pins that
+the tree already brings later than that are left as they are, and in
+``release-7`` the partitions' registers stand up to 45 ps after the top's own
+at SS and up to 80 ps at FF.
 
 .. list-table:: Insertion delay at SS, as routed (``top-final-11``)
    :header-rows: 1
@@ -1612,24 +1616,23 @@ Latency, test and size
      - 10,000 cycles
      - ``bench-2``
    * - cells
-     - 73,332 per partition and 17,374 at the top after synthesis; the
-       partition is over its bound (a miss)
+     - 70,768 per partition and 17,374 at the top after synthesis
      - after synthesis, 1.5 times the ceilings of 48,000 and 32,000
-     - ``release-6``
+     - ``release-7``
    * - flops
-     - 10,278 per partition, 3,073 at the top; the partition is over its
+     - 10,266 per partition, 3,073 at the top; the partition is over its
        bound (a miss)
      - 38,400 in all (64 chains of 600), so about 8,800 a partition
-     - ``release-6``
+     - ``release-7``
    * - scan chains
-     - 16 per partition of 642 to 643 flops, 64 at the top of 690 to 692,
+     - 16 per partition of 641 to 642 flops, 64 at the top of 689 to 691,
        each a partition's chain and 48 or 49 of the top's flops (a miss)
      - 64 chains, 600 flops, 2%
-     - ``release-6``
+     - ``release-7``
    * - partition die
-     - 291.60 x 146.88 um (42,830 um2), kept as frozen, 58% as routed
+     - 291.60 x 146.88 um (42,830 um2), kept as frozen, 57% as routed
      - twice as wide as tall, 53%
-     - ``release-6``
+     - ``release-7``
    * - top die
      - 311.148 x 680.940 um (211,873 um2)
      - channels of at most 12 um

@@ -196,6 +196,14 @@ partition keeps 240 ps of each south input path, and the top delivers the
 input no earlier than 20 ps after the mean. The ring splits its 10 ns as the
 core does, 2 ns at each end.
 
+The partition's ``descriptor_*`` output registers drive 60 fF to the top's
+south region, so a strip 5.4 um high along the partition's south edge holds
+them near their pins. At the top the flow keeps 80 ps of hold in hand at
+``dllp*_ready`` and ``retrain_request`` (a minimum output delay of -80 ps),
+because flat timing counts their budgets from the mean register of the whole
+hierarchy, which lies among the partitions' registers and up to 80 ps after
+the top's own at the fast corner. Sign-off keeps the budget of 0.
+
 .. list-table::
    :header-rows: 1
 
