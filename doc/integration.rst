@@ -460,15 +460,15 @@ the package and the bumps is the chip's.
      - limit
      - run
    * - one partition
-     - 95.0 mW with its macros and clock gates
-     - 0.752% on VDD and 0.764% on VSS, a miss
+     - 95.1 mW with its macros and clock gates
+     - 0.333% on VDD and 0.341% on VSS
      - 0.6%
-     - ``make-signoff-9``
+     - ``make-signoff-10``
    * - the whole block, one shared 50 um bump array
-     - 422.8 mW, each partition at 97.3 mW
-     - 2.085% on VDD and 2.126% on VSS, a miss
+     - the top's own cells 33.8 mW; the partitions as in the row above
+     - 2.337% on VDD and 2.126% on VSS, a miss
      - 1.8%
-     - ``make-signoff-9``
+     - ``make-signoff-10``
 
 The requirement names the heaviest workload as every group writing at line
 rate, purging every cycle and replaying from the other bank group. A port
@@ -594,7 +594,7 @@ The block has 64 chains from ``scan_in[i]`` to ``scan_out[i]``. Top chain
 runs through a segment of the top's own flops to ``scan_out[16n + c]``. The
 flops of each chain are ordered by placement.
 
-.. list-table:: Scan chains of ``release-6``
+.. list-table:: Scan chains of ``release-7``
    :header-rows: 1
 
    * - level
@@ -603,19 +603,19 @@ flops of each chain are ordered by placement.
      - lockup latches
    * - ``rpb_partition``
      - 16
-     - 642 to 643
+     - 641 to 642
      - 17: one at the end of every chain, and one where chain 9 passes from
        ``clk`` to ``ring_clk``
    * - ``rpb_top``
      - 64
-     - 690 to 692, over the 600 of the target
+     - 689 to 691, over the 600 of the target
      - the 68 of the partitions, and two where chains 33 and 36 change
        domain
 
 The lengths are those that the placement stage's stitching reports on
-``release-6``. Each lockup latch is transparent while the clock of the flop
+``release-7``. Each lockup latch is transparent while the clock of the flop
 before it is low. The shift simulation passes on every chain of both levels
-on the final netlists of ``release-6``. The tester drives
+on the final netlists of ``release-7``. The tester drives
 ``scan_in`` 5 ns before the rising edge. Chain 52 ends on the TAP's
 falling-edge TDO flop, so ``scan_out`` is timed to be valid 4 ns before the
 next rising edge, and the tester should strobe it at the end of each shift
@@ -677,20 +677,24 @@ Open items
    * - item
      - figure
      - run
-   * - setup and hold
-     - the partition misses setup by 10.9 ps on seven paths from its
-       ingress pins and passes hold by 6.0 ps; the top on the partition's
-       views passes setup by 13.2 ps and hold by 5.7 ps; flat timing -15.2 ps of setup on the same paths
-       and -6.8 ps of hold at the top's ``dllp0_ready`` output
-     - ``make-signoff-9``, ``checks-11``
-   * - static IR drop
-     - the partition 0.752% on VDD and 0.764% on VSS against 0.6%; the top
-       2.085% on VDD and 2.126% on VSS against 1.8%
-     - ``make-signoff-9``
-   * - cells, flops and scan chains of the partition
-     - 72,791 cells against 72,000; 10,278 flops, so 16 chains of 642 to
-       643 flops and top chains of 690 to 692 against 600
-     - ``make-signoff-9``, ``release-6``
+   * - flat timing
+     - the partition passes setup by 11.5 ps and hold by 5.3 ps, and the
+       top on the partition's views passes setup by +30.9 ps and hold by
+       +7.7 ps; flat timing across the hierarchy -7.0 ps of setup into the
+       top's intake registers and partition 0's ``ingress_ready``, since the
+       partitions' registers stand up to 45 ps after the top's own at SS
+     - ``make-signoff-10``, ``checks-16``
+   * - static IR drop of the top
+     - 2.337% on VDD and 2.126% on VSS against 1.8%
+     - ``make-signoff-10``
+   * - flops and scan chains of the partition
+     - 10,266 flops, so 16 chains of 641 to 642 flops and top chains of 689
+       to 691 against 600
+     - ``release-7``
+   * - mutants of the partition's bench
+     - 25 of 30 and 9 of 20 in control in the whole run; 29 of 30 and 12 of
+       20 with the present bench
+     - ``make-signoff-10``, ``mutants-12``
    * - clock gating
      - the staging slots, the writer's collection words and the ingress
        words are not gated
@@ -698,7 +702,7 @@ Open items
 
 Until these are closed the block is not signed off. The layouts of the RTL
 of commit e66e2be (``make-signoff-4``) are the last that were signed off
-whole before ``release-6``, and ``make handoff`` builds the views of whichever
+whole before ``release-7``, and ``make handoff`` builds the views of whichever
 layouts are in ``build/``. The hand-off of release 1.0
 (``partition-final-15`` and ``top-final-19``, ``handoff-2``) holds the RTL
 before that commit.
